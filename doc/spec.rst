@@ -1,0 +1,375 @@
+Readout block specification
+===========================
+
+The readout block demodulates one resonator feedline of the qubit readout chip. It takes one
+complex ADC sample per core cycle, mixes it down with one numerically controlled oscillator per
+tone, sums eight samples into a point, and sends every point to two consumers. The kernel unit
+weights and integrates the points of a window and gives each tone a 32-bit integral and a state
+bit. The averager adds the same points into 32-bit sums held in SRAM, across shots, in two banks
+that the host drains in turn. A register ring on a slower, unrelated clock writes the
+configuration and the weights.
+
+The block is one flat level, top module ``readout``, on IHP SG13G2. The number of tone lanes is the
+parameter ``TONES`` (4 to 8). The register ``tone_count`` selects how many of them are in use.
+
+Ports and registers are listed in the interface description (doc/interface.rst). This document
+fixes the function bit by bit, the timing at the ports, the behaviour at every reset and the
+physical plan.
+
+Numbers and formats
+-------------------
+
+All data are two's complement. ``sat(x, n)`` clamps ``x`` to the range of an ``n``-bit signed
+number, and ``x >>> s`` is an arithmetic shift right (floor division by ``2**s``). Rounding half-up
+is ``(x + 2**(s-1)) >>> s``.
+
+.. list-table:: Data path widths
+   :header-rows: 1
+
+   * - Step
+     - Operation
+     - Result
+   * - Phase
+     - ``P(k) = k * inc mod 2**24`` for sample ``k`` of the window
+     - 24 bits, table index ``P[23:16]``
+   * - Table
+     - sine and cosine of ``2 pi (i + 1/2) / 256`` at index ``i``, from a quarter-wave table
+     - 10 bits each, range -511 to 511
+   * - Mix
+     - ``BI = I*cos + Q*sin``, ``BQ = Q*cos - I*sin``
+     - 20 bits each (magnitude at most 523,264)
+   * - Point
+     - ``PI = sat((SI + 32) >>> 6, 16)`` with ``SI`` the sum of the 8 values ``BI`` of the point, same for Q
+     - 16 bits each; ``SI`` needs 23 bits
+   * - Kernel term
+     - ``PI*WI - PQ*WQ``
+     - 33 bits
+   * - Kernel sum
+     - sum of the terms of a window's points
+     - 39 bits
+   * - Integral
+     - ``sat((A + 16) >>> 5, 32)``
+     - 32 bits
+   * - State
+     - ``integral >= threshold``, signed
+     - 1 bit
+   * - Sums
+     - 32-bit I and Q sums of points per tone and point index
+     - 32 bits each
+
+Point shift
+~~~~~~~~~~~
+
+The largest 8-sample sum is ``8 * 523,264 = 4,186,112``. A shift of 7 would give at most 32,704,
+so saturation could never happen and one bit of range would be wasted. A shift of 6 gives up to
+65,408, so points saturate for large inputs, as the requirements ask. The shift is therefore 6.
+
+Integral shift
+~~~~~~~~~~~~~~
+
+The largest kernel term is ``2**31 - 2**15`` (both products at their extremes). Over 64 points the
+sum reaches ``2**37 - 2**21``. A shift of 6 keeps every integral inside 32 bits, so saturation could
+never be reached, while a shift of 5 reaches ``2**32`` and saturates from about 33 full-scale points
+on. The shift is therefore 5.
+
+Sums
+~~~~
+
+A bank holds at most 65,535 shots, and ``65,535 * 32,768 < 2**31``, so a sum never overflows and is
+not saturated.
+
+Quarter-wave table
+~~~~~~~~~~~~~~~~~~
+
+The table holds ``T[k] = round(511 * sin(2 pi (k + 1/2) / 256))`` for ``k`` = 0 to 63. The half step
+keeps every entry away from zero and gives the table exact odd symmetry, so index 64 is never needed.
+The values are:
+
+.. code-block:: text
+
+   k  0- 7:   6  19  31  44  56  69  81  94
+   k  8-15: 106 118 130 142 154 166 178 190
+   k 16-23: 201 213 224 235 246 257 268 279
+   k 24-31: 289 299 309 319 329 338 348 357
+   k 32-39: 366 374 383 391 399 407 414 421
+   k 40-47: 428 435 441 448 454 459 465 470
+   k 48-55: 474 479 483 487 491 494 497 500
+   k 56-63: 502 505 506 508 509 510 511 511
+
+For an index ``i`` with quadrant ``q = i[7:6]`` and ``k = i[5:0]``, ``sin(i)`` is ``T[k]``,
+``T[63-k]``, ``-T[k]`` and ``-T[63-k]`` for ``q`` = 0, 1, 2 and 3, and ``cos(i) = sin((i + 64) mod 256)``.
+For example index 127 (178.6 degrees) gives ``sin = T[0] = 6`` and ``cos = -T[63] = -511``.
+
+Sample path
+-----------
+
+Windows
+~~~~~~~
+
+A sample is taken on every rising edge of ``clk``. ``adc_window`` high together with ``adc_valid``
+high marks the first sample of a window, when no window is open or when the open window's last sample
+was taken on an earlier edge. A window holds ``8 * window_length`` samples, that is
+``window_length`` points. A strobe that arrives while a window is open, on its last sample included,
+is ignored and counts in ``ignored_strobes``. Back-to-back windows, with the next strobe on the sample
+after the last, are the normal case. Samples outside windows are discarded.
+
+A sample inside a window with ``adc_valid`` low is taken as zero (I and Q) and counts in
+``invalid_samples``, so the timing of the window never shifts. ``adc_window`` with ``adc_valid`` low
+is no strobe and is not counted.
+
+Each window carries the settings that are in the core's staging registers on the cycle after the edge
+that takes its first sample: the phase increments and the thresholds. A window that starts a bank also
+fixes the bank's ``window_length``, ``tone_count`` and ``shots``.
+
+Mixing and points
+~~~~~~~~~~~~~~~~~
+
+Lane ``t`` mixes sample ``k`` of a window with ``P(k) = k * inc[t] mod 2**24``, so the phase restarts
+at zero on every window. Samples ``8p`` to ``8p + 7`` form point ``p``. Every lane produces its point
+on the same cycle, so the points of all tones are ready together every 8 cycles.
+
+Point serializer and slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 8 cycles after the points of a frame are ready are the frame's slots 0 to 7. Tone ``t`` is issued
+to the kernel unit and to the averager in slot ``t``, for ``t`` below ``tone_count``. The slots from
+``tone_count`` to 7 carry no point. The same slot is used in every frame, so every latency below is a
+fixed number of cycles.
+
+Every point carries a tag: tone, point index, first and last point of the window, first and last shot
+of the bank, window parity (which of two threshold copies applies), and the bank's ``tone_count`` and
+``window_length``. Each unit switches to a new window's settings when that window's first point
+reaches it, never at the head of the pipeline, because the previous window's last points are still in
+the kernel unit and the averager for up to 14 cycles.
+
+Kernel unit
+-----------
+
+For each point of tone ``t``, the kernel unit reads the weight ``(WI, WQ)`` at word ``t * 64 + p`` of
+the weight memory and forms ``PI*WI - PQ*WQ``. Tone ``t`` has its own 39-bit accumulator, which is
+loaded with the term on the window's first point and adds the term on every later point. On the
+window's last point the accumulator is rounded and saturated to the 32-bit integral, compared with the
+window's threshold for that tone, and sent on the result bus as ``res_tone = t``, ``res_state`` and
+``res_integral``, with ``res_valid`` high for one cycle. A window therefore gives ``tone_count`` results,
+tone 0 first, on consecutive cycles.
+
+Thresholds are double-buffered: the window's parity selects the copy taken at its start, so a threshold
+written during window ``w`` takes effect from window ``w + 1`` and never changes a compare of window ``w``.
+
+Latency
+~~~~~~~
+
+Latency counts clock edges from the edge that takes a window's last sample at the ``adc_`` ports to
+the edge that takes tone ``t``'s result at the ``res_`` ports:
+
+.. list-table:: Pipeline of the last point, edge numbers from the sampling edge (edge 1)
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 1
+     - input registers (cloned for each lane)
+   * - 2
+     - mixer products
+   * - 3
+     - 8-sample sums complete
+   * - 4
+     - points rounded and saturated
+   * - 5 + t
+     - tone ``t`` leaves the serializer; its weight is at the memory output on the same edge
+   * - 6 + t, 7 + t
+     - the two 16x16 products in two stages, then their difference
+   * - 8 + t
+     - accumulate
+   * - 9 + t
+     - round and saturate
+   * - 10 + t
+     - threshold compare, result register
+   * - 11 + t
+     - result taken at the ports
+
+The latency of tone ``t`` is ``10 + t``, the same in every shot. The last of six active tones comes
+after 15 cycles, within the specification's limit of 16. With ``tone_count`` at 7 or 8 the last tone
+comes after 16 or 17 cycles.
+
+Averager and banks
+------------------
+
+The averager adds each point into the 32-bit I and Q sums at word ``t * 64 + p`` of the filling bank.
+Bank 0 is the pair ``u_sum_i0``, ``u_sum_q0`` and bank 1 the pair ``u_sum_i1``, ``u_sum_q1``. Port A of a
+bank's memories reads and port B writes. A point that is not in the first shot of its bank is read on
+port A in its slot and written back, added, on port B exactly 5 cycles after its slot. A point of the
+first shot is not read: it is written as it is, sign-extended, at the same 5 cycles after its slot,
+so banks are never cleared. The same word comes back at least 8 cycles later (16 with 2-point windows), so no forwarding
+is needed, and a read and a write of one word never meet in one cycle.
+
+A bank completes with the write of its last point: the last point of the last shot, for tone
+``tone_count - 1``. On the cycle that write is issued, the averager decides:
+
+- if the drain is idle, the completed bank is handed to the drain and the other bank becomes the
+  filling bank;
+- if the drain is still issuing reads of the other bank, the completed bank is dropped, the same bank
+  is filled again from its first shot, and ``overruns`` counts one.
+
+Either way the bank sequence number advances, so the host sees a dropped bank as a gap. The first
+points of the next window reach the write stage only after this decision.
+
+Trace drain
+-----------
+
+The drain sends a handed-over bank to the host as one frame on ``drain_data`` with ``drain_valid`` and
+``drain_ready``. A word moves on an edge where both are high. The frame is a header word followed by
+the used words of the bank in address order, tone by tone and point by point: ``tone_count *
+window_length`` words with the bank's own values. A 2-point bank at six tones is 13 words.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:48
+     - bank sequence number: completed banks since the core reset, counting dropped ones, the first being 0
+   * - 47:32
+     - shots of the bank
+   * - 31:16
+     - zero
+   * - 15:8
+     - window length in points
+   * - 7:4
+     - tone count
+   * - 3:1
+     - zero
+   * - 0
+     - memory bank (0 or 1)
+
+A data word is ``{Q sum, I sum}``. The drain pushes the header on the cycle after the bank's last write
+is issued and issues one read per cycle after it, each against a credit of its output FIFO, so that
+it sustains one word per cycle with ``drain_ready`` high and loses no word when ``drain_ready`` falls.
+Draining ends when the last read is issued.
+
+Smallest shot count
+~~~~~~~~~~~~~~~~~~~
+
+With ``drain_ready`` held high, a drain of ``T`` tones and ``W`` points is idle again ``T*W + 2`` cycles
+after the completion that started it, and the next bank completes ``8*W*S`` cycles later, ``S`` being
+the shots per bank. No bank is ever dropped when ``T*W + 2 <= 8*W*S``. One shot a bank is therefore
+enough for every window length at up to 7 active tones, and 8 active tones need 2.
+
+Register ring and configuration
+-------------------------------
+
+Ring frames
+~~~~~~~~~~~
+
+The ring carries 16-bit words with ``ring_in_valid``. A frame is three valid words, which need not be
+consecutive: a header and the low and high halves of a 32-bit value. The node counts valid words
+modulo 3 from its reset.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15
+     - served: set by the node that served the frame
+   * - 14
+     - read (1) or write (0)
+   * - 13:10
+     - node number; this block is node 1
+   * - 9:0
+     - register address
+
+Every word leaves on ``ring_out_*`` exactly two ``ring_clk`` cycles after it arrives. A frame for
+another node, or one already served, passes unchanged. A frame for this block that is not served
+yet is served: a read has its two data words replaced by the register's value as it was when the
+header arrived, and a write is taken. In both cases bit 15 is set. A write that the node must
+discard (see Resets) passes with bit 15 clear and counts in ``writes_discarded``. A write to an
+address with no writable register is served and has no effect.
+
+Registers
+~~~~~~~~~
+
+The register map, with reset values and the handling of illegal values, is in the interface
+description. In summary: phase increments and thresholds per tone, ``window_length`` (clamped to 2
+to 64), ``shots`` (0 is taken as 1), ``tone_count`` (clamped to 1 to ``TONES``), status counters, and
+the weights, which are write-only. Read-back of a setting returns the clamped value.
+
+Crossing to the core
+~~~~~~~~~~~~~~~~~~~~
+
+The ring node writes a register only when its frame's last word has arrived, so a 24-bit or 32-bit
+value is never applied half-written. Writes cross to the core through a 4-entry asynchronous FIFO of
+address and value. The core takes one entry a cycle. A register write updates the core's staging
+copy on the next edge, at most 12 core cycles after the ``ring_clk`` edge that takes the frame's last
+word and never before it. A weight write moves into a 4-entry weight queue in the core. When that queue
+is full the weight write is dropped and counts in ``weights_dropped``, so a weight never blocks a later
+register write.
+
+The weight memory has one port. Kernel reads use the slots below ``tone_count`` of every frame in a
+window, and the weight queue writes in any other cycle. During back-to-back windows ``8 - tone_count``
+cycles of every 8 are free, so the sustained weight-write rate is ``(8 - tone_count) * 14.375`` million
+words per second: 28.75 at six active tones and none at eight. The ring delivers at most one write per
+three ``ring_clk`` cycles (16.7 million per second), so weight writes are never dropped at up to six
+active tones, are partly dropped at seven during back-to-back windows, and are all dropped at eight once
+the queue is full. A weight written during a window is used from its next read.
+
+Settings take effect as follows: phase increments and thresholds from the next window to start,
+window length, shots and tone count from the next bank to start. A write that reaches the staging
+copy on or before the edge that takes a window's first sample is part of that window, and one that
+arrives on a later edge is not.
+
+Resets
+------
+
+Each domain has one reset: ``rst_n`` for the core (``clk``) and ``ring_rst_n`` for the ring node and the
+FIFO's write side (``ring_clk``). Each is asserted asynchronously and released synchronously to its
+own clock. No port accepts a transfer while the logic behind it is in reset: ``res_valid``,
+``drain_valid`` and ``ring_out_valid`` are low, and ``adc_*``, ``drain_ready`` and ``ring_in_*`` are ignored.
+
+A core reset alone clears every window, point and result in flight, the drain and its FIFO, both
+banks' state (the next window starts bank 0 with its first shot, and the sequence number restarts at
+0), the status counters and the configuration, which holds its reset values until the host writes it
+again. The memories keep their contents, which the first shot overwrites. The ring node keeps passing
+frames, and its read-back copies of the settings return to their reset values.
+
+A ring reset alone clears the ring node: frames inside it are lost and ``ring_out_valid`` stays low
+until the reset ends. The core, its configuration and its data path run on.
+
+Either reset empties both sides of the ring-to-core FIFO. The flush is requested in the reset's own
+domain, synchronized into the other domain and held until that domain acknowledges it, and the
+crossing pointers pass through two more synchronizer stages than the flush request, so the surviving
+side never compares a cleared pointer with an old one. Until both sides are out of reset and the
+flush is acknowledged, the ring node passes frames on but discards and counts writes addressed to the
+block, so no write is queued during a reset and applied later. An entry accepted before the reset
+began and not yet taken by the core is lost.
+
+Test modes
+----------
+
+Every flip-flop is a scan flip-flop. The 8 scan chains (``scan_in[i]`` to ``scan_out[i]``) are balanced
+within each clock domain: chains 0 to 6 hold ``clk`` registers and chain 7 holds ``ring_clk`` registers.
+No chain ends on the first stage of a synchronizer. ``scan_en`` selects shift and opens every clock gate, and ``scan_mode``
+bypasses the reset synchronizers, so that both resets come straight from their ports. Shift runs at 25 MHz on both clocks.
+
+Clocks and floorplan
+--------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 8.70 ns (115 MHz)
+     - everything but the ring node and the FIFO's write side
+   * - ``ring_clk``
+     - 20.0 ns (50 MHz), asynchronous to ``clk``
+     - ring node, FIFO write side, read-back copies
+
+The die is a 1.5:1 rectangle, long side east-west. Data flows west to east through the middle band.
+The sum memories sit on the north and south edges, flush with the east side, with their pins facing
+the middle band. The weight memory stands unrotated against the east edge at mid-height, its pins
+facing south to the kernel unit. The ADC pins and input registers are on the west edge, the result and
+drain pins on the east edge, the ring pins in the north-west corner and the scan pins in the south-west
+corner. The derivation of the outline from the cell area is kept in the physical design notes.
