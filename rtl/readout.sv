@@ -46,6 +46,7 @@ module readout
   logic [TONES-1:0][9:0]  lane_i;
   logic [TONES-1:0][9:0]  lane_q;
   logic [TONES-1:0]       lane_start;
+  logic [TONES-1:0]       lane_window_last;
   logic [TONES-1:0]       lane_point_first;
   logic [TONES-1:0]       lane_point_last;
   logic [TONES-1:0][15:0] point_i;
@@ -149,12 +150,14 @@ module readout
   ) u_window (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .adc_valid         (adc_valid),
     .adc_window        (adc_window),
     .window_length_cfg (window_length_cfg),
     .tone_count_cfg    (tone_count_cfg),
     .shots_cfg         (shots_cfg),
     .lane_start        (lane_start),
+    .lane_window_last  (lane_window_last),
     .lane_point_first  (lane_point_first),
     .lane_point_last   (lane_point_last),
     .window_start      (window_start),
@@ -172,9 +175,11 @@ module readout
     tone_lane u_lane (
       .clk           (clk),
       .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
       .sample_i      (lane_i[t]),
       .sample_q      (lane_q[t]),
       .start         (lane_start[t]),
+      .window_last   (lane_window_last[t]),
       .point_first   (lane_point_first[t]),
       .point_last    (lane_point_last[t]),
       .phase_inc_cfg (phase_inc_cfg[t]),
@@ -188,6 +193,7 @@ module readout
   ) u_serializer (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .point_i     (point_i),
     .point_q     (point_q),
     .point_ready (point_ready),
