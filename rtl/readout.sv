@@ -250,6 +250,7 @@ module readout
   averager u_averager (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .pt_valid           (pt_valid),
     .pt_i               (pt_i),
     .pt_q               (pt_q),
