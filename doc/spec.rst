@@ -242,10 +242,15 @@ window_length`` words with the bank's own values. A 2-point bank at six tones is
    * - 0
      - memory bank (0 or 1)
 
-A data word is ``{Q sum, I sum}``. The drain pushes the header on the cycle after the bank's last write
-is issued and issues one read per cycle after it, each against a credit of its output FIFO, so that
-it sustains one word per cycle with ``drain_ready`` high and loses no word when ``drain_ready`` falls.
-Draining ends when the last read is issued.
+A data word is ``{Q sum, I sum}``. On the cycle after the decision the drain issues the header as a slot
+of its own, then one read per cycle, each against a credit of its output FIFO. The header travels
+through the same three stages as a read, so it never overtakes the last words of the previous frame,
+and it reaches ``drain_data`` four cycles after it is issued. A word issued in cycle ``x`` is popped at
+the earliest on edge ``x + 5``, and ``drain_ready`` returns its credit through one register, so the FIFO
+holds 5 words (the output register and 4 entries behind it). That sustains one word per cycle with
+``drain_ready`` high, and the credits bound everything in flight, so no word is lost when ``drain_ready``
+falls. Draining ends when the last read is issued. ``drain_data`` holds its last value while
+``drain_valid`` is low, and the ``res_`` outputs likewise while ``res_valid`` is low.
 
 Smallest shot count
 ~~~~~~~~~~~~~~~~~~~

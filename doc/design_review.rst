@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and were given only
+the requirements and the plan. Each finding below is a failing case that they could show. A second set
+of cases (S1 to S3) came from a later reading of the plan. The test column names the testbench run
+(``+test=NAME``) or the layout run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back windows with a threshold written during window w: the settings switched when window
+       w+1's first sample was taken, while window w's state bits were still being computed, so all of
+       them used the new threshold. A window-length change at a bank start sent the old bank's last
+       point into the new bank as a first-shot write.
+     - serious
+     - Every point carries a tag with its window's settings. Thresholds are double-buffered by window
+       parity, and window length and tone count travel in the tag, so each unit switches when the next
+       window's first point reaches it.
+     - ``config``: a threshold change at every window boundary of back-to-back 2-point windows, and
+       window length 64, 2, 64 at bank starts
+   * - R2
+     - The ring-to-core FIFO was reset one side at a time. A ring reset alone dropped the Gray write
+       pointer from 0111 to 0000, so the core could see 0100 and apply stale entries. A core reset alone
+       replayed entries, and writes that arrived during a core reset were applied after it.
+     - serious
+     - Either reset empties both sides through a flush request that is synchronized into the other
+       domain and held until acknowledged. Until both sides are out of reset the ring node discards and
+       counts writes to the block.
+     - ``resets``: each reset alone in a write burst and in back-to-back windows, with a ring write and
+       a window strobe in the first cycle after release
+   * - R3
+     - The drain read the whole bank. With 2-point windows at six tones and 16 shots a bank fills in 256
+       cycles and its drain takes over 512, so two banks of three were dropped.
+     - serious
+     - The drain reads only the used words, with the window length and tone count latched with the bank.
+     - ``workload`` (``overrun_count``) and ``config``
+   * - R4
+     - The drain's two-entry skid buffer was shallower than its read loop, so a word was lost when
+       ``drain_ready`` fell, and reading only with room halved the rate.
+     - serious
+     - Reads are issued against credits of an output FIFO deep enough for the whole loop, and draining
+       ends when the last read is issued.
+     - ``random`` runs with random ``drain_ready``; ``workload`` (``overrun_count``)
+   * - R5
+     - With the plan's estimates the lane-count rule picked seven lanes, so the last tone came at 16
+       cycles with no margin, 17 at eight lanes, and at eight lanes the weight memory had no free slot.
+     - serious
+     - ``tone_count`` packs the active tones into the first slots, so six active tones meet the latency
+       limit whatever ``TONES`` is. The FIFO depth, the weight-write rate at each tone count and the
+       dropping of weights that find the queue full are specified.
+     - ``workload`` latency figures; ``weights``: a full weight load during back-to-back windows at
+       ``tone_count = TONES``
+   * - R6
+     - The weight memory turned by 90 degrees put its pins toward the die edge, laid its Metal4 supply
+       straps parallel to Metal5, and took 457 um of the 570 um band.
+     - serious
+     - ``u_weights`` is placed unrotated against the east edge at mid-height with its pins facing south.
+     - the floorplan stage with the power-grid check, and the floorplan check (orientation, pin sides)
+   * - R7
+     - With writes landing two or three cycles after the read, at eight tones slot 7's add and the next
+       frame's slot 0 first-shot write reached port B in the same cycle.
+     - serious
+     - Every point is written exactly 5 cycles after its slot, first shot included.
+     - ``random`` runs at ``tone_count = TONES`` with back-to-back 2-point windows and bank swaps, and
+       the averager's port assertions
+   * - R8
+     - The die counted the halos outside the die, so utilization would come out near 51.6%.
+     - moderate
+     - Halos count as their union clipped to the die.
+     - the floorplan check on the first floorplan
+   * - R9
+     - The quarter-wave table was not defined: with ``sin(2 pi k / 256)`` and a mirrored index, index 127
+       read entry 0 instead of 13, and index 64 had no entry.
+     - minor
+     - Half-step samples ``sin(2 pi (k + 1/2) / 256)``; the specification lists all 64 values.
+     - ``table``: all 256 phase indices against the model
+   * - R10
+     - 2-point windows start every 139 ns, 7 ring cycles, so a copy taken at a window start could hold
+       half of a new 24-bit increment.
+     - minor
+     - A register reaches the core only when its frame's last word has arrived.
+     - ``config``: an increment rewritten during back-to-back windows
+   * - R11
+     - Register fields could hold illegal values: a length of 65 mapped point 64 onto the next tone's
+       point 0, zero shots never completed a bank, and the plan gave two rules for when the length changes.
+     - minor
+     - Clamping as the interface description states, legal reset values, window length only at a bank
+       start.
+     - ``illegal``: 0, 1, 65 and 127 points, 0 shots, tone counts 0 and ``TONES + 1``
+   * - R12
+     - A core reset asserted near an edge during a weight write could change the macro's control pins
+       inside its setup and hold window.
+     - minor
+     - The wrappers drive MEN, WEN and REN from flip-flops whose reset is synchronous.
+     - the wrappers' structure, and a core reset during a weight load in ``resets``
+   * - R13
+     - About 260 macro inputs need 0.7 to 0.9 ns more hold at the slow corner, up to 8,500 um2 of delay
+       cells that were not in the cell estimate.
+     - minor
+     - Counted in the estimate.
+     - hold at the slow and fast corners after the clock tree
+   * - R14
+     - 32 of 40 VDD straps of the 2-port memory are 47 um stubs at the pin edge, so a fixed-pitch Metal5
+       grid reaches them only by chance.
+     - minor
+     - A VDD and VSS pair of Metal5 straps at a fixed offset from each memory's pin edge, placed by query.
+     - the power-grid check and the IR-drop figure
+   * - S1
+     - After a live window-length change the host could not tell whether the next bank was 384 or 12
+       words long, since the drain carried no header, last flag or length. A dropped bank moved the
+       change again.
+     - serious
+     - Each bank's frame starts with a header word holding the bank sequence number, shots, window
+       length and tone count. The header takes one FIFO credit and is counted in the smallest shot count.
+     - ``config`` (window length 64, 2, 64), with the host side of the bench finding the frames from the
+       headers alone
+   * - S2
+     - A ring reset alone could write garbage or stale entries into the running core: an asynchronously
+       crossed reset cleared the read pointer mid-pop, and a synchronized one let the cleared write
+       pointer arrive one cycle before the flush.
+     - serious
+     - The flush request is synchronized into the surviving domain and held until acknowledged, accesses
+       there stop first, and the pointers cross through two more stages than the flush request.
+     - ``resets``; the race itself does not show in zero-delay simulation, so the crossing structure is
+       held by the sign-off crossing check
+   * - S3
+     - At eight tones during back-to-back windows a weight write at the head of the FIFO waited for a free
+       slot forever, and every register write behind it, including a lower ``tone_count``, never arrived.
+     - serious
+     - Weight writes leave the FIFO into a weight queue of their own and are dropped and counted when it
+       is full, so register writes always proceed.
+     - ``weights``: a weight write followed by a threshold and a ``tone_count`` write at the highest tone
+       count
