@@ -1,0 +1,38 @@
+# Synthesis of the readout block at the slow corner, run by gatesyn
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set memory_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set_thread_count $::env(THREADS)
+
+# libraries: cells first for the units, macros last
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macros {
+    read_liberty $memory_views/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# Wires come from the technology LEF. Without it the library's wire-load model applies, which doubles a large IHP block.
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+    read_lef $memory_views/lef/$macro.lef
+}
+
+# cells the kit's flow avoids, and the obsolete scan flop
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+# Scan flops are swapped in by the layout flow; mapped here they would carry logic on their scan pins.
+set_dont_use {sg13g2_sdfrbp_* sg13g2_sdfrbpq_*}
+
+# Registers keep their names and stored values, and equal registers stay apart. The RTL clones the ADC and strobe registers to limit fanout, and the sign-off check pairs registers with the RTL by name.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+read_rtl -top readout -parameter TONES=$::env(TONES) {*}$::env(RTL)
+link_design readout
+read_sdc -read_dir /opt/signoff $::env(SDC)
+
+synthesize -stages $::env(STAGES)
+report_results
+report_cell_usage -flat
+write_netlist -flat $::env(NETLIST)
