@@ -1,0 +1,178 @@
+# Floorplan of the readout block
+
+source flow/settings.tcl
+source flow/scan.tcl
+
+# design
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+    read_lef $memory_views/lef/$macro.lef
+}
+source flow/libraries.tcl
+read_verilog $netlist
+link_design readout
+read_sdc $constraints
+
+# The flops become scan flops first, so that the die is sized on the cells that are placed.
+replace_scan_flops
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+# standard cell area
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+# memories, found by macro and instance name
+proc memory {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} { error "floorplan: [llength $found] memories match $pattern" }
+    return [lindex $found 0]
+}
+
+# Bank 0 sits on the south edge and bank 1 on the north edge, both flush east with their pins facing the middle band. The weights sit against the east edge at mid-height with their pins facing south to the kernel. Each entry is instance, orientation and lower-left corner in um.
+proc memory_plan {width height} {
+    global macro_halo row_height dbu
+    set bank [memory u_sum_i0*]
+    set bank_width [expr {[[$bank getMaster] getWidth] / double($dbu)}]
+    set bank_height [expr {[[$bank getMaster] getHeight] / double($dbu)}]
+    set weights [memory u_weights*]
+    set weights_width [expr {[[$weights getMaster] getWidth] / double($dbu)}]
+    set weights_height [expr {[[$weights getMaster] getHeight] / double($dbu)}]
+    set east [expr {$width - $bank_width}]
+    set west [expr {$width - 2 * $bank_width - $macro_halo}]
+    set north [expr {$height - $bank_height}]
+    set middle [expr {round(($height - $weights_height) / 2 / $row_height) * $row_height}]
+    return [list \
+        [list [memory u_sum_i0*] MX $west 0.0] \
+        [list [memory u_sum_q0*] MX $east 0.0] \
+        [list [memory u_sum_i1*] R0 $west $north] \
+        [list [memory u_sum_q1*] R0 $east $north] \
+        [list $weights R0 [expr {$width - $weights_width}] $middle]]
+}
+
+# Area of the memories with their halos, as a union clipped to the die.
+proc keepout_area {plan width height} {
+    global macro_halo dbu
+    set boxes {}
+    foreach entry $plan {
+        lassign $entry inst orientation x y
+        set master [$inst getMaster]
+        lappend boxes [list [expr {max(0.0, $x - $macro_halo)}] [expr {max(0.0, $y - $macro_halo)}] \
+            [expr {min($width, $x + [$master getWidth] / double($dbu) + $macro_halo)}] \
+            [expr {min($height, $y + [$master getHeight] / double($dbu) + $macro_halo)}]]
+    }
+    set xs [lsort -real -unique [concat {*}[lmap box $boxes { list [lindex $box 0] [lindex $box 2] }]]]
+    set ys [lsort -real -unique [concat {*}[lmap box $boxes { list [lindex $box 1] [lindex $box 3] }]]]
+    set area 0.0
+    foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+        foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+            foreach box $boxes {
+                lassign $box left bottom right top
+                if {$x0 >= $left && $x1 <= $right && $y0 >= $bottom && $y1 <= $top} {
+                    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+                    break
+                }
+            }
+        }
+    }
+    return $area
+}
+
+# The die is a 1.5:1 rectangle, long side east-west, whose area outside the keep-outs the cells fill to the target.
+# It never shrinks below the memories' own plan, with a column of 100 um west of the banks for the ring and scan pins.
+set bank [[memory u_sum_i0*] getMaster]
+set weights [[memory u_weights*] getMaster]
+set least_width [expr {(2 * [$bank getWidth]) / $dbu + $macro_halo + 100.0}]
+set least_height [expr {(2 * [$bank getHeight] + [$weights getHeight] + $macro_halo * $dbu * 6) / $dbu}]
+set free_area [expr {$cell_area / $utilization}]
+set keepout 0.0
+for {set step 0} {$step < 10} {incr step} {
+    set height [expr {max(sqrt(($free_area + $keepout) / $aspect_ratio), $least_height, $least_width / $aspect_ratio)}]
+    set width [expr {$aspect_ratio * $height}]
+    set keepout [keepout_area [memory_plan $width $height] $width $height]
+}
+set height [expr {ceil($height / $row_height) * $row_height}]
+set width [expr {ceil($width / $site_width) * $site_width}]
+set keepout [keepout_area [memory_plan $width $height] $width $height]
+puts [format "floorplan: die %.2f x %.2f um, cells %.0f um2, keep-outs %.0f um2, utilization %.1f%%" \
+    $width $height $cell_area $keepout [expr {100.0 * $cell_area / ($width * $height - $keepout)}]]
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site CoreSite
+
+# memories
+foreach entry [memory_plan $width $height] {
+    lassign $entry inst orientation x y
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+
+# Every memory lies inside the die, on the manufacturing grid, clear of the others' halos.
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set placed {}
+foreach entry [memory_plan $width $height] {
+    set inst [lindex $entry 0]
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach value $corners {
+        if {$value % $grid} { error "floorplan: [$inst getName] is off the manufacturing grid" }
+    }
+    if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > round($width * $dbu) || [$box yMax] > round($height * $dbu)} {
+        error "floorplan: [$inst getName] lies outside the die"
+    }
+    foreach other $placed {
+        lassign $other name left bottom right top
+        set gap [expr {round($macro_halo * $dbu)}]
+        if {[$box xMin] < $right + $gap && [$box xMax] > $left - $gap && [$box yMin] < $top + $gap && [$box yMax] > $bottom - $gap} {
+            error "floorplan: [$inst getName] lies within the halo of $name"
+        }
+    }
+    lappend placed [list [$inst getName] {*}$corners]
+    $inst setPlacementStatus FIRM
+}
+
+# rows clear of the memories and their halos
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# tracks
+foreach layer $track_layers {
+    make_tracks $layer -x_offset 0.0 -x_pitch $track_pitch_x -y_offset 0.0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+
+# ports, by name
+proc ports {args} {
+    set names {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        foreach pattern $args {
+            if {[string match $pattern [$port getName]]} { lappend names [$port getName] }
+        }
+    }
+    return $names
+}
+
+# Pins by side: ADC, clock and reset west at mid-height; results east between bank 0 and the weights, near the kernel; the drain east between the weights and bank 1; the ring north-west beside bank 1; scan south-west beside bank 0.
+set weights_box [[memory u_weights*] getBBox]
+set bank_box [[memory u_sum_i0*] getBBox]
+set bank_west [expr {[$bank_box xMin] / double($dbu) - $macro_halo}]
+set bank_top [expr {[$bank_box yMax] / double($dbu) + $macro_halo}]
+set weights_bottom [expr {[$weights_box yMin] / double($dbu) - $macro_halo}]
+set weights_top [expr {[$weights_box yMax] / double($dbu) + $macro_halo}]
+set middle [expr {$height / 2}]
+set_io_pin_constraint -pin_names [ports clk rst_n adc_*] -region left:[expr {$middle - 120}]-[expr {$middle + 120}]
+set_io_pin_constraint -pin_names [ports res_*] -region right:$bank_top-$weights_bottom
+set_io_pin_constraint -pin_names [ports drain_*] -region right:$weights_top-[expr {$height - $bank_top}]
+set_io_pin_constraint -pin_names [ports ring_*] -region top:$macro_halo-[expr {$bank_west - $macro_halo}]
+set_io_pin_constraint -pin_names [ports scan_*] -region bottom:$macro_halo-[expr {$bank_west - $macro_halo}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+write_db $results/1_floorplan.odb

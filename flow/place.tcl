@@ -1,0 +1,54 @@
+# Placement of the readout block, timed at the slow corner
+
+source flow/settings.tcl
+source flow/scan.tcl
+source flow/libraries.tcl
+read_db $results/2_pdn.odb
+read_sdc $constraints
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers
+dict for {layer adjustment} $routing_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# a buffer at every port
+buffer_ports
+
+# first placement, by which the scan chains are stitched
+global_placement -timing_driven -density $placement_density
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+stitch_scan_chains [expr {round($scan_band_height * $dbu)}]
+global_placement -incremental -timing_driven -density $placement_density
+
+# The scan enable is held by case analysis, so its tree is built on request.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup
+detailed_placement
+check_placement
+
+# every cell on the supplies, the new buffers too
+global_connect
+set unconnected {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { lappend unconnected [$inst getName] }
+    }
+}
+if {[llength $unconnected]} { error "place: [llength $unconnected] cells are off the supplies, such as [lindex $unconnected 0]" }
+
+# Nothing is left untimed: no endpoint without a constraint, no register without a clock.
+with_output_to_variable findings { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
+puts $findings
+if {[string match *Warning* $findings]} { error "place: the constraints leave paths untimed" }
+
+# reports at the slow corner
+estimate_parasitics -placement
+report_checks -corner slow -path_delay max -group_path_count 20 -format end > $results/3_place_ends.rpt
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {fanout cap slew} > $results/3_place_paths.rpt
+report_wns -digits 3
+report_tns -digits 3
+report_design_area
+
+write_db $results/3_place.odb
+write_def $results/3_place.def

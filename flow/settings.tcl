@@ -1,0 +1,51 @@
+# Layout settings of the readout block, by stage
+
+# Views: the standard cells as the flow platform ships them, which are the views that sign-off reads, and the memories from the kit.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set memory_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set constraints constraints/readout_func.sdc
+
+# results
+set results build/flow
+set netlist $results/synth/readout.v
+
+# floorplan
+set utilization 0.56
+set aspect_ratio 1.5
+set macro_halo 20.0
+
+# tracks on the cells' grid, 0.48 um across and 0.42 um up, Metal1 to Metal5
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# power grid
+set rail_width 0.44
+set strap_layer Metal5
+set strap_width 2.2
+set strap_pitch 75.6
+set top_strap_layer TopMetal1
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set macro_strap_offset 12.0
+set macro_strap_spacing 6.0
+
+# scan
+set scan_chains_core 7
+set scan_chains_ring 1
+set scan_band_height 40.0
+
+# placement
+set placement_density 0.62
+
+# Signals stay on Metal2 to Metal5. TopMetal1 carries only the grid, and TopMetal2 belongs to the chip.
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+
+# Global routing keeps room on the crowded low layers and little on the upper ones.
+set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

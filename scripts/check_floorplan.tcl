@@ -1,0 +1,285 @@
+# Floorplan and scan targets of a placed readout block, from its DEF and the layout settings
+
+source flow/settings.tcl
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+    read_lef $memory_views/lef/$macro.lef
+}
+read_def $::env(PLACED_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+set failures 0
+
+proc verdict {name passed text} {
+    global failures
+    puts "[expr {$passed ? "PASS" : "FAIL"}] $name: $text"
+    if {!$passed} { incr failures }
+}
+
+proc microns {value} {
+    global dbu
+    return [expr {$value / double($dbu)}]
+}
+
+set memories {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend memories $inst }
+}
+
+# Utilization: cells over the die less the memories and their halos, the halos as their union clipped to the die. The die is sized for 56% on the netlist with scan flops; placement then adds port buffers, the scan enable tree and repair buffers. The tolerance is 0.5 points below, for rounding the die to whole rows and sites, and 3 points above, for what placement adds.
+set boxes {}
+foreach inst $memories {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {max(0.0, [microns [$box xMin]] - $macro_halo)}] [expr {max(0.0, [microns [$box yMin]] - $macro_halo)}] \
+        [expr {min($width, [microns [$box xMax]] + $macro_halo)}] [expr {min($height, [microns [$box yMax]] + $macro_halo)}]]
+}
+set xs [lsort -real -unique [concat {*}[lmap box $boxes { list [lindex $box 0] [lindex $box 2] }]]]
+set ys [lsort -real -unique [concat {*}[lmap box $boxes { list [lindex $box 1] [lindex $box 3] }]]]
+set keepout 0.0
+foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+    foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+        foreach box $boxes {
+            lassign $box left bottom right top
+            if {$x0 >= $left && $x1 <= $right && $y0 >= $bottom && $y1 <= $top} {
+                set keepout [expr {$keepout + ($x1 - $x0) * ($y1 - $y0)}]
+                break
+            }
+        }
+    }
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match {sg13g2_fill*} [$master getName]] || [string match {sg13g2_decap*} [$master getName]]} continue
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set used [expr {100.0 * $cell_area / ($width * $height - $keepout)}]
+set target [expr {100.0 * $utilization}]
+verdict utilization [expr {$used >= $target - 0.5 && $used <= $target + 3.0}] \
+    [format "%.1f%% of %.0f um2 left by the memories and halos (target %.0f%%, -0.5 to +3 points)" $used [expr {$width * $height - $keepout}] $target]
+
+# outline: 1.5 to 1 within 1%, long side east-west
+verdict aspect [expr {$width > $height && abs($width / $height - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
+    [format "die %.2f x %.2f um, %.3f to 1" $width $height [expr {$width / $height}]]
+
+# Memories: banks on the south and north edges flush east, the weights against the east edge at mid-height; pins facing the middle band.
+set plan {
+    u_sum_i0* MX south
+    u_sum_q0* MX south
+    u_sum_i1* R0 north
+    u_sum_q1* R0 north
+    u_weights* R0 east
+}
+foreach {pattern orientation edge} $plan {
+    set found [lmap inst $memories { expr {[string match $pattern [$inst getName]] ? $inst : [continue]} }]
+    if {[llength $found] != 1} {
+        verdict memory/$pattern 0 "[llength $found] memories match"
+        continue
+    }
+    set inst [lindex $found 0]
+    set box [$inst getBBox]
+    set on_edge [dict get {south 0 north 0 east 0} $edge]
+    switch $edge {
+        south { set on_edge [expr {[$box yMin] == [$die yMin]}] }
+        north { set on_edge [expr {[$box yMax] == [$die yMax]}] }
+        east {
+            set middle [expr {([$box yMin] + [$box yMax]) / 2.0 - ([$die yMin] + [$die yMax]) / 2.0}]
+            set on_edge [expr {[$box xMax] == [$die xMax] && abs([microns $middle]) <= 0.05 * $height}]
+        }
+    }
+    verdict memory/[$inst getName] [expr {[$inst getOrient] eq $orientation && $on_edge}] \
+        "[$inst getOrient] at [microns [$box xMin]] [microns [$box yMin]], wanted $orientation on the $edge edge"
+}
+set flush 0
+foreach inst $memories {
+    if {[[$inst getBBox] xMax] == [$die xMax]} { incr flush }
+}
+verdict memory/east [expr {$flush == 3}] "$flush memories flush with the east edge, wanted 3"
+
+# keep-outs: no cell within a halo, no memory on another
+set intruders {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach memory $memories {
+        if {$memory eq $inst} continue
+        set halo [expr {[[$inst getMaster] isBlock] ? 0 : round($macro_halo * $dbu)}]
+        set keep [$memory getBBox]
+        if {[$box xMin] < [$keep xMax] + $halo && [$box xMax] > [$keep xMin] - $halo && [$box yMin] < [$keep yMax] + $halo && [$box yMax] > [$keep yMin] - $halo} {
+            lappend intruders [$inst getName]
+        }
+    }
+}
+verdict keepouts [expr {![llength $intruders]}] "[llength $intruders] cells within a memory or its ${macro_halo} um halo [lrange $intruders 0 4]"
+
+# pin sides
+set sides {
+    clk west rst_n west adc_* west
+    res_* east drain_* east
+    ring_* north
+    scan_* south
+}
+set misplaced {}
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    set name [$port getName]
+    set box [$port getBBox]
+    if {[$box xMin] == [$die xMin]} {
+        set side west
+    } elseif {[$box xMax] == [$die xMax]} {
+        set side east
+    } elseif {[$box yMax] == [$die yMax]} {
+        set side north
+    } elseif {[$box yMin] == [$die yMin]} {
+        set side south
+    } else {
+        set side inside
+    }
+    foreach {pattern wanted} $sides {
+        if {[string match $pattern $name]} break
+    }
+    if {$side ne $wanted} { lappend misplaced "$name ($side)" }
+}
+verdict pins [expr {![llength $misplaced]}] "[llength $misplaced] pins off their side [lrange $misplaced 0 4]"
+
+# Routing layers: the settings and every signal pin and wire stay on Metal5 and below; supplies reach TopMetal1 and no higher.
+set layers [[ord::get_db_tech] getLayers]
+set routing_order [lmap layer $layers { expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]} }]
+set top_allowed [lsearch $routing_order $top_signal_layer]
+set settings_top [lsearch $routing_order [lindex [split $signal_layers -] end]]
+set high {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia] && [lsearch $routing_order [[$box getTechLayer] getName]] > [lsearch $routing_order $top_strap_layer]} {
+                    lappend high "[$net getName] on [[$box getTechLayer] getName]"
+                }
+            }
+        }
+        continue
+    }
+    foreach port [$net getBTerms] {
+        foreach pin [$port getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[lsearch $routing_order [[$box getTechLayer] getName]] > $top_allowed} { lappend high "[$port getName] on [[$box getTechLayer] getName]" }
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach layer [lrange $routing_order [expr {$top_allowed + 1}] end] {
+            if {[$wire getLength] > 0 && [llength [$wire getShapes]] && [lsearch [lmap shape [$wire getShapes] { [$shape getTechLayer] getName }] $layer] >= 0} {
+                lappend high "[$net getName] on $layer"
+            }
+        }
+    }
+}
+verdict layers [expr {$settings_top <= $top_allowed && $top_allowed == [lsearch $routing_order Metal5] && ![llength $high]}] \
+    "signals on $signal_layers, [llength $high] shapes above their layers [lrange $high 0 4]"
+
+# Scan chains: eight, each from scan_in to scan_out through scan flops only, every flop in one chain, chains of one clock within a few flops of each other, and none ending on a synchronizer's first stage.
+# The driver of a net, through buffers, inverter pairs and delay cells.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                return [driver_of [[lindex [lmap pin [$inst getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0] getNet]]
+            }
+            return $iterm
+        }
+    }
+    if {[llength [$net getBTerms]]} { return [lindex [$net getBTerms] 0] }
+    return ""
+}
+
+# The input pins that a net reaches through buffers and inverters, and "port" for each port.
+proc loads_of {net} {
+    if {$net eq "NULL"} { return {} }
+    set found [lrepeat [llength [$net getBTerms]] port]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$load getMaster] getName]]} {
+            foreach pin [$load getITerms] {
+                if {[$pin isOutputSignal]} { lappend found {*}[loads_of [$pin getNet]] }
+            }
+        } else {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# The clock port that reaches a register, through clock gates.
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        if {[string match *dbBTerm* $driver]} { return [$driver getName] }
+        set cell [$driver getInst]
+        switch -glob [[$cell getMaster] getName] {
+            sg13g2_slgcp* - sg13g2_lgcp* { set net [[$cell findITerm CLK] getNet] }
+            default { return "" }
+        }
+    }
+}
+
+set followers {}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set scan [$inst findITerm SCD]
+    if {$scan eq "NULL"} continue
+    incr scan_flops
+    set net [$scan getNet]
+    if {$net eq "NULL"} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set from [expr {[string match *dbBTerm* $driver] ? [$driver getName] : [[$driver getInst] getName]}]
+    dict lappend followers $from $inst
+}
+
+set lengths {}
+set chained 0
+set broken {}
+for {set chain 0} {$chain < $scan_chains_core + $scan_chains_ring} {incr chain} {
+    set current "scan_in\[$chain\]"
+    set length 0
+    set clocks {}
+    set last ""
+    while {[dict exists $followers $current] && [llength [dict get $followers $current]] == 1} {
+        set last [lindex [dict get $followers $current] 0]
+        dict set clocks [clock_port $last] 1
+        set current [$last getName]
+        incr length
+        if {$length > $scan_flops} break
+    }
+    incr chained $length
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    set ends [expr {$last ne "" && [driver_of [$out getNet]] ne "" && [[driver_of [$out getNet]] getInst] eq $last}]
+    set wanted [expr {$chain < $scan_chains_core ? "clk" : "ring_clk"}]
+    if {!$ends || [dict keys $clocks] ne $wanted} { lappend broken "chain $chain ($length flops, clocks [dict keys $clocks], ends at scan_out: $ends)" }
+    if {$last ne ""} {
+        set functional [lsearch -all -inline -not [loads_of [[$last findITerm Q] getNet]] port]
+        if {[llength $functional] == 1 && [[[lindex $functional 0] getMTerm] getName] eq "D"} {
+            lappend broken "chain $chain ends on [$last getName], a synchronizer stage"
+        }
+    }
+    lappend lengths $length
+}
+set core_lengths [lrange $lengths 0 [expr {$scan_chains_core - 1}]]
+set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+verdict scan [expr {![llength $broken] && $chained == $scan_flops && $spread <= 4}] \
+    "chains of $lengths flops, $chained of $scan_flops scan flops chained, clk chains within $spread flops [lrange $broken 0 3]"
+
+if {$failures} {
+    puts "$failures checks failed"
+    exit 1
+}
+puts "all checks passed"
