@@ -346,7 +346,13 @@ crossing pointers pass through two more synchronizer stages than the flush reque
 side never compares a cleared pointer with an old one. Until both sides are out of reset and the
 flush is acknowledged, the ring node passes frames on but discards and counts writes addressed to the
 block, so no write is queued during a reset and applied later. An entry accepted before the reset
-began and not yet taken by the core is lost.
+began and not yet taken by the core is lost, and so is a write that was served at its header when the
+flush began before its last word. Entries that the core takes in the 2 or 3 core cycles before it sees
+a ring reset are applied. Writes are discarded for at most 13 ``ring_clk`` cycles after ``ring_rst_n``
+rises and at most 9 after ``rst_n`` rises.
+
+After a ring reset alone the read-back copies keep their values, so they still show the settings the
+core runs with, except for an entry lost in the flush.
 
 Test modes
 ----------
