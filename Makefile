@@ -6,7 +6,7 @@ TONES ?= 6
 RESULTS := build/flow
 SDC := constraints/readout_func.sdc
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SETTINGS := flow/settings.tcl flow/libraries.tcl
+SETTINGS := flow/settings.tcl flow/timing.tcl
 
 include tools/tools.mk
 

@@ -9,10 +9,10 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros {
     read_lef $memory_views/lef/$macro.lef
 }
-source flow/libraries.tcl
+source flow/timing.tcl
 read_verilog $netlist
 link_design readout
-read_sdc $constraints
+read_constraints
 
 # The flops become scan flops first, so that the die is sized on the cells that are placed.
 replace_scan_flops

@@ -2,9 +2,9 @@
 
 source flow/settings.tcl
 source flow/scan.tcl
-source flow/libraries.tcl
+source flow/timing.tcl
 read_db $results/2_pdn.odb
-read_sdc $constraints
+read_constraints
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 dict for {layer adjustment} $routing_adjustment {
