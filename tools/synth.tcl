@@ -5,7 +5,7 @@ set memory_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 set_thread_count $::env(THREADS)
 
-# libraries: cells first for the units, macros last
+# libraries, cells first for the units and macros last
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
     read_liberty $memory_views/lib/${macro}_slow_1p08V_125C.lib
@@ -20,7 +20,7 @@ foreach macro $macros {
 
 # cells the kit's flow avoids, and the obsolete scan flop
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
-# Scan flops are swapped in by the layout flow; mapped here they would carry logic on their scan pins.
+# The layout flow swaps the scan flops in. Mapped here, they would carry logic on their scan pins.
 set_dont_use {sg13g2_sdfrbp_* sg13g2_sdfrbpq_*}
 
 # Registers keep their names and stored values, and equal registers stay apart. The RTL clones the ADC and strobe registers to limit fanout, and the sign-off check pairs registers with the RTL by name.

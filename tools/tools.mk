@@ -1,4 +1,4 @@
-# Tools of the flow: gatesyn synthesizes, laypnr runs the layout scripts (OpenROAD's commands), eqcheck proves
+# Tools of the flow. gatesyn synthesizes, laypnr runs the layout scripts with OpenROAD's commands, eqcheck proves
 # equivalence and poppy simulates.
 
 SYNTHESIS := gatesyn
