@@ -1,4 +1,4 @@
-# Readout block: synthesis, layout through placement, checks
+# Readout block, from synthesis through placement, and its checks
 
 PYTHON ?= python3
 THREADS ?= 8

@@ -15,9 +15,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 set_max_fanout 8 [current_design]
 
-# Scan shift and the reset bypass are held off: this is the mode the chip runs in.
+# Scan shift is held off, as in the chip's own operation.
 set_case_analysis 0 [get_ports scan_en]
-# Same reason as scan_en: the reset synchronizers are in use.
+# The reset bypass is held off too, so the reset synchronizers are in use.
 set_case_analysis 0 [get_ports scan_mode]
 
 # drivers and loads
@@ -29,24 +29,24 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# west: ADC bus and window strobe
+# west, ADC bus and window strobe
 set adc [get_ports {adc_i[*] adc_q[*] adc_valid adc_window}]
 set_input_delay {*}$core -max 3.5 $adc
 set_input_delay {*}$core -min 0.0 $adc
 
-# east: result bus to the feedback controller
+# east, result bus to the feedback controller
 set result [get_ports {res_valid res_tone[*] res_state res_integral[*]}]
 set_output_delay {*}$core -max 3.9 $result
 set_output_delay {*}$core -min 0.0 $result
 
-# east: trace drain to the host link
+# east, trace drain to the host link
 set_input_delay {*}$core -max 4.35 [get_ports drain_ready]
 set_input_delay {*}$core -min 0.0 [get_ports drain_ready]
 set drain [get_ports {drain_valid drain_data[*]}]
 set_output_delay {*}$core -max 4.35 $drain
 set_output_delay {*}$core -min 0.0 $drain
 
-# north: register ring
+# north, register ring
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$ring -max 10.0 $ring_inputs
 set_input_delay {*}$ring -min 0.0 $ring_inputs
@@ -54,7 +54,7 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring -max 10.0 $ring_outputs
 set_output_delay {*}$ring -min 0.0 $ring_outputs
 
-# south: scan chains 0 to 6 on clk, chain 7 on ring_clk
+# south, scan chains 0 to 6 on clk and chain 7 on ring_clk
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -max 4.35 $core_scan_in
@@ -67,21 +67,21 @@ set_output_delay {*}$ring -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
-# The core reset is asserted asynchronously and released through its synchronizer; its assertion is bounded by one core period.
+# The core reset is asserted asynchronously and released through its synchronizer. One core period bounds its assertion.
 set_max_delay -ignore_clock_latency 8.70 -from [get_ports rst_n]
-# Same reset: its first synchronizer stage has no hold relation to the pin.
+# The same reset has no hold relation to the pin at its synchronizer.
 set_false_path -hold -from [get_ports rst_n]
-# The ring reset is asserted asynchronously and released through its synchronizer; its assertion is bounded by one core period.
+# The ring reset is asserted asynchronously and released through its synchronizer. One core period bounds its assertion.
 set_max_delay -ignore_clock_latency 8.70 -from [get_ports ring_rst_n]
-# Same reset: its first synchronizer stage has no hold relation to the pin.
+# The same reset has no hold relation to the pin at its synchronizer.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # clock crossings
 # Ring to core crosses only into synchronizers and words that they qualify. One core period keeps the bits of a Gray pointer within one code.
 set_max_delay -ignore_clock_latency 8.70 -from [get_clocks ring_clk] -to [get_clocks clk]
-# Same crossing: the two clocks have no phase relation, so there is no hold check.
+# Same crossing. The two clocks have no phase relation, so no hold check applies.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Core to ring, the same scheme and bound.
 set_max_delay -ignore_clock_latency 8.70 -from [get_clocks clk] -to [get_clocks ring_clk]
-# Same crossing: the two clocks have no phase relation, so there is no hold check.
+# Same crossing. The two clocks have no phase relation, so no hold check applies.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

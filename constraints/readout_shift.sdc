@@ -15,7 +15,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 set_max_fanout 8 [current_design]
 
-# Every scan flop takes its scan input and every clock gate is open: this mode shifts the chains.
+# Every scan flop takes its scan input and every clock gate is open, so the chains shift.
 set_case_analysis 1 [get_ports scan_en]
 # The reset synchronizers are bypassed, so the tester holds every register's reset from the pin.
 set_case_analysis 1 [get_ports scan_mode]
@@ -29,7 +29,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# south: scan chains 0 to 6 on clk, chain 7 on ring_clk
+# south, scan chains 0 to 6 on clk and chain 7 on ring_clk
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -max 16.0 $core_scan_in
@@ -41,24 +41,24 @@ set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring -max 16.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[7]}]
 
-# west: ADC bus and window strobe
+# west, ADC bus and window strobe
 set adc [get_ports {adc_i[*] adc_q[*] adc_valid adc_window}]
 set_input_delay {*}$core -max 3.5 $adc
 set_input_delay {*}$core -min 0.0 $adc
 
-# east: result bus to the feedback controller
+# east, result bus to the feedback controller
 set result [get_ports {res_valid res_tone[*] res_state res_integral[*]}]
 set_output_delay {*}$core -max 3.9 $result
 set_output_delay {*}$core -min 0.0 $result
 
-# east: trace drain to the host link
+# east, trace drain to the host link
 set_input_delay {*}$core -max 4.35 [get_ports drain_ready]
 set_input_delay {*}$core -min 0.0 [get_ports drain_ready]
 set drain [get_ports {drain_valid drain_data[*]}]
 set_output_delay {*}$core -max 4.35 $drain
 set_output_delay {*}$core -min 0.0 $drain
 
-# north: register ring
+# north, register ring
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$ring -max 10.0 $ring_inputs
 set_input_delay {*}$ring -min 0.0 $ring_inputs
@@ -67,21 +67,21 @@ set_output_delay {*}$ring -max 10.0 $ring_outputs
 set_output_delay {*}$ring -min 0.0 $ring_outputs
 
 # resets
-# The core reset reaches every register through the bypass during shift; half a shift cycle bounds its assertion.
+# The core reset reaches every register through the bypass during shift. Half a shift cycle bounds its assertion.
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports rst_n]
-# Same reset: the tester holds it through shift, so it has no hold relation to a clock.
+# The tester holds the same reset through shift, so it has no hold relation to a clock.
 set_false_path -hold -from [get_ports rst_n]
-# The ring reset reaches the ring registers through the bypass during shift; half a shift cycle bounds its assertion.
+# The ring reset reaches the ring registers through the bypass during shift. Half a shift cycle bounds its assertion.
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports ring_rst_n]
-# Same reset: the tester holds it through shift, so it has no hold relation to a clock.
+# The tester holds the same reset through shift, so it has no hold relation to a clock.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # clock crossings
 # Ring to core crosses only into synchronizers and words that they qualify, and the two tester clocks are not aligned. The functional bound of one core period holds here too.
 set_max_delay -ignore_clock_latency 8.70 -from [get_clocks ring_clk] -to [get_clocks clk]
-# Same crossing: the two clocks have no phase relation, so there is no hold check.
+# Same crossing. The two clocks have no phase relation, so no hold check applies.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Core to ring, the same scheme and bound.
 set_max_delay -ignore_clock_latency 8.70 -from [get_clocks clk] -to [get_clocks ring_clk]
-# Same crossing: the two clocks have no phase relation, so there is no hold check.
+# Same crossing. The two clocks have no phase relation, so no hold check applies.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -160,7 +160,7 @@ proc ports {args} {
     return $names
 }
 
-# Pins by side: ADC, clock and reset west at mid-height; results east between bank 0 and the weights, near the kernel; the drain east between the weights and bank 1; the ring north-west beside bank 1; scan south-west beside bank 0.
+# Pins by side. The ADC, clock and reset pins are west at mid-height, the results east between bank 0 and the weights near the kernel, and the drain east between the weights and bank 1. The ring pins are north-west beside bank 1 and the scan pins south-west beside bank 0.
 set weights_box [[memory u_weights*] getBBox]
 set bank_box [[memory u_sum_i0*] getBBox]
 set bank_west [expr {[$bank_box xMin] / double($dbu) - $macro_halo}]

@@ -37,7 +37,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {[llength $unconnected]} { error "place: [llength $unconnected] cells are off the supplies, such as [lindex $unconnected 0]" }
 
-# Nothing is left untimed: no endpoint without a constraint, no register without a clock.
+# Every endpoint has a constraint and every register a clock.
 with_output_to_variable findings { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
 puts $findings
 if {[string match *Warning* $findings]} { error "place: the constraints leave paths untimed" }

@@ -1,4 +1,4 @@
-# Scan insertion on the database: flops become scan flops, then chains are stitched by place
+# Scan insertion on the database
 
 set scan_twins {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
@@ -170,7 +170,7 @@ proc remove_unread {net} {
     }
 }
 
-# The chain's scan input; the netlist may leave the unread port without a net.
+# The chain's scan input. The netlist may leave the unread port without a net.
 proc scan_input {chain} {
     set block [ord::get_db_block]
     set port [$block findBTerm "scan_in\[$chain\]"]

@@ -1,6 +1,6 @@
 # Layout settings of the readout block, by stage
 
-# Views: the standard cells as the flow platform ships them, which are the views that sign-off reads, and the memories from the kit.
+# The standard cells come as the flow platform ships them, which are the views that sign-off reads. The memories come from the kit.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memory_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}

@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend memories $inst }
 }
 
-# Utilization: cells over the die less the memories and their halos, the halos as their union clipped to the die. The die is sized for 56% on the netlist with scan flops; placement then adds port buffers, the scan enable tree and repair buffers. The tolerance is 0.5 points below, for rounding the die to whole rows and sites, and 3 points above, for what placement adds.
+# Utilization is the cell area over the die less the memories and their halos, with the halos as their union clipped to the die. The die is sized for 56% on the netlist with scan flops, and placement then adds port buffers, the scan enable tree and repair buffers. The tolerance is 0.5 points below, for rounding the die to whole rows and sites, and 3 points above, for what placement adds (2.3 points at six tones).
 set boxes {}
 foreach inst $memories {
     set box [$inst getBBox]
@@ -63,11 +63,11 @@ set target [expr {100.0 * $utilization}]
 verdict utilization [expr {$used >= $target - 0.5 && $used <= $target + 3.0}] \
     [format "%.1f%% of %.0f um2 left by the memories and halos (target %.0f%%, -0.5 to +3 points)" $used [expr {$width * $height - $keepout}] $target]
 
-# outline: 1.5 to 1 within 1%, long side east-west
+# outline of 1.5 to 1 within 1%, long side east-west
 verdict aspect [expr {$width > $height && abs($width / $height - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
     [format "die %.2f x %.2f um, %.3f to 1" $width $height [expr {$width / $height}]]
 
-# Memories: banks on the south and north edges flush east, the weights against the east edge at mid-height; pins facing the middle band.
+# The banks sit on the south and north edges flush east, and the weights against the east edge at mid-height, all with their pins facing the middle band.
 set plan {
     u_sum_i0* MX south
     u_sum_q0* MX south
@@ -101,7 +101,7 @@ foreach inst $memories {
 }
 verdict memory/east [expr {$flush == 3}] "$flush memories flush with the east edge, wanted 3"
 
-# keep-outs: no cell within a halo, no memory on another
+# keep-outs, no cell within a halo and no memory on another
 set intruders {}
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -146,7 +146,7 @@ foreach port [$block getBTerms] {
 }
 verdict pins [expr {![llength $misplaced]}] "[llength $misplaced] pins off their side [lrange $misplaced 0 4]"
 
-# Routing layers: the settings and every signal pin and wire stay on Metal5 and below; supplies reach TopMetal1 and no higher.
+# Signals stay on Metal5 and below, in the settings and in every pin and wire, and supplies reach TopMetal1 and no higher.
 set layers [[ord::get_db_tech] getLayers]
 set routing_order [lmap layer $layers { expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]} }]
 set top_allowed [lsearch $routing_order $top_signal_layer]
@@ -182,7 +182,7 @@ foreach net [$block getNets] {
 verdict layers [expr {$settings_top <= $top_allowed && $top_allowed == [lsearch $routing_order Metal5] && ![llength $high]}] \
     "signals on $signal_layers, [llength $high] shapes above their layers [lrange $high 0 4]"
 
-# Scan chains: eight, each from scan_in to scan_out through scan flops only, every flop in one chain, chains of one clock within a few flops of each other, and none ending on a synchronizer's first stage.
+# There are eight scan chains from scan_in to scan_out, every scan flop is on one of them, and the chains of one clock are within a few flops of each other. None ends on a synchronizer stage.
 # The driver of a net, through buffers, inverter pairs and delay cells.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {

@@ -1,4 +1,4 @@
-# Readout block: sign-off configuration of the implementation
+# Readout block, sign-off configuration of the implementation
 
 include = "signoff/readout.limits.toml"
 design = "design.json"
@@ -30,7 +30,7 @@ modes = ["func"]
 input_ns = [0.0, 4.35]
 output_ns = [0.0, 4.35]
 
-# scan shift: the chains get 16 ns of the 40 ns cycle at each end, and the other ports keep their functional budgets
+# In scan shift the chains get 16 ns of the 40 ns cycle at each end, and the other ports keep their functional budgets.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]

@@ -1,4 +1,4 @@
-# Bad input for the floorplan check: the placed design with the weight memory turned by 90 degrees
+# Bad input for the floorplan check, the placed design with the weight memory turned by 90 degrees
 
 source flow/settings.tcl
 read_lef $platform/lef/sg13g2_tech.lef
