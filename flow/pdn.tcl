@@ -42,6 +42,20 @@ foreach inst [$block getInsts] {
 }
 pdngen
 
+# The block's supply pins are its TopMetal1 straps alone. The rails and memory straps that reach the die edge keep no pin there.
+set top_layer [[ord::get_db_tech] findLayer $top_strap_layer]
+foreach net {VDD VSS} {
+    foreach port [[$block findNet $net] getBTerms] {
+        foreach pin [$port getBPins] {
+            set straps [lmap box [$pin getBoxes] { expr {[$box getTechLayer] eq $top_layer ? [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] : [continue]} }]
+            odb::dbBPin_destroy $pin
+            set pin [odb::dbBPin_create $port]
+            foreach strap $straps { odb::dbBox_create $pin $top_layer {*}$strap }
+            $pin setPlacementStatus FIRM
+        }
+    }
+}
+
 # Every supply net is in one piece.
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
