@@ -1,0 +1,1195 @@
+// Self-checking testbench of the readout block
+
+`timescale 1ns / 1ps
+
+module readout_tb;
+  import readout_model_pkg::*;
+
+  localparam real RING_PERIOD_NS = 20.0;
+  localparam real RING_PHASE_NS = 3.3;
+  localparam longint INT_MIN = -64'sd2147483648;
+  localparam longint INT_MAX = 64'sd2147483647;
+
+  // ports
+  logic        clk;
+  logic        rst_n;
+  logic [9:0]  adc_i;
+  logic [9:0]  adc_q;
+  logic        adc_valid;
+  logic        adc_window;
+  logic        res_valid;
+  logic [2:0]  res_tone;
+  logic        res_state;
+  logic [31:0] res_integral;
+  logic        drain_valid;
+  logic [63:0] drain_data;
+  logic        drain_ready;
+  logic        ring_clk;
+  logic        ring_rst_n;
+  logic        ring_in_valid;
+  logic [15:0] ring_in_data;
+  logic        ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  readout dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .adc_i          (adc_i),
+    .adc_q          (adc_q),
+    .adc_valid      (adc_valid),
+    .adc_window     (adc_window),
+    .res_valid      (res_valid),
+    .res_tone       (res_tone),
+    .res_state      (res_state),
+    .res_integral   (res_integral),
+    .drain_valid    (drain_valid),
+    .drain_data     (drain_data),
+    .drain_ready    (drain_ready),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run settings
+  real         period_ns;
+  string       test_name;
+  int          seed;
+  bit [63:0]   random_state;
+  readout_model model;
+  int          tones;
+
+  // time bases
+  longint      cycle;
+  longint      ring_cycle;
+  realtime     core_edge_time;
+  realtime     ring_edge_time;
+  bit          started;
+
+  // sample source
+  typedef enum int {ADC_OFF, ADC_BACK_TO_BACK, ADC_RANDOM, ADC_CONTINUOUS} adc_mode_t;
+  typedef enum int {DATA_RANDOM, DATA_LARGE, DATA_CONSTANT, DATA_SMALL} data_mode_t;
+  adc_mode_t   adc_mode;
+  data_mode_t  data_mode;
+  int          windows_to_start;
+  int          invalid_percent;
+  int          ignored_percent;
+  int          strobe_percent;
+  int          constant_i;
+  int          constant_q;
+  bit          force_strobe;
+  int          guard_delays;
+
+  // host side of the drain
+  typedef enum int {READY_HIGH, READY_RANDOM, READY_BURSTY} ready_mode_t;
+  ready_mode_t ready_mode;
+  int          ready_percent;
+  int          ready_run;
+
+  // ring host
+  typedef struct {
+    bit [15:0] word;
+    bit        timed;
+    longint    earliest;
+    longint    latest;
+    bit        bank_setting;
+  } ring_item_t;
+  ring_item_t  ring_queue[$];
+  bit          ring_presented_bank_setting;
+  longint      bank_write_cycles[$];
+  int          reads_issued;
+  longint      weights[512];
+
+  // background register traffic
+  typedef enum int {TRAFFIC_NONE, TRAFFIC_THRESHOLDS, TRAFFIC_WORKLOAD, TRAFFIC_RANDOM, TRAFFIC_BURST,
+                    TRAFFIC_SHOTS, TRAFFIC_BANKS, TRAFFIC_INCREMENTS} traffic_t;
+  traffic_t    traffic;
+  bit          traffic_busy;
+  int          traffic_tones;
+  int          traffic_length_limit;
+
+  // figures of the workload
+  bit          measure_interval;
+  int          shot_interval_max;
+  int          results_seen;
+  longint      previous_result_cycle;
+  int          previous_result_length;
+
+  // ---------------------------------------------------------------------------------------
+  // random numbers
+
+  function automatic bit [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random32() % 100) < percent;
+  endfunction
+
+  function automatic longint random_threshold();
+    int shape;
+    shape = random_range(0, 7);
+    if (shape == 0)
+      return INT_MIN;
+    if (shape == 1)
+      return INT_MAX;
+    return longint'(int'(random32()) >>> random_range(2, 10));
+  endfunction
+
+  // ---------------------------------------------------------------------------------------
+  // clocks, watchdog
+
+  initial begin
+    clk = 0;
+    ring_clk = 0;
+    rst_n = 0;
+    ring_rst_n = 0;
+    adc_i = 0;
+    adc_q = 0;
+    adc_valid = 0;
+    adc_window = 0;
+    drain_ready = 0;
+    ring_in_valid = 0;
+    ring_in_data = 0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = 0;
+    cycle = 0;
+    ring_cycle = 0;
+    core_edge_time = 0;
+    ring_edge_time = 0;
+    started = 0;
+    adc_mode = ADC_OFF;
+    data_mode = DATA_RANDOM;
+    windows_to_start = 0;
+    invalid_percent = 0;
+    ignored_percent = 0;
+    strobe_percent = 0;
+    constant_i = 0;
+    constant_q = 0;
+    force_strobe = 0;
+    guard_delays = 0;
+    ready_mode = READY_HIGH;
+    ready_percent = 100;
+    ready_run = 0;
+    ring_presented_bank_setting = 0;
+    reads_issued = 0;
+    measure_interval = 0;
+    shot_interval_max = 0;
+    results_seen = 0;
+    previous_result_cycle = 0;
+    previous_result_length = 0;
+    tones = 0;
+    traffic = TRAFFIC_NONE;
+    traffic_busy = 0;
+    traffic_tones = 1;
+    traffic_length_limit = 8;
+    period_ns = 8.7;
+    seed = 1;
+    test_name = "workload";
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
+    random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'h2545F4914F6CDD1D);
+    void'(random32());
+    model = new(0, period_ns);
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk = ~clk;
+      end
+      begin
+        #(RING_PHASE_NS);
+        forever begin
+          ring_clk = 1;
+          #(RING_PERIOD_NS / 2.0);
+          ring_clk = 0;
+          #(RING_PERIOD_NS / 2.0);
+        end
+      end
+      begin
+        #(2.0e6);
+        model.fail("watchdog: the run did not end within 2 ms");
+        $finish;
+      end
+      forever begin
+        if (traffic == TRAFFIC_NONE || !started) begin
+          traffic_busy = 0;
+          @(negedge ring_clk);
+        end else begin
+          traffic_busy = 1;
+          traffic_step();
+        end
+      end
+    join_none
+    run_test();
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // core edge: outputs and inputs to the model
+
+  always @(posedge clk) begin
+    cycle++;
+    core_edge_time = $realtime;
+    if (started) begin
+      model.core_outputs(cycle, res_valid, res_tone, res_state, res_integral, drain_valid, drain_ready, drain_data);
+      model.core_inputs(cycle, int'($signed(adc_i)), int'($signed(adc_q)), adc_valid, adc_window);
+      if ((cycle & 255) == 0)
+        model.housekeeping(cycle);
+      if (model.results_done != results_seen) begin
+        results_seen = model.results_done;
+        if (measure_interval && previous_result_length == 2 && model.last_result_window_length == 2
+            && model.last_result_cycle - previous_result_cycle > shot_interval_max)
+          shot_interval_max = int'(model.last_result_cycle - previous_result_cycle);
+        previous_result_cycle = model.last_result_cycle;
+        previous_result_length = measure_interval ? model.last_result_window_length : 0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // sample source and host ready, driven between edges
+
+  function automatic bit bank_write_near(longint start);
+    foreach (bank_write_cycles[n])
+      if (start >= bank_write_cycles[n] + 1 && start < bank_write_cycles[n] + WRITE_LATENCY_MAX)
+        return 1;
+    if (ring_in_valid && ring_presented_bank_setting && ring_edge_time + RING_PERIOD_NS < core_edge_time + period_ns)
+      return 1;
+    return 0;
+  endfunction
+
+  function automatic int sample_value();
+    case (data_mode)
+      DATA_LARGE: return chance(50) ? random_range(256, 511) : -random_range(256, 512);
+      DATA_SMALL: return random_range(-16, 15);
+      default: return random_range(-512, 511);
+    endcase
+  endfunction
+
+  always @(negedge clk) begin
+    bit strobe;
+    bit valid;
+    strobe = 0;
+    valid = 1;
+    case (adc_mode)
+      ADC_OFF: begin
+        valid = chance(50);
+      end
+      ADC_BACK_TO_BACK: begin
+        if (rst_n && !model.probe_pending && !model.window_open && windows_to_start > 0
+            && cycle + 1 > model.core_release_cycle + RELEASE_DELAY_MAX) begin
+          if (model.next_window_starts_bank() && bank_write_near(cycle + 1))
+            guard_delays++;
+          else begin
+            strobe = 1;
+            windows_to_start--;
+          end
+        end else begin
+          valid = !chance(invalid_percent);
+          strobe = chance(ignored_percent);
+        end
+      end
+      ADC_RANDOM: begin
+        valid = !chance(invalid_percent);
+        strobe = chance(strobe_percent);
+        if (model.next_window_starts_bank() && bank_write_near(cycle + 1))
+          strobe = 0;
+        if (!rst_n || cycle + 1 <= model.core_release_cycle + RELEASE_DELAY_MAX)
+          strobe = 0;
+      end
+      default: begin
+        strobe = 1;
+        if (!model.probe_pending && rst_n)
+          adc_mode = ADC_BACK_TO_BACK;
+      end
+    endcase
+    if (force_strobe) begin
+      strobe = 1;
+      valid = 1;
+      force_strobe = 0;
+    end
+    adc_window = strobe;
+    adc_valid = valid;
+    if (data_mode == DATA_CONSTANT) begin
+      adc_i = 10'(constant_i);
+      adc_q = 10'(constant_q);
+    end else begin
+      adc_i = 10'(sample_value());
+      adc_q = 10'(sample_value());
+    end
+
+    case (ready_mode)
+      READY_HIGH: drain_ready = 1;
+      READY_RANDOM: drain_ready = chance(ready_percent);
+      default: begin
+        if (ready_run == 0) begin
+          drain_ready = !drain_ready;
+          ready_run = drain_ready ? random_range(1, 40) : random_range(1, 120);
+        end
+        ready_run--;
+      end
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // ring host: one word a ring cycle, a timed last word waits for its core cycle
+
+  always @(negedge ring_clk) begin
+    ring_in_valid = 0;
+    ring_presented_bank_setting = 0;
+    if (ring_queue.size() > 0) begin
+      ring_item_t item;
+      bit send;
+      item = ring_queue[0];
+      send = 1;
+      if (item.timed) begin
+        longint predicted;
+        predicted = cycle + longint'($floor(($realtime + RING_PERIOD_NS / 2.0 - core_edge_time) / period_ns));
+        if (predicted < item.earliest)
+          send = 0;
+        else if (predicted > item.latest)
+          model.fail($sformatf("bench: a timed ring write missed cycles %0d to %0d", item.earliest, item.latest));
+      end
+      if (send) begin
+        ring_in_valid = 1;
+        ring_in_data = item.word;
+        ring_presented_bank_setting = item.bank_setting;
+        void'(ring_queue.pop_front());
+      end
+    end
+    if (!ring_in_valid)
+      ring_in_data = 16'(random32());
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    ring_edge_time = $realtime;
+    if (started) begin
+      model.ring_outputs(ring_cycle, ring_out_valid, ring_out_data);
+      model.ring_inputs(ring_cycle, cycle, ring_in_valid, ring_in_data);
+      if (ring_in_valid && ring_presented_bank_setting && ring_rst_n) begin
+        bank_write_cycles.push_back(cycle);
+        while (bank_write_cycles.size() > 8)
+          void'(bank_write_cycles.pop_front());
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // ring transactions
+
+  task automatic ring_send(bit [15:0] header, bit [31:0] value, bit timed, longint earliest, longint latest);
+    ring_item_t item;
+    bit bank_setting;
+    bank_setting = !header[14] && header[13:10] == RING_NODE
+                   && header[9:0] >= ADDR_WINDOW_LENGTH && header[9:0] <= ADDR_TONE_COUNT;
+    item = '{word: header, timed: 0, earliest: 0, latest: 0, bank_setting: 0};
+    ring_queue.push_back(item);
+    item = '{word: value[15:0], timed: 0, earliest: 0, latest: 0, bank_setting: 0};
+    ring_queue.push_back(item);
+    item = '{word: value[31:16], timed: timed, earliest: earliest, latest: latest, bank_setting: bank_setting};
+    ring_queue.push_back(item);
+  endtask
+
+  task automatic ring_write(int address, longint value);
+    ring_send(16'((RING_NODE << 10) | address), 32'(value), 0, 0, 0);
+  endtask
+
+  task automatic ring_write_timed(int address, longint value, longint earliest, longint latest);
+    ring_send(16'((RING_NODE << 10) | address), 32'(value), 1, earliest, latest);
+  endtask
+
+  task automatic ring_read(int address, output longint value);
+    int index;
+    ring_send(16'('h4000 | (RING_NODE << 10) | address), 0, 0, 0, 0);
+    reads_issued++;
+    index = reads_issued;
+    while (model.reads_done < index)
+      @(posedge ring_clk);
+    value = model.read_results.pop_front();
+  endtask
+
+  task automatic ring_drain();
+    while (ring_queue.size() > 0 || !model.ring_idle())
+      @(negedge ring_clk);
+    repeat (2) @(negedge ring_clk);
+  endtask
+
+  // writes have reached the core
+  task automatic settle();
+    ring_drain();
+    repeat (WEIGHT_LANDING_MAX + 8) @(negedge clk);
+  endtask
+
+  function automatic bit [31:0] random_weight();
+    return random32();
+  endfunction
+
+  // every weight of every lane; descending points keep the writes from running in step with the reads
+  task automatic load_weights(bit descending);
+    for (int t = 0; t < tones; t++)
+      for (int n = 0; n < 64; n++) begin
+        int p;
+        p = descending ? 63 - n : n;
+        weights[t * 64 + p] = random_weight();
+        ring_write(ADDR_WEIGHT + t * 64 + p, weights[t * 64 + p]);
+        if (ring_queue.size() > 12)
+          while (ring_queue.size() > 3)
+            @(negedge ring_clk);
+      end
+  endtask
+
+  task automatic write_increments();
+    for (int t = 0; t < tones; t++)
+      ring_write(ADDR_PHASE_INC + t, random32() & 'hFFFFFF);
+  endtask
+
+  task automatic write_thresholds();
+    for (int t = 0; t < tones; t++)
+      ring_write(ADDR_THRESHOLD + t, random_threshold());
+  endtask
+
+  task automatic configure(int tone_count, int window_length, int shots);
+    ring_write(ADDR_TONE_COUNT, tone_count);
+    ring_write(ADDR_WINDOW_LENGTH, window_length);
+    ring_write(ADDR_SHOTS, shots);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // background register traffic: one action, then a gap
+
+  task automatic traffic_step();
+    longint value;
+    int word;
+    case (traffic)
+      TRAFFIC_THRESHOLDS: begin
+        repeat (random_range(40, 120)) @(negedge ring_clk);
+        if (traffic == TRAFFIC_THRESHOLDS)
+          ring_write(ADDR_THRESHOLD + random_range(0, traffic_tones - 1), random_threshold());
+      end
+      TRAFFIC_WORKLOAD: begin
+        case (random_range(0, 9))
+          0, 1, 2, 3, 4: begin
+            word = random_range(0, traffic_tones - 1) * 64 + random_range(0, 1);
+            ring_write(ADDR_WEIGHT + word, random_weight());
+          end
+          5, 6, 7: ring_write(ADDR_THRESHOLD + random_range(0, traffic_tones - 1), random_threshold());
+          default: ring_write(ADDR_PHASE_INC + random_range(0, traffic_tones - 1), random32() & 'hFFFFFF);
+        endcase
+        repeat (random_range(3, 12)) @(negedge ring_clk);
+      end
+      TRAFFIC_RANDOM: begin
+        case (random_range(0, 19))
+          0, 1, 2: ring_write(ADDR_THRESHOLD + random_range(0, 7), random_threshold());
+          3, 4: ring_write(ADDR_PHASE_INC + random_range(0, 7), random32());
+          5: ring_write(ADDR_WINDOW_LENGTH, chance(80) ? random_range(2, traffic_length_limit) : random_range(0, 255));
+          6: ring_write(ADDR_SHOTS, chance(90) ? random_range(1, 4) : random_range(0, 2) << 16);
+          7: ring_write(ADDR_TONE_COUNT, chance(90) ? random_range(1, tones) : random_range(0, 15));
+          8, 9, 10: begin
+            word = random_range(0, tones - 1) * 64 + random_range(0, 63);
+            ring_write(ADDR_WEIGHT + word, random_weight());
+          end
+          11, 12: ring_read(random_range(0, 'h1F), value);
+          13: ring_read(random_range(0, 'h3FF), value);
+          14: ring_send(16'(random32()) & 16'hC3FF | 16'(random_range(2, 15) << 10), random32(), 0, 0, 0);
+          15: ring_send(16'(random32()) | 16'h8000, random32(), 0, 0, 0);
+          16: ring_write(random_range('h013, 'h1FF), random32());
+          default: ;
+        endcase
+        repeat (random_range(0, 25)) @(negedge ring_clk);
+      end
+      TRAFFIC_BURST: begin
+        case (random_range(0, 5))
+          0, 1, 2: begin
+            word = random_range(0, tones - 1) * 64 + random_range(0, 3);
+            ring_write(ADDR_WEIGHT + word, random_weight());
+          end
+          3, 4: ring_write(ADDR_THRESHOLD + random_range(1, tones - 1), random_threshold());
+          default: ring_write(ADDR_PHASE_INC + random_range(0, tones - 1), random32() & 'hFFFFFF);
+        endcase
+        @(negedge ring_clk);
+        while (ring_queue.size() > 6)
+          @(negedge ring_clk);
+      end
+      TRAFFIC_SHOTS: begin
+        longint start;
+        while (!model.window_open && traffic == TRAFFIC_SHOTS)
+          @(negedge clk);
+        if (traffic == TRAFFIC_SHOTS && model.window_open && model.window.window_length == 2) begin
+          start = model.window.first_cycle;
+          if (chance(50))
+            ring_write_timed(ADDR_SHOTS, random_range(1, 3), start + 16, start + 20);
+          else
+            ring_write(ADDR_THRESHOLD + random_range(0, tones - 1), random_threshold());
+          while (ring_queue.size() > 0)
+            @(negedge ring_clk);
+        end
+        repeat (random_range(5, 40)) @(negedge ring_clk);
+      end
+      TRAFFIC_BANKS: begin
+        case (random_range(0, 3))
+          0: ring_write(ADDR_WINDOW_LENGTH, random_range(2, 8));
+          1: ring_write(ADDR_TONE_COUNT, random_range(1, tones));
+          2: ring_write(ADDR_SHOTS, random_range(1, 3));
+          default: ring_write(ADDR_THRESHOLD + random_range(0, tones - 1), random_threshold());
+        endcase
+        repeat (random_range(10, 60)) @(negedge ring_clk);
+      end
+      TRAFFIC_INCREMENTS: begin
+        if (chance(75))
+          ring_write(ADDR_PHASE_INC + 1, random32() & 'hFFFFFF);
+        else
+          ring_write(ADDR_THRESHOLD + 1, random_threshold());
+        @(negedge ring_clk);
+        while (ring_queue.size() > 3)
+          @(negedge ring_clk);
+      end
+      default: @(negedge ring_clk);
+    endcase
+  endtask
+
+  task automatic stop_traffic();
+    traffic = TRAFFIC_NONE;
+    while (traffic_busy)
+      @(negedge ring_clk);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // windows and the end of a run
+
+  task automatic run_windows(int count);
+    windows_to_start = count;
+    adc_mode = ADC_BACK_TO_BACK;
+    while (windows_to_start > 0 || model.window_open)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_window_open();
+    while (!model.window_open)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_drain_idle();
+    int quiet;
+    quiet = 0;
+    while ((model.completed.size() > 0 || model.frame_open || model.result_windows.size() > 0) && quiet < 400) begin
+      @(negedge clk);
+      quiet = (drain_valid && drain_ready) ? 0 : quiet + 1;
+    end
+    repeat (20) @(negedge clk);
+  endtask
+
+  task automatic quiesce();
+    windows_to_start = 0;
+    while (model.window_open)
+      @(negedge clk);
+    adc_mode = ADC_OFF;
+    if (ready_mode != READY_HIGH) begin
+      repeat (200) @(negedge clk);
+      ready_mode = READY_HIGH;
+    end
+    wait_drain_idle();
+    model.drain_settled();
+    ring_drain();
+    repeat (80) @(negedge clk);
+  endtask
+
+  task automatic check_counter(int address, longint expected, string name);
+    longint value;
+    ring_read(address, value);
+    if (value != expected)
+      model.fail($sformatf("%s reads %0d, expected %0d", name, value, expected));
+  endtask
+
+  task automatic check_counters();
+    longint value;
+    check_counter(ADDR_IGNORED_STROBES, model.ignored_strobes, "ignored_strobes");
+    check_counter(ADDR_INVALID_SAMPLES, model.invalid_samples, "invalid_samples");
+    check_counter(ADDR_OVERRUNS, model.overruns, "overruns");
+    if (model.weights_may_drop) begin
+      ring_read(ADDR_WEIGHTS_DROPPED, value);
+      $display("weights_dropped %0d of %0d weight writes", value, model.weight_write_count);
+    end else
+      check_counter(ADDR_WEIGHTS_DROPPED, 0, "weights_dropped");
+    check_counter(ADDR_WRITES_DISCARDED, model.writes_discarded, "writes_discarded");
+  endtask
+
+  task automatic check_settings();
+    longint value;
+    for (int t = 0; t < 8; t++) begin
+      ring_read(ADDR_PHASE_INC + t, value);
+      ring_read(ADDR_THRESHOLD + t, value);
+    end
+    ring_read(ADDR_WINDOW_LENGTH, value);
+    ring_read(ADDR_SHOTS, value);
+    ring_read(ADDR_TONE_COUNT, value);
+    ring_read(ADDR_BLOCK_ID, value);
+  endtask
+
+  task automatic finish_run();
+    quiesce();
+    check_counters();
+    check_settings();
+    ring_drain();
+    $display("run %s: %0d windows, %0d results, %0d frames, %0d banks dropped, %0d bank starts held back",
+             test_name, model.windows_done, model.results_done, model.frames_done, model.dropped_banks, guard_delays);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", model.errors);
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // resets
+
+  task automatic start_block();
+    repeat (8) @(negedge ring_clk);
+    #1;
+    ring_rst_n = 1;
+    model.ring_reset_release(ring_cycle, 0);
+    repeat (2) @(negedge ring_clk);
+    @(posedge clk);
+    #1;
+    rst_n = 1;
+    model.core_reset_release(cycle, ring_cycle, 0);
+    started = 1;
+    repeat (FLUSH_RING_CYCLES + 10) @(negedge ring_clk);
+    read_block_id();
+  endtask
+
+  task automatic read_block_id();
+    longint value;
+    ring_read(ADDR_BLOCK_ID, value);
+    tones = int'(value & 'hFF);
+    if ((value >> 8) != 'h52 || tones < 4 || tones > 8) begin
+      model.fail($sformatf("block_id reads %04h", value));
+      $finish;
+    end
+    model.set_tones(tones);
+    $display("block_id %04h: %0d tone lanes", value, tones);
+  endtask
+
+  // A core reset at a random point of a cycle, then a ring write and window strobes from the
+  // first cycles after the release.
+  task automatic core_reset_pulse(int cycles_low, longint first_write_address, longint first_write_value);
+    @(posedge clk);
+    #(period_ns * (0.15 + 0.7 * real'(random_range(0, 99)) / 100.0));
+    rst_n = 0;
+    model.core_reset_assert(cycle, ring_cycle);
+    repeat (cycles_low) @(posedge clk);
+    stop_traffic();
+    ring_drain();
+    @(posedge ring_clk);
+    ring_write(int'(first_write_address), first_write_value);
+    @(negedge ring_clk);
+    @(posedge clk);
+    #1;
+    rst_n = 1;
+    model.core_reset_release(cycle, ring_cycle, 1);
+    adc_mode = ADC_CONTINUOUS;
+    while (model.probe_pending && model.errors == 0)
+      @(negedge clk);
+    $display("core reset: the first window after the release started %0d cycles after the first edge",
+             model.core_accept_delay);
+  endtask
+
+  task automatic ring_reset_pulse(int cycles_low);
+    @(posedge ring_clk);
+    #(RING_PERIOD_NS * (0.15 + 0.7 * real'(random_range(0, 99)) / 100.0));
+    ring_rst_n = 0;
+    traffic = TRAFFIC_NONE;
+    ring_queue.delete();
+    model.ring_reset_assert(ring_cycle, cycle);
+    repeat (cycles_low) @(posedge ring_clk);
+    stop_traffic();
+    ring_queue.delete();
+
+    // first frame after the release, then pad words until the node shows which word it took first
+    @(posedge ring_clk);
+    ring_write(ADDR_THRESHOLD + 0, 0);
+    @(negedge ring_clk);
+    #1;
+    ring_rst_n = 1;
+    model.ring_reset_release(ring_cycle, 1);
+    force_strobe = 1;
+    while (model.ring_probe_pending && model.errors == 0) begin
+      if (ring_queue.size() == 0)
+        ring_queue.push_back('{word: 16'h0000, timed: 0, earliest: 0, latest: 0, bank_setting: 0});
+      @(posedge ring_clk);
+    end
+    while (ring_queue.size() > 0)
+      @(posedge ring_clk);
+    @(posedge ring_clk);
+    repeat ((3 - model.ring_phase) % 3)
+      ring_queue.push_back('{word: 16'h0000, timed: 0, earliest: 0, latest: 0, bank_setting: 0});
+    $display("ring reset: the node took words from ring edge %0d after the release", model.ring_accept_delay);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // runs
+
+  task automatic run_test();
+    start_block();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "boundary": test_boundary();
+      "resets": test_resets();
+      "backpressure": test_backpressure();
+      "weights": test_weights();
+      "table": test_table();
+      "illegal": test_illegal();
+      "timing": test_timing();
+      default: model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  endtask
+
+  // Six active tones, longer windows and then 2-point windows at one shot a bank, every bank drained.
+  task automatic test_workload();
+    int tone_count;
+    longint overruns;
+    tone_count = tones < 6 ? tones : 6;
+    configure(tone_count, 64, 1);
+    write_increments();
+    write_thresholds();
+    load_weights(0);
+    settle();
+
+    traffic_tones = tone_count;
+    traffic = TRAFFIC_THRESHOLDS;
+    run_windows(4);
+    wait_drain_idle();
+    stop_traffic();
+
+    ring_write(ADDR_WINDOW_LENGTH, 2);
+    settle();
+    traffic = TRAFFIC_WORKLOAD;
+    measure_interval = 1;
+    run_windows(320);
+    stop_traffic();
+    while (model.result_windows.size() > 0)
+      @(negedge clk);
+    measure_interval = 0;
+    quiesce();
+    check_counters();
+    ring_read(ADDR_OVERRUNS, overruns);
+    $display("FIGURE latency_max_cycles %0d", model.latency_max);
+    $display("FIGURE latency_min_cycles %0d", model.latency_min);
+    $display("FIGURE shot_interval_cycles %0d", shot_interval_max);
+    $display("FIGURE overrun_count %0d", overruns);
+  endtask
+
+  // Random configuration, strobes, invalid samples, drain_ready and register traffic.
+  task automatic test_random();
+    configure(random_range(1, tones), random_range(2, 16), random_range(1, 3));
+    write_increments();
+    write_thresholds();
+    load_weights(chance(50));
+    settle();
+    for (int phase = 0; phase < 6; phase++) begin
+      traffic_length_limit = chance(60) ? 8 : 64;
+      data_mode = chance(70) ? DATA_RANDOM : (chance(50) ? DATA_LARGE : DATA_SMALL);
+      invalid_percent = chance(50) ? 0 : random_range(1, 20);
+      ignored_percent = chance(50) ? 0 : random_range(1, 10);
+      strobe_percent = random_range(1, 12);
+      case (random_range(0, 2))
+        0: ready_mode = READY_HIGH;
+        1: begin
+          ready_mode = READY_RANDOM;
+          ready_percent = random_range(20, 90);
+        end
+        default: ready_mode = READY_BURSTY;
+      endcase
+      traffic = TRAFFIC_RANDOM;
+      if (chance(60)) begin
+        windows_to_start = 1000000;
+        adc_mode = ADC_BACK_TO_BACK;
+      end else
+        adc_mode = ADC_RANDOM;
+      repeat (random_range(1500, 3000)) @(negedge clk);
+      stop_traffic();
+      windows_to_start = 0;
+      adc_mode = ADC_BACK_TO_BACK;
+      while (model.window_open)
+        @(negedge clk);
+      adc_mode = ADC_OFF;
+      ring_drain();
+    end
+  endtask
+
+  // Thresholds changed at every window boundary of back-to-back 2-point windows, and window
+  // length 64, 2, 64 at bank starts.
+  task automatic test_boundary();
+    int tone_count;
+    bit flip;
+    tone_count = tones;
+    configure(tone_count, 2, 1);
+    write_increments();
+    write_thresholds();
+    load_weights(0);
+    settle();
+
+    flip = 0;
+    windows_to_start = 64;
+    adc_mode = ADC_BACK_TO_BACK;
+    for (int n = 0; n < 60; n++) begin
+      longint start;
+      wait_window_open();
+      start = model.window.first_cycle;
+      ring_write_timed(ADDR_THRESHOLD + tone_count - 1, flip ? INT_MIN : INT_MAX, start + 16, start + 20);
+      flip = !flip;
+      if (n % 4 == 1)
+        ring_write(ADDR_THRESHOLD + random_range(0, tone_count - 2), random_threshold());
+      while (model.window_open)
+        @(negedge clk);
+    end
+    while (windows_to_start > 0 || model.window_open)
+      @(negedge clk);
+    wait_drain_idle();
+
+    // 64, then 2 with enough shots for the 64-point drain, then 64 again
+    ring_write(ADDR_WINDOW_LENGTH, 64);
+    settle();
+    windows_to_start = 1000000;
+    adc_mode = ADC_BACK_TO_BACK;
+    for (int bank = 0; bank < 5; bank++) begin
+      int length;
+      wait_window_open();
+      length = (bank % 2 == 0) ? 2 : 64;
+      ring_write(ADDR_WINDOW_LENGTH, length);
+      ring_write(ADDR_SHOTS, length == 2 ? (tone_count * 64 + 2 + 15) / 16 : 1);
+      while (model.bank_shot != 0 || model.window_open)
+        @(negedge clk);
+    end
+    windows_to_start = 0;
+    while (model.window_open)
+      @(negedge clk);
+    ring_write(ADDR_WINDOW_LENGTH, 8);
+    ring_write(ADDR_SHOTS, 2);
+    settle();
+  endtask
+
+  // Core reset and ring reset alone, each in the middle of a write burst and of back-to-back windows.
+  task automatic test_resets();
+    configure(tones, 4, 2);
+    write_increments();
+    for (int t = 1; t < tones; t++)
+      ring_write(ADDR_THRESHOLD + t, random_threshold());
+    load_weights(0);
+    settle();
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    windows_to_start = 1000000;
+    adc_mode = ADC_BACK_TO_BACK;
+
+    for (int round = 0; round < 2; round++) begin
+      traffic = TRAFFIC_BURST;
+      repeat (random_range(400, 900)) @(negedge clk);
+      core_reset_pulse(random_range(6, 20), ADDR_WINDOW_LENGTH, 4);
+      ring_write(ADDR_SHOTS, 2);
+      write_increments();
+      for (int t = 1; t < tones; t++)
+        ring_write(ADDR_THRESHOLD + t, random_threshold());
+      repeat (1200) @(negedge clk);
+
+      traffic = TRAFFIC_BURST;
+      repeat (random_range(300, 600)) @(negedge clk);
+      ring_reset_pulse(random_range(3, 8));
+      ring_write(ADDR_THRESHOLD + 1, random_threshold());
+      ring_write(ADDR_PHASE_INC + 1, random32() & 'hFFFFFF);
+      repeat (800) @(negedge clk);
+    end
+  endtask
+
+  // Random drain_ready with every word checked, at tone_count = TONES with 2-point windows and bank swaps.
+  task automatic test_backpressure();
+    configure(tones, 2, 1);
+    write_increments();
+    write_thresholds();
+    load_weights(0);
+    settle();
+    traffic = TRAFFIC_SHOTS;
+    for (int phase = 0; phase < 4; phase++) begin
+      case (phase)
+        0: ready_mode = READY_HIGH;
+        1: begin
+          ready_mode = READY_RANDOM;
+          ready_percent = 50;
+        end
+        2: ready_mode = READY_BURSTY;
+        default: begin
+          ready_mode = READY_RANDOM;
+          ready_percent = 92;
+        end
+      endcase
+      run_windows(120);
+    end
+    stop_traffic();
+    ring_drain();
+    $display("2-point windows at %0d tones: %0d bank starts held back", tones, guard_delays);
+
+    // short windows at random tone counts
+    traffic = TRAFFIC_BANKS;
+    ready_mode = READY_BURSTY;
+    invalid_percent = 5;
+    run_windows(150);
+    stop_traffic();
+    invalid_percent = 0;
+  endtask
+
+  // A full weight load during back-to-back windows, and register writes behind weight writes.
+  task automatic test_weights();
+    configure(tones, 64, 1);
+    write_increments();
+    write_thresholds();
+    load_weights(0);
+    settle();
+
+    windows_to_start = 1000000;
+    adc_mode = ADC_BACK_TO_BACK;
+    wait_window_open();
+    load_weights(1);
+    ring_drain();
+    repeat (2) begin
+      while (!model.window_open)
+        @(negedge clk);
+      while (model.window_open)
+        @(negedge clk);
+    end
+    windows_to_start = 0;
+    while (model.window_open)
+      @(negedge clk);
+    wait_drain_idle();
+
+    // weight writes, then a threshold and a tone count behind them
+    ring_write(ADDR_WINDOW_LENGTH, 4);
+    ring_write(ADDR_SHOTS, 4);
+    settle();
+    windows_to_start = 1000000;
+    adc_mode = ADC_BACK_TO_BACK;
+    repeat (3) begin
+      repeat (random_range(100, 200)) @(negedge clk);
+      for (int n = 0; n < 8; n++) begin
+        int word;
+        word = random_range(0, tones - 1) * 64 + random_range(0, 3);
+        if (tones <= 6)
+          weights[word] = random_weight();
+        ring_write(ADDR_WEIGHT + word, weights[word]);
+      end
+      ring_write(ADDR_THRESHOLD + random_range(0, tones - 1), random_threshold());
+      ring_write(ADDR_TONE_COUNT, random_range(tones - 1, tones));
+      ring_drain();
+      repeat (300) @(negedge clk);
+    end
+  endtask
+
+  // All 256 phase indices on every lane, and saturation of points and integrals.
+  task automatic test_table();
+    configure(tones, 64, 1);
+    for (int t = 0; t < tones; t++) begin
+      ring_write(ADDR_PHASE_INC + t, (2 * t + 1) << 16);
+      ring_write(ADDR_THRESHOLD + t, 0);
+    end
+    load_weights(0);
+    settle();
+    data_mode = DATA_LARGE;
+    run_windows(1);
+
+    for (int t = 0; t < tones; t++)
+      ring_write(ADDR_PHASE_INC + t, ((256 - (2 * t + 1)) << 16) | (random32() & 'hFFFF));
+    settle();
+    run_windows(1);
+
+    // full-scale input at phase 0: points and integrals saturate both ways
+    for (int t = 0; t < tones; t++) begin
+      ring_write(ADDR_PHASE_INC + t, 0);
+      case (t % 3)
+        0: weights[t * 64] = {16'h8000, 16'h7FFF};
+        1: weights[t * 64] = {16'h7FFF, 16'h8000};
+        default: weights[t * 64] = random_weight();
+      endcase
+      for (int p = 0; p < 64; p++)
+        ring_write(ADDR_WEIGHT + t * 64 + p, weights[t * 64]);
+    end
+    ring_write(ADDR_SHOTS, 3);
+    ring_write(ADDR_THRESHOLD + 0, INT_MAX);
+    ring_write(ADDR_THRESHOLD + 1, INT_MIN);
+    settle();
+    wait_drain_idle();
+    data_mode = DATA_CONSTANT;
+    constant_i = 511;
+    constant_q = 511;
+    run_windows(3);
+    constant_i = -512;
+    constant_q = -512;
+    run_windows(3);
+    constant_i = 511;
+    constant_q = -512;
+    run_windows(3);
+    data_mode = DATA_RANDOM;
+  endtask
+
+  // Illegal register values, read-back, unused addresses and frames for other nodes.
+  task automatic test_illegal();
+    longint value;
+    int lengths[6] = '{0, 1, 65, 127, 'h85, 3};
+    int counts[4];
+
+    check_settings();
+    for (int address = 'h013; address < 'h018; address++)
+      ring_read(address, value);
+    ring_read('h01E, value);
+    ring_read('h100, value);
+    ring_read('h1FF, value);
+    ring_read(ADDR_WEIGHT + 5, value);
+    ring_read('h3FF, value);
+    check_counters();
+
+    write_increments();
+    write_thresholds();
+    load_weights(0);
+    settle();
+
+    // window length
+    foreach (lengths[n]) begin
+      ring_write(ADDR_WINDOW_LENGTH, lengths[n]);
+      settle();
+      ring_read(ADDR_WINDOW_LENGTH, value);
+      run_windows(2);
+      wait_drain_idle();
+    end
+
+    // shots
+    ring_write(ADDR_SHOTS, 0);
+    settle();
+    ring_read(ADDR_SHOTS, value);
+    run_windows(3);
+    ring_write(ADDR_SHOTS, 'h10002);
+    settle();
+    ring_read(ADDR_SHOTS, value);
+    run_windows(4);
+    wait_drain_idle();
+
+    // tone count
+    counts = '{0, tones + 1, 15, 'h12};
+    foreach (counts[n]) begin
+      ring_write(ADDR_TONE_COUNT, counts[n]);
+      settle();
+      ring_read(ADDR_TONE_COUNT, value);
+      run_windows(2);
+      wait_drain_idle();
+    end
+
+    // lanes that are not built, unused bits, read-only and unused addresses
+    for (int t = tones; t < 8; t++) begin
+      ring_write(ADDR_PHASE_INC + t, 'h123456);
+      ring_write(ADDR_THRESHOLD + t, 'h7654321);
+    end
+    ring_write(ADDR_PHASE_INC + 0, 'hFF123456);
+    ring_write(ADDR_BLOCK_ID, 'h1234);
+    ring_write(ADDR_OVERRUNS, 'h55);
+    ring_write(ADDR_WRITES_DISCARDED, 'h55);
+    ring_write('h013, 'hFFFF);
+    ring_write('h1FF, 'hFFFF);
+    settle();
+    check_settings();
+    ring_read('h013, value);
+    ring_read('h1FF, value);
+
+    // frames for other nodes and frames already served pass unchanged
+    ring_send(16'h0800 | ADDR_THRESHOLD, 32'h12345678, 0, 0, 0);
+    ring_send(16'h4C00 | ADDR_BLOCK_ID, 32'h0, 0, 0, 0);
+    ring_send(16'h8400 | ADDR_THRESHOLD, 32'h12345678, 0, 0, 0);
+    ring_send(16'hC400 | ADDR_BLOCK_ID, 32'hABCD0123, 0, 0, 0);
+    settle();
+    check_settings();
+    ring_write(ADDR_TONE_COUNT, tones);
+    ring_write(ADDR_WINDOW_LENGTH, 2);
+    ring_write(ADDR_SHOTS, 1);
+    settle();
+    run_windows(4);
+  endtask
+
+  // When a write takes effect against window and bank starts, and increments rewritten during
+  // back-to-back windows.
+  task automatic test_timing();
+    int offsets[8] = '{-14, -12, -9, -5, -2, 0, 1, 4};
+    bit flip;
+    configure(tones, 8, 4);
+    write_increments();
+    for (int t = 0; t < tones; t++)
+      ring_write(ADDR_THRESHOLD + t, 0);
+    load_weights(0);
+    settle();
+    windows_to_start = 1000000;
+    adc_mode = ADC_BACK_TO_BACK;
+
+    // per-window settings at fixed distances from a window start
+    flip = 0;
+    foreach (offsets[n]) begin
+      longint start;
+      wait_window_open();
+      start = model.window.first_cycle + 2 * 64 + offsets[n];
+      ring_write_timed(ADDR_THRESHOLD + tones - 1, flip ? INT_MIN : INT_MAX, start, start + 2);
+      ring_write_timed(ADDR_PHASE_INC + 0, random32() & 'hFFFFFF, start + 64, start + 66);
+      flip = !flip;
+      ring_drain();
+      while (model.window_open)
+        @(negedge clk);
+    end
+
+    // bank settings just inside and just outside a bank start
+    for (int n = 0; n < 4; n++) begin
+      longint bank_start;
+      int length;
+      int shots;
+      while (!(model.window_open && model.window.shot == 0))
+        @(negedge clk);
+      length = model.window.window_length;
+      shots = model.window.bank.shots;
+      bank_start = model.window.first_cycle + 8 * length * shots;
+      case (n)
+        0: ring_write_timed(ADDR_WINDOW_LENGTH, 4, bank_start - 14, bank_start - 12);
+        1: ring_write_timed(ADDR_SHOTS, 2, bank_start, bank_start + 2);
+        2: ring_write_timed(ADDR_TONE_COUNT, tones - 1, bank_start - 14, bank_start - 12);
+        default: ring_write_timed(ADDR_WINDOW_LENGTH, 8, bank_start, bank_start + 2);
+      endcase
+      while (cycle < bank_start + 2)
+        @(negedge clk);
+    end
+    windows_to_start = 0;
+    while (model.window_open)
+      @(negedge clk);
+    wait_drain_idle();
+
+    // increments and thresholds rewritten while 2-point windows run back to back
+    ring_write(ADDR_WINDOW_LENGTH, 2);
+    ring_write(ADDR_SHOTS, 1);
+    ring_write(ADDR_TONE_COUNT, tones);
+    settle();
+    traffic = TRAFFIC_INCREMENTS;
+    run_windows(100);
+    stop_traffic();
+  endtask
+
+endmodule
