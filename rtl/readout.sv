@@ -43,8 +43,8 @@ module readout
   logic core_rst_n;
   logic ring_side_rst_n;
 
-  logic [TONES-1:0][9:0]  lane_i;
-  logic [TONES-1:0][9:0]  lane_q;
+  logic [TONES-1:0][1:0][9:0] lane_i;
+  logic [TONES-1:0][1:0][9:0] lane_q;
   logic [TONES-1:0]       lane_start;
   logic [TONES-1:0]       lane_window_last;
   logic [TONES-1:0]       lane_point_first;

@@ -1,4 +1,4 @@
-// ADC input registers, one copy of the sample per lane
+// ADC input registers, two copies of the sample per lane
 
 module sample_capture #(
   parameter int TONES = 6
@@ -8,8 +8,8 @@ module sample_capture #(
   input  logic [9:0]            adc_i,
   input  logic [9:0]            adc_q,
   input  logic                  adc_valid,
-  output logic [TONES-1:0][9:0] lane_i,
-  output logic [TONES-1:0][9:0] lane_q
+  output logic [TONES-1:0][1:0][9:0] lane_i,
+  output logic [TONES-1:0][1:0][9:0] lane_q
 );
 
   // invalid samples read as zero
@@ -20,13 +20,15 @@ module sample_capture #(
   assign valid_q = adc_valid ? adc_q : '0;
 
   // lane copies
+  // Copy 0 feeds a lane's in-phase products and copy 1 its quadrature products. One copy per lane
+  // drove 41 to 43 loads on the sign bits after placement, over the broadcast limit of 24.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_i <= '0;
       lane_q <= '0;
     end else begin
-      lane_i <= {TONES{valid_i}};
-      lane_q <= {TONES{valid_q}};
+      lane_i <= {(2 * TONES){valid_i}};
+      lane_q <= {(2 * TONES){valid_q}};
     end
   end
 

@@ -8,8 +8,8 @@ module tone_lane (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  input  logic signed [9:0]  sample_i,
-  input  logic signed [9:0]  sample_q,
+  input  logic        [1:0][9:0] sample_i,
+  input  logic        [1:0][9:0] sample_q,
   input  logic               start,
   input  logic               window_last,
   input  logic               point_first,
@@ -189,8 +189,8 @@ module tone_lane (
   logic               mix_last;
 
   always_ff @(posedge clk) begin
-    mix_i <= sample_i * cosine + sample_q * sine;
-    mix_q <= sample_q * cosine - sample_i * sine;
+    mix_i <= $signed(sample_i[0]) * cosine + $signed(sample_q[0]) * sine;
+    mix_q <= $signed(sample_q[1]) * cosine - $signed(sample_i[1]) * sine;
   end
 
   // point strobes, one first-sample copy for each sum

@@ -91,21 +91,26 @@ module window_control
   end
 
   // window start, parity and status pulses
+  // The point strobe has a second copy for the weight request registers, to keep each copy's loads
+  // within the broadcast fanout limit after placement.
   logic point_done;
+  logic point_done_copy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_start   <= 1'b0;
-      window_parity  <= 1'b0;
-      point_done     <= 1'b0;
-      ignored_strobe <= 1'b0;
-      invalid_sample <= 1'b0;
+      window_start    <= 1'b0;
+      window_parity   <= 1'b0;
+      point_done      <= 1'b0;
+      point_done_copy <= 1'b0;
+      ignored_strobe  <= 1'b0;
+      invalid_sample  <= 1'b0;
     end else begin
-      window_start   <= start;
-      window_parity  <= window_parity ^ start;
-      point_done     <= point_end;
-      ignored_strobe <= strobe & continuing;
-      invalid_sample <= continuing & ~adc_valid;
+      window_start    <= start;
+      window_parity   <= window_parity ^ start;
+      point_done      <= point_end;
+      point_done_copy <= point_end;
+      ignored_strobe  <= strobe & continuing;
+      invalid_sample  <= continuing & ~adc_valid;
     end
   end
 
@@ -182,7 +187,7 @@ module window_control
       weight_tone_count <= 4'(TONES);
       frame_first       <= 1'b0;
       frame_last        <= 1'b0;
-    end else if (point_done) begin
+    end else if (point_done_copy) begin
       weight_point      <= point;
       weight_tone_count <= bank_tone_count;
       frame_first       <= (point == '0);
