@@ -1,5 +1,7 @@
 // Reference model of the readout block, bit-exact at the transaction level
 
+`timescale 1ns / 1ps
+
 package readout_model_pkg;
 
   // register map
@@ -19,13 +21,13 @@ package readout_model_pkg;
 
   // settings held by the core: 0-7 phase increments, 8-15 thresholds, then the bank settings
   localparam int SETTINGS = 19;
+  localparam int SETTING_WINDOW_LENGTH = 16;
+  localparam int SETTING_SHOTS = 17;
+  localparam int SETTING_TONE_COUNT = 18;
 
   // Arrays of queues have power-of-two sizes: Verilator 5.046 pushes onto a copy of the element
   // when the index needs a bounds check, and the element keeps only the new entry.
   localparam int SETTING_SLOTS = 32;
-  localparam int SETTING_WINDOW_LENGTH = 16;
-  localparam int SETTING_SHOTS = 17;
-  localparam int SETTING_TONE_COUNT = 18;
 
   // pipeline timing in core edges, counted from the edge that takes a window's last sample
   localparam int RESULT_LATENCY = 10;
@@ -179,8 +181,6 @@ package readout_model_pkg;
     int shots;
     longint completion;
     bit physical;
-    bit handed;
-    bit framed;
     longint last_word_cycle;
     bit last_word_seen;
     window_record windows[$];
@@ -207,7 +207,6 @@ package readout_model_pkg;
   typedef enum int {RING_PASS, RING_HEADER, RING_READ_LOW, RING_READ_HIGH} ring_kind_t;
 
   class ring_frame;
-    bit [15:0] header;
     bit for_block;
     bit is_read;
     int address;
@@ -220,7 +219,6 @@ package readout_model_pkg;
     value_list_t read_values;
     bit read_is_range;
     longint range_low;
-    longint range_high;
     int range_counter;
     bit [15:0] read_low;
     bit reset_during;
@@ -246,14 +244,12 @@ package readout_model_pkg;
     longint core_reset_ring_edge;
     longint core_release_ring_edge;
     longint core_release_cycle;
-    bit core_probe;
     bit probe_pending;
     longint probe_inputs[$];
 
     // ring reset and acceptance after it
     bit ring_reset;
     longint ring_release_edge;
-    bit ring_probe;
     bit ring_probe_pending;
     longint ring_probe_edges[$];
     longint ring_probe_cycles[$];
@@ -305,6 +301,7 @@ package readout_model_pkg;
     longint counter_cycles[2][$];
     int counter_values[2][$];
     int writes_discarded;
+    longint last_discard_tick;
     longint discard_edges[$];
     int discard_values[$];
 
@@ -324,7 +321,6 @@ package readout_model_pkg;
     int results_done;
     int frames_done;
     int dropped_banks;
-    int ignored_by_probe;
 
     function new(int tones_in, real core_period);
       tones = tones_in;
@@ -853,7 +849,6 @@ package readout_model_pkg;
           fail($sformatf("bank %0d was handed to the drain %0d cycles after bank %0d, whose drain needs %0d",
                          bank.sequence_number, bank.completion - last_handed.completion, last_handed.sequence_number, busy));
       end
-      bank.handed = 1;
       bank.physical = physical_next;
       physical_next = !physical_next;
       last_handed = bank;
@@ -989,7 +984,6 @@ package readout_model_pkg;
       core_reset = 0;
       core_release_cycle = cycle;
       core_release_ring_edge = ring_edge + 1;
-      core_probe = probe;
       probe_pending = probe;
       probe_inputs.delete();
     endfunction
@@ -1012,8 +1006,6 @@ package readout_model_pkg;
         flags = 2'(probe_inputs[n + 3]);
         if (cycle >= start)
           head_edge(cycle, int'(probe_inputs[n + 1]), int'(probe_inputs[n + 2]), flags[1], flags[0]);
-        else if (flags == 2'b11)
-          ignored_by_probe++;
       end
       probe_inputs.delete();
       if (result_windows.size() == 0 || result_windows[0].last_cycle + RESULT_LATENCY != result_cycle)
@@ -1046,7 +1038,6 @@ package readout_model_pkg;
     function void ring_reset_release(longint ring_edge, bit probe);
       ring_reset = 0;
       ring_release_edge = ring_edge + 1;
-      ring_probe = probe;
       ring_probe_pending = probe;
       ring_probe_edges.delete();
       ring_probe_cycles.delete();
@@ -1099,7 +1090,6 @@ package readout_model_pkg;
       ring_frame frame;
       if (ring_phase == 0) begin
         frame = new();
-        frame.header = data;
         frame.for_block = !data[15] && data[13:10] == RING_NODE;
         frame.is_read = data[14];
         frame.address = int'(data[9:0]);
@@ -1266,6 +1256,7 @@ package readout_model_pkg;
                              frame.served_expected ? "a write outside every reset was discarded"
                                                    : "a write during the core reset was served"));
             if (!data[15]) begin
+              last_discard_tick = tick - 2;
               if (writes_discarded < 65535)
                 writes_discarded++;
               discard_edges.push_back(tick);

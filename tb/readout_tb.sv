@@ -691,6 +691,7 @@ module readout_tb;
   // A core reset at a random point of a cycle, then a ring write and window strobes from the
   // first cycles after the release.
   task automatic core_reset_pulse(int cycles_low, longint first_write_address, longint first_write_value);
+    int discarded;
     @(posedge clk);
     #(period_ns * (0.15 + 0.7 * real'(random_range(0, 99)) / 100.0));
     rst_n = 0;
@@ -698,6 +699,7 @@ module readout_tb;
     repeat (cycles_low) @(posedge clk);
     stop_traffic();
     ring_drain();
+    discarded = model.writes_discarded;
     @(posedge ring_clk);
     ring_write(int'(first_write_address), first_write_value);
     @(negedge ring_clk);
@@ -706,10 +708,15 @@ module readout_tb;
     rst_n = 1;
     model.core_reset_release(cycle, ring_cycle, 1);
     adc_mode = ADC_CONTINUOUS;
+    repeat (8)
+      ring_write(ADDR_THRESHOLD + 0, 0);
     while (model.probe_pending && model.errors == 0)
       @(negedge clk);
-    $display("core reset: the first window after the release started %0d cycles after the first edge",
-             model.core_accept_delay);
+    $display("core reset: the first window after the release started %0d cycles after the first edge, the first ring write was %s",
+             model.core_accept_delay, model.writes_discarded == discarded ? "taken" : "discarded");
+    if (model.writes_discarded != discarded)
+      $display("core reset: the last write discarded after the release had its header on ring edge %0d after the release",
+               model.last_discard_tick - model.core_release_ring_edge);
   endtask
 
   task automatic ring_reset_pulse(int cycles_low);
@@ -741,7 +748,11 @@ module readout_tb;
     @(posedge ring_clk);
     repeat ((3 - model.ring_phase) % 3)
       ring_queue.push_back('{word: 16'h0000, timed: 0, earliest: 0, latest: 0, bank_setting: 0});
-    $display("ring reset: the node took words from ring edge %0d after the release", model.ring_accept_delay);
+    repeat (8)
+      ring_write(ADDR_THRESHOLD + 0, 0);
+    ring_drain();
+    $display("ring reset: the node took words from ring edge %0d after the release, %0d writes discarded after it",
+             model.ring_accept_delay, model.writes_discarded);
   endtask
 
   // ---------------------------------------------------------------------------------------
