@@ -33,8 +33,10 @@
     "files": ["tb/readout_model.sv", "tb/readout_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
+                 "+test=boundary", "+test=resets", "+test=backpressure", "+test=weights", "+test=table",
+                 "+test=illegal", "+test=timing"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/readout_model.sv",
