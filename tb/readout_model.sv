@@ -466,6 +466,21 @@ package readout_model_pkg;
       end
     endfunction
 
+    // At 7 or 8 active tones running windows leave the weight queue too few free slots, so a
+    // write can wait until the windows stop or be dropped.
+    function bit weight_queue_may_fill();
+      if (!window_open && result_windows.size() == 0)
+        return 0;
+      if (filling != null && filling.tone_count >= 7)
+        return 1;
+      if (setting_base[SETTING_TONE_COUNT] >= 7)
+        return 1;
+      foreach (setting_writes[SETTING_TONE_COUNT][n])
+        if (setting_writes[SETTING_TONE_COUNT][n].value >= 7)
+          return 1;
+      return 0;
+    endfunction
+
     function void core_write(int address, longint value, longint ring_cycle_core);
       write_record record;
       int setting;
@@ -477,11 +492,11 @@ package readout_model_pkg;
         if (record.latest < weight_latest + WEIGHT_QUEUE_STEP)
           record.latest = weight_latest + WEIGHT_QUEUE_STEP;
         weight_latest = record.latest;
-        record.maybe_lost = 0;
+        record.maybe_lost = weight_queue_may_fill();
+        if (record.maybe_lost)
+          weights_may_drop = 1;
         weight_writes[address - ADDR_WEIGHT].push_back(record);
         weight_write_count++;
-        if ((filling != null && filling.tone_count >= 7) || setting_base[SETTING_TONE_COUNT] >= 7)
-          weights_may_drop = 1;
         return;
       end
       setting = setting_of_address(address);

@@ -105,6 +105,7 @@ module readout_tb;
     bit        bank_setting;
   } ring_item_t;
   ring_item_t  ring_queue[$];
+  int          ring_gap_percent;
   bit          ring_presented_bank_setting;
   longint      bank_write_cycles[$];
   int          reads_issued;
@@ -190,6 +191,7 @@ module readout_tb;
     ready_percent = 100;
     ready_run = 0;
     ring_presented_bank_setting = 0;
+    ring_gap_percent = 0;
     reads_issued = 0;
     measure_interval = 0;
     shot_interval_max = 0;
@@ -360,7 +362,9 @@ module readout_tb;
       bit send;
       item = ring_queue[0];
       send = 1;
-      if (item.timed) begin
+      if (!item.timed && chance(ring_gap_percent))
+        send = 0;
+      else if (item.timed) begin
         longint predicted;
         predicted = cycle + longint'($floor(($realtime + RING_PERIOD_NS / 2.0 - core_edge_time) / period_ns));
         if (predicted < item.earliest)
@@ -505,7 +509,9 @@ module readout_tb;
           7: ring_write(ADDR_TONE_COUNT, chance(90) ? random_range(1, tones) : random_range(0, 15));
           8, 9, 10: begin
             word = random_range(0, tones - 1) * 64 + random_range(0, 63);
-            ring_write(ADDR_WEIGHT + word, random_weight());
+            if (tones <= 6)
+              weights[word] = random_weight();
+            ring_write(ADDR_WEIGHT + word, weights[word]);
           end
           11, 12: ring_read(random_range(0, 'h1F), value);
           13: ring_read(random_range(0, 'h3FF), value);
@@ -832,6 +838,7 @@ module readout_tb;
         default: ready_mode = READY_BURSTY;
       endcase
       traffic = TRAFFIC_RANDOM;
+      ring_gap_percent = chance(50) ? 0 : random_range(10, 50);
       if (chance(60)) begin
         windows_to_start = 1000000;
         adc_mode = ADC_BACK_TO_BACK;
@@ -846,6 +853,7 @@ module readout_tb;
       adc_mode = ADC_OFF;
       ring_drain();
     end
+    ring_gap_percent = 0;
   endtask
 
   // Thresholds changed at every window boundary of back-to-back 2-point windows, and window
@@ -902,7 +910,9 @@ module readout_tb;
 
   // Core reset and ring reset alone, each in the middle of a write burst and of back-to-back windows.
   task automatic test_resets();
-    configure(tones, 4, 2);
+    int tone_count;
+    tone_count = tones < 6 ? tones : 6;
+    configure(tone_count, 4, 2);
     write_increments();
     for (int t = 1; t < tones; t++)
       ring_write(ADDR_THRESHOLD + t, random_threshold());
@@ -918,6 +928,7 @@ module readout_tb;
       repeat (random_range(400, 900)) @(negedge clk);
       core_reset_pulse(random_range(6, 20), ADDR_WINDOW_LENGTH, 4);
       ring_write(ADDR_SHOTS, 2);
+      ring_write(ADDR_TONE_COUNT, tone_count);
       write_increments();
       for (int t = 1; t < tones; t++)
         ring_write(ADDR_THRESHOLD + t, random_threshold());
@@ -976,10 +987,16 @@ module readout_tb;
     load_weights(0);
     settle();
 
+    // Above six tones the queue may drop weights, so the load repeats the values in place.
     windows_to_start = 1000000;
     adc_mode = ADC_BACK_TO_BACK;
     wait_window_open();
-    load_weights(1);
+    if (tones <= 6)
+      load_weights(1);
+    else
+      for (int t = 0; t < tones; t++)
+        for (int p = 63; p >= 0; p--)
+          ring_write(ADDR_WEIGHT + t * 64 + p, weights[t * 64 + p]);
     ring_drain();
     repeat (2) begin
       while (!model.window_open)
