@@ -271,6 +271,10 @@ package readout_model_pkg;
     longint readback[SETTINGS];
     longint readback_other[SETTINGS];
     longint readback_other_until[SETTINGS];
+    longint readback_previous[SETTINGS];
+    longint readback_tick[SETTINGS];
+    longint readback_kept[SETTINGS];
+    bit readback_kept_valid[SETTINGS];
 
     // sample path at the head
     bit window_open;
@@ -1027,6 +1031,8 @@ package readout_model_pkg;
         fail("bench: the first window after the core reset does not explain the first result");
     endfunction
 
+    // A write whose last word is still passing through the node is lost with the frame, so
+    // its read-back copy can keep the value before it.
     function void ring_reset_assert(longint ring_edge, longint cycle);
       now_ring = ring_edge;
       ring_reset = 1;
@@ -1043,6 +1049,10 @@ package readout_model_pkg;
             setting_writes[s][n].maybe_lost = 1;
         readback_other[s] = setting_reset_value(s, tones);
         readback_other_until[s] = 64'h7FFFFFFFFFFFFFFF;
+        if (readback_tick[s] + 2 > ring_edge) begin
+          readback_kept[s] = readback_previous[s];
+          readback_kept_valid[s] = 1;
+        end
       end
       for (int word = 0; word < 512; word++)
         foreach (weight_writes[word][n])
@@ -1152,8 +1162,11 @@ package readout_model_pkg;
         return;
       end
       if (setting >= 0 && !(setting < 16 && (setting & 7) >= tones)) begin
+        readback_previous[setting] = readback[setting];
+        readback_tick[setting] = tick;
         readback[setting] = clamp_setting(setting, value, tones);
         readback_other_until[setting] = -1;
+        readback_kept_valid[setting] = 0;
       end
       core_write(frame.address, value, cycle);
     endfunction
@@ -1171,6 +1184,8 @@ package readout_model_pkg;
           frame.read_values.push_back(readback[setting] & 'hFFFFFFFF);
           if (readback_other_until[setting] >= frame.header_edge)
             frame.read_values.push_back(readback_other[setting] & 'hFFFFFFFF);
+          if (readback_kept_valid[setting])
+            frame.read_values.push_back(readback_kept[setting] & 'hFFFFFFFF);
         end
       end else if (address == ADDR_BLOCK_ID) begin
         if (tones == 0)
