@@ -90,13 +90,13 @@ proc keepout_area {plan width height} {
     return $area
 }
 
-# The die is a 1.5:1 rectangle, long side east-west, whose area outside the keep-outs the cells fill to the target.
-# It never shrinks below the memories' own plan, with a column of 100 um west of the banks for the ring and scan pins.
+# The die is a 1.5:1 rectangle, long side east-west, whose area outside the keep-outs the final cells fill to the
+# target. They are the netlist's cells grown by the port, tree, repair and hold buffers and the diodes. It never shrinks below the memories' own plan, with a column of 100 um west of the banks for the ring and scan pins.
 set bank [[memory u_sum_i0*] getMaster]
 set weights [[memory u_weights*] getMaster]
 set least_width [expr {(2 * [$bank getWidth]) / $dbu + $macro_halo + 100.0}]
 set least_height [expr {(2 * [$bank getHeight] + [$weights getHeight] + $macro_halo * $dbu * 6) / $dbu}]
-set free_area [expr {$cell_area / $utilization}]
+set free_area [expr {$cell_area * $cell_growth / $utilization}]
 set keepout 0.0
 for {set step 0} {$step < 10} {incr step} {
     set height [expr {max(sqrt(($free_area + $keepout) / $aspect_ratio), $least_height, $least_width / $aspect_ratio)}]
@@ -106,8 +106,9 @@ for {set step 0} {$step < 10} {incr step} {
 set height [expr {ceil($height / $row_height) * $row_height}]
 set width [expr {ceil($width / $site_width) * $site_width}]
 set keepout [keepout_area [memory_plan $width $height] $width $height]
-puts [format "floorplan: die %.2f x %.2f um, cells %.0f um2, keep-outs %.0f um2, utilization %.1f%%" \
-    $width $height $cell_area $keepout [expr {100.0 * $cell_area / ($width * $height - $keepout)}]]
+puts [format "floorplan: die %.2f x %.2f um, cells %.0f um2, keep-outs %.0f um2, utilization %.1f%% now and %.1f%% once grown" \
+    $width $height $cell_area $keepout [expr {100.0 * $cell_area / ($width * $height - $keepout)}] \
+    [expr {100.0 * $cell_area * $cell_growth / ($width * $height - $keepout)}]]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site CoreSite
 
 # memories
@@ -142,6 +143,13 @@ foreach entry [memory_plan $width $height] {
 
 # rows clear of the memories and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# A row on the south or north edge would put half of its supply rail outside the die, where the rail's vias meet the wires of the scan and ring pins. Those rows are left out.
+set die [$block getDieArea]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} { odb::dbRow_destroy $row }
+}
 
 # tracks
 foreach layer $track_layers {

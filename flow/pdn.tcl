@@ -42,12 +42,32 @@ foreach inst [$block getInsts] {
 }
 pdngen
 
+# The straps end at the die's edges. pdngen leaves them 0.22 um beyond, where they would meet a neighbour's wires.
+set die [$block getDieArea]
+proc clipped {box} {
+    global die
+    list [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
+        [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}]
+}
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [clipped $box] eq [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
+            set layer [$box getTechLayer]
+            set shape [$box getWireShapeType]
+            set inside [clipped $box]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $wire $layer {*}$inside $shape
+        }
+    }
+}
+
 # The block's supply pins are its TopMetal1 straps alone. The rails and memory straps that reach the die edge keep no pin there.
 set top_layer [[ord::get_db_tech] findLayer $top_strap_layer]
 foreach net {VDD VSS} {
     foreach port [[$block findNet $net] getBTerms] {
         foreach pin [$port getBPins] {
-            set straps [lmap box [$pin getBoxes] { expr {[$box getTechLayer] eq $top_layer ? [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] : [continue]} }]
+            set straps [lmap box [$pin getBoxes] { expr {[$box getTechLayer] eq $top_layer ? [clipped $box] : [continue]} }]
             odb::dbBPin_destroy $pin
             set pin [odb::dbBPin_create $port]
             foreach strap $straps { odb::dbBox_create $pin $top_layer {*}$strap }

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/scan.tcl
 source flow/timing.tcl
+source flow/checks.tcl
 read_db $results/2_pdn.odb
 read_constraints
 source $platform/setRC.tcl
@@ -12,7 +13,7 @@ dict for {layer adjustment} $routing_adjustment {
 }
 
 # a buffer at every port
-buffer_ports
+buffer_ports -buffer_cell $port_buffer
 
 # first placement, by which the scan chains are stitched
 global_placement -timing_driven -density $placement_density
@@ -29,13 +30,7 @@ check_placement
 
 # every cell on the supplies, the new buffers too
 global_connect
-set unconnected {}
-foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { lappend unconnected [$inst getName] }
-    }
-}
-if {[llength $unconnected]} { error "place: [llength $unconnected] cells are off the supplies, such as [lindex $unconnected 0]" }
+check_supplies place
 
 # Every endpoint has a constraint and every register a clock.
 with_output_to_variable findings { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
@@ -49,6 +44,7 @@ report_checks -corner slow -path_delay max -group_path_count 5 -fields {fanout c
 report_wns -digits 3
 report_tns -digits 3
 report_design_area
+report_summary place
 
 write_db $results/3_place.odb
 write_def $results/3_place.def

@@ -133,8 +133,9 @@ proc stitch_scan_chains {band_height} {
     }
 }
 
-# The last flop drives the chain's scan output, in place of the constant that the netlist gave it.
+# The last flop drives the chain's scan output, in place of the constant that the netlist gave it. The port buffers went in while the output was constant, so the chain's end gets a buffer of its own, placed on its flop.
 proc end_chain {inst chain} {
+    global port_buffer
     set block [ord::get_db_block]
     set port [$block findBTerm "scan_out\[$chain\]"]
     set constant [$port getNet]
@@ -142,10 +143,16 @@ proc end_chain {inst chain} {
     remove_unread $constant
     set net [[$inst findITerm Q] getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_out_$chain"]
+        set net [odb::dbNet_create $block "scan_last_$chain"]
         [$inst findITerm Q] connect $net
     }
-    $port connect $net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block "scan_out_$chain"]
+    [$buffer findITerm X] connect $output
+    $port connect $output
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
 }
 
 # A net that nothing reads goes, with the buffers and tie cells that drove only it.

@@ -4,7 +4,17 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memory_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
-set constraints constraints/readout_func.sdc
+set constraints constraints/readout_layout.sdc
+
+# timing corners
+set corners {slow fast}
+set liberty_files [dict create \
+    slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach macro $macros {
+    dict lappend liberty_files slow $memory_views/lib/${macro}_slow_1p08V_125C.lib
+    dict lappend liberty_files fast $memory_views/lib/${macro}_fast_1p32V_m55C.lib
+}
 
 # results
 set results build/flow
@@ -12,6 +22,9 @@ set netlist $results/synth/readout.v
 
 # floorplan
 set utilization 0.56
+# Growth of the standard cell area from the scan netlist to the routed block, without fill: 529,021 to 581,307 um2 in
+# the first run to route (hold margin 0.1 ns, clock skew bound 0.2 ns).
+set cell_growth 1.099
 set aspect_ratio 1.5
 set macro_halo 20.0
 
@@ -36,6 +49,7 @@ set macro_strap_offset 12.0
 set macro_strap_spacing 6.0
 
 # scan
+set port_buffer sg13g2_buf_1
 set scan_chains_core 7
 set scan_chains_ring 1
 set scan_band_height 40.0
@@ -43,9 +57,24 @@ set scan_band_height 40.0
 # placement
 set placement_density 0.62
 
+# clock tree
+set clock_cluster_size 8
+set clock_max_skew 0.20
+
+# The memories' hold times are long at the slow corner, and hold into them needs a margin of 0.1 ns to pass sign-off.
+set hold_margin 0.10
+
 # Signals stay on Metal2 to Metal5. TopMetal1 carries only the grid, and TopMetal2 belongs to the chip.
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 
 # Global routing keeps room on the crowded low layers and little on the upper ones.
 set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# antenna diodes and fill
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# The kit's extraction rules are nominal. The slow corner takes their capacitance 12% up and the fast corner 12% down, the spread that the sign-off gives them.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scale {slow 1.12 fast 0.88}

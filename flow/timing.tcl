@@ -1,11 +1,10 @@
 # Timing views at the slow and fast corners, and the constraints
 
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach macro $macros {
-    read_liberty -corner slow $memory_views/lib/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $memory_views/lib/${macro}_fast_1p32V_m55C.lib
+define_corners {*}$corners
+foreach corner $corners {
+    foreach library [dict get $liberty_files $corner] {
+        read_liberty -corner $corner $library
+    }
 }
 
 # A constraint whose object list matches nothing stops the flow.

@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend memories $inst }
 }
 
-# Utilization is the cell area over the die less the memories and their halos, with the halos as their union clipped to the die. The die is sized for 56% on the netlist with scan flops, and placement then adds port buffers, the scan enable tree and repair buffers. The tolerance is 0.5 points below, for rounding the die to whole rows and sites, and 3 points above, for what placement adds (2.3 points at six tones).
+# Utilization is the cell area without fill over the die less the memories and their halos, with the halos as their union clipped to the die. The die is sized so that the routed block reaches the target, from the netlist's cells and their growth through placement, the tree and routing. A routed block must lie within a point of it, which covers rounding the die to whole rows and sites and runs that grow a little more or less. A placed one lies between the netlist's share, less 0.5 points, and the target.
 set boxes {}
 foreach inst $memories {
     set box [$inst getBBox]
@@ -60,8 +60,23 @@ foreach inst [$block getInsts] {
 }
 set used [expr {100.0 * $cell_area / ($width * $height - $keepout)}]
 set target [expr {100.0 * $utilization}]
-verdict utilization [expr {$used >= $target - 0.5 && $used <= $target + 3.0}] \
-    [format "%.1f%% of %.0f um2 left by the memories and halos (target %.0f%%, -0.5 to +3 points)" $used [expr {$width * $height - $keepout}] $target]
+set routed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    set low [expr {$target - 1.0}]
+    set high [expr {$target + 1.0}]
+} else {
+    set low [expr {$target / $cell_growth - 0.5}]
+    set high $target
+}
+verdict utilization [expr {$used >= $low && $used <= $high}] \
+    [format "%.1f%% of %.0f um2 left by the memories and halos (%s, %.1f%% to %.1f%%)" $used [expr {$width * $height - $keepout}] \
+        [expr {$routed ? "routed" : "placed"}] $low $high]
 
 # outline of 1.5 to 1 within 1%, long side east-west
 verdict aspect [expr {$width > $height && abs($width / $height - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
@@ -170,14 +185,15 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach layer [lrange $routing_order [expr {$top_allowed + 1}] end] {
-            if {[$wire getLength] > 0 && [llength [$wire getShapes]] && [lsearch [lmap shape [$wire getShapes] { [$shape getTechLayer] getName }] $layer] >= 0} {
-                lappend high "[$net getName] on $layer"
-            }
-        }
-    }
+}
+
+# The signal wires' layers are read from the DEF's NETS section. A via up to a higher layer needs a wire or a pin there too.
+set file [open $::env(PLACED_DEF)]
+set text [read $file]
+close $file
+set nets [string range $text [string first "\nNETS " $text] [string first "\nEND NETS" $text]]
+foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $nets] {
+    if {[lsearch $routing_order $layer] > $top_allowed} { lappend high "signal wire on $layer" }
 }
 verdict layers [expr {$settings_top <= $top_allowed && $top_allowed == [lsearch $routing_order Metal5] && ![llength $high]}] \
     "signals on $signal_layers, [llength $high] shapes above their layers [lrange $high 0 4]"
