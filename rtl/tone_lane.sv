@@ -185,7 +185,7 @@ module tone_lane (
   // The sums fit in 20 bits, because the largest magnitude is 2 * 512 * 511 = 523,264.
   logic signed [19:0] mix_i;
   logic signed [19:0] mix_q;
-  logic [1:0]         mix_first;
+  logic [3:0]         mix_first;
   logic               mix_last;
 
   always_ff @(posedge clk) begin
@@ -193,13 +193,15 @@ module tone_lane (
     mix_q <= $signed(sample_q[1]) * cosine - $signed(sample_i[1]) * sine;
   end
 
-  // point strobes, one first-sample copy for each sum
+  // point strobes
+  // Each half of each sum takes its own first-sample copy. With one copy a sum, a copy drove 23 select
+  // pins plus its scan input, and a placed buffer took it past the broadcast limit of 24 loads.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mix_first <= '0;
       mix_last  <= 1'b0;
     end else begin
-      mix_first <= {2{point_first}};
+      mix_first <= {4{point_first}};
       mix_last  <= point_last;
     end
   end
@@ -209,18 +211,17 @@ module tone_lane (
   logic signed [22:0] sum_q;
   logic               sum_last;
 
-  always_ff @(posedge clk) begin
-    if (mix_first[0]) begin
-      sum_i <= 23'(mix_i);
-    end else begin
-      sum_i <= sum_i + 23'(mix_i);
-    end
+  logic signed [22:0] feedback_i;
+  logic signed [22:0] feedback_q;
 
-    if (mix_first[1]) begin
-      sum_q <= 23'(mix_q);
-    end else begin
-      sum_q <= sum_q + 23'(mix_q);
-    end
+  assign feedback_i[22:12] = mix_first[1] ? '0 : sum_i[22:12];
+  assign feedback_i[11:0]  = mix_first[0] ? '0 : sum_i[11:0];
+  assign feedback_q[22:12] = mix_first[3] ? '0 : sum_q[22:12];
+  assign feedback_q[11:0]  = mix_first[2] ? '0 : sum_q[11:0];
+
+  always_ff @(posedge clk) begin
+    sum_i <= feedback_i + 23'(mix_i);
+    sum_q <= feedback_q + 23'(mix_q);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
