@@ -195,7 +195,7 @@ module tone_lane (
 
   // point strobes
   // Each half of each sum takes its own first-sample copy. With one copy a sum, a copy drove 23 select
-  // pins plus its scan input, and a placed buffer took it past the broadcast limit of 24 loads.
+  // pins plus its scan input, and an inverter added in placement took it past the broadcast limit of 24 loads.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mix_first <= '0;
