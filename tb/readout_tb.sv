@@ -927,6 +927,7 @@ module readout_tb;
       traffic = TRAFFIC_BURST;
       repeat (random_range(400, 900)) @(negedge clk);
       core_reset_pulse(random_range(6, 20), ADDR_WINDOW_LENGTH, 4);
+      ring_write(ADDR_WINDOW_LENGTH, 4);
       ring_write(ADDR_SHOTS, 2);
       ring_write(ADDR_TONE_COUNT, tone_count);
       write_increments();
