@@ -331,6 +331,13 @@ FIFO's write side (``ring_clk``). Each is asserted asynchronously and released s
 own clock. No port accepts a transfer while the logic behind it is in reset: ``res_valid``,
 ``drain_valid`` and ``ring_out_valid`` are low, and ``adc_*``, ``drain_ready`` and ``ring_in_*`` are ignored.
 
+A reset ends two edges after the first edge of its clock that sees the reset pin high, since the
+synchronizer has two stages. If edge ``k`` is the first to see ``rst_n`` high, the sample on the
+``adc_`` ports at edge ``k + 2`` is the first one taken, so a window strobe presented with it opens a
+window. The ring node likewise takes the word presented at the third ``ring_clk`` edge that sees
+``ring_rst_n`` high, and counts frame words from there. Earlier words are ignored, so the host starts a
+frame no earlier than that edge.
+
 A core reset alone clears every window, point and result in flight, the drain and its FIFO, both
 banks' state (the next window starts bank 0 with its first shot, and the sequence number restarts at
 0), the status counters and the configuration, which holds its reset values until the host writes it
