@@ -1,21 +1,29 @@
-# Readout block, from synthesis through placement, and its checks
+# Readout block, from synthesis to GDS and hand-off views, and its checks
 
 PYTHON ?= python3
 THREADS ?= 8
 TONES ?= 6
 RESULTS := build/flow
 SDC := constraints/readout_func.sdc
+LAYOUT_SDC := constraints/readout_layout.sdc $(SDC)
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SETTINGS := flow/settings.tcl flow/timing.tcl
+VIEWS := build/views
 
 include tools/tools.mk
+include checks.mk
 
-.PHONY: synth floorplan pdn place picture signoff-early check check-bad-input equiv ci FORCE
+.PHONY: synth floorplan pdn place cts global-route route final gds views clock-tree picture signoff signoff-early check check-bad-input equiv ci FORCE
 
 synth: $(RESULTS)/synth/readout.v
 floorplan: $(RESULTS)/1_floorplan.odb
 pdn: $(RESULTS)/2_pdn.odb
 place: $(RESULTS)/3_place.def
+cts: $(RESULTS)/4_cts.odb
+global-route: $(RESULTS)/5_1_global_route.odb
+route: $(RESULTS)/5_2_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
 
 # A stage runs again only when the content of its inputs changed, not their dates. Each .sum file holds the
 # digests of a stage's inputs and is rewritten only when they differ.
@@ -28,13 +36,32 @@ endef
 $(RESULTS)/synth.sum: $(RTL) tools/synth.tcl $(SDC) FORCE
 	$(call digest,TONES=$(TONES))
 
-$(RESULTS)/floorplan.sum: $(RESULTS)/synth/readout.v flow/floorplan.tcl flow/scan.tcl $(SETTINGS) $(SDC) FORCE
+$(RESULTS)/floorplan.sum: $(RESULTS)/synth/readout.v flow/floorplan.tcl flow/scan.tcl $(SETTINGS) $(LAYOUT_SDC) FORCE
 	$(call digest)
 
 $(RESULTS)/pdn.sum: $(RESULTS)/1_floorplan.odb flow/pdn.tcl $(SETTINGS) FORCE
 	$(call digest)
 
-$(RESULTS)/place.sum: $(RESULTS)/2_pdn.odb flow/place.tcl flow/scan.tcl $(SETTINGS) $(SDC) FORCE
+$(RESULTS)/place.sum: $(RESULTS)/2_pdn.odb flow/place.tcl flow/scan.tcl flow/checks.tcl $(SETTINGS) $(LAYOUT_SDC) FORCE
+	$(call digest)
+
+$(RESULTS)/cts.sum: $(RESULTS)/3_place.odb flow/cts.tcl flow/checks.tcl $(SETTINGS) $(LAYOUT_SDC) FORCE
+	$(call digest)
+
+$(RESULTS)/global_route.sum: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/checks.tcl $(SETTINGS) $(LAYOUT_SDC) FORCE
+	$(call digest)
+
+$(RESULTS)/route.sum: $(RESULTS)/5_1_global_route.odb flow/route.tcl flow/checks.tcl $(SETTINGS) $(LAYOUT_SDC) FORCE
+	$(call digest)
+
+$(RESULTS)/final.sum: $(RESULTS)/5_2_route.odb flow/final.tcl flow/checks.tcl $(SETTINGS) $(LAYOUT_SDC) FORCE
+	$(call digest)
+
+$(RESULTS)/gds.sum: $(RESULTS)/6_final.def flow/merge_gds.py FORCE
+	$(call digest)
+
+$(VIEWS)/views.sum: $(RESULTS)/6_final.odb $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef flow/views.tcl $(SETTINGS) \
+		constraints/readout_func.sdc constraints/readout_shift.sdc FORCE
 	$(call digest)
 
 # layout stages, each saving its database
@@ -47,7 +74,63 @@ $(RESULTS)/2_pdn.odb: $(RESULTS)/pdn.sum
 
 $(RESULTS)/3_place.odb $(RESULTS)/3_place.def &: $(RESULTS)/place.sum
 	$(LAYOUT) flow/place.tcl > $(RESULTS)/3_place.log 2>&1 || { tail -20 $(RESULTS)/3_place.log; exit 1; }
-	grep "^scan:\|^wns\|^tns\|^Design area" $(RESULTS)/3_place.log
+	grep "^scan:\|^summary" $(RESULTS)/3_place.log
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/cts.sum
+	$(LAYOUT) flow/cts.tcl > $(RESULTS)/4_cts.log 2>&1 || { tail -20 $(RESULTS)/4_cts.log; exit 1; }
+	grep "^summary" $(RESULTS)/4_cts.log
+
+$(RESULTS)/5_1_global_route.odb: $(RESULTS)/global_route.sum
+	$(LAYOUT) flow/global_route.tcl > $(RESULTS)/5_1_global_route.log 2>&1 || { tail -20 $(RESULTS)/5_1_global_route.log; exit 1; }
+	grep "^summary\|GRT-0096" -A9 $(RESULTS)/5_1_global_route.log | tail -11
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/route.sum
+	$(LAYOUT) flow/route.tcl > $(RESULTS)/5_2_route.log 2>&1 || { tail -20 $(RESULTS)/5_2_route.log; exit 1; }
+	grep "^route:" $(RESULTS)/5_2_route.log
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef &: $(RESULTS)/final.sum
+	$(LAYOUT) flow/final.tcl > $(RESULTS)/6_final.log 2>&1 || { tail -20 $(RESULTS)/6_final.log; exit 1; }
+	grep "^summary" $(RESULTS)/6_final.log
+
+# The cells' and memories' layouts are read from the kit when the GDS is written.
+KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/gds.sum
+	$(PYTHON_EXE) flow/merge_gds.py --def $(RESULTS)/6_final.def --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+		$(addprefix --lef ,$(KIT_LEF)) $(addprefix --gds ,$(KIT_GDS)) --top readout $@
+
+# Hand-off views. Each Liberty view is written in a session of its own, with one corner loaded.
+views: $(VIEWS)/readout.gds $(VIEWS)/readout.lef $(VIEWS)/readout.v $(VIEWS)/readout_slow.spef $(VIEWS)/readout_fast.spef \
+	$(VIEWS)/readout_func.sdc $(VIEWS)/readout_shift.sdc $(VIEWS)/readout_slow.lib $(VIEWS)/readout_fast.lib
+
+$(VIEWS)/readout_slow.lib $(VIEWS)/readout_func.sdc $(VIEWS)/readout.lef &: $(VIEWS)/views.sum
+	VIEW_CORNER=slow VIEW_MODE=func $(LAYOUT) flow/views.tcl > $(VIEWS)/slow_func.log 2>&1 || { tail -20 $(VIEWS)/slow_func.log; exit 1; }
+
+$(VIEWS)/readout_fast.lib: $(VIEWS)/views.sum
+	VIEW_CORNER=fast VIEW_MODE=func $(LAYOUT) flow/views.tcl > $(VIEWS)/fast_func.log 2>&1 || { tail -20 $(VIEWS)/fast_func.log; exit 1; }
+
+$(VIEWS)/readout_shift.sdc: $(VIEWS)/views.sum
+	VIEW_CORNER=slow VIEW_MODE=shift $(LAYOUT) flow/views.tcl > $(VIEWS)/slow_shift.log 2>&1 || { tail -20 $(VIEWS)/slow_shift.log; exit 1; }
+
+$(VIEWS)/readout.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS) && cp $< $@
+
+$(VIEWS)/readout.v: $(RESULTS)/6_final.v
+	mkdir -p $(VIEWS) && cp $< $@
+
+$(VIEWS)/readout_%.spef: $(RESULTS)/6_final_%.spef
+	mkdir -p $(VIEWS) && cp $< $@
+
+# skew and insertion delay of the clock trees after the tree and on the extracted layout
+clock-tree: $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb
+	LAYOUT_DB=$(RESULTS)/4_cts.odb $(LAYOUT) scripts/clock_tree_report.tcl | grep "^clock tree"
+	LAYOUT_DB=$(RESULTS)/6_final.odb SPEF_SLOW=$(RESULTS)/6_final_slow.spef SPEF_FAST=$(RESULTS)/6_final_fast.spef \
+		$(LAYOUT) scripts/clock_tree_report.tcl | grep "^clock tree"
 
 # a small picture of the placed block
 picture: $(RESULTS)/readout.png
@@ -58,9 +141,10 @@ $(RESULTS)/readout.png: $(RESULTS)/3_place.def flow/picture.tcl
 signoff-early: $(RESULTS)/3_place.def
 	signoff run signoff/readout.toml --early $(RESULTS)/3_place.def
 
-# floorplan and scan targets of the placed design
-check: $(RESULTS)/3_place.def
-	PLACED_DEF=$(RESULTS)/3_place.def openroad -exit -no_splash -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+# floorplan and scan targets of the placed design, or of the routed one with CHECK_DEF=$(RESULTS)/6_final.def
+CHECK_DEF ?= $(RESULTS)/3_place.def
+check: $(CHECK_DEF)
+	PLACED_DEF=$(CHECK_DEF) openroad -exit -no_splash -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
 # The check must fail on a placed design whose weight memory is turned by 90 degrees.
 check-bad-input: $(RESULTS)/3_place.def
@@ -70,6 +154,16 @@ check-bad-input: $(RESULTS)/3_place.def
 		scripts/check_floorplan.tcl > $(RESULTS)/rotated_macro_check.log 2>&1; then \
 		echo "the check passed a rotated memory"; exit 1; fi
 	grep "^FAIL" $(RESULTS)/rotated_macro_check.log
+
+# Everything from a clean checkout to GDS and the views, then the sign-off command and the project's own checks. A
+# failure of one does not stop the others.
+signoff: $(RESULTS)/6_final.gds views
+	status=0; \
+	signoff run signoff/readout.toml || status=1; \
+	$(MAKE) check CHECK_DEF=$(RESULTS)/6_final.def || status=1; \
+	$(MAKE) checks CHECK_DEF=$(RESULTS)/6_final.def || status=1; \
+	$(MAKE) clock-tree || status=1; \
+	exit $$status
 
 # what CI runs on every landing
 ci:

@@ -1,0 +1,40 @@
+# Clock trees of the readout block
+
+source flow/settings.tcl
+source flow/timing.tcl
+source flow/checks.tcl
+read_db $results/3_place.odb
+read_constraints
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers
+
+# The kit's fanout limit of 8 binds the clock nets too, so a leaf cluster holds 8 sinks at most. The skew bound keeps the registers on port paths near the mean arrival that the port budgets count from.
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+# Port budgets follow the tree, so the constraints are read again once it stands.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# The logic stays as placed from here on, with its inverters. Cones rebuilt after the tree had taken the inverters off
+# a strobe copy's loads, so that it drove 25 of them through the new tree, over the limit of 24.
+set_opt_config -keep_logic 1
+
+# repairs at the slow and fast corners
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# every cell on the supplies, the tree and hold buffers too
+global_connect
+check_supplies cts
+
+# reports
+estimate_parasitics -placement
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {fanout cap slew} > $results/4_cts_paths.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 -fields {fanout cap slew} > $results/4_cts_hold.rpt
+report_summary cts
+
+write_db $results/4_cts.odb

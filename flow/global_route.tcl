@@ -1,0 +1,41 @@
+# Global routing of the readout block
+
+source flow/settings.tcl
+source flow/timing.tcl
+source flow/checks.tcl
+read_db $results/4_cts.odb
+set ::clock_tree_built 1
+read_constraints
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers
+dict for {layer adjustment} $routing_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -verbose -congestion_report_file $results/5_1_congestion.rpt
+
+# repairs on the global routes, then the routes again
+estimate_parasitics -global_routing
+report_summary global_route
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+check_supplies global_route
+
+# Antenna repair on the global routes. Its diodes need places and routes of their own.
+repair_antennas $antenna_cell
+detailed_placement
+check_placement
+global_connect
+global_route -verbose
+
+# reports
+estimate_parasitics -global_routing
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {fanout cap slew} > $results/5_1_global_route_paths.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 -fields {fanout cap slew} > $results/5_1_global_route_hold.rpt
+report_summary global_route
+
+write_db $results/5_1_global_route.odb
