@@ -24,7 +24,7 @@ of cases (S1 to S3) came from a later reading of the plan. The test column names
      - Every point carries a tag with its window's settings. Thresholds are double-buffered by window
        parity, and window length and tone count travel in the tag, so each unit switches when the next
        window's first point reaches it.
-     - ``config``: a threshold change at every window boundary of back-to-back 2-point windows, and
+     - ``boundary``: a threshold change at every window boundary of back-to-back 2-point windows, and
        window length 64, 2, 64 at bank starts
    * - R2
      - The ring-to-core FIFO was reset one side at a time. A ring reset alone dropped the Gray write
@@ -41,14 +41,15 @@ of cases (S1 to S3) came from a later reading of the plan. The test column names
        cycles and its drain takes over 512, so two banks of three were dropped.
      - serious
      - The drain reads only the used words, with the window length and tone count latched with the bank.
-     - ``workload`` (``overrun_count``) and ``config``
+     - ``workload`` (``overrun_count``) and ``boundary``
    * - R4
      - The drain's two-entry skid buffer was shallower than its read loop, so a word was lost when
        ``drain_ready`` fell, and reading only with room halved the rate.
      - serious
      - Reads are issued against credits of an output FIFO deep enough for the whole loop, and draining
        ends when the last read is issued.
-     - ``random`` runs with random ``drain_ready``; ``workload`` (``overrun_count``)
+     - ``backpressure`` and the ``random`` runs, with random ``drain_ready``; ``workload``
+       (``overrun_count``)
    * - R5
      - With the plan's estimates the lane-count rule picked seven lanes, so the last tone came at 16
        cycles with no margin, 17 at eight lanes, and at eight lanes the weight memory had no free slot.
@@ -69,7 +70,7 @@ of cases (S1 to S3) came from a later reading of the plan. The test column names
        frame's slot 0 first-shot write reached port B in the same cycle.
      - serious
      - Every point is written exactly 5 cycles after its slot, first shot included.
-     - ``random`` runs at ``tone_count = TONES`` with back-to-back 2-point windows and bank swaps, and
+     - ``backpressure`` at ``tone_count = TONES`` with back-to-back 2-point windows and bank swaps, and
        the averager's port assertions
    * - R8
      - The die counted the halos outside the die, so utilization would come out near 51.6%.
@@ -81,13 +82,13 @@ of cases (S1 to S3) came from a later reading of the plan. The test column names
        read entry 0 instead of 13, and index 64 had no entry.
      - minor
      - Half-step samples ``sin(2 pi (k + 1/2) / 256)``; the specification lists all 64 values.
-     - ``table``: all 256 phase indices against the model
+     - ``table``: all 256 phase indices against the model, with saturated points and integrals
    * - R10
      - 2-point windows start every 139 ns, 7 ring cycles, so a copy taken at a window start could hold
        half of a new 24-bit increment.
      - minor
      - A register reaches the core only when its frame's last word has arrived.
-     - ``config``: an increment rewritten during back-to-back windows
+     - ``timing``: an increment rewritten during back-to-back windows
    * - R11
      - Register fields could hold illegal values: a length of 65 mapped point 64 onto the next tone's
        point 0, zero shots never completed a bank, and the plan gave two rules for when the length changes.
@@ -120,8 +121,8 @@ of cases (S1 to S3) came from a later reading of the plan. The test column names
      - serious
      - Each bank's frame starts with a header word holding the bank sequence number, shots, window
        length and tone count. The header takes one FIFO credit and is counted in the smallest shot count.
-     - ``config`` (window length 64, 2, 64), with the host side of the bench finding the frames from the
-       headers alone
+     - ``boundary`` (window length 64, 2, 64), with the host side of the bench finding the frames from
+       the headers alone
    * - S2
      - A ring reset alone could write garbage or stale entries into the running core: an asynchronously
        crossed reset cleared the read pointer mid-pop, and a synchronized one let the cleared write
