@@ -38,7 +38,7 @@ package readout_model_pkg;
   localparam int WRITE_LATENCY_MAX = 12;
   localparam int WEIGHT_LANDING_MAX = 24;
   localparam int WEIGHT_QUEUE_STEP = 4;
-  localparam int RELEASE_DELAY_MAX = 4;
+  localparam int RELEASE_EDGES = 2;
   localparam int FLUSH_RING_CYCLES = 20;
   localparam int CORE_RESET_SEEN_RING_CYCLES = 3;
   localparam int COUNTER_LAG_RING_CYCLES = 16;
@@ -238,24 +238,17 @@ package readout_model_pkg;
     longint now_core;
     longint now_ring;
 
-    // core reset and start of traffic
+    // core reset and the first edge that takes a sample after it
     bit core_reset;
     longint core_reset_cycle;
     longint core_reset_ring_edge;
     longint core_release_ring_edge;
-    longint core_release_cycle;
-    bit probe_pending;
-    longint probe_inputs[$];
+    longint core_first_cycle;
 
-    // ring reset and acceptance after it
+    // ring reset and the first edge that takes a word after it
     bit ring_reset;
     longint ring_release_edge;
-    bit ring_probe_pending;
-    longint ring_probe_edges[$];
-    longint ring_probe_cycles[$];
-    bit [15:0] ring_probe_words[$];
-    int ring_accept_delay;
-    int core_accept_delay;
+    longint ring_first_edge;
 
     // configuration on its way to and in the core
     longint setting_base[SETTINGS];
@@ -338,6 +331,8 @@ package readout_model_pkg;
       core_reset_ring_edge = 1;
       core_release_ring_edge = -1;
       ring_release_edge = -1;
+      core_first_cycle = 0;
+      ring_first_edge = 0;
       weight_latest = 0;
       for (int s = 0; s < SETTINGS; s++) begin
         setting_base[s] = setting_reset_value(s, tones);
@@ -549,21 +544,8 @@ package readout_model_pkg;
 
     function void core_inputs(longint cycle, int sample_i, int sample_q, bit valid, bit strobe);
       now_core = cycle;
-      if (core_reset)
-        return;
-      if (probe_pending) begin
-        probe_inputs.push_back(cycle);
-        probe_inputs.push_back(sample_i);
-        probe_inputs.push_back(sample_q);
-        probe_inputs.push_back({valid, strobe});
-        return;
-      end
-      if (cycle <= core_release_cycle + RELEASE_DELAY_MAX) begin
-        if (valid && strobe)
-          fail("bench: strobe inside the reset release interval without a probe");
-        return;
-      end
-      head_edge(cycle, sample_i, sample_q, valid, strobe);
+      if (core_takes(cycle))
+        head_edge(cycle, sample_i, sample_q, valid, strobe);
     endfunction
 
     function void head_edge(longint cycle, int sample_i, int sample_q, bit valid, bit strobe);
@@ -702,22 +684,12 @@ package readout_model_pkg;
                                bit [31:0] res_integral, bit drain_valid, bit drain_ready,
                                bit [63:0] drain_data);
       now_core = cycle;
-      if (core_reset) begin
+      if (core_reset || cycle <= core_first_cycle) begin
         if (res_valid)
           fail("res_valid is high during the core reset");
         if (drain_valid)
           fail("drain_valid is high during the core reset");
         return;
-      end
-      if (probe_pending) begin
-        if (res_valid)
-          resolve_probe(cycle);
-        else if (cycle > core_release_cycle + RELEASE_DELAY_MAX + 8 * 64 + RESULT_LATENCY + 8)
-          fail("no result after the core reset: the window strobes after the release were not taken");
-        if (drain_valid && drain_ready)
-          fail("drain word before the first bank after the core reset completed");
-        if (probe_pending)
-          return;
       end
       if (!drain_ready)
         ready_always_high = 0;
@@ -966,8 +938,6 @@ package readout_model_pkg;
       if (frame_open)
         fail($sformatf("the frame of bank %0d stopped after %0d of %0d words", frame_bank.sequence_number,
                        frame_data.size(), frame_words));
-      if (probe_pending)
-        return;
       while (completed.size() > 0)
         bank_dropped(completed.pop_front());
       if (result_windows.size() > 0)
@@ -983,8 +953,6 @@ package readout_model_pkg;
       core_reset_cycle = cycle + 1;
       core_reset_ring_edge = ring_edge + 1;
       core_release_ring_edge = -1;
-      probe_pending = 0;
-      probe_inputs.delete();
       clear_core_state();
       for (int word = 0; word < 512; word++)
         foreach (weight_writes[word][n])
@@ -997,38 +965,16 @@ package readout_model_pkg;
       end
     endfunction
 
-    // With a probe the bench strobes from the first edge after the release, and the first
-    // result tells which edge the block took.
-    function void core_reset_release(longint cycle, longint ring_edge, bit probe);
+    // The pin rises after edge cycle, so edge cycle + 1 is the first to see it high and the reset
+    // ends two edges later.
+    function void core_reset_release(longint cycle, longint ring_edge);
       core_reset = 0;
-      core_release_cycle = cycle;
+      core_first_cycle = cycle + 1 + RELEASE_EDGES;
       core_release_ring_edge = ring_edge + 1;
-      probe_pending = probe;
-      probe_inputs.delete();
     endfunction
 
-    function void resolve_probe(longint result_cycle);
-      longint start;
-      start = result_cycle - RESULT_LATENCY - (8 * setting_base[SETTING_WINDOW_LENGTH] - 1);
-      core_accept_delay = int'(start - core_release_cycle - 1);
-      if (start <= core_release_cycle || start > core_release_cycle + RELEASE_DELAY_MAX) begin
-        fail($sformatf("first result after the core reset at cycle %0d implies a window start %0d cycles after the release",
-                       result_cycle, start - core_release_cycle));
-        probe_pending = 0;
-        return;
-      end
-      probe_pending = 0;
-      for (int n = 0; n + 3 < probe_inputs.size(); n += 4) begin
-        longint cycle;
-        bit [1:0] flags;
-        cycle = probe_inputs[n];
-        flags = 2'(probe_inputs[n + 3]);
-        if (cycle >= start)
-          head_edge(cycle, int'(probe_inputs[n + 1]), int'(probe_inputs[n + 2]), flags[1], flags[0]);
-      end
-      probe_inputs.delete();
-      if (result_windows.size() == 0 || result_windows[0].last_cycle + RESULT_LATENCY != result_cycle)
-        fail("bench: the first window after the core reset does not explain the first result");
+    function bit core_takes(longint cycle);
+      return !core_reset && cycle >= core_first_cycle;
     endfunction
 
     // A write whose last word is still passing through the node is lost with the frame, so
@@ -1060,13 +1006,11 @@ package readout_model_pkg;
             weight_writes[word][n].maybe_lost = 1;
     endfunction
 
-    function void ring_reset_release(longint ring_edge, bit probe);
+    // as for the core reset, on ring edges
+    function void ring_reset_release(longint ring_edge);
       ring_reset = 0;
       ring_release_edge = ring_edge + 1;
-      ring_probe_pending = probe;
-      ring_probe_edges.delete();
-      ring_probe_cycles.delete();
-      ring_probe_words.delete();
+      ring_first_edge = ring_edge + 1 + RELEASE_EDGES;
     endfunction
 
     // ---------------------------------------------------------------------------------------
@@ -1087,17 +1031,7 @@ package readout_model_pkg;
 
     function void ring_inputs(longint tick, longint cycle, bit valid, bit [15:0] data);
       now_ring = tick;
-      if (ring_reset)
-        return;
-      if (ring_probe_pending) begin
-        if (valid) begin
-          ring_probe_edges.push_back(tick);
-          ring_probe_cycles.push_back(cycle);
-          ring_probe_words.push_back(data);
-        end
-        return;
-      end
-      if (valid)
+      if (valid && !ring_reset && tick >= ring_first_edge)
         node_word(tick, cycle, data);
     endfunction
 
@@ -1239,20 +1173,10 @@ package readout_model_pkg;
     function void ring_outputs(longint tick, bit valid, bit [15:0] data);
       ring_expect entry;
       now_ring = tick;
-      if (ring_reset) begin
+      if (ring_reset || tick <= ring_first_edge) begin
         if (valid)
           fail("ring_out_valid is high during the ring reset");
         return;
-      end
-      if (ring_probe_pending) begin
-        if (valid)
-          resolve_ring_probe(tick);
-        else begin
-          foreach (ring_probe_edges[n])
-            if (ring_probe_edges[n] + 2 + RELEASE_DELAY_MAX <= tick)
-              fail("no ring word passed after the ring reset");
-          return;
-        end
       end
       if (ring_expected.size() > 0 && ring_expected[0].tick < tick)
         fail("bench: an expected ring word was skipped");
@@ -1328,25 +1252,8 @@ package readout_model_pkg;
       endcase
     endfunction
 
-    function void resolve_ring_probe(longint tick);
-      longint first;
-      first = tick - 2;
-      ring_probe_pending = 0;
-      ring_accept_delay = int'(first - ring_release_edge);
-      if (first < ring_release_edge || first > ring_release_edge + RELEASE_DELAY_MAX - 1)
-        fail($sformatf("first ring word after the ring reset passed from ring edge %0d after the release",
-                       first - ring_release_edge));
-      foreach (ring_probe_edges[n])
-        if (ring_probe_edges[n] >= first)
-          node_word(ring_probe_edges[n], ring_probe_cycles[n], ring_probe_words[n]);
-      ring_probe_edges.delete();
-      ring_probe_cycles.delete();
-      ring_probe_words.delete();
-      now_ring = tick;
-    endfunction
-
     function bit ring_idle();
-      return ring_expected.size() == 0 && ring_phase == 0 && !ring_probe_pending;
+      return ring_expected.size() == 0 && ring_phase == 0;
     endfunction
 
     // Weight writes older than every read still to be checked are folded in.

@@ -296,8 +296,7 @@ module readout_tb;
         valid = chance(50);
       end
       ADC_BACK_TO_BACK: begin
-        if (rst_n && !model.probe_pending && !model.window_open && windows_to_start > 0
-            && cycle + 1 > model.core_release_cycle + RELEASE_DELAY_MAX) begin
+        if (model.core_takes(cycle + 1) && !model.window_open && windows_to_start > 0) begin
           if (model.next_window_starts_bank() && bank_write_near(cycle + 1))
             guard_delays++;
           else begin
@@ -314,12 +313,10 @@ module readout_tb;
         strobe = chance(strobe_percent);
         if (model.next_window_starts_bank() && bank_write_near(cycle + 1))
           strobe = 0;
-        if (!rst_n || cycle + 1 <= model.core_release_cycle + RELEASE_DELAY_MAX)
-          strobe = 0;
       end
       default: begin
         strobe = 1;
-        if (!model.probe_pending && rst_n)
+        if (model.core_takes(cycle + 1))
           adc_mode = ADC_BACK_TO_BACK;
       end
     endcase
@@ -671,12 +668,12 @@ module readout_tb;
     repeat (8) @(negedge ring_clk);
     #1;
     ring_rst_n = 1;
-    model.ring_reset_release(ring_cycle, 0);
+    model.ring_reset_release(ring_cycle);
     repeat (2) @(negedge ring_clk);
     @(posedge clk);
     #1;
     rst_n = 1;
-    model.core_reset_release(cycle, ring_cycle, 0);
+    model.core_reset_release(cycle, ring_cycle);
     started = 1;
     repeat (FLUSH_RING_CYCLES + 10) @(negedge ring_clk);
     read_block_id();
@@ -694,38 +691,73 @@ module readout_tb;
     $display("block_id %04h: %0d tone lanes", value, tones);
   endtask
 
-  // A core reset at a random point of a cycle, then a ring write and window strobes from the
-  // first cycles after the release.
-  task automatic core_reset_pulse(int cycles_low, longint first_write_address, longint first_write_value);
-    int discarded;
+  // A core reset at a random point of a cycle
+  task automatic core_reset_pulse(int cycles_low);
     @(posedge clk);
     #(period_ns * (0.15 + 0.7 * real'(random_range(0, 99)) / 100.0));
+    core_reset_assert();
+    repeat (cycles_low) @(posedge clk);
+    core_reset_release();
+  endtask
+
+  task automatic core_reset_assert();
     rst_n = 0;
     model.core_reset_assert(cycle, ring_cycle);
-    repeat (cycles_low) @(posedge clk);
+  endtask
+
+  // Strobes on every edge from the last cycles of the reset on, so the one at the third edge that
+  // sees rst_n high opens the first window, and a ring write whose header comes right after the release.
+  task automatic core_reset_release();
+    int discarded;
+    adc_mode = ADC_CONTINUOUS;
     stop_traffic();
     ring_drain();
     discarded = model.writes_discarded;
     @(posedge ring_clk);
-    ring_write(int'(first_write_address), first_write_value);
+    ring_write(ADDR_WINDOW_LENGTH, 4);
     @(negedge ring_clk);
     @(posedge clk);
     #1;
     rst_n = 1;
-    model.core_reset_release(cycle, ring_cycle, 1);
-    adc_mode = ADC_CONTINUOUS;
+    model.core_reset_release(cycle, ring_cycle);
     repeat (8)
       ring_write(ADDR_THRESHOLD + 0, 0);
-    while (model.probe_pending && model.errors == 0)
-      @(negedge clk);
-    $display("core reset: the first window after the release started %0d cycles after the first edge, the first ring write was %s",
-             model.core_accept_delay, model.writes_discarded == discarded ? "taken" : "discarded");
+    ring_drain();
+    $display("core reset: %0d of the 9 ring writes after the release discarded", model.writes_discarded - discarded);
     if (model.writes_discarded != discarded)
       $display("core reset: the last write discarded after the release had its header on ring edge %0d after the release",
                model.last_discard_tick - model.core_release_ring_edge);
   endtask
 
+  // A core reset asserted in the ring cycle before or after the edge that brings the header of a write
+  // to a lane that is not built. The node serves the header before the flush reaches it and takes the
+  // last word after. Such a write has no effect, so writes_discarded must not count it.
+  task automatic core_reset_in_unbuilt_write(int address, bit after_header);
+    int discarded;
+    longint value;
+    stop_traffic();
+    ring_drain();
+    discarded = model.writes_discarded;
+    @(posedge ring_clk);
+    ring_write(address, 'h5A5A5A);
+    if (after_header)
+      @(posedge ring_clk);
+    #(RING_PERIOD_NS / 4.0);
+    core_reset_assert();
+    ring_drain();
+    if (model.writes_discarded != discarded)
+      model.fail($sformatf("bench: the write to %03h was discarded at its header and never met the flush", address));
+    check_counter(ADDR_WRITES_DISCARDED, discarded, "writes_discarded after a write to a lane that is not built");
+    ring_read(address, value);
+    repeat (random_range(2, 8)) @(posedge clk);
+    core_reset_release();
+  endtask
+
+  // Stray words on the last three edges of ring_rst_n low and on the two edges after it rises, then a
+  // write whose header is on the third edge that sees ring_rst_n high: only the write comes out, each
+  // word two ring cycles after it arrived.
   task automatic ring_reset_pulse(int cycles_low);
+    bit [15:0] stray[5] = '{16'h0409, 16'h5A5A, 16'h4418, 16'hA5A5, 16'h0408};
     @(posedge ring_clk);
     #(RING_PERIOD_NS * (0.15 + 0.7 * real'(random_range(0, 99)) / 100.0));
     ring_rst_n = 0;
@@ -736,29 +768,19 @@ module readout_tb;
     stop_traffic();
     ring_queue.delete();
 
-    // first frame after the release, then pad words until the node shows which word it took first
     @(posedge ring_clk);
+    foreach (stray[n])
+      ring_queue.push_back('{word: stray[n], timed: 0, earliest: 0, latest: 0, bank_setting: 0});
     ring_write(ADDR_THRESHOLD + 0, 0);
-    @(negedge ring_clk);
+    repeat (4) @(negedge ring_clk);
     #1;
     ring_rst_n = 1;
-    model.ring_reset_release(ring_cycle, 1);
+    model.ring_reset_release(ring_cycle);
     force_strobe = 1;
-    while (model.ring_probe_pending && model.errors == 0) begin
-      if (ring_queue.size() == 0)
-        ring_queue.push_back('{word: 16'h0000, timed: 0, earliest: 0, latest: 0, bank_setting: 0});
-      @(posedge ring_clk);
-    end
-    while (ring_queue.size() > 0)
-      @(posedge ring_clk);
-    @(posedge ring_clk);
-    repeat ((3 - model.ring_phase) % 3)
-      ring_queue.push_back('{word: 16'h0000, timed: 0, earliest: 0, latest: 0, bank_setting: 0});
     repeat (8)
       ring_write(ADDR_THRESHOLD + 0, 0);
     ring_drain();
-    $display("ring reset: the node took words from ring edge %0d after the release, %0d writes discarded after it",
-             model.ring_accept_delay, model.writes_discarded);
+    $display("ring reset: %0d writes discarded after the release", model.writes_discarded);
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -926,13 +948,8 @@ module readout_tb;
     for (int round = 0; round < 2; round++) begin
       traffic = TRAFFIC_BURST;
       repeat (random_range(400, 900)) @(negedge clk);
-      core_reset_pulse(random_range(6, 20), ADDR_WINDOW_LENGTH, 4);
-      ring_write(ADDR_WINDOW_LENGTH, 4);
-      ring_write(ADDR_SHOTS, 2);
-      ring_write(ADDR_TONE_COUNT, tone_count);
-      write_increments();
-      for (int t = 1; t < tones; t++)
-        ring_write(ADDR_THRESHOLD + t, random_threshold());
+      core_reset_pulse(random_range(6, 20));
+      configure_after_core_reset(tone_count);
       repeat (1200) @(negedge clk);
 
       traffic = TRAFFIC_BURST;
@@ -942,6 +959,26 @@ module readout_tb;
       ring_write(ADDR_PHASE_INC + 1, random32() & 'hFFFFFF);
       repeat (800) @(negedge clk);
     end
+
+    // writes to lanes that are not built, met by a core reset
+    if (tones < 8) begin
+      core_reset_in_unbuilt_write(ADDR_PHASE_INC + tones, 0);
+      configure_after_core_reset(tone_count);
+      repeat (600) @(negedge clk);
+      core_reset_in_unbuilt_write(ADDR_THRESHOLD + 7, 1);
+      configure_after_core_reset(tone_count);
+      repeat (600) @(negedge clk);
+    end
+  endtask
+
+  // The first window length after the release may have been discarded, so it is written again.
+  task automatic configure_after_core_reset(int tone_count);
+    ring_write(ADDR_WINDOW_LENGTH, 4);
+    ring_write(ADDR_SHOTS, 2);
+    ring_write(ADDR_TONE_COUNT, tone_count);
+    write_increments();
+    for (int t = 1; t < tones; t++)
+      ring_write(ADDR_THRESHOLD + t, random_threshold());
   endtask
 
   // Random drain_ready with every word checked, at tone_count = TONES with 2-point windows and bank swaps.
