@@ -1115,7 +1115,8 @@ module readout_tb;
     data_mode = DATA_RANDOM;
   endtask
 
-  // Illegal register values, read-back, unused addresses and frames for other nodes.
+  // Illegal register values, read-back, unused addresses, frames for other nodes and a status
+  // counter at its limit.
   task automatic test_illegal();
     longint value;
     int lengths[6] = '{0, 1, 65, 127, 'h85, 3};
@@ -1194,6 +1195,26 @@ module readout_tb;
     ring_write(ADDR_SHOTS, 1);
     settle();
     run_windows(4);
+    wait_drain_idle();
+
+    // ignored_strobes stops at 65,535: a strobe on every sample of back-to-back 64-point windows
+    ring_write(ADDR_TONE_COUNT, 1);
+    ring_write(ADDR_WINDOW_LENGTH, 64);
+    settle();
+    strobe_percent = 100;
+    adc_mode = ADC_RANDOM;
+    while (model.ignored_strobes < 65535 - 1024)
+      @(negedge clk);
+    ring_read(ADDR_IGNORED_STROBES, value);
+    while (model.ignored_strobes < 65535)
+      @(negedge clk);
+    repeat (2048) @(negedge clk);
+    check_counter(ADDR_IGNORED_STROBES, 65535, "ignored_strobes at its limit");
+    windows_to_start = 0;
+    adc_mode = ADC_BACK_TO_BACK;
+    while (model.window_open)
+      @(negedge clk);
+    adc_mode = ADC_OFF;
   endtask
 
   // When a write takes effect against window and bank starts, and increments rewritten during
