@@ -354,7 +354,9 @@ side never compares a cleared pointer with an old one. Until both sides are out 
 flush is acknowledged, the ring node passes frames on but discards and counts writes addressed to the
 block, so no write is queued during a reset and applied later. An entry accepted before the reset
 began and not yet taken by the core is lost, and so is a write that was served at its header when the
-flush began before its last word. Entries that the core takes in the 2 or 3 core cycles before it sees
+flush began before its last word. Such a write to a writable register also counts in
+``writes_discarded``, so the host can see it, while a write to an address with no writable register has
+no effect and is not counted. Entries that the core takes in the 2 or 3 core cycles before it sees
 a ring reset are applied. Writes are discarded for at most 13 ``ring_clk`` cycles after ``ring_rst_n``
 rises and at most 9 after ``rst_n`` rises.
 
