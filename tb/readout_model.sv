@@ -164,6 +164,15 @@ package readout_model_pkg;
     return -1;
   endfunction
 
+  // Lanes that are not built have no writable register, while every weight word exists.
+  function automatic bit writable_address(int address, int tones);
+    int setting;
+    if (address >= ADDR_WEIGHT)
+      return 1;
+    setting = setting_of_address(address);
+    return setting >= 0 && !(setting < 16 && (setting & 7) >= tones);
+  endfunction
+
   // one write on its way to the core: the edges on which it can land
   class write_record;
     longint value;
@@ -298,6 +307,8 @@ package readout_model_pkg;
     longint counter_cycles[2][$];
     int counter_values[2][$];
     int writes_discarded;
+    int discards_unsure;
+    int writes_lost_in_flush;
     longint last_discard_tick;
     longint discard_edges[$];
     int discard_values[$];
@@ -343,6 +354,8 @@ package readout_model_pkg;
         weight_known[n] = 0;
       clear_core_state();
       writes_discarded = 0;
+      discards_unsure = 0;
+      writes_lost_in_flush = 0;
       ring_phase = 0;
     endfunction
 
@@ -987,6 +1000,7 @@ package readout_model_pkg;
       while (ring_expected.size() > 0 && ring_expected[$].tick > ring_edge)
         void'(ring_expected.pop_back());
       writes_discarded = 0;
+      discards_unsure = 0;
       discard_edges.delete();
       discard_values.delete();
       for (int s = 0; s < SETTINGS; s++) begin
@@ -1093,6 +1107,7 @@ package readout_model_pkg;
           readback[setting] = clamp_setting(setting, value, tones);
           readback_other_until[setting] = 64'h7FFFFFFFFFFFFFFF;
         end
+        flushed_write(frame, tick);
         return;
       end
       if (setting >= 0 && !(setting < 16 && (setting & 7) >= tones)) begin
@@ -1103,6 +1118,29 @@ package readout_model_pkg;
         readback_kept_valid[setting] = 0;
       end
       core_write(frame.address, value, cycle);
+    endfunction
+
+    // A write served at its header and met by the flush of a core reset before its last word is
+    // lost, and counts if its register is writable. The node sees the flush from edge
+    // core_reset_ring_edge to CORE_RESET_SEEN_RING_CYCLES later, so a last word in between may or
+    // may not meet it.
+    function void flushed_write(ring_frame frame, longint tick);
+      longint flush_seen;
+      flush_seen = core_reset_ring_edge + CORE_RESET_SEEN_RING_CYCLES;
+      if (!writable_address(frame.address, tones) || frame.header_edge >= flush_seen || tick < core_reset_ring_edge)
+        return;
+      if (tick >= flush_seen && (core_reset || tick <= core_release_ring_edge)) begin
+        writes_lost_in_flush++;
+        count_discard(tick + 2);
+      end else
+        discards_unsure++;
+    endfunction
+
+    function void count_discard(longint ring_edge);
+      if (writes_discarded < 65535)
+        writes_discarded++;
+      discard_edges.push_back(ring_edge);
+      discard_values.push_back(writes_discarded);
     endfunction
 
     function void read_value(ring_frame frame);
@@ -1166,7 +1204,11 @@ package readout_model_pkg;
         1: return invalid_samples;
         2: return overruns + completed.size();
         3: return weights_may_drop ? weight_write_count : 0;
-        default: return writes_discarded;
+        default: begin
+          if (writes_discarded + discards_unsure > 65535)
+            return 65535;
+          return writes_discarded + discards_unsure;
+        end
       endcase
     endfunction
 
@@ -1211,10 +1253,7 @@ package readout_model_pkg;
                                                    : "a write during the core reset was served"));
             if (!data[15]) begin
               last_discard_tick = tick - 2;
-              if (writes_discarded < 65535)
-                writes_discarded++;
-              discard_edges.push_back(tick);
-              discard_values.push_back(writes_discarded);
+              count_discard(tick);
             end
           end
         end

@@ -106,6 +106,7 @@ module readout_tb;
   } ring_item_t;
   ring_item_t  ring_queue[$];
   int          ring_gap_percent;
+  int          ring_hold;
   bit          ring_presented_bank_setting;
   longint      bank_write_cycles[$];
   int          reads_issued;
@@ -192,6 +193,7 @@ module readout_tb;
     ready_run = 0;
     ring_presented_bank_setting = 0;
     ring_gap_percent = 0;
+    ring_hold = 0;
     reads_issued = 0;
     measure_interval = 0;
     shot_interval_max = 0;
@@ -354,7 +356,9 @@ module readout_tb;
   always @(negedge ring_clk) begin
     ring_in_valid = 0;
     ring_presented_bank_setting = 0;
-    if (ring_queue.size() > 0) begin
+    if (ring_hold > 0)
+      ring_hold--;
+    else if (ring_queue.size() > 0) begin
       ring_item_t item;
       bit send;
       item = ring_queue[0];
@@ -632,7 +636,17 @@ module readout_tb;
       $display("weights_dropped %0d of %0d weight writes", value, model.weight_write_count);
     end else
       check_counter(ADDR_WEIGHTS_DROPPED, 0, "weights_dropped");
-    check_counter(ADDR_WRITES_DISCARDED, model.writes_discarded, "writes_discarded");
+    check_writes_discarded("writes_discarded");
+  endtask
+
+  // Exact unless a write met the start of a flush where it may or may not be lost. The model then
+  // checks the read against its range.
+  task automatic check_writes_discarded(string name);
+    longint value;
+    if (model.discards_unsure == 0)
+      check_counter(ADDR_WRITES_DISCARDED, model.writes_discarded, name);
+    else
+      ring_read(ADDR_WRITES_DISCARDED, value);
   endtask
 
   task automatic check_settings();
@@ -691,10 +705,18 @@ module readout_tb;
     $display("block_id %04h: %0d tone lanes", value, tones);
   endtask
 
-  // A core reset at a random point of a cycle
-  task automatic core_reset_pulse(int cycles_low);
-    @(posedge clk);
-    #(period_ns * (0.15 + 0.7 * real'(random_range(0, 99)) / 100.0));
+  // A core reset at a random point of a cycle. With hold_ring it comes in the first half of a ring
+  // cycle and the host sends nothing on the next three ring edges, where a word may or may not meet
+  // the flush, so a write in flight is lost or discarded for certain and writes_discarded is exact.
+  task automatic core_reset_pulse(int cycles_low, bit hold_ring);
+    if (hold_ring) begin
+      @(posedge ring_clk);
+      #(RING_PERIOD_NS * (0.05 + 0.4 * real'(random_range(0, 99)) / 100.0));
+      ring_hold = CORE_RESET_SEEN_RING_CYCLES;
+    end else begin
+      @(posedge clk);
+      #(period_ns * (0.15 + 0.7 * real'(random_range(0, 99)) / 100.0));
+    end
     core_reset_assert();
     repeat (cycles_low) @(posedge clk);
     core_reset_release();
@@ -729,25 +751,33 @@ module readout_tb;
                model.last_discard_tick - model.core_release_ring_edge);
   endtask
 
-  // A core reset asserted in the ring cycle before or after the edge that brings the header of a write
-  // to a lane that is not built. The node serves the header before the flush reaches it and takes the
-  // last word after. Such a write has no effect, so writes_discarded must not count it.
-  task automatic core_reset_in_unbuilt_write(int address, bit after_header);
+  // A core reset asserted in the ring cycle before or after the edge that brings the header of a write.
+  // The node serves the header before the flush reaches it and takes the last word after. With
+  // hold_data, which needs after_header, the data words wait three ring cycles, so the write meets
+  // the flush for certain. The write is lost and counts in writes_discarded only if its register is
+  // writable.
+  task automatic core_reset_in_write(int address, longint written, bit after_header, bit hold_data);
     int discarded;
+    int lost;
     longint value;
     stop_traffic();
     ring_drain();
     discarded = model.writes_discarded;
+    lost = model.writes_lost_in_flush;
     @(posedge ring_clk);
-    ring_write(address, 'h5A5A5A);
+    ring_write(address, written);
     if (after_header)
       @(posedge ring_clk);
     #(RING_PERIOD_NS / 4.0);
+    if (hold_data)
+      ring_hold = CORE_RESET_SEEN_RING_CYCLES;
     core_reset_assert();
     ring_drain();
-    if (model.writes_discarded != discarded)
+    if (model.writes_discarded - discarded != model.writes_lost_in_flush - lost)
       model.fail($sformatf("bench: the write to %03h was discarded at its header and never met the flush", address));
-    check_counter(ADDR_WRITES_DISCARDED, discarded, "writes_discarded after a write to a lane that is not built");
+    if (hold_data && model.writes_lost_in_flush - lost != int'(writable_address(address, tones)))
+      model.fail($sformatf("bench: the write to %03h did not meet the flush for certain", address));
+    check_writes_discarded($sformatf("writes_discarded after a write to %03h met the flush", address));
     ring_read(address, value);
     repeat (random_range(2, 8)) @(posedge clk);
     core_reset_release();
@@ -933,6 +963,7 @@ module readout_tb;
   // Core reset and ring reset alone, each in the middle of a write burst and of back-to-back windows.
   task automatic test_resets();
     int tone_count;
+    int word;
     tone_count = tones < 6 ? tones : 6;
     configure(tone_count, 4, 2);
     write_increments();
@@ -945,11 +976,19 @@ module readout_tb;
     windows_to_start = 1000000;
     adc_mode = ADC_BACK_TO_BACK;
 
+    // The first core reset leaves no write whose loss is uncertain, so the count after it is exact.
     for (int round = 0; round < 2; round++) begin
+      int lost;
       traffic = TRAFFIC_BURST;
       repeat (random_range(400, 900)) @(negedge clk);
-      core_reset_pulse(random_range(6, 20));
+      lost = model.writes_lost_in_flush;
+      core_reset_pulse(random_range(6, 20), round == 0);
       configure_after_core_reset(tone_count);
+      if (round == 0 && model.discards_unsure != 0)
+        model.fail("bench: a write met the flush start while the ring host held back");
+      $display("core reset: %0d served writes lost in the flush, %0d more possibly",
+               model.writes_lost_in_flush - lost, model.discards_unsure);
+      check_writes_discarded("writes_discarded after a core reset in a write burst");
       repeat (1200) @(negedge clk);
 
       traffic = TRAFFIC_BURST;
@@ -962,13 +1001,19 @@ module readout_tb;
 
     // writes to lanes that are not built, met by a core reset
     if (tones < 8) begin
-      core_reset_in_unbuilt_write(ADDR_PHASE_INC + tones, 0);
+      core_reset_in_write(ADDR_PHASE_INC + tones, 'h5A5A5A, 0, 0);
       configure_after_core_reset(tone_count);
       repeat (600) @(negedge clk);
-      core_reset_in_unbuilt_write(ADDR_THRESHOLD + 7, 1);
+      core_reset_in_write(ADDR_THRESHOLD + 7, 'h5A5A5A, 1, 0);
       configure_after_core_reset(tone_count);
       repeat (600) @(negedge clk);
     end
+
+    // a weight write that the windows after the reset read, lost and counted
+    word = random_range(0, tone_count - 1) * 64 + random_range(0, 3);
+    core_reset_in_write(ADDR_WEIGHT + word, random_weight(), 1, 1);
+    configure_after_core_reset(tone_count);
+    repeat (600) @(negedge clk);
   endtask
 
   // The first window length after the release may have been discarded, so it is written again.
@@ -1115,8 +1160,8 @@ module readout_tb;
     data_mode = DATA_RANDOM;
   endtask
 
-  // Illegal register values, read-back, unused addresses, frames for other nodes and a status
-  // counter at its limit.
+  // Illegal register values, read-back, unused addresses, frames for other nodes and two status
+  // counters at their limit.
   task automatic test_illegal();
     longint value;
     int lengths[6] = '{0, 1, 65, 127, 'h85, 3};
@@ -1214,6 +1259,21 @@ module readout_tb;
     adc_mode = ADC_BACK_TO_BACK;
     while (model.window_open)
       @(negedge clk);
+
+    // invalid_samples likewise, with every sample after the strobe of back-to-back windows invalid
+    invalid_percent = 100;
+    windows_to_start = 1000000;
+    while (model.invalid_samples < 65535 - 1024)
+      @(negedge clk);
+    ring_read(ADDR_INVALID_SAMPLES, value);
+    while (model.invalid_samples < 65535)
+      @(negedge clk);
+    repeat (2048) @(negedge clk);
+    check_counter(ADDR_INVALID_SAMPLES, 65535, "invalid_samples at its limit");
+    windows_to_start = 0;
+    while (model.window_open)
+      @(negedge clk);
+    invalid_percent = 0;
     adc_mode = ADC_OFF;
   endtask
 
