@@ -12,7 +12,8 @@ dict for {layer adjustment} $routing_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# a buffer at every port
+# A buffer at every port. Repairs keep them, also the scan ports' own, which otherwise go as buffers that do not pay.
+set_opt_config -keep_port_buffers 1
 buffer_ports -buffer_cell $port_buffer
 
 # first placement, by which the scan chains are stitched

@@ -109,7 +109,7 @@ proc stitch_scan_chains {band_height} {
         foreach unit $units {
             foreach inst [lindex $unit 2] {
                 if {$previous eq ""} {
-                    set source [scan_input $chain]
+                    set source [scan_input $chain $inst]
                 } else {
                     set source [[$previous findITerm Q] getNet]
                 }
@@ -177,14 +177,21 @@ proc remove_unread {net} {
     }
 }
 
-# The chain's scan input. The netlist may leave the unread port without a net.
-proc scan_input {chain} {
+# The chain's scan input, through a buffer of its own placed on the chain's first flop. The netlist may leave the unread port without a net, and the port buffers went in before it was read.
+proc scan_input {chain inst} {
+    global port_buffer
     set block [ord::get_db_block]
     set port [$block findBTerm "scan_in\[$chain\]"]
-    set net [$port getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in_$chain"]
-        $port connect $net
+    set input [$port getNet]
+    if {$input eq "NULL"} {
+        set input [odb::dbNet_create $block "scan_in_$chain"]
+        $port connect $input
     }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $input
+    set net [odb::dbNet_create $block "scan_first_$chain"]
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
     return $net
 }
