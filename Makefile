@@ -156,13 +156,15 @@ check-bad-input: $(RESULTS)/3_place.def
 	grep "^FAIL" $(RESULTS)/rotated_macro_check.log
 
 # Everything from a clean checkout to GDS and the views, then the sign-off command and the project's own checks. A
-# failure of one does not stop the others.
+# failure of one does not stop the others. The checks judge the layout that the sign-off command read, even where a
+# source changed during its run.
+BUILT := $(addprefix -o ,$(RESULTS)/synth/readout.v $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb $(RESULTS)/6_final.def)
 signoff: $(RESULTS)/6_final.gds views
 	status=0; \
 	signoff run signoff/readout.toml || status=1; \
-	$(MAKE) check CHECK_DEF=$(RESULTS)/6_final.def || status=1; \
-	$(MAKE) checks CHECK_DEF=$(RESULTS)/6_final.def || status=1; \
-	$(MAKE) clock-tree || status=1; \
+	$(MAKE) $(BUILT) check CHECK_DEF=$(RESULTS)/6_final.def || status=1; \
+	$(MAKE) $(BUILT) checks CHECK_DEF=$(RESULTS)/6_final.def || status=1; \
+	$(MAKE) $(BUILT) clock-tree || status=1; \
 	exit $$status
 
 # what CI runs on every landing
