@@ -38,4 +38,9 @@ report_checks -corner slow -path_delay max -group_path_count 5 -fields {fanout c
 report_checks -corner fast -path_delay min -group_path_count 5 -fields {fanout cap slew} > $results/5_1_global_route_hold.rpt
 report_summary global_route
 
+# Detailed routing starts only where global routing leaves setup within 2% of the clock period. Repairs on extracted
+# wires are slow, and a worse miss needs a new placement or tree.
+set period [get_property [get_clocks clk] period]
+if {[worst_slack -max -corner slow] < -0.02 * $period} { error "global_route: setup misses by more than 2% of the period" }
+
 write_db $results/5_1_global_route.odb

@@ -61,7 +61,7 @@ set placement_density 0.62
 set clock_cluster_size 8
 set clock_max_skew 0.20
 
-# The memories' hold times are long at the slow corner, and hold into them needs a margin of 0.1 ns to pass sign-off.
+# Hold is repaired to a margin of 0.1 ns. The memories' hold times are long at the slow corner, and estimated wires read them short.
 set hold_margin 0.10
 
 # Signals stay on Metal2 to Metal5. TopMetal1 carries only the grid, and TopMetal2 belongs to the chip.
