@@ -132,10 +132,11 @@ clock-tree: $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb
 	LAYOUT_DB=$(RESULTS)/6_final.odb SPEF_SLOW=$(RESULTS)/6_final_slow.spef SPEF_FAST=$(RESULTS)/6_final_fast.spef \
 		$(LAYOUT) scripts/clock_tree_report.tcl | grep "^clock tree"
 
-# a small picture of the placed block
+# a small picture of the routed block
 picture: $(RESULTS)/readout.png
-$(RESULTS)/readout.png: $(RESULTS)/3_place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl > $(RESULTS)/picture.log 2>&1 || { tail $(RESULTS)/picture.log; exit 1; }
+$(RESULTS)/readout.png: $(RESULTS)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl \
+		> $(RESULTS)/picture.log 2>&1 || { tail $(RESULTS)/picture.log; exit 1; }
 
 # constraints and placement before routing, by the sign-off command
 signoff-early: $(RESULTS)/3_place.def
@@ -169,9 +170,10 @@ signoff: $(RESULTS)/6_final.gds views
 
 # what CI runs on every landing
 ci:
-	signoff run signoff/readout.toml --only lock,design,bench
+	signoff run signoff/readout.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) equiv
 	$(MAKE) check
 	$(MAKE) check-bad-input
+	$(MAKE) fanout CHECK_DEF=$(RESULTS)/3_place.def

@@ -393,3 +393,10 @@ the middle band. The weight memory stands unrotated against the east edge at mid
 facing south to the kernel unit. The ADC pins and input registers are on the west edge, the result and
 drain pins on the east edge, the ring pins in the north-west corner and the scan pins in the south-west
 corner. The derivation of the outline from the cell area is kept in the physical design notes.
+
+Status
+------
+
+The RTL is frozen at commit 246bc49. From then on every RTL change needs a reason from a report, a review
+or a failing test, and line and branch coverage run in continuous integration. The outline derived from
+the frozen cell area is 1651.20 x 1103.76 um (1,822,529 um2). The physical design notes give its derivation.

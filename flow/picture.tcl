@@ -1,4 +1,4 @@
-# Picture of the placed readout block
+# Picture of the readout block, placed or routed
 
 source flow/settings.tcl
 read_lef $platform/lef/sg13g2_tech.lef
@@ -6,7 +6,7 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros {
     read_lef $memory_views/lef/$macro.lef
 }
-read_def $results/3_place.def
+read_def $::env(PICTURE_DEF)
 
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
@@ -14,4 +14,4 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
-save_image -width 600 $results/readout.png
+save_image -width 600 $::env(PICTURE)

@@ -1,0 +1,89 @@
+Runs
+====
+
+Every run of the layout flow that decided something, newest last. Setup is the worst slack at the slow
+corner in functional mode, hold the worst at the slow and fast corners, both from the flow's own summary
+line at the last stage reached unless marked as sign-off. TNS was 0.000 ns in every run. Overflow is the
+global router's final count, DRC the detailed router's markers. Area is the standard-cell area without
+fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ns)
+     - Hold WNS slow / fast (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - P6: trial, TONES = 6
+     - 1fbdbc3
+     - placement, ideal clocks
+     - +1.175
+     - -0.641 / n.a.
+     - n.a.
+     - n.a.
+     - 541,604
+     - 30,202
+   * - P7: trial, TONES = 7
+     - 1fbdbc3
+     - placement, ideal clocks
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - 597,507
+     - 33,606
+   * - R0: first route
+     - 12a786a
+     - GDS
+     - +0.984
+     - +0.145 / +0.058
+     - 0
+     - 0
+     - 581,307
+     - 32,270
+   * - R1: die grown by the measured cell growth
+     - 12a786a
+     - GDS, sign-off timing and layout
+     - +0.945 (sign-off +1.136)
+     - +0.152 / +0.053 (sign-off +0.054)
+     - 0
+     - 0
+     - 581,775
+     - 32,126
+   * - R2: two sample copies per lane, lane sums split
+     - 9d65fe2
+     - full sign-off
+     - +1.153 (sign-off +1.245)
+     - +0.187 / +0.039 (sign-off +0.039)
+     - 0
+     - 0
+     - 582,333
+     - 32,139
+   * - R3: scan inputs buffered
+     - 6fcce29
+     - GDS, sign-off timing
+     - +1.079 (sign-off +1.189)
+     - +0.180 / +0.070
+     - 0
+     - 0
+     - 583,126
+     - 32,618
+   * - R4: port buffers kept by the repairs
+     - dba3663
+     - full sign-off from a clean build
+     - sign-off +1.129
+     - +0.173 / +0.069 (sign-off +0.065)
+     - 0
+     - 0 (sign-off DRC 0)
+     - 582,820
+     - 32,322
+
+Records of the runs that decided something:
+
+- trial-synthesis.rst: the choice of TONES and the first fanout misses (P6, P7)
+- first-full-pass.rst: from the first route to the full sign-off (R0 to R4)
