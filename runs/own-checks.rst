@@ -1,0 +1,35 @@
+The project's own checks on bad inputs
+======================================
+
+Each of the project's own checks was run once on an input made to break it, and failed as it should. The
+bad inputs are kept as make targets, which pass only when the check fails on the planted fault itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input (target)
+     - What the check printed
+   * - floorplan and scan targets
+     - the placed DEF with ``u_weights`` turned R90 (``check-bad-input``)
+     - failures on the orientation, on the count of memories flush east (2 of 3) and on 1,840 cells inside
+       a halo
+   * - scan shift
+     - the scan input of ``g_lane[0].u_lane.cosine[0]`` tied low (``scan-shift-bad-input``)
+     - ``FAIL scan-shift: 1 of 8 chains lost the pattern, 4364 of 4961 scan flops on a chain``
+   * - outputs after reset
+     - ``drain_valid`` without its reset, as a patch on a copy of the RTL (``reset-x-bad-input``)
+     - ``drain_valid unknown in 200 of 200 cycles`` and ``FAIL reset-x: 1 control and 0 data outputs unknown
+       after reset``
+   * - broadcast fanout
+     - the loads of one lane strobe copy moved onto its twin (``fanout-bad-input``)
+     - ``FAIL fanout: 2 over 24 loads, worst 42``
+
+The same checks on the layout of run R4 passed: 8 chains and 4,973 scan flops with every pattern intact, no
+control or data output unknown for 200 core cycles after both resets (``scan_out`` is unknown in functional
+mode, where the specification gives it no value, because two chains end on flip-flops without a reset), and
+324 broadcast and strobe registers within 24 loads, the worst at 20.
+
+The flow stages fail on their own faults too, each tried once on a copy of the project: an unknown port in the
+constraints stops the floorplan, a removed output budget stops placement (unconstrained endpoints), and memory
+straps moved off the ``VDD!`` stubs stop the grid stage.
