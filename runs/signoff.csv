@@ -1,0 +1,19 @@
+name,figure,value
+readout,bench_latency_max_cycles,15
+readout,bench_latency_min_cycles,15
+readout,bench_overrun_count,0
+readout,bench_shot_interval_cycles,16
+readout,cell_area_um2,582820
+readout,core_area_um2,1.81005e+06
+readout,die_area_um2,1.82253e+06
+readout,excepted_endpoints,3242
+readout,exceptions,20
+readout,hold_slack_ns,0.06518
+readout,latency_spread_cycles,0
+readout,max_delays_ns,28.7
+readout,period_ns,8.7
+readout,power_mw,34.0549
+readout,setup_slack_ns,1.12888
+readout,synth_cells,26886
+readout,timed_endpoints,23515
+readout,wire_length_um,1.57145e+06
