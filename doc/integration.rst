@@ -45,7 +45,9 @@ Power
 The block's supplies are VDD and VSS at 1.2 V nominal. Its pins are the TopMetal1 straps that run
 north-south over the whole block. The chip grid on TopMetal2 should cross every strap with vias, since the
 block's own IR-drop figure assumes every strap is fed. The requirements share the IR-drop limit between
-the levels, because the drops add: the block's own figure is given in the README.
+the levels, because the drops add. The block's own figure is given in the README.
+
+The rows carry filler cells but no metal fill, so the metal density rules are left to the chip's fill.
 
 Clocks and resets
 -----------------

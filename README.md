@@ -24,11 +24,11 @@ the project's own checks in `make signoff` on the same layout.
 | Latency, last of six tones | at most 16 cycles, same every shot | 15 and 15 | S1 bench, `test=workload` |
 | Back-to-back 2-point shots | one shot every 16 cycles | 16 cycles | S1 bench |
 | Banks dropped with `drain_ready` high | 0 | 0 | S1 bench |
-| Utilization of the area left by macros and halos | 56% | 55.8% | `make check` on S1's layout |
-| Outline | 1.5:1, long side east-west | 1651.20 x 1103.76 um (1.496:1) | `make check` |
+| Utilization of the area left by macros and halos | 56% | 55.8% | `make check` on R4 |
+| Outline | 1.5:1, long side east-west | 1651.20 x 1103.76 um (1.496:1) | `make check` on R4 |
 | Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | as required | S1 routing, `make check` |
 | Static IR drop | 2% per rail | 0.081% (0.97 mV at 34.05 mW) | S1 ir, power |
-| Broadcast and strobe fanout after placement | 24 loads | worst 20 | `make fanout` |
+| Broadcast and strobe fanout after placement and routing | 24 loads | worst 20 | `make fanout` on R4 |
 | Cells as placed | about 32,000 | 32,322 | S1 placement |
 | DRC, LVS, antennas | clean | clean | S1 drc, lvs, antenna |
 | Line and branch coverage | 90% | 100% and 99.7% | S1 coverage |
