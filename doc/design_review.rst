@@ -48,7 +48,7 @@ of cases (S1 to S3) came from a later reading of the plan. The test column names
      - serious
      - Reads are issued against credits of an output FIFO deep enough for the whole loop, and draining
        ends when the last read is issued.
-     - ``backpressure`` and the ``random`` runs, with random ``drain_ready``; ``workload``
+     - ``backpressure`` and the ``random`` runs, with random ``drain_ready``, and ``workload``
        (``overrun_count``)
    * - R5
      - With the plan's estimates the lane-count rule picked seven lanes, so the last tone came at 16
@@ -57,7 +57,7 @@ of cases (S1 to S3) came from a later reading of the plan. The test column names
      - ``tone_count`` packs the active tones into the first slots, so six active tones meet the latency
        limit whatever ``TONES`` is. The FIFO depth, the weight-write rate at each tone count and the
        dropping of weights that find the queue full are specified.
-     - ``workload`` latency figures; ``weights``: a full weight load during back-to-back windows at
+     - ``workload`` latency figures, and ``weights``, a full weight load during back-to-back windows at
        ``tone_count = TONES``
    * - R6
      - The weight memory turned by 90 degrees put its pins toward the die edge, laid its Metal4 supply
@@ -81,7 +81,7 @@ of cases (S1 to S3) came from a later reading of the plan. The test column names
      - The quarter-wave table was not defined: with ``sin(2 pi k / 256)`` and a mirrored index, index 127
        read entry 0 instead of 13, and index 64 had no entry.
      - minor
-     - Half-step samples ``sin(2 pi (k + 1/2) / 256)``; the specification lists all 64 values.
+     - Half-step samples ``sin(2 pi (k + 1/2) / 256)``. The specification lists all 64 values.
      - ``table``: all 256 phase indices against the model, with saturated points and integrals
    * - R10
      - 2-point windows start every 139 ns, 7 ring cycles, so a copy taken at a window start could hold
@@ -130,7 +130,7 @@ of cases (S1 to S3) came from a later reading of the plan. The test column names
      - serious
      - The flush request is synchronized into the surviving domain and held until acknowledged, accesses
        there stop first, and the pointers cross through two more stages than the flush request.
-     - ``resets``; the race itself does not show in zero-delay simulation, so the crossing structure is
+     - ``resets``. The race itself does not show in zero-delay simulation, so the crossing structure is
        held by the sign-off crossing check
    * - S3
      - At eight tones during back-to-back windows a weight write at the head of the FIFO waited for a free

@@ -165,7 +165,7 @@ Example: a write of 0x0012_3456 to address 0x000 (phase increment of tone 0) is 
 Registers
 ---------
 
-Values are 32 bits wide on the ring; unused upper bits are ignored on a write and read as zero.
+Values are 32 bits wide on the ring. Unused upper bits are ignored on a write and read as zero.
 ``t`` is a tone from 0 to 7.
 
 .. list-table::
@@ -182,31 +182,31 @@ Values are 32 bits wide on the ring; unused upper bits are ignored on a write an
      - 23:0
      - read, write
      - 0
-     - a write for ``t >= TONES`` is served and ignored, and reads 0; takes effect from the next window
+     - a write for ``t >= TONES`` is served and ignored, and reads 0. Takes effect from the next window
    * - 0x008 + t
      - ``threshold[t]``
      - 31:0, signed
      - read, write
      - 0
-     - as for ``phase_inc``; takes effect from the next window
+     - as for ``phase_inc``. Takes effect from the next window
    * - 0x010
      - ``window_length``
      - 6:0, points
      - read, write
      - 64
-     - 0 and 1 are taken as 2, 65 to 127 as 64; takes effect at the next bank
+     - 0 and 1 are taken as 2, 65 to 127 as 64. Takes effect at the next bank
    * - 0x011
      - ``shots``
      - 15:0
      - read, write
      - 1
-     - 0 is taken as 1; takes effect at the next bank
+     - 0 is taken as 1. Takes effect at the next bank
    * - 0x012
      - ``tone_count``
      - 3:0
      - read, write
      - ``TONES``
-     - 0 is taken as 1, above ``TONES`` as ``TONES``; takes effect at the next bank
+     - 0 is taken as 1, above ``TONES`` as ``TONES``. Takes effect at the next bank
    * - 0x018
      - ``block_id``
      - 15:0
@@ -248,7 +248,7 @@ Values are 32 bits wide on the ring; unused upper bits are ignored on a write an
      - ``{WQ, WI}``, 16 bits each, signed
      - write
      - none
-     - reads 0; used from the next read of that word
+     - reads 0. Used from the next read of that word
 
 Any other address is served: a read returns 0 and a write has no effect. The status counters are
 cleared by the core reset (0x019 to 0x01C) and by the ring reset (0x01D). The read-back of 0x019 to
@@ -263,17 +263,17 @@ Where requests meet
    * - Requests
      - Outcome
    * - weight write and kernel read of one word
-     - never in one cycle: writes use only cycles without a kernel read; a read after the write's cycle sees the new weight
+     - never in one cycle, since writes use only cycles without a kernel read. A read after the write's cycle sees the new weight
    * - setting write and a window start on one edge
      - the write is part of the window (see the specification, Register ring and configuration)
    * - bank completion and a drain still reading the other bank
-     - the completed bank is dropped and counted; the drain's frame stays whole
+     - the completed bank is dropped and counted, and the drain's frame stays whole
    * - averager write and drain read of one bank
      - never: the drain reads only a bank that has been handed over, after its last write
    * - two register writes in the FIFO
      - applied in ring order, one per core cycle
    * - weight write with the weight queue full
-     - dropped, counted in ``weights_dropped``; later register writes still apply
+     - dropped and counted in ``weights_dropped``. Later register writes still apply
    * - ring write during either reset, or with the FIFO full
      - discarded, served bit clear, counted in ``writes_discarded``
    * - core reset during traffic

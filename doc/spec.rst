@@ -40,7 +40,7 @@ is ``(x + 2**(s-1)) >>> s``.
      - 20 bits each (magnitude at most 523,264)
    * - Point
      - ``PI = sat((SI + 32) >>> 6, 16)`` with ``SI`` the sum of the 8 values ``BI`` of the point, same for Q
-     - 16 bits each; ``SI`` needs 23 bits
+     - 16 bits each, ``SI`` needs 23 bits
    * - Kernel term
      - ``PI*WI - PQ*WQ``
      - 33 bits
@@ -176,7 +176,7 @@ the edge that takes tone ``t``'s result at the ``res_`` ports:
    * - 4
      - points rounded and saturated
    * - 5 + t
-     - tone ``t`` leaves the serializer; its weight is at the memory output on the same edge
+     - tone ``t`` leaves the serializer, and its weight is at the memory output on the same edge
    * - 6 + t, 7 + t
      - the two 16x16 products in two stages, then their difference
    * - 8 + t
@@ -280,7 +280,7 @@ modulo 3 from its reset.
    * - 14
      - read (1) or write (0)
    * - 13:10
-     - node number; this block is node 1
+     - node number, 1 for this block
    * - 9:0
      - register address
 

@@ -52,7 +52,7 @@ the chains are stitched, after the ports were buffered:
      - scan inputs through buffers of their own (6fcce29)
    * - R3
      - 1 ports meet logic with no buffer or pad between: scan_in[4]
-     - the setup repair had removed that buffer; port buffers are now kept out of the repairs (dba3663)
+     - the setup repair had removed that buffer, so port buffers are now kept out of the repairs (dba3663)
 
 R4, rebuilt from an empty build folder at dba3663, passed every check that ran except ``record``, which
 needs the figures of a recorded run in ``runs/signoff.csv``:
