@@ -82,8 +82,20 @@ fill.
      - 0 (sign-off DRC 0)
      - 582,820
      - 32,322
+   * - S2: ``make signoff`` from a fresh clone
+     - 539bf2f
+     - full sign-off, SIGNOFF PASS
+     - sign-off +1.129
+     - sign-off +0.065
+     - 0
+     - 0 (sign-off DRC 0)
+     - 582,820
+     - 32,322
 
 Records of the runs that decided something:
 
 - trial-synthesis.rst: the choice of TONES and the first fanout misses (P6, P7)
 - first-full-pass.rst: from the first route to the full sign-off (R0 to R4)
+- own-checks.rst: the project's own checks and their bad inputs
+- signoff-s1.rst: the sign-off run that recorded the figures
+- signoff-s2.rst: the clean-checkout ``make signoff`` that compared them and passed

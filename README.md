@@ -13,7 +13,8 @@ SG13G2 with five SRAM macros, about 32,000 cells.
 
 Figures come from the sign-off run S1 (`signoff run signoff/readout.toml --record` on the layout built
 from an empty build folder at commit a93bf4f, which is byte-identical to run R4 of runs/runs.rst) and
-the project's own checks in `make signoff` on the same layout.
+the project's own checks in `make signoff` on the same layout. Run S2, a `make signoff` from a fresh clone
+of commit 539bf2f, rebuilt the layout and gave the same figures (runs/signoff-s2.rst).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -36,8 +37,9 @@ the project's own checks in `make signoff` on the same layout.
 
 ## Status
 
-RTL freeze is declared at commit 246bc49 (see doc/spec.rst, Status). The block is signed off only by a
-`make signoff` run that ends in SIGNOFF PASS with the project's own checks passing. Open items stand in
+RTL freeze is declared at commit 246bc49 (see doc/spec.rst, Status). The block is signed off: run S2,
+`make signoff` from a fresh clone of commit 539bf2f, ended in SIGNOFF PASS with every group passing and the
+project's own checks passing, in the outline set at RTL freeze. Open items stand in
 `signoff/pending`, and known weaknesses are listed at the end of runs/first-full-pass.rst and in
 doc/design_review.rst.
 
