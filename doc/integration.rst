@@ -30,6 +30,10 @@ Views
 Each Liberty view is written in a session with only its own corner loaded and from constraints without
 a driving cell, so that the fast view keeps the fast clock-to-output times.
 
+Every signal pin of the LEF carries its antenna figures (gate area on each input, diffusion area on each
+output, and the partial metal areas inside the block), so the chip's antenna check and repair see the
+block's side of each net.
+
 Placement and pins
 ------------------
 
