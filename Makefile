@@ -147,14 +147,20 @@ CHECK_DEF ?= $(RESULTS)/3_place.def
 check: $(CHECK_DEF)
 	PLACED_DEF=$(CHECK_DEF) openroad -exit -no_splash -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
-# The check must fail on a placed design whose weight memory is turned by 90 degrees.
+# The check must fail on a placed design whose weight memory is turned by 90 degrees, and on one whose die is a row taller than the frozen outline.
 check-bad-input: $(RESULTS)/3_place.def
 	PLACED_DEF=$(RESULTS)/3_place.def ROTATED_DEF=$(RESULTS)/rotated_macro.def \
 		openroad -exit -no_splash -no_init tests/cases/rotated_macro.tcl > $(RESULTS)/rotated_macro.log 2>&1
 	if PLACED_DEF=$(RESULTS)/rotated_macro.def openroad -exit -no_splash -no_init -threads $(THREADS) \
 		scripts/check_floorplan.tcl > $(RESULTS)/rotated_macro_check.log 2>&1; then \
 		echo "the check passed a rotated memory"; exit 1; fi
-	grep "^FAIL" $(RESULTS)/rotated_macro_check.log
+	grep "^FAIL memory" $(RESULTS)/rotated_macro_check.log
+	PLACED_DEF=$(RESULTS)/3_place.def GROWN_DEF=$(RESULTS)/grown_die.def \
+		openroad -exit -no_splash -no_init tests/cases/grown_die.tcl > $(RESULTS)/grown_die.log 2>&1
+	if PLACED_DEF=$(RESULTS)/grown_die.def openroad -exit -no_splash -no_init -threads $(THREADS) \
+		scripts/check_floorplan.tcl > $(RESULTS)/grown_die_check.log 2>&1; then \
+		echo "the check passed a die off the frozen outline"; exit 1; fi
+	grep "^FAIL outline" $(RESULTS)/grown_die_check.log
 
 # Everything from a clean checkout to GDS and the views, then the sign-off command and the project's own checks. A
 # failure of one does not stop the others. The checks judge the layout that the sign-off command read, even where a

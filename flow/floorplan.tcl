@@ -90,21 +90,17 @@ proc keepout_area {plan width height} {
     return $area
 }
 
-# The die is a 1.5:1 rectangle, long side east-west, whose area outside the keep-outs the final cells fill to the
-# target. They are the netlist's cells grown by the port, tree, repair and hold buffers and the diodes. It never shrinks below the memories' own plan, with a column of 100 um west of the banks for the ring and scan pins.
+# The outline was frozen with the RTL. The utilization that it gives the netlist is reported, and the memories' plan must fit.
+set width $die_width
+set height $die_height
 set bank [[memory u_sum_i0*] getMaster]
 set weights [[memory u_weights*] getMaster]
 set least_width [expr {(2 * [$bank getWidth]) / $dbu + $macro_halo + 100.0}]
 set least_height [expr {(2 * [$bank getHeight] + [$weights getHeight] + $macro_halo * $dbu * 6) / $dbu}]
-set free_area [expr {$cell_area * $cell_growth / $utilization}]
-set keepout 0.0
-for {set step 0} {$step < 10} {incr step} {
-    set height [expr {max(sqrt(($free_area + $keepout) / $aspect_ratio), $least_height, $least_width / $aspect_ratio)}]
-    set width [expr {$aspect_ratio * $height}]
-    set keepout [keepout_area [memory_plan $width $height] $width $height]
+if {$width < $least_width || $height < $least_height} { error "floorplan: the memories do not fit in $width x $height um" }
+if {abs($width / $site_width - round($width / $site_width)) > 1e-6 || abs($height / $row_height - round($height / $row_height)) > 1e-6} {
+    error "floorplan: $width x $height um is not whole sites and rows"
 }
-set height [expr {ceil($height / $row_height) * $row_height}]
-set width [expr {ceil($width / $site_width) * $site_width}]
 set keepout [keepout_area [memory_plan $width $height] $width $height]
 puts [format "floorplan: die %.2f x %.2f um, cells %.0f um2, keep-outs %.0f um2, utilization %.1f%% now and %.1f%% once grown" \
     $width $height $cell_area $keepout [expr {100.0 * $cell_area / ($width * $height - $keepout)}] \

@@ -21,11 +21,15 @@ set results build/flow
 set netlist $results/synth/readout.v
 
 # floorplan
+# The outline frozen with the RTL, 1651.20 x 1103.76 um. It was sized so that the routed cells take 56% of the area
+# left by the memories and halos, in a 1.5:1 rectangle.
+set die_width 1651.20
+set die_height 1103.76
 set utilization 0.56
-# Growth of the standard cell area from the scan netlist to the routed block, without fill: 529,021 to 581,307 um2 in
-# the first run to route (hold margin 0.1 ns, clock skew bound 0.2 ns).
-set cell_growth 1.099
 set aspect_ratio 1.5
+# Growth of the standard cell area from the scan netlist to the routed block, without fill: 529,021 to 581,307 um2 in
+# the first run to route. The placed design is checked against the target less this growth.
+set cell_growth 1.099
 set macro_halo 20.0
 
 # tracks on the cells' grid, 0.48 um across and 0.42 um up, Metal1 to Metal5

@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend memories $inst }
 }
 
-# Utilization is the cell area without fill over the die less the memories and their halos, with the halos as their union clipped to the die. The die is sized so that the routed block reaches the target, from the netlist's cells and their growth through placement, the tree and routing. A routed block must lie within a point of it, which covers rounding the die to whole rows and sites and runs that grow a little more or less. A placed one lies between the netlist's share, less 0.5 points, and the target.
+# Utilization is the cell area without fill over the die less the memories and their halos, with the halos as their union clipped to the die. The frozen outline was sized so that the routed block reaches the target. A routed block must lie within a point of it, and a placed one between the target less the expected growth through the tree and routing, less 0.5 points, and the target.
 set boxes {}
 foreach inst $memories {
     set box [$inst getBBox]
@@ -77,6 +77,10 @@ if {$routed} {
 verdict utilization [expr {$used >= $low && $used <= $high}] \
     [format "%.1f%% of %.0f um2 left by the memories and halos (%s, %.1f%% to %.1f%%)" $used [expr {$width * $height - $keepout}] \
         [expr {$routed ? "routed" : "placed"}] $low $high]
+
+# the outline frozen with the RTL
+verdict outline [expr {abs($width - $die_width) < 0.001 && abs($height - $die_height) < 0.001}] \
+    [format "die %.2f x %.2f um, frozen at %.2f x %.2f um" $width $height $die_width $die_height]
 
 # outline of 1.5 to 1 within 1%, long side east-west
 verdict aspect [expr {$width > $height && abs($width / $height - $aspect_ratio) <= 0.01 * $aspect_ratio}] \

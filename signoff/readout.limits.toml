@@ -91,3 +91,8 @@ max = 16
 [[goal]]
 figure = "bench_overrun_count"
 max = 0
+
+# outline set at RTL freeze: 1651.20 x 1103.76 um, where the standard cells take 56% of the area left by the memories and halos
+[[goal]]
+figure = "die_area_um2"
+max = 1822600
