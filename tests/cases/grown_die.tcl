@@ -11,5 +11,5 @@ read_def $::env(PLACED_DEF)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set row [[lindex [$block getRows] 0] getSite]
-$block setDieArea [odb::Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + [$row getHeight]}]]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + [$row getHeight]}]]
 write_def $::env(GROWN_DEF)
