@@ -21,8 +21,15 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
 # drivers and loads
+# Each neighbour drives a 4x buffer into its route to the block, and each output drives such a route into a
+# receiver. A route adds 0.173 fF/um and a receiver 5 fF. Routes are 100 um to the clock pins, 500 um to the ADC
+# interface, the reset and the feedback controller, and 1,000 um to the host link, the ring nodes and the test port.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.010 [all_outputs]
+set_load 0.017 [get_ports {clk ring_clk}]
+set_load 0.087 [get_ports {rst_n adc_i[*] adc_q[*] adc_valid adc_window}]
+set_load 0.092 [get_ports {res_valid res_tone[*] res_state res_integral[*]}]
+set_load 0.173 [get_ports {drain_ready ring_rst_n ring_in_valid ring_in_data[*] scan_in[*] scan_en scan_mode}]
+set_load 0.178 [get_ports {drain_valid drain_data[*] ring_out_valid ring_out_data[*] scan_out[*]}]
 
 # budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -20,7 +20,28 @@ buffer_ports -buffer_cell $port_buffer
 global_placement -timing_driven -density $placement_density
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 stitch_scan_chains [expr {round($scan_band_height * $dbu)}]
+
 global_placement -incremental -timing_driven -density $placement_density
+
+# Output drivers for the chip's loads. Timing-driven placement puts back the sizes that it started from, so this comes
+# after it. It may also have turned a port buffer into a pair of inverters, so the last stage keeps its function.
+# The repairs would size them down for the paths behind them, so they are held.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "OUTPUT"} continue
+    set strength ""
+    foreach {pattern strength} $output_drive {
+        if {[string match $pattern [$port getName]]} break
+        set strength ""
+    }
+    set driver [[[$port getNet] getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {$strength eq "" || ![regexp {^(sg13g2_(buf|inv))_[0-9]+$} $master match function]} {
+        error "place: no driver size for [$port getName], driven by $master"
+    }
+    $driver swapMaster [[ord::get_db] findMaster ${function}_$strength]
+    $driver setDoNotTouch 1
+}
 
 # The scan enable is held by case analysis, so its tree is built on request.
 estimate_parasitics -placement

@@ -61,6 +61,10 @@ set scan_band_height 40.0
 # placement
 set placement_density 0.62
 
+# Drive strength of the output ports' last stage by group, the smallest whose transition into the constraints' load stays
+# under 0.2 ns at the slow corner
+set output_drive {res_* 4 drain_* 8 ring_out_* 8 scan_out* 8}
+
 # clock tree
 set clock_cluster_size 8
 set clock_max_skew 0.20

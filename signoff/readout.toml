@@ -17,11 +17,63 @@ sdc = ["constraints/readout_func.sdc"]
 name = "shift"
 sdc = ["constraints/readout_shift.sdc"]
 
-# drivers and loads at every port, in every mode
+# drivers and loads at every port, in every mode: a 4x buffer drives each input, and the loads are the chip's routes
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
-load_ff = 10
+load_ff = 17
+
+[[timing.port]]
+name = "rst_n"
+load_ff = 87
+
+[[timing.port]]
+name = "adc_*"
+load_ff = 87
+
+[[timing.port]]
+name = "res_*"
+load_ff = 92
+
+[[timing.port]]
+name = "drain_ready"
+load_ff = 173
+
+[[timing.port]]
+name = "ring_rst_n"
+load_ff = 173
+
+[[timing.port]]
+name = "ring_in_*"
+load_ff = 173
+
+[[timing.port]]
+name = "scan_in*"
+load_ff = 173
+
+[[timing.port]]
+name = "scan_en"
+load_ff = 173
+
+[[timing.port]]
+name = "scan_mode"
+load_ff = 173
+
+[[timing.port]]
+name = "drain_valid"
+load_ff = 178
+
+[[timing.port]]
+name = "drain_data*"
+load_ff = 178
+
+[[timing.port]]
+name = "ring_out_*"
+load_ff = 178
+
+[[timing.port]]
+name = "scan_out*"
+load_ff = 178
 
 # scan ports in functional mode, on the budgets of the drain and the ring
 [[timing.port]]
