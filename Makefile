@@ -13,7 +13,7 @@ VIEWS := build/views
 include tools/tools.mk
 include checks.mk
 
-.PHONY: synth floorplan pdn place cts global-route route final gds views clock-tree picture signoff signoff-early check check-bad-input equiv ci FORCE
+.PHONY: synth floorplan pdn place cts global-route route final gds views clock-tree picture feed-points signoff signoff-early check check-bad-input equiv ci FORCE
 
 synth: $(RESULTS)/synth/readout.v
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -131,6 +131,13 @@ clock-tree: $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb
 	LAYOUT_DB=$(RESULTS)/4_cts.odb $(LAYOUT) scripts/clock_tree_report.tcl | grep "^clock tree"
 	LAYOUT_DB=$(RESULTS)/6_final.odb SPEF_SLOW=$(RESULTS)/6_final_slow.spef SPEF_FAST=$(RESULTS)/6_final_fast.spef \
 		$(LAYOUT) scripts/clock_tree_report.tcl | grep "^clock tree"
+
+# Supply feed points for the sign-off's IR-drop check, where the chip's TopMetal2 straps cross the block's
+# TopMetal1 pins. The pins depend only on the frozen outline and the grid, so the file is committed.
+feed-points: $(RESULTS)/6_final.def
+	LAYOUT_DEF=$< FEED_POINTS=signoff/feed_points.toml openroad -exit -no_splash -no_init scripts/feed_points.tcl \
+		> $(RESULTS)/feed_points.log 2>&1 || { tail $(RESULTS)/feed_points.log; exit 1; }
+	grep "^feed points" $(RESULTS)/feed_points.log
 
 # a small picture of the routed block
 picture: $(RESULTS)/readout.png

@@ -1,6 +1,6 @@
 # Readout block, sign-off configuration of the implementation
 
-include = "signoff/readout.limits.toml"
+include = ["signoff/readout.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 [files]
@@ -159,3 +159,8 @@ reason = "FIFO words, written before the write pointer moves and read only behin
 scheme = "qualified"
 from = ["u_config.status_hold"]
 reason = "status snapshot, held from the request toggle until the ring has copied it behind the synchronized request"
+
+# The block's share of the specification's 2% static drop per rail, fed at the chip's TopMetal2 crossings
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.5
