@@ -13,7 +13,7 @@ VIEWS := build/views
 include tools/tools.mk
 include checks.mk
 
-.PHONY: synth floorplan pdn place cts global-route route final gds views clock-tree picture feed-points signoff signoff-early check check-bad-input equiv ci FORCE
+.PHONY: synth floorplan pdn place cts global-route route final gds views check-views check-views-bad-input clock-tree picture feed-points signoff signoff-early check check-bad-input equiv ci FORCE
 
 synth: $(RESULTS)/synth/readout.v
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -61,7 +61,7 @@ $(RESULTS)/gds.sum: $(RESULTS)/6_final.def flow/merge_gds.py FORCE
 	$(call digest)
 
 $(VIEWS)/views.sum: $(RESULTS)/6_final.odb $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef flow/views.tcl $(SETTINGS) \
-		constraints/readout_func.sdc constraints/readout_shift.sdc FORCE
+		$(LAYOUT_SDC) constraints/readout_shift.sdc FORCE
 	$(call digest)
 
 # layout stages, each saving its database
@@ -104,18 +104,19 @@ $(RESULTS)/6_final.gds: $(RESULTS)/gds.sum
 	$(PYTHON_EXE) flow/merge_gds.py --def $(RESULTS)/6_final.def --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 		$(addprefix --lef ,$(KIT_LEF)) $(addprefix --gds ,$(KIT_GDS)) --top readout $@
 
-# Hand-off views. Each Liberty view is written in a session of its own, with one corner loaded.
+# Hand-off views. Each Liberty view is written in a session of its own, with one corner loaded, and the abstract
+# with the slow one.
 views: $(VIEWS)/readout.gds $(VIEWS)/readout.lef $(VIEWS)/readout.v $(VIEWS)/readout_slow.spef $(VIEWS)/readout_fast.spef \
 	$(VIEWS)/readout_func.sdc $(VIEWS)/readout_shift.sdc $(VIEWS)/readout_slow.lib $(VIEWS)/readout_fast.lib
 
-$(VIEWS)/readout_slow.lib $(VIEWS)/readout_func.sdc $(VIEWS)/readout.lef &: $(VIEWS)/views.sum
-	VIEW_CORNER=slow VIEW_MODE=func $(LAYOUT) flow/views.tcl > $(VIEWS)/slow_func.log 2>&1 || { tail -20 $(VIEWS)/slow_func.log; exit 1; }
+$(VIEWS)/readout_slow.lib $(VIEWS)/readout.lef &: $(VIEWS)/views.sum
+	VIEW_CORNER=slow $(LAYOUT) flow/views.tcl > $(VIEWS)/slow.log 2>&1 || { tail -20 $(VIEWS)/slow.log; exit 1; }
 
 $(VIEWS)/readout_fast.lib: $(VIEWS)/views.sum
-	VIEW_CORNER=fast VIEW_MODE=func $(LAYOUT) flow/views.tcl > $(VIEWS)/fast_func.log 2>&1 || { tail -20 $(VIEWS)/fast_func.log; exit 1; }
+	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl > $(VIEWS)/fast.log 2>&1 || { tail -20 $(VIEWS)/fast.log; exit 1; }
 
-$(VIEWS)/readout_shift.sdc: $(VIEWS)/views.sum
-	VIEW_CORNER=slow VIEW_MODE=shift $(LAYOUT) flow/views.tcl > $(VIEWS)/slow_shift.log 2>&1 || { tail -20 $(VIEWS)/slow_shift.log; exit 1; }
+$(VIEWS)/readout_%.sdc: $(VIEWS)/views.sum
+	VIEW_MODE=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
 $(VIEWS)/readout.gds: $(RESULTS)/6_final.gds
 	mkdir -p $(VIEWS) && cp $< $@
@@ -125,6 +126,26 @@ $(VIEWS)/readout.v: $(RESULTS)/6_final.v
 
 $(VIEWS)/readout_%.spef: $(RESULTS)/6_final_%.spef
 	mkdir -p $(VIEWS) && cp $< $@
+
+# The hand-off views read back: the abstract's size, pins, supplies and obstructions, both timing models' arcs and
+# corners, and the netlist's ports. The scan shift then runs on the hand-off netlist itself.
+check-views: views
+	VIEWS=$(VIEWS) openroad -exit -no_splash -no_init scripts/check_views.tcl > $(VIEWS)/check.log 2>&1 || \
+		{ grep "^FAIL\|rror" $(VIEWS)/check.log; exit 1; }
+	grep "^PASS\|^drain_valid" $(VIEWS)/check.log
+	$(MAKE) --no-print-directory scan-shift CHECK_DEF=$(RESULTS)/6_final.def SCAN_NETLIST=$(VIEWS)/readout.v SCAN_DIR=build/checks/scan_views
+
+# The check must fail on views whose fast model carries the slow delays and whose abstract has a TopMetal2 shape.
+BAD_VIEWS := build/checks/bad_views
+check-views-bad-input: views
+	rm -rf $(BAD_VIEWS) && mkdir -p $(BAD_VIEWS)
+	cp $(VIEWS)/readout.v $(VIEWS)/readout_slow.lib $(BAD_VIEWS)/
+	cp $(VIEWS)/readout_slow.lib $(BAD_VIEWS)/readout_fast.lib
+	sed 's/^  OBS$$/  OBS\n    LAYER TopMetal2 ;\n     RECT  0 0 10 10 ;/' $(VIEWS)/readout.lef > $(BAD_VIEWS)/readout.lef
+	if VIEWS=$(BAD_VIEWS) openroad -exit -no_splash -no_init scripts/check_views.tcl > $(BAD_VIEWS)/check.log 2>&1; then \
+		echo "FAIL check-views-bad-input: the check passed bad views"; exit 1; fi
+	grep "^FAIL liberty/fast-below-slow" $(BAD_VIEWS)/check.log
+	grep "^FAIL lef/obstructions" $(BAD_VIEWS)/check.log
 
 # skew and insertion delay of the clock trees after the tree and on the extracted layout
 clock-tree: $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb
@@ -179,6 +200,7 @@ signoff: $(RESULTS)/6_final.gds views
 	$(MAKE) $(BUILT) check CHECK_DEF=$(RESULTS)/6_final.def || status=1; \
 	$(MAKE) $(BUILT) checks CHECK_DEF=$(RESULTS)/6_final.def || status=1; \
 	$(MAKE) $(BUILT) clock-tree || status=1; \
+	$(MAKE) $(BUILT) check-views || status=1; \
 	exit $$status
 
 # what CI runs on every landing

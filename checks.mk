@@ -30,13 +30,14 @@ $(CHECKS)/models/sg13g2_stdcell.v: $(CELL_MODELS)/sg13g2_stdcell.v
 	sed -e '/^\s*specify\b/,/^\s*endspecify\b/d' -e 's/\bdelayed_//g' $< > $@
 
 # Scan shift on the layout's netlist, in Verilator: 40 ns clocks, scan_mode and scan_en high, a known pattern
-# through all eight chains, each as long as the netlist's count of its flops.
+# through all eight chains, each as long as the netlist's count of its flops. SCAN_NETLIST names a netlist to run in
+# place of the one written from the layout.
 SCAN_DIR ?= $(CHECKS)/scan_$(CHECK_STAGE)
 
 scan-shift: $(CHECK_DEF) $(CHECKS)/models/sg13g2_stdcell.v
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
-	CHECK_DEF=$(CHECK_DEF) NETLIST=$(SCAN_DIR)/readout.v $(CHECK_LAYOUT) scripts/gate_netlist.tcl \
-		> $(SCAN_DIR)/netlist.log 2>&1 || { tail $(SCAN_DIR)/netlist.log; exit 1; }
+	$(if $(SCAN_NETLIST),cp $(SCAN_NETLIST) $(SCAN_DIR)/readout.v,CHECK_DEF=$(CHECK_DEF) NETLIST=$(SCAN_DIR)/readout.v \
+		$(CHECK_LAYOUT) scripts/gate_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 || { tail $(SCAN_DIR)/netlist.log; exit 1; })
 	CHECK_DEF=$(CHECK_DEF) CHAINS=$(SCAN_DIR)/chains.args $(CHECK_LAYOUT) scripts/scan_chains.tcl \
 		> $(SCAN_DIR)/chains.log 2>&1 || { tail $(SCAN_DIR)/chains.log; exit 1; }
 	grep "^scan:" $(SCAN_DIR)/chains.log

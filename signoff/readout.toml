@@ -164,3 +164,12 @@ reason = "status snapshot, held from the request toggle until the ring has copie
 [[goal]]
 figure = "ir_drop_pct"
 max = 0.5
+
+# committed hand-off views, equal to the ones that make views builds from the routed block
+[[rebuilt]]
+committed = "views/readout.lef"
+built = "build/views/readout.lef"
+
+[[rebuilt]]
+committed = "views/readout_*.lib"
+built = "build/views/readout_*.lib"
