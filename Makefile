@@ -13,7 +13,7 @@ VIEWS := build/views
 include tools/tools.mk
 include checks.mk
 
-.PHONY: synth floorplan pdn place cts global-route route final gds views check-views check-views-bad-input clock-tree picture feed-points signoff signoff-early check check-bad-input equiv ci FORCE
+.PHONY: synth floorplan pdn place cts global-route route final gds views check-views check-views-bad-input clock-tree picture feed-points pin-table signoff signoff-early check check-bad-input equiv ci FORCE
 
 synth: $(RESULTS)/synth/readout.v
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -159,6 +159,12 @@ feed-points: $(RESULTS)/6_final.def
 	LAYOUT_DEF=$< FEED_POINTS=signoff/feed_points.toml openroad -exit -no_splash -no_init scripts/feed_points.tcl \
 		> $(RESULTS)/feed_points.log 2>&1 || { tail $(RESULTS)/feed_points.log; exit 1; }
 	grep "^feed points" $(RESULTS)/feed_points.log
+
+# pin list of the committed abstract, for the integration notes
+pin-table: views/readout.lef
+	LEF=$< PIN_TABLE=doc/pins.rst openroad -exit -no_splash -no_init scripts/pin_table.tcl > build/pin_table.log 2>&1 || \
+		{ tail build/pin_table.log; exit 1; }
+	grep "^pin table" build/pin_table.log
 
 # a small picture of the routed block
 picture: $(RESULTS)/readout.png

@@ -90,7 +90,7 @@ verdict lef/obstructions [expr {![llength $missing] && !$chip_layer}] \
     "on [join $covered {, }], missing [llength $missing] signal layers [join $missing], TopMetal2 [expr {$chip_layer ? "used" : "free"}]"
 
 # Timing models, read line by line. Each timing group is keyed by its pin, related pin, type and its place among the
-# pin's groups, and each clock-to-output table is kept with its axes.
+# pin's groups, and each delay or constraint table is kept with its axes.
 proc read_model {path} {
     set file [open $path]
     set lines [split [read $file] "\n"]
@@ -117,8 +117,8 @@ proc read_model {path} {
         } elseif {$pin ne "" && [regexp {^\s*related_pin : "([^"]+)"} $line match related]} {
         } elseif {$pin ne "" && [regexp {^\s*timing_type : (\w+)} $line match type]} {
             dict set arcs [list $pin $related $type $group] {}
-        } elseif {$pin ne "" && [regexp {^\s*(cell_rise|cell_fall)\((\w+)\)} $line match table table_template]} {
-            set axes [dict get $templates $table_template]
+        } elseif {$pin ne "" && [regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\((\w+)\)} $line match table table_template]} {
+            set axes [expr {[dict exists $templates $table_template] ? [dict get $templates $table_template] : {}}]
             set values {}
         } elseif {$table ne "" && [regexp {^\s*(index_[12])\("([^"]*)"\)} $line match key points]} {
             dict set axes $key [split $points ,]
@@ -132,10 +132,9 @@ proc read_model {path} {
     return $arcs
 }
 
-# value of a table at one clock transition and load, clamped to its range
-proc lookup {table transition load} {
+# value of a table at a point given for each of its axes, clamped to its range
+proc lookup {table points} {
     lassign $table axes values
-    set points [dict create input_net_transition $transition total_output_net_capacitance $load]
     set position {}
     set sizes {}
     foreach axis {1 2} {
@@ -210,8 +209,9 @@ dict for {key tables} [dict get $models slow] {
         if {![dict exists $tables $table]} continue
         incr compared
         if {![dict exists [dict get $models fast] $key $table]} continue
-        set slow [lookup [dict get $tables $table] 0.05 0.1]
-        set fast [lookup [dict get [dict get $models fast] $key $table] 0.05 0.1]
+        set point {input_net_transition 0.05 total_output_net_capacitance 0.1}
+        set slow [lookup [dict get $tables $table] $point]
+        set fast [lookup [dict get [dict get $models fast] $key $table] $point]
         if {$fast < $slow} { incr faster }
         set worst [expr {max($worst, $fast / $slow)}]
         if {$pin eq "drain_valid"} { lappend drain $fast $slow }
@@ -224,6 +224,49 @@ if {[llength $drain]} {
     set slow [lmap {fast slow} $drain { set slow }]
     puts [format "drain_valid clock-to-output: fast %.2f to %.2f ns, slow %.2f to %.2f ns" \
         [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast] [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow]]
+}
+
+# Port timing by group, for the integration notes: the setup and hold times at a clock transition of 50 ps and a
+# data transition of 100 ps, and the clock-to-output range at the load of the functional constraints.
+set file [open constraints/readout_func.sdc]
+set loads {}
+foreach {match load patterns} [regexp -all -inline {set_load ([0-9.]+) \[get_ports \{([^\}]*)\}\]} [read $file]] {
+    foreach pattern $patterns { lappend loads [string map {[ \\[ ] \\]} $pattern] $load }
+}
+close $file
+foreach corner {slow fast} {
+    set report [dict create]
+    dict for {key tables} [dict get $models $corner] {
+        lassign $key pin related type
+        set group "[regsub {\[\d+\]$} $pin {}] $related"
+        set load 0.0
+        foreach {pattern value} $loads {
+            if {[string match $pattern $pin]} { set load $value }
+        }
+        set point [dict create input_net_transition 0.05 total_output_net_capacitance $load \
+            related_pin_transition 0.05 constrained_pin_transition 0.1]
+        foreach {table} [dict keys $tables] {
+            set value [lookup [dict get $tables $table] $point]
+            if {$type eq "rising_edge"} {
+                dict lappend report $group "output [expr {$load * 1000}]" $value
+            } elseif {$type in {setup_rising recovery_rising hold_rising removal_rising}} {
+                dict lappend report $group [lindex [split $type _] 0] $value
+            }
+        }
+    }
+    dict for {group values} $report {
+        set text {}
+        foreach kind [lsort -unique [dict keys $values]] {
+            set numbers [lmap {name value} $values { expr {$name eq $kind ? $value : [continue]} }]
+            if {[string match output* $kind]} {
+                lappend text [format "clock-to-output at %.0f fF %.2f to %.2f ns" [lindex $kind 1] \
+                    [tcl::mathfunc::min {*}$numbers] [tcl::mathfunc::max {*}$numbers]]
+            } else {
+                lappend text [format "%s %.2f ns" $kind [tcl::mathfunc::max {*}$numbers]]
+            }
+        }
+        puts "port $corner [lindex $group 0] on [lindex $group 1]: [join $text {, }]"
+    }
 }
 
 # The netlist's ports equal the abstract's signal pins, names and directions.
