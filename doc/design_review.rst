@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and were given only
 the requirements and the plan. Each finding below is a failing case that they could show. A second set
-of cases (S1 to S3) came from a later reading of the plan. The test column names the testbench run
+of cases (S1 to S3) came from a later reading of the plan, and a third (C1 to C3) from closing the block
+against the chip's conditions. The test column names the testbench run
 (``+test=NAME``) or the layout run that covers the case.
 
 .. list-table::
@@ -64,7 +65,8 @@ of cases (S1 to S3) came from a later reading of the plan. The test column names
        straps parallel to Metal5, and took 457 um of the 570 um band.
      - serious
      - ``u_weights`` is placed unrotated against the east edge at mid-height with its pins facing south.
-     - the floorplan stage with the power-grid check, and the floorplan check (orientation, pin sides)
+     - the grid stage's strap check, and ``make check`` (orientation, pin sides) in CI and on S3's routed
+       block
    * - R7
      - With writes landing two or three cycles after the read, at eight tones slot 7's add and the next
        frame's slot 0 first-shot write reached port B in the same cycle.
@@ -76,7 +78,7 @@ of cases (S1 to S3) came from a later reading of the plan. The test column names
      - The die counted the halos outside the die, so utilization would come out near 51.6%.
      - moderate
      - Halos count as their union clipped to the die.
-     - the floorplan check on the first floorplan
+     - ``make check`` utilization on S3's routed block
    * - R9
      - The quarter-wave table was not defined: with ``sin(2 pi k / 256)`` and a mirrored index, index 127
        read entry 0 instead of 13, and index 64 had no entry.
@@ -101,19 +103,20 @@ of cases (S1 to S3) came from a later reading of the plan. The test column names
        inside its setup and hold window.
      - minor
      - The wrappers drive MEN, WEN and REN from flip-flops whose reset is synchronous.
-     - the wrappers' structure, and a core reset during a weight load in ``resets``
+     - the wrappers' structure, held by the sign-off's ``rtl`` check in S3, and a core reset during a
+       weight load in ``resets``
    * - R13
      - About 260 macro inputs need 0.7 to 0.9 ns more hold at the slow corner, up to 8,500 um2 of delay
        cells that were not in the cell estimate.
      - minor
      - Counted in the estimate.
-     - hold at the slow and fast corners after the clock tree
+     - S3 ``slack``: hold at the slow and fast corners in both modes
    * - R14
      - 32 of 40 VDD straps of the 2-port memory are 47 um stubs at the pin edge, so a fixed-pitch Metal5
        grid reaches them only by chance.
      - minor
      - A VDD and VSS pair of Metal5 straps at a fixed offset from each memory's pin edge, placed by query.
-     - the power-grid check and the IR-drop figure
+     - the grid stage's strap check, and S3 ``grid`` and ``ir``
    * - S1
      - After a live window-length change the host could not tell whether the next bank was 384 or 12
        words long, since the drain carried no header, last flag or length. A dropped bank moved the
@@ -140,3 +143,24 @@ of cases (S1 to S3) came from a later reading of the plan. The test column names
        is full, so register writes always proceed.
      - ``weights``: a weight write followed by a threshold and a ``tone_count`` write at the highest tone
        count
+   * - C1
+     - The floorplan sized the die from each netlist's cell area, so a rebuild after any later change
+       would have moved the outline under the chip.
+     - serious
+     - The outline frozen with the RTL is a fixed setting. The floorplan reports the utilization that
+       results, and the floorplan check holds the die to the outline.
+     - ``make check`` (outline) in CI and on S3's routed block, and its bad input, a die one row taller
+   * - C2
+     - The drop check fed the grid at every TopMetal1 pin shape, which no chip does, so 0.081% said
+       little about the block's share of the 2%.
+     - moderate
+     - The sign-off feeds the grid only where the chip's TopMetal2 straps cross the TopMetal1 pins, and a
+       goal holds the block to 0.5%.
+     - S3 ``ir`` and ``goals``
+   * - C3
+     - The outputs were timed at 10 fF, under 100 um of wire, while the result bus and the drain reach the
+       feedback controller and the host link over the chip's routes, all from 1x buffers.
+     - moderate
+     - Each port group is timed at the load of its route and receiver, and the output stages are sized for
+       it.
+     - S3 ``sdc`` (the loads) and ``slack``, ``electrical`` at those loads

@@ -1,81 +1,318 @@
 Integration notes
 =================
 
-These notes are for the chip team that places the readout block. The block is one hardened macro with
-its supply pins on TopMetal1. It leaves TopMetal2 free for the chip's grid and routing.
+The readout block is one hardened macro for the chip team to place. It takes the ADC samples on its west
+edge, gives results to the feedback controller and frames to the host link on its east edge, and is
+configured over the register ring on its north edge. Its supply pins are on TopMetal1, and TopMetal2 is
+left to the chip. Every figure below comes from sign-off run S3 and the views built from the same layout,
+unless another run is named (runs/closure-s3.rst).
+
+Outline and pins
+----------------
+
+The block is 1651.20 x 1103.76 um (1,822,528.5 um2) with its origin at the lower-left corner, as the
+abstract's ``SIZE`` and ``FOREIGN readout 0 0`` give it. The die edge is the block edge, so the chip's
+keep-out around the block is the chip's own choice. Signal pins are 0.20 um wide and 0.72 um deep, at the
+block edge.
+
+.. list-table:: Pins by group
+   :header-rows: 1
+
+   * - Ports
+     - Side
+     - Layer
+     - Span along the edge (um)
+   * - ``clk``
+     - west
+     - Metal3
+     - y = 492.66
+   * - ``adc_i``, ``adc_q``, ``adc_valid``
+     - west
+     - Metal3
+     - y = 573.30 to 602.70
+   * - ``adc_window``, ``rst_n``
+     - west
+     - Metal3
+     - y = 654.78 and 671.58
+   * - ``res_*``
+     - east
+     - Metal3
+     - y = 354.90 to 433.02
+   * - ``drain_*``
+     - east
+     - Metal3
+     - y = 669.06 to 723.66
+   * - ``ring_*``, with ``ring_clk`` and ``ring_rst_n``
+     - north
+     - Metal2
+     - x = 109.92 to 219.36
+   * - ``scan_*``
+     - south
+     - Metal2
+     - x = 20.64 to 219.36
+
+The position of every pin is listed in the pin list (doc/pins.rst), which ``make pin-table`` generates from
+the committed abstract. The chip's ADC interface should sit west of the block, and the feedback controller
+and the host link east of it, since the port loads below assume those routes.
 
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/views/`` from the routed database:
+``make views`` writes the hand-off views under ``build/views/`` from the routed database. The abstract and
+both timing models are also committed under ``views/``, and the sign-off holds them equal to every rebuild.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
+     - ``readout.gds``
      - the block with its standard cells and the five memories merged in
    * - LEF
-     - abstract with pins, obstructions on Metal1 to Metal5 and the TopMetal1 supply straps
+     - ``readout.lef`` (committed)
+     - abstract with every signal pin, the TopMetal1 supply pins, their antenna figures, and obstructions on
+       Metal1 to Metal5 and TopMetal1
    * - Verilog
+     - ``readout.v``
      - the final netlist, scan chains stitched
    * - SPEF
-     - parasitics at the slow (maximum RC) and fast (minimum RC) corners
+     - ``readout_slow.spef``, ``readout_fast.spef``
+     - parasitics at maximum and minimum RC
    * - SDC
-     - the functional and shift constraints, as used at sign-off
+     - ``readout_func.sdc``, ``readout_shift.sdc``
+     - the constraints of each mode with the clock trees' arrivals resolved
    * - Liberty
-     - timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners
+     - ``readout_slow.lib``, ``readout_fast.lib`` (committed)
+     - timing models at 1.08 V, 125 C and at 1.32 V, -40 C
 
-Each Liberty view is written in a session with only its own corner loaded and from constraints without
-a driving cell, so that the fast view keeps the fast clock-to-output times.
+Each timing model is written in a session with only its own corner loaded, so the fast model carries the
+fast corner's delays. The models are written from the layout's constraints, in which ``scan_en`` and
+``scan_mode`` are free, so every port has an arc. They leave out path exceptions that name ``-through`` or
+``-to`` points, which makes them tighter than the block's own timing.
 
-Every signal pin of the LEF carries its antenna figures (gate area on each input, diffusion area on each
-output, and the partial metal areas inside the block), so the chip's antenna check and repair see the
-block's side of each net.
+``make check-views`` reads the views back. On S3's views every signal pin was on its side and layer, the supply pins
+were on TopMetal1 alone, nothing was on TopMetal2, every port had an arc against its clock in both models,
+all 508 clock-to-output tables were faster in the fast model (at most 0.43 of the slow value), the
+netlist's ports equalled the abstract's pins, and a scan shift through all eight chains of the hand-off
+netlist passed.
 
-Placement and pins
-------------------
+What the block leaves to the chip
+---------------------------------
 
-The ADC bus, its window strobe, the core clock and the core reset enter on the west edge near
-mid-height. The result bus leaves on the east edge between the south memories and the weight memory, and
-the drain between the weight memory and the north memories. The ring pins sit in the north-west corner
-and the scan pins in the south-west corner. The chip's ADC interface should therefore sit west of the
-block and the feedback controller and host link east of it.
+TopMetal2 belongs to the chip, for its grid and its routing. The block uses Metal2 to Metal5 for signals, and
+its grid has Metal1 rails, Metal5 straps over the memories and TopMetal1 straps over the whole block. Its
+abstract obstructs Metal1 to TopMetal1 over the whole outline.
 
-Power
------
+The block carries no metal fill. DRC ran without the density rules, so the chip's fill must cover the block's
+outline too.
 
-The block's supplies are VDD and VSS at 1.2 V nominal. Its pins are the TopMetal1 straps that run
-north-south over the whole block. The chip grid on TopMetal2 should cross every strap with vias, since the
-block's own IR-drop figure assumes every strap is fed. The requirements share the IR-drop limit between
-the levels, because the drops add. The block's own figure is given in the README.
+Power feed
+~~~~~~~~~~
 
-The rows carry filler cells but no metal fill, so the metal density rules are left to the chip's fill.
+The block's supplies are ``VDD`` and ``VSS`` at 1.2 V. Its supply pins are TopMetal1 straps, 2.2 um wide, that
+run the full height of the block: 22 ``VSS`` straps centred at x = 18.9 + 75.6 k and 22 ``VDD`` straps at
+x = 56.7 + 75.6 k (k = 0 to 21).
+
+The block's IR-drop figure assumes that the chip feeds it through TopMetal2 straps that run east-west across
+it, 4.0 um wide, a ``VDD`` and ``VSS`` pair every 151.2 um, with ``VDD`` straps centred at y = 37.8 + 151.2 k
+and ``VSS`` straps at y = 113.4 + 151.2 k from the block's south edge. Each crossing with a TopMetal1 strap of
+the same net needs TopVia2 cuts, two per crossing at 4.0 um (0.9 um cuts at 1.06 um spacing with 0.5 um
+enclosure). That gives 176 ``VDD`` and 154 ``VSS`` crossings. The pitch is twice the block's TopMetal1 pitch
+and twice that of the flow platform's own chip grid, so more of the TopMetal2 tracks over the block stay
+free for the chip's routing. The chip may use a denser grid, or other offsets at the same pitch.
+
+The specification allows a 2% static drop per rail and shares it between the levels. The block takes 0.5%
+(6 mV) from the crossings to its cells, and the chip has 1.5% (18 mV) from its pads to the crossings,
+TopVia2 included. At the crossings above, the block drops 0.102% (1.23 mV at 34.35 mW) in S3. With TopMetal2
+pairs every 302.4 um the block dropped 0.107% on S2's layout (run I2), against 0.087% at 151.2 um (run I1),
+so a grid at a quarter of the platform's density still leaves the block well inside its share.
+
+Port timing
+-----------
+
+Each port has a buffer of its own. The block is timed with a 4x buffer (``sg13g2_buf_4``) driving each input
+through the chip's route, and with each output driving the chip's route into a receiver. A route is counted at
+0.173 fF/um, the flow platform's estimate for signal wire, and a receiver at 5 fF. The route lengths follow
+from the pin sides and the neighbours above. The outputs' last stage is sized for that load, the smallest
+strength whose transition stays under 0.2 ns at the slow corner. The delay of the chip's route itself lies
+on the chip's side of each budget.
+
+.. list-table:: Port budgets and loads
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block (ns)
+     - Route
+     - Load (fF)
+     - Block's driver
+   * - ``clk``, ``ring_clk``
+     - own
+     - n/a
+     - 100 um from the chip's last clock buffer
+     - 17
+     - n/a
+   * - ``adc_*``
+     - ``clk``
+     - input 3.5
+     - 500 um from the ADC interface
+     - 87
+     - n/a
+   * - ``rst_n``
+     - ``clk``
+     - asynchronous
+     - 500 um
+     - 87
+     - n/a
+   * - ``res_*``
+     - ``clk``
+     - output 3.9
+     - 500 um to the feedback controller
+     - 92
+     - ``sg13g2_buf_4``
+   * - ``drain_valid``, ``drain_data``
+     - ``clk``
+     - output 4.35
+     - 1,000 um to the host link
+     - 178
+     - ``sg13g2_buf_8``
+   * - ``drain_ready``
+     - ``clk``
+     - input 4.35
+     - 1,000 um from the host link
+     - 173
+     - n/a
+   * - ``ring_in_*``, ``ring_rst_n``
+     - ``ring_clk``
+     - input 10.0, reset asynchronous
+     - 1,000 um from the previous ring node
+     - 173
+     - n/a
+   * - ``ring_out_*``
+     - ``ring_clk``
+     - output 10.0
+     - 1,000 um to the next ring node
+     - 178
+     - ``sg13g2_buf_8``
+   * - ``scan_in``, ``scan_en``, ``scan_mode``
+     - ``clk`` (chain 7 on ``ring_clk``)
+     - input 4.35, 16.0 in shift
+     - 1,000 um from the test port
+     - 173
+     - n/a
+   * - ``scan_out``
+     - ``clk`` (chain 7 on ``ring_clk``)
+     - output 4.35, 16.0 in shift
+     - 1,000 um to the test port
+     - 178
+     - ``sg13g2_buf_8``
+
+The budgets count from the mean clock arrival at the block's registers, which the Liberty models include. The
+table below gives the models' figures at a clock transition of 50 ps, a data transition of 100 ps and the
+loads above (``make check-views``, S3). Setup and hold are the worst of the group, against the clock edge at
+the pin.
+
+.. list-table:: Timing at the pins, from the views
+   :header-rows: 1
+
+   * - Ports
+     - Slow: setup / hold or clock-to-output (ns)
+     - Fast: setup / hold or clock-to-output (ns)
+   * - ``adc_i``, ``adc_q``, ``adc_valid``, ``adc_window``
+     - 1.13 / 0.76
+     - 0.34 / 0.32
+   * - ``drain_ready``
+     - 1.30 / 0.33
+     - 0.45 / 0.14
+   * - ``ring_in_*``
+     - -0.31 / 0.74
+     - -0.17 / 0.32
+   * - ``scan_in`` (``clk`` chains)
+     - 0.40 / 0.82
+     - 0.06 / 0.34
+   * - ``res_*``
+     - 1.85 to 2.04
+     - 0.76 to 0.83
+   * - ``drain_valid``, ``drain_data``
+     - 1.91 to 2.15
+     - 0.79 to 0.88
+   * - ``ring_out_*``
+     - 1.66 to 2.06
+     - 0.71 to 0.84
+   * - ``scan_out``
+     - 2.10 to 2.90
+     - 0.86 to 1.12
+
+``rst_n`` and ``ring_rst_n`` carry only a setup arc (4.52 ns and 2.11 ns at the slow corner),
+since their release is synchronized inside the block. ``scan_en`` has a setup arc only, because the tester
+switches it with the clocks stopped.
 
 Clocks and resets
 -----------------
 
-``clk`` (115 MHz) and ``ring_clk`` (50 MHz) are asynchronous to each other. Both trees are inside the
-block. The port budgets count from the mean clock arrival at the block's registers, so the chip-level
-timing should use the Liberty views, which include the clock insertion delay.
+``clk`` (115 MHz) and ``ring_clk`` (50 MHz) are asynchronous to each other. Both trees are inside the block,
+with a mean insertion delay of 1.38 ns for ``clk`` and 1.18 ns for ``ring_clk`` at the slow corner, and 0.60 ns
+and 0.53 ns at the fast corner. The chip's
+clock tree should balance to the block's pins using the Liberty models, which include that delay.
 
-``rst_n`` and ``ring_rst_n`` may be asserted at any time, independently. Each is released inside the
-block through a two-stage synchronizer. The specification (Resets) gives what each reset alone does to
-traffic, and the edge from which each port takes transfers again.
+``rst_n`` and ``ring_rst_n`` may be asserted at any time, independently. Each is released inside the block
+through a two-stage synchronizer. The specification (Resets) gives what each reset alone does to traffic,
+and the edge from which each port takes transfers again.
+
+Latency, throughput and the drain frame
+---------------------------------------
+
+The feedback controller sees tone ``t``'s result ``10 + t`` cycles after the edge that takes a window's last
+sample, in every shot, so 15 cycles for the last of six tones. A result is one ``clk`` cycle of ``res_valid``
+with ``res_tone``, ``res_state`` and ``res_integral``, and the outputs hold their last values between results.
+
+The host sees each completed bank as one frame on ``drain_data``, moved on every edge where ``drain_valid``
+and ``drain_ready`` are both high: a header word, then ``tone_count * window_length`` data words, tone by tone
+and point by point. A data word is the Q sum in bits 63:32 and the I sum in bits 31:0.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:48
+     - bank sequence number, counting dropped banks, from 0 after a core reset
+   * - 47:32
+     - shots of the bank
+   * - 15:8
+     - window length in points
+   * - 7:4
+     - tone count
+   * - 0
+     - memory bank
+   * - 31:16, 3:1
+     - zero
+
+With ``drain_ready`` held high the drain moves one word a cycle, and no bank is dropped while
+``tone_count * window_length + 2`` is at most ``8 * window_length * shots``. With 2-point windows at six tones
+and one shot a bank, a frame of 13 words leaves every 16 cycles. A gap in the sequence numbers marks a dropped
+bank.
 
 Test
 ----
 
-In shift mode, ``scan_mode`` and ``scan_en`` are high and both clocks run at 25 MHz. Chains 0 to 6 are on
-``clk`` and chain 7 on ``ring_clk``. Their lengths are printed by the floorplan stage and checked by
-``make scan-shift``. ``scan_mode`` also bypasses the reset synchronizers, so the tester controls both resets
-from the pins.
+In shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run at 25 MHz, with 16 ns of the 40 ns
+cycle for the tester at each end. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 
-Latency and throughput
-----------------------
+.. list-table:: Scan chains
+   :header-rows: 1
 
-The feedback controller sees tone ``t``'s result ``10 + t`` cycles after the window's last sample, every
-shot, so 15 cycles for the last of six tones. The host sees each bank as a header word followed by
-``tone_count * window_length`` words, and must take one word per cycle on average to keep up with
-back-to-back 2-point shots at one shot per bank.
+   * - Chains
+     - Clock
+     - Length (flip-flops)
+   * - 0 to 6
+     - ``clk``
+     - 605 each
+   * - 7
+     - ``ring_clk``
+     - 738
+
+``scan_en`` selects shift and opens every clock gate. ``scan_mode`` bypasses the reset synchronizers, so the
+tester controls both resets from the pins. In functional mode both must be held low.

@@ -399,4 +399,5 @@ Status
 
 The RTL is frozen at commit 246bc49. From then on every RTL change needs a reason from a report, a review
 or a failing test, and line and branch coverage run in continuous integration. The outline derived from
-the frozen cell area is 1651.20 x 1103.76 um (1,822,529 um2). The physical design notes give its derivation.
+the frozen cell area, 1651.20 x 1103.76 um (1,822,528.5 um2), is a fixed setting of the floorplan from then
+on. The physical design notes give its derivation.

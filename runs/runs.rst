@@ -91,6 +91,51 @@ fill.
      - 0 (sign-off DRC 0)
      - 582,820
      - 32,322
+   * - I1: drop at the chip's TopMetal2 crossings, pairs every 151.2 um
+     - cee9a9e
+     - sign-off power and ir on S2's layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 582,820
+     - 32,322
+   * - I2: the same, pairs every 302.4 um
+     - cee9a9e
+     - sign-off power and ir on S2's layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 582,820
+     - 32,322
+   * - M1: core Metal5 straps joined to the rails
+     - cee9a9e, changed in a scratch copy
+     - global route, failed (GRT-0116)
+     - +0.991 after the tree
+     - +0.190 / +0.100 after the tree
+     - 17,646
+     - n.a.
+     - 581,646
+     - 32,300
+   * - M2: core Metal5 straps joined to TopMetal1 only
+     - cee9a9e, changed in a scratch copy
+     - grid, failed (PDN-0179)
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - S3: frozen outline, chip feed points, port loads and drivers
+     - 1295005
+     - full sign-off with --record, SIGNOFF PASS
+     - sign-off +1.194
+     - sign-off +0.071
+     - 0
+     - 0 (sign-off DRC 0)
+     - 585,735
+     - 32,437
 
 Records of the runs that decided something:
 
@@ -99,3 +144,5 @@ Records of the runs that decided something:
 - own-checks.rst: the project's own checks and their bad inputs
 - signoff-s1.rst: the sign-off run that recorded the figures
 - signoff-s2.rst: the clean-checkout ``make signoff`` that compared them and passed
+- closure-s3.rst: the frozen outline, the drop at the chip's feed points, the core's Metal5, the port loads and
+  drivers (I1, I2, M1, M2, S3)
