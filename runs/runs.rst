@@ -136,6 +136,24 @@ fill.
      - 0 (sign-off DRC 0)
      - 585,735
      - 32,437
+   * - S4: ``make signoff`` from a fresh clone, release 1.0
+     - 0dd88ae
+     - full sign-off, SIGNOFF PASS, record 20 of 20 equal
+     - sign-off +1.194
+     - sign-off +0.071
+     - 0
+     - 0 (sign-off DRC 0)
+     - 585,735
+     - 32,437
+   * - S4R: ``signoff run --release`` on S4's build
+     - 0dd88ae
+     - release bars, SIGNOFF PASS, nothing open
+     - sign-off +1.194
+     - sign-off +0.071
+     - 0
+     - 0 (sign-off DRC 0)
+     - 585,735
+     - 32,437
 
 Records of the runs that decided something:
 
@@ -146,3 +164,4 @@ Records of the runs that decided something:
 - signoff-s2.rst: the clean-checkout ``make signoff`` that compared them and passed
 - closure-s3.rst: the frozen outline, the drop at the chip's feed points, the core's Metal5, the port loads and
   drivers (I1, I2, M1, M2, S3)
+- release-1.0.rst: the fresh-clone ``make signoff`` of release 1.0 and its ``--release`` run (S4, S4R)

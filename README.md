@@ -11,45 +11,54 @@ SG13G2 with five SRAM macros, about 32,000 cells.
 
 ## Targets and results
 
-Figures come from the sign-off run S3 (`signoff run signoff/readout.toml` on the layout built from an empty
-build folder at commit 1295005) and the project's own checks on the same layout (runs/closure-s3.rst).
+Figures come from run S4, `make signoff` from a fresh clone of commit 0dd88ae (release 1.0) into an empty
+build folder, and its `--release` run S4R on the same build (runs/release-1.0.rst). They equal those of S3
+(runs/closure-s3.rst).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 8.70 ns | setup slack +1.194 ns | S3 slack |
-| Hold, slow and fast corners, both modes | met | +0.071 ns | S3 slack |
-| Uncertainty | 0.26 ns setup, 50 ps hold | applied | S3 sdc |
-| Port budgets | ADC 3.5, drain 4.35, result 3.9, ring 10 ns | met at the chip's route loads (17 to 178 fF) | S3 sdc, slack |
-| Latency, last of six tones | at most 16 cycles, same every shot | 15 and 15 | S3 bench, `test=workload` |
-| Back-to-back 2-point shots | one shot every 16 cycles | 16 cycles | S3 bench |
-| Banks dropped with `drain_ready` high | 0 | 0 | S3 bench |
-| Outline | frozen at RTL freeze, 1651.20 x 1103.76 um, 1.5:1 | 1,822,528.5 um2 (at most 1,822,600), 1.496:1 | S3 goals, `make check` |
-| Utilization of the area left by macros and halos | 56% | 56.1% | `make check` on S3's layout |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 to the chip | signals on Metal2 to Metal5; grid of Metal1 rails, Metal5 straps over the five memories and TopMetal1 straps over the whole block; nothing on TopMetal2 | S3 routing, `make check`, `make check-views` |
-| Static IR drop | 2% per rail, shared with the chip | 0.102% (1.23 mV at 34.35 mW) fed at the chip's TopMetal2 crossings, against the block's share of 0.5% | S3 ir, goals |
-| Broadcast and strobe fanout after placement and routing | 24 loads | worst 20 | `make fanout` on S3's layout |
-| Cells as placed | about 32,000 | 32,437 | S3 placement |
-| DRC, LVS, antennas | clean | clean | S3 drc, lvs, antenna |
-| Line and branch coverage | 90% | 100% and 99.7% | S3 coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | S3 mutants |
+| Core clock, slow corner (1.08 V, 125 C) | 8.70 ns | setup slack +1.194 ns | S4 slack |
+| Hold, slow and fast corners, both modes | met | +0.071 ns | S4 slack |
+| Uncertainty | 0.26 ns setup, 50 ps hold | applied | S4 sdc |
+| Port budgets | ADC 3.5, drain 4.35, result 3.9, ring 10 ns | met at the chip's route loads (17 to 178 fF) | S4 sdc, slack |
+| Latency, last of six tones | at most 16 cycles, same every shot | 15 and 15 | S4 bench, `test=workload` |
+| Back-to-back 2-point shots | one shot every 16 cycles | 16 cycles | S4 bench |
+| Banks dropped with `drain_ready` high | 0 | 0 | S4 bench |
+| Outline | frozen at RTL freeze, 1651.20 x 1103.76 um, 1.5:1 | 1,822,528.5 um2 (at most 1,822,600), 1.496:1 | S4 goals, `make check` |
+| Utilization of the area left by macros and halos | 56% | 56.1% | `make check` in S4 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 to the chip | signals on Metal2 to Metal5; grid of Metal1 rails, Metal5 straps over the five memories and TopMetal1 straps over the whole block; nothing on TopMetal2 | S4 routing, `make check`, `make check-views` |
+| Static IR drop | 2% per rail, shared with the chip | 0.102% (1.23 mV at 34.35 mW) fed at the chip's TopMetal2 crossings, against the block's share of 0.5% | S4 ir, goals |
+| Broadcast and strobe fanout after placement and routing | 24 loads | worst 20 | `make fanout` in S4 |
+| Cells as placed | about 32,000 | 32,437 | S4 placement |
+| DRC, LVS, antennas | clean | clean | S4 drc, lvs, antenna |
+| Line and branch coverage | 90% | 100% and 99.7% | S4 coverage |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | S4 mutants |
 
 ## Status
 
-RTL freeze is declared at commit 246bc49 (doc/spec.rst, Status), and the outline set then is a fixed
-setting of the floorplan. S3 ended in SIGNOFF PASS with every group passing and `signoff/pending` empty, and
-the project's own checks passed on the same layout.
+The block is signed off. S4, `make signoff` from a fresh clone of commit 0dd88ae, ended in SIGNOFF PASS with
+every group passing, `signoff/pending` empty, the committed views equal to the rebuilt ones and every main
+figure within 2% of the record, and the project's own checks passed on the same layout. RTL freeze is
+declared at commit 246bc49 (doc/spec.rst, Status), and the outline set then is a fixed setting of the
+floorplan.
 
-Closed since the last release candidate: the outline is fixed in the flow and held by a goal; the grid is fed
-at the chip's TopMetal2 crossings and held to the block's share of the drop; the outputs are timed at the
-chip's route loads with drivers sized for them; the hand-off views are read back, and the abstract and timing
-models are committed under `views/` and held equal to every rebuild.
+Closed in this release: the outline is fixed in the flow and held by a goal; the grid is fed at the chip's
+TopMetal2 crossings and held to the block's share of the drop; the outputs are timed at the chip's route
+loads with drivers sized for them; the hand-off views are read back, and the abstract and timing models are
+committed under `views/` and held equal to every rebuild.
 
-Open, and not part of the sign-off: DRC ran without the density rules, since the block carries no metal fill
-and leaves it to the chip; 320 of the 16,442 points of the comparison with the RTL rest on random cycles rather
-than proof; the corner parasitics are the kit's nominal extraction rules scaled by 1.12 and 0.88; the timing
-models leave out the `-through` and `-to` exceptions, so they are tighter than the block; the drop is static,
-with the chip's crossings as ideal sources. The known weaknesses of the testbench are listed at the end of
-runs/first-full-pass.rst and in doc/design_review.rst.
+Open, and outside the sign-off: DRC ran without the density rules, since the block carries no metal fill
+and leaves it to the chip; 320 of the 16,442 points of the comparison with the RTL rest on random cycles
+rather than proof; the corner parasitics are the kit's nominal extraction rules scaled by 1.12 and 0.88; the
+timing models leave out the `-through` and `-to` exceptions, so they are tighter than the block; the drop is
+static, with the chip's crossings as ideal sources. The known weaknesses of the testbench are listed at the
+end of runs/first-full-pass.rst and in doc/design_review.rst.
+
+## Release
+
+Release 1.0 is commit 0dd88ae. Its figures are those of S4 above, and `signoff run signoff/readout.toml
+--release` on S4's build (S4R) ended in SIGNOFF PASS with nothing open. Every item is signed off. Later
+commits add only this record.
 
 ## Building
 
