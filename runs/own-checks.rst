@@ -24,6 +24,14 @@ bad inputs are kept as make targets, which pass only when the check fails on the
    * - broadcast fanout
      - the loads of one lane strobe copy moved onto its twin (``fanout-bad-input``)
      - ``FAIL fanout: 2 over 24 loads, worst 42``
+   * - frozen outline (part of the floorplan check)
+     - the placed DEF on a die one row taller (``check-bad-input``, in CI)
+     - ``FAIL outline: die 1651.20 x 1107.54 um, frozen at 1651.20 x 1103.76 um``
+   * - hand-off views
+     - S3's views with the slow timing model as the fast one, and a TopMetal2 rectangle added to the
+       abstract's obstructions (``check-views-bad-input``)
+     - ``FAIL liberty/fast-below-slow: 0 of 508 clock-to-output tables faster at the fast corner`` and
+       ``FAIL lef/obstructions: ... TopMetal2 used``
 
 The same checks on the layout of run R4 passed: 8 chains and 4,973 scan flops with every pattern intact, no
 control or data output unknown for 200 core cycles after both resets (``scan_out`` is unknown in functional
