@@ -10,6 +10,7 @@ RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 SETTINGS := flow/settings.tcl flow/timing.tcl
 VIEWS := build/views
 
+include eco/eco.mk
 include tools/tools.mk
 include checks.mk
 
@@ -107,7 +108,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/gds.sum
 # Hand-off views. Each Liberty view is written in a session of its own, with one corner loaded, and the abstract
 # with the slow one.
 views: $(VIEWS)/readout.gds $(VIEWS)/readout.lef $(VIEWS)/readout.v $(VIEWS)/readout_slow.spef $(VIEWS)/readout_fast.spef \
-	$(VIEWS)/readout_func.sdc $(VIEWS)/readout_shift.sdc $(VIEWS)/readout_slow.lib $(VIEWS)/readout_fast.lib
+	$(VIEWS)/readout_func.sdc $(VIEWS)/readout_shift.sdc $(VIEWS)/readout_slow.lib $(VIEWS)/readout_fast.lib \
+	$(VIEWS)/readout_1.0_slow.lib $(VIEWS)/readout_1.0_fast.lib
 
 $(VIEWS)/readout_slow.lib $(VIEWS)/readout.lef &: $(VIEWS)/views.sum
 	VIEW_CORNER=slow $(LAYOUT) flow/views.tcl > $(VIEWS)/slow.log 2>&1 || { tail -20 $(VIEWS)/slow.log; exit 1; }
@@ -117,6 +119,10 @@ $(VIEWS)/readout_fast.lib: $(VIEWS)/views.sum
 
 $(VIEWS)/readout_%.sdc: $(VIEWS)/views.sum
 	VIEW_MODE=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+
+# the timing models under the name of their release
+$(VIEWS)/readout_1.0_%.lib: $(VIEWS)/readout_%.lib
+	cp $< $@
 
 $(VIEWS)/readout.gds: $(RESULTS)/6_final.gds
 	mkdir -p $(VIEWS) && cp $< $@
@@ -207,6 +213,7 @@ signoff: $(RESULTS)/6_final.gds views
 	$(MAKE) $(BUILT) checks CHECK_DEF=$(RESULTS)/6_final.def || status=1; \
 	$(MAKE) $(BUILT) clock-tree || status=1; \
 	$(MAKE) $(BUILT) check-views || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # what CI runs on every landing
@@ -218,3 +225,4 @@ ci:
 	$(MAKE) check
 	$(MAKE) check-bad-input
 	$(MAKE) fanout CHECK_DEF=$(RESULTS)/3_place.def
+	$(MAKE) eco-ci
