@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and were given only
 the requirements and the plan. Each finding below is a failing case that they could show. A second set
-of cases (S1 to S3) came from a later reading of the plan, and a third (C1 to C3) from closing the block
-against the chip's conditions. The test column names the testbench run
+of cases (S1 to S3) came from a later reading of the plan, a third (C1 to C3) from closing the block
+against the chip's conditions, and a fourth (E1 to E14) from a review of the plan of ECO 1 (doc/eco.rst) by a
+reviewer who got only the requirements, the specification and that plan. The test column names the testbench run
 (``+test=NAME``) or the layout run that covers the case.
 
 .. list-table::
@@ -164,3 +165,99 @@ against the chip's conditions. The test column names the testbench run
      - Each port group is timed at the load of its route and receiver, and the output stages are sized for
        it.
      - S3 ``sdc`` (the loads) and ``slack``, ``electrical`` at those loads
+   * - E1
+     - A tie (integral = threshold = 1000) gives 0 in release 1.1, while the specification and the interface
+       description still said ``integral >= threshold``. The plan also said that only a saturated integral
+       of -2,147,483,648 gives 0 against a threshold of -2,147,483,648, but an unsaturated integral can reach
+       that value exactly.
+     - serious
+     - The specification, the interface description and the integration notes give the rule of each
+       release, the limits by value, and the fact that no threshold forces the bit to 1 in release 1.1.
+     - ``ties`` on the patched sources (X2 ``bench``), and ``make eco-ties-on-1.0`` (T1), where it fails
+   * - E2
+     - If the old logic read a register's inverted output while the new logic reads the true one, a key by
+       register name alone would reuse the wrong net and invert the sign bit.
+     - moderate
+     - Register outputs are keyed by instance and pin, so ``Q`` and ``Q_N`` never pair. A register of the
+       patched cone that the layout lacks stops the patch.
+     - X2 ``equiv`` and ``rtl``
+   * - E3
+     - New cells that connect only to other new cells have no placed pin to start from, and cells whose
+       centres straddle the weight memory's middle go to opposite sides of it.
+     - moderate
+     - The centres are computed over eight rounds, so such cells take their neighbours' places, and the
+       stage stops if one is left unplaced. The split is left, and shows in the compare stage's slack.
+     - X2 ``slack``: compare stage +0.49 ns at the slow corner after routing
+   * - E4
+     - Hold of the new paths is neither repaired nor checked, and the sign bit reaches the D pin through
+       few gates, captured behind the result register's clock gate.
+     - moderate
+     - The stage prints the endpoint's hold slack, release 1.0's final stage times hold at both corners on
+       the extracted layout, and the sign-off judges hold in both modes. No repair was needed.
+     - X2 ``slack``: hold +0.072 ns overall; the compare endpoint +0.34 ns at the fast corner
+   * - E5
+     - A path repaired to 0.5 ns on estimated wires that loses 0.5 ns in routing ends at 0, and nothing is
+       timed after routing inside the stage.
+     - moderate
+     - The final stage times the routed layout at both corners and prints its worst slacks, and the
+       sign-off judges them. The 0.5 ns aim was set from trial runs that lost 0.2 to 0.5 ns.
+     - X2 ``slack``: setup +0.49 ns
+   * - E6
+     - A rerouted net may break an antenna ratio with no repair step, and a diode of a removed net would
+       be left behind.
+     - moderate
+     - The router cures antennas with metal bridges as it routes, the stage fails on any antenna
+       violation, and the block has no diodes.
+     - X2 ``antenna``, and the stage's antenna check (0 violations)
+   * - E7
+     - The ``except`` list comes from the stage that removes the cells, so a wrong removal could pass the
+       frozen check.
+     - moderate
+     - Only cells of the old cone whose outputs drive nothing, ports counted as loads, can be removed.
+       A wrong removal changes function, which ``equiv`` and ``rtl`` would show.
+     - X2 ``frozen``, ``equiv``, ``rtl``
+   * - E8
+     - A constant input of the new logic has no key and no cell to copy, so its pin would float.
+     - minor
+     - Constants reuse the net of one of the layout's tie cells, and the patch stops if there is none.
+     - not exercised: the patched cone has no constant input
+   * - E9
+     - Taken literally, the supply nets are nets whose pins change, so their wires would be deleted.
+     - minor
+     - Only signal nets are rerouted and held. The supplies are joined by the global connections.
+     - X2 ``grid`` and ``lvs``
+   * - E10
+     - Of several nets with equal keys the plan does not say which is reused. The register's own net
+       could take dozens of new loads while its buffer is swept.
+     - minor
+     - A buffered copy from the old cone is taken first, and fanout repair runs on the nets that gain
+       loads.
+     - X2 ``electrical``
+   * - E11
+     - Nothing checks that the held wires come back unchanged.
+     - minor
+     - ``nets_rerouted`` counts every net whose wires changed, so a figure equal to the sum of new, changed
+       and removed nets shows that all others came back.
+     - X2 ``frozen``: 654 = 216 + 250 + 188
+   * - E12
+     - The estimates did not say whether repair sizes add cells, nor whether the frozen check counts
+       removed nets as rerouted.
+     - minor
+     - The plan counts buffers only, and counts removed nets as the check does.
+     - X2 ``goals``
+   * - E13
+     - The tie cases cover only some tones, so a wrong threshold copy for another tone and parity would
+       pass.
+     - minor
+     - None in this release. ``ties`` covers tones 0 to 3 in both parities, with thresholds changed at
+       every window boundary, and ``boundary`` covers copies written during a window. Tones 4 to 7 rely
+       on the random tests, which almost never meet a tie.
+     - ``ties``, ``boundary``; listed as open in runs/eco1.rst
+   * - E14
+     - The plan left out the reason for an RTL change after freeze, the review record, the run record, a
+       testbench run on the ECO's netlist and how ``make signoff`` and CI take the ECO in.
+     - minor
+     - The RTL in ``rtl/`` is not changed, the change is a patch in ``eco/``. The review, the run record
+       and the README cover the ECO. The sign-off's gate simulation runs the testbench on the ECO's
+       netlists, ``make signoff`` signs off both releases, and CI applies the patch and runs the bench.
+     - X2 ``gatesim``; ``make ci`` (``eco-ci``)

@@ -7,6 +7,46 @@ configured over the register ring on its north edge. Its supply pins are on TopM
 left to the chip. Every figure below comes from sign-off run S3 and the views built from the same layout,
 unless another run is named (runs/closure-s3.rst).
 
+Releases
+--------
+
+Two releases of the block exist. They have the same outline, pins, abstract, register map, latency and
+result bus timing, and differ in one rule of the state bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``res_state``
+     - Built by
+     - Committed timing models
+   * - 1.0
+     - ``integral >= threshold``, signed
+     - ``make views`` from the RTL in ``rtl/``
+     - ``views/readout_1.0_slow.lib``, ``views/readout_1.0_fast.lib``
+   * - 1.1
+     - ``integral > threshold``, signed
+     - ``make eco-views``, ECO 1 on release 1.0's routed database (doc/eco.rst)
+     - ``views/readout_1.1_slow.lib``, ``views/readout_1.1_fast.lib``
+
+The two releases differ only when an integral equals its threshold, where 1.0 gives 1 and 1.1 gives 0. A
+controller that set a threshold of -2,147,483,648 to force the bit to 1 no longer gets 1 for an integral of
+-2,147,483,648, and no threshold forces it to 1 in release 1.1. A threshold of 2,147,483,647 gives 0 in both
+releases except, in 1.0, for an integral of 2,147,483,647.
+
+Both releases share the abstract ``views/readout.lef``, since the ECO keeps pins and outline (the sign-off
+holds the abstract built from release 1.1 equal to it). The GDS, netlist, parasitics and constraints of each
+release come from its own build: ``build/views/`` for 1.0 and ``build/eco1/views/`` for 1.1. Both timing models
+carry the library name ``readout_slow`` or ``readout_fast``, so a chip reads only one release's models.
+
+The ECO changed only the compare logic, but its new wires add coupling to some neighbouring nets, so the
+models of release 1.1 differ slightly from those of 1.0. The clock-to-output of ``res_state`` moved from 1.98 to
+2.04 ns to 2.00 to 2.06 ns at the slow corner and from 0.81 to 0.83 ns to 0.82 to 0.84 ns at the fast one. The
+largest change at any pin is the latest ``drain_data`` output at the slow corner, from 2.15 to 2.23 ns, still
+2.12 ns inside its 4.35 ns budget. The mean clock arrival at the registers rose by 6 ps (1.341 to 1.347 ns at
+the slow corner). The timing tables below are those of release 1.0, and ``make eco-check-views`` prints the
+same table for release 1.1.
+
 Outline and pins
 ----------------
 
@@ -58,8 +98,9 @@ and the host link east of it, since the port loads below assume those routes.
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/views/`` from the routed database. The abstract and
-both timing models are also committed under ``views/``, and the sign-off holds them equal to every rebuild.
+``make views`` writes the hand-off views of release 1.0 under ``build/views/`` from the routed database, and
+``make eco-views`` those of release 1.1 under ``build/eco1/views/``. The abstract and each release's timing
+models are also committed under ``views/``, and each release's sign-off holds them equal to every rebuild.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +125,7 @@ both timing models are also committed under ``views/``, and the sign-off holds t
      - ``readout_func.sdc``, ``readout_shift.sdc``
      - the constraints of each mode with the clock trees' arrivals resolved
    * - Liberty
-     - ``readout_slow.lib``, ``readout_fast.lib`` (committed)
+     - ``readout_slow.lib``, ``readout_fast.lib`` (committed as ``readout_1.0_*.lib`` and ``readout_1.1_*.lib``)
      - timing models at 1.08 V, 125 C and at 1.32 V, -40 C
 
 Each timing model is written in a session with only its own corner loaded, so the fast model carries the

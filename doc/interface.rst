@@ -64,7 +64,7 @@ Ports
      - 1
      - ``clk``
      - east
-     - state bit, ``integral >= threshold``
+     - state bit, ``integral > threshold`` (release 1.0: ``integral >= threshold``)
    * - ``res_integral``
      - out
      - 32

@@ -51,7 +51,7 @@ is ``(x + 2**(s-1)) >>> s``.
      - ``sat((A + 16) >>> 5, 32)``
      - 32 bits
    * - State
-     - ``integral >= threshold``, signed
+     - ``integral > threshold``, signed (release 1.0: ``integral >= threshold``)
      - 1 bit
    * - Sums
      - 32-bit I and Q sums of points per tone and point index
@@ -155,6 +155,13 @@ tone 0 first, on consecutive cycles.
 
 Thresholds are double-buffered: the window's parity selects the copy taken at its start, so a threshold
 written during window ``w`` takes effect from window ``w + 1`` and never changes a compare of window ``w``.
+
+The compare is strict from release 1.1 on: ``res_state`` is 1 only when the integral is greater than the
+threshold, so an integral equal to its threshold gives 0. A threshold of 2,147,483,647 therefore gives 0 for
+every integral, and a threshold of -2,147,483,648 gives 1 for every integral except -2,147,483,648, which a
+saturated integral takes and an unsaturated one can reach too. No threshold forces the bit to 1 any more.
+Release 1.0 gives 1 on equality, so the two releases differ exactly when the integral equals the threshold.
+The change was made as an ECO on release 1.0's layout (doc/eco.rst).
 
 Latency
 ~~~~~~~
@@ -396,6 +403,10 @@ corner. The derivation of the outline from the cell area is kept in the physical
 
 Status
 ------
+
+Release 1.0 has the compare ``integral >= threshold``. Release 1.1 has the strict compare, made by ECO 1 on
+release 1.0's routed layout with the RTL change as a patch in ``eco/``, so the RTL in ``rtl/`` stays that of
+release 1.0 (doc/eco.rst).
 
 The RTL is frozen at commit 246bc49. From then on every RTL change needs a reason from a report, a review
 or a failing test, and line and branch coverage run in continuous integration. The outline derived from

@@ -154,6 +154,24 @@ fill.
      - 0 (sign-off DRC 0)
      - 585,735
      - 32,437
+   * - X1: ECO 1, RTL change only, on the work build
+     - (work tree)
+     - full sign-off, layout groups pass, bench fails on the old model
+     - sign-off +0.680
+     - sign-off +0.072
+     - 0
+     - 0 (sign-off DRC 0)
+     - 586,091
+     - 32,465
+   * - X2: ECO 1, whole patch, clock trunks left to the router, --record
+     - (work tree)
+     - full sign-off with --record, SIGNOFF PASS
+     - sign-off +0.547
+     - sign-off +0.072
+     - 0
+     - 0 (sign-off DRC 0)
+     - 586,091
+     - 32,465
 
 Records of the runs that decided something:
 
@@ -165,3 +183,4 @@ Records of the runs that decided something:
 - closure-s3.rst: the frozen outline, the drop at the chip's feed points, the core's Metal5, the port loads and
   drivers (I1, I2, M1, M2, S3)
 - release-1.0.rst: the fresh-clone ``make signoff`` of release 1.0 and its ``--release`` run (S4, S4R)
+- eco1.rst: ECO 1, the strict threshold compare, from its trials to its sign-off (X1, X2, T1)

@@ -1,0 +1,169 @@
+ECO 1: strict threshold compare
+===============================
+
+Release 1.1 changes one bit of behaviour. The state bit becomes strict, so ``res_state`` is 1 when the
+tone's 32-bit integral is greater than the window's threshold, both signed (``integral > threshold``).
+Release 1.0 set it on ``integral >= threshold``. Ports, pins, register map, latency, result bus timing,
+the double-buffered thresholds, the banks and the drain stay as they are. At the limits this means that a
+threshold of 2,147,483,647 gives 0 for every integral, and a threshold of -2,147,483,648 gives 1 for every
+integral except -2,147,483,648 (saturated or reached exactly), so no threshold forces the bit to 1 any more.
+
+The RTL is frozen, so the new rule is made as an ECO on release 1.0's final routed database, and nothing
+outside the compare moves. The RTL, model and testbench of release 1.0 stay in the tree unchanged, and ``make`` still
+rebuilds release 1.0's database and views from them. The change lives in ``eco/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``eco/strict_compare.patch``
+     - the RTL, model and testbench change, applied by make to a copy of the sources in ``build/eco1/src``
+   * - ``eco/find_patch.py``
+     - the netlist patch, from the patched copy's synthesis and the routed layout
+   * - ``eco/strict_compare.tcl``
+     - the ECO stage on the routed database
+   * - ``eco/eco.mk``
+     - the make targets, from the patched copy to the views of release 1.1
+
+Which logic changes
+-------------------
+
+The change reaches one register, ``u_kernel.res_state``. Its D input is a 32-bit signed compare of the
+``u_kernel.integral`` register with the threshold that ``integral_tone`` and ``integral_parity`` select
+from the twelve 32-bit threshold copies (two parities of six tones). Everything in that fan-in cone, from
+those registers' outputs to the D pin, may change. Nothing else may, since no other register reads the
+compare. The result register's clock gate is enabled by ``integral_result``, which is outside the cone,
+and the register's scan connections are not part of its D input.
+
+How the patch is found
+----------------------
+
+No tool derives a gate-level patch from an RTL change, so we let synthesis make the new logic and take
+from it only what differs. The patched copy of the sources is synthesized with the same script and
+settings as release 1.0. ``eco/find_patch.py`` then walks back from ``res_state``'s D pin in the patched
+netlist and in the routed layout, up to registers, memories and ports, and gives every net of both cones a
+structural key. A register's output is keyed by its instance name, which synthesis keeps, and its pin,
+so ``Q`` and ``Q_N`` never pair. Buffers and inverter pairs are
+transparent, drive strengths are ignored, and inputs that a cell's function lets swap (``A1`` and ``A2`` of
+an ``a21oi``, say) are sorted. Two nets with equal keys are the same function of the same registers, so
+this matching cannot pair logic that differs, although it can miss logic that is equal in another form.
+
+Starting at the new D input, every net of the patched cone whose key already exists in the layout reuses
+that net, the first found among the outputs of the old cone's cells, so a buffered copy of a register
+output is taken before the register's own net. A constant reuses the net of one of the layout's tie cells. The others get a copy of their driving cell from the patched netlist, under a name that starts
+with ``eco1_``, and the walk goes on through that cell's inputs. ``res_state``'s D pin then moves to the
+new net, and every cell of the old cone whose outputs have lost all their loads is removed, repeated until
+none is left. A port counts as a load, and only cells of the old cone can go. A register of the patched
+cone that the layout lacks stops the patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cone of ``res_state``
+     - Cells
+   * - release 1.0, synthesis
+     - 436
+   * - patched copy, synthesis
+     - 432, of which 263 are logic of release 1.0
+   * - release 1.0, routed layout
+     - 453 (the same logic with the layout's buffers and sizes)
+   * - cells added by the patch
+     - 169
+   * - cells removed by the patch
+     - 188
+
+The threshold selection is mostly kept. Synthesis builds a different comparator for ``>``, so the
+comparator and the last stages of the selection are new. The patch also names 250 existing nets that gain
+or lose pins (register outputs and selection nets that feed the new comparator, and inputs of removed
+cells).
+
+Where the new cells go
+----------------------
+
+Each new cell starts at the centre of the pins that it connects. A centre that falls on a memory or its
+20 um halo moves to the nearest edge of the halo, so that a chain of new cells stays on one side of the
+weight memory instead of zig-zagging round it. Only the new cells are then legalized: every cell of
+release 1.0 is locked, filler is taken out, and the detailed placer finds the nearest free sites, in the
+gaps of the removed cells and where filler was. Sites under the Metal1 and Metal2 wires of nets that keep
+their pins are blocked for this step, because a new pin under such a wire could only be reached by moving
+that wire. The filler goes back afterwards with its own names and places wherever no new cell landed, and
+new filler (``eco1_fill_*``) fills the gaps that are left. The stage stops if a new cell connects to no
+placed cell. The halo rule sends each cell to its own nearest edge, so a chain whose centres straddle the
+memory's middle can still split, which the compare stage's slack after routing shows.
+
+Timing
+------
+
+The new comparator comes from synthesis sized for its estimate of the layout, and its cells now sit round
+the weight memory, where release 1.0's comparator had been sized by the layout's repairs. The stage
+therefore repairs setup on the new logic alone, with every cell of release 1.0 and every net that keeps its
+pins marked dont-touch, and with those cells locked, so that repair only sizes and buffers the new logic.
+It aims at 0.5 ns of setup slack on the estimated wires, because routing round held wires costs the
+compare stage 0.2 to 0.5 ns against the estimate. The repairs of slew, capacitance and fanout also run,
+since the register outputs and selection nets that feed the new comparator gain loads. Hold of the new
+paths is not repaired, and the stage prints the endpoint's hold slack at the fast corner next to its setup
+slack. Release 1.0's final stage then times the whole block on extracted parasitics at both corners, and
+the sign-off judges setup and hold in both modes.
+
+Our estimate is that repair adds about 50 cells, buffers on the comparator's chain and on the nets that
+gain loads, so the ECO adds about 220 cells. Resizing a new cell adds none.
+
+Routing
+-------
+
+The wires of every signal net whose pins change are deleted, and an incremental global route gives those nets
+new guides. The detailed router moves wires that are in its way, so while it runs, the wires of every
+other net are held as special wiring of their net, which the router never moves, and afterwards they are
+given back to their nets unchanged. The router's checker, the wiring trace and the antenna check must
+then find nothing, or the stage fails. The router cures antenna violations itself with metal bridges, and
+the block has no diodes that a removed net could leave behind. The supplies of new cells are connected by the global connections
+and checked.
+
+The stage writes the ECO's routed database, ``build/eco1/flow/5_2_route.odb``. Release 1.0's final stage
+(extraction and the corner parasitics) and its views script then run on it unchanged, from a folder whose
+``build/flow`` and ``build/views`` are the ECO's, and write the final database, GDS and the views of
+release 1.1.
+
+Frozen design and the ECO's targets
+-----------------------------------
+
+The sign-off configuration ``signoff/readout_eco1.toml`` holds the same locked limits as release 1.0,
+the die area included, and the same supply feed points. Its frozen table starts from release 1.0's final
+layout and keeps ports, pin shapes, pin order, outline, clock tree and placement. The cells that the patch
+removes are listed under ``except``, from the ECO stage's own list (``make eco-removed-list`` writes
+``signoff/readout_eco1_removed.toml``, and the sign-off holds the committed file equal to the one built).
+The frozen check leaves filler out of its comparison and fails on filler names in the list, so the filler
+that new cells replaced is not listed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal (twice the estimate)
+   * - ``cells_added``
+     - 169 from the patch and about 50 from repair: 220
+     - at most 440
+   * - ``cells_removed``
+     - 188
+     - at most 376
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``nets_rerouted``
+     - 219 new nets, 250 nets with new or lost pins and 188 removed nets: 657
+     - at most 1,314
+
+The frozen check counts a removed net as rerouted, and a held net whose wires came back in another form
+would count too, so ``nets_rerouted`` at exactly the sum of new, changed and removed nets shows that every
+other wire stayed.
+
+Checks of release 1.1
+---------------------
+
+``equiv`` proves the ECO's final netlist equal to the patched copy's synthesis, and ``rtl`` compares it
+with the patched RTL. The testbench, coverage and mutants run on the patched sources, with directed tie
+cases at both threshold copies, several tones and both saturation limits (``+test=ties``). The project's
+own checks run on the ECO's layout as on release 1.0's: floorplan and scan, scan shift through all eight
+chains, outputs after reset in four states, broadcast fanout, clock trees and the views read back.
