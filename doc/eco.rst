@@ -112,13 +112,16 @@ gain loads, so the ECO adds about 220 cells. Resizing a new cell adds none.
 Routing
 -------
 
-The wires of every signal net whose pins change are deleted, and an incremental global route gives those nets
-new guides. The detailed router moves wires that are in its way, so while it runs, the wires of every
+The wires of every signal net whose pins change are deleted, and an incremental global route gives those
+nets new guides. The detailed router moves wires that are in its way, so while it runs, the wires of every
 other net are held as special wiring of their net, which the router never moves, and afterwards they are
-given back to their nets unchanged. The router's checker, the wiring trace and the antenna check must
+given back to their nets unchanged. Special wiring keeps only the layers' spacing, though, and held that way
+the clock trunks got new wires at normal spacing beside them. The 37 clock nets with the tree's
+non-default rule therefore stay ordinary nets, whose wider spacing the router keeps, and the stage prints
+how many of them the router moved (none). The router's checker, the wiring trace and the antenna check must
 then find nothing, or the stage fails. The router cures antenna violations itself with metal bridges, and
-the block has no diodes that a removed net could leave behind. The supplies of new cells are connected by the global connections
-and checked.
+the block has no diodes that a removed net could leave behind. The supplies of new cells are connected by
+the global connections and checked.
 
 The stage writes the ECO's routed database, ``build/eco1/flow/5_2_route.odb``. Release 1.0's final stage
 (extraction and the corner parasitics) and its views script then run on it unchanged, from a folder whose
