@@ -172,6 +172,24 @@ fill.
      - 0 (sign-off DRC 0)
      - 586,091
      - 32,465
+   * - S5: ``make signoff`` from a fresh clone, release 1.0 and release 1.1
+     - 30fc92a
+     - full sign-off of both releases, SIGNOFF PASS twice, record 20 of 20 each
+     - sign-off +1.194 (1.0), +0.547 (1.1)
+     - sign-off +0.071 (1.0), +0.072 (1.1)
+     - 0
+     - 0 (sign-off DRC 0)
+     - 585,735 (1.0), 586,091 (1.1)
+     - 32,437 (1.0), 32,465 (1.1)
+   * - S5E, S5R: ``signoff run --release`` on S5's build, release 1.1 and release 1.0
+     - 30fc92a
+     - release bars, SIGNOFF PASS, nothing open
+     - as S5
+     - as S5
+     - 0
+     - 0 (sign-off DRC 0)
+     - as S5
+     - as S5
 
 Records of the runs that decided something:
 
@@ -184,3 +202,4 @@ Records of the runs that decided something:
   drivers (I1, I2, M1, M2, S3)
 - release-1.0.rst: the fresh-clone ``make signoff`` of release 1.0 and its ``--release`` run (S4, S4R)
 - eco1.rst: ECO 1, the strict threshold compare, from its trials to its sign-off (X1, X2, T1)
+- release-1.1.rst: the fresh-clone ``make signoff`` of both releases and their ``--release`` runs (S5, S5E, S5R)

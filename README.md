@@ -14,10 +14,11 @@ SG13G2 with five SRAM macros, about 32,000 cells.
 Two releases exist. Release 1.0 sets the state bit on `integral >= threshold`. Release 1.1 sets it on
 `integral > threshold`, made as ECO 1 on release 1.0's routed database, with the RTL change as a patch in
 `eco/` (doc/eco.rst). Figures of 1.0 come from run S4, `make signoff` from a fresh clone of commit 0dd88ae
-into an empty build folder (runs/release-1.0.rst). Figures of 1.1 come from run X2, the ECO's sign-off on
-the work build (runs/eco1.rst).
+into an empty build folder (runs/release-1.0.rst). Figures of 1.1 come from run S5, `make signoff` from a
+fresh clone of commit 30fc92a, which rebuilt and signed off both releases (runs/release-1.1.rst); they equal
+those of X2 (runs/eco1.rst).
 
-| Target | Required | Release 1.0 (S4) | Release 1.1 (X2) | Source |
+| Target | Required | Release 1.0 (S4) | Release 1.1 (S5) | Source |
 |---|---|---|---|---|
 | Core clock, slow corner (1.08 V, 125 C) | 8.70 ns | setup slack +1.194 ns | +0.547 ns | slack |
 | Hold, slow and fast corners, both modes | met | +0.071 ns | +0.072 ns | slack |
@@ -42,8 +43,9 @@ the work build (runs/eco1.rst).
 Both releases are signed off. S4, `make signoff` from a fresh clone of commit 0dd88ae, ended in SIGNOFF PASS
 for release 1.0 with every group passing, `signoff/pending` empty, the committed views equal to the rebuilt
 ones and every main figure within 2% of the record, and the project's own checks passed on the same layout.
-X2 ended in SIGNOFF PASS for release 1.1 with the same limits, its frozen table and its own goals, and
-recorded the ECO's row of runs/signoff.csv. RTL freeze is declared at commit 246bc49 (doc/spec.rst,
+S5, `make signoff` from a fresh clone of commit 30fc92a, ended in SIGNOFF PASS for both releases, release 1.1
+with the same limits, its frozen table, its own goals and its record row from X2, and the project's own
+checks passed on both layouts. RTL freeze is declared at commit 246bc49 (doc/spec.rst,
 Status), and the outline set then is a fixed setting of the floorplan.
 
 Release 1.1's ECO keeps ports, pin shapes, pin order, outline, clock tree and placement of release 1.0:
@@ -65,7 +67,10 @@ testbench are listed at the end of runs/first-full-pass.rst, in runs/eco1.rst an
 Release 1.0 is commit 0dd88ae. Its figures are those of S4 above, and `signoff run signoff/readout.toml
 --release` on S4's build (S4R) ended in SIGNOFF PASS with nothing open.
 
-Release 1.1 is ECO 1 on release 1.0's routed database. Its timing models are committed as
+Release 1.1 is commit 30fc92a, ECO 1 on release 1.0's routed database. Its figures are those of S5 above,
+and `signoff run signoff/readout_eco1.toml --release` (S5E) and `signoff run signoff/readout.toml --release`
+(S5R) on S5's build ended in SIGNOFF PASS with nothing open. Later commits add only the release record and
+its notes. Its timing models are committed as
 `views/readout_1.1_*.lib` next to release 1.0's `views/readout_1.0_*.lib`, and both releases share the
 abstract `views/readout.lef`. The new cells lie round the weight memory (green, `make eco-picture`):
 
