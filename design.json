@@ -36,7 +36,7 @@
     "seconds": 10,
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
                  "+test=boundary", "+test=resets", "+test=backpressure", "+test=weights", "+test=table",
-                 "+test=illegal", "+test=timing"]
+                 "+test=illegal", "+test=timing", "+test=ties"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/readout_model.sv",

@@ -164,3 +164,194 @@ Routing
 Signals route on Metal2 to Metal5. Global routing reserves more of the crowded lower layers (adjustments of
 0.65 on Metal2, 0.5 on Metal3 and 0.15 above), and the tracks follow the cells' grid, 0.48 um across and
 0.42 um up.
+
+Spare cells
+-----------
+
+From release 1.2 the block carries spare cells, so that a later change of function can be made in the metal
+layers alone. They stand in clusters, and each cluster can build a small change by itself:
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Area (um2)
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 127.01
+     - a register of the kind the core uses, with asynchronous reset and a scan input
+   * - ``sg13g2_inv_1``
+     - 2
+     - 10.89
+     - inversions, and a pair makes a delay
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - 14.52
+     - any two-input function, with the inverters
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 9.07
+     - an enable or a select folded into one gate
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 14.52
+     - a compare bit or a parity
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+     - a hold or load register with a spare flop
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1 each
+     - 21.77
+     - a light load nearby, and a long wire or a fanout of up to 8
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 2 each
+     - 29.04
+     - the cluster's own constants
+   * - total
+     - 15
+     - 244.96
+     -
+
+The two flip-flops are the scan twin that every core register uses, so a spare flop has the same clock-to-output,
+setup and reset arcs as the registers around it and can join a scan chain by metal. The gates are the smallest
+of their kind, since a spare that is too weak can be helped by the cluster's ``buf_4`` while a strong one costs
+area in every cluster.
+
+The clusters are placed where changes are most likely to land and so that the whole core is covered. Every
+register's distance is the Manhattan distance to the nearer spare flip-flop of its nearest cluster. The
+registers of the kernel unit's compare and result stage (``u_kernel.res_*``), the drain (``u_drain``), window
+control (``u_window``) and the configuration registers (``u_config``), 1,565 of the 4,973 in release 1.0,
+count their distance 1.2 times, and the cluster centres minimize the largest weighted distance
+(``flow/spare_sites.py``: farthest-point starts, then rounds in which each centre moves to the minimax point of
+its registers, eight fixed starts). On release 1.0's routed placement this gives:
+
+.. list-table:: Cluster count against distance and area, estimated on release 1.0's placement
+   :header-rows: 1
+
+   * - Clusters
+     - Area (um2)
+     - Points of utilization
+     - Largest distance (um)
+     - Largest for the weighted registers (um)
+   * - 20
+     - 4,899
+     - 0.47
+     - about 204
+     - about 204
+   * - 24
+     - 5,879
+     - 0.56
+     - 202
+     - 168
+   * - 28
+     - 6,859
+     - 0.66
+     - 182
+     - 152
+   * - 32
+     - 7,839
+     - 0.75
+     - 170
+     - 144
+   * - 36 (unweighted)
+     - 8,819
+     - 0.84
+     - about 150
+     - about 150
+
+The budget of about 0.5 points buys 20 clusters, which leave registers about 200 um from a spare flop, and
+150 um for every register takes about 36 clusters, 0.84 points. Release 1.0's routed cells take 56.06% of
+the 1,044,895 um2 left by the memories and halos, and the floorplan check's band for a routed block ends at
+57.0%, so 36 clusters would leave about 0.1 points for the changes of the placement and repairs between
+runs. We take 28 clusters (``spare_clusters`` in ``flow/settings.tcl``), 6,859 um2 or 0.66 points, which keeps
+the routed block about 0.2 points inside the band and puts the likely registers within about 150 um. The
+figures that the layout reaches are in the release record. The floorplan check holds every register within
+190 um of a spare flop and the weighted registers within 160 um, the estimate with room for legalization and
+for centres that fall on a memory's halo.
+
+The spare step runs in the placement stage (``flow/spares.tcl``), after the first global placement and the
+stitching of the scan chains, so that the registers have their places and the spares are outside the chains.
+It reads the registers' places from the database, finds the centres, moves a centre that falls within a
+memory's halo to the nearest point outside it, and creates the cluster's cells there under the names
+``spare_NN_KIND`` (``spare_07_dff0``, ``spare_07_xor2``), each cluster's tie nets as ``spare_NN_tieKIND``.
+A detailed placement legalizes them beside their centre, and from then on they are ``FIXED`` and
+``dont_touch``, with their tie nets ``dont_touch`` too. The incremental global placement and every later
+legalization place the other cells round them, the repairs can neither resize, buffer nor remove them, the
+clock tree builder sees no clock pin on them, and the fill goes round them. ``make spare-list`` writes every
+spare cell with its master and place to ``views/readout_spares.csv``, which is committed, and the floorplan
+check compares the layout with it, so that a spare that moved or went missing fails.
+
+Every input is tied within its cluster and every output left open. The flip-flops' ``CLK``, ``D``, ``SCD``
+and ``SCE`` go low and their ``RESET_B`` high, so they have no clock and are not held in reset. The ties
+drive at most 8 pins each, the kit's fanout limit: one ``tielo`` takes the eight flop pins, one ``tiehi`` the
+two resets and six gate inputs, one ``tielo`` eight more gate inputs, and the last ``tiehi`` the remaining two.
+The tie nets stay within the cluster, a few tens of microns long, so they carry no antenna risk, and the
+router's antenna check covers them. A spare flop stays unknown in a four-state simulation, which reaches no
+output because nothing reads it.
+
+Scan leaves the spare flops out. They are created after the chains are stitched, their ``SCE`` is tied low
+rather than joined to ``scan_en``, and the scan checks count them apart. A spare flop taken into the function
+later gets its clock from a leaf of the ``clk`` tree that drives fewer than 8 sinks, its reset from the
+nearest leaf of the reset tree, each of which keeps one free load for it, and joins the chain that passes
+nearest by metal: the chain is cut between two neighbouring flops, the spare's ``SCD`` takes the first one's
+output and the second one's ``SCD`` takes the spare's ``Q``, with ``SCE`` from the nearest ``scan_en``
+buffer. The shift simulation counts chain lengths from the netlist, so it follows such a change.
+
+Reset distribution
+------------------
+
+Each reset enters at its pin, is synchronized to its clock by a two-stage synchronizer, and passes the
+scan-mode bypass, a ``mux2`` that hands the pin straight through while ``scan_mode`` is high. From the
+bypass it reaches its registers through a buffer tree of its own (``flow/reset_trees.tcl``), built in the
+placement stage after the incremental global placement and before the repairs. Up to release 1.1 the repairs
+buffered these nets as a side effect: in release 1.0 the core reset ran through 243 buffers in up to 19
+levels, 203 of them ``buf_1``, with 0.3 ns transitions and 5.2 ns of insertion at the slow corner.
+
+The tree's sinks are found by query: every input pin that the bypass's output reaches through buffers. In
+release 1.0's netlist the core reset (``rst_n``) reaches 1,255 flip-flop resets and 25 gate inputs, since most
+datapath registers have no reset, and the ring reset (``ring_rst_n``) 90 flip-flop resets. The step takes
+out any buffers that synthesis put on the net, then clusters the sinks by recursive bisection, cutting the
+wider side of each set at the point that keeps every part a whole number of groups, into groups of at most 7
+sinks, and puts a buffer at each group's centroid. The same is done on those buffers' inputs, with groups of at
+most 8, until a single buffer, the root, remains. It lies near the centroid of the sinks and is driven by
+the bypass.
+
+.. list-table:: Reset trees, planned from release 1.0's netlist
+   :header-rows: 1
+
+   * - Reset
+     - Sinks
+     - Leaves
+     - Levels below the root
+     - Leaf buffer
+     - Upper buffers
+   * - core (``rst_n``)
+     - 1,280
+     - 183 of up to 7 sinks
+     - 3 (183, 23, 3)
+     - ``sg13g2_buf_4``
+     - ``sg13g2_buf_8``, root ``sg13g2_buf_16``
+   * - ring (``ring_rst_n``)
+     - 90
+     - 13 of up to 7 sinks
+     - 2 (13, 2)
+     - ``sg13g2_buf_4``
+     - ``sg13g2_buf_8``, root ``sg13g2_buf_8``
+
+A leaf of 7 sinks leaves one load for a spare flip-flop that joins the function later, and the kit's
+limit of 8 holds at every stage. The core tree has 3 levels below its root, against a limit of 5, and no
+buffer drives a single buffer, so there is no chain. The leaves are ``buf_4``, whose transition into seven
+resets and about 100 um of wire stays well under the 150 ps that sign-off allows at clock pins, and the
+upper stages ``buf_8``, which drive up to 8 buffers over a few hundred microns. The tree's transitions are
+held to that limit at the slow corner, which is stricter than the typical corner that sign-off reads for
+clocks. The tree's buffers and nets are ``dont_touch`` and its buffers are ``FIRM`` once legalized, so no
+later repair, legalization or hold fix changes them. The net from the bypass to the root is left to the
+repairs, since the root's place is chosen for the sinks.
+
+``make clock-tree`` prints each reset tree's levels, insertion delay and spread of arrival at its sinks at
+both corners, beside the clock trees. Recovery and removal are timed by the sign-off at every corner in both
+modes. The tree is not balanced like a clock tree: recovery has several nanoseconds to spare, and removal
+is launched by the synchronizer's last stage on the same clock, so a faster tree helps it.

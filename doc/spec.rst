@@ -405,8 +405,12 @@ Status
 ------
 
 Release 1.0 has the compare ``integral >= threshold``. Release 1.1 has the strict compare, made by ECO 1 on
-release 1.0's routed layout with the RTL change as a patch in ``eco/``, so the RTL in ``rtl/`` stays that of
-release 1.0 (doc/eco.rst).
+release 1.0's routed layout with the RTL change as a patch in ``eco/`` (doc/eco.rst, at release 1.1's commit).
+
+Release 1.2 is a new layout built from the RTL, with spare cells and designed reset trees (the physical
+design notes). Its RTL takes the strict compare, ``res_state <= $signed(integral) > threshold`` in
+``rtl/kernel_unit.sv``, because that is the released function of release 1.1, and the model and testbench
+take ECO 1's strict rule and its tie cases, which now drive all six tones. Release 1.2 has no other RTL change.
 
 The RTL is frozen at commit 246bc49. From then on every RTL change needs a reason from a report, a review
 or a failing test, and line and branch coverage run in continuous integration. The outline derived from

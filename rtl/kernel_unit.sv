@@ -282,7 +282,7 @@ module kernel_unit
       res_integral <= '0;
     end else begin
       res_tone <= integral_tone;
-      res_state <= $signed(integral) >= threshold;
+      res_state <= $signed(integral) > threshold;
       res_integral <= integral;
     end
   end

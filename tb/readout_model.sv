@@ -48,6 +48,17 @@ package readout_model_pkg;
 
   typedef longint value_list_t[$];
 
+  // a checked result, kept for a test that sorts its cases
+  typedef struct {
+    int tone;
+    bit parity;
+    longint integral;
+    longint threshold;
+    int threshold_count;
+    bit state;
+    longint last_cycle;
+  } result_entry_t;
+
   // quarter-wave table
   function automatic int quarter_table(int k);
     real angle;
@@ -202,6 +213,7 @@ package readout_model_pkg;
     int tone_count;
     int samples;
     int shot;
+    bit parity;
     int sample_i[512];
     int sample_q[512];
     longint increments[8][$];
@@ -285,6 +297,10 @@ package readout_model_pkg;
     int bank_shot;
     int next_sequence;
 
+    // Windows alternate between the two threshold copies from the core reset on, so the first
+    // window after a reset has parity 0.
+    bit next_parity;
+
     // results and banks behind the head
     window_record result_windows[$];
     int result_tone;
@@ -293,6 +309,16 @@ package readout_model_pkg;
     bit physical_next;
     int overruns;
     bit ready_always_high;
+
+    // last result on the res_ outputs, which hold it while res_valid is low
+    bit result_held;
+    bit [2:0] held_tone;
+    bit held_state;
+    bit [31:0] held_integral;
+
+    // checked results kept for a test
+    bit keep_results;
+    result_entry_t kept_results[$];
 
     // frame being received from the drain
     bit frame_open;
@@ -382,9 +408,11 @@ package readout_model_pkg;
       window = null;
       filling = null;
       bank_shot = 0;
+      next_parity = 0;
       next_sequence = 0;
       result_windows.delete();
       result_tone = 0;
+      result_held = 0;
       completed.delete();
       last_handed = null;
       physical_next = 0;
@@ -605,6 +633,8 @@ package readout_model_pkg;
       window.window_length = filling.window_length;
       window.tone_count = filling.tone_count;
       window.shot = bank_shot;
+      window.parity = next_parity;
+      next_parity = !next_parity;
       window.bank = filling;
       for (int t = 0; t < window.tone_count; t++) begin
         window.increments[t] = setting_candidates(t, cycle);
@@ -725,6 +755,14 @@ package readout_model_pkg;
         else if (record.last_cycle + RESULT_LATENCY + tone < cycle)
           fail("bench: an expected result was skipped");
       end
+      if (res_valid) begin
+        result_held = 1;
+        held_tone = res_tone;
+        held_state = res_state;
+        held_integral = res_integral;
+      end else if (result_held && (res_tone != held_tone || res_state != held_state || res_integral != held_integral))
+        fail($sformatf("res_ outputs changed while res_valid was low: tone %0d state %0d integral %0d, last result tone %0d state %0d integral %0d",
+                       res_tone, res_state, int'(res_integral), held_tone, held_state, int'(held_integral)));
       if (res_valid && !expected) begin
         fail($sformatf("unexpected result: tone %0d integral %0d state %0d", res_tone, int'(res_integral), res_state));
         return;
@@ -786,11 +824,15 @@ package readout_model_pkg;
       end
       state_ok = 0;
       foreach (record.thresholds[tone][n])
-        if ((observed >= record.thresholds[tone][n]) == res_state)
+        if ((observed > record.thresholds[tone][n]) == res_state)
           state_ok = 1;
       if (!state_ok)
-        fail($sformatf("tone %0d state is %0d for integral %0d and threshold %0d (window with its last sample at cycle %0d)",
+        fail($sformatf("tone %0d state is %0d for integral %0d and threshold %0d, expected integral > threshold (window with its last sample at cycle %0d)",
                        tone, res_state, observed, record.thresholds[tone][0], record.last_cycle));
+      if (keep_results)
+        kept_results.push_back('{tone: tone, parity: record.parity, integral: observed,
+                                 threshold: record.thresholds[tone][0], threshold_count: record.thresholds[tone].size(),
+                                 state: res_state, last_cycle: record.last_cycle});
     endfunction
 
     // ---------------------------------------------------------------------------------------

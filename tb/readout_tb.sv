@@ -828,6 +828,7 @@ module readout_tb;
       "table": test_table();
       "illegal": test_illegal();
       "timing": test_timing();
+      "ties": test_ties();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1337,6 +1338,176 @@ module readout_tb;
     traffic = TRAFFIC_INCREMENTS;
     run_windows(100);
     stop_traffic();
+  endtask
+
+  // Integrals equal to their thresholds, one above and one below, on both threshold copies and at
+  // both saturation limits. Tones 0 and 1 saturate, tones 2 and 3 do not.
+  localparam int TIES_TONES = 4;
+  localparam int TIES_POINTS = 34;
+  localparam int TIES_WINDOWS = 8;
+  localparam int TIES_SAMPLE = 511;
+
+  function automatic bit [31:0] ties_weight(int tone);
+    case (tone)
+      0: return {16'sh8000, 16'sh7FFF};
+      1: return {16'sh7FFF, 16'sh8000};
+      2: return {16'(-77), 16'(1234)};
+      default: return {16'(3), 16'(-5)};
+    endcase
+  endfunction
+
+  // constant samples at phase 0 and one weight on every point
+  function automatic longint constant_integral(int sample_i, int sample_q, bit [31:0] weight, int points);
+    longint sum_i;
+    longint sum_q;
+    int point_i;
+    int point_q;
+    sum_i = 8 * (longint'(sample_i) * table_cosine(0) + longint'(sample_q) * table_sine(0));
+    sum_q = 8 * (longint'(sample_q) * table_cosine(0) - longint'(sample_i) * table_sine(0));
+    point_i = int'(saturate(round_half_up(sum_i, 6), 16));
+    point_q = int'(saturate(round_half_up(sum_q, 6), 16));
+    return longint'(kernel_integral(points * kernel_term(point_i, point_q, weight)));
+  endfunction
+
+  // Tones 2 and 3 step through tie, above and below with period 3, so over six windows every
+  // relation meets both parities, and the threshold changes at every window boundary.
+  function automatic longint ties_threshold(int tone, int window, longint integral);
+    case (tone)
+      0: return (window % 4 < 2) ? INT_MAX : INT_MAX - 1;
+      1: return (window % 4 < 2) ? INT_MIN : INT_MIN + 1;
+      default: begin
+        if (window >= 6)
+          return tone == 2 ? INT_MIN : INT_MAX;
+        case ((window + tone) % 3)
+          0: return integral;
+          1: return integral - 1;
+          default: return integral + 1;
+        endcase
+      end
+    endcase
+  endfunction
+
+  function automatic int relation(longint integral, longint threshold);
+    if (integral == threshold)
+      return 0;
+    return integral > threshold ? 1 : 2;
+  endfunction
+
+  task automatic test_ties();
+    string relation_names[3] = '{"tie", "above", "below"};
+    longint integrals[TIES_TONES];
+    int planned[TIES_TONES][2][3];
+    int counts[TIES_TONES][2][3];
+    bit seen[TIES_WINDOWS][TIES_TONES];
+    int window;
+    longint previous_last;
+
+    // plan
+    foreach (integrals[t])
+      integrals[t] = constant_integral(TIES_SAMPLE, TIES_SAMPLE, ties_weight(t), TIES_POINTS);
+    if (integrals[0] != INT_MAX || integrals[1] != INT_MIN)
+      model.fail($sformatf("bench: tones 0 and 1 give %0d and %0d, not the saturation limits", integrals[0], integrals[1]));
+    if (integrals[2] <= INT_MIN + 1 || integrals[2] >= INT_MAX - 1 || integrals[3] <= INT_MIN + 1 || integrals[3] >= INT_MAX - 1)
+      model.fail("bench: tones 2 and 3 must not reach the saturation limits");
+    foreach (planned[t, p, r])
+      planned[t][p][r] = 0;
+    for (int w = 0; w < TIES_WINDOWS; w++)
+      for (int t = 0; t < TIES_TONES; t++)
+        planned[t][w % 2][relation(integrals[t], ties_threshold(t, w, integrals[t]))]++;
+    for (int t = 2; t < TIES_TONES; t++)
+      for (int p = 0; p < 2; p++)
+        for (int r = 0; r < 3; r++)
+          if (planned[t][p][r] == 0)
+            model.fail($sformatf("bench: the plan has no %s case for tone %0d at parity %0d", relation_names[r], t, p));
+
+    // settings, weights and the first window's thresholds
+    configure(TIES_TONES, TIES_POINTS, 1);
+    for (int t = 0; t < TIES_TONES; t++) begin
+      ring_write(ADDR_PHASE_INC + t, 0);
+      ring_write(ADDR_THRESHOLD + t, ties_threshold(t, 0, integrals[t]));
+    end
+    for (int t = 0; t < TIES_TONES; t++)
+      for (int p = 0; p < TIES_POINTS; p++) begin
+        weights[t * 64 + p] = ties_weight(t);
+        ring_write(ADDR_WEIGHT + t * 64 + p, weights[t * 64 + p]);
+        if (ring_queue.size() > 12)
+          while (ring_queue.size() > 3)
+            @(negedge ring_clk);
+      end
+    settle();
+
+    // back-to-back windows, each writing the thresholds of the next
+    data_mode = DATA_CONSTANT;
+    constant_i = TIES_SAMPLE;
+    constant_q = TIES_SAMPLE;
+    model.keep_results = 1;
+    model.kept_results.delete();
+    windows_to_start = TIES_WINDOWS;
+    adc_mode = ADC_BACK_TO_BACK;
+    for (int w = 0; w < TIES_WINDOWS; w++) begin
+      wait_window_open();
+      if (w + 1 < TIES_WINDOWS)
+        for (int t = 0; t < TIES_TONES; t++)
+          ring_write(ADDR_THRESHOLD + t, ties_threshold(t, w + 1, integrals[t]));
+      while (model.window_open)
+        @(negedge clk);
+    end
+    while (model.result_windows.size() > 0)
+      @(negedge clk);
+    model.keep_results = 0;
+
+    // sort the results into cases
+    foreach (counts[t, p, r])
+      counts[t][p][r] = 0;
+    foreach (seen[w, t])
+      seen[w][t] = 0;
+    window = -1;
+    previous_last = -1;
+    foreach (model.kept_results[n]) begin
+      result_entry_t entry;
+      longint threshold;
+      entry = model.kept_results[n];
+      if (entry.last_cycle != previous_last) begin
+        window++;
+        previous_last = entry.last_cycle;
+      end
+      if (window >= TIES_WINDOWS || entry.tone >= TIES_TONES) begin
+        model.fail($sformatf("ties: result of tone %0d in window %0d is not planned", entry.tone, window));
+        continue;
+      end
+      threshold = ties_threshold(entry.tone, window, integrals[entry.tone]);
+      if (entry.threshold_count != 1)
+        model.fail($sformatf("bench: the threshold of tone %0d in window %0d is not settled", entry.tone, window));
+      if (entry.parity != 1'(window))
+        model.fail($sformatf("ties: window %0d has parity %0d", window, entry.parity));
+      if (entry.state != (entry.integral > entry.threshold))
+        model.fail($sformatf("ties: window %0d tone %0d (%s, parity %0d): state %0d for integral %0d and threshold %0d, expected %0d",
+                             window, entry.tone, relation_names[relation(entry.integral, entry.threshold)], entry.parity,
+                             entry.state, entry.integral, entry.threshold, entry.integral > entry.threshold));
+      if (entry.integral != integrals[entry.tone] || entry.threshold != threshold) begin
+        model.fail($sformatf("ties: window %0d tone %0d gave integral %0d against threshold %0d, planned %0d against %0d",
+                             window, entry.tone, entry.integral, entry.threshold, integrals[entry.tone], threshold));
+        continue;
+      end
+      seen[window][entry.tone] = 1;
+      counts[entry.tone][entry.parity][relation(entry.integral, entry.threshold)]++;
+    end
+
+    // every planned case, and the count of each kind
+    for (int w = 0; w < TIES_WINDOWS; w++)
+      for (int t = 0; t < TIES_TONES; t++)
+        if (!seen[w][t])
+          model.fail($sformatf("ties: planned case not seen: window %0d tone %0d, integral %0d against threshold %0d",
+                               w, t, integrals[t], ties_threshold(t, w, integrals[t])));
+    for (int t = 0; t < TIES_TONES; t++)
+      for (int p = 0; p < 2; p++) begin
+        $display("ties: tone %0d parity %0d integral %0d: %0d tie, %0d above, %0d below", t, p, integrals[t],
+                 counts[t][p][0], counts[t][p][1], counts[t][p][2]);
+        for (int r = 0; r < 3; r++)
+          if (counts[t][p][r] != planned[t][p][r])
+            model.fail($sformatf("ties: tone %0d parity %0d had %0d %s cases, planned %0d", t, p, counts[t][p][r],
+                                 relation_names[r], planned[t][p][r]));
+      end
   endtask
 
 endmodule
