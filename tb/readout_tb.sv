@@ -1340,93 +1340,214 @@ module readout_tb;
     stop_traffic();
   endtask
 
-  // Integrals equal to their thresholds, one above and one below, on both threshold copies and at
-  // both saturation limits. Tones 0 and 1 saturate, tones 2 and 3 do not.
-  localparam int TIES_TONES = 4;
+  // Integrals equal to their thresholds, one above and one below, on both threshold copies and on
+  // every tone lane. The constant samples change at window boundaries between three levels: full scale
+  // drives every integral to a saturation limit (even tones up and odd tones down, the other way round
+  // at the negative level), and the small level keeps every integral clear of both limits. In the last
+  // two windows every other tone turns by half a cycle per sample, so its points cancel to zero and
+  // saturated and unsaturated ties alternate from tone to tone.
   localparam int TIES_POINTS = 34;
-  localparam int TIES_WINDOWS = 8;
-  localparam int TIES_SAMPLE = 511;
+  localparam int TIES_WINDOWS = 20;
+  localparam int TIES_MIXED_FIRST = 18;
+  localparam int TIES_KINDS = 10;
+  localparam longint TIES_HALF_TURN = 'h800000;
+  localparam int LEVEL_SMALL = 0;
+  localparam int LEVEL_POSITIVE = 1;
+  localparam int LEVEL_NEGATIVE = 2;
+  localparam int TIES_LEVELS[TIES_WINDOWS] = '{1, 1, 2, 2, 0, 0, 0, 0, 0, 2, 2, 1, 1, 0, 0, 0, 0, 0, 1, 1};
 
+  // case kinds: 0 to 4 clear of the limits, 5 and 6 at the upper limit, 7 and 8 at the lower, 9 at zero
+  localparam int KIND_TIE = 0;
+  localparam int KIND_ABOVE = 1;
+  localparam int KIND_BELOW = 2;
+  localparam int KIND_LOWEST_THRESHOLD = 3;
+  localparam int KIND_HIGHEST_THRESHOLD = 4;
+  localparam int KIND_UPPER_TIE = 5;
+  localparam int KIND_UPPER_ABOVE = 6;
+  localparam int KIND_LOWER_TIE = 7;
+  localparam int KIND_LOWER_BELOW = 8;
+  localparam int KIND_ZERO_TIE = 9;
+
+  // weights near full scale, different on every lane
   function automatic bit [31:0] ties_weight(int tone);
     case (tone)
       0: return {16'sh8000, 16'sh7FFF};
       1: return {16'sh7FFF, 16'sh8000};
-      2: return {16'(-77), 16'(1234)};
-      default: return {16'(3), 16'(-5)};
+      2: return {16'(-32100), 16'(32500)};
+      3: return {16'(32600), 16'(-32300)};
+      4: return {16'(-31900), 16'(32700)};
+      5: return {16'(32750), 16'(-32000)};
+      6: return {16'(-32400), 16'(32600)};
+      default: return {16'(32200), 16'(-32650)};
     endcase
   endfunction
 
-  // constant samples at phase 0 and one weight on every point
-  function automatic longint constant_integral(int sample_i, int sample_q, bit [31:0] weight, int points);
-    longint sum_i;
-    longint sum_q;
-    int point_i;
-    int point_q;
-    sum_i = 8 * (longint'(sample_i) * table_cosine(0) + longint'(sample_q) * table_sine(0));
-    sum_q = 8 * (longint'(sample_q) * table_cosine(0) - longint'(sample_i) * table_sine(0));
-    point_i = int'(saturate(round_half_up(sum_i, 6), 16));
-    point_q = int'(saturate(round_half_up(sum_q, 6), 16));
-    return longint'(kernel_integral(points * kernel_term(point_i, point_q, weight)));
+  function automatic int ties_sample_i(int level);
+    case (level)
+      LEVEL_POSITIVE: return 511;
+      LEVEL_NEGATIVE: return -512;
+      default: return 5;
+    endcase
   endfunction
 
-  // Tones 2 and 3 step through tie, above and below with period 3, so over six windows every
-  // relation meets both parities, and the threshold changes at every window boundary.
-  function automatic longint ties_threshold(int tone, int window, longint integral);
-    case (tone)
-      0: return (window % 4 < 2) ? INT_MAX : INT_MAX - 1;
-      1: return (window % 4 < 2) ? INT_MIN : INT_MIN + 1;
-      default: begin
-        if (window >= 6)
-          return tone == 2 ? INT_MIN : INT_MAX;
-        case ((window + tone) % 3)
-          0: return integral;
-          1: return integral - 1;
-          default: return integral + 1;
-        endcase
+  function automatic int ties_sample_q(int level);
+    case (level)
+      LEVEL_POSITIVE: return 511;
+      LEVEL_NEGATIVE: return -512;
+      default: return -3;
+    endcase
+  endfunction
+
+  function automatic longint ties_increment(int tone, int window);
+    return (window >= TIES_MIXED_FIRST && (tone + window) % 2 == 1) ? TIES_HALF_TURN : 0;
+  endfunction
+
+  // constant samples and one weight on every point
+  function automatic longint constant_integral(int sample_i, int sample_q, longint increment, bit [31:0] weight,
+                                               int points);
+    longint accumulator;
+    accumulator = 0;
+    for (int p = 0; p < points; p++) begin
+      longint sum_i;
+      longint sum_q;
+      sum_i = 0;
+      sum_q = 0;
+      for (int k = 8 * p; k < 8 * p + 8; k++) begin
+        int index;
+        index = int'(((longint'(k) * increment) & 'hFFFFFF) >> 16);
+        sum_i += longint'(sample_i) * table_cosine(index) + longint'(sample_q) * table_sine(index);
+        sum_q += longint'(sample_q) * table_cosine(index) - longint'(sample_i) * table_sine(index);
       end
+      accumulator += kernel_term(int'(saturate(round_half_up(sum_i, 6), 16)), int'(saturate(round_half_up(sum_q, 6), 16)),
+                                 weight);
+    end
+    return longint'(kernel_integral(accumulator));
+  endfunction
+
+  // Clear of the limits, a tone takes the five kinds in turn over the five small-level windows of
+  // each parity, shifted by tone. At a limit it takes the tie and its neighbour over the two windows
+  // of a pair, in opposite orders in the two pairs of a level, so each parity gets both. The mixed
+  // windows hold ties only.
+  function automatic int ties_kind(int tone, int window, longint integral);
+    int level;
+    int parity;
+    int earlier;
+    level = TIES_LEVELS[window];
+    parity = window % 2;
+    if (window >= TIES_MIXED_FIRST)
+      return integral == 0 ? KIND_ZERO_TIE : (integral == INT_MAX ? KIND_UPPER_TIE : KIND_LOWER_TIE);
+    if (level == LEVEL_SMALL) begin
+      earlier = 0;
+      for (int w = parity; w < window; w += 2)
+        if (TIES_LEVELS[w] == LEVEL_SMALL)
+          earlier++;
+      return (earlier + tone + 2 * parity) % 5;
+    end
+    earlier = (window > 0 && TIES_LEVELS[window - 1] == level) ? 1 : 0;
+    return (integral == INT_MAX ? KIND_UPPER_TIE : KIND_LOWER_TIE) + (earlier + tone) % 2;
+  endfunction
+
+  function automatic longint ties_threshold(int kind, longint integral);
+    case (kind)
+      KIND_TIE: return integral;
+      KIND_ABOVE: return integral - 1;
+      KIND_BELOW: return integral + 1;
+      KIND_LOWEST_THRESHOLD: return INT_MIN;
+      KIND_HIGHEST_THRESHOLD: return INT_MAX;
+      KIND_UPPER_TIE: return INT_MAX;
+      KIND_UPPER_ABOVE: return INT_MAX - 1;
+      KIND_LOWER_TIE: return INT_MIN;
+      KIND_LOWER_BELOW: return INT_MIN + 1;
+      default: return 0;
     endcase
   endfunction
 
-  function automatic int relation(longint integral, longint threshold);
-    if (integral == threshold)
-      return 0;
-    return integral > threshold ? 1 : 2;
+  // the kind that an observed pair of integral and threshold belongs to, -1 for none
+  function automatic int ties_classify(longint integral, longint threshold);
+    if (integral == INT_MAX)
+      return threshold == INT_MAX ? KIND_UPPER_TIE : (threshold == INT_MAX - 1 ? KIND_UPPER_ABOVE : -1);
+    if (integral == INT_MIN)
+      return threshold == INT_MIN ? KIND_LOWER_TIE : (threshold == INT_MIN + 1 ? KIND_LOWER_BELOW : -1);
+    if (integral == 0)
+      return threshold == 0 ? KIND_ZERO_TIE : -1;
+    if (threshold == integral)
+      return KIND_TIE;
+    if (threshold == integral - 1)
+      return KIND_ABOVE;
+    if (threshold == integral + 1)
+      return KIND_BELOW;
+    if (threshold == INT_MIN)
+      return KIND_LOWEST_THRESHOLD;
+    if (threshold == INT_MAX)
+      return KIND_HIGHEST_THRESHOLD;
+    return -1;
   endfunction
 
   task automatic test_ties();
-    string relation_names[3] = '{"tie", "above", "below"};
-    longint integrals[TIES_TONES];
-    int planned[TIES_TONES][2][3];
-    int counts[TIES_TONES][2][3];
-    bit seen[TIES_WINDOWS][TIES_TONES];
+    string kind_names[TIES_KINDS] = '{"tie", "one above", "one below", "above the lowest threshold",
+                                      "below the highest threshold", "tie at the upper limit",
+                                      "one above at the upper limit", "tie at the lower limit",
+                                      "one below at the lower limit", "tie at zero"};
+    longint level_integrals[8][3];
+    longint integrals[TIES_WINDOWS][8];
+    longint thresholds[TIES_WINDOWS][8];
+    int kinds[TIES_WINDOWS][8];
+    int planned[8][2][TIES_KINDS];
+    int counts[8][2][TIES_KINDS];
+    bit seen[TIES_WINDOWS][8];
     int window;
     longint previous_last;
+    int errors_before;
 
     // plan
-    foreach (integrals[t])
-      integrals[t] = constant_integral(TIES_SAMPLE, TIES_SAMPLE, ties_weight(t), TIES_POINTS);
-    if (integrals[0] != INT_MAX || integrals[1] != INT_MIN)
-      model.fail($sformatf("bench: tones 0 and 1 give %0d and %0d, not the saturation limits", integrals[0], integrals[1]));
-    if (integrals[2] <= INT_MIN + 1 || integrals[2] >= INT_MAX - 1 || integrals[3] <= INT_MIN + 1 || integrals[3] >= INT_MAX - 1)
-      model.fail("bench: tones 2 and 3 must not reach the saturation limits");
-    foreach (planned[t, p, r])
-      planned[t][p][r] = 0;
+    errors_before = model.errors;
+    for (int t = 0; t < tones; t++) begin
+      longint upper;
+      longint lower;
+      for (int level = 0; level < 3; level++)
+        level_integrals[t][level] = constant_integral(ties_sample_i(level), ties_sample_q(level), 0, ties_weight(t),
+                                                      TIES_POINTS);
+      upper = t % 2 == 0 ? INT_MAX : INT_MIN;
+      lower = t % 2 == 0 ? INT_MIN : INT_MAX;
+      if (level_integrals[t][LEVEL_POSITIVE] != upper || level_integrals[t][LEVEL_NEGATIVE] != lower)
+        model.fail($sformatf("bench: tone %0d gives %0d and %0d at full scale, not %0d and %0d", t,
+                             level_integrals[t][LEVEL_POSITIVE], level_integrals[t][LEVEL_NEGATIVE], upper, lower));
+      if (level_integrals[t][LEVEL_SMALL] <= INT_MIN + 1 || level_integrals[t][LEVEL_SMALL] >= INT_MAX - 1
+          || level_integrals[t][LEVEL_SMALL] == 0)
+        model.fail($sformatf("bench: tone %0d gives %0d at the small level, too close to a limit or zero", t,
+                             level_integrals[t][LEVEL_SMALL]));
+    end
+    foreach (planned[t, p, k])
+      planned[t][p][k] = 0;
     for (int w = 0; w < TIES_WINDOWS; w++)
-      for (int t = 0; t < TIES_TONES; t++)
-        planned[t][w % 2][relation(integrals[t], ties_threshold(t, w, integrals[t]))]++;
-    for (int t = 2; t < TIES_TONES; t++)
+      for (int t = 0; t < tones; t++) begin
+        integrals[w][t] = constant_integral(ties_sample_i(TIES_LEVELS[w]), ties_sample_q(TIES_LEVELS[w]),
+                                            ties_increment(t, w), ties_weight(t), TIES_POINTS);
+        kinds[w][t] = ties_kind(t, w, integrals[w][t]);
+        thresholds[w][t] = ties_threshold(kinds[w][t], integrals[w][t]);
+        planned[t][w % 2][kinds[w][t]]++;
+        if (ties_increment(t, w) != 0 && integrals[w][t] != 0)
+          model.fail($sformatf("bench: tone %0d gives %0d in window %0d, not zero", t, integrals[w][t], w));
+        if (w > 0 && thresholds[w][t] == thresholds[w - 1][t])
+          model.fail($sformatf("bench: the threshold of tone %0d stays at %0d from window %0d to %0d", t,
+                               thresholds[w][t], w - 1, w));
+      end
+    for (int t = 0; t < tones; t++) begin
       for (int p = 0; p < 2; p++)
-        for (int r = 0; r < 3; r++)
-          if (planned[t][p][r] == 0)
-            model.fail($sformatf("bench: the plan has no %s case for tone %0d at parity %0d", relation_names[r], t, p));
+        for (int k = 0; k < KIND_ZERO_TIE; k++)
+          if (planned[t][p][k] == 0)
+            model.fail($sformatf("bench: the plan has no %s case for tone %0d at parity %0d", kind_names[k], t, p));
+      if (planned[t][0][KIND_ZERO_TIE] + planned[t][1][KIND_ZERO_TIE] == 0)
+        model.fail($sformatf("bench: the plan has no tie at zero for tone %0d", t));
+    end
 
     // settings, weights and the first window's thresholds
-    configure(TIES_TONES, TIES_POINTS, 1);
-    for (int t = 0; t < TIES_TONES; t++) begin
-      ring_write(ADDR_PHASE_INC + t, 0);
-      ring_write(ADDR_THRESHOLD + t, ties_threshold(t, 0, integrals[t]));
+    configure(tones, TIES_POINTS, 1);
+    for (int t = 0; t < tones; t++) begin
+      ring_write(ADDR_PHASE_INC + t, ties_increment(t, 0));
+      ring_write(ADDR_THRESHOLD + t, thresholds[0][t]);
     end
-    for (int t = 0; t < TIES_TONES; t++)
+    for (int t = 0; t < tones; t++)
       for (int p = 0; p < TIES_POINTS; p++) begin
         weights[t * 64 + p] = ties_weight(t);
         ring_write(ADDR_WEIGHT + t * 64 + p, weights[t * 64 + p]);
@@ -1436,10 +1557,11 @@ module readout_tb;
       end
     settle();
 
-    // back-to-back windows, each writing the thresholds of the next
+    // Back-to-back windows, each writing the settings of the next. The next window's samples are set
+    // after the edge that takes this window's last sample, before the strobe is driven.
     data_mode = DATA_CONSTANT;
-    constant_i = TIES_SAMPLE;
-    constant_q = TIES_SAMPLE;
+    constant_i = ties_sample_i(TIES_LEVELS[0]);
+    constant_q = ties_sample_q(TIES_LEVELS[0]);
     model.keep_results = 1;
     model.kept_results.delete();
     windows_to_start = TIES_WINDOWS;
@@ -1447,67 +1569,87 @@ module readout_tb;
     for (int w = 0; w < TIES_WINDOWS; w++) begin
       wait_window_open();
       if (w + 1 < TIES_WINDOWS)
-        for (int t = 0; t < TIES_TONES; t++)
-          ring_write(ADDR_THRESHOLD + t, ties_threshold(t, w + 1, integrals[t]));
-      while (model.window_open)
-        @(negedge clk);
+        for (int t = 0; t < tones; t++) begin
+          ring_write(ADDR_THRESHOLD + t, thresholds[w + 1][t]);
+          if (ties_increment(t, w + 1) != ties_increment(t, w))
+            ring_write(ADDR_PHASE_INC + t, ties_increment(t, w + 1));
+        end
+      do begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+      end while (model.window_open);
+      if (w + 1 < TIES_WINDOWS) begin
+        constant_i = ties_sample_i(TIES_LEVELS[w + 1]);
+        constant_q = ties_sample_q(TIES_LEVELS[w + 1]);
+      end
     end
     while (model.result_windows.size() > 0)
       @(negedge clk);
     model.keep_results = 0;
 
     // sort the results into cases
-    foreach (counts[t, p, r])
-      counts[t][p][r] = 0;
+    foreach (counts[t, p, k])
+      counts[t][p][k] = 0;
     foreach (seen[w, t])
       seen[w][t] = 0;
     window = -1;
     previous_last = -1;
     foreach (model.kept_results[n]) begin
       result_entry_t entry;
-      longint threshold;
+      int kind;
       entry = model.kept_results[n];
       if (entry.last_cycle != previous_last) begin
         window++;
         previous_last = entry.last_cycle;
       end
-      if (window >= TIES_WINDOWS || entry.tone >= TIES_TONES) begin
+      if (window >= TIES_WINDOWS || entry.tone >= tones) begin
         model.fail($sformatf("ties: result of tone %0d in window %0d is not planned", entry.tone, window));
         continue;
       end
-      threshold = ties_threshold(entry.tone, window, integrals[entry.tone]);
+      kind = ties_classify(entry.integral, entry.threshold);
       if (entry.threshold_count != 1)
         model.fail($sformatf("bench: the threshold of tone %0d in window %0d is not settled", entry.tone, window));
       if (entry.parity != 1'(window))
         model.fail($sformatf("ties: window %0d has parity %0d", window, entry.parity));
       if (entry.state != (entry.integral > entry.threshold))
         model.fail($sformatf("ties: window %0d tone %0d (%s, parity %0d): state %0d for integral %0d and threshold %0d, expected %0d",
-                             window, entry.tone, relation_names[relation(entry.integral, entry.threshold)], entry.parity,
+                             window, entry.tone, kind < 0 ? "no planned kind" : kind_names[kind], entry.parity,
                              entry.state, entry.integral, entry.threshold, entry.integral > entry.threshold));
-      if (entry.integral != integrals[entry.tone] || entry.threshold != threshold) begin
-        model.fail($sformatf("ties: window %0d tone %0d gave integral %0d against threshold %0d, planned %0d against %0d",
-                             window, entry.tone, entry.integral, entry.threshold, integrals[entry.tone], threshold));
+      if (entry.integral != integrals[window][entry.tone] || entry.threshold != thresholds[window][entry.tone]
+          || kind != kinds[window][entry.tone]) begin
+        model.fail($sformatf("ties: window %0d tone %0d gave integral %0d against threshold %0d, planned %0d against %0d (%s)",
+                             window, entry.tone, entry.integral, entry.threshold, integrals[window][entry.tone],
+                             thresholds[window][entry.tone], kind_names[kinds[window][entry.tone]]));
         continue;
       end
       seen[window][entry.tone] = 1;
-      counts[entry.tone][entry.parity][relation(entry.integral, entry.threshold)]++;
+      counts[entry.tone][entry.parity][kind]++;
     end
 
     // every planned case, and the count of each kind
     for (int w = 0; w < TIES_WINDOWS; w++)
-      for (int t = 0; t < TIES_TONES; t++)
+      for (int t = 0; t < tones; t++)
         if (!seen[w][t])
-          model.fail($sformatf("ties: planned case not seen: window %0d tone %0d, integral %0d against threshold %0d",
-                               w, t, integrals[t], ties_threshold(t, w, integrals[t])));
-    for (int t = 0; t < TIES_TONES; t++)
+          model.fail($sformatf("ties: planned case not seen: window %0d tone %0d (%s), integral %0d against threshold %0d",
+                               w, t, kind_names[kinds[w][t]], integrals[w][t], thresholds[w][t]));
+    for (int t = 0; t < tones; t++)
       for (int p = 0; p < 2; p++) begin
-        $display("ties: tone %0d parity %0d integral %0d: %0d tie, %0d above, %0d below", t, p, integrals[t],
-                 counts[t][p][0], counts[t][p][1], counts[t][p][2]);
-        for (int r = 0; r < 3; r++)
-          if (counts[t][p][r] != planned[t][p][r])
-            model.fail($sformatf("ties: tone %0d parity %0d had %0d %s cases, planned %0d", t, p, counts[t][p][r],
-                                 relation_names[r], planned[t][p][r]));
+        longint upper;
+        longint lower;
+        upper = level_integrals[t][t % 2 == 0 ? LEVEL_POSITIVE : LEVEL_NEGATIVE];
+        lower = level_integrals[t][t % 2 == 0 ? LEVEL_NEGATIVE : LEVEL_POSITIVE];
+        $display("ties: tone %0d parity %0d: integral %0d: %0d tie, %0d one above, %0d one below, %0d above the lowest threshold, %0d below the highest threshold; integral %0d: %0d tie, %0d one above; integral %0d: %0d tie, %0d one below; integral 0: %0d tie",
+                 t, p, level_integrals[t][LEVEL_SMALL], counts[t][p][KIND_TIE], counts[t][p][KIND_ABOVE],
+                 counts[t][p][KIND_BELOW], counts[t][p][KIND_LOWEST_THRESHOLD], counts[t][p][KIND_HIGHEST_THRESHOLD],
+                 upper, counts[t][p][KIND_UPPER_TIE], counts[t][p][KIND_UPPER_ABOVE],
+                 lower, counts[t][p][KIND_LOWER_TIE], counts[t][p][KIND_LOWER_BELOW], counts[t][p][KIND_ZERO_TIE]);
+        for (int k = 0; k < TIES_KINDS; k++)
+          if (counts[t][p][k] != planned[t][p][k])
+            model.fail($sformatf("ties: tone %0d parity %0d had %0d %s cases, planned %0d", t, p, counts[t][p][k],
+                                 kind_names[k], planned[t][p][k]));
       end
+    if (model.errors == errors_before)
+      $display("ties: %0d tone lanes, %0d windows, every planned case seen", tones, TIES_WINDOWS);
   endtask
 
 endmodule
