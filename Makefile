@@ -10,7 +10,6 @@ RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 SETTINGS := flow/settings.tcl flow/timing.tcl
 VIEWS := build/views
 
-include eco/eco.mk
 include tools/tools.mk
 include checks.mk
 
@@ -109,7 +108,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/gds.sum
 # with the slow one.
 views: $(VIEWS)/readout.gds $(VIEWS)/readout.lef $(VIEWS)/readout.v $(VIEWS)/readout_slow.spef $(VIEWS)/readout_fast.spef \
 	$(VIEWS)/readout_func.sdc $(VIEWS)/readout_shift.sdc $(VIEWS)/readout_slow.lib $(VIEWS)/readout_fast.lib \
-	$(VIEWS)/readout_1.0_slow.lib $(VIEWS)/readout_1.0_fast.lib
+	$(VIEWS)/readout_1.2_slow.lib $(VIEWS)/readout_1.2_fast.lib
 
 $(VIEWS)/readout_slow.lib $(VIEWS)/readout.lef &: $(VIEWS)/views.sum
 	VIEW_CORNER=slow $(LAYOUT) flow/views.tcl > $(VIEWS)/slow.log 2>&1 || { tail -20 $(VIEWS)/slow.log; exit 1; }
@@ -121,7 +120,7 @@ $(VIEWS)/readout_%.sdc: $(VIEWS)/views.sum
 	VIEW_MODE=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
 # the timing models under the name of their release
-$(VIEWS)/readout_1.0_%.lib: $(VIEWS)/readout_%.lib
+$(VIEWS)/readout_1.2_%.lib: $(VIEWS)/readout_%.lib
 	cp $< $@
 
 $(VIEWS)/readout.gds: $(RESULTS)/6_final.gds
@@ -213,7 +212,6 @@ signoff: $(RESULTS)/6_final.gds views
 	$(MAKE) $(BUILT) checks CHECK_DEF=$(RESULTS)/6_final.def || status=1; \
 	$(MAKE) $(BUILT) clock-tree || status=1; \
 	$(MAKE) $(BUILT) check-views || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # what CI runs on every landing
@@ -225,4 +223,3 @@ ci:
 	$(MAKE) check
 	$(MAKE) check-bad-input
 	$(MAKE) fanout CHECK_DEF=$(RESULTS)/3_place.def
-	$(MAKE) eco-ci

@@ -14,5 +14,5 @@ committed = "views/readout.lef"
 built = "build/views/readout.lef"
 
 [[rebuilt]]
-committed = "views/readout_1.0_*.lib"
-built = "build/views/readout_1.0_*.lib"
+committed = "views/readout_1.2_*.lib"
+built = "build/views/readout_1.2_*.lib"
