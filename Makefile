@@ -42,7 +42,8 @@ $(RESULTS)/floorplan.sum: $(RESULTS)/synth/readout.v flow/floorplan.tcl flow/sca
 $(RESULTS)/pdn.sum: $(RESULTS)/1_floorplan.odb flow/pdn.tcl $(SETTINGS) FORCE
 	$(call digest)
 
-$(RESULTS)/place.sum: $(RESULTS)/2_pdn.odb flow/place.tcl flow/scan.tcl flow/checks.tcl $(SETTINGS) $(LAYOUT_SDC) FORCE
+$(RESULTS)/place.sum: $(RESULTS)/2_pdn.odb flow/place.tcl flow/scan.tcl flow/checks.tcl flow/spares.tcl flow/spare_sites.py \
+		flow/reset_trees.tcl $(SETTINGS) $(LAYOUT_SDC) FORCE
 	$(call digest)
 
 $(RESULTS)/cts.sum: $(RESULTS)/3_place.odb flow/cts.tcl flow/checks.tcl $(SETTINGS) $(LAYOUT_SDC) FORCE
@@ -73,8 +74,8 @@ $(RESULTS)/2_pdn.odb: $(RESULTS)/pdn.sum
 	$(LAYOUT) flow/pdn.tcl > $(RESULTS)/2_pdn.log 2>&1 || { tail -20 $(RESULTS)/2_pdn.log; exit 1; }
 
 $(RESULTS)/3_place.odb $(RESULTS)/3_place.def &: $(RESULTS)/place.sum
-	$(LAYOUT) flow/place.tcl > $(RESULTS)/3_place.log 2>&1 || { tail -20 $(RESULTS)/3_place.log; exit 1; }
-	grep "^scan:\|^summary" $(RESULTS)/3_place.log
+	PYTHON=$(PYTHON) $(LAYOUT) flow/place.tcl > $(RESULTS)/3_place.log 2>&1 || { tail -20 $(RESULTS)/3_place.log; exit 1; }
+	grep "^scan:\|^spares:\|^reset trees:\|^summary" $(RESULTS)/3_place.log
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/cts.sum
 	$(LAYOUT) flow/cts.tcl > $(RESULTS)/4_cts.log 2>&1 || { tail -20 $(RESULTS)/4_cts.log; exit 1; }

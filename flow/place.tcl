@@ -4,6 +4,8 @@ source flow/settings.tcl
 source flow/scan.tcl
 source flow/timing.tcl
 source flow/checks.tcl
+source flow/spares.tcl
+source flow/reset_trees.tcl
 read_db $results/2_pdn.odb
 read_constraints
 source $platform/setRC.tcl
@@ -21,7 +23,16 @@ global_placement -timing_driven -density $placement_density
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 stitch_scan_chains [expr {round($scan_band_height * $dbu)}]
 
+# Spares go in once the registers have places and the chains are stitched, so they stay out of the chains.
+insert_spares
 global_placement -incremental -timing_driven -density $placement_density
+
+# reset trees, ahead of the repairs
+set tree_buffers {}
+foreach {name synchronizer masters} $reset_trees {
+    lappend tree_buffers {*}[build_reset_tree $name $synchronizer $masters]
+}
+size_reset_trees $tree_buffers
 
 # Output drivers for the chip's loads. Timing-driven placement puts back the sizes that it started from, so this comes
 # after it. It may also have turned a port buffer into a pair of inverters, so the last stage keeps its function.
@@ -49,14 +60,19 @@ repair_design -case_ports
 repair_timing -setup
 detailed_placement
 check_placement
+hold_reset_trees
 
 # every cell on the supplies, the new buffers too
 global_connect
 check_supplies place
 
 # Every endpoint has a constraint and every register a clock.
+# The spare flops' clock pins are tied low, so they alone may be reported unclocked.
 with_output_to_variable findings { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
 puts $findings
+set spare_clocks [regexp -all -line {^\s+spare_\d+_dff\d/CLK$} $findings]
+regsub -line "^Warning: There are $spare_clocks unclocked register/latch pins.$" $findings "" findings
+regsub -all -line {^\s+spare_\d+_dff\d/CLK$} $findings "" findings
 if {[string match *Warning* $findings]} { error "place: the constraints leave paths untimed" }
 
 # reports at the slow corner

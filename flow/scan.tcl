@@ -107,6 +107,16 @@ proc stitch_scan_chains {band_height} {
         set previous ""
         set placed 0
         foreach unit $units {
+            # A group of stages that would overrun the chain's share by more than it falls short starts the next chain.
+            set share [expr {int(ceil(double($total) * ($chain - $first + 1) / $chains))}]
+            set size [llength [lindex $unit 2]]
+            if {$previous ne "" && $chain < $first + $chains - 1 && $placed + $size > $share && $share - $placed < $placed + $size - $share} {
+                end_chain $previous $chain
+                puts "scan: chain $chain on $clock, $length flops"
+                incr chain
+                set length 0
+                set previous ""
+            }
             foreach inst [lindex $unit 2] {
                 if {$previous eq ""} {
                     set source [scan_input $chain $inst]

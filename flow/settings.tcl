@@ -61,6 +61,24 @@ set scan_band_height 40.0
 # placement
 set placement_density 0.62
 
+# Spare clusters, whose count and weights the physical design notes derive. Registers that changes are most
+# likely to touch count their distance to a spare flop 1.2 times.
+set spare_clusters 26
+set spare_weight 1.2
+set spare_weighted {u_kernel.res_* u_drain.* u_window.* u_config.*}
+set spare_distance_max 190.0
+set spare_distance_weighted_max 160.0
+
+# Reset trees. A leaf keeps one of its 8 loads free for a spare flop, and spans at most 150 um. Buffers grow
+# from buf_2 until the transition at their loads is under 0.15 ns at the slow corner on estimated wires.
+set reset_leaf_size 7
+set reset_branch_size 8
+set reset_leaf_span 150.0
+set reset_leaf_buffer sg13g2_buf_2
+set reset_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_slew_target 0.15
+set reset_trees {core u_core_reset {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8} ring u_ring_reset {sg13g2_buf_8 sg13g2_buf_8}}
+
 # Drive strength of the output ports' last stage by group, the smallest whose transition into the constraints' load stays
 # under 0.2 ns at the slow corner
 set output_drive {res_* 4 drain_* 8 ring_out_* 8 scan_out* 8}

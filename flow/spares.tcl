@@ -1,0 +1,125 @@
+# Spare-cell clusters, placed among the registers
+
+# cell kinds of one cluster, by name suffix
+set spare_cells {
+    dff0 sg13g2_sdfrbpq_1
+    dff1 sg13g2_sdfrbpq_1
+    inv0 sg13g2_inv_1
+    inv1 sg13g2_inv_1
+    nand2 sg13g2_nand2_1
+    nor2 sg13g2_nor2_1
+    aoi21 sg13g2_a21oi_1
+    xor2 sg13g2_xor2_1
+    mux2 sg13g2_mux2_1
+    buf1 sg13g2_buf_1
+    buf4 sg13g2_buf_4
+    diode sg13g2_antennanp
+    tielo0 sg13g2_tielo
+    tielo1 sg13g2_tielo
+    tiehi0 sg13g2_tiehi
+    tiehi1 sg13g2_tiehi
+}
+
+# Every input is tied within the cluster, at most 8 pins to a tie. The flops get no clock and no reset. The
+# antenna diode is for new wires of a later change, which cannot add cells.
+set spare_ties {
+    tielo0 {dff0/CLK dff0/D dff0/SCD dff0/SCE dff1/CLK dff1/D dff1/SCD dff1/SCE}
+    tiehi0 {dff0/RESET_B dff1/RESET_B inv0/A inv1/A nand2/A nand2/B nor2/A nor2/B}
+    tielo1 {aoi21/A1 aoi21/A2 aoi21/B1 xor2/A xor2/B mux2/A0 mux2/A1 mux2/S}
+    tiehi1 {buf1/A buf4/A diode/A}
+}
+
+proc spare_weight {name} {
+    global spare_weighted spare_weight
+    foreach pattern $spare_weighted {
+        if {[string match $pattern $name]} { return $spare_weight }
+    }
+    return 1.0
+}
+
+# A point on a memory or its halo moves to the nearest place outside it, with room for what goes there.
+proc clear_of_memories {x y room} {
+    global macro_halo
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set margin [expr {$macro_halo + $room}]
+    for {set round 0} {$round < 10} {incr round} {
+        set moved 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            set left [expr {[$box xMin] / double($dbu) - $margin}]
+            set right [expr {[$box xMax] / double($dbu) + $margin}]
+            set bottom [expr {[$box yMin] / double($dbu) - $margin}]
+            set top [expr {[$box yMax] / double($dbu) + $margin}]
+            if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+            set options {}
+            if {$left > [$core xMin] / double($dbu) + 20.0} { lappend options [list [expr {$x - $left}] $left $y] }
+            if {$right < [$core xMax] / double($dbu) - 20.0} { lappend options [list [expr {$right - $x}] $right $y] }
+            if {$bottom > [$core yMin] / double($dbu) + 20.0} { lappend options [list [expr {$y - $bottom}] $x $bottom] }
+            if {$top < [$core yMax] / double($dbu) - 20.0} { lappend options [list [expr {$top - $y}] $x $top] }
+            lassign [lindex [lsort -real -index 0 $options] 0] distance x y
+            set moved 1
+        }
+        if {!$moved} { return [list $x $y] }
+    }
+    error "no place clear of the memories near $x $y"
+}
+
+proc insert_spares {} {
+    global results spare_clusters spare_cells spare_ties
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # registers and their weights
+    set file [open $results/spare_registers.txt w]
+    set registers 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        puts $file [format "%s %.3f %.3f %s" [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [spare_weight [$inst getName]]]
+        incr registers
+    }
+    close $file
+    set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+    puts [exec $python flow/spare_sites.py $results/spare_registers.txt $results/spare_centres.txt --count $spare_clusters]
+
+    # clusters
+    set file [open $results/spare_centres.txt]
+    set centres [split [string trim [read $file]] "\n"]
+    close $file
+    set spares {}
+    set index 0
+    foreach centre $centres {
+        lassign [clear_of_memories {*}$centre 20.0] x y
+        set prefix [format "spare_%02d" $index]
+        foreach {kind master} $spare_cells {
+            set cell [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind]
+            set width [[$cell getMaster] getWidth]
+            $cell setLocation [expr {round($x * $dbu - $width / 2)}] [expr {round($y * $dbu)}]
+            $cell setPlacementStatus PLACED
+            lappend spares $cell
+        }
+        foreach {tie pins} $spare_ties {
+            set net [odb::dbNet_create $block ${prefix}_$tie]
+            [[$block findInst ${prefix}_$tie] findITerm [expr {[string match tielo* $tie] ? "L_LO" : "L_HI"}]] connect $net
+            foreach pin $pins {
+                lassign [split $pin /] kind terminal
+                [[$block findInst ${prefix}_$kind] findITerm $terminal] connect $net
+            }
+            $net setDoNotTouch 1
+        }
+        incr index
+    }
+
+    # The legalizer sets the clusters beside their centres, and from then on they stay.
+    detailed_placement
+    foreach cell $spares {
+        $cell setPlacementStatus FIRM
+        $cell setDoNotTouch 1
+    }
+    puts "spares: $index clusters of [expr {[llength $spare_cells] / 2}] cells from $registers registers"
+}
