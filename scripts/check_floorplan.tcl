@@ -1,4 +1,4 @@
-# Floorplan and scan targets of a placed readout block, from its DEF and the layout settings
+# Floorplan, scan and spare-cell targets of a placed or routed readout block, from its DEF and the layout settings
 
 source flow/settings.tcl
 read_lef $platform/lef/sg13g2_tech.lef
@@ -251,11 +251,29 @@ proc clock_port {inst} {
     }
 }
 
+# A spare flop is counted apart when its name says so and its scan input and enable are tied low. One that
+# has been joined to a chain by a later change is then an ordinary scan flop.
+proc spare_flop {inst} {
+    if {![regexp {^spare_[0-9]+_} [$inst getName]]} { return 0 }
+    foreach pin {SCD SCE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} { return 0 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} { return 0 }
+    }
+    return 1
+}
+
 set followers {}
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set scan [$inst findITerm SCD]
     if {$scan eq "NULL"} continue
+    if {[spare_flop $inst]} {
+        incr spare_flops
+        continue
+    }
     incr scan_flops
     set net [$scan getNet]
     if {$net eq "NULL"} continue
@@ -296,7 +314,175 @@ for {set chain 0} {$chain < $scan_chains_core + $scan_chains_ring} {incr chain} 
 set core_lengths [lrange $lengths 0 [expr {$scan_chains_core - 1}]]
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
 verdict scan [expr {![llength $broken] && $chained == $scan_flops && $spread <= 4}] \
-    "chains of $lengths flops, $chained of $scan_flops scan flops chained, clk chains within $spread flops [lrange $broken 0 3]"
+    "chains of $lengths flops, $chained of $scan_flops scan flops chained, $spare_flops spare flops apart, clk chains within $spread flops [lrange $broken 0 3]"
+
+# spare clusters, by name
+source flow/spares.tcl
+proc examples {items {count 4}} {
+    if {![llength $items]} { return "" }
+    return " ([join [lrange $items 0 [expr {$count - 1}]] {, }])"
+}
+set spares {}
+set clusters {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_([0-9]+)_(\w+)$} [$inst getName] -> cluster kind]} {
+        lappend spares $inst
+        dict set clusters $cluster $kind [[$inst getMaster] getName]
+    }
+}
+verdict spares/count [expr {[dict size $clusters] == $spare_clusters}] \
+    "[dict size $clusters] clusters of [llength $spares] cells, wanted $spare_clusters"
+
+# Each cluster holds the mix of flow/spares.tcl. Its masters must also give what the physical design notes ask of
+# a cluster, so that a change of the mix is held to that too.
+set minimum {
+    sg13g2_sdfrbpq_* 2 "two scan flip-flops"
+    sg13g2_inv_* 1 "an inverter"
+    sg13g2_nand2_* 1 "a NAND2"
+    sg13g2_nor2_* 1 "a NOR2"
+    sg13g2_a*oi_* 1 "an AND-OR-invert"
+    sg13g2_xor2_* 1 "an XOR2"
+    sg13g2_mux2_* 1 "a MUX2"
+}
+set off_mix {}
+set short {}
+dict for {cluster cells} $clusters {
+    foreach {kind master} $spare_cells {
+        if {![dict exists $cells $kind]} {
+            lappend off_mix "spare_${cluster}_$kind missing"
+        } elseif {[dict get $cells $kind] ne $master} {
+            lappend off_mix "spare_${cluster}_$kind is [dict get $cells $kind]"
+        }
+    }
+    dict for {kind master} $cells {
+        if {![dict exists $spare_cells $kind]} { lappend off_mix "spare_${cluster}_$kind extra" }
+    }
+
+    set masters [dict values $cells]
+    set lacking {}
+    foreach {pattern count label} $minimum {
+        if {[llength [lsearch -all $masters $pattern]] < $count} { lappend lacking $label }
+    }
+    set strengths [lsort -unique [lmap master $masters { expr {[regexp {^sg13g2_buf_([0-9]+)$} $master -> drive] ? $drive : [continue]} }]]
+    if {[llength $strengths] < 2} { lappend lacking "buffers of two strengths" }
+    if {[llength $lacking]} { lappend short "cluster $cluster lacks [join $lacking {, }]" }
+}
+verdict spares/mix [expr {[dict size $clusters] && ![llength $off_mix] && ![llength $short]}] \
+    "[llength $off_mix] cells off the mix[examples $off_mix], [llength $short] clusters below the minimum[examples $short 2]"
+
+# Distance from every register to the nearest spare flop, Manhattan between cell centres. A cluster counts as
+# near as its nearer flop, so this is the nearer flop of the nearest cluster.
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+}
+set targets {}
+foreach inst $spares {
+    if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} { lappend targets [$inst getName] {*}[centre $inst] }
+}
+set largest {all {0.0 none none} weighted {0.0 none none}}
+set registers 0
+set weighted 0
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_sdfrbpq?_[0-9]+$} [[$inst getMaster] getName]] || [regexp {^spare_[0-9]+_} [$inst getName]]} continue
+    lassign [centre $inst] x y
+    set nearest 1e9
+    set cluster none
+    foreach {name spare_x spare_y} $targets {
+        set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set cluster [lindex [split $name _] 1]
+        }
+    }
+    set groups all
+    incr registers
+    if {[spare_weight [$inst getName]] > 1.0} {
+        lappend groups weighted
+        incr weighted
+    }
+    foreach group $groups {
+        if {$nearest > [lindex [dict get $largest $group] 0]} {
+            dict set largest $group [list $nearest [string map {\\ ""} [$inst getName]] $cluster]
+        }
+    }
+}
+lassign [dict get $largest all] farthest register cluster
+lassign [dict get $largest weighted] weighted_farthest weighted_register weighted_cluster
+verdict spares/distance [expr {[llength $targets] && $registers && $farthest <= $spare_distance_max && $weighted_farthest <= $spare_distance_weighted_max}] \
+    [format "largest %.1f um (%s, cluster %s) against %.1f um, for weighted registers %.1f um (%s, cluster %s) against %.1f um, %d registers, %d weighted, %d spare flops" \
+        $farthest $register $cluster $spare_distance_max $weighted_farthest $weighted_register $weighted_cluster $spare_distance_weighted_max \
+        $registers $weighted [expr {[llength $targets] / 3}]]
+
+# Every input of a spare is on a tie of its own cluster, no tie drives more than 8 pins, and no output of a
+# spare other than a tie drives anything.
+proc sole_driver {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
+    set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+    return [expr {[llength $drivers] == 1 ? [lindex $drivers 0] : ""}]
+}
+set untied {}
+set overloaded {}
+set in_use {}
+foreach inst $spares {
+    regexp {^spare_([0-9]+)_(\w+)$} [$inst getName] -> cluster kind
+    foreach iterm [$inst getITerms] {
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            set tie [sole_driver $net]
+            if {$tie eq "" || ![string match spare_${cluster}_tie* [$tie getName]] || ![string match sg13g2_tie* [[$tie getMaster] getName]]} {
+                lappend untied $pin
+            }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+            set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            if {[string match tie* $kind]} {
+                if {$loads > 8} { lappend overloaded "$pin ($loads pins)" }
+            } elseif {$loads > 0} {
+                lappend in_use "$pin ($loads pins)"
+            }
+        }
+    }
+}
+verdict spares/tied [expr {[llength $spares] && ![llength $untied] && ![llength $overloaded] && ![llength $in_use]}] \
+    "[llength $untied] inputs off their cluster's ties[examples $untied], [llength $overloaded] ties over 8 pins[examples $overloaded], [llength $in_use] outputs in use[examples $in_use]"
+
+# Every spare is fixed where the committed list has it. A cell that the DEF gives as FIXED reads back as FIRM.
+set spare_list [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : "views/readout_spares.csv"}]
+set listed {}
+if {[file exists $spare_list]} {
+    set file [open $spare_list]
+    foreach line [split [read $file] \n] {
+        if {$line eq "" || [string match #* $line] || [string match cluster,* $line]} continue
+        lassign [split $line ,] cluster name master x y orientation
+        dict set listed $name [list $master $x $y $orientation]
+    }
+    close $file
+}
+set moved {}
+set loose {}
+set extra {}
+foreach inst $spares {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set master [[$inst getMaster] getName]
+    set x [microns [$box xMin]]
+    set y [microns [$box yMin]]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend loose "$name ([$inst getPlacementStatus])" }
+    if {![dict exists $listed $name]} {
+        lappend extra $name
+        continue
+    }
+    lassign [dict get $listed $name] listed_master listed_x listed_y listed_orientation
+    if {$master ne $listed_master || abs($x - $listed_x) > 0.0005 || abs($y - $listed_y) > 0.0005 || [$inst getOrient] ne $listed_orientation} {
+        lappend moved [format "%s %s at %.3f %.3f %s, listed %s at %.3f %.3f %s" $name $master $x $y [$inst getOrient] \
+            $listed_master $listed_x $listed_y $listed_orientation]
+    }
+    dict unset listed $name
+}
+set missing [dict keys $listed]
+verdict spares/fixed [expr {[file exists $spare_list] && [llength $spares] && ![llength $moved] && ![llength $loose] && ![llength $extra] && ![llength $missing]}] \
+    "[llength $spares] spares against $spare_list[expr {[file exists $spare_list] ? "" : " (no such file)"}], [llength $moved] moved[examples $moved 2], [llength $loose] not fixed[examples $loose], [llength $missing] missing[examples $missing], [llength $extra] not listed[examples $extra]"
 
 if {$failures} {
     puts "$failures checks failed"

@@ -44,9 +44,27 @@ proc reaches_port {net name} {
     return 0
 }
 
+# Spare flops, named as such and with their scan input and enable tied low, are on no chain and are counted apart.
+proc spare_flop {inst} {
+    if {![regexp {^spare_[0-9]+_} [$inst getName]]} { return 0 }
+    foreach pin {SCD SCE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} { return 0 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} { return 0 }
+    }
+    return 1
+}
+
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[spare_flop $inst]} {
+        incr spare_flops
+    } else {
+        incr scan_flops
+    }
 }
 
 # Each chain is followed from its scan input, one scan flop at a time, until a flop's output feeds no scan
@@ -75,7 +93,7 @@ for {set chain 0} {$chain < $scan_chains_core + $scan_chains_ring} {incr chain} 
     puts "scan: chain $chain, $length flops from scan_in\[$chain\], [expr {$ends ? "ending" : "not ending"}] at scan_out\[$chain\]"
     lappend plusargs "+chain$chain=$length"
 }
-puts "scan: $scan_flops scan flops"
+puts "scan: $scan_flops scan flops, $spare_flops spare flops apart"
 if {$forks} {
     puts "FAIL scan-shift: $forks chains fork"
     exit 1
