@@ -8,12 +8,13 @@ SDC := constraints/readout_func.sdc
 LAYOUT_SDC := constraints/readout_layout.sdc $(SDC)
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SETTINGS := flow/settings.tcl flow/timing.tcl
+FRAME := flow/port_frame.tcl flow/port_frame.txt views/readout.lef
 VIEWS := build/views
 
 include tools/tools.mk
 include checks.mk
 
-.PHONY: synth floorplan pdn place cts global-route route final gds views check-views check-views-bad-input clock-tree picture feed-points pin-table signoff signoff-early check check-bad-input equiv ci FORCE
+.PHONY: synth floorplan pdn place cts global-route route final gds views check-views check-views-bad-input clock-tree picture picture-spares feed-points pin-table port-frame spare-list compare-stage signoff signoff-early check check-bad-input equiv ci FORCE
 
 synth: $(RESULTS)/synth/readout.v
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -36,23 +37,23 @@ endef
 $(RESULTS)/synth.sum: $(RTL) tools/synth.tcl $(SDC) FORCE
 	$(call digest,TONES=$(TONES))
 
-$(RESULTS)/floorplan.sum: $(RESULTS)/synth/readout.v flow/floorplan.tcl flow/scan.tcl $(SETTINGS) $(LAYOUT_SDC) FORCE
+$(RESULTS)/floorplan.sum: $(RESULTS)/synth/readout.v flow/floorplan.tcl flow/scan.tcl $(FRAME) $(SETTINGS) $(LAYOUT_SDC) FORCE
 	$(call digest)
 
 $(RESULTS)/pdn.sum: $(RESULTS)/1_floorplan.odb flow/pdn.tcl $(SETTINGS) FORCE
 	$(call digest)
 
 $(RESULTS)/place.sum: $(RESULTS)/2_pdn.odb flow/place.tcl flow/scan.tcl flow/checks.tcl flow/spares.tcl flow/spare_sites.py \
-		flow/reset_trees.tcl $(SETTINGS) $(LAYOUT_SDC) FORCE
+		flow/reset_trees.tcl $(FRAME) $(SETTINGS) $(LAYOUT_SDC) FORCE
 	$(call digest)
 
-$(RESULTS)/cts.sum: $(RESULTS)/3_place.odb flow/cts.tcl flow/checks.tcl $(SETTINGS) $(LAYOUT_SDC) FORCE
+$(RESULTS)/cts.sum: $(RESULTS)/3_place.odb flow/cts.tcl flow/checks.tcl $(FRAME) $(SETTINGS) $(LAYOUT_SDC) FORCE
 	$(call digest)
 
 $(RESULTS)/global_route.sum: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/checks.tcl $(SETTINGS) $(LAYOUT_SDC) FORCE
 	$(call digest)
 
-$(RESULTS)/route.sum: $(RESULTS)/5_1_global_route.odb flow/route.tcl flow/checks.tcl $(SETTINGS) $(LAYOUT_SDC) FORCE
+$(RESULTS)/route.sum: $(RESULTS)/5_1_global_route.odb flow/route.tcl flow/checks.tcl $(FRAME) $(SETTINGS) $(LAYOUT_SDC) FORCE
 	$(call digest)
 
 $(RESULTS)/final.sum: $(RESULTS)/5_2_route.odb flow/final.tcl flow/checks.tcl $(SETTINGS) $(LAYOUT_SDC) FORCE
@@ -68,18 +69,18 @@ $(VIEWS)/views.sum: $(RESULTS)/6_final.odb $(RESULTS)/6_final_slow.spef $(RESULT
 # layout stages, each saving its database
 $(RESULTS)/1_floorplan.odb: $(RESULTS)/floorplan.sum
 	$(LAYOUT) flow/floorplan.tcl > $(RESULTS)/1_floorplan.log 2>&1 || { tail -20 $(RESULTS)/1_floorplan.log; exit 1; }
-	grep "^floorplan:\|^scan:" $(RESULTS)/1_floorplan.log
+	grep "^floorplan:\|^scan:\|^port frame:" $(RESULTS)/1_floorplan.log
 
 $(RESULTS)/2_pdn.odb: $(RESULTS)/pdn.sum
 	$(LAYOUT) flow/pdn.tcl > $(RESULTS)/2_pdn.log 2>&1 || { tail -20 $(RESULTS)/2_pdn.log; exit 1; }
 
 $(RESULTS)/3_place.odb $(RESULTS)/3_place.def &: $(RESULTS)/place.sum
 	PYTHON=$(PYTHON) $(LAYOUT) flow/place.tcl > $(RESULTS)/3_place.log 2>&1 || { tail -20 $(RESULTS)/3_place.log; exit 1; }
-	grep "^scan:\|^spares:\|^reset trees:\|^summary" $(RESULTS)/3_place.log
+	grep "^scan:\|^port frame:\|^spares:\|^reset trees:\|^summary" $(RESULTS)/3_place.log
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/cts.sum
 	$(LAYOUT) flow/cts.tcl > $(RESULTS)/4_cts.log 2>&1 || { tail -20 $(RESULTS)/4_cts.log; exit 1; }
-	grep "^summary" $(RESULTS)/4_cts.log
+	grep "^port frame:\|^summary" $(RESULTS)/4_cts.log
 
 $(RESULTS)/5_1_global_route.odb: $(RESULTS)/global_route.sum
 	$(LAYOUT) flow/global_route.tcl > $(RESULTS)/5_1_global_route.log 2>&1 || { tail -20 $(RESULTS)/5_1_global_route.log; exit 1; }
@@ -109,7 +110,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/gds.sum
 # with the slow one.
 views: $(VIEWS)/readout.gds $(VIEWS)/readout.lef $(VIEWS)/readout.v $(VIEWS)/readout_slow.spef $(VIEWS)/readout_fast.spef \
 	$(VIEWS)/readout_func.sdc $(VIEWS)/readout_shift.sdc $(VIEWS)/readout_slow.lib $(VIEWS)/readout_fast.lib \
-	$(VIEWS)/readout_1.2_slow.lib $(VIEWS)/readout_1.2_fast.lib
+	$(VIEWS)/readout_1.2_slow.lib $(VIEWS)/readout_1.2_fast.lib $(VIEWS)/readout_spares.csv
 
 $(VIEWS)/readout_slow.lib $(VIEWS)/readout.lef &: $(VIEWS)/views.sum
 	VIEW_CORNER=slow $(LAYOUT) flow/views.tcl > $(VIEWS)/slow.log 2>&1 || { tail -20 $(VIEWS)/slow.log; exit 1; }
@@ -123,6 +124,9 @@ $(VIEWS)/readout_%.sdc: $(VIEWS)/views.sum
 # the timing models under the name of their release
 $(VIEWS)/readout_1.2_%.lib: $(VIEWS)/readout_%.lib
 	cp $< $@
+
+$(VIEWS)/readout_spares.csv: $(RESULTS)/6_final.def scripts/spare_list.tcl
+	mkdir -p $(VIEWS) && $(MAKE) --no-print-directory spare-list SPARE_LIST=$@
 
 $(VIEWS)/readout.gds: $(RESULTS)/6_final.gds
 	mkdir -p $(VIEWS) && cp $< $@
@@ -153,11 +157,31 @@ check-views-bad-input: views
 	grep "^FAIL liberty/fast-below-slow" $(BAD_VIEWS)/check.log
 	grep "^FAIL lef/obstructions" $(BAD_VIEWS)/check.log
 
-# skew and insertion delay of the clock trees after the tree and on the extracted layout
+# Skew and insertion delay of the clock trees, and the reset trees against their limits, after the tree and on the
+# extracted layout. Both reset tree runs are shown before a failure of either stops the target.
+EXTRACTED := SPEF_SLOW=$(RESULTS)/6_final_slow.spef SPEF_TYPICAL=$(RESULTS)/6_final.spef SPEF_FAST=$(RESULTS)/6_final_fast.spef
 clock-tree: $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb
 	LAYOUT_DB=$(RESULTS)/4_cts.odb $(LAYOUT) scripts/clock_tree_report.tcl | grep "^clock tree"
-	LAYOUT_DB=$(RESULTS)/6_final.odb SPEF_SLOW=$(RESULTS)/6_final_slow.spef SPEF_FAST=$(RESULTS)/6_final_fast.spef \
-		$(LAYOUT) scripts/clock_tree_report.tcl | grep "^clock tree"
+	LAYOUT_DB=$(RESULTS)/6_final.odb $(EXTRACTED) $(LAYOUT) scripts/clock_tree_report.tcl | grep "^clock tree"
+	status=0; \
+	LAYOUT_DB=$(RESULTS)/4_cts.odb $(LAYOUT) scripts/reset_tree_report.tcl \
+		> $(RESULTS)/4_cts_reset_trees.log 2>&1 || status=1; \
+	grep "^reset tree\|reset-trees" $(RESULTS)/4_cts_reset_trees.log; \
+	LAYOUT_DB=$(RESULTS)/6_final.odb $(EXTRACTED) $(LAYOUT) scripts/reset_tree_report.tcl \
+		> $(RESULTS)/6_final_reset_trees.log 2>&1 || status=1; \
+	grep "^reset tree\|reset-trees" $(RESULTS)/6_final_reset_trees.log; \
+	exit $$status
+
+# The reset tree report must fail on the routed tree with one leaf buffer split into two buffers in series. The
+# extracted parasitics of the edited net are stale, which only warns.
+.PHONY: clock-tree-bad-input
+clock-tree-bad-input: $(RESULTS)/6_final.odb
+	LAYOUT_DB=$< CHAINED_DB=$(RESULTS)/chained_reset_leaf.odb $(LAYOUT) tests/cases/chained_reset_leaf.tcl \
+		> $(RESULTS)/chained_reset_leaf.log 2>&1
+	if LAYOUT_DB=$(RESULTS)/chained_reset_leaf.odb $(EXTRACTED) $(LAYOUT) scripts/reset_tree_report.tcl \
+		> $(RESULTS)/chained_reset_leaf_report.log 2>&1; then \
+		echo "the report passed a chained reset tree"; exit 1; fi
+	grep "^FAIL reset-trees: core has 1 chain" $(RESULTS)/chained_reset_leaf_report.log
 
 # Supply feed points for the sign-off's IR-drop check, where the chip's TopMetal2 straps cross the block's
 # TopMetal1 pins. The pins depend only on the frozen outline and the grid, so the file is committed.
@@ -166,17 +190,47 @@ feed-points: $(RESULTS)/6_final.def
 		> $(RESULTS)/feed_points.log 2>&1 || { tail $(RESULTS)/feed_points.log; exit 1; }
 	grep "^feed points" $(RESULTS)/feed_points.log
 
+# setup and hold at the compare stage's state-bit register, at both corners of the extracted layout
+compare-stage: $(RESULTS)/6_final.odb
+	LAYOUT_DB=$< SPEF_SLOW=$(RESULTS)/6_final_slow.spef SPEF_FAST=$(RESULTS)/6_final_fast.spef \
+		$(LAYOUT) scripts/compare_stage.tcl > $(RESULTS)/compare_stage.log 2>&1 || { tail $(RESULTS)/compare_stage.log; exit 1; }
+	grep "^compare stage" $(RESULTS)/compare_stage.log
+
+# The port frame, from the routed layout of release 1.0 (commit 0dd88ae), which every later base layout keeps:
+# make port-frame FRAME_DEF=path/to/release-1.0/build/flow/6_final.def
+port-frame:
+	test -f "$(FRAME_DEF)" || { echo "port-frame: FRAME_DEF must name release 1.0's routed DEF"; exit 1; }
+	$(PYTHON) scripts/port_frame.py $(FRAME_DEF) flow/port_frame.txt \
+		--source "release 1.0's routed layout (commit 0dd88ae, build/flow/6_final.def)"
+
 # pin list of the committed abstract, for the integration notes
 pin-table: views/readout.lef
 	LEF=$< PIN_TABLE=doc/pins.rst openroad -exit -no_splash -no_init scripts/pin_table.tcl > build/pin_table.log 2>&1 || \
 		{ tail build/pin_table.log; exit 1; }
 	grep "^pin table" build/pin_table.log
 
+# Every spare cell with its master and place, from the routed layout. The list is committed, and the floorplan
+# check holds the layout to it.
+SPARE_LIST ?= views/readout_spares.csv
+spare-list: $(RESULTS)/6_final.def
+	LAYOUT_DEF=$< SPARE_LIST=$(SPARE_LIST) openroad -exit -no_splash -no_init scripts/spare_list.tcl \
+		> $(RESULTS)/spare_list.log 2>&1 || { tail $(RESULTS)/spare_list.log; exit 1; }
+	grep "^spare list" $(RESULTS)/spare_list.log
+
 # a small picture of the routed block
 picture: $(RESULTS)/readout.png
 $(RESULTS)/readout.png: $(RESULTS)/6_final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl \
 		> $(RESULTS)/picture.log 2>&1 || { tail $(RESULTS)/picture.log; exit 1; }
+
+# the routed block with the spare clusters (first highlight colour) and the reset trees' buffers marked,
+# committed as runs/readout_spares.png
+picture-spares: $(RESULTS)/readout_spares.png
+	cp $< runs/readout_spares.png
+
+$(RESULTS)/readout_spares.png: $(RESULTS)/6_final.def flow/picture_spares.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen timeout 300 openroad -gui -no_splash -no_init flow/picture_spares.tcl \
+		> $(RESULTS)/picture_spares.log 2>&1 || { tail $(RESULTS)/picture_spares.log; exit 1; }
 
 # constraints and placement before routing, by the sign-off command
 signoff-early: $(RESULTS)/3_place.def
@@ -187,7 +241,9 @@ CHECK_DEF ?= $(RESULTS)/3_place.def
 check: $(CHECK_DEF)
 	PLACED_DEF=$(CHECK_DEF) openroad -exit -no_splash -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
-# The check must fail on a placed design whose weight memory is turned by 90 degrees, and on one whose die is a row taller than the frozen outline.
+# The check must fail on a placed design whose weight memory is turned by 90 degrees, on one whose die is a row taller than the frozen outline,
+# and on four with a spare fault: a spare one site off its place, a spare input off its tie, a cluster without its XOR2, and a register
+# in a corner far from every spare flop.
 check-bad-input: $(RESULTS)/3_place.def
 	PLACED_DEF=$(RESULTS)/3_place.def ROTATED_DEF=$(RESULTS)/rotated_macro.def \
 		openroad -exit -no_splash -no_init tests/cases/rotated_macro.tcl > $(RESULTS)/rotated_macro.log 2>&1
@@ -201,6 +257,19 @@ check-bad-input: $(RESULTS)/3_place.def
 		scripts/check_floorplan.tcl > $(RESULTS)/grown_die_check.log 2>&1; then \
 		echo "the check passed a die off the frozen outline"; exit 1; fi
 	grep "^FAIL outline" $(RESULTS)/grown_die_check.log
+	PLACED_DEF=$(RESULTS)/3_place.def SPARE_FAULTS=$(RESULTS)/spare_fault \
+		openroad -exit -no_splash -no_init tests/cases/spare_faults.tcl > $(RESULTS)/spare_faults.log 2>&1
+	grep "^moved:\|^untied:\|^far:\|^removed:" $(RESULTS)/spare_faults.log
+	for fault in moved untied no_xor2 far; do \
+		if PLACED_DEF=$(RESULTS)/spare_fault_$$fault.def openroad -exit -no_splash -no_init -threads $(THREADS) \
+			scripts/check_floorplan.tcl > $(RESULTS)/spare_fault_$${fault}_check.log 2>&1; then \
+			echo "the check passed the spare fault $$fault"; exit 1; fi; \
+	done
+	grep "^FAIL spares/fixed: .* 1 moved (spare_00_nand2 " $(RESULTS)/spare_fault_moved_check.log
+	grep "^FAIL spares/tied: 1 inputs off their cluster's ties (spare_00_mux2/S)" $(RESULTS)/spare_fault_untied_check.log
+	grep "^FAIL spares/mix: .*(spare_00_xor2 missing).*(cluster 00 lacks an XOR2)" $(RESULTS)/spare_fault_no_xor2_check.log
+	grep "^FAIL spares/distance" $(RESULTS)/spare_fault_far_check.log | \
+		grep -F "($$(sed -n 's/^far: \(.*\) [0-9.]* um from .*/\1/p' $(RESULTS)/spare_faults.log), cluster"
 
 # Everything from a clean checkout to GDS and the views, then the sign-off command and the project's own checks. A
 # failure of one does not stop the others. The checks judge the layout that the sign-off command read, even where a

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/timing.tcl
 source flow/checks.tcl
+source flow/port_frame.tcl
 read_db $results/3_place.odb
 read_constraints
 source $platform/setRC.tcl
@@ -10,6 +11,7 @@ set_routing_layers -signal $signal_layers
 
 # The kit's fanout limit of 8 binds the clock nets too, so a leaf cluster holds 8 sinks at most. The skew bound keeps the registers on port paths near the mean arrival that the port budgets count from.
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+apply_port_frame $frame_clock_ports
 
 # Port budgets follow the tree, so the constraints are read again once it stands.
 set ::clock_tree_built 1

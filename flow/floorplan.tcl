@@ -1,6 +1,7 @@
 # Floorplan of the readout block
 
 source flow/settings.tcl
+source flow/port_frame.tcl
 source flow/scan.tcl
 
 # design
@@ -153,30 +154,8 @@ foreach layer $track_layers {
 }
 make_tracks TopMetal1
 
-# ports, by name
-proc ports {args} {
-    set names {}
-    foreach port [[ord::get_db_block] getBTerms] {
-        foreach pattern $args {
-            if {[string match $pattern [$port getName]]} { lappend names [$port getName] }
-        }
-    }
-    return $names
-}
-
-# Pins by side. The ADC, clock and reset pins are west at mid-height, the results east between bank 0 and the weights near the kernel, and the drain east between the weights and bank 1. The ring pins are north-west beside bank 1 and the scan pins south-west beside bank 0.
-set weights_box [[memory u_weights*] getBBox]
-set bank_box [[memory u_sum_i0*] getBBox]
-set bank_west [expr {[$bank_box xMin] / double($dbu) - $macro_halo}]
-set bank_top [expr {[$bank_box yMax] / double($dbu) + $macro_halo}]
-set weights_bottom [expr {[$weights_box yMin] / double($dbu) - $macro_halo}]
-set weights_top [expr {[$weights_box yMax] / double($dbu) + $macro_halo}]
-set middle [expr {$height / 2}]
-set_io_pin_constraint -pin_names [ports clk rst_n adc_*] -region left:[expr {$middle - 120}]-[expr {$middle + 120}]
-set_io_pin_constraint -pin_names [ports res_*] -region right:$bank_top-$weights_bottom
-set_io_pin_constraint -pin_names [ports drain_*] -region right:$weights_top-[expr {$height - $bank_top}]
-set_io_pin_constraint -pin_names [ports ring_*] -region top:$macro_halo-[expr {$bank_west - $macro_halo}]
-set_io_pin_constraint -pin_names [ports scan_*] -region bottom:$macro_halo-[expr {$bank_west - $macro_halo}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# The pins are frozen: each takes its shape and place from the committed abstract, so that the chip can take
+# any release in place of another.
+place_frame_pins
 
 write_db $results/1_floorplan.odb

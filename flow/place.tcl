@@ -6,6 +6,7 @@ source flow/timing.tcl
 source flow/checks.tcl
 source flow/spares.tcl
 source flow/reset_trees.tcl
+source flow/port_frame.tcl
 read_db $results/2_pdn.odb
 read_constraints
 source $platform/setRC.tcl
@@ -23,9 +24,19 @@ global_placement -timing_driven -density $placement_density
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 stitch_scan_chains [expr {round($scan_band_height * $dbu)}]
 
-# Spares go in once the registers have places and the chains are stitched, so they stay out of the chains.
-insert_spares
+# port cells of the frame, once the chains' own port buffers exist
+set block [ord::get_db_block]
+set data_ports {}
+foreach port [$block getBTerms] {
+    if {[$port getSigType] ni {POWER GROUND} && [$port getName] ni $frame_clock_ports} { lappend data_ports [$port getName] }
+}
+apply_port_frame $data_ports
+block_frame_wires
+
 global_placement -incremental -timing_driven -density $placement_density
+
+# Spares go in once the registers have their places and the chains are stitched, so they stay out of the chains.
+insert_spares
 
 # reset trees, ahead of the repairs
 set tree_buffers {}
@@ -33,26 +44,6 @@ foreach {name synchronizer masters} $reset_trees {
     lappend tree_buffers {*}[build_reset_tree $name $synchronizer $masters]
 }
 size_reset_trees $tree_buffers
-
-# Output drivers for the chip's loads. Timing-driven placement puts back the sizes that it started from, so this comes
-# after it. It may also have turned a port buffer into a pair of inverters, so the last stage keeps its function.
-# The repairs would size them down for the paths behind them, so they are held.
-set block [ord::get_db_block]
-foreach port [$block getBTerms] {
-    if {[$port getIoType] ne "OUTPUT"} continue
-    set strength ""
-    foreach {pattern strength} $output_drive {
-        if {[string match $pattern [$port getName]]} break
-        set strength ""
-    }
-    set driver [[[$port getNet] getFirstOutput] getInst]
-    set master [[$driver getMaster] getName]
-    if {$strength eq "" || ![regexp {^(sg13g2_(buf|inv))_[0-9]+$} $master match function]} {
-        error "place: no driver size for [$port getName], driven by $master"
-    }
-    $driver swapMaster [[ord::get_db] findMaster ${function}_$strength]
-    $driver setDoNotTouch 1
-}
 
 # The scan enable is held by case analysis, so its tree is built on request.
 estimate_parasitics -placement

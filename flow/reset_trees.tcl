@@ -18,8 +18,8 @@ proc reset_sinks {net} {
     return [list $sinks $buffers]
 }
 
-# The output net of the synchronizer's bypass: of the cells that its last stage drives, the one that reaches
-# the most reset pins.
+# The output net of the synchronizer's bypass: of the cells that its last stage drives, through buffers too, the
+# one that reaches the most reset pins.
 proc reset_root_net {synchronizer} {
     set block [ord::get_db_block]
     set last ""
@@ -29,8 +29,7 @@ proc reset_root_net {synchronizer} {
     if {$last eq ""} { error "reset trees: no last stage of $synchronizer" }
     set best ""
     set most 0
-    foreach iterm [[[$last findITerm Q] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
+    foreach iterm [lindex [reset_sinks [[$last findITerm Q] getNet]] 0] {
         foreach pin [[$iterm getInst] getITerms] {
             if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
             set resets 0

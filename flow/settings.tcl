@@ -37,7 +37,11 @@ set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
-# pins
+# Pins and port cells. The pins are those of the committed abstract, and every port's net keeps the cell and wires
+# that release 1.0 gave it, so that the abstract's antenna figures stay too. Clock ports get theirs after the tree.
+set abstract views/readout.lef
+set port_frame_file flow/port_frame.txt
+set frame_clock_ports {clk ring_clk}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
@@ -63,11 +67,11 @@ set placement_density 0.62
 
 # Spare clusters, whose count and weights the physical design notes derive. Registers that changes are most
 # likely to touch count their distance to a spare flop 1.2 times.
-set spare_clusters 26
+set spare_clusters 20
 set spare_weight 1.2
 set spare_weighted {u_kernel.res_* u_drain.* u_window.* u_config.*}
-set spare_distance_max 190.0
-set spare_distance_weighted_max 160.0
+set spare_distance_max 225.0
+set spare_distance_weighted_max 190.0
 
 # Reset trees. A leaf keeps one of its 8 loads free for a spare flop, and spans at most 150 um. Buffers grow
 # from buf_2 until the transition at their loads is under 0.15 ns at the slow corner on estimated wires.
@@ -76,12 +80,8 @@ set reset_branch_size 8
 set reset_leaf_span 150.0
 set reset_leaf_buffer sg13g2_buf_2
 set reset_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set reset_slew_target 0.15
+set reset_slew_target 0.22
 set reset_trees {core u_core_reset {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8} ring u_ring_reset {sg13g2_buf_8 sg13g2_buf_8}}
-
-# Drive strength of the output ports' last stage by group, the smallest whose transition into the constraints' load stays
-# under 0.2 ns at the slow corner
-set output_drive {res_* 4 drain_* 8 ring_out_* 8 scan_out* 8}
 
 # clock tree
 set clock_cluster_size 8

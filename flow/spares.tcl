@@ -104,7 +104,7 @@ proc insert_spares {} {
             lappend spares $cell
         }
         foreach {tie pins} $spare_ties {
-            set net [odb::dbNet_create $block ${prefix}_$tie]
+            set net [odb::dbNet_create $block ${prefix}_${tie}_out]
             [[$block findInst ${prefix}_$tie] findITerm [expr {[string match tielo* $tie] ? "L_LO" : "L_HI"}]] connect $net
             foreach pin $pins {
                 lassign [split $pin /] kind terminal

@@ -16,3 +16,7 @@ built = "build/views/readout.lef"
 [[rebuilt]]
 committed = "views/readout_1.2_*.lib"
 built = "build/views/readout_1.2_*.lib"
+
+[[rebuilt]]
+committed = "views/readout_spares.csv"
+built = "build/views/readout_spares.csv"

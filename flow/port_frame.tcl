@@ -1,0 +1,198 @@
+# Port frame: the abstract's pins, the cell on each port's net and that net's wires, as release 1.0 has them
+
+proc read_port_frame {} {
+    global port_frame_file
+    set frame {}
+    set file [open $port_frame_file]
+    foreach line [split [read $file] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend frame $line
+    }
+    close $file
+    return $frame
+}
+
+# Every signal pin takes its shape from the committed abstract.
+proc place_frame_pins {} {
+    global abstract
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set file [open $abstract]
+    set text [read $file]
+    close $file
+    set placed 0
+    foreach {match name body} [regexp -all -inline {\n  PIN (\S+)\n(.*?)\n  END \1(?=\n)} $text] {
+        if {[regexp {USE (POWER|GROUND)} $body]} continue
+        if {![regexp {LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $body match layer x1 y1 x2 y2]} {
+            error "port frame: no pin shape for $name in $abstract"
+        }
+        set port [$block findBTerm $name]
+        if {$port eq "NULL"} { error "port frame: the design has no port $name" }
+        foreach pin [$port getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin [$tech findLayer $layer] {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+        $pin setPlacementStatus PLACED
+        incr placed
+    }
+    foreach port [$block getBTerms] {
+        if {[$port getSigType] ni {POWER GROUND} && ![llength [$port getBPins]]} { error "port frame: port [$port getName] has no pin" }
+    }
+    puts "port frame: $placed pins from $abstract"
+}
+
+proc frame_orientation {orientation} {
+    return [dict get {N R0 S R180 FN MY FS MX E R270 W R90 FE MYR90 FW MXR90} $orientation]
+}
+
+# The one cell on a port's net takes the frame's master and place, and both are held from then on. A buffer whose
+# frame cell is an inverter becomes an inverter pair.
+proc apply_port_frame {ports} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set applied 0
+    foreach entry [read_port_frame] {
+        lassign $entry port_name cell master x y orientation pin route
+        if {[lsearch -exact $ports $port_name] < 0} continue
+        set port [$block findBTerm $port_name]
+        set net [$port getNet]
+        set loads [lmap iterm [$net getITerms] { expr {[[$iterm getMTerm] getSigType] in {POWER GROUND} ? [continue] : $iterm}}]
+        if {[llength $loads] != 1} { error "port frame: net of $port_name has [llength $loads] cells" }
+        set inst [[lindex $loads 0] getInst]
+        set current [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_buf_} $current] && [regexp {^sg13g2_inv_} $master]} {
+            set name [$inst getName]
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            set first [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] "${name}_first"]
+            set middle [odb::dbNet_create $block "${name}_first_out"]
+            [$first findITerm A] connect $input
+            [$first findITerm Y] connect $middle
+            $first setLocation [expr {round($x)}] [expr {round($y)}]
+            $first setPlacementStatus PLACED
+            set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+            [$inst findITerm A] connect $middle
+            [$inst findITerm Y] connect $net
+            set loads [list [$inst findITerm Y]]
+        } elseif {[regsub {_[0-9]+$} $current ""] ne [regsub {_[0-9]+$} $master ""]} {
+            error "port frame: $port_name has $current where the frame has $master"
+        } elseif {$current ne $master} {
+            $inst swapMaster [$db findMaster $master]
+        }
+        if {[[[lindex $loads 0] getMTerm] getName] ne $pin} { error "port frame: $port_name reaches [$inst getName] at another pin than $pin" }
+        $inst setOrient [frame_orientation $orientation]
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        $net setDoNotTouch 1
+        incr applied
+    }
+    if {$applied != [llength $ports]} { error "port frame: [llength $ports] ports asked for, $applied in the frame" }
+    puts "port frame: $applied port cells placed as in the frame"
+}
+
+# A port net's wires from the frame's DEF routing statements.
+proc encode_frame_route {net route} {
+    set tech [ord::get_db_tech]
+    set block [ord::get_db_block]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach path [split [regsub -all { NEW } $route "\n"] "\n"] {
+        set tokens [regexp -all -inline {\S+} $path]
+        set layer [$tech findLayer [lindex $tokens 0]]
+        if {$layer eq "NULL"} { error "port frame: [$net getName] has no layer [lindex $tokens 0]" }
+        $encoder newPath $layer ROUTED
+        set x ""
+        set y ""
+        for {set index 1} {$index < [llength $tokens]} {incr index} {
+            set token [lindex $tokens $index]
+            if {$token eq "TAPER"} continue
+            if {$token eq "("} {
+                set values {}
+                while {[set token [lindex $tokens [incr index]]] ne ")"} { lappend values $token }
+                if {[lindex $values 0] ne "*"} { set x [lindex $values 0] }
+                if {[lindex $values 1] ne "*"} { set y [lindex $values 1] }
+                if {[llength $values] == 3} {
+                    $encoder addPoint $x $y [lindex $values 2]
+                } else {
+                    $encoder addPoint $x $y
+                }
+            } elseif {$token eq "RECT"} {
+                $encoder addRect {*}[lrange $tokens [expr {$index + 2}] [expr {$index + 5}]]
+                incr index 6
+            } elseif {[set via [$tech findVia $token]] ne "NULL"} {
+                $encoder addTechVia $via
+            } elseif {[set via [$block findVia $token]] ne "NULL"} {
+                $encoder addVia $via
+            } else {
+                error "port frame: [$net getName] has an unknown word $token in its routing"
+            }
+        }
+    }
+    $encoder end
+}
+
+# The parts of a box outside a list of cell boxes, cut along its longer side.
+proc clip_box {box cells} {
+    lassign $box left bottom right top
+    set axis [expr {$right - $left >= $top - $bottom ? 0 : 1}]
+    set pieces [list [list [lindex $box $axis] [lindex $box [expr {$axis + 2}]]]]
+    foreach cell $cells {
+        lassign $cell cell_left cell_bottom cell_right cell_top
+        if {$cell_left >= $right || $cell_right <= $left || $cell_bottom >= $top || $cell_top <= $bottom} continue
+        set low [lindex $cell $axis]
+        set high [lindex $cell [expr {$axis + 2}]]
+        set kept {}
+        foreach piece $pieces {
+            lassign $piece from to
+            if {$low > $from} { lappend kept [list $from [expr {min($to, $low)}]] }
+            if {$high < $to} { lappend kept [list [expr {max($from, $high)}] $to] }
+        }
+        set pieces [lmap piece $kept { expr {[lindex $piece 1] > [lindex $piece 0] ? $piece : [continue]} }]
+    }
+    return [lmap piece $pieces {
+        expr {$axis == 0 ? [list [lindex $piece 0] $bottom [lindex $piece 1] $top] : [list $left [lindex $piece 0] $right [lindex $piece 1]]}
+    }]
+}
+
+# No cell may sit under the frame's Metal1 and Metal2 wires, which would shut in its pins once the wires are held,
+# so those wires get placement blockages, except where they pass over the frame's own cells.
+proc block_frame_wires {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set frame [read_port_frame]
+    set cells {}
+    foreach entry $frame {
+        lassign $entry port_name cell master x y orientation
+        set size [$db findMaster $master]
+        if {$orientation in {N S FN FS}} {
+            lappend cells [list $x $y [expr {$x + [$size getWidth]}] [expr {$y + [$size getHeight]}]]
+        } else {
+            lappend cells [list $x $y [expr {$x + [$size getHeight]}] [expr {$y + [$size getWidth]}]]
+        }
+    }
+    set blocked 0
+    set shape [odb::dbShape]
+    foreach entry $frame {
+        set net [[$block findBTerm [lindex $entry 0]] getNet]
+        encode_frame_route $net [lindex $entry 7]
+        set wire [$net getWire]
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            set layer [expr {[$shape isVia] ? [[[$shape getTechVia] getBottomLayer] getName] : [[$shape getTechLayer] getName]}]
+            if {$layer ni {Metal1 Metal2}} continue
+            foreach box [clip_box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $cells] {
+                odb::dbBlockage_create $block {*}$box
+                incr blocked
+            }
+        }
+        odb::dbWire_destroy $wire
+    }
+    puts "port frame: $blocked placement blockages under the frame's Metal1 and Metal2 wires"
+}
