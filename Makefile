@@ -281,6 +281,7 @@ signoff: $(RESULTS)/6_final.gds views
 	$(MAKE) $(BUILT) check CHECK_DEF=$(RESULTS)/6_final.def || status=1; \
 	$(MAKE) $(BUILT) checks CHECK_DEF=$(RESULTS)/6_final.def || status=1; \
 	$(MAKE) $(BUILT) clock-tree || status=1; \
+	$(MAKE) $(BUILT) compare-stage || status=1; \
 	$(MAKE) $(BUILT) check-views || status=1; \
 	exit $$status
 
