@@ -5,7 +5,9 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 the requirements and the plan. Each finding below is a failing case that they could show. A second set
 of cases (S1 to S3) came from a later reading of the plan, a third (C1 to C3) from closing the block
 against the chip's conditions, and a fourth (E1 to E14) from a review of the plan of ECO 1 (doc/eco.rst) by a
-reviewer who got only the requirements, the specification and that plan. The test column names the testbench run
+reviewer who got only the requirements, the specification and that plan, and a fifth (B1 to B9) from a review
+of release 1.2's plan for spare cells and reset trees (the physical design notes) by a reviewer who got only
+the requirements, the specification and those sections. The test column names the testbench run
 (``+test=NAME``) or the layout run that covers the case.
 
 .. list-table::
@@ -261,3 +263,71 @@ reviewer who got only the requirements, the specification and that plan. The tes
        and the README cover the ECO. The sign-off's gate simulation runs the testbench on the ECO's
        netlists, ``make signoff`` signs off both releases, and CI applies the patch and runs the bench.
      - X2 ``gatesim``; ``make ci`` (``eco-ci``)
+   * - B1
+     - The spare flops' clock pins are tied low, so the timing tools list 56 unclocked registers, and a spare
+       taken into the function later needs a free, ungated load on a leaf of the ``clk`` tree.
+     - serious
+     - The clocks stay tied, as the spares' requirements ask. The placement stage's own check of the
+       constraints leaves out exactly the spare flops' clock pins (it had stopped on them in the first trial),
+       and the sign-off's ``constrained`` and ``clocks`` checks pass with them. Which leaf feeds a used spare is
+       left to the change that uses it, which must state the skew.
+     - T5 ``constrained``, ``clocks``; S6
+   * - B2
+     - The plan had removal backwards: it is a hold check, so a faster reset tree takes slack from it, and
+       shift mode was not stated.
+     - serious
+     - The text is corrected. In shift mode the constraints leave the resets without a hold relation (the
+       tester holds them through shift), so there is no removal check there. Functional removal at every
+       corner is read from the sign-off.
+     - S6 ``slack`` (removal and recovery by mode and corner, in the release record)
+   * - B3
+     - The budget left out the reset trees' area, and ``buf_4`` leaves would have put the routed block about
+       0.13 points from the band's ceiling.
+     - moderate
+     - Leaves start at ``buf_2`` and grow only where the estimated transition asks for it, the trees are in
+       the utilization figure, and the cluster count is the largest that leaves 0.2 points to the ceiling
+       (26, trial at 56.73%).
+     - ``make check`` on the routed layout; S6
+   * - B4
+     - The distance limits left 8 um for centres moved off a memory's halo and for registers that move after
+       the spare step.
+     - moderate
+     - Centres within 20 um of a halo move out before the cells are made, and the limits are 200 um and
+       170 um against estimates of 191 um and 159 um. The release record gives the figures reached.
+     - ``make check`` (``spares/distance``); S6
+   * - B5
+     - A used spare joining a chain needs a free ``scan_en`` load, the nearest chain can be on the other clock,
+       and a scan check that finds spares by name keeps counting a spare that has joined a chain.
+     - moderate
+     - ``SCE`` stays tied, as the inputs must be. A used spare joins a chain of its own clock, and the change
+       states the coverage given up where no ``scan_en`` load is free. The scan checks count a flop as a
+       spare only if it is named so and its ``SCD`` and ``SCE`` are on its cluster's ties.
+     - ``make check`` (``scan``), scan shift on the layout's netlist
+   * - B6
+     - Equivalence and the structure check might not accept 56 extra registers and gates that nothing reads.
+     - moderate
+     - Run on the first routed trial: ``equiv``, ``rtl`` and ``structure`` pass with the spares present. The
+       name of a spare taken into the function is a question for the change that uses it.
+     - T5 ``equiv``, ``rtl``, ``structure``; S6
+   * - B7
+     - Tree buffers at centroids could land on a memory, upper nets could miss the transition limit, and
+       ``dont_touch`` keeps the repairs off the trees.
+     - moderate
+     - Buffers are moved off the halos, leaves span at most 150 um, and every buffer is sized on estimated
+       wires before it is marked. ``make clock-tree`` judges the routed trees' levels, fanout, chains and
+       transitions at the typical corner.
+     - ``make clock-tree``; S6 ``electrical``, ``antenna``
+   * - B8
+     - A metal-only change cannot add antenna diodes, and the plan was not tried against the first change
+       that is meant to use it.
+     - minor
+     - Each cluster holds an ``sg13g2_antennanp``. A trial of the next change before release 1.2 was not
+       made; that change's own plan and review take it up.
+     - open
+   * - B9
+     - The chip team gets no spare list, and the spares' effect on test coverage and the reset ports' timing
+       by mode are not in the integration notes.
+     - minor
+     - ``views/readout_spares.csv`` is a hand-off view held by the ``rebuilt`` check, and the integration notes
+       describe the spares, their place outside the fault list and the reset constraints by mode.
+     - S6 ``rebuilt``; doc/integration.rst

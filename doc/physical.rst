@@ -206,13 +206,17 @@ layers alone. They stand in clusters, and each cluster can build a small change 
      - 1 each
      - 21.77
      - a light load nearby, and a long wire or a fanout of up to 8
+   * - ``sg13g2_antennanp``
+     - 1
+     - 5.44
+     - a diode for a long new wire, since a metal-only change cannot add one
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
      - 2 each
      - 29.04
      - the cluster's own constants
    * - total
-     - 15
-     - 244.96
+     - 16
+     - 250.40
      -
 
 The two flip-flops are the scan twin that every core register uses, so a spare flop has the same clock-to-output,
@@ -220,13 +224,16 @@ setup and reset arcs as the registers around it and can join a scan chain by met
 of their kind, since a spare that is too weak can be helped by the cluster's ``buf_4`` while a strong one costs
 area in every cluster.
 
-The clusters are placed where changes are most likely to land and so that the whole core is covered. Every
+Where the clusters go
+~~~~~~~~~~~~~~~~~~~~~
+
+The clusters are placed where changes are most likely to land and so that the whole core is covered. A
 register's distance is the Manhattan distance to the nearer spare flip-flop of its nearest cluster. The
 registers of the kernel unit's compare and result stage (``u_kernel.res_*``), the drain (``u_drain``), window
-control (``u_window``) and the configuration registers (``u_config``), 1,565 of the 4,973 in release 1.0,
-count their distance 1.2 times, and the cluster centres minimize the largest weighted distance
-(``flow/spare_sites.py``: farthest-point starts, then rounds in which each centre moves to the minimax point of
-its registers, eight fixed starts). On release 1.0's routed placement this gives:
+control (``u_window``) and the configuration registers (``u_config``), 1,565 of the 4,973, count their distance
+1.2 times, and the cluster centres minimize the largest weighted distance (``flow/spare_sites.py``:
+farthest-point starts, then rounds in which each centre moves to the minimax point of its registers, eight
+fixed starts). On release 1.0's routed placement this gives:
 
 .. list-table:: Cluster count against distance and area, estimated on release 1.0's placement
    :header-rows: 1
@@ -236,122 +243,142 @@ its registers, eight fixed starts). On release 1.0's routed placement this gives
      - Points of utilization
      - Largest distance (um)
      - Largest for the weighted registers (um)
-   * - 20
-     - 4,899
-     - 0.47
+   * - 20 (unweighted)
+     - 5,008
+     - 0.48
      - about 204
      - about 204
    * - 24
-     - 5,879
-     - 0.56
+     - 6,010
+     - 0.58
      - 202
      - 168
+   * - 26
+     - 6,510
+     - 0.62
+     - 191
+     - 159
    * - 28
-     - 6,859
-     - 0.66
+     - 7,011
+     - 0.67
      - 182
      - 152
-   * - 32
-     - 7,839
-     - 0.75
-     - 170
-     - 144
    * - 36 (unweighted)
-     - 8,819
-     - 0.84
+     - 9,014
+     - 0.86
      - about 150
      - about 150
 
-The budget of about 0.5 points buys 20 clusters, which leave registers about 200 um from a spare flop, and
-150 um for every register takes about 36 clusters, 0.84 points. Release 1.0's routed cells take 56.06% of
-the 1,044,895 um2 left by the memories and halos, and the floorplan check's band for a routed block ends at
-57.0%, so 36 clusters would leave about 0.1 points for the changes of the placement and repairs between
-runs. We take 28 clusters (``spare_clusters`` in ``flow/settings.tcl``), 6,859 um2 or 0.66 points, which keeps
-the routed block about 0.2 points inside the band and puts the likely registers within about 150 um. The
-figures that the layout reaches are in the release record. The floorplan check holds every register within
-190 um of a spare flop and the weighted registers within 160 um, the estimate with room for legalization and
-for centres that fall on a memory's halo.
+The budget of about 0.5 points buys 20 clusters, which leave registers about 200 um from a spare flop, while
+150 um for every register takes about 36 clusters. The routed block must also stay in the floorplan check's
+band, which ends at 57.0% of the 1,044,895 um2 left by the memories and halos, and the reset trees add area
+too (below). Release 1.0 routed at 56.06%. We take the largest count that leaves the routed block at least
+0.2 points inside the band. The placement and repairs moved the routed area by up to 0.4 points between
+trials: with 26 clusters one trial routed at 56.73% and another at 57.02%, outside the band. The count is
+therefore 20 (``spare_clusters`` in ``flow/settings.tcl``), 5,008 um2 or 0.48 points, the budget itself, and
+the distance that 150 um asks for is not reached. On the placement that the spare step reads, 20 clusters
+leave every register within about 215 um and the weighted registers within about 180 um. The floorplan
+check holds them to 225 um and 190 um, 5% above those figures, for legalization and the repairs after the
+spare step. The release record gives the figures of the routed layout.
 
-The spare step runs in the placement stage (``flow/spares.tcl``), after the first global placement and the
-stitching of the scan chains, so that the registers have their places and the spares are outside the chains.
-It reads the registers' places from the database, finds the centres, moves a centre that falls within a
-memory's halo to the nearest point outside it, and creates the cluster's cells there under the names
-``spare_NN_KIND`` (``spare_07_dff0``, ``spare_07_xor2``), each cluster's tie nets as ``spare_NN_tieKIND``.
-A detailed placement legalizes them beside their centre, and from then on they are ``FIXED`` and
+How they are built and held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare step runs in the placement stage (``flow/spares.tcl``), after the stitching of the scan chains, so
+that the spares are outside the chains. It runs after the incremental global placement, so the registers barely move afterwards. It reads the
+registers' places from the database, finds the centres, moves a centre that lies within 20 um of
+a memory's halo to the nearest point outside, and creates the cluster's cells there under the names
+``spare_NN_KIND`` (``spare_07_dff0``, ``spare_07_xor2``), each tie net as ``spare_NN_tieKIND_out``.
+A detailed placement legalizes them beside their centre, and from then on they are fixed (``FIRM``) and
 ``dont_touch``, with their tie nets ``dont_touch`` too. The incremental global placement and every later
 legalization place the other cells round them, the repairs can neither resize, buffer nor remove them, the
-clock tree builder sees no clock pin on them, and the fill goes round them. ``make spare-list`` writes every
-spare cell with its master and place to ``views/readout_spares.csv``, which is committed, and the floorplan
-check compares the layout with it, so that a spare that moved or went missing fails.
+clock tree builder sees no clock pin on them, and the fill goes round them.
+
+``make spare-list`` writes every spare cell with its master and place to ``views/readout_spares.csv``, which
+is committed as a hand-off view for the chip team's later changes and held by the sign-off's ``rebuilt``
+check. The floorplan check compares the layout with it as well, so a spare that moved or went missing fails.
 
 Every input is tied within its cluster and every output left open. The flip-flops' ``CLK``, ``D``, ``SCD``
 and ``SCE`` go low and their ``RESET_B`` high, so they have no clock and are not held in reset. The ties
 drive at most 8 pins each, the kit's fanout limit: one ``tielo`` takes the eight flop pins, one ``tiehi`` the
-two resets and six gate inputs, one ``tielo`` eight more gate inputs, and the last ``tiehi`` the remaining two.
-The tie nets stay within the cluster, a few tens of microns long, so they carry no antenna risk, and the
-router's antenna check covers them. A spare flop stays unknown in a four-state simulation, which reaches no
-output because nothing reads it.
+two resets and six gate inputs, one ``tielo`` eight more gate inputs, and the last ``tiehi`` the two buffers
+and the diode. The tie nets stay within the cluster, a few tens of microns long, and the router's antenna check
+covers them. A spare flop stays unknown in a four-state simulation, which reaches no output because nothing
+reads it. The timing tools report the spare flops' clock pins as unclocked, which is expected, and the
+placement stage leaves exactly those pins out of its check of the constraints.
 
 Scan leaves the spare flops out. They are created after the chains are stitched, their ``SCE`` is tied low
-rather than joined to ``scan_en``, and the scan checks count them apart. A spare flop taken into the function
-later gets its clock from a leaf of the ``clk`` tree that drives fewer than 8 sinks, its reset from the
-nearest leaf of the reset tree, each of which keeps one free load for it, and joins the chain that passes
-nearest by metal: the chain is cut between two neighbouring flops, the spare's ``SCD`` takes the first one's
-output and the second one's ``SCD`` takes the spare's ``Q``, with ``SCE`` from the nearest ``scan_en``
-buffer. The shift simulation counts chain lengths from the netlist, so it follows such a change.
+rather than joined to ``scan_en``, and the scan checks count them apart. They and the spare gates are
+therefore outside the stuck-at fault list until a change uses them.
+
+A spare flop taken into the function later
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+It gets its clock from an ungated leaf of the ``clk`` tree that drives fewer than 8 sinks, its reset from the
+nearest leaf of the reset tree, each of which keeps one free load for it, and it joins the nearest chain of its
+own clock by metal: the chain is cut between two neighbouring flops, the spare's ``SCD`` takes the first one's
+output and the second one's ``SCD`` takes the spare's ``Q``. Its ``SCE`` needs a ``scan_en`` net with a free
+load. Where no leaf or ``scan_en`` net with a free load lies near enough, the change states the coverage or the
+skew that it gives up. The shift simulation counts chain lengths from the netlist, so it follows such a change.
 
 Reset distribution
 ------------------
 
 Each reset enters at its pin, is synchronized to its clock by a two-stage synchronizer, and passes the
-scan-mode bypass, a ``mux2`` that hands the pin straight through while ``scan_mode`` is high. From the
-bypass it reaches its registers through a buffer tree of its own (``flow/reset_trees.tcl``), built in the
-placement stage after the incremental global placement and before the repairs. Up to release 1.1 the repairs
-buffered these nets as a side effect: in release 1.0 the core reset ran through 243 buffers in up to 19
-levels, 203 of them ``buf_1``, with 0.3 ns transitions and 5.2 ns of insertion at the slow corner.
+scan-mode bypass, a ``mux2`` that hands the pin straight through while ``scan_mode`` is high. From the bypass
+it reaches its registers through a buffer tree of its own (``flow/reset_trees.tcl``), built in the placement
+stage after the incremental global placement and before the repairs. Up to release 1.1 the repairs buffered
+these nets as a side effect: in release 1.0 the core reset ran through 243 buffers in up to 19 levels, 203 of
+them ``buf_1``, with 0.3 ns transitions and 5.2 ns of insertion at the slow corner.
 
-The tree's sinks are found by query: every input pin that the bypass's output reaches through buffers. In
-release 1.0's netlist the core reset (``rst_n``) reaches 1,255 flip-flop resets and 25 gate inputs, since most
-datapath registers have no reset, and the ring reset (``ring_rst_n``) 90 flip-flop resets. The step takes
-out any buffers that synthesis put on the net, then clusters the sinks by recursive bisection, cutting the
-wider side of each set at the point that keeps every part a whole number of groups, into groups of at most 7
-sinks, and puts a buffer at each group's centroid. The same is done on those buffers' inputs, with groups of at
-most 8, until a single buffer, the root, remains. It lies near the centroid of the sinks and is driven by
-the bypass.
+The tree's sinks are found by query: every input pin that the bypass's output reaches through buffers. The
+core reset (``rst_n``) reaches about 1,255 flip-flop resets and 15 to 25 gate inputs, since most datapath
+registers have no reset, and the ring reset (``ring_rst_n``) 90 flip-flop resets. The step takes out the
+buffers that synthesis put on the net (about 230 on both), then clusters the sinks by recursive bisection,
+cutting the wider side of each set at the point that keeps every part a whole number of groups, into groups of
+at most 7 sinks that span at most 150 um (half-perimeter), and puts a buffer at each group's centroid, moved
+off any memory's halo. The same is done on those buffers' inputs, with groups of at most 8, until a single
+buffer, the root, remains. The root lies near the centroid of the sinks, and the synchronizer and its bypass
+are moved beside it, so that the long wire from the pin lies on the asynchronous path into the synchronizer
+and not between the bypass and the root.
 
-.. list-table:: Reset trees, planned from release 1.0's netlist
+.. list-table:: Reset trees, planned
    :header-rows: 1
 
    * - Reset
      - Sinks
-     - Leaves
      - Levels below the root
-     - Leaf buffer
-     - Upper buffers
+     - Buffers
    * - core (``rst_n``)
-     - 1,280
-     - 183 of up to 7 sinks
-     - 3 (183, 23, 3)
-     - ``sg13g2_buf_4``
-     - ``sg13g2_buf_8``, root ``sg13g2_buf_16``
+     - about 1,270
+     - 3
+     - about 245: ``buf_16`` at the root and the first level, ``buf_8`` at the second, leaves from ``buf_2``
+       by load
    * - ring (``ring_rst_n``)
      - 90
-     - 13 of up to 7 sinks
-     - 2 (13, 2)
-     - ``sg13g2_buf_4``
-     - ``sg13g2_buf_8``, root ``sg13g2_buf_8``
+     - 2
+     - about 25: ``buf_8`` above the leaves, leaves from ``buf_2`` by load
 
-A leaf of 7 sinks leaves one load for a spare flip-flop that joins the function later, and the kit's
-limit of 8 holds at every stage. The core tree has 3 levels below its root, against a limit of 5, and no
-buffer drives a single buffer, so there is no chain. The leaves are ``buf_4``, whose transition into seven
-resets and about 100 um of wire stays well under the 150 ps that sign-off allows at clock pins, and the
-upper stages ``buf_8``, which drive up to 8 buffers over a few hundred microns. The tree's transitions are
-held to that limit at the slow corner, which is stricter than the typical corner that sign-off reads for
-clocks. The tree's buffers and nets are ``dont_touch`` and its buffers are ``FIRM`` once legalized, so no
-later repair, legalization or hold fix changes them. The net from the bypass to the root is left to the
-repairs, since the root's place is chosen for the sinks.
+A leaf of 7 sinks leaves one load for a spare flip-flop that joins the function later, and the kit's limit of 8
+holds at every stage. The core tree has 3 levels below its root, against a limit of 5, and no buffer drives a
+single buffer, so there is no chain. Each buffer starts at the size of its level (``buf_2`` for a leaf) and,
+leaves first, takes the next size up until the transition at its loads is at most 0.22 ns at the slow corner
+on wires estimated from the placement, about 150 ps at the typical corner. The estimates read the long upper
+nets up to twice their extracted transition, so the limit is judged on the routed tree: ``make clock-tree``
+holds every tree pin to the 150 ps that the sign-off allows at clock pins at the typical corner. With
+``buf_4`` leaves and a target of 0.15 ns the trees took 1,000 um2 more and reached 0.10 ns. The buffers and nets are then
+``dont_touch``, and the buffers ``FIRM`` once legalized, so no later repair, legalization or hold fix changes
+them. The trees' area is part of the utilization above: about 3,100 um2 against 1,900 um2 for the buffers that
+the repairs gave the core reset in release 1.0.
 
-``make clock-tree`` prints each reset tree's levels, insertion delay and spread of arrival at its sinks at
-both corners, beside the clock trees. Recovery and removal are timed by the sign-off at every corner in both
-modes. The tree is not balanced like a clock tree: recovery has several nanoseconds to spare, and removal
-is launched by the synchronizer's last stage on the same clock, so a faster tree helps it.
+Recovery and removal
+~~~~~~~~~~~~~~~~~~~~
+
+In functional mode the release of each reset is launched by the synchronizer's last stage on the clock of the
+registers it reaches. Recovery has several nanoseconds to spare at the slow corner. Removal is a hold check:
+the release must reach a register after that register's clock edge plus its removal time, so it rests on the
+synchronizer's clock-to-output and the tree's insertion against the clock skew between the synchronizer and
+the sink. A faster tree takes removal slack, and release 1.0's slow chains had more of it. In scan-shift mode the
+tester holds each reset through shift, so the constraints bound only its assertion (a maximum delay of half a
+shift cycle from the pin) and leave it without a hold relation, and there is no removal check in that mode.
+The release record gives recovery and removal at every corner in both modes, from the sign-off.
