@@ -92,6 +92,19 @@ stays under 0.2 ns at the slow corner. It is sized after timing-driven placement
 that it started from (and turned two scan outputs' buffers into pairs of inverters, so the stage keeps its
 function), and is held against the later repairs, which sized it down for the paths behind it.
 
+From release 1.2 the pins and everything on the ports' nets are frozen, so that a new layout keeps the
+abstract byte for byte and the chip can take any release in place of another. The abstract's antenna
+figures come from each port's net, so the pins alone would not do: in the first release 1.2 trial the pins
+moved with the netlist, and the antenna figures of most pins changed with the routing. The floorplan
+therefore takes every signal pin's shape from ``views/readout.lef``, and the flow gives every port's net the
+cell and the wires that release 1.0 has on it, recorded in ``flow/port_frame.txt`` (``make port-frame`` writes
+it from release 1.0's routed DEF). The port cells take their master and place from the frame once they exist
+(the data ports' after the scan chains are stitched, the two clock roots after the tree), and are held fixed
+and ``dont_touch`` with their nets. Two scan outputs that release 1.0 drives through an inverter pair get one
+here too. No cell may sit under the frame's Metal1 and Metal2 wires, which get placement blockages, and the
+router gets the frame's wires as special wiring that it neither routes nor moves. They become the nets' own
+wires again once it has finished.
+
 Power grid
 ----------
 
