@@ -43,6 +43,12 @@ foreach {net wire} $held {
     $wire attach $net
 }
 
+# The frame's placement blockages have done their work, and the fill must close the gaps under them, which
+# otherwise break the NWell and pSD spacing rules.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
 # Fill cells only. The kit's decap cells break the Metal1 spacing rule beside some cells.
 filler_placement $fill_cells
 global_connect
