@@ -4,48 +4,65 @@ Integration notes
 The readout block is one hardened macro for the chip team to place. It takes the ADC samples on its west
 edge, gives results to the feedback controller and frames to the host link on its east edge, and is
 configured over the register ring on its north edge. Its supply pins are on TopMetal1, and TopMetal2 is
-left to the chip. Every figure below comes from sign-off run S3 and the views built from the same layout,
-unless another run is named (runs/closure-s3.rst).
+left to the chip. Every figure below comes from release 1.2's sign-off run S6 and the views built from the
+same layout, unless another run is named (runs/release-1.2.rst).
 
 Releases
 --------
 
-Two releases of the block exist. They have the same outline, pins, abstract, register map, latency and
-result bus timing, and differ in one rule of the state bit.
+Three releases of the block exist. They have the same outline, pins, abstract, register map, latency and
+result bus timing. Release 1.0 sets the state bit on ``integral >= threshold`` and 1.1 on ``integral >
+threshold``. Release 1.2 has the function of 1.1 in a new layout built from the RTL, with spare cells for
+later metal-only changes and designed reset trees.
 
 .. list-table::
    :header-rows: 1
 
    * - Release
      - ``res_state``
-     - Built by
-     - Committed timing models
+     - Commit and build
+     - Timing models
    * - 1.0
      - ``integral >= threshold``, signed
-     - ``make views`` from the RTL in ``rtl/``
-     - ``views/readout_1.0_slow.lib``, ``views/readout_1.0_fast.lib``
+     - 0dd88ae, ``make views``
+     - ``views/readout_*.lib`` at commit 0dd88ae, ``views/readout_1.0_*.lib`` at 30fc92a
    * - 1.1
      - ``integral > threshold``, signed
-     - ``make eco-views``, ECO 1 on release 1.0's routed database (doc/eco.rst)
-     - ``views/readout_1.1_slow.lib``, ``views/readout_1.1_fast.lib``
+     - 30fc92a, ``make eco-views`` (ECO 1 on release 1.0's routed database)
+     - ``views/readout_1.1_*.lib`` at commit 30fc92a
+   * - 1.2
+     - ``integral > threshold``, signed
+     - the release commit named in the README, ``make views``
+     - ``views/readout_1.2_slow.lib``, ``views/readout_1.2_fast.lib``
 
-The two releases differ only when an integral equals its threshold, where 1.0 gives 1 and 1.1 gives 0. A
+Releases 1.0 and 1.1 differ only when an integral equals its threshold, where 1.0 gives 1 and 1.1 gives 0. A
 controller that set a threshold of -2,147,483,648 to force the bit to 1 no longer gets 1 for an integral of
--2,147,483,648, and no threshold forces it to 1 in release 1.1. A threshold of 2,147,483,647 gives 0 in both
-releases except, in 1.0, for an integral of 2,147,483,647.
+-2,147,483,648, and no threshold forces it to 1 from release 1.1 on. A threshold of 2,147,483,647 gives 0 in
+every release except, in 1.0, for an integral of 2,147,483,647. Release 1.2 computes exactly what 1.1 does.
 
-Both releases share the abstract ``views/readout.lef``, since the ECO keeps pins and outline (the sign-off
-holds the abstract built from release 1.1 equal to it). The GDS, netlist, parasitics and constraints of each
-release come from its own build: ``build/views/`` for 1.0 and ``build/eco1/views/`` for 1.1. Both timing models
-carry the library name ``readout_slow`` or ``readout_fast``, so a chip reads only one release's models.
+All three share the abstract ``views/readout.lef``: the sign-off of each holds the abstract built from its
+layout equal to it byte for byte, pins, antenna figures and obstructions included. The GDS, netlist,
+parasitics and constraints of each release come from its own build. Every timing model carries the library
+name ``readout_slow`` or ``readout_fast``, so a chip reads only one release's models. Only release 1.2's
+models stand at the head of the repository; those of 1.0 and 1.1 are at their release commits.
 
-The ECO changed only the compare logic, but its new wires add coupling to some neighbouring nets, so the
-models of release 1.1 differ slightly from those of 1.0. The clock-to-output of ``res_state`` moved from 1.98 to
-2.04 ns to 2.00 to 2.06 ns at the slow corner and from 0.81 to 0.83 ns to 0.82 to 0.84 ns at the fast one. The
-largest change at any pin is the latest ``drain_data`` output at the slow corner, from 2.15 to 2.23 ns, still
-2.12 ns inside its 4.35 ns budget. The mean clock arrival at the registers rose by 6 ps (1.341 to 1.347 ns at
-the slow corner). The timing tables below are those of release 1.0, and ``make eco-check-views`` prints the
-same table for release 1.1.
+What changes for the chip from 1.1 to 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the pins: the abstract is the same file, and so are the pins' drivers and receivers and the wires
+from them to the pins, which release 1.2 keeps from 1.0. Inside, everything but those port cells was placed
+and routed again, so the timing models differ. Comparing the port table of ``make check-views`` for the two
+releases, the largest change of any arc is the hold arc of ``scan_mode`` at the slow corner, from -0.50 to
+-3.04 ns, which only eases the tester's side: ``scan_mode`` reaches the registers' resets through the bypass
+and the new, faster reset tree. The reset pins' setup arcs shrink with the tree, ``rst_n`` from 4.56 to 3.45 ns
+and ``ring_rst_n`` from 2.11 to 1.33 ns at the slow corner. The largest change that takes margin from the chip
+is the latest ``drain_data`` output at the slow corner, from 2.23 to 2.55 ns, still 1.80 ns inside its
+4.35 ns budget, with ``drain_valid`` from 2.09 to 2.41 ns and ``res_state`` from 2.06 to 2.22 ns.
+
+Release 1.2 carries 20 clusters of spare cells, listed with their places in ``views/readout_spares.csv``, for
+metal-only changes (the physical design notes, Spare cells). They are outside the scan chains, their inputs are
+tied within each cluster and their outputs are open, so they draw only leakage, and the test team should leave
+their faults out of the fault list. A later release that uses some of them names them.
 
 Outline and pins
 ----------------
@@ -98,9 +115,9 @@ and the host link east of it, since the port loads below assume those routes.
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.0 under ``build/views/`` from the routed database, and
-``make eco-views`` those of release 1.1 under ``build/eco1/views/``. The abstract and each release's timing
-models are also committed under ``views/``, and each release's sign-off holds them equal to every rebuild.
+``make views`` writes the hand-off views of release 1.2 under ``build/views/`` from the routed database. The
+abstract, the timing models and the spare list are also committed under ``views/``, and the sign-off holds
+them equal to every rebuild. Releases 1.0 and 1.1 write theirs at their own commits (Releases, above).
 
 .. list-table::
    :header-rows: 1
@@ -125,17 +142,20 @@ models are also committed under ``views/``, and each release's sign-off holds th
      - ``readout_func.sdc``, ``readout_shift.sdc``
      - the constraints of each mode with the clock trees' arrivals resolved
    * - Liberty
-     - ``readout_slow.lib``, ``readout_fast.lib`` (committed as ``readout_1.0_*.lib`` and ``readout_1.1_*.lib``)
+     - ``readout_slow.lib``, ``readout_fast.lib`` (committed as ``readout_1.2_*.lib``)
      - timing models at 1.08 V, 125 C and at 1.32 V, -40 C
+   * - Spare list
+     - ``readout_spares.csv`` (committed)
+     - every spare cell with its cluster, master, lower-left corner in um and orientation
 
 Each timing model is written in a session with only its own corner loaded, so the fast model carries the
 fast corner's delays. The models are written from the layout's constraints, in which ``scan_en`` and
 ``scan_mode`` are free, so every port has an arc. They leave out path exceptions that name ``-through`` or
 ``-to`` points, which makes them tighter than the block's own timing.
 
-``make check-views`` reads the views back. On S3's views every signal pin was on its side and layer, the supply pins
-were on TopMetal1 alone, nothing was on TopMetal2, every port had an arc against its clock in both models,
-all 508 clock-to-output tables were faster in the fast model (at most 0.43 of the slow value), the
+``make check-views`` reads the views back. On S6's views every signal pin was on its side and layer, the
+supply pins were on TopMetal1 alone, nothing was on TopMetal2, every port had an arc against its clock in both
+models, all 508 clock-to-output tables were faster in the fast model (at most 0.42 of the slow value), the
 netlist's ports equalled the abstract's pins, and a scan shift through all eight chains of the hand-off
 netlist passed.
 
@@ -166,7 +186,8 @@ free for the chip's routing. The chip may use a denser grid, or other offsets at
 
 The specification allows a 2% static drop per rail and shares it between the levels. The block takes 0.5%
 (6 mV) from the crossings to its cells, and the chip has 1.5% (18 mV) from its pads to the crossings,
-TopVia2 included. At the crossings above, the block drops 0.102% (1.23 mV at 34.35 mW) in S3. With TopMetal2
+TopVia2 included. At the crossings above, the block drops 0.119% (1.42 mV at 34.67 mW) in S6, against
+0.102% in releases 1.0 and 1.1 (S3, S5). With TopMetal2
 pairs every 302.4 um the block dropped 0.107% on S2's layout (run I2), against 0.087% at 151.2 um (run I1),
 so a grid at a quarter of the platform's density still leaves the block well inside its share.
 
@@ -252,7 +273,7 @@ on the chip's side of each budget.
 
 The budgets count from the mean clock arrival at the block's registers, which the Liberty models include. The
 table below gives the models' figures at a clock transition of 50 ps, a data transition of 100 ps and the
-loads above (``make check-views``, S3). Setup and hold are the worst of the group, against the clock edge at
+loads above (``make check-views``, release 1.2, S6). Setup and hold are the worst of the group, against the clock edge at
 the pin.
 
 .. list-table:: Timing at the pins, from the views
@@ -262,31 +283,31 @@ the pin.
      - Slow: setup / hold or clock-to-output (ns)
      - Fast: setup / hold or clock-to-output (ns)
    * - ``adc_i``, ``adc_q``, ``adc_valid``, ``adc_window``
-     - 1.13 / 0.76
-     - 0.34 / 0.32
+     - 0.97 / 0.92
+     - 0.30 / 0.37
    * - ``drain_ready``
-     - 1.30 / 0.33
-     - 0.45 / 0.14
+     - 1.58 / 0.53
+     - 0.51 / 0.23
    * - ``ring_in_*``
-     - -0.31 / 0.74
-     - -0.17 / 0.32
+     - -0.42 / 0.72
+     - -0.20 / 0.31
    * - ``scan_in`` (``clk`` chains)
-     - 0.40 / 0.82
-     - 0.06 / 0.34
+     - 0.27 / 1.02
+     - 0.02 / 0.42
    * - ``res_*``
-     - 1.85 to 2.04
-     - 0.76 to 0.83
+     - 1.97 to 2.22
+     - 0.83 to 0.91
    * - ``drain_valid``, ``drain_data``
-     - 1.91 to 2.15
-     - 0.79 to 0.88
+     - 2.01 to 2.55
+     - 0.84 to 1.01
    * - ``ring_out_*``
-     - 1.66 to 2.06
-     - 0.71 to 0.84
-   * - ``scan_out``
-     - 2.10 to 2.90
-     - 0.86 to 1.12
+     - 1.64 to 2.19
+     - 0.70 to 0.88
+   * - ``scan_out`` (``clk`` chains)
+     - 2.23 to 3.05
+     - 0.91 to 1.19
 
-``rst_n`` and ``ring_rst_n`` carry only a setup arc (4.52 ns and 2.11 ns at the slow corner),
+``rst_n`` and ``ring_rst_n`` carry only a setup arc (3.45 ns and 1.33 ns at the slow corner),
 since their release is synchronized inside the block. ``scan_en`` has a setup arc only, because the tester
 switches it with the clocks stopped.
 
@@ -294,13 +315,17 @@ Clocks and resets
 -----------------
 
 ``clk`` (115 MHz) and ``ring_clk`` (50 MHz) are asynchronous to each other. Both trees are inside the block,
-with a mean insertion delay of 1.38 ns for ``clk`` and 1.18 ns for ``ring_clk`` at the slow corner, and 0.60 ns
-and 0.53 ns at the fast corner. The chip's
-clock tree should balance to the block's pins using the Liberty models, which include that delay.
+with a mean insertion delay of 1.47 ns for ``clk`` and 1.13 ns for ``ring_clk`` at the slow corner, and 0.63 ns
+and 0.49 ns at the fast corner (S6). The chip's clock tree should balance to the block's pins using the Liberty
+models, which include that delay.
 
 ``rst_n`` and ``ring_rst_n`` may be asserted at any time, independently. Each is released inside the block
-through a two-stage synchronizer. The specification (Resets) gives what each reset alone does to traffic,
-and the edge from which each port takes transfers again.
+through a two-stage synchronizer and reaches its registers through a buffer tree of its own. The specification
+(Resets) gives what each reset alone does to traffic, and the edge from which each port takes transfers
+again. In functional mode the constraints bound each reset's assertion by one core period from the pin and
+time its release from the synchronizer. In scan mode the bypass hands the pins straight to the registers: the
+tester holds both resets through shift, and the shift constraints bound their assertion by half a shift cycle
+and give them no hold relation to a clock.
 
 Latency, throughput and the drain frame
 ---------------------------------------
@@ -354,6 +379,10 @@ cycle for the tester at each end. Chain ``i`` runs from ``scan_in[i]`` to ``scan
    * - 7
      - ``ring_clk``
      - 738
+
+The spare flip-flops (``spare_*_dff*``) are in no chain: their scan enable and scan input are tied low, and
+their clocks too, so they and the other spare cells cannot be tested until a change uses them, and belong
+outside the fault list.
 
 ``scan_en`` selects shift and opens every clock gate. ``scan_mode`` bypasses the reset synchronizers, so the
 tester controls both resets from the pins. In functional mode both must be held low.

@@ -190,6 +190,97 @@ fill.
      - 0 (sign-off DRC 0)
      - as S5
      - as S5
+   * - L1: release 1.2 trial, 28 spare clusters and reset trees with ``buf_4`` leaves
+     - (work tree, a777449's parents)
+     - GDS; V1, sign-off of the logic and timing groups, where ``equiv``, ``rtl``, ``structure`` and ``crossings``
+       could not read the netlist (a reset-tree net named as its buffer)
+     - +0.967
+     - +0.174 / +0.070
+     - 0
+     - 0
+     - 593,351
+     - 32,629
+   * - L2: scan chains cut at the nearer group boundary
+     - (work tree)
+     - GDS
+     - +1.094
+     - +0.188 / +0.060
+     - 0
+     - 0
+     - 594,749
+     - 32,747
+   * - L3: leaves of at most 150 um, buffers sized on estimated wires, a diode in each cluster
+     - (work tree)
+     - GDS
+     - +0.571 (layout constraints, ``scan_en`` paths)
+     - +0.077 / +0.035
+     - 0
+     - 0
+     - 593,641
+     - 32,860
+   * - L4: synchronizers beside the reset roots, 26 clusters
+     - a777449
+     - GDS; V2 and V3, sign-off of every group but DRC, all passed in V3 once the tie nets were renamed
+     - +1.110
+     - +0.153 / +0.070
+     - 0
+     - 0
+     - 592,732
+     - 32,583
+   * - L5: port frame, pins and port nets of release 1.0
+     - (work tree)
+     - GDS, abstract equal to ``views/readout.lef``; spare distance 209.8 um over its limit
+     - +0.735
+     - +0.149 / +0.065
+     - 0
+     - 0
+     - 591,594
+     - 32,673
+   * - L6: spares after the incremental placement
+     - (work tree)
+     - GDS; utilization 57.02%, over the band
+     - +0.853
+     - +0.180 / +0.073
+     - 0
+     - 0
+     - 595,796
+     - 32,796
+   * - L7: 20 clusters, reset buffers sized to 0.22 ns
+     - 9b0152c
+     - GDS, own checks passed
+     - +0.806
+     - +0.109 / +0.061
+     - 0
+     - 0
+     - 593,541
+     - 32,723
+   * - X3: L7's layout, full sign-off with --record
+     - 9b0152c
+     - full sign-off, SIGNOFF FAIL on DRC (130 NW.b and pSD markers in gaps under the frame's blockages)
+     - sign-off +0.812
+     - sign-off +0.078
+     - 0
+     - 0 (sign-off DRC 130)
+     - 593,541
+     - 32,723
+   * - S6: ``make signoff`` from a fresh clone, release 1.2
+     - 0c60e88
+     - full sign-off, SIGNOFF PASS, record 20 of 20; own checks passed
+     - sign-off +0.812
+     - sign-off +0.078
+     - 0
+     - 0 (sign-off DRC 0)
+     - 593,541
+     - 32,723
+   * - S6R: ``signoff run --release`` on S6's build
+     - 0c60e88
+     - release bars, SIGNOFF PASS, nothing open
+     - as S6
+     - as S6
+     - 0
+     - 0 (sign-off DRC 0)
+     - as S6
+     - as S6
 
 Records of the runs that decided something:
 
@@ -203,3 +294,5 @@ Records of the runs that decided something:
 - release-1.0.rst: the fresh-clone ``make signoff`` of release 1.0 and its ``--release`` run (S4, S4R)
 - eco1.rst: ECO 1, the strict threshold compare, from its trials to its sign-off (X1, X2, T1)
 - release-1.1.rst: the fresh-clone ``make signoff`` of both releases and their ``--release`` runs (S5, S5E, S5R)
+- release-1.2.rst: the new base layout with spare cells, designed reset trees and the port frame, from its
+  trials to the fresh-clone ``make signoff`` and its ``--release`` run (L1 to L7, V1 to V3, X3, S6, S6R)

@@ -7,110 +7,111 @@ bit for the feedback controller, and averages the points across shots in two SRA
 drains in turn. Settings and weights arrive over a 50 MHz register ring. It is one flat block on IHP
 SG13G2 with five SRAM macros, about 32,000 cells.
 
-<img src="runs/readout.png" width="420" alt="routed layout">
+<img src="runs/readout_spares.png" width="560" alt="release 1.2 with its spare clusters and reset trees marked">
+
+Release 1.2 above, with its spare clusters in green and the reset trees' buffers in yellow
+(`make picture-spares`).
 
 ## Targets and results
 
-Two releases exist. Release 1.0 sets the state bit on `integral >= threshold`. Release 1.1 sets it on
-`integral > threshold`, made as ECO 1 on release 1.0's routed database, with the RTL change as a patch in
-`eco/` (doc/eco.rst). Figures of 1.0 come from run S4, `make signoff` from a fresh clone of commit 0dd88ae
-into an empty build folder (runs/release-1.0.rst). Figures of 1.1 come from run S5, `make signoff` from a
-fresh clone of commit 30fc92a, which rebuilt and signed off both releases (runs/release-1.1.rst); they equal
-those of X2 (runs/eco1.rst).
+Three releases exist. Release 1.0 sets the state bit on `integral >= threshold`. Release 1.1 sets it on
+`integral > threshold`, made as ECO 1 on release 1.0's routed database (doc/eco.rst). Release 1.2 has 1.1's
+function in the RTL and a new layout with spare cells and designed reset trees, and keeps the same abstract.
+Figures of 1.0 come from run S4, `make signoff` from a fresh clone of commit 0dd88ae into an empty build folder
+(runs/release-1.0.rst), those of 1.1 from S5, the same on commit 30fc92a (runs/release-1.1.rst), and those of
+1.2 from S6, the same on commit 0c60e88 (runs/release-1.2.rst).
 
-| Target | Required | Release 1.0 (S4) | Release 1.1 (S5) | Source |
-|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 8.70 ns | setup slack +1.194 ns | +0.547 ns | slack |
-| Hold, slow and fast corners, both modes | met | +0.071 ns | +0.072 ns | slack |
-| Uncertainty | 0.26 ns setup, 50 ps hold | applied | applied | sdc |
-| Port budgets | ADC 3.5, drain 4.35, result 3.9, ring 10 ns | met at the chip's route loads (17 to 178 fF) | met | sdc, slack |
-| Latency, last of six tones | at most 16 cycles, same every shot | 15 and 15 | 15 and 15 | bench, `test=workload` |
-| Back-to-back 2-point shots | one shot every 16 cycles | 16 cycles | 16 cycles | bench |
-| Banks dropped with `drain_ready` high | 0 | 0 | 0 | bench |
-| Outline | frozen at RTL freeze, 1651.20 x 1103.76 um, 1.5:1 | 1,822,528.5 um2 (at most 1,822,600), 1.496:1 | the same, frozen | goals, `make check`, frozen |
-| Utilization of the area left by macros and halos | 56% | 56.1% | 56.1% | `make check` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 to the chip | signals on Metal2 to Metal5; grid of Metal1 rails, Metal5 straps over the five memories and TopMetal1 straps over the whole block; nothing on TopMetal2 | the same | routing, `make check`, `make check-views` |
-| Static IR drop | 2% per rail, shared with the chip | 0.102% (1.23 mV at 34.35 mW) at the chip's TopMetal2 crossings, against the block's share of 0.5% | 0.102% (1.23 mV at 34.43 mW) | ir, goals |
-| Broadcast and strobe fanout after placement and routing | 24 loads | worst 20 | worst 20 | `make fanout` |
-| Cells as placed | about 32,000 | 32,437 | 32,465 | placement |
-| DRC, LVS, antennas | clean | clean | clean | drc, lvs, antenna |
-| Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | mutants |
-| ECO size (1.1) | at most twice the plan's estimate, no cell of 1.0 moved | | 216 cells added, 188 removed, 0 moved, 654 nets rerouted (goals 440, 376, 0, 1,314) | frozen, goals |
+| Target | Required | Release 1.0 (S4) | Release 1.1 (S5) | Release 1.2 (S6) | Source |
+|---|---|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C) | 8.70 ns | setup slack +1.194 ns | +0.547 ns | +0.812 ns | slack |
+| Hold, slow and fast corners, both modes | met | +0.071 ns | +0.072 ns | +0.078 ns | slack |
+| Uncertainty | 0.26 ns setup, 50 ps hold | applied | applied | applied | sdc |
+| Port budgets | ADC 3.5, drain 4.35, result 3.9, ring 10 ns | met at the chip's route loads (17 to 178 fF) | met | met | sdc, slack |
+| Latency, last of six tones | at most 16 cycles, same every shot | 15 and 15 | 15 and 15 | 15 and 15 | bench, `test=workload` |
+| Back-to-back 2-point shots | one shot every 16 cycles | 16 cycles | 16 cycles | 16 cycles | bench |
+| Banks dropped with `drain_ready` high | 0 | 0 | 0 | 0 | bench |
+| Outline | frozen at RTL freeze, 1651.20 x 1103.76 um, 1.5:1 | 1,822,528.5 um2 (at most 1,822,600), 1.496:1 | the same, frozen | the same | goals, `make check`, frozen |
+| Abstract | the same in every release | `views/readout.lef` | the same | built equal to it byte for byte | `make views` |
+| Utilization of the area left by macros and halos | 56% | 56.1% | 56.1% | 56.8%, 56.3% without the spares | `make check` |
+| Spare cells | about 0.5 points, every register within about 150 um | none | none | 20 clusters of 16 cells, 5,008 um2 (0.48 points); every register within 212 um, the likely ones within 177 um | `make check` |
+| Reset trees | designed, at most 5 levels, no chain | 19 levels of repair buffers, 0.38 to 4.82 ns at the slow corner | the same | core 3 levels, 246 buffers, 0.71 to 0.90 ns; ring 2 levels | `make clock-tree` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 to the chip | signals on Metal2 to Metal5; grid of Metal1 rails, Metal5 straps over the five memories and TopMetal1 straps over the whole block; nothing on TopMetal2 | the same | the same | routing, `make check`, `make check-views` |
+| Static IR drop | 2% per rail, shared with the chip | 0.102% (1.23 mV at 34.35 mW) at the chip's TopMetal2 crossings, against the block's share of 0.5% | 0.102% (1.23 mV at 34.43 mW) | 0.119% (1.42 mV at 34.67 mW) | ir, goals |
+| Broadcast and strobe fanout after placement and routing | 24 loads | worst 20 | worst 20 | worst 21 | `make fanout` |
+| Cells as placed | about 32,000 | 32,437 | 32,465 | 32,723, 32,403 without the spares | placement |
+| DRC, LVS, antennas | clean | clean | clean | clean | drc, lvs, antenna |
+| Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | coverage |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | mutants |
+| ECO size (1.1) | at most twice the plan's estimate, no cell of 1.0 moved | | 216 cells added, 188 removed, 0 moved, 654 nets rerouted (goals 440, 376, 0, 1,314) | | frozen, goals |
 
 ## Status
 
-Both releases are signed off. S4, `make signoff` from a fresh clone of commit 0dd88ae, ended in SIGNOFF PASS
-for release 1.0 with every group passing, `signoff/pending` empty, the committed views equal to the rebuilt
-ones and every main figure within 2% of the record, and the project's own checks passed on the same layout.
-S5, `make signoff` from a fresh clone of commit 30fc92a, ended in SIGNOFF PASS for both releases, release 1.1
-with the same limits, its frozen table, its own goals and its record row from X2, and the project's own
-checks passed on both layouts. RTL freeze is declared at commit 246bc49 (doc/spec.rst,
-Status), and the outline set then is a fixed setting of the floorplan.
+Release 1.2 is the current release, signed off by S6, `make signoff` from a fresh clone of its commit,
+which ended in SIGNOFF PASS with every group passing, the committed views and spare list equal to the rebuilt
+ones and every main figure within 2% of the record from X3, and the project's own checks passed on the same
+layout. S6R, `signoff run signoff/readout.toml --release` on S6's build, passed with nothing open.
+Releases 1.0 and 1.1 were signed off by S4 and S5 and stay buildable from their commits (below). RTL freeze
+is declared at commit 246bc49 (doc/spec.rst, Status), and the outline set then is a fixed setting of the
+floorplan. Release 1.2 changed the RTL once after freeze, to take 1.1's strict compare.
 
-Release 1.1's ECO keeps ports, pin shapes, pin order, outline, clock tree and placement of release 1.0:
-the patch removes 188 cells of the old compare and adds 216, and only the nets whose pins changed were
-routed again. The equivalence proof compares the ECO's netlist with the patched RTL's synthesis, and the
-testbench, coverage and mutants run on the patched sources, with directed tie cases that fail on release
-1.0's RTL (`make eco-ties-on-1.0`).
-
-Open, and outside the sign-off: DRC ran without the density rules, since the block carries no metal fill
-and leaves it to the chip; 320 of the 16,442 points of the comparison with the RTL rest on random cycles
-rather than proof; the corner parasitics are the kit's nominal extraction rules scaled by 1.12 and 0.88; the
-timing models leave out the `-through` and `-to` exceptions, so they are tighter than the block; the drop is
-static, with the chip's crossings as ideal sources. In release 1.1 the tie cases drive tones 0 to 3 only,
-and the compare stage has 0.49 ns of setup slack against 1.49 ns in 1.0. The known weaknesses of the
-testbench are listed at the end of runs/first-full-pass.rst, in runs/eco1.rst and in doc/design_review.rst.
+Open, and outside the sign-off: the spare clusters meet the budget of about 0.5 points but not the 150 um
+distance, which would take about 36 clusters and push the routed block out of the floorplan check's band
+(the physical design notes, Spare cells); no metal-only change has yet been tried on release 1.2's
+spares; DRC ran without the density rules, since the block carries no metal fill and leaves it to the chip;
+320 of the 16,442 points of the comparison with the RTL rest on random cycles rather than proof; the corner
+parasitics are the kit's nominal extraction rules scaled by 1.12 and 0.88; the timing models leave out the
+`-through` and `-to` exceptions, so they are tighter than the block; the drop is static, with the chip's
+crossings as ideal sources. The known weaknesses of the testbench are listed at the end of
+runs/first-full-pass.rst, in runs/eco1.rst, runs/release-1.2.rst and in doc/design_review.rst.
 
 ## Release
 
-Release 1.0 is commit 0dd88ae. Its figures are those of S4 above, and `signoff run signoff/readout.toml
---release` on S4's build (S4R) ended in SIGNOFF PASS with nothing open.
+Release 1.2 is commit 0c60e88, which S6 and S6R signed off. Later commits add only the release record and its
+notes. Its timing models are
+committed as `views/readout_1.2_*.lib`, with the spare list `views/readout_spares.csv` and the abstract
+`views/readout.lef` that every release shares.
 
-Release 1.1 is commit 30fc92a, ECO 1 on release 1.0's routed database. Its figures are those of S5 above,
-and `signoff run signoff/readout_eco1.toml --release` (S5E) and `signoff run signoff/readout.toml --release`
-(S5R) on S5's build ended in SIGNOFF PASS with nothing open. Later commits add only the release record and
-its notes. Its timing models are committed as
-`views/readout_1.1_*.lib` next to release 1.0's `views/readout_1.0_*.lib`, and both releases share the
-abstract `views/readout.lef`. The new cells lie round the weight memory (green, `make eco-picture`):
+Release 1.1 is commit 30fc92a, ECO 1 on release 1.0's routed database, signed off by S5, S5E and S5R.
+Release 1.0 is commit 0dd88ae, signed off by S4 and S4R. Either is rebuilt from a clone of its own commit into
+an empty build folder:
 
-<img src="runs/readout_eco1.png" width="420" alt="ECO 1 cells round the weight memory">
+    git clone REPOSITORY readout-1.1 && cd readout-1.1 && git checkout 30fc92a
+    make signoff THREADS=8
+
+At 30fc92a, `make signoff` rebuilds release 1.0, signs it off, runs ECO 1 on its routed database and signs
+release 1.1 off; `make views` and `make eco-views` write each release's views. At 0dd88ae it rebuilds and
+signs off release 1.0 alone. Their timing models are committed at those commits as `views/readout_1.0_*.lib`
+(at 30fc92a; `views/readout_*.lib` at 0dd88ae) and `views/readout_1.1_*.lib`.
 
 ## Building
 
 The test command is `make ci`, which `.ci/run` calls: the sign-off command's lock, design, bench,
 coverage and mutant checks, the flow through placement, the sign-off command's early run on the placed
-DEF, the equivalence proof of the placed netlist against the RTL, the floorplan and scan check with its
-bad inputs, the broadcast fanout check, and the sign-off command's lock, design and bench checks on the
-sources with the ECO's patch applied (`make eco-ci`).
+DEF, the equivalence proof of the placed netlist against the RTL, the floorplan, scan and spare check with its
+bad inputs, and the broadcast fanout check.
 
 `make signoff` rebuilds the block from an empty build folder to GDS and the hand-off views, runs
-`signoff run signoff/readout.toml` and then the project's own checks: floorplan and scan targets, scan
+`signoff run signoff/readout.toml` and then the project's own checks: floorplan, spare and scan targets, scan
 shift through every chain, outputs after reset in a four-state simulation, broadcast fanout, the clock
-trees' skew and insertion delay, and the views read back. It then runs ECO 1 on that routed database,
-`signoff run signoff/readout_eco1.toml` and the same checks on the ECO's layout (`make eco-signoff`), and
-passes only if both sign-offs pass. The block is one flat level, so there is no flat
+trees' skew and insertion delay and the reset trees against their limits, the compare stage's slack, and the
+views read back. It passes only if all of them pass. The block is one flat level, so there is no flat
 timing across a hierarchy to run. Single stages are `make synth`, `floorplan`, `pdn`, `place`, `cts`,
 `global-route`, `route`, `final` and `gds`. Each stage saves its database under `build/` and runs again only
 when the content of its inputs changes.
 
 `make views` writes the hand-off views under `build/views/`: GDS, LEF abstract, final netlist, SPEF at the
-slow and fast corners, SDC for the functional and shift modes, and Liberty at the slow and fast corners.
-`make check-views` reads them back. The abstract and both Liberty views are also committed under `views/`.
+slow and fast corners, SDC for the functional and shift modes, Liberty at the slow and fast corners, and the
+spare list. `make check-views` reads them back. The abstract, both Liberty views and the spare list are also
+committed under `views/`. `make spare-list` writes the committed spare list from the routed layout,
+`make port-frame FRAME_DEF=...` writes the port frame `flow/port_frame.txt` from release 1.0's routed DEF,
 `make pin-table` writes the pin list doc/pins.rst from the committed abstract, and `make feed-points` writes
-the sign-off's supply feed points, signoff/feed_points.toml, from the routed layout.
-
-ECO 1 has targets of its own in `eco/eco.mk`: `make eco-sources` applies the patch to a copy of the sources
-in `build/eco1/src`, `eco-synth` synthesizes the copy, `eco` runs the patch finder and the ECO stage on
-release 1.0's routed database and release 1.0's final stage on the result, `eco-gds` and `eco-views` write
-release 1.1's GDS and views under `build/eco1/`, and `eco-check-views`, `eco-checks` and `eco-clock-tree` run
-the project's own checks on them. `make eco-removed-list` writes the sign-off's list of removed cells,
-`make eco-ties-on-1.0` runs the patched testbench on release 1.0's RTL, where the tie cases must fail, and
-`make eco-compare-timing` prints the compare stage's slack in both releases.
+the sign-off's supply feed points, signoff/feed_points.toml, from the routed layout. `make picture-spares`
+draws the layout picture above. Each check has a `-bad-input` target that shows it failing on a broken copy
+(`check-bad-input`, `checks-bad-input`, `clock-tree-bad-input`, `check-views-bad-input`).
 
 Tools needed: the `signoff` command, which is the project's sign-off; the synthesis, layout, simulation and
 equivalence tools named in tools/README.rst with their versions; OpenROAD, Verilator, KLayout and Magic;
-and the IHP SG13G2 kit and flow platform under `$PDK_ROOT` and `$FLOW_HOME`.
+Python 3 with NumPy; and the IHP SG13G2 kit and flow platform under `$PDK_ROOT` and `$FLOW_HOME`.
 
 ## Where things are
 
@@ -118,18 +119,17 @@ and the IHP SG13G2 kit and flow platform under `$PDK_ROOT` and `$FLOW_HOME`.
 |---|---|
 | doc/spec.rst | the specification: function, numerics, timing, resets, floorplan and clocking |
 | doc/interface.rst | ports, register map, and the outcome where requests meet |
-| doc/physical.rst | outline, memories, pins, power grid and its drop, clock trees, scan |
+| doc/physical.rst | outline, memories, pins and the port frame, power grid and its drop, clock trees, scan, spare cells, reset trees |
 | doc/integration.rst | notes for the chip team: pins, views, power feed, port timing, clocks, frames, scan |
 | doc/pins.rst | every signal pin's position, generated from the abstract |
 | doc/design_review.rst | review findings, fixes and covering tests |
-| doc/eco.rst | ECO 1, the strict threshold compare of release 1.1: plan, method and targets |
+| doc/eco.rst | ECO 1, the strict threshold compare of release 1.1: plan, method and targets (its files are at commit 30fc92a) |
 | rtl/ | the RTL, one module per file |
 | tb/ | the reference model and the self-checking testbench |
 | constraints/ | constraints by mode |
-| flow/ | layout stages and the views |
-| views/ | the committed LEF abstract and each release's Liberty views |
-| eco/ | ECO 1: the patch of RTL, model and testbench, the patch finder, the ECO stage and its make targets |
+| flow/ | layout stages, the spare step, the reset trees, the port frame and the views |
+| views/ | the committed LEF abstract, release 1.2's Liberty views and spare list |
 | scripts/, checks.mk | the project's own checks and generators |
-| signoff/ | sign-off configurations of both releases, the settings they share, the locked limits, the supply feed points and the ECO's list of removed cells |
+| signoff/ | the sign-off configuration and its shared settings, the locked limits and the supply feed points |
 | tools/ | tool-specific scripts and recipes |
-| runs/ | run table, run records and the layout picture |
+| runs/ | run table, run records, the recorded sign-off figures and the layout pictures |
