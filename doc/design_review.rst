@@ -5,9 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 the requirements and the plan. Each finding below is a failing case that they could show. A second set
 of cases (S1 to S3) came from a later reading of the plan, a third (C1 to C3) from closing the block
 against the chip's conditions, and a fourth (E1 to E14) from a review of the plan of ECO 1 (doc/eco.rst) by a
-reviewer who got only the requirements, the specification and that plan, and a fifth (B1 to B9) from a review
+reviewer who got only the requirements, the specification and that plan, a fifth (B1 to B9) from a review
 of release 1.2's plan for spare cells and reset trees (the physical design notes) by a reviewer who got only
-the requirements, the specification and those sections. The test column names the testbench run
+the requirements, the specification and those sections, and a sixth (G1 to G8) from a review of the plan of
+ECO 2 (doc/eco.rst) by a reviewer who got only the requirements, the specification and that plan. The test column names the testbench run
 (``+test=NAME``) or the layout run that covers the case.
 
 .. list-table::
@@ -331,3 +332,62 @@ the requirements, the specification and those sections. The test column names th
      - ``views/readout_spares.csv`` is a hand-off view held by the ``rebuilt`` check, and the integration notes
        describe the spares, their place outside the fault list and the reset constraints by mode.
      - S6 ``rebuilt``; doc/integration.rst
+   * - G1
+     - A spare flop clocked from a leaf below a clock gate would miss ``bank_done`` while the gate is closed,
+       and a leaf far from the cluster adds tens of femtofarads of wire, not 3 fF.
+     - serious
+     - The stage takes only leaves that drive flip-flops alone, fewer than 8, whose path to ``clk`` passes
+       buffers alone, one flop at a time, and the leaf's distance counts four times when the cluster is
+       chosen. Release 1.2's leaves are mostly full: a trial that ignored the leaves put the flops 380 to
+       700 um from them and slowed 15 clock pins to 184 ps, over the limit. With the weight the flops lie 79 to
+       114 um from their leaves. A later base should keep free leaf loads near the clusters.
+     - the ECO stage's log; ``eco-clock-tree`` before and after; sign-off ``clocks`` and ``slack``
+   * - G2
+     - The used flops stay out of the chains, so test patterns see them as unknown, and a release 1.2 pattern
+       that loads ``slot_header[2]`` high now captures an unknown in ``word[16]``.
+     - serious
+     - Patterns are generated anew for release 1.2.1. The integration notes and the specification name the
+       three registers as non-scan, to be modelled as unknown, with ``word[16]`` masked where they reach it.
+       Joining them to chains needs free ``scan_en`` loads and is left out, and the coverage lost is stated.
+     - integration notes (Test); scan checks and shift simulation on the ECO layout
+   * - G3
+     - The window strobes would each gain two loads, and a net already at 8 would go to 9; two flops could take
+       the same reset leaf.
+     - moderate
+     - The strobes feed only the ``nand2``, whose inverse gives the bank end to the ``a21oi``. A net with no free
+       load is tapped where its buffer tree has one, and each flop takes its leaves after the one before.
+     - sign-off ``electrical``; ``eco-clock-tree`` (reset-tree fanout)
+   * - G4
+     - A cluster chosen near the drivers would send header bit 16's path from the sum memories on a long round
+       trip.
+     - moderate
+     - The drain-side cluster is the one nearest the gate of bit 16 and its five loads (``spare_02``), and the
+       stage reports the slack of the new and moved endpoints before and after.
+     - ``make eco-timing``; sign-off ``slack``
+   * - G5
+     - New long nets end on small inputs, and a diode added by antenna repair would break the frozen check.
+     - moderate
+     - The stage runs no antenna repair; the router's check and the sign-off's find no violation. Each cluster's
+       diode stays for a later change.
+     - ECO stage log (0 antenna violations); sign-off ``antenna``, ``frozen``
+   * - G6
+     - Clock gating in the patched synthesis and spare names in the ECO's netlist could defeat the register
+       proof.
+     - moderate
+     - ``frame_invalid`` is written with a reset and a load enable, so synthesis gives it no clock gate, and
+       the proof matches the spare flops with the patched synthesis's registers.
+     - sign-off ``equiv`` and ``rtl``
+   * - G7
+     - Nothing proves at the masks that the change is metal-only, and a host that checks bits 31:16 for zero
+       rejects a flagged header.
+     - moderate
+     - The frozen check's ``base_layers`` holds every cell, fill included, in its place. A layer-by-layer GDS
+       comparison was not run. The integration notes tell the host about bit 16.
+     - sign-off ``frozen``; integration notes; open for the GDS comparison
+   * - G8
+     - A window's first sample cannot be invalid, since a strobe with ``adc_valid`` low opens no window, so the
+       specification's case could not be tested as written.
+     - minor
+     - The specification says so, and the test drives the sample after the strobe; it also covers the other
+       cases listed, a dropped bank and two core resets.
+     - ``invalid_flag``

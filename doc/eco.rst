@@ -170,3 +170,156 @@ with the patched RTL. The testbench, coverage and mutants run on the patched sou
 cases at both threshold copies, several tones and both saturation limits (``+test=ties``). The project's
 own checks run on the ECO's layout as on release 1.0's: floorplan and scan, scan shift through all eight
 chains, outputs after reset in four states, broadcast fanout, clock trees and the views read back.
+
+ECO 2: invalid-sample flag in the drain header
+==============================================
+
+Release 1.2.1 sets bit 16 of the drain header word to the bank's invalid-sample flag, which is 1 when at
+least one sample of the bank's windows was taken as zero because ``adc_valid`` was low (the specification,
+Trace drain, gives the cases). Nothing else changes: ports, register map, latency, result bus, drain timing
+and frame length. Release 1.2's base layers are fixed, so the change is made with its spare cells and new
+metal only. Release 1.2's RTL, testbench, model and flow stay in the tree unchanged, and ``make`` still
+rebuilds release 1.2.
+
+The RTL change
+--------------
+
+The change is one patch, ``eco/invalid_flag.patch``, of the RTL, the model, the testbench and
+``design.json``, which ``make`` applies to a copy in the build folder. It adds three registers on ``clk``
+with the core reset, all resetting to 0, and keeps every existing register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Meaning
+     - Next state
+   * - ``u_window.bank_invalid``
+     - the bank whose windows are arriving has taken an invalid sample
+     - ``(bank_invalid | invalid_sample) & ~(last & tag_last_shot)``
+   * - ``u_window.last_bank_invalid``
+     - the last bank to end had one
+     - ``bank_invalid | invalid_sample`` when ``last & tag_last_shot``, else held
+   * - ``u_drain.frame_invalid``
+     - flag of the frame being sent
+     - ``last_bank_invalid`` when ``bank_done``, else held
+
+Header bit 16 is ``frame_invalid``, so ``push_word[16]`` becomes ``slot_header[2] ? frame_invalid :
+sum_rd_i[slot_bank[2]][16]``. ``last`` is high for the cycle after a window's last sample and
+``tag_last_shot`` is the window's last-shot tag, the bit on which the averager completes a bank, so the
+flag's bank boundaries are the averager's. The last sample's ``invalid_sample`` is high in the same cycle as
+``last``, so it counts in the ending bank and not in the next. ``frame_invalid`` loads 8 to 15 cycles after
+``last_bank_invalid``, on the same edge as the other header fields, and the next bank can end no sooner
+than 16 cycles after the last, so the flag is taken before it changes (3 cycles of margin at 6 tones, 1 at
+8). A dropped bank raises no ``bank_done``, so its flag never reaches ``frame_invalid`` and is overwritten
+when the refilled bank ends. A core reset clears all three.
+
+Which logic changes
+-------------------
+
+The cone that changes is the three new registers' inputs and the loads of ``push_word[16]``: the D pins of
+the four ``u_drain.g_buffer[*].word[16]`` registers and the gate in front of ``drain_data[16]``. The
+patched copy, synthesized the same way as release 1.2, is the ECO's ``files.synth``; in it the new logic is
+3 registers and 8 gates, and ``push_word[16]`` changes form.
+
+How the patch is found and built
+--------------------------------
+
+The patched copy, synthesized as release 1.2 is, has 4,976 registers against release 1.2's 4,973: the three
+above, with 8 gates of new logic before them, and header bit 16's gate in a new form. The stage finds the
+signals that the new logic reads by their registers in the routed layout (``u_window.last``,
+``u_window.tag_last_shot``, ``u_window.invalid_sample``, ``u_averager.bank_done``, ``u_drain.slot_header[2]``)
+and ``push_word[16]`` as the net on the D pin of ``u_drain.g_buffer[0].word[16]``, which reaches the four
+FIFO entries and the output register of bit 16. The synthesis's own gates cannot be used, since a
+metal-only change has only the spare clusters' cells, so the stage builds each new function from spare
+cells by a fixed mapping:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+   * - ``bank_open = ~(last & tag_last_shot)``, ``bank_end = ~bank_open``
+     - ``nand2``, ``inv1``
+   * - ``open_clear = ~(invalid_sample | bank_invalid)``, ``open_flag = ~open_clear``
+     - ``nor2``, ``inv0``
+   * - ``bank_invalid`` D ``= ~(bank_end | open_clear)``
+     - ``aoi21`` with both AND inputs on ``bank_end``
+   * - ``last_bank_invalid`` D ``= bank_open ? last_bank_invalid : open_flag``
+     - ``mux2``
+   * - ``frame_invalid`` D ``= bank_done ? last_bank_invalid : frame_invalid``
+     - ``mux2`` of the second cluster
+   * - ``push_word[16] = ~(~((slot_header[2] & frame_invalid) | old))``, old being the net of release 1.2
+     - ``aoi21`` and ``inv0`` of the second cluster
+   * - the three registers
+     - ``dff0`` and ``dff1`` of the first cluster, ``dff0`` of the second
+
+The two window strobes feed only the ``nand2``, so each gains one load. Since ``push_word[16]`` is 0 in every
+header slot of release 1.2, the OR with ``slot_header[2] & frame_invalid`` leaves the data words as they are.
+A net that already drives 8 loads is tapped where its buffer tree still has a free load, nearest the spare
+that reads it.
+
+The clusters are found by query. The window-side cluster is the one nearest the three window registers, and
+the drain-side one the one nearest the gate of bit 16 and its five loads, whose path from the sum memories
+is the longest that the change touches. For each, the distance from the cluster's flop to its nearest free
+clock leaf counts four times, since that wire loads the leaf and slows the clock edge at its other registers,
+while a data wire has most of the cycle. On release 1.2's layout the stage takes
+``spare_05`` for the window side and ``spare_02`` for the drain side; every place is in
+``views/readout_spares.csv``.
+
+Clocks, resets and scan of the used flops
+-----------------------------------------
+
+Each used spare flop takes its clock from the nearest leaf net of the ``clk`` tree that drives flip-flops
+alone, fewer than 8, with only buffers between it and the ``clk`` pin, and its reset from the nearest leaf of
+the core reset tree, each of which keeps a free load. A net that feeds clock gates lies higher in the tree:
+the first trial took two such nets and clocked its flops 0.5 ns before the other registers. Release 1.2's
+tree fills most leaves to 8, so free leaves are sparse. In a trial with the clusters chosen near their
+registers alone, the nearest free leaves lay 380 to 700 um away, and the long clock wires slowed the edge at
+15 clock pins to 184 ps at the typical corner, over sign-off's 150 ps. Weighting the leaf distance chose
+clusters whose flops lie 79 to 114 um from their leaves. The clock-tree report gives the skew before and
+after, and the sign-off times every path of the touched leaves.
+The clock tree's cells and places stay, and the three flops join its sinks, so the frozen check keeps
+``clock_tree`` with these three flops under ``except``. A later base layout should leave a free load on a
+leaf near each cluster, as the reset trees do.
+
+The used flops stay out of the scan chains: their ``SCD`` and ``SCE`` stay on their cluster's tie.
+Joining a chain would take a free load of a ``scan_en`` net near each flop, which the stage would first have
+to find, and would cut a chain between two neighbours and reroute both their wires. Release 1.2.1 therefore
+loses scan coverage of the three registers and the eleven spare gates that build their logic, and the chain
+lengths stay those of release 1.2.
+
+Timing
+------
+
+Every new path starts and ends within one ``clk`` cycle of 8.70 ns and crosses at most about 500 um, so the
+slow corner leaves several nanoseconds, and no spare buffer was needed. Hold at the fast corner is the risk
+on the short paths from ``frame_invalid`` and ``last_bank_invalid`` into the next register and on header bit
+16's gate, whose wires got shorter delays than the old gate. ``make eco-timing`` gives setup and hold at the
+three new registers and the five moved endpoints in both releases. No new cell and no resize is allowed,
+so a miss would have to be mended with a cluster's ``buf_1`` or inverters, and one that spares cannot mend
+fails the sign-off.
+
+Routing and the estimate of rerouted nets
+-----------------------------------------
+
+The stage detaches the used spares' pins from their tie nets, connects them, and routes only the nets
+whose pins changed, with every other net's wires held as special wiring, as ECO 1 did. The spares' outputs
+were open in release 1.2, so other nets' Metal1 and Metal2 wires may cover them, and those nets are routed
+anew as well. The estimate of nets rerouted, made before the first run of the stage: the 11 new nets between
+spare cells, the 8 tie nets that lose pins (4 a cluster), the 5 existing nets that gain a load, the net of
+``push_word[16]`` and the new net that takes its 5 loads, the 3 clock leaf nets and the 3 reset leaf nets,
+about 32 in all, and up to 4 more for buffers on long wires. The goal is twice that, ``nets_rerouted`` at
+most 72. The nets over the used spares were not in the estimate; the run record gives their count.
+
+Frozen design and sign-off
+--------------------------
+
+``signoff/readout_eco2.toml`` includes the locked limits, the feed points and the common settings, and has
+its own record row. Its ``[frozen]`` table starts from release 1.2's final DEF and keeps ports, pins,
+pin_order, outline, placement, base_layers and clock_tree, with the three used flops under ``except`` for
+``clock_tree``. Its goals are ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0
+and ``nets_rerouted`` at most 72, set before the first ECO run. ``equiv`` proves the ECO's netlist equal to
+the patched copy's synthesis and ``rtl`` compares it with the patched RTL. The bench, coverage and mutants
+run on the patched sources, whose directed test ``+test=invalid_flag`` covers every case of the
+specification and fails on release 1.2's RTL.

@@ -132,6 +132,40 @@ Ports
      - south
      - scan chains 0 to 7
 
+The header word that opens each frame on ``drain_data`` has the same fields in every release except bit 16
+(the specification, Trace drain, defines them):
+
+.. list-table:: Drain header word by release
+   :header-rows: 1
+
+   * - Bits
+     - Releases 1.0 to 1.2
+     - Release 1.2.1
+   * - 63:48
+     - bank sequence number
+     - bank sequence number
+   * - 47:32
+     - shots of the bank
+     - shots of the bank
+   * - 31:17
+     - zero
+     - zero
+   * - 16
+     - zero
+     - invalid-sample flag of the bank
+   * - 15:8
+     - window length in points
+     - window length in points
+   * - 7:4
+     - tone count
+     - tone count
+   * - 3:1
+     - zero
+     - zero
+   * - 0
+     - memory bank
+     - memory bank
+
 Timing at the ports
 -------------------
 

@@ -238,8 +238,10 @@ window_length`` words with the bank's own values. A 2-point bank at six tones is
      - bank sequence number: completed banks since the core reset, counting dropped ones, the first being 0
    * - 47:32
      - shots of the bank
-   * - 31:16
+   * - 31:17
      - zero
+   * - 16
+     - invalid-sample flag of the bank, from release 1.2.1 on (zero in releases 1.0 to 1.2)
    * - 15:8
      - window length in points
    * - 7:4
@@ -248,6 +250,26 @@ window_length`` words with the bank's own values. A 2-point bank at six tones is
      - zero
    * - 0
      - memory bank (0 or 1)
+
+From release 1.2.1, header bit 16 is the bank's invalid-sample flag. It is 1 when at least one sample of the
+bank's windows was taken as zero because ``adc_valid`` was low, that is a sample that ``invalid_samples``
+counts, and 0 otherwise. The bank's windows are those whose points the averager adds into it, from the
+window of its first shot that starts it to the window whose last point completes it. So:
+
+- every sample of those windows counts, up to and including the last sample of the window that completes
+  the bank, while a window's first sample is always valid, since a strobe with ``adc_valid`` low opens no
+  window;
+- a bank of one shot with 2-point windows has 16 samples, and any of samples 1 to 15 sets its flag;
+- with back-to-back banks, the next bank's first window starts on the sample after the completing window's
+  last one, and its samples set only the next bank's flag, so a flagged bank may be followed by a clear one
+  and the reverse;
+- a dropped bank's flag is lost with it, and the bank that is filled again after the drop starts clear, so
+  the frame after a gap carries only the flag of its own windows;
+- a core reset clears the flag with the rest of the banks' state, so the first bank after it starts clear,
+  and a flagged bank that the reset cuts short is never sent;
+- samples outside windows, and a strobe with ``adc_valid`` low, which opens no window, set nothing.
+
+Nothing else changes with the flag: ports, register map, latency, result bus, drain timing and frame length.
 
 A data word is ``{Q sum, I sum}``. On the cycle after the decision the drain issues the header as a slot
 of its own, then one read per cycle, each against a credit of its output FIFO. The header travels
@@ -411,6 +433,11 @@ Release 1.2 is a new layout built from the RTL, with spare cells and designed re
 design notes). Its RTL takes the strict compare, ``res_state <= $signed(integral) > threshold`` in
 ``rtl/kernel_unit.sv``, because that is the released function of release 1.1, and the model and testbench
 take ECO 1's strict rule and its tie cases, which now drive all six tones. Release 1.2 has no other RTL change.
+
+Release 1.2.1 adds the invalid-sample flag in bit 16 of the drain header (Trace drain), because the host asked
+to see in each frame whether the bank's sums include samples taken as zero. It is made as ECO 2 on release
+1.2's routed layout from spare cells and metal alone, with the RTL, model and testbench change as a patch in
+``eco/``, so the RTL in ``rtl/`` stays that of release 1.2 (doc/eco.rst, ECO 2).
 
 The RTL is frozen at commit 246bc49. From then on every RTL change needs a reason from a report, a review
 or a failing test, and line and branch coverage run in continuous integration. The outline derived from
