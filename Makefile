@@ -11,6 +11,7 @@ SETTINGS := flow/settings.tcl flow/timing.tcl
 FRAME := flow/port_frame.tcl flow/port_frame.txt views/readout.lef
 VIEWS := build/views
 
+include eco/eco.mk
 include tools/tools.mk
 include checks.mk
 
@@ -273,16 +274,20 @@ check-bad-input: $(RESULTS)/3_place.def
 
 # Everything from a clean checkout to GDS and the views, then the sign-off command and the project's own checks. A
 # failure of one does not stop the others. The checks judge the layout that the sign-off command read, even where a
-# source changed during its run.
+# source changed during its run. ECO 2 is built on the same routed database and signed off beside release 1.2, in a
+# make of its own whose output follows at the end. Both read the simulation models, which are written first.
 BUILT := $(addprefix -o ,$(RESULTS)/synth/readout.v $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb $(RESULTS)/6_final.def)
-signoff: $(RESULTS)/6_final.gds views
+signoff: $(RESULTS)/6_final.gds views $(CHECKS)/models/sg13g2_stdcell.v
 	status=0; \
+	$(MAKE) $(BUILT) eco-signoff > build/eco_signoff.log 2>&1 & eco=$$!; \
 	signoff run signoff/readout.toml || status=1; \
 	$(MAKE) $(BUILT) check CHECK_DEF=$(RESULTS)/6_final.def || status=1; \
 	$(MAKE) $(BUILT) checks CHECK_DEF=$(RESULTS)/6_final.def || status=1; \
 	$(MAKE) $(BUILT) clock-tree || status=1; \
 	$(MAKE) $(BUILT) compare-stage || status=1; \
 	$(MAKE) $(BUILT) check-views || status=1; \
+	wait $$eco || status=1; \
+	cat build/eco_signoff.log; \
 	exit $$status
 
 # what CI runs on every landing
@@ -294,3 +299,4 @@ ci:
 	$(MAKE) check
 	$(MAKE) check-bad-input
 	$(MAKE) fanout CHECK_DEF=$(RESULTS)/3_place.def
+	$(MAKE) eco-ci

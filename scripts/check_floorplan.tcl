@@ -421,11 +421,23 @@ proc sole_driver {net} {
     set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
     return [expr {[llength $drivers] == 1 ? [lindex $drivers 0] : ""}]
 }
+# A change made with spares names the ones it uses (USED_SPARES, one name a line), which are exempt.
+set used_spares {}
+if {[info exists ::env(USED_SPARES)]} {
+    set file [open $::env(USED_SPARES)]
+    set used_spares [split [string trim [read $file]] "\n"]
+    close $file
+}
 set untied {}
 set overloaded {}
 set in_use {}
+set exempt 0
 foreach inst $spares {
     regexp {^spare_([0-9]+)_(\w+)$} [$inst getName] -> cluster kind
+    if {[$inst getName] in $used_spares} {
+        incr exempt
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set pin [$inst getName]/[[$iterm getMTerm] getName]
         set net [$iterm getNet]
@@ -444,8 +456,8 @@ foreach inst $spares {
         }
     }
 }
-verdict spares/tied [expr {[llength $spares] && ![llength $untied] && ![llength $overloaded] && ![llength $in_use]}] \
-    "[llength $untied] inputs off their cluster's ties[examples $untied], [llength $overloaded] ties over 8 pins[examples $overloaded], [llength $in_use] outputs in use[examples $in_use]"
+verdict spares/tied [expr {[llength $spares] && ![llength $untied] && ![llength $overloaded] && ![llength $in_use] && $exempt == [llength $used_spares]}] \
+    "[llength $untied] inputs off their cluster's ties[examples $untied], [llength $overloaded] ties over 8 pins[examples $overloaded], [llength $in_use] outputs in use[examples $in_use], $exempt of [llength $used_spares] used spares exempt"
 
 # Every spare is fixed where the committed list has it. A cell that the DEF gives as FIXED reads back as FIRM.
 set spare_list [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : "views/readout_spares.csv"}]

@@ -1,5 +1,5 @@
-# Setup and hold at the D pins of the state-bit registers of the kernel unit's compare stage, on the final
-# database with its parasitics at both corners
+# Setup and hold at the D pins of some registers, on the final database with its parasitics at both corners: the
+# state-bit register of the kernel unit's compare stage, unless REGISTERS names others
 
 source flow/settings.tcl
 source flow/timing.tcl
@@ -10,8 +10,13 @@ foreach corner $corners {
     read_spef -corner $corner $::env(SPEF_[string toupper $corner])
 }
 
-set pins [get_pins -of_objects [get_cells {u_kernel.res_state$*}] -filter "name == D"]
-if {![llength $pins]} { error "compare stage: no state-bit register found" }
+set patterns [expr {[info exists ::env(REGISTERS)] ? $::env(REGISTERS) : {u_kernel.res_state$*}}]
+set label [expr {[info exists ::env(LABEL)] ? $::env(LABEL) : "compare stage"}]
+foreach pattern $patterns {
+    set pins [get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "name == D"]
+    if {![llength $pins]} { error "$label: no register matches $pattern" }
+}
+set pins [get_pins -of_objects [get_cells $patterns] -filter "name == D"]
 foreach pin $pins {
     set figures {}
     foreach corner $corners {
@@ -19,5 +24,5 @@ foreach pin $pins {
         set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min -corner $corner] 0] slack]
         lappend figures [format "setup %s %.3f hold %s %.3f" $corner $setup $corner $hold]
     }
-    puts "compare stage [get_full_name $pin]: [join $figures {, }] ns"
+    puts "$label [get_full_name $pin]: [join $figures {, }] ns"
 }
