@@ -1,14 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only
-the requirements and the plan. Each finding below is a failing case that they could show. A second set
+The plan was reviewed before any design work, in a review that had no part in the plan and was given only
+the requirements and the plan. Each finding below is a failing case that the review could show. A second set
 of cases (S1 to S3) came from a later reading of the plan, a third (C1 to C3) from closing the block
-against the chip's conditions, and a fourth (E1 to E14) from a review of the plan of ECO 1 (doc/eco.rst) by a
-reviewer who got only the requirements, the specification and that plan, a fifth (B1 to B9) from a review
-of release 1.2's plan for spare cells and reset trees (the physical design notes) by a reviewer who got only
-the requirements, the specification and those sections, and a sixth (G1 to G8) from a review of the plan of
-ECO 2 (doc/eco.rst) by a reviewer who got only the requirements, the specification and that plan. The test column names the testbench run
+against the chip's conditions, and a fourth (E1 to E14) from a separate review of the plan of ECO 1
+(doc/eco.rst), given only the requirements, the specification and that plan, a fifth (B1 to B9) from a
+separate review of release 1.2's plan for spare cells and reset trees (the physical design notes), given only
+the requirements, the specification and those sections, and a sixth (G1 to G8) from a separate review of the
+plan of ECO 2 (doc/eco.rst), given only the requirements, the specification and that plan. The test column names the testbench run
 (``+test=NAME``) or the layout run that covers the case.
 
 .. list-table::

@@ -286,7 +286,7 @@ leaf near each cluster, as the reset trees do.
 The used flops stay out of the scan chains: their ``SCD`` and ``SCE`` stay on their cluster's tie.
 Joining a chain would take a free load of a ``scan_en`` net near each flop, which the stage would first have
 to find, and would cut a chain between two neighbours and reroute both their wires. Release 1.2.1 therefore
-loses scan coverage of the three registers and the eleven spare gates that build their logic, and the chain
+loses scan coverage of the three registers and the nine spare gates that build their logic, and the chain
 lengths stay those of release 1.2.
 
 Timing

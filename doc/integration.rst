@@ -10,10 +10,11 @@ same layout, unless another run is named (runs/release-1.2.rst).
 Releases
 --------
 
-Three releases of the block exist. They have the same outline, pins, abstract, register map, latency and
+Four releases of the block exist. They have the same outline, pins, abstract, register map, latency and
 result bus timing. Release 1.0 sets the state bit on ``integral >= threshold`` and 1.1 on ``integral >
 threshold``. Release 1.2 has the function of 1.1 in a new layout built from the RTL, with spare cells for
-later metal-only changes and designed reset trees.
+later metal-only changes and designed reset trees. Release 1.2.1 is 1.2 with the bank's invalid-sample flag in
+bit 16 of the drain header, made from spare cells and metal alone.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +33,12 @@ later metal-only changes and designed reset trees.
      - ``views/readout_1.1_*.lib`` at commit 30fc92a
    * - 1.2
      - ``integral > threshold``, signed
-     - the release commit named in the README, ``make views``
+     - 0c60e88, ``make views``
      - ``views/readout_1.2_slow.lib``, ``views/readout_1.2_fast.lib``
+   * - 1.2.1
+     - ``integral > threshold``, signed; drain header bit 16 is the bank's invalid-sample flag
+     - the release commit named in the README, ``make eco-views`` (ECO 2 on release 1.2's routed database)
+     - ``views/readout_1.2.1_slow.lib``, ``views/readout_1.2.1_fast.lib``
 
 Releases 1.0 and 1.1 differ only when an integral equals its threshold, where 1.0 gives 1 and 1.1 gives 0. A
 controller that set a threshold of -2,147,483,648 to force the bit to 1 no longer gets 1 for an integral of
@@ -43,8 +48,28 @@ every release except, in 1.0, for an integral of 2,147,483,647. Release 1.2 comp
 All three share the abstract ``views/readout.lef``: the sign-off of each holds the abstract built from its
 layout equal to it byte for byte, pins, antenna figures and obstructions included. The GDS, netlist,
 parasitics and constraints of each release come from its own build. Every timing model carries the library
-name ``readout_slow`` or ``readout_fast``, so a chip reads only one release's models. Only release 1.2's
-models stand at the head of the repository; those of 1.0 and 1.1 are at their release commits.
+name ``readout_slow`` or ``readout_fast``, so a chip reads only one release's models. Only the models of releases 1.2 and
+1.2.1 stand at the head of the repository; those of 1.0 and 1.1 are at their release commits.
+
+What changes from 1.2 to 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the host, header bit 16 of every frame is the bank's invalid-sample flag: 1 when at least one sample of
+the bank's windows was taken as zero because ``adc_valid`` was low (the specification, Trace drain, gives the
+cases). Bits 31:17 stay zero, and nothing else in the frame changes. Host code that required bits 31:16 of
+the header to be zero must accept bit 16.
+
+For the chip, the base layers are those of release 1.2, cell for cell, and only metal changed, so the masks
+below Metal1 are reused. The abstract is the same file. The drain's arcs did not change in the timing models:
+comparing the port tables of ``make check-views`` for 1.2 and 1.2.1, the largest change of any arc is 0.04 ns
+(the ``scan_in`` setup arc of the ``clk`` chains at the slow corner, 0.27 to 0.31 ns), and the drain outputs'
+clock-to-output figures are unchanged.
+
+For test, the three registers of the flag (built from spare flops ``spare_05_dff0``, ``spare_05_dff1`` and
+``spare_02_dff0``) are in no scan chain, and their logic is not observable through the chains: patterns for
+1.2.1 must be generated anew, with those registers modelled as unknown in capture, and a header's bit 16
+masked where they reach it. The chains and their lengths are those of 1.2. Of the 20 spare clusters, 2 are now
+partly used (12 of their cells); 18 are untouched.
 
 What changes for the chip from 1.1 to 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -115,9 +140,10 @@ and the host link east of it, since the port loads below assume those routes.
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.2 under ``build/views/`` from the routed database. The
-abstract, the timing models and the spare list are also committed under ``views/``, and the sign-off holds
-them equal to every rebuild. Releases 1.0 and 1.1 write theirs at their own commits (Releases, above).
+``make views`` writes the hand-off views of release 1.2 under ``build/views/`` from the routed database, and
+``make eco-views`` those of release 1.2.1 under ``build/eco2/views/``. The abstract, the timing models and the
+spare list are also committed under ``views/``, and each release's sign-off holds them equal to every rebuild.
+The spare list is release 1.2's; ``build/eco2/flow/used_spares.txt`` names the spares that 1.2.1 uses. Releases 1.0 and 1.1 write theirs at their own commits (Releases, above).
 
 .. list-table::
    :header-rows: 1

@@ -189,10 +189,14 @@ What failed or went unchecked
 
 - The spares meet the budget of about 0.5 points but not the distance of about 150 um: the layout reaches
   212 um, and 150 um would take about 36 clusters, which the floorplan check's band does not leave room for.
-- No metal-only change has been made on this layout yet, so the spares are shown to be tied, placed and
-  listed, not to be usable.
+- At S6, no metal-only change had been made on this layout, so the spares were shown to be tied, placed and
+  listed, not to be usable. ECO 2 (release 1.2.1, runs/eco2.rst) later used 12 cells of two clusters.
 - DRC ran without the density rules, as in every release.
 - The spare cells are outside the scan chains and untestable until a change uses them.
 - The reset figures of release 1.1 come from a one-off query on S5's layout, not from a committed target.
+- The tie cases (``+test=ties``) take the number of tones from the block's identification register, so a
+  build that reported fewer tones would plan and pass with fewer; each case runs once on one fixed schedule,
+  the tie at zero comes at one parity per tone only, and a saturated integral is never compared with the
+  opposite extreme threshold. The model stops after 8 errors, so a failing run shows its first cases only.
 - X3 failed on DRC, and the fix came before S6; X3's figures, which the record holds, are those of the same
   layout less the fill, which changes no figure that the record compares.

@@ -281,6 +281,42 @@ fill.
      - 0 (sign-off DRC 0)
      - as S6
      - as S6
+   * - E1 to E4: ECO 2 trials on S6's layout (release 1.2.1)
+     - (work tree)
+     - ECO stage and final stage; E3 failed sign-off's clock-pin slew (184 ps)
+     - +0.805 to +0.813
+     - +0.109 / +0.046 to +0.062
+     - 0
+     - 0
+     - 593,541 (no cell added)
+     - 32,723
+   * - X4: E4's layout, ECO 2 sign-off with --record
+     - 307301d
+     - full sign-off of release 1.2.1, SIGNOFF PASS
+     - sign-off +0.810
+     - sign-off +0.078
+     - 0
+     - 0 (sign-off DRC 0)
+     - 593,541
+     - 32,723
+   * - S7: fresh clone, ``make signoff`` of releases 1.2 and 1.2.1
+     - 81432f5
+     - GDS and views of both, both sign-offs SIGNOFF PASS, own checks pass
+     - sign-off +0.812 (1.2), +0.810 (1.2.1)
+     - sign-off +0.078 (both)
+     - 0
+     - 0 (sign-off DRC 0)
+     - 593,541
+     - 32,723
+   * - S7E, S7R: ``signoff run --release`` on S7's build, ECO 2's and 1.2's configurations
+     - 81432f5
+     - release bars, SIGNOFF PASS, nothing open
+     - as S7
+     - as S7
+     - 0
+     - 0 (sign-off DRC 0)
+     - as S7
+     - as S7
 
 Records of the runs that decided something:
 
@@ -296,3 +332,5 @@ Records of the runs that decided something:
 - release-1.1.rst: the fresh-clone ``make signoff`` of both releases and their ``--release`` runs (S5, S5E, S5R)
 - release-1.2.rst: the new base layout with spare cells, designed reset trees and the port frame, from its
   trials to the fresh-clone ``make signoff`` and its ``--release`` run (L1 to L7, V1 to V3, X3, S6, S6R)
+- eco2.rst: ECO 2, the invalid-sample flag of release 1.2.1, from its trials to its sign-off and release (E1 to E4,
+  X4, T2, S7, S7E, S7R)

@@ -14,9 +14,12 @@ Release 1.2 above, with its spare clusters in green and the reset trees' buffers
 
 ## Targets and results
 
-Three releases exist. Release 1.0 sets the state bit on `integral >= threshold`. Release 1.1 sets it on
+Four releases exist. Release 1.0 sets the state bit on `integral >= threshold`. Release 1.1 sets it on
 `integral > threshold`, made as ECO 1 on release 1.0's routed database (doc/eco.rst). Release 1.2 has 1.1's
 function in the RTL and a new layout with spare cells and designed reset trees, and keeps the same abstract.
+Release 1.2.1 adds the bank's invalid-sample flag in bit 16 of the drain header, made as ECO 2 on release
+1.2's routed database from its spare cells and metal alone (doc/eco.rst, ECO 2); its figures are in the
+Release section.
 Figures of 1.0 come from run S4, `make signoff` from a fresh clone of commit 0dd88ae into an empty build folder
 (runs/release-1.0.rst), those of 1.1 from S5, the same on commit 30fc92a (runs/release-1.1.rst), and those of
 1.2 from S6, the same on commit 0c60e88 (runs/release-1.2.rst).
@@ -43,10 +46,12 @@ Figures of 1.0 come from run S4, `make signoff` from a fresh clone of commit 0dd
 | Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | mutants |
 | ECO size (1.1) | at most twice the plan's estimate, no cell of 1.0 moved | | 216 cells added, 188 removed, 0 moved, 654 nets rerouted (goals 440, 376, 0, 1,314) | | frozen, goals |
+| ECO size (1.2.1) | metal only, at most twice the plan's estimate | | | 1.2.1 (S7): 0 cells added, removed, resized or moved, 50 nets rerouted (goal 72), base layers unchanged | frozen, goals |
 
 ## Status
 
-Release 1.2 is the current release, signed off by S6, `make signoff` from a fresh clone of its commit,
+Release 1.2.1 is the current release and release 1.2 its base; S7 signed both off (Release, below).
+Release 1.2 was signed off by S6, `make signoff` from a fresh clone of its commit,
 which ended in SIGNOFF PASS with every group passing, the committed views and spare list equal to the rebuilt
 ones and every main figure within 2% of the record from X3, and the project's own checks passed on the same
 layout. S6R, `signoff run signoff/readout.toml --release` on S6's build, passed with nothing open.
@@ -56,15 +61,29 @@ floorplan. Release 1.2 changed the RTL once after freeze, to take 1.1's strict c
 
 Open, and outside the sign-off: the spare clusters meet the budget of about 0.5 points but not the 150 um
 distance, which would take about 36 clusters and push the routed block out of the floorplan check's band
-(the physical design notes, Spare cells); no metal-only change has yet been tried on release 1.2's
-spares; DRC ran without the density rules, since the block carries no metal fill and leaves it to the chip;
+(the physical design notes, Spare cells); release 1.2's clock leaves are mostly full, so release 1.2.1's three
+flag registers reach their clocks over 79 to 114 um of wire, and they are in no scan chain; DRC ran without the density rules, since the block carries no metal fill and leaves it to the chip;
 320 of the 16,442 points of the comparison with the RTL rest on random cycles rather than proof; the corner
 parasitics are the kit's nominal extraction rules scaled by 1.12 and 0.88; the timing models leave out the
 `-through` and `-to` exceptions, so they are tighter than the block; the drop is static, with the chip's
 crossings as ideal sources. The known weaknesses of the testbench are listed at the end of
-runs/first-full-pass.rst, in runs/eco1.rst, runs/release-1.2.rst and in doc/design_review.rst.
+runs/first-full-pass.rst, in runs/eco1.rst, runs/release-1.2.rst, runs/eco2.rst and in doc/design_review.rst.
 
 ## Release
+
+Release 1.2.1 is commit 81432f5, ECO 2 on release 1.2's routed database. S7, `make signoff THREADS=8` from a
+fresh clone of that commit into an empty build folder, rebuilt release 1.2 and signed it off, built ECO 2 on
+its routed database and signed release 1.2.1 off with `signoff/readout_eco2.toml`, and ran the project's own
+checks on both layouts. S7E and S7R, `signoff run signoff/readout_eco2.toml --release` and `signoff run
+signoff/readout.toml --release` on S7's build, ended in SIGNOFF PASS with nothing open (runs/eco2.rst,
+runs/runs.rst). Its figures: setup +0.810 ns and hold +0.078 ns, 4,976 registers in the same 32,723 cells, 0
+cells added, removed, resized or moved and 50 nets rerouted, the base layers unchanged, 34.70 mW and 0.119%
+drop, DRC and LVS clean, and the abstract built equal to `views/readout.lef`. Its timing models are
+`views/readout_1.2.1_*.lib`. S7 took 29 minutes on 8 threads. At this commit `make` and `make views` still
+rebuild release 1.2, whose sign-off in S7 gave the figures of S6. Later commits add only the release record and
+its notes. The used spares and the new wires (`make eco-picture`):
+
+<img src="runs/readout_eco2.png" width="560" alt="ECO 2's spare cells and new wires">
 
 Release 1.2 is commit 0c60e88, which S6 and S6R signed off. Later commits add only the release record and its
 notes. Its timing models are
@@ -88,13 +107,16 @@ signs off release 1.0 alone. Their timing models are committed at those commits 
 The test command is `make ci`, which `.ci/run` calls: the sign-off command's lock, design, bench,
 coverage and mutant checks, the flow through placement, the sign-off command's early run on the placed
 DEF, the equivalence proof of the placed netlist against the RTL, the floorplan, scan and spare check with its
-bad inputs, and the broadcast fanout check.
+bad inputs, the broadcast fanout check, and the sign-off command's lock, design and bench checks on the sources
+with ECO 2's patch applied (`make eco-ci`).
 
 `make signoff` rebuilds the block from an empty build folder to GDS and the hand-off views, runs
 `signoff run signoff/readout.toml` and then the project's own checks: floorplan, spare and scan targets, scan
 shift through every chain, outputs after reset in a four-state simulation, broadcast fanout, the clock
 trees' skew and insertion delay and the reset trees against their limits, the compare stage's slack, and the
-views read back. It passes only if all of them pass. The block is one flat level, so there is no flat
+views read back. Beside it, in a make of its own, it builds ECO 2 on the routed database and runs `signoff run
+signoff/readout_eco2.toml` and the same checks on the ECO's layout (`make eco-signoff`). It passes only if all
+of them pass. The block is one flat level, so there is no flat
 timing across a hierarchy to run. Single stages are `make synth`, `floorplan`, `pdn`, `place`, `cts`,
 `global-route`, `route`, `final` and `gds`. Each stage saves its database under `build/` and runs again only
 when the content of its inputs changes.
@@ -108,6 +130,15 @@ committed under `views/`. `make spare-list` writes the committed spare list from
 the sign-off's supply feed points, signoff/feed_points.toml, from the routed layout. `make picture-spares`
 draws the layout picture above. Each check has a `-bad-input` target that shows it failing on a broken copy
 (`check-bad-input`, `checks-bad-input`, `clock-tree-bad-input`, `check-views-bad-input`).
+
+ECO 2 has targets of its own in `eco/eco.mk`: `make eco-sources` applies the patch to a copy of the sources
+in `build/eco2/src`, `eco-synth` synthesizes the copy, `eco` runs the ECO stage on release 1.2's routed
+database and release 1.2's final stage on the result, `eco-gds` and `eco-views` write release 1.2.1's GDS and
+views under `build/eco2/`, and `eco-check-views`, `eco-checks`, `eco-clock-tree` and `eco-timing` run the
+project's own checks and the new endpoints' slack on them. `make eco-except-list` writes the frozen check's
+list of used spare flops, `make eco-flag-on-1.2` runs the patched testbench on release 1.2's RTL, where the
+flag's test must fail, `make eco-check-bad-input` shows the spare check failing on the ECO's layout when it is
+not told which spares are used, and `make eco-picture` draws the used spares.
 
 Tools needed: the `signoff` command, which is the project's sign-off; the synthesis, layout, simulation and
 equivalence tools named in tools/README.rst with their versions; OpenROAD, Verilator, KLayout and Magic;
@@ -123,13 +154,14 @@ Python 3 with NumPy; and the IHP SG13G2 kit and flow platform under `$PDK_ROOT` 
 | doc/integration.rst | notes for the chip team: pins, views, power feed, port timing, clocks, frames, scan |
 | doc/pins.rst | every signal pin's position, generated from the abstract |
 | doc/design_review.rst | review findings, fixes and covering tests |
-| doc/eco.rst | ECO 1, the strict threshold compare of release 1.1: plan, method and targets (its files are at commit 30fc92a) |
+| doc/eco.rst | ECO 1, the strict threshold compare of release 1.1 (its files are at commit 30fc92a), and ECO 2, the invalid-sample flag of release 1.2.1: plans, methods and targets |
 | rtl/ | the RTL, one module per file |
 | tb/ | the reference model and the self-checking testbench |
 | constraints/ | constraints by mode |
 | flow/ | layout stages, the spare step, the reset trees, the port frame and the views |
-| views/ | the committed LEF abstract, release 1.2's Liberty views and spare list |
+| views/ | the committed LEF abstract, the Liberty views of releases 1.2 and 1.2.1 and release 1.2's spare list |
+| eco/ | ECO 2: the patch of RTL, model and testbench, the ECO stage, its picture and its make targets |
 | scripts/, checks.mk | the project's own checks and generators |
-| signoff/ | the sign-off configuration and its shared settings, the locked limits and the supply feed points |
+| signoff/ | the sign-off configurations of releases 1.2 and 1.2.1 and their shared settings, the locked limits, the supply feed points and ECO 2's list of used spare flops |
 | tools/ | tool-specific scripts and recipes |
 | runs/ | run table, run records, the recorded sign-off figures and the layout pictures |
