@@ -16,13 +16,6 @@ $(RESULTS)/synth/readout.v: $(RESULTS)/synth.sum
 		$(SYNTHESIS) tools/synth.tcl > $(RESULTS)/synth/synth.log 2>&1 || { tail -20 $(RESULTS)/synth/synth.log; exit 1; }
 	grep -h "FLOW-040\|^cells\|^area\|^worst\|^total" $(RESULTS)/synth/synth.log
 
-# synthesis of the ECO's patched copy, as above
-$(ECO)/synth/readout.v: $(ECO)/synth.sum
-	@mkdir -p $(ECO)/synth
-	THREADS=$(THREADS) TONES=$(TONES) RTL="$(ECO_RTL)" SDC=$(SDC) STAGES=$(ECO)/synth/stages NETLIST=$@ \
-		$(SYNTHESIS) tools/synth.tcl > $(ECO)/synth/synth.log 2>&1 || { tail -20 $(ECO)/synth/synth.log; exit 1; }
-	grep -h "FLOW-040\|^cells\|^area\|^worst\|^total" $(ECO)/synth/synth.log
-
 # Equivalence of the placed netlist with the RTL, in functional mode. The checker refuses paths through the build
 # folder's link and inputs beside its job, so it runs in the real folder with its inputs one level down.
 EQUIV_DIR = $(shell readlink -f $(RESULTS))/equiv
