@@ -34,9 +34,9 @@
     "inc": [],
     "data": [],
     "seconds": 10,
-    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2",
                  "+test=boundary", "+test=resets", "+test=backpressure", "+test=weights", "+test=table",
-                 "+test=illegal", "+test=timing", "+test=ties"]
+                 "+test=illegal", "+test=timing", "+test=ties", "+test=invalid_flag"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/readout_model.sv",

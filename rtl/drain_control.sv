@@ -14,6 +14,7 @@ module drain_control (
   input  logic [15:0]      done_shots,
   input  logic [6:0]       done_window_length,
   input  logic [3:0]       done_tone_count,
+  input  logic             last_bank_invalid,
 
   output logic             drain_busy,
   output logic             drain_rd_en,
@@ -51,6 +52,19 @@ module drain_control (
     frame_shots <= done_shots;
     frame_window_length <= done_window_length;
     frame_tone_count <= done_tone_count;
+  end
+
+  // invalid-sample flag of the frame
+  // Unlike the fields above it has a reset and a load enable on the free-running clock, because the
+  // metal-only change builds it from a spare flop and a mux2.
+  logic frame_invalid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_invalid <= 1'b0;
+    end else if (bank_done) begin
+      frame_invalid <= last_bank_invalid;
+    end
   end
 
   // credits
@@ -133,7 +147,7 @@ module drain_control (
   logic [63:0] push_word;
 
   assign push = slot_valid[2];
-  assign header_word = {frame_sequence, frame_shots, 16'd0, 1'b0, frame_window_length, frame_tone_count, 3'd0, frame_bank};
+  assign header_word = {frame_sequence, frame_shots, 15'd0, frame_invalid, 1'b0, frame_window_length, frame_tone_count, 3'd0, frame_bank};
   assign push_word = slot_header[2] ? header_word : {sum_rd_q[slot_bank[2]], sum_rd_i[slot_bank[2]]};
 
   // FIFO: buffer entries behind the output register

@@ -61,6 +61,7 @@ module readout
   point_tag_t frame_tag;
   logic       ignored_strobe;
   logic       invalid_sample;
+  logic       last_bank_invalid;
 
   logic        pt_valid;
   logic [15:0] pt_i;
@@ -168,7 +169,8 @@ module readout
     .point_ready       (point_ready),
     .frame_tag         (frame_tag),
     .ignored_strobe    (ignored_strobe),
-    .invalid_sample    (invalid_sample)
+    .invalid_sample    (invalid_sample),
+    .last_bank_invalid (last_bank_invalid)
   );
 
   for (genvar t = 0; t < TONES; t++) begin : g_lane
@@ -285,6 +287,7 @@ module readout
     .done_shots         (done_shots),
     .done_window_length (done_window_length),
     .done_tone_count    (done_tone_count),
+    .last_bank_invalid  (last_bank_invalid),
     .drain_busy         (drain_busy),
     .drain_rd_en        (drain_rd_en),
     .drain_rd_addr      (drain_rd_addr),

@@ -1,8 +1,8 @@
 // Window control finds window starts in the sample stream, counts the samples and points of each
 // window, and gives every lane its strobes on the edge that takes the sample they belong to. It counts
-// the shots of a bank and fixes the bank's settings at the bank's first window. Each point then runs
-// through a short pipeline that asks the kernel for weights in cycle 2 and hands the frame tag to the
-// serializer in cycle 4.
+// the shots of a bank, fixes the bank's settings at the bank's first window and notes whether any sample
+// of the bank was invalid. Each point then runs through a short pipeline that asks the kernel for weights
+// in cycle 2 and hands the frame tag to the serializer in cycle 4.
 
 module window_control
   import readout_pkg::*;
@@ -29,7 +29,8 @@ module window_control
   output logic             point_ready,
   output point_tag_t       frame_tag,
   output logic             ignored_strobe,
-  output logic             invalid_sample
+  output logic             invalid_sample,
+  output logic             last_bank_invalid
 );
 
   // bank settings, fixed by the bank's first window
@@ -245,6 +246,30 @@ module window_control
       tag_tone_count <= bank_tone_count;
       tag_length     <= bank_length;
       tag_shots      <= bank_shots;
+    end
+  end
+
+  // invalid-sample flag of the open bank and of the last bank to end
+  // A bank ends in the cycle after its last sample, while invalid_sample still holds that sample's flag,
+  // so that sample counts in the ending bank. tag_last_shot is the bit on which the averager completes
+  // the bank. The drain takes last_bank_invalid at most 15 cycles after it loads (8 tones), and the next
+  // bank ends 16 or more cycles later.
+  logic bank_end;
+  logic bank_invalid;
+  logic bank_invalid_next;
+
+  assign bank_end = last & tag_last_shot;
+  assign bank_invalid_next = bank_invalid | invalid_sample;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_invalid      <= 1'b0;
+      last_bank_invalid <= 1'b0;
+    end else begin
+      bank_invalid <= bank_invalid_next & ~bank_end;
+      if (bank_end) begin
+        last_bank_invalid <= bank_invalid_next;
+      end
     end
   end
 

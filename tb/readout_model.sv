@@ -201,6 +201,7 @@ package readout_model_pkg;
     int shots;
     longint completion;
     bit physical;
+    bit invalid_flag;
     longint last_word_cycle;
     bit last_word_seen;
     window_record windows[$];
@@ -255,6 +256,7 @@ package readout_model_pkg;
   class readout_model;
     int tones;
     int errors;
+    int error_limit;
     real core_period_ns;
     longint now_core;
     longint now_ring;
@@ -360,6 +362,7 @@ package readout_model_pkg;
       tones = tones_in;
       core_period_ns = core_period;
       errors = 0;
+      error_limit = MAX_ERRORS;
       latency_min = 1 << 30;
       latency_max = 0;
       ready_always_high = 1;
@@ -397,7 +400,7 @@ package readout_model_pkg;
     function void fail(string message);
       errors++;
       $display("BENCH FAIL at %0t ns, core cycle %0d, ring cycle %0d: %s", $realtime, now_core, now_ring, message);
-      if (errors >= MAX_ERRORS) begin
+      if (errors >= error_limit) begin
         $display("BENCH FAIL: stopping after %0d errors", errors);
         $finish;
       end
@@ -593,8 +596,10 @@ package readout_model_pkg;
       if (window_open) begin
         if (valid && strobe)
           counter_step(0, cycle);
-        if (!valid)
+        if (!valid) begin
           counter_step(1, cycle);
+          window.bank.invalid_flag = 1;
+        end
         window.sample_i[window.samples] = valid ? sample_i : 0;
         window.sample_q[window.samples] = valid ? sample_q : 0;
         window.samples++;
@@ -857,6 +862,8 @@ package readout_model_pkg;
     function void frame_header(longint cycle, bit [63:0] data);
       int sequence_number;
       bank_record bank;
+      bit [63:0] expected;
+      string flag_note;
       sequence_number = int'(data[63:48]);
       bank = null;
       while (completed.size() > 0) begin
@@ -874,11 +881,15 @@ package readout_model_pkg;
         return;
       end
       bank_handed(bank);
-      if (data[47:32] != bank.shots || data[31:16] != 0 || data[15:8] != bank.window_length
-          || data[7:4] != bank.tone_count || data[3:1] != 0 || data[0] != bank.physical)
-        fail($sformatf("drain header of bank %0d is %016h, expected %04h_%04h_0000_%02h%01h%01h",
-                       sequence_number, data, sequence_number, bank.shots, bank.window_length, bank.tone_count,
-                       4'(bank.physical)));
+      expected = {16'(sequence_number), 16'(bank.shots), 15'd0, bank.invalid_flag, 8'(bank.window_length),
+                  4'(bank.tone_count), 3'd0, bank.physical};
+      flag_note = "";
+      if (data[16] != expected[16])
+        flag_note = $sformatf(" (invalid-sample flag %0d, expected %0d)", data[16], expected[16]);
+      if (data != expected)
+        fail($sformatf("drain header of bank %0d is %04h_%04h_%04h_%04h, expected %04h_%04h_%04h_%04h%s",
+                       sequence_number, data[63:48], data[47:32], data[31:16], data[15:0], expected[63:48],
+                       expected[47:32], expected[31:16], expected[15:0], flag_note));
       frame_open = 1;
       frame_bank = bank;
       frame_words = bank.tone_count * bank.window_length;
