@@ -1,4 +1,4 @@
-# Readout block, functional mode
+# Readout block, functional mode of the 115 MHz grade
 
 # core clock, 115 MHz
 create_clock -name clk -period 8.70 [get_ports clk]

@@ -1,6 +1,7 @@
 # Readout block, constraints of the layout flow
 
-source constraints/readout_func.sdc
+# The layout is built once, for the 130 MHz grade, and signs off at 115 MHz too.
+source constraints/readout130_func.sdc
 
 # The functional mode holds scan_en and scan_mode low. The layout leaves both free, so that the repairs also see the shift paths and the reset bypass of scan mode, which sign-off times in its shift mode.
 unset_case_analysis [get_ports scan_en]

@@ -84,11 +84,11 @@ set_max_delay -ignore_clock_latency 20.0 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # clock crossings
-# Ring to core crosses only into synchronizers and words that they qualify, and the two tester clocks are not aligned. The functional bound of one core period holds here too.
-set_max_delay -ignore_clock_latency 8.70 -from [get_clocks ring_clk] -to [get_clocks clk]
+# Ring to core crosses only into synchronizers and words that they qualify, and the two tester clocks are not aligned. The functional bound of one core period holds here too, at the 130 MHz grade's 7.69 ns, since this mode serves both grades.
+set_max_delay -ignore_clock_latency 7.69 -from [get_clocks ring_clk] -to [get_clocks clk]
 # Same crossing. The two clocks have no phase relation, so no hold check applies.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Core to ring, the same scheme and bound.
-set_max_delay -ignore_clock_latency 8.70 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 7.69 -from [get_clocks clk] -to [get_clocks ring_clk]
 # Same crossing. The two clocks have no phase relation, so no hold check applies.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -40,14 +40,14 @@ if {[info exists ::env(VIEW_CORNER)]} {
     }
 }
 
-# constraints of each mode, with the clock tree's arrivals resolved
-if {[info exists ::env(VIEW_MODE)]} {
-    set mode $::env(VIEW_MODE)
+# constraints of each mode and grade (readout_func, readout130_func, readout_shift), with the clock tree's arrivals resolved
+if {[info exists ::env(VIEW_SDC)]} {
+    set name $::env(VIEW_SDC)
     set corners slow
     source flow/timing.tcl
     read_spef -corner slow $results/6_final_slow.spef
-    set constraints constraints/readout_$mode.sdc
+    set constraints constraints/$name.sdc
     set ::clock_tree_built 1
     read_constraints
-    write_sdc $views/readout_$mode.sdc
+    write_sdc $views/$name.sdc
 }

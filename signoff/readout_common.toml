@@ -1,13 +1,4 @@
-# Readout block, sign-off settings of every layout of the block: modes, port drivers and loads, scan, crossings
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/readout_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/readout_shift.sdc"]
+# Readout block, sign-off settings of both grades: port drivers and loads, scan, crossings
 
 # drivers and loads at every port, in every mode: a 4x buffer drives each input, and the loads are the chip's routes
 [[timing.port]]

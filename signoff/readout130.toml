@@ -1,0 +1,31 @@
+# Readout block, sign-off configuration of the 130 MHz grade, for which the layout is built
+
+include = ["signoff/readout130.limits.toml", "signoff/feed_points.toml", "signoff/readout_common.toml"]
+design = "design130.json"
+
+[files]
+synth = "build/flow/synth/readout.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/readout130_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/readout_shift.sdc"]
+
+# committed hand-off views, equal to the ones that make views builds from the routed block
+[[rebuilt]]
+committed = "views/readout.lef"
+built = "build/views/readout.lef"
+
+[[rebuilt]]
+committed = "views/readout_1.3_*.lib"
+built = "build/views/readout_1.3_*.lib"
+
+[[rebuilt]]
+committed = "views/readout_spares.csv"
+built = "build/views/readout_spares.csv"
