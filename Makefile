@@ -4,18 +4,18 @@ PYTHON ?= python3
 THREADS ?= 8
 TONES ?= 6
 RESULTS := build/flow
-SDC := constraints/readout_func.sdc
+# The layout is built once, for the 130 MHz grade; the 115 MHz grade's constraints are read by sign-off and the views.
+SDC := constraints/readout130_func.sdc
 LAYOUT_SDC := constraints/readout_layout.sdc $(SDC)
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SETTINGS := flow/settings.tcl flow/timing.tcl
 FRAME := flow/port_frame.tcl flow/port_frame.txt views/readout.lef
 VIEWS := build/views
 
-include eco/eco.mk
 include tools/tools.mk
 include checks.mk
 
-.PHONY: synth floorplan pdn place cts global-route route final gds views check-views check-views-bad-input clock-tree picture picture-spares feed-points pin-table port-frame spare-list compare-stage signoff signoff-early check check-bad-input equiv ci FORCE
+.PHONY: synth floorplan pdn place cts global-route route final gds views check-views check-views-bad-input clock-tree picture picture-spares feed-points pin-table port-frame spare-list compare-stage path-classes signoff signoff-early check check-bad-input equiv ci FORCE
 
 synth: $(RESULTS)/synth/readout.v
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -48,7 +48,7 @@ $(RESULTS)/place.sum: $(RESULTS)/2_pdn.odb flow/place.tcl flow/scan.tcl flow/che
 		flow/reset_trees.tcl $(FRAME) $(SETTINGS) $(LAYOUT_SDC) FORCE
 	$(call digest)
 
-$(RESULTS)/cts.sum: $(RESULTS)/3_place.odb flow/cts.tcl flow/checks.tcl $(FRAME) $(SETTINGS) $(LAYOUT_SDC) FORCE
+$(RESULTS)/cts.sum: $(RESULTS)/3_place.odb flow/cts.tcl flow/spares.tcl flow/checks.tcl $(FRAME) $(SETTINGS) $(LAYOUT_SDC) FORCE
 	$(call digest)
 
 $(RESULTS)/global_route.sum: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/checks.tcl $(SETTINGS) $(LAYOUT_SDC) FORCE
@@ -64,7 +64,7 @@ $(RESULTS)/gds.sum: $(RESULTS)/6_final.def flow/merge_gds.py FORCE
 	$(call digest)
 
 $(VIEWS)/views.sum: $(RESULTS)/6_final.odb $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef flow/views.tcl $(SETTINGS) \
-		$(LAYOUT_SDC) constraints/readout_shift.sdc FORCE
+		$(LAYOUT_SDC) constraints/readout_func.sdc constraints/readout_shift.sdc FORCE
 	$(call digest)
 
 # layout stages, each saving its database
@@ -108,10 +108,10 @@ $(RESULTS)/6_final.gds: $(RESULTS)/gds.sum
 		$(addprefix --lef ,$(KIT_LEF)) $(addprefix --gds ,$(KIT_GDS)) --top readout $@
 
 # Hand-off views. Each Liberty view is written in a session of its own, with one corner loaded, and the abstract
-# with the slow one.
+# with the slow one. The timing models serve both grades; each grade has its functional constraints.
 views: $(VIEWS)/readout.gds $(VIEWS)/readout.lef $(VIEWS)/readout.v $(VIEWS)/readout_slow.spef $(VIEWS)/readout_fast.spef \
-	$(VIEWS)/readout_func.sdc $(VIEWS)/readout_shift.sdc $(VIEWS)/readout_slow.lib $(VIEWS)/readout_fast.lib \
-	$(VIEWS)/readout_1.2_slow.lib $(VIEWS)/readout_1.2_fast.lib $(VIEWS)/readout_spares.csv
+	$(VIEWS)/readout_func.sdc $(VIEWS)/readout130_func.sdc $(VIEWS)/readout_shift.sdc $(VIEWS)/readout_slow.lib \
+	$(VIEWS)/readout_fast.lib $(VIEWS)/readout_1.3_slow.lib $(VIEWS)/readout_1.3_fast.lib $(VIEWS)/readout_spares.csv
 
 $(VIEWS)/readout_slow.lib $(VIEWS)/readout.lef &: $(VIEWS)/views.sum
 	VIEW_CORNER=slow $(LAYOUT) flow/views.tcl > $(VIEWS)/slow.log 2>&1 || { tail -20 $(VIEWS)/slow.log; exit 1; }
@@ -119,11 +119,11 @@ $(VIEWS)/readout_slow.lib $(VIEWS)/readout.lef &: $(VIEWS)/views.sum
 $(VIEWS)/readout_fast.lib: $(VIEWS)/views.sum
 	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl > $(VIEWS)/fast.log 2>&1 || { tail -20 $(VIEWS)/fast.log; exit 1; }
 
-$(VIEWS)/readout_%.sdc: $(VIEWS)/views.sum
-	VIEW_MODE=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+$(VIEWS)/%.sdc: $(VIEWS)/views.sum
+	VIEW_SDC=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
 # the timing models under the name of their release
-$(VIEWS)/readout_1.2_%.lib: $(VIEWS)/readout_%.lib
+$(VIEWS)/readout_1.3_%.lib: $(VIEWS)/readout_%.lib
 	cp $< $@
 
 $(VIEWS)/readout_spares.csv: $(RESULTS)/6_final.def scripts/spare_list.tcl
@@ -197,6 +197,13 @@ compare-stage: $(RESULTS)/6_final.odb
 		$(LAYOUT) scripts/compare_stage.tcl > $(RESULTS)/compare_stage.log 2>&1 || { tail $(RESULTS)/compare_stage.log; exit 1; }
 	grep "^compare stage" $(RESULTS)/compare_stage.log
 
+# worst setup slack of the core clock's paths by class on the extracted layout, at 7.69 ns unless SDC names the
+# other grade's constraints; RESULTS may name an earlier release's build folder
+path-classes: $(RESULTS)/6_final.odb
+	LAYOUT_DB=$< SPEF_SLOW=$(RESULTS)/6_final_slow.spef SPEF_FAST=$(RESULTS)/6_final_fast.spef $(if $(SDC_CLASSES),SDC=$(SDC_CLASSES)) \
+		$(LAYOUT) scripts/path_classes.tcl > build/path_classes.log 2>&1 || { tail build/path_classes.log; exit 1; }
+	grep "^worst path\|^class" build/path_classes.log
+
 # The port frame, from the routed layout of release 1.0 (commit 0dd88ae), which every later base layout keeps:
 # make port-frame FRAME_DEF=path/to/release-1.0/build/flow/6_final.def
 port-frame:
@@ -225,9 +232,9 @@ $(RESULTS)/readout.png: $(RESULTS)/6_final.def flow/picture.tcl
 		> $(RESULTS)/picture.log 2>&1 || { tail $(RESULTS)/picture.log; exit 1; }
 
 # the routed block with the spare clusters (first highlight colour) and the reset trees' buffers marked,
-# committed as runs/readout_spares.png
+# committed as runs/readout_1.3.png
 picture-spares: $(RESULTS)/readout_spares.png
-	cp $< runs/readout_spares.png
+	cp $< runs/readout_1.3.png
 
 $(RESULTS)/readout_spares.png: $(RESULTS)/6_final.def flow/picture_spares.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen timeout 300 openroad -gui -no_splash -no_init flow/picture_spares.tcl \
@@ -235,7 +242,7 @@ $(RESULTS)/readout_spares.png: $(RESULTS)/6_final.def flow/picture_spares.tcl
 
 # constraints and placement before routing, by the sign-off command
 signoff-early: $(RESULTS)/3_place.def
-	signoff run signoff/readout.toml --early $(RESULTS)/3_place.def
+	signoff run signoff/readout130.toml --early $(RESULTS)/3_place.def
 
 # floorplan and scan targets of the placed design, or of the routed one with CHECK_DEF=$(RESULTS)/6_final.def
 CHECK_DEF ?= $(RESULTS)/3_place.def
@@ -260,8 +267,8 @@ check-bad-input: $(RESULTS)/3_place.def
 	grep "^FAIL outline" $(RESULTS)/grown_die_check.log
 	PLACED_DEF=$(RESULTS)/3_place.def SPARE_FAULTS=$(RESULTS)/spare_fault \
 		openroad -exit -no_splash -no_init tests/cases/spare_faults.tcl > $(RESULTS)/spare_faults.log 2>&1
-	grep "^moved:\|^untied:\|^far:\|^removed:" $(RESULTS)/spare_faults.log
-	for fault in moved untied no_xor2 far; do \
+	grep "^moved:\|^untied:\|^far:\|^far clock:\|^unclocked:\|^removed:" $(RESULTS)/spare_faults.log
+	for fault in moved untied no_xor2 far far_clock unclocked; do \
 		if PLACED_DEF=$(RESULTS)/spare_fault_$$fault.def openroad -exit -no_splash -no_init -threads $(THREADS) \
 			scripts/check_floorplan.tcl > $(RESULTS)/spare_fault_$${fault}_check.log 2>&1; then \
 			echo "the check passed the spare fault $$fault"; exit 1; fi; \
@@ -271,27 +278,30 @@ check-bad-input: $(RESULTS)/3_place.def
 	grep "^FAIL spares/mix: .*(spare_00_xor2 missing).*(cluster 00 lacks an XOR2)" $(RESULTS)/spare_fault_no_xor2_check.log
 	grep "^FAIL spares/distance" $(RESULTS)/spare_fault_far_check.log | \
 		grep -F "($$(sed -n 's/^far: \(.*\) [0-9.]* um from .*/\1/p' $(RESULTS)/spare_faults.log), cluster"
+	grep "^FAIL spares/clock: 0 of .* 1 over 50.0 um from the cell that drives their clock (spare_00_dff0 " $(RESULTS)/spare_fault_far_clock_check.log
+	grep "^FAIL spares/clock: 1 of .* spare flops off the core clock (spare_00_dff1)" $(RESULTS)/spare_fault_unclocked_check.log
 
-# Everything from a clean checkout to GDS and the views, then the sign-off command and the project's own checks. A
-# failure of one does not stop the others. The checks judge the layout that the sign-off command read, even where a
-# source changed during its run. ECO 2 is built on the same routed database and signed off beside release 1.2, in a
-# make of its own whose output follows at the end. Both read the simulation models, which are written first.
+# Everything from a clean checkout to GDS and the views, then the sign-off command for each grade and the project's
+# own checks. A failure of one does not stop the others. The checks judge the layout that the sign-off command read,
+# even where a source changed during its run. Both grades read the one layout; the 130 MHz grade's run goes in the
+# background, and its output follows at the end. Both read the simulation models, which are written first.
 BUILT := $(addprefix -o ,$(RESULTS)/synth/readout.v $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb $(RESULTS)/6_final.def)
 signoff: $(RESULTS)/6_final.gds views $(CHECKS)/models/sg13g2_stdcell.v
 	status=0; \
-	$(MAKE) $(BUILT) eco-signoff > build/eco_signoff.log 2>&1 & eco=$$!; \
+	signoff run signoff/readout130.toml > build/signoff_readout130.log 2>&1 & grade130=$$!; \
 	signoff run signoff/readout.toml || status=1; \
 	$(MAKE) $(BUILT) check CHECK_DEF=$(RESULTS)/6_final.def || status=1; \
 	$(MAKE) $(BUILT) checks CHECK_DEF=$(RESULTS)/6_final.def || status=1; \
 	$(MAKE) $(BUILT) clock-tree || status=1; \
 	$(MAKE) $(BUILT) compare-stage || status=1; \
 	$(MAKE) $(BUILT) check-views || status=1; \
-	wait $$eco || status=1; \
-	cat build/eco_signoff.log; \
+	wait $$grade130 || status=1; \
+	cat build/signoff_readout130.log; \
 	exit $$status
 
-# what CI runs on every landing
+# what CI runs on every landing: the sources against both grades' limits, and the flow through placement at 7.69 ns
 ci:
+	signoff run signoff/readout130.toml --only lock,design,bench --out build/signoff-ci130
 	signoff run signoff/readout.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) signoff-early
@@ -299,4 +309,3 @@ ci:
 	$(MAKE) check
 	$(MAKE) check-bad-input
 	$(MAKE) fanout CHECK_DEF=$(RESULTS)/3_place.def
-	$(MAKE) eco-ci

@@ -4,14 +4,20 @@ source flow/settings.tcl
 source flow/timing.tcl
 source flow/checks.tcl
 source flow/port_frame.tcl
+source flow/spares.tcl
 read_db $results/3_place.odb
 read_constraints
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 
 # The kit's fanout limit of 8 binds the clock nets too, so a leaf cluster holds 8 sinks at most. The skew bound keeps the registers on port paths near the mean arrival that the port budgets count from.
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+# At 7.69 ns a tree that spends skew on the data paths took 1,078 buffers in place of 849 and pushed the routed
+# block past its utilization band, so the tree is balanced without looking at the data paths.
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -no_timing
 apply_port_frame $frame_clock_ports
+
+# Each spare flop takes a clock leaf near its cluster, and then stays out of the repairs like the rest of it.
+clock_spares_near
 
 # Port budgets follow the tree, so the constraints are read again once it stands.
 set ::clock_tree_built 1
@@ -26,6 +32,9 @@ set_opt_config -keep_logic 1
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Cells that the repairs sized beyond their paths' needs are taken down again, which keeps the block in its band.
+repair_timing -recover_power 100
 detailed_placement
 check_placement
 

@@ -57,13 +57,9 @@ hold_reset_trees
 global_connect
 check_supplies place
 
-# Every endpoint has a constraint and every register a clock.
-# The spare flops' clock pins are tied low, so they alone may be reported unclocked.
+# Every endpoint has a constraint and every register a clock, the spare flops too.
 with_output_to_variable findings { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
 puts $findings
-set spare_clocks [regexp -all -line {^\s+spare_\d+_dff\d/CLK$} $findings]
-regsub -line "^Warning: There are $spare_clocks unclocked register/latch pins.$" $findings "" findings
-regsub -all -line {^\s+spare_\d+_dff\d/CLK$} $findings "" findings
 if {[string match *Warning* $findings]} { error "place: the constraints leave paths untimed" }
 
 # reports at the slow corner

@@ -72,6 +72,8 @@ set spare_weight 1.2
 set spare_weighted {u_kernel.res_* u_drain.* u_window.* u_config.*}
 set spare_distance_max 225.0
 set spare_distance_weighted_max 190.0
+# A spare flop's clock comes from a cell within this distance, so that a later change needs no long clock wire.
+set spare_clock_distance_max 50.0
 
 # Reset trees. A leaf keeps one of its 8 loads free for a spare flop, and spans at most 150 um. Buffers grow
 # from buf_2 until the transition at their loads is under 0.15 ns at the slow corner on estimated wires.

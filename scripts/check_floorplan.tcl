@@ -421,26 +421,15 @@ proc sole_driver {net} {
     set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
     return [expr {[llength $drivers] == 1 ? [lindex $drivers 0] : ""}]
 }
-# A change made with spares names the ones it uses (USED_SPARES, one name a line), which are exempt.
-set used_spares {}
-if {[info exists ::env(USED_SPARES)]} {
-    set file [open $::env(USED_SPARES)]
-    set used_spares [split [string trim [read $file]] "\n"]
-    close $file
-}
 set untied {}
 set overloaded {}
 set in_use {}
-set exempt 0
 foreach inst $spares {
     regexp {^spare_([0-9]+)_(\w+)$} [$inst getName] -> cluster kind
-    if {[$inst getName] in $used_spares} {
-        incr exempt
-        continue
-    }
     foreach iterm [$inst getITerms] {
         set pin [$inst getName]/[[$iterm getMTerm] getName]
         set net [$iterm getNet]
+        if {[string match dff* $kind] && [[$iterm getMTerm] getName] eq "CLK"} continue
         if {[$iterm isInputSignal]} {
             set tie [sole_driver $net]
             if {$tie eq "" || ![string match spare_${cluster}_tie* [$tie getName]] || ![string match sg13g2_tie* [[$tie getMaster] getName]]} {
@@ -456,8 +445,37 @@ foreach inst $spares {
         }
     }
 }
-verdict spares/tied [expr {[llength $spares] && ![llength $untied] && ![llength $overloaded] && ![llength $in_use] && $exempt == [llength $used_spares]}] \
-    "[llength $untied] inputs off their cluster's ties[examples $untied], [llength $overloaded] ties over 8 pins[examples $overloaded], [llength $in_use] outputs in use[examples $in_use], $exempt of [llength $used_spares] used spares exempt"
+verdict spares/tied [expr {[llength $spares] && ![llength $untied] && ![llength $overloaded] && ![llength $in_use]}] \
+    "[llength $untied] inputs off their cluster's ties[examples $untied], [llength $overloaded] ties over 8 pins[examples $overloaded], [llength $in_use] outputs in use[examples $in_use]"
+
+# Every spare flop is clocked by the core clock, so that a later change needs no clock wire. Once the tree is built,
+# the cell that drives its clock pin stands within the bound of it, Manhattan between cell centres; before the
+# tree, the port drives it and no distance is judged.
+set unclocked {}
+set far_clocks {}
+set clock_distances {}
+foreach inst $spares {
+    if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [clock_port $inst] ne "clk"} {
+        lappend unclocked [$inst getName]
+        continue
+    }
+    set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+    if {![llength $drivers]} continue
+    lassign [centre $inst] x y
+    lassign [centre [lindex $drivers 0]] driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    lappend clock_distances $distance
+    if {$distance > $spare_clock_distance_max} {
+        lappend far_clocks [format "%s %.1f um from %s" [$inst getName] $distance [[lindex $drivers 0] getName]]
+    }
+}
+set judged [llength $clock_distances]
+verdict spares/clock [expr {[llength $targets] && ![llength $unclocked] && ![llength $far_clocks]}] \
+    [format "%d of %d spare flops off the core clock%s, %d over %.1f um from the cell that drives their clock%s, largest %s" \
+        [llength $unclocked] [expr {[llength $targets] / 3}] [examples $unclocked] [llength $far_clocks] $spare_clock_distance_max \
+        [examples $far_clocks] [expr {$judged ? [format "%.1f um of %d judged" [tcl::mathfunc::max {*}$clock_distances] $judged] : "none judged before the tree"}]]
 
 # Every spare is fixed where the committed list has it. A cell that the DEF gives as FIXED reads back as FIRM.
 set spare_list [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : "views/readout_spares.csv"}]
