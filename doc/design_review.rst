@@ -7,8 +7,10 @@ of cases (S1 to S3) came from a later reading of the plan, a third (C1 to C3) fr
 against the chip's conditions, and a fourth (E1 to E14) from a separate review of the plan of ECO 1
 (doc/eco.rst), given only the requirements, the specification and that plan, a fifth (B1 to B9) from a
 separate review of release 1.2's plan for spare cells and reset trees (the physical design notes), given only
-the requirements, the specification and those sections, and a sixth (G1 to G8) from a separate review of the
-plan of ECO 2 (doc/eco.rst), given only the requirements, the specification and that plan. The test column names the testbench run
+the requirements, the specification and those sections, a sixth (G1 to G8) from a separate review of the
+plan of ECO 2 (doc/eco.rst), given only the requirements, the specification and that plan, and a seventh (H1 to
+H10) from a separate review of the 130 MHz grade's plan (the physical design notes), given only the
+requirements, the specification and those notes. The test column names the testbench run
 (``+test=NAME``) or the layout run that covers the case.
 
 .. list-table::
@@ -391,3 +393,80 @@ plan of ECO 2 (doc/eco.rst), given only the requirements, the specification and 
      - The specification says so, and the test drives the sample after the strobe; it also covers the other
        cases listed, a dropped bank and two core resets.
      - ``invalid_flag``
+   * - H1
+     - The sum memories' read path keeps +0.223 ns in F0 only if the 5% late derate was left off the memory's
+       6.925 ns clock-to-output. With it, the path would fail by 0.12 ns at 7.69 ns.
+     - serious
+     - The layout tool and the sign-off read the same functional constraints, whose ``set_timing_derate``
+       applies to the memories' arcs too, so F0's figures already carry the derate. The plan says so. No
+       read register's clock is moved (see H2). F4 keeps +0.083 ns on the sum memories' reads and +0.298 ns on
+       the weight memory's.
+     - ``make path-classes`` on F4; sign-off ``slack`` of ``readout130`` (X5)
+   * - H2
+     - A read register's clock made up to 0.3 ns later was checked only against the write-data stage, not
+       against the drain's word path and the first-shot select that start at the same registers.
+     - moderate
+     - The clock tree is balanced and moves no register's clock on purpose, so the rule is not used. The
+       paths from the read registers keep their slack in the tree's skew of 0.08 ns.
+     - F2 and F4 (``make clock-tree``); sign-off ``slack``
+   * - H3
+     - The plan's hold rule at the memories points the wrong way: a later memory clock, not an earlier one,
+       takes hold margin from the write inputs, which had +0.061 ns in F0.
+     - serious
+     - The rule is reversed in the plan: the memories' clock must not come later against their write-data and
+       address registers. The hold repair after the tree works to a margin of 0.10 ns at both corners.
+     - sign-off ``slack`` (hold at the fast corner, both modes), X5
+   * - H4
+     - A clock moved on purpose breaks hold on the scan path at ``SCD`` in shift mode, which the repairs never
+       see if the layout reads only the functional file.
+     - serious
+     - The layout's constraints leave ``scan_en`` and ``scan_mode`` free, so the repairs see the shift paths,
+       and no clock is moved on purpose (H2).
+     - sign-off ``slack`` in mode ``shift`` (X5); ``make checks`` (scan shift on the routed netlist)
+   * - H5
+     - The drain's clock-gate enables from ``drain_ready`` fail by 0.204 ns in F0, and their siblings have
+       +0.043 and +0.127 ns on a placement that will change.
+     - serious
+     - The repairs at 7.69 ns size the enable logic. Cloning a gate per leaf stays the fallback before any RTL
+       change, and was not needed. F4 keeps +0.172 ns on the worst enable.
+     - ``make path-classes`` on F4; sign-off ``slack`` (X5)
+   * - H6
+     - The upsizing at 7.69 ns has no area budget, and the band leaves about 0.12 points above release 1.2.
+     - serious
+     - Run F1 routed at 57.4%, over the band, since the tree builder spent 1,078 buffers on skew for timing.
+       The tree is now balanced (849 buffers in F2), and the repairs give back area that their paths do not
+       need. F4 routes at 56.8%.
+     - floorplan check ``utilization`` on F1, F2 and F4
+   * - H7
+     - The bound of 12 core cycles from a ring write to the staging copy has a part in ``ring_clk`` cycles,
+       which covers more core edges at 7.69 ns, so the bound could become 13.
+     - serious
+     - The testbench's model holds the bound of 12 cycles in every run, and the testbench runs at the grade's
+       period in ``readout130``. Every run there that does not fail for the testbench's own reason (see the
+       specification's status) passes. A sweep of the ``ring_clk`` phase over one core period was not run.
+     - sign-off ``bench`` of ``readout130`` (``timing``, ``random``, ``weights`` and the rest)
+   * - H8
+     - The spare flops' clock check cannot pass before the tree, where the port drives them, and the 50 um
+       target has no mechanism behind it. The flops also lack ``dont_touch`` until the tree.
+     - moderate
+     - The check judges the distance only once a cell drives the clock, and before the tree only that each
+       spare flop is on the core clock. After the tree, a spare flop that the tree clustered far away moves to
+       a free leaf of the clock within reach, then to one behind a clock gate, and a cluster with neither gets
+       a leaf buffer of its own on the branch of the nearest leaf (four in F4). Only leaves that drive flip-flops
+       alone are taken, since in F3 three spare flops took leaves of clock gates and came 0.4 to 0.6 ns early. The placement's repairs have no path
+       through the flops, and the floorplan check holds their masters and places.
+     - floorplan check ``spares/clock``, ``spares/mix`` and ``spares/fixed`` on the placed and routed layout;
+       ``make check-bad-input`` (far and unclocked spare flops)
+   * - H9
+     - The budget at 7.69 ns was taken from release 1.2's layout, which has no invalid-sample flag.
+     - minor
+     - The flag's paths were timed in the new layout. Their worst is the scan enable of ``frame_invalid`` at
+       +0.846 ns, and the data paths keep several nanoseconds.
+     - ``make path-classes`` on F4
+   * - H10
+     - The figures that depend on the core period (the phase-increment step, the longest window, the ADC and
+       host-link rates) are not given for the 130 MHz grade.
+     - minor
+     - The integration notes give them for each grade, and tell the host to compute the phase increment from
+       its grade's clock.
+     - integration notes (Releases)

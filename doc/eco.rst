@@ -174,6 +174,9 @@ chains, outputs after reset in four states, broadcast fanout, clock trees and th
 ECO 2: invalid-sample flag in the drain header
 ==============================================
 
+ECO 2's patch, stage and configuration are at release 1.2.1's commit (81432f5). From release 1.3 the flag is
+in the RTL, model and testbench as the patch made them, and the files below are no longer at the head.
+
 Release 1.2.1 sets bit 16 of the drain header word to the bank's invalid-sample flag, which is 1 when at
 least one sample of the bank's windows was taken as zero because ``adc_valid`` was low (the specification,
 Trace drain, gives the cases). Nothing else changes: ports, register map, latency, result bus, drain timing

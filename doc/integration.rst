@@ -4,17 +4,20 @@ Integration notes
 The readout block is one hardened macro for the chip team to place. It takes the ADC samples on its west
 edge, gives results to the feedback controller and frames to the host link on its east edge, and is
 configured over the register ring on its north edge. Its supply pins are on TopMetal1, and TopMetal2 is
-left to the chip. Every figure below comes from release 1.2's sign-off run S6 and the views built from the
-same layout, unless another run is named (runs/release-1.2.rst).
+left to the chip. The notes describe release 1.3, which is built at the head. Its figures come from run X5, the
+layout built at the head and signed off at both speed grades, and from the views built from it. Figures marked
+S6 are release 1.2's, from its sign-off run (runs/release-1.2.rst).
 
 Releases
 --------
 
-Four releases of the block exist. They have the same outline, pins, abstract, register map, latency and
-result bus timing. Release 1.0 sets the state bit on ``integral >= threshold`` and 1.1 on ``integral >
-threshold``. Release 1.2 has the function of 1.1 in a new layout built from the RTL, with spare cells for
-later metal-only changes and designed reset trees. Release 1.2.1 is 1.2 with the bank's invalid-sample flag in
-bit 16 of the drain header, made from spare cells and metal alone.
+Four releases of the block exist, and release 1.3 is built at the head but not yet cut. They have the same
+outline, pins, abstract, register map, latency and result bus timing. Release 1.0 sets the state bit on
+``integral >= threshold`` and 1.1 on ``integral > threshold``. Release 1.2 has the function of 1.1 in a new
+layout built from the RTL, with spare cells for later metal-only changes and designed reset trees. Release 1.2.1
+is 1.2 with the bank's invalid-sample flag in bit 16 of the drain header, made from spare cells and metal alone.
+Release 1.3 has the function of 1.2.1, with the flag in the RTL, in a new layout built at 7.69 ns for two speed
+grades of ``clk``: 115 MHz (8.70 ns) as before, and 130 MHz (7.69 ns).
 
 .. list-table::
    :header-rows: 1
@@ -34,22 +37,265 @@ bit 16 of the drain header, made from spare cells and metal alone.
    * - 1.2
      - ``integral > threshold``, signed
      - 0c60e88, ``make views``
-     - ``views/readout_1.2_slow.lib``, ``views/readout_1.2_fast.lib``
+     - ``views/readout_1.2_*.lib`` at commit 0c60e88
    * - 1.2.1
      - ``integral > threshold``, signed; drain header bit 16 is the bank's invalid-sample flag
-     - the release commit named in the README, ``make eco-views`` (ECO 2 on release 1.2's routed database)
-     - ``views/readout_1.2.1_slow.lib``, ``views/readout_1.2.1_fast.lib``
+     - 81432f5, ``make eco-views`` (ECO 2 on release 1.2's routed database)
+     - ``views/readout_1.2.1_*.lib`` at commit 81432f5
+   * - 1.3
+     - ``integral > threshold``, signed; drain header bit 16 as in 1.2.1
+     - this head, not yet signed off as a release, ``make views``
+     - ``views/readout_1.3_slow.lib``, ``views/readout_1.3_fast.lib``
 
 Releases 1.0 and 1.1 differ only when an integral equals its threshold, where 1.0 gives 1 and 1.1 gives 0. A
 controller that set a threshold of -2,147,483,648 to force the bit to 1 no longer gets 1 for an integral of
 -2,147,483,648, and no threshold forces it to 1 from release 1.1 on. A threshold of 2,147,483,647 gives 0 in
 every release except, in 1.0, for an integral of 2,147,483,647. Release 1.2 computes exactly what 1.1 does.
 
-All three share the abstract ``views/readout.lef``: the sign-off of each holds the abstract built from its
-layout equal to it byte for byte, pins, antenna figures and obstructions included. The GDS, netlist,
-parasitics and constraints of each release come from its own build. Every timing model carries the library
-name ``readout_slow`` or ``readout_fast``, so a chip reads only one release's models. Only the models of releases 1.2 and
-1.2.1 stand at the head of the repository; those of 1.0 and 1.1 are at their release commits.
+Every release shares the abstract ``views/readout.lef``. The sign-off of each release holds the abstract built
+from its layout equal to it byte for byte, pins, antenna figures and obstructions included, and in X5 the
+abstract built from release 1.3's layout equals it too. The GDS, netlist, parasitics and constraints of each
+release come from its own build. Every timing model carries the library name ``readout_slow`` or
+``readout_fast``, so a chip reads only one release's models. Only the models of release 1.3 stand at the head of
+the repository, and those of the earlier releases are at their release commits.
+
+Both grades of release 1.3 use the same GDS, netlist, parasitics and timing models. The models serve both
+because their arcs do not depend on the period. Only the functional constraints differ by grade.
+
+.. list-table:: Constraints of release 1.3 by grade
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` period
+     - Functional mode
+     - Shift mode (25 MHz)
+   * - 115 MHz
+     - 8.70 ns
+     - ``readout_func.sdc``
+     - ``readout_shift.sdc``
+   * - 130 MHz
+     - 7.69 ns
+     - ``readout130_func.sdc``
+     - ``readout_shift.sdc``
+
+What changes for the chip from 1.2.1 to 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing changes at the pins or in cycle timing. The abstract is the same file, and the pins, their order, the
+supply grid and its feed points are those of 1.2.1. Every port takes and gives its data on the same cycles as in
+1.2.1, and the frame, with the invalid-sample flag in header bit 16, is unchanged. At 115 MHz the host sees no
+difference. At 130 MHz it must compute its phase increments from the faster clock (Clocks and resets, Speed
+grades).
+
+Release 1.2.1 kept release 1.2's base layers, but 1.3 is a new layout, built from the RTL at 7.69 ns, so every
+mask is new. Its ``clk`` tree is built balanced, without skewing registers for the data paths, and every spare
+flip-flop's clock pin is on ``clk``. Every arc at the pins moved with the new layout. The table compares release
+1.2.1's timing models (``views/readout_1.2.1_*.lib`` at commit 81432f5) with those of 1.3
+(``views/readout_1.3_*.lib``, X5), as ``make check-views`` reads them at a clock transition of 50 ps, a data
+transition of 100 ps and the loads of Port timing. A setup or hold time is the worst bit of the group, and a
+clock-to-output figure the range over the group, in ns from the clock edge at the pin.
+
+.. list-table:: Arcs at the pins, 1.2.1 and 1.3
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Figure
+     - 1.2.1 slow
+     - 1.3 slow
+     - 1.2.1 fast
+     - 1.3 fast
+   * - ``adc_i``
+     - ``clk``
+     - setup / hold
+     - 0.47 / 0.92
+     - 0.97 / 0.48
+     - 0.10 / 0.37
+     - 0.27 / 0.24
+   * - ``adc_q``
+     - ``clk``
+     - setup / hold
+     - 0.37 / 0.84
+     - 1.15 / 0.56
+     - 0.07 / 0.35
+     - 0.33 / 0.26
+   * - ``adc_valid``
+     - ``clk``
+     - setup / hold
+     - 0.97 / 0.71
+     - 1.50 / 0.40
+     - 0.30 / 0.30
+     - 0.48 / 0.19
+   * - ``adc_window``
+     - ``clk``
+     - setup / hold
+     - 0.85 / 0.59
+     - 1.32 / 0.44
+     - 0.26 / 0.27
+     - 0.42 / 0.21
+   * - ``drain_ready``
+     - ``clk``
+     - setup / hold
+     - 1.58 / 0.53
+     - 1.33 / 0.24
+     - 0.51 / 0.23
+     - 0.43 / 0.14
+   * - ``rst_n``
+     - ``clk``
+     - setup
+     - 3.44
+     - 2.42
+     - 1.30
+     - 0.90
+   * - ``scan_in[6:0]``
+     - ``clk``
+     - setup / hold
+     - 0.27 / 1.02
+     - 0.37 / 0.80
+     - 0.02 / 0.42
+     - 0.04 / 0.35
+   * - ``scan_en``
+     - ``clk``
+     - setup
+     - 1.08
+     - 0.98
+     - 0.44
+     - 0.39
+   * - ``scan_mode``
+     - ``clk``
+     - setup / hold
+     - 5.71 / -3.04
+     - 3.23 / -0.91
+     - 2.22 / -1.23
+     - 1.19 / -0.33
+   * - ``ring_in_data``
+     - ``ring_clk``
+     - setup / hold
+     - -0.42 / 0.72
+     - -0.24 / 0.49
+     - -0.20 / 0.31
+     - -0.13 / 0.22
+   * - ``ring_in_valid``
+     - ``ring_clk``
+     - setup / hold
+     - -0.50 / 0.72
+     - -0.27 / 0.47
+     - -0.23 / 0.31
+     - -0.13 / 0.21
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - setup
+     - 1.33
+     - 1.30
+     - 0.50
+     - 0.41
+   * - ``scan_in[7]``
+     - ``ring_clk``
+     - setup / hold
+     - -0.06 / 0.37
+     - 0.05 / 0.22
+     - -0.08 / 0.20
+     - -0.04 / 0.14
+   * - ``scan_en``
+     - ``ring_clk``
+     - setup
+     - 0.89
+     - 0.79
+     - 0.38
+     - 0.31
+   * - ``scan_mode``
+     - ``ring_clk``
+     - setup / hold
+     - 3.07 / -2.28
+     - 2.25 / -0.99
+     - 1.20 / -0.83
+     - 0.77 / -0.36
+   * - ``res_valid``
+     - ``clk``
+     - clock-to-output
+     - 2.02 to 2.06
+     - 1.85 to 1.90
+     - 0.83 to 0.85
+     - 0.79 to 0.81
+   * - ``res_tone``
+     - ``clk``
+     - clock-to-output
+     - 1.97 to 2.05
+     - 1.86 to 2.00
+     - 0.83 to 0.86
+     - 0.79 to 0.84
+   * - ``res_state``
+     - ``clk``
+     - clock-to-output
+     - 2.15 to 2.22
+     - 2.34 to 2.46
+     - 0.88 to 0.91
+     - 0.97 to 1.01
+   * - ``res_integral``
+     - ``clk``
+     - clock-to-output
+     - 1.98 to 2.11
+     - 1.81 to 2.01
+     - 0.83 to 0.87
+     - 0.78 to 0.84
+   * - ``drain_valid``
+     - ``clk``
+     - clock-to-output
+     - 2.36 to 2.41
+     - 2.51 to 2.62
+     - 0.95 to 0.97
+     - 0.99 to 1.03
+   * - ``drain_data``
+     - ``clk``
+     - clock-to-output
+     - 2.01 to 2.55
+     - 1.92 to 2.48
+     - 0.84 to 1.01
+     - 0.82 to 0.99
+   * - ``scan_out[6:0]``
+     - ``clk``
+     - clock-to-output
+     - 2.23 to 3.05
+     - 2.06 to 2.78
+     - 0.91 to 1.19
+     - 0.86 to 1.10
+   * - ``ring_out_valid``
+     - ``ring_clk``
+     - clock-to-output
+     - 1.64 to 1.65
+     - 1.88 to 1.95
+     - 0.70 to 0.71
+     - 0.75 to 0.78
+   * - ``ring_out_data``
+     - ``ring_clk``
+     - clock-to-output
+     - 1.65 to 2.19
+     - 1.41 to 1.56
+     - 0.71 to 0.88
+     - 0.61 to 0.66
+   * - ``scan_out[7]``
+     - ``ring_clk``
+     - clock-to-output
+     - 2.14 to 2.21
+     - 1.92 to 2.00
+     - 0.88 to 0.90
+     - 0.79 to 0.82
+
+The largest change is in ``scan_mode``. At the slow corner its setup time on ``clk`` fell from 5.71 to 3.23 ns,
+and its hold time rose from -3.04 to -0.91 ns, which is still negative. Among the functional ports the ADC inputs
+moved most, with their setup times at the slow corner up by as much as 0.78 ns (``adc_q``) and the group's worst
+now 1.50 ns (``adc_valid``), and their hold times down by up to 0.44 ns. The latest functional output is
+``drain_valid`` at 2.62 ns, 0.21 ns later than in 1.2.1. The sign-off of each grade holds every port to its
+budget.
+
+For test, the three registers of the flag are now ordinary core registers in the scan chains, so the flag's
+logic is scan-tested like the rest of the block and header bit 16 is no longer masked. Three of the ``clk``
+chains are one flip-flop longer (Test, below). Patterns must be generated anew for 1.3 from its own netlist.
+
+Release 1.3 places 20 spare clusters of its own, all unused, and ``views/readout_spares.csv`` now lists them.
+Every spare flip-flop's clock pin is on ``clk``, driven by a cell of the tree at most 49.6 um away in X5 (the
+limit is 50 um), so a change that uses one needs no clock wire. The spare flip-flops load their tied-low data on
+every edge and add 40 clock pins to the ``clk`` tree. They stay outside the scan chains and the fault list.
 
 What changes from 1.2 to 1.2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -140,10 +386,10 @@ and the host link east of it, since the port loads below assume those routes.
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.2 under ``build/views/`` from the routed database, and
-``make eco-views`` those of release 1.2.1 under ``build/eco2/views/``. The abstract, the timing models and the
-spare list are also committed under ``views/``, and each release's sign-off holds them equal to every rebuild.
-The spare list is release 1.2's; ``build/eco2/flow/used_spares.txt`` names the spares that 1.2.1 uses. Releases 1.0 and 1.1 write theirs at their own commits (Releases, above).
+``make views`` writes the hand-off views of release 1.3 under ``build/views/`` from the routed database. The
+abstract, the timing models and the spare list are also committed under ``views/``, and each release's sign-off
+holds them equal to every rebuild. The spare list is release 1.3's, with every spare unused. Earlier releases
+write their views at their own commits (Releases, above).
 
 .. list-table::
    :header-rows: 1
@@ -165,23 +411,25 @@ The spare list is release 1.2's; ``build/eco2/flow/used_spares.txt`` names the s
      - ``readout_slow.spef``, ``readout_fast.spef``
      - parasitics at maximum and minimum RC
    * - SDC
-     - ``readout_func.sdc``, ``readout_shift.sdc``
-     - the constraints of each mode with the clock trees' arrivals resolved
+     - ``readout_func.sdc`` (115 MHz), ``readout130_func.sdc`` (130 MHz), ``readout_shift.sdc`` (both grades)
+     - the constraints of each mode and grade with the clock trees' arrivals resolved
    * - Liberty
-     - ``readout_slow.lib``, ``readout_fast.lib`` (committed as ``readout_1.2_*.lib``)
-     - timing models at 1.08 V, 125 C and at 1.32 V, -40 C
+     - ``readout_slow.lib``, ``readout_fast.lib`` (committed as ``readout_1.3_*.lib``)
+     - timing models at 1.08 V, 125 C and at 1.32 V, -40 C, for both grades
    * - Spare list
      - ``readout_spares.csv`` (committed)
      - every spare cell with its cluster, master, lower-left corner in um and orientation
 
 Each timing model is written in a session with only its own corner loaded, so the fast model carries the
-fast corner's delays. The models are written from the layout's constraints, in which ``scan_en`` and
-``scan_mode`` are free, so every port has an arc. They leave out path exceptions that name ``-through`` or
-``-to`` points, which makes them tighter than the block's own timing.
+fast corner's delays. The models are written from the layout's constraints, those of the 130 MHz grade with
+``scan_en`` and ``scan_mode`` free, so every port has an arc. They leave out path exceptions that name
+``-through`` or ``-to`` points, which makes them tighter than the block's own timing. The slow model gives
+``clk`` a minimum period of 7.61 ns, which counts only the paths between registers, and the ports are held to
+their budgets by each grade's sign-off.
 
-``make check-views`` reads the views back. On S6's views every signal pin was on its side and layer, the
+``make check-views`` reads the views back. On X5's views every signal pin was on its side and layer, the
 supply pins were on TopMetal1 alone, nothing was on TopMetal2, every port had an arc against its clock in both
-models, all 508 clock-to-output tables were faster in the fast model (at most 0.42 of the slow value), the
+models, all 508 clock-to-output tables were faster in the fast model (at most 0.43 of the slow value), the
 netlist's ports equalled the abstract's pins, and a scan shift through all eight chains of the hand-off
 netlist passed.
 
@@ -212,8 +460,9 @@ free for the chip's routing. The chip may use a denser grid, or other offsets at
 
 The specification allows a 2% static drop per rail and shares it between the levels. The block takes 0.5%
 (6 mV) from the crossings to its cells, and the chip has 1.5% (18 mV) from its pads to the crossings,
-TopVia2 included. At the crossings above, the block drops 0.119% (1.42 mV at 34.67 mW) in S6, against
-0.102% in releases 1.0 and 1.1 (S3, S5). With TopMetal2
+TopVia2 included. At the crossings above, the block drops 0.101% (1.21 mV at 34.57 mW) at 115 MHz and 0.113%
+(1.36 mV at 38.33 mW) at 130 MHz in X5, against 0.119% (1.42 mV at 34.67 mW) in release 1.2 (S6) and 0.102% in releases 1.0 and 1.1
+(S3, S5). With TopMetal2
 pairs every 302.4 um the block dropped 0.107% on S2's layout (run I2), against 0.087% at 151.2 um (run I1),
 so a grid at a quarter of the platform's density still leaves the block well inside its share.
 
@@ -225,7 +474,8 @@ through the chip's route, and with each output driving the chip's route into a r
 0.173 fF/um, the flow platform's estimate for signal wire, and a receiver at 5 fF. The route lengths follow
 from the pin sides and the neighbours above. The outputs' last stage is sized for that load, the smallest
 strength whose transition stays under 0.2 ns at the slow corner. The delay of the chip's route itself lies
-on the chip's side of each budget.
+on the chip's side of each budget. The budgets are the same in both grades, so the 130 MHz grade's shorter
+period is taken entirely from the block's side.
 
 .. list-table:: Port budgets and loads
    :header-rows: 1
@@ -299,8 +549,8 @@ on the chip's side of each budget.
 
 The budgets count from the mean clock arrival at the block's registers, which the Liberty models include. The
 table below gives the models' figures at a clock transition of 50 ps, a data transition of 100 ps and the
-loads above (``make check-views``, release 1.2, S6). Setup and hold are the worst of the group, against the clock edge at
-the pin.
+loads above (``make check-views``, release 1.3, X5). Setup and hold are the worst of the group, against the clock
+edge at the pin.
 
 .. list-table:: Timing at the pins, from the views
    :header-rows: 1
@@ -309,41 +559,41 @@ the pin.
      - Slow: setup / hold or clock-to-output (ns)
      - Fast: setup / hold or clock-to-output (ns)
    * - ``adc_i``, ``adc_q``, ``adc_valid``, ``adc_window``
-     - 0.97 / 0.92
-     - 0.30 / 0.37
+     - 1.50 / 0.56
+     - 0.48 / 0.26
    * - ``drain_ready``
-     - 1.58 / 0.53
-     - 0.51 / 0.23
+     - 1.33 / 0.24
+     - 0.43 / 0.14
    * - ``ring_in_*``
-     - -0.42 / 0.72
-     - -0.20 / 0.31
+     - -0.24 / 0.49
+     - -0.13 / 0.22
    * - ``scan_in`` (``clk`` chains)
-     - 0.27 / 1.02
-     - 0.02 / 0.42
+     - 0.37 / 0.80
+     - 0.04 / 0.35
    * - ``res_*``
-     - 1.97 to 2.22
-     - 0.83 to 0.91
+     - 1.81 to 2.46
+     - 0.78 to 1.01
    * - ``drain_valid``, ``drain_data``
-     - 2.01 to 2.55
-     - 0.84 to 1.01
+     - 1.92 to 2.62
+     - 0.82 to 1.03
    * - ``ring_out_*``
-     - 1.64 to 2.19
-     - 0.70 to 0.88
+     - 1.41 to 1.95
+     - 0.61 to 0.78
    * - ``scan_out`` (``clk`` chains)
-     - 2.23 to 3.05
-     - 0.91 to 1.19
+     - 2.06 to 2.78
+     - 0.86 to 1.10
 
-``rst_n`` and ``ring_rst_n`` carry only a setup arc (3.45 ns and 1.33 ns at the slow corner),
+``rst_n`` and ``ring_rst_n`` carry only a setup arc (2.42 ns and 1.30 ns at the slow corner),
 since their release is synchronized inside the block. ``scan_en`` has a setup arc only, because the tester
 switches it with the clocks stopped.
 
 Clocks and resets
 -----------------
 
-``clk`` (115 MHz) and ``ring_clk`` (50 MHz) are asynchronous to each other. Both trees are inside the block,
-with a mean insertion delay of 1.47 ns for ``clk`` and 1.13 ns for ``ring_clk`` at the slow corner, and 0.63 ns
-and 0.49 ns at the fast corner (S6). The chip's clock tree should balance to the block's pins using the Liberty
-models, which include that delay.
+``clk`` (115 MHz or 130 MHz, by grade) and ``ring_clk`` (50 MHz) are asynchronous to each other. Both trees are
+inside the block, with a mean insertion delay of 1.31 ns for ``clk`` and 0.90 ns for ``ring_clk`` at the slow
+corner, and 0.54 ns and 0.39 ns at the fast corner (X5, ``make clock-tree``). The chip's clock tree should balance to the block's
+pins using the Liberty models, which include that delay.
 
 ``rst_n`` and ``ring_rst_n`` may be asserted at any time, independently. Each is released inside the block
 through a two-stage synchronizer and reaches its registers through a buffer tree of its own. The specification
@@ -352,6 +602,37 @@ again. In functional mode the constraints bound each reset's assertion by one co
 time its release from the synchronizer. In scan mode the bypass hands the pins straight to the registers: the
 tester holds both resets through shift, and the shift constraints bound their assertion by half a shift cycle
 and give them no hold relation to a clock.
+
+Speed grades
+~~~~~~~~~~~~
+
+The two grades differ only in the period of ``clk``. Every latency and rate in cycles is the same in both, so
+the quantities below follow the clock. They are given at exactly 115 MHz and 130 MHz.
+
+.. list-table:: Quantities set by the core clock
+   :header-rows: 1
+
+   * - Quantity
+     - 115 MHz
+     - 130 MHz
+   * - ADC sample rate, one complex sample a cycle
+     - 115 MS/s
+     - 130 MS/s
+   * - Phase-increment step, ``f_clk / 2**24`` per count
+     - 6.855 Hz
+     - 7.749 Hz
+   * - Longest window, 64 points of 8 samples (512 cycles)
+     - 4.452 us
+     - 3.938 us
+   * - Drain rate with no bank dropped, one 64-bit word a cycle
+     - 115 million words/s (7.36 Gbit/s)
+     - 130 million words/s (8.32 Gbit/s)
+
+The same phase increment selects a different tone in each grade, so the host must compute every increment
+from its grade's clock, as ``round(f_tone * 2**24 / f_clk)``. For example, the increment 0x12_3456
+(1,193,046) mixes down a tone at 8.178 MHz in the 115 MHz grade and at 9.244 MHz in the 130 MHz grade. The
+drain rate is one word on every cycle of a frame, with ``drain_ready`` held high, which is the condition of the
+rule below that keeps every bank (Latency, throughput and the drain frame).
 
 Latency, throughput and the drain frame
 ---------------------------------------
@@ -373,13 +654,15 @@ and point by point. A data word is the Q sum in bits 63:32 and the I sum in bits
      - bank sequence number, counting dropped banks, from 0 after a core reset
    * - 47:32
      - shots of the bank
+   * - 16
+     - the bank's invalid-sample flag
    * - 15:8
      - window length in points
    * - 7:4
      - tone count
    * - 0
      - memory bank
-   * - 31:16, 3:1
+   * - 31:17, 3:1
      - zero
 
 With ``drain_ready`` held high the drain moves one word a cycle, and no bank is dropped while
@@ -390,8 +673,8 @@ bank.
 Test
 ----
 
-In shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run at 25 MHz, with 16 ns of the 40 ns
-cycle for the tester at each end. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+In shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run at 25 MHz in either grade, with 16 ns
+of the 40 ns cycle for the tester at each end. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -399,16 +682,19 @@ cycle for the tester at each end. Chain ``i`` runs from ``scan_in[i]`` to ``scan
    * - Chains
      - Clock
      - Length (flip-flops)
-   * - 0 to 6
+   * - 0, 2 and 4
+     - ``clk``
+     - 606 each
+   * - 1, 3, 5 and 6
      - ``clk``
      - 605 each
    * - 7
      - ``ring_clk``
      - 738
 
-The spare flip-flops (``spare_*_dff*``) are in no chain: their scan enable and scan input are tied low, and
-their clocks too, so they and the other spare cells cannot be tested until a change uses them, and belong
-outside the fault list.
+The spare flip-flops (``spare_*_dff*``) are in no chain. Their scan enable, scan input and data are tied low,
+and their clock pins are on ``clk``, where releases 1.2 and 1.2.1 tied them low. They and the other spare cells
+cannot be tested until a change uses them, and belong outside the fault list.
 
 ``scan_en`` selects shift and opens every clock gate. ``scan_mode`` bypasses the reset synchronizers, so the
 tester controls both resets from the pins. In functional mode both must be held low.

@@ -164,7 +164,8 @@ Clock trees and scan
 Both clock trees are built after placement with leaf clusters of at most 8 sinks, since the kit limits
 every net to a fanout of 8, and with a skew bound that keeps the registers on port paths near the mean
 arrival that the port budgets count from. The ``clk`` tree reaches the flip-flops, the clock gates and the
-five memories. ``make clock-tree`` prints the trees' insertion delay and skew at both corners.
+five memories, and from release 1.3 the spare flip-flops too. ``make clock-tree`` prints the trees' insertion
+delay and skew at both corners.
 
 Every flip-flop is swapped for its scan twin before the grid is built, and the chains are stitched by
 location after the first global placement: seven chains of about 605 flip-flops on ``clk`` and one of 738
@@ -304,21 +305,23 @@ a memory's halo to the nearest point outside, and creates the cluster's cells th
 ``spare_NN_KIND`` (``spare_07_dff0``, ``spare_07_xor2``), each tie net as ``spare_NN_tieKIND_out``.
 A detailed placement legalizes them beside their centre, and from then on they are fixed (``FIRM``) and
 ``dont_touch``, with their tie nets ``dont_touch`` too. The incremental global placement and every later
-legalization place the other cells round them, the repairs can neither resize, buffer nor remove them, the
-clock tree builder sees no clock pin on them, and the fill goes round them.
+legalization place the other cells round them, the repairs can neither resize, buffer nor remove them, and the
+fill goes round them. From release 1.3 the flip-flops are on the core clock and take ``dont_touch`` only once the
+clock tree is built (130 MHz grade, below).
 
 ``make spare-list`` writes every spare cell with its master and place to ``views/readout_spares.csv``, which
 is committed as a hand-off view for the chip team's later changes and held by the sign-off's ``rebuilt``
 check. The floorplan check compares the layout with it as well, so a spare that moved or went missing fails.
 
-Every input is tied within its cluster and every output left open. The flip-flops' ``CLK``, ``D``, ``SCD``
-and ``SCE`` go low and their ``RESET_B`` high, so they have no clock and are not held in reset. The ties
-drive at most 8 pins each, the kit's fanout limit: one ``tielo`` takes the eight flop pins, one ``tiehi`` the
-two resets and six gate inputs, one ``tielo`` eight more gate inputs, and the last ``tiehi`` the two buffers
-and the diode. The tie nets stay within the cluster, a few tens of microns long, and the router's antenna check
-covers them. A spare flop stays unknown in a four-state simulation, which reaches no output because nothing
-reads it. The timing tools report the spare flops' clock pins as unclocked, which is expected, and the
-placement stage leaves exactly those pins out of its check of the constraints.
+Every input but the flip-flops' clock is tied within its cluster and every output left open. The flip-flops'
+``D``, ``SCD`` and ``SCE`` go low and their ``RESET_B`` high, so they are not held in reset, and their ``CLK`` is
+on ``clk`` from release 1.3 (release 1.2 tied it low). The ties drive at most 8 pins each, the kit's fanout
+limit: one ``tielo`` takes the six flop pins, one ``tiehi`` the two resets and six gate inputs, one ``tielo``
+eight more gate inputs, and the last ``tiehi`` the two buffers and the diode. The tie nets stay within the
+cluster, a few tens of microns long, and the router's antenna check covers them. In a four-state simulation a spare flop loads its tied 0 on the first clock edge, and nothing
+reads it. The placement stage checks every register for a clock, the spare flops too. In release 1.2, whose
+spare flops had no clock, the timing tools reported their clock pins as unclocked, and that check left exactly
+those pins out.
 
 Scan leaves the spare flops out. They are created after the chains are stitched, their ``SCE`` is tied low
 rather than joined to ``scan_en``, and the scan checks count them apart. They and the spare gates are
@@ -327,12 +330,13 @@ therefore outside the stuck-at fault list until a change uses them.
 A spare flop taken into the function later
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-It gets its clock from an ungated leaf of the ``clk`` tree that drives fewer than 8 sinks, its reset from the
+From release 1.3 it already has its clock, from an ungated leaf of the ``clk`` tree near its cluster. In
+release 1.2 it had to take one from a leaf that drove fewer than 8 sinks. It gets its reset from the
 nearest leaf of the reset tree, each of which keeps one free load for it, and it joins the nearest chain of its
 own clock by metal: the chain is cut between two neighbouring flops, the spare's ``SCD`` takes the first one's
 output and the second one's ``SCD`` takes the spare's ``Q``. Its ``SCE`` needs a ``scan_en`` net with a free
-load. Where no leaf or ``scan_en`` net with a free load lies near enough, the change states the coverage or the
-skew that it gives up. The shift simulation counts chain lengths from the netlist, so it follows such a change.
+load. Where no reset leaf or ``scan_en`` net with a free load lies near enough, the change states the coverage
+or the skew that it gives up. The shift simulation counts chain lengths from the netlist, so it follows such a change.
 
 Reset distribution
 ------------------
@@ -395,3 +399,129 @@ the sink. A faster tree takes removal slack, and release 1.0's slow chains had m
 tester holds each reset through shift, so the constraints bound only its assertion (a maximum delay of half a
 shift cycle from the pin) and leave it without a hold relation, and there is no removal check in that mode.
 The release record gives recovery and removal at every corner in both modes, from the sign-off.
+
+130 MHz grade
+-------------
+
+Release 1.3 adds a faster speed grade, with ``clk`` at 130 MHz (7.69 ns at the slow corner). Everything else
+stays as in release 1.2.1: the port budgets, the uncertainty, ``ring_clk``, the shift clock, the cycle timing at
+every port, the outline, the pins and their order, the grid and its feed points, and the abstract. One layout is
+built at 7.69 ns and must sign off at both 8.70 ns and 7.69 ns. The testbench fixes the latency in cycles, so no
+path can be fixed by adding a stage, and logic may move between stages only where every port stays cycle-exact.
+
+The budget below comes from run F0, release 1.2's routed and extracted layout from run S7 timed at 7.69 ns in the
+layout tool at the slow corner. That layout was built and repaired for 8.70 ns, where its sign-off (S6) gave
++0.812 ns setup and +0.078 ns hold, so its repairs never worked on the paths that 7.69 ns makes critical. At
+7.69 ns F0 fails on one endpoint by 0.204 ns. Register to register the worst slack is +0.111 ns, a minimum
+period of 7.58 ns. Hold does not depend on the period, and F0's worst is +0.061 ns, into the write data of
+``u_sum_q1`` at the fast corner.
+
+.. list-table:: Budget at 7.69 ns from run F0, slow corner
+   :header-rows: 1
+
+   * - Path class
+     - Worst in F0
+     - What the path needs
+     - Levers
+   * - sum memories' read into their read registers (``u_sum_*.rd_data``)
+     - +0.223 ns at ``u_sum_q0.rd_data[5]``, and +0.22 to +0.35 ns over the class
+     - The memory's clock-to-output of 6.925 ns, the register's setup of 0.313 ns and the uncertainty leave
+       0.19 ns. F0 spends 0.110 ns on one ``buf_1`` and gains 0.049 ns because the register's clock comes
+       later than the memory's (1.348 against 1.299 ns), plus 0.094 ns of common clock path.
+     - read registers along the pin edge with at most one buffer, and their clock at least as late as the
+       memory's and up to 0.3 ns later, which the next stage (read register to write data, +0.579 ns) can give
+   * - weight memory's read into its read registers (``u_weights.rdata``)
+     - +0.490 ns at ``u_weights.rdata[9]``
+     - clock-to-output 6.759 ns, with no buffer on the way
+     - read registers along the pin edge. Their clock stays, since they launch the kernel's products.
+   * - lane mixers (table registers to ``mix_i``, ``mix_q``)
+     - +0.177 ns at ``g_lane[1].u_lane.mix_i[19]``, and +0.18 to +0.27 ns over the class
+     - 6.49 ns of logic after 0.419 ns of clock-to-output. In F0 1.22 ns of it is five repair buffers and
+       inverters on one table bit before the multiplier's first gate, and the capture clock comes 0.139 ns
+       before the launch clock.
+     - each lane's table and mixer registers placed together, sizing of the table bits' buffers, and the
+       mixer registers' clock no earlier than the table registers', since the next stage (mix to 8-sample
+       sum) has +0.717 ns
+   * - kernel's partial products (point and weight registers to ``u_kernel.product_*``)
+     - +0.111 ns at ``u_kernel.product_q_high[23]``, and +0.11 to +0.22 ns over the class. The difference
+       stage after it (``u_kernel.term``) has +0.141 ns.
+     - 6.23 ns of logic after 0.584 ns. The point register ``u_serializer.pt_q[1]`` drives 85 fF of wire,
+       and the capture clock comes 0.198 ns before the launch clock.
+     - kernel unit, point registers and weight read registers placed together south of the weight memory's
+       pin edge, and sizing of the point registers' fanout. The point registers' clock can come earlier,
+       since their own stage has +1.570 ns, and the weight read registers' by less, from their +0.490 ns.
+       The product registers' clock cannot move later, because the difference stage after them has only
+       +0.141 ns.
+   * - drain's clock-gate enables from ``drain_ready``
+     - -0.204 ns at ``u_drain.g_buffer[2].u_gate``, then ``g_buffer[0]`` +0.043 ns, the output gate
+       +0.127 ns, ``g_buffer[1]`` and ``[3]`` +0.21 ns
+     - The input arrives 4.35 ns after the mean register clock (1.513 ns), while the gate's clock arrives at
+       0.825 ns, so the gate has 0.69 ns less than a register and 2.39 ns remain for the input buffer, five
+       gates and the gate's setup. F0's failing path spends 1.19 ns up to and through the ``o21ai`` and
+       0.977 ns in a ``nor3_1`` whose output has a 1.095 ns transition into 0.055 pF, which also raises the gate's setup
+       to 0.423 ns.
+     - the enable logic and the four buffer gates placed beside the drain pins, and sizing. ``g_buffer[1]``
+       shows what sizing gives. Its enable shares the path up to the ``o21ai`` and ends in two strength-2
+       gates, which drive 67 fF at a 0.444 ns transition, and it passes by 0.211 ns. The gates' clock cannot
+       move, since their registers' clock moves with it.
+   * - drain and result ports, ADC bus
+     - ``drain_data[29]`` +1.748 ns, ``drain_valid`` +1.892 ns, ``res_state`` +2.541 ns, ``adc_valid`` to
+       ``u_capture.lane_i[38]`` +1.358 ns
+     - An output has the period less its budget and the uncertainty, 3.08 ns on the drain and 3.53 ns on the
+       result bus, from the mean clock arrival. F0's drain output takes 1.19 ns from its register's clock to
+       the pin.
+     - none needed. The port cells and wires are frozen, and the skew bound keeps the port registers near the
+       mean arrival.
+   * - compare stage (``u_kernel.res_state``)
+     - +0.544 ns, against +1.554 ns at 8.70 ns in S6
+     - 5.77 ns of logic after 0.709 ns. The integral register drives 134 fF at a 0.438 ns transition, followed
+       by two ``buf_1`` of 0.79 ns together.
+     - placement and sizing, reported by ``make compare-stage``
+   * - reset trees' recovery
+     - +5.495 ns at ``g_lane[0].u_lane.sum_last``, and removal +0.437 ns at the fast corner
+     - The release reaches the last leaf 1.52 ns after the synchronizer's clock, through the bypass, the root
+       and three levels.
+     - none. The trees are built as in release 1.2, and removal does not depend on the period.
+
+The layout tool reads the same functional constraints as the sign-off, whose late derate of 5% applies to the
+memories' arcs too, so the figures above carry it. Two rules keep any clock change safe. A register's clock may
+come later only by what the stage after it can give, and the hold repairs run after every clock change. The
+memories' clock must not come later against their write-data and address registers, since F0's worst hold is at
+the sum memories' write inputs.
+
+Logic is restructured only where a placed or routed report at 7.69 ns still shows a failing path once the
+placement, the clock arrival and the sizing above are in. It then stays inside its existing stage, so every port
+keeps its cycle. In F0 only the drain's clock-gate enable fails, and its sibling ``g_buffer[1]``, on the same
+path up to the ``o21ai`` with strength-2 gates after it, already passes, so we expect no RTL change from it.
+
+The trials at 7.69 ns (runs F1 to F4) changed the plan in two places. A tree that spends skew on the data paths
+took 1,078 buffers in place of 849 and routed at 57.4%, over the floorplan check's band, so the tree is built
+balanced, without looking at the data paths, and no clock is moved on purpose. The repairs after the tree then
+give back the area that their paths do not need (``repair_timing -recover_power``), which took the routed block
+to 56.8%. With the balanced tree the sum memories' reads are the closest class, at +0.083 ns in F4, and no RTL
+change was needed.
+
+The spare flops get their clock from the tree from release 1.3 on. The spare step (``flow/spares.tcl``) joins
+their clock pins to ``clk`` before the clock tree is built, so the tree builder puts each of the 40 flops into a
+leaf near its cluster, and a later change that uses one needs no clock wire. Release 1.2.1's ECO 2 had to run 79
+to 114 um of new clock wire to its three flag registers, because release 1.2's spare flops had no clock and most
+of its leaves were full. The target is that the cell driving each spare flop's clock stands within 50 um of it
+(``spare_clock_distance_max`` in ``flow/settings.tcl``), and the floorplan check holds the layout to it as
+``spares/clock``. The tree builder clusters some spare flops with far registers (up to 414 um away in
+F2), so the clock tree stage moves each such flop to the nearest leaf of the core clock within 50 um that has a
+load to spare, then to one behind a clock gate, and gives a cluster with neither a leaf buffer of its own on the
+branch that feeds the nearest leaf. Only leaves that drive flip-flops alone are taken: a leaf that drives clock gates comes
+earlier by the gates' delay, and in F3 three spare flops that took such leaves came 0.4 to 0.6 ns before the
+registers. In F4 eleven flops moved, four clusters got their own leaf buffer, the largest distance is 49.6 um,
+and the spare flops' clocks arrive within the registers' range (1.239 to 1.376 ns at the slow corner). The flops' other inputs stay tied as before. They are left free of ``dont_touch`` until the
+tree is built, since the tree builder refuses such sinks, and the clock tree stage sets it then. Their clock
+pins are no longer reported as unclocked, so the placement stage checks every register for a clock.
+
+The constraints follow the grade. ``constraints/readout130_func.sdc`` is the 115 MHz file with ``clk`` at
+7.69 ns, and every bound derived from the core period follows the grade's period: the ``set_max_delay`` of one
+core period on the reset inputs and on both clock crossings is 7.69 ns there and 8.70 ns in
+``constraints/readout_func.sdc``. In F0 these paths keep at least +5.76 ns (``rst_n`` to its bypass) and
++6.50 ns (the crossings). The shift-mode file serves both grades, so it bounds the crossings at 7.69 ns. The
+layout flow reads the 130 MHz file through ``constraints/readout_layout.sdc``, so placement, the clock tree and
+the repairs all work at 7.69 ns, and sign-off reads each grade's own functional file with the shift file
+(``signoff/readout.toml`` at 115 MHz, ``signoff/readout130.toml`` at 130 MHz).

@@ -342,10 +342,11 @@ register write.
 The weight memory has one port. Kernel reads use the slots below ``tone_count`` of every frame in a
 window, and the weight queue writes in any other cycle. During back-to-back windows ``8 - tone_count``
 cycles of every 8 are free, so the sustained weight-write rate is ``(8 - tone_count) * 14.375`` million
-words per second: 28.75 at six active tones and none at eight. The ring delivers at most one write per
-three ``ring_clk`` cycles (16.7 million per second), so weight writes are never dropped at up to six
-active tones, are partly dropped at seven during back-to-back windows, and are all dropped at eight once
-the queue is full. A weight written during a window is used from its next read.
+words per second at 115 MHz and ``(8 - tone_count) * 16.25`` at 130 MHz: 28.75 or 32.5 at six active
+tones and none at eight. The ring delivers at most one write per three ``ring_clk`` cycles (16.7 million
+per second), so weight writes are never dropped at up to six active tones, are partly dropped at seven
+during back-to-back windows, and are all dropped at eight once the queue is full. A weight written during a
+window is used from its next read.
 
 Settings take effect as follows: phase increments and thresholds from the next window to start,
 window length, shots and tone count from the next bank to start. A write that reaches the staging
@@ -410,11 +411,16 @@ Clocks and floorplan
      - Period
      - Domain
    * - ``clk``
-     - 8.70 ns (115 MHz)
+     - 8.70 ns (115 MHz) or 7.69 ns (130 MHz), by grade
      - everything but the ring node and the FIFO's write side
    * - ``ring_clk``
      - 20.0 ns (50 MHz), asynchronous to ``clk``
      - ring node, FIFO write side, read-back copies
+
+The block comes in two speed grades from one layout: ``clk`` at 115 MHz and, from release 1.3, at 130 MHz, both
+at the slow corner (1.08 V, 125 C). The grades differ only in the core period. Their function, their latencies and
+rates in cycles and their port budgets in nanoseconds are the same, so every cycle count in this document holds in
+both. The physical design notes give the budget of the 130 MHz grade.
 
 The die is a 1.5:1 rectangle, long side east-west. Data flows west to east through the middle band.
 The sum memories sit on the north and south edges, flush with the east side, with their pins facing
@@ -437,7 +443,24 @@ take ECO 1's strict rule and its tie cases, which now drive all six tones. Relea
 Release 1.2.1 adds the invalid-sample flag in bit 16 of the drain header (Trace drain), because the host asked
 to see in each frame whether the bank's sums include samples taken as zero. It is made as ECO 2 on release
 1.2's routed layout from spare cells and metal alone, with the RTL, model and testbench change as a patch in
-``eco/``, so the RTL in ``rtl/`` stays that of release 1.2 (doc/eco.rst, ECO 2).
+``eco/``, so the RTL in ``rtl/`` stays that of release 1.2 (doc/eco.rst, ECO 2, with its files at release
+1.2.1's commit).
+
+Release 1.3 adds the 130 MHz grade (Clocks and floorplan) on a new layout built at 7.69 ns, which must sign off
+at both grades. Its RTL, model and testbench take the invalid-sample flag of release 1.2.1 (Trace drain), folded
+in from ECO 2's patch, so ``rtl/`` now has it. That is the change that ECO 2 specified, and no timing report
+called for it. The flag's three registers are now ordinary core registers in the scan chains. No other RTL change was made for the 130 MHz
+grade, since the layout met 7.69 ns without one (run F4, the physical design notes, 130 MHz grade). Any later
+one needs a failing path in a placed or routed report at 7.69 ns, and must keep every port cycle-exact.
+
+At 7.69 ns one run of the testbench fails for a reason of its own. In ``+test=backpressure`` the ring host
+queues a timed write of ``shots`` for the window that it sees open, and that window may have opened up to 14
+cycles before, so the write's window of core cycles starts as few as 2 cycles ahead. The three ring words then
+take 50 to 70 ns, 6.5 to 9.1 core cycles at 7.69 ns, and the host reports the write as missed before the design
+sees it. Nothing in the host's timing depends on the design's outputs. The run fails in this way for six of
+eight seeds at 7.69 ns and for none at 8.70 ns. It stands as a listed miss of the 130 MHz grade, with the
+gate-level runs, coverage and mutants of that grade that depend on it, so the 130 MHz grade is not signed off.
+At 8.70 ns every run passes.
 
 The RTL is frozen at commit 246bc49. From then on every RTL change needs a reason from a report, a review
 or a failing test, and line and branch coverage run in continuous integration. The outline derived from

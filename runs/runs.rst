@@ -317,6 +317,63 @@ fill.
      - 0 (sign-off DRC 0)
      - as S7
      - as S7
+   * - F0: release 1.2's layout (S7's build) timed at 7.69 ns
+     - 81432f5
+     - extracted layout, layout tool, ``make path-classes`` (release-1.3.rst)
+     - -0.204 (one clock-gate enable)
+     - n.a. / +0.061
+     - n.a.
+     - n.a.
+     - 593,541
+     - 32,723
+   * - F1: first layout at 7.69 ns, tree timed against the data paths
+     - (work tree)
+     - GDS and views; routed at 57.4%, over the band; 7 spare flops over 50 um from their clock, up to 209.9 um
+     - +0.306
+     - +0.094 / +0.058
+     - 0
+     - 0
+     - 599,550
+     - 33,713
+   * - F2: balanced clock tree
+     - (work tree)
+     - routed at 57.0%, over the band by 0.01 points; 11 spare flops over 50 um, up to 414.5 um
+     - +0.089
+     - +0.145 / +0.072
+     - 0
+     - 0
+     - 595,720
+     - 33,320
+   * - C1 to C4: clock-tree stage trials on F1's placement
+     - (work tree)
+     - clock tree stage; C1 power recovery with a setup margin (no change), C2 power recovery alone (-1,848 um2),
+       C3 and C4 leaf clusters of at most 60 and 100 um (1,588 and 1,105 clock buffers, +9,170 and +7,490 um2)
+     - -0.031 to +0.092 after the tree
+     - +0.109 to +0.190 / +0.100
+     - n.a.
+     - n.a.
+     - 592,236 to 601,406 after the tree
+     - 32,831 to 33,920
+   * - F3: balanced tree, power recovery after the repairs, spare flops' leaves within 50 um
+     - (work tree)
+     - GDS and views; routed at 56.8%; spare flops' clocks within 49.9 um, but three on leaves of clock gates,
+       0.4 to 0.6 ns before the registers
+     - +0.079
+     - +0.153 / +0.064
+     - 0
+     - 0
+     - 593,810
+     - 32,993
+   * - F4: F3 with spare flops on leaves that drive flip-flops alone
+     - (work tree)
+     - GDS and views; routed at 56.8%; spare flops' clocks within 49.6 um and inside the registers' arrivals,
+       4 leaf buffers added
+     - +0.083
+     - +0.131 / +0.064
+     - 0
+     - 0
+     - 593,263
+     - 32,938
 
 Records of the runs that decided something:
 

@@ -1,144 +1,141 @@
 # Readout block
 
 The readout block is the multiplexed-readout demodulator and shot averager of a superconducting-qubit
-readout chip. It takes one complex 10-bit ADC sample per cycle at 115 MHz, mixes it down for six tones,
-sums eight samples into a point, integrates each tone's points against a weight kernel into a state
-bit for the feedback controller, and averages the points across shots in two SRAM banks that the host
-drains in turn. Settings and weights arrive over a 50 MHz register ring. It is one flat block on IHP
-SG13G2 with five SRAM macros, about 32,000 cells.
+readout chip. It takes one complex 10-bit ADC sample per cycle at 115 MHz, or at 130 MHz in the faster grade of
+release 1.3, mixes it down for six tones, sums eight samples into a point, integrates each tone's points against
+a weight kernel into a state bit for the feedback controller, and averages the points across shots in two SRAM
+banks that the host drains in turn. Settings and weights arrive over a 50 MHz register ring. It is one flat
+block on IHP SG13G2 with five SRAM macros, about 32,000 cells.
 
-<img src="runs/readout_spares.png" width="560" alt="release 1.2 with its spare clusters and reset trees marked">
+<img src="runs/readout_1.3.png" width="560" alt="release 1.3 with its spare clusters and reset trees marked">
 
-Release 1.2 above, with its spare clusters in green and the reset trees' buffers in yellow
+Release 1.3 above, with its spare clusters in green and the reset trees' buffers in yellow
 (`make picture-spares`).
 
 ## Targets and results
 
-Four releases exist. Release 1.0 sets the state bit on `integral >= threshold`. Release 1.1 sets it on
-`integral > threshold`, made as ECO 1 on release 1.0's routed database (doc/eco.rst). Release 1.2 has 1.1's
-function in the RTL and a new layout with spare cells and designed reset trees, and keeps the same abstract.
-Release 1.2.1 adds the bank's invalid-sample flag in bit 16 of the drain header, made as ECO 2 on release
-1.2's routed database from its spare cells and metal alone (doc/eco.rst, ECO 2); its figures are in the
-Release section.
+Five releases exist, and release 1.3 is being cut. Release 1.0 sets the state bit on `integral >= threshold`.
+Release 1.1 sets it on `integral > threshold`, made as ECO 1 on release 1.0's routed database (doc/eco.rst).
+Release 1.2 has 1.1's function in the RTL and a new layout with spare cells and designed reset trees, and keeps
+the same abstract. Release 1.2.1 adds the bank's invalid-sample flag in bit 16 of the drain header, made as
+ECO 2 on release 1.2's routed database from its spare cells and metal alone (doc/eco.rst, ECO 2). Release 1.3
+has 1.2.1's function with the flag in the RTL, in a new layout built at 7.69 ns for two speed grades of `clk`,
+115 MHz and 130 MHz, with the same outline, pins and abstract (doc/physical.rst, 130 MHz grade).
 Figures of 1.0 come from run S4, `make signoff` from a fresh clone of commit 0dd88ae into an empty build folder
-(runs/release-1.0.rst), those of 1.1 from S5, the same on commit 30fc92a (runs/release-1.1.rst), and those of
-1.2 from S6, the same on commit 0c60e88 (runs/release-1.2.rst).
+(runs/release-1.0.rst), those of 1.1 from S5, the same on commit 30fc92a (runs/release-1.1.rst), those of
+1.2 from S6, the same on commit 0c60e88 (runs/release-1.2.rst), and those of 1.3 from S8, the same on the
+commit named in the Release section (runs/release-1.3.rst).
 
-| Target | Required | Release 1.0 (S4) | Release 1.1 (S5) | Release 1.2 (S6) | Source |
-|---|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 8.70 ns | setup slack +1.194 ns | +0.547 ns | +0.812 ns | slack |
-| Hold, slow and fast corners, both modes | met | +0.071 ns | +0.072 ns | +0.078 ns | slack |
-| Uncertainty | 0.26 ns setup, 50 ps hold | applied | applied | applied | sdc |
-| Port budgets | ADC 3.5, drain 4.35, result 3.9, ring 10 ns | met at the chip's route loads (17 to 178 fF) | met | met | sdc, slack |
-| Latency, last of six tones | at most 16 cycles, same every shot | 15 and 15 | 15 and 15 | 15 and 15 | bench, `test=workload` |
-| Back-to-back 2-point shots | one shot every 16 cycles | 16 cycles | 16 cycles | 16 cycles | bench |
-| Banks dropped with `drain_ready` high | 0 | 0 | 0 | 0 | bench |
-| Outline | frozen at RTL freeze, 1651.20 x 1103.76 um, 1.5:1 | 1,822,528.5 um2 (at most 1,822,600), 1.496:1 | the same, frozen | the same | goals, `make check`, frozen |
-| Abstract | the same in every release | `views/readout.lef` | the same | built equal to it byte for byte | `make views` |
-| Utilization of the area left by macros and halos | 56% | 56.1% | 56.1% | 56.8%, 56.3% without the spares | `make check` |
-| Spare cells | about 0.5 points, every register within about 150 um | none | none | 20 clusters of 16 cells, 5,008 um2 (0.48 points); every register within 212 um, the likely ones within 177 um | `make check` |
-| Reset trees | designed, at most 5 levels, no chain | 19 levels of repair buffers, 0.38 to 4.82 ns at the slow corner | the same | core 3 levels, 246 buffers, 0.71 to 0.90 ns; ring 2 levels | `make clock-tree` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 to the chip | signals on Metal2 to Metal5; grid of Metal1 rails, Metal5 straps over the five memories and TopMetal1 straps over the whole block; nothing on TopMetal2 | the same | the same | routing, `make check`, `make check-views` |
-| Static IR drop | 2% per rail, shared with the chip | 0.102% (1.23 mV at 34.35 mW) at the chip's TopMetal2 crossings, against the block's share of 0.5% | 0.102% (1.23 mV at 34.43 mW) | 0.119% (1.42 mV at 34.67 mW) | ir, goals |
-| Broadcast and strobe fanout after placement and routing | 24 loads | worst 20 | worst 20 | worst 21 | `make fanout` |
-| Cells as placed | about 32,000 | 32,437 | 32,465 | 32,723, 32,403 without the spares | placement |
-| DRC, LVS, antennas | clean | clean | clean | clean | drc, lvs, antenna |
-| Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | mutants |
-| ECO size (1.1) | at most twice the plan's estimate, no cell of 1.0 moved | | 216 cells added, 188 removed, 0 moved, 654 nets rerouted (goals 440, 376, 0, 1,314) | | frozen, goals |
-| ECO size (1.2.1) | metal only, at most twice the plan's estimate | | | 1.2.1 (S7): 0 cells added, removed, resized or moved, 50 nets rerouted (goal 72), base layers unchanged | frozen, goals |
+| Target | Required | Release 1.0 (S4) | Release 1.1 (S5) | Release 1.2 (S6) | Release 1.3 (S8) | Source |
+|---|---|---|---|---|---|---|
+| Core clock, 115 MHz grade, slow corner (1.08 V, 125 C) | 8.70 ns | setup slack +1.194 ns | +0.547 ns | +0.812 ns | +1.091 ns | slack |
+| Core clock, 130 MHz grade, slow corner | 7.69 ns | | | | +0.081 ns | slack, `readout130` |
+| Hold, slow and fast corners, both modes | met | +0.071 ns | +0.072 ns | +0.078 ns | +0.075 ns at 115 MHz, +0.075 ns at 130 MHz | slack |
+| Uncertainty | 0.26 ns setup, 50 ps hold | applied | applied | applied | applied | sdc |
+| Port budgets | ADC 3.5, drain 4.35, result 3.9, ring 10 ns | met at the chip's route loads (17 to 178 fF) | met | met | met at both grades | sdc, slack |
+| Latency, last of six tones | at most 16 cycles, same every shot | 15 and 15 | 15 and 15 | 15 and 15 | 15 and 15 at both grades | bench, `test=workload` |
+| Back-to-back 2-point shots | one shot every 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles at both grades | bench |
+| Banks dropped with `drain_ready` high | 0 | 0 | 0 | 0 | 0 | bench |
+| Testbench runs | every run passes | passed | passed | passed | 12 of 12 at 115 MHz; 11 of 12 at 130 MHz, `backpressure` fails for a reason of the testbench's own (Status) | bench |
+| Outline | frozen at RTL freeze, 1651.20 x 1103.76 um, 1.5:1 | 1,822,528.5 um2 (at most 1,822,600), 1.496:1 | the same, frozen | the same | the same | goals, `make check`, frozen |
+| Abstract | the same in every release | `views/readout.lef` | the same | built equal to it byte for byte | built equal to it byte for byte | `make views` |
+| Utilization of the area left by macros and halos | 56% | 56.1% | 56.1% | 56.8%, 56.3% without the spares | 56.8%, 56.3% without the spares | `make check` |
+| Spare cells | about 0.5 points, every register within about 150 um | none | none | 20 clusters of 16 cells, 5,008 um2 (0.48 points); every register within 212 um, the likely ones within 177 um | the same clusters; every register within 220 um, the likely ones within 187 um | `make check` |
+| Spare flops' clock | a clock within 50 um | | | no clock (ECO 2 ran 79 to 114 um of clock wire) | on the core clock, driven from within 49.6 um | `make check` |
+| Reset trees | designed, at most 5 levels, no chain | 19 levels of repair buffers, 0.38 to 4.82 ns at the slow corner | the same | core 3 levels, 246 buffers, 0.71 to 0.90 ns; ring 2 levels | core 3 levels, 248 buffers, 0.71 to 0.97 ns; ring 2 levels | `make clock-tree` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 to the chip | signals on Metal2 to Metal5; grid of Metal1 rails, Metal5 straps over the five memories and TopMetal1 straps over the whole block; nothing on TopMetal2 | the same | the same | the same | routing, `make check`, `make check-views` |
+| Static IR drop | 2% per rail, shared with the chip | 0.102% (1.23 mV at 34.35 mW) at the chip's TopMetal2 crossings, against the block's share of 0.5% | 0.102% (1.23 mV at 34.43 mW) | 0.119% (1.42 mV at 34.67 mW) | 0.101% (1.21 mV at 34.57 mW) at 115 MHz, 0.113% (1.36 mV at 38.33 mW) at 130 MHz | ir, goals |
+| Broadcast and strobe fanout after placement and routing | 24 loads | worst 20 | worst 20 | worst 21 | worst 24 | `make fanout` |
+| Cells as placed | about 32,000 | 32,437 | 32,465 | 32,723, 32,403 without the spares | 32,938, 32,618 without the spares | placement |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | drc, lvs, antenna |
+| Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% at 115 MHz; at 130 MHz not run (Status) | coverage |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 at 115 MHz; at 130 MHz not run (Status) | mutants |
+| ECO size (1.1) | at most twice the plan's estimate, no cell of 1.0 moved | | 216 cells added, 188 removed, 0 moved, 654 nets rerouted (goals 440, 376, 0, 1,314) | | | frozen, goals |
+| ECO size (1.2.1) | metal only, at most twice the plan's estimate | | | 1.2.1 (S7): 0 cells added, removed, resized or moved, 50 nets rerouted (goal 72), base layers unchanged | | frozen, goals |
 
 ## Status
 
-Release 1.2.1 is the current release and release 1.2 its base; S7 signed both off (Release, below).
-Release 1.2 was signed off by S6, `make signoff` from a fresh clone of its commit,
-which ended in SIGNOFF PASS with every group passing, the committed views and spare list equal to the rebuilt
-ones and every main figure within 2% of the record from X3, and the project's own checks passed on the same
-layout. S6R, `signoff run signoff/readout.toml --release` on S6's build, passed with nothing open.
-Releases 1.0 and 1.1 were signed off by S4 and S5 and stay buildable from their commits (below). RTL freeze
-is declared at commit 246bc49 (doc/spec.rst, Status), and the outline set then is a fixed setting of the
-floorplan. Release 1.2 changed the RTL once after freeze, to take 1.1's strict compare.
+Release 1.2.1 stays the current release until release 1.3 is cut; the Release section names both. The layout
+of release 1.3 was signed off at 115 MHz by X5, `signoff run signoff/readout.toml --record` on the work build,
+which ended in SIGNOFF PASS with every group passing, and at 130 MHz by X5's run of `signoff/readout130.toml`,
+which ended in SIGNOFF OPEN: every group passed but the four that hold the testbench's miss below.
+
+The 130 MHz grade is not signed off. The layout meets 7.69 ns (setup +0.081 ns, hold +0.075 ns, X5), but one
+run of the testbench that signed off release 1.2.1, `+test=backpressure`, fails at 7.69 ns before the design is
+involved: its ring host queues a timed write of `shots` for a window that may have opened 14 cycles before, so
+the write can have only 2 cycles to spare, and its three ring words take 6.5 to 9.1 core cycles at that period
+(runs/release-1.3.rst). The same run fails the gate-level simulations of that grade, and coverage and mutants,
+which need every run to pass, cannot run at 7.69 ns. These five items are listed in `tb/pending`. At 8.70 ns
+every run passes, and coverage and mutants run in full on the same RTL.
 
 Open, and outside the sign-off: the spare clusters meet the budget of about 0.5 points but not the 150 um
 distance, which would take about 36 clusters and push the routed block out of the floorplan check's band
-(the physical design notes, Spare cells); release 1.2's clock leaves are mostly full, so release 1.2.1's three
-flag registers reach their clocks over 79 to 114 um of wire, and they are in no scan chain; DRC ran without the density rules, since the block carries no metal fill and leaves it to the chip;
-320 of the 16,442 points of the comparison with the RTL rest on random cycles rather than proof; the corner
-parasitics are the kit's nominal extraction rules scaled by 1.12 and 0.88; the timing models leave out the
-`-through` and `-to` exceptions, so they are tighter than the block; the drop is static, with the chip's
-crossings as ideal sources. The known weaknesses of the testbench are listed at the end of
-runs/first-full-pass.rst, in runs/eco1.rst, runs/release-1.2.rst, runs/eco2.rst and in doc/design_review.rst.
+(the physical design notes, Spare cells); the spare cells are outside the scan chains; DRC ran without the
+density rules, since the block carries no metal fill and leaves it to the chip; 320 of the 16,451 points of the
+comparison with the RTL rest on random cycles rather than proof; the corner parasitics are the kit's nominal
+extraction rules scaled by 1.12 and 0.88; the timing models leave out the `-through` and `-to` exceptions, so
+they are tighter than the block; the drop is static, with the chip's crossings as ideal sources; the bound of
+12 core cycles from a ring write to the staging copy is checked by every testbench run at both periods, but no
+sweep of the ring clock's phase was run. The known weaknesses of the testbench are listed at the end of
+runs/first-full-pass.rst, in runs/eco1.rst, runs/release-1.2.rst, runs/eco2.rst, runs/release-1.3.rst and in
+doc/design_review.rst.
 
 ## Release
 
-Release 1.2.1 is commit 81432f5, ECO 2 on release 1.2's routed database. S7, `make signoff THREADS=8` from a
-fresh clone of that commit into an empty build folder, rebuilt release 1.2 and signed it off, built ECO 2 on
-its routed database and signed release 1.2.1 off with `signoff/readout_eco2.toml`, and ran the project's own
-checks on both layouts. S7E and S7R, `signoff run signoff/readout_eco2.toml --release` and `signoff run
-signoff/readout.toml --release` on S7's build, ended in SIGNOFF PASS with nothing open (runs/eco2.rst,
-runs/runs.rst). Its figures: setup +0.810 ns and hold +0.078 ns, 4,976 registers in the same 32,723 cells, 0
-cells added, removed, resized or moved and 50 nets rerouted, the base layers unchanged, 34.70 mW and 0.119%
-drop, DRC and LVS clean, and the abstract built equal to `views/readout.lef`. Its timing models are
-`views/readout_1.2.1_*.lib`. S7 took 29 minutes on 8 threads. At this commit `make` and `make views` still
-rebuild release 1.2, whose sign-off in S7 gave the figures of S6. Later commits add only the release record and
-its notes. The used spares and the new wires (`make eco-picture`):
-
-<img src="runs/readout_eco2.png" width="560" alt="ECO 2's spare cells and new wires">
-
-Release 1.2 is commit 0c60e88, which S6 and S6R signed off. Later commits add only the release record and its
-notes. Its timing models are
-committed as `views/readout_1.2_*.lib`, with the spare list `views/readout_spares.csv` and the abstract
+Release 1.3 is the layout at the head, one layout for both grades. Its release runs, `make signoff` from a
+fresh clone of the release commit into an empty build folder and `signoff run --release` of each grade on that
+build, are recorded in runs/release-1.3.rst, and the release commit is named here once they have run. Its
+timing models are `views/readout_1.3_*.lib`, with the spare list `views/readout_spares.csv` and the abstract
 `views/readout.lef` that every release shares.
 
-Release 1.1 is commit 30fc92a, ECO 1 on release 1.0's routed database, signed off by S5, S5E and S5R.
-Release 1.0 is commit 0dd88ae, signed off by S4 and S4R. Either is rebuilt from a clone of its own commit into
-an empty build folder:
+Release 1.2.1 is commit 81432f5, ECO 2 on release 1.2's routed database, signed off by S7, S7E and S7R
+(runs/eco2.rst). Its figures: setup +0.810 ns and hold +0.078 ns, 4,976 registers in the same 32,723 cells, 0
+cells added, removed, resized or moved and 50 nets rerouted, 34.70 mW and 0.119% drop, DRC and LVS clean, and
+the abstract built equal to `views/readout.lef`. Release 1.2 is commit 0c60e88, signed off by S6 and S6R
+(runs/release-1.2.rst). Release 1.1 is commit 30fc92a, ECO 1 on release 1.0's routed database, signed off by
+S5, S5E and S5R. Release 1.0 is commit 0dd88ae, signed off by S4 and S4R. Each is rebuilt from a clone of its
+own commit into an empty build folder:
 
-    git clone REPOSITORY readout-1.1 && cd readout-1.1 && git checkout 30fc92a
+    git clone REPOSITORY readout-1.2.1 && cd readout-1.2.1 && git checkout 81432f5
     make signoff THREADS=8
 
-At 30fc92a, `make signoff` rebuilds release 1.0, signs it off, runs ECO 1 on its routed database and signs
-release 1.1 off; `make views` and `make eco-views` write each release's views. At 0dd88ae it rebuilds and
-signs off release 1.0 alone. Their timing models are committed at those commits as `views/readout_1.0_*.lib`
-(at 30fc92a; `views/readout_*.lib` at 0dd88ae) and `views/readout_1.1_*.lib`.
+At 81432f5, `make signoff` rebuilds release 1.2, signs it off, runs ECO 2 on its routed database and signs
+release 1.2.1 off; `make views` and `make eco-views` write each release's views. At 0c60e88 it rebuilds and
+signs off release 1.2 alone, at 30fc92a releases 1.0 and 1.1 (ECO 1 on 1.0's routed database), and at 0dd88ae
+release 1.0 alone. Each release's timing models are committed at its commit: `views/readout_1.2.1_*.lib` at
+81432f5, `views/readout_1.2_*.lib` at 0c60e88, `views/readout_1.0_*.lib` and `views/readout_1.1_*.lib` at
+30fc92a, and `views/readout_*.lib` at 0dd88ae.
 
 ## Building
 
-The test command is `make ci`, which `.ci/run` calls: the sign-off command's lock, design, bench,
-coverage and mutant checks, the flow through placement, the sign-off command's early run on the placed
-DEF, the equivalence proof of the placed netlist against the RTL, the floorplan, scan and spare check with its
-bad inputs, the broadcast fanout check, and the sign-off command's lock, design and bench checks on the sources
-with ECO 2's patch applied (`make eco-ci`).
+The test command is `make ci`, which `.ci/run` calls: the sign-off command's lock, design and bench checks of
+both grades (`signoff/readout130.toml` and `signoff/readout.toml`), coverage and mutants at 115 MHz, the flow
+through placement at 7.69 ns, the sign-off command's early run of the 130 MHz grade on the placed DEF, the
+equivalence proof of the placed netlist against the RTL, the floorplan, scan and spare check with its bad
+inputs, and the broadcast fanout check.
 
 `make signoff` rebuilds the block from an empty build folder to GDS and the hand-off views, runs
-`signoff run signoff/readout.toml` and then the project's own checks: floorplan, spare and scan targets, scan
-shift through every chain, outputs after reset in a four-state simulation, broadcast fanout, the clock
-trees' skew and insertion delay and the reset trees against their limits, the compare stage's slack, and the
-views read back. Beside it, in a make of its own, it builds ECO 2 on the routed database and runs `signoff run
-signoff/readout_eco2.toml` and the same checks on the ECO's layout (`make eco-signoff`). It passes only if all
-of them pass. The block is one flat level, so there is no flat
-timing across a hierarchy to run. Single stages are `make synth`, `floorplan`, `pdn`, `place`, `cts`,
+`signoff run signoff/readout130.toml` in the background and `signoff run signoff/readout.toml`, and then the
+project's own checks: floorplan, spare and scan targets, scan shift through every chain, outputs after reset in
+a four-state simulation, broadcast fanout, the clock trees' skew and insertion delay and the reset trees against
+their limits, the compare stage's slack, and the views read back. It passes only if all of them pass, with the
+130 MHz grade's open items taken as open, not failed. `design130.json` is `design.json` with `clk` at 7.69 ns
+and the 130 MHz constraints, so that the testbench runs at that period. The block is one flat level, so there
+is no flat timing across a hierarchy to run. Single stages are `make synth`, `floorplan`, `pdn`, `place`, `cts`,
 `global-route`, `route`, `final` and `gds`. Each stage saves its database under `build/` and runs again only
-when the content of its inputs changes.
+when the content of its inputs changes. `make path-classes` prints the worst setup slack by class at 7.69 ns
+(or against `SDC_CLASSES=constraints/readout_func.sdc`).
 
 `make views` writes the hand-off views under `build/views/`: GDS, LEF abstract, final netlist, SPEF at the
-slow and fast corners, SDC for the functional and shift modes, Liberty at the slow and fast corners, and the
-spare list. `make check-views` reads them back. The abstract, both Liberty views and the spare list are also
+slow and fast corners, SDC for the functional mode of each grade (`readout_func.sdc` at 115 MHz,
+`readout130_func.sdc` at 130 MHz) and for scan shift, Liberty at the slow and fast corners for both grades, and
+the spare list. `make check-views` reads them back. The abstract, both Liberty views and the spare list are also
 committed under `views/`. `make spare-list` writes the committed spare list from the routed layout,
 `make port-frame FRAME_DEF=...` writes the port frame `flow/port_frame.txt` from release 1.0's routed DEF,
 `make pin-table` writes the pin list doc/pins.rst from the committed abstract, and `make feed-points` writes
 the sign-off's supply feed points, signoff/feed_points.toml, from the routed layout. `make picture-spares`
 draws the layout picture above. Each check has a `-bad-input` target that shows it failing on a broken copy
 (`check-bad-input`, `checks-bad-input`, `clock-tree-bad-input`, `check-views-bad-input`).
-
-ECO 2 has targets of its own in `eco/eco.mk`: `make eco-sources` applies the patch to a copy of the sources
-in `build/eco2/src`, `eco-synth` synthesizes the copy, `eco` runs the ECO stage on release 1.2's routed
-database and release 1.2's final stage on the result, `eco-gds` and `eco-views` write release 1.2.1's GDS and
-views under `build/eco2/`, and `eco-check-views`, `eco-checks`, `eco-clock-tree` and `eco-timing` run the
-project's own checks and the new endpoints' slack on them. `make eco-except-list` writes the frozen check's
-list of used spare flops, `make eco-flag-on-1.2` runs the patched testbench on release 1.2's RTL, where the
-flag's test must fail, `make eco-check-bad-input` shows the spare check failing on the ECO's layout when it is
-not told which spares are used, and `make eco-picture` draws the used spares.
 
 Tools needed: the `signoff` command, which is the project's sign-off; the synthesis, layout, simulation and
 equivalence tools named in tools/README.rst with their versions; OpenROAD, Verilator, KLayout and Magic;
@@ -154,14 +151,13 @@ Python 3 with NumPy; and the IHP SG13G2 kit and flow platform under `$PDK_ROOT` 
 | doc/integration.rst | notes for the chip team: pins, views, power feed, port timing, clocks, frames, scan |
 | doc/pins.rst | every signal pin's position, generated from the abstract |
 | doc/design_review.rst | review findings, fixes and covering tests |
-| doc/eco.rst | ECO 1, the strict threshold compare of release 1.1 (its files are at commit 30fc92a), and ECO 2, the invalid-sample flag of release 1.2.1: plans, methods and targets |
+| doc/eco.rst | ECO 1, the strict threshold compare of release 1.1 (its files are at commit 30fc92a), and ECO 2, the invalid-sample flag of release 1.2.1 (its files are at commit 81432f5): plans, methods and targets |
 | rtl/ | the RTL, one module per file |
-| tb/ | the reference model and the self-checking testbench |
-| constraints/ | constraints by mode |
+| tb/ | the reference model and the self-checking testbench, and the list of open sign-off items (`tb/pending`) |
+| constraints/ | constraints by mode and grade |
 | flow/ | layout stages, the spare step, the reset trees, the port frame and the views |
-| views/ | the committed LEF abstract, the Liberty views of releases 1.2 and 1.2.1 and release 1.2's spare list |
-| eco/ | ECO 2: the patch of RTL, model and testbench, the ECO stage, its picture and its make targets |
+| views/ | the committed LEF abstract, the Liberty views of release 1.3 and its spare list |
 | scripts/, checks.mk | the project's own checks and generators |
-| signoff/ | the sign-off configurations of releases 1.2 and 1.2.1 and their shared settings, the locked limits, the supply feed points and ECO 2's list of used spare flops |
+| signoff/ | the sign-off configurations of the two grades and their shared settings, the locked limits of each grade and the supply feed points |
 | tools/ | tool-specific scripts and recipes |
 | runs/ | run table, run records, the recorded sign-off figures and the layout pictures |
