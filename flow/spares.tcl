@@ -163,27 +163,21 @@ proc nearest_free_leaf {inst leaves reach} {
 }
 
 # A spare flop that the tree clustered with far registers moves to the nearest leaf of the core clock within reach
-# that has a load to spare and drives flip-flops alone, one behind a clock gate only where no free leaf of the clock
-# itself is near. A cluster with no such leaf gets a leaf buffer of its own beside it, on the branch that feeds the
-# nearest leaf of the clock.
+# that has a load to spare and drives flip-flops alone. A cluster with no such leaf gets a leaf buffer of its own
+# beside it, on the branch that feeds the nearest leaf of the clock. Leaves behind clock gates are not taken, since
+# a spare flop there would see no edge while its gate is closed.
 proc clock_spares_near {} {
     global spare_clock_distance_max clock_cluster_size
 
-    # Leaves of the core clock that drive flip-flops alone, straight and behind its gates. A leaf that drives clock
-    # gates comes earlier in the tree, by the gates' own delay.
+    # Leaves of the core clock that drive flip-flops alone. A leaf that drives clock gates comes earlier in the
+    # tree, by the gates' own delay.
     set block [ord::get_db_block]
     set clock_leaves {}
-    set gated_leaves {}
     foreach inst [$block getInsts] {
         if {![string match clkbuf_leaf_* [$inst getName]]} continue
         set loads [lmap iterm [[output_net $inst] getITerms] { expr {[$iterm isOutputSignal] ? [continue] : [[$iterm getInst] getMaster]} }]
         if {[llength [lsearch -all -inline -not -regexp [lmap master $loads { $master getName }] {^sg13g2_s?df}]]} continue
-        set net [[$inst findITerm A] getNet]
-        while {[set driver [driver_of_net $net]] ne "" && [regexp {^sg13g2_(buf|inv|slgcp|lgcp)} [[$driver getMaster] getName]]} {
-            set net [[$driver findITerm [expr {[string match *gcp* [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
-        }
-        if {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "clk"} continue
-        if {[regexp {^clkbuf_leaf_[0-9]+_clk$} [$inst getName]]} { lappend clock_leaves $inst } else { lappend gated_leaves $inst }
+        if {[regexp {^clkbuf_leaf_[0-9]+_clk$} [$inst getName]]} { lappend clock_leaves $inst }
     }
 
     set moved 0
@@ -192,9 +186,8 @@ proc clock_spares_near {} {
         if {![string match spare_*_dff* [$flop getName]]} continue
         set pin [$flop findITerm CLK]
         set driver [driver_of_net [$pin getNet]]
-        if {$driver ne "" && [distance_between $flop $driver] <= $spare_clock_distance_max} continue
+        if {$driver in $clock_leaves && [distance_between $flop $driver] <= $spare_clock_distance_max} continue
         set leaf [nearest_free_leaf $flop $clock_leaves $spare_clock_distance_max]
-        if {$leaf eq ""} { set leaf [nearest_free_leaf $flop $gated_leaves $spare_clock_distance_max] }
         if {$leaf eq ""} {
             regexp {^(spare_[0-9]+)_} [$flop getName] -> cluster
             set leaf [$block findInst clock_leaf_$cluster]
