@@ -399,16 +399,16 @@ requirements, the specification and those notes. The test column names the testb
      - serious
      - The layout tool and the sign-off read the same functional constraints, whose ``set_timing_derate``
        applies to the memories' arcs too, so F0's figures already carry the derate. The plan says so. No
-       read register's clock is moved (see H2). F4 keeps +0.083 ns on the sum memories' reads and +0.298 ns on
+       read register's clock is moved (see H2). F5 keeps +0.076 ns on the sum memories' reads and +0.290 ns on
        the weight memory's.
-     - ``make path-classes`` on F4; sign-off ``slack`` of ``readout130`` (X5)
+     - ``make path-classes`` on F5; sign-off ``slack`` of ``readout130`` (X5, S8)
    * - H2
      - A read register's clock made up to 0.3 ns later was checked only against the write-data stage, not
        against the drain's word path and the first-shot select that start at the same registers.
      - moderate
      - The clock tree is balanced and moves no register's clock on purpose, so the rule is not used. The
        paths from the read registers keep their slack in the tree's skew of 0.08 ns.
-     - F2 and F4 (``make clock-tree``); sign-off ``slack``
+     - F2 and F5 (``make clock-tree``); sign-off ``slack``
    * - H3
      - The plan's hold rule at the memories points the wrong way: a later memory clock, not an earlier one,
        takes hold margin from the write inputs, which had +0.061 ns in F0.
@@ -428,15 +428,15 @@ requirements, the specification and those notes. The test column names the testb
        +0.043 and +0.127 ns on a placement that will change.
      - serious
      - The repairs at 7.69 ns size the enable logic. Cloning a gate per leaf stays the fallback before any RTL
-       change, and was not needed. F4 keeps +0.172 ns on the worst enable.
-     - ``make path-classes`` on F4; sign-off ``slack`` (X5)
+       change, and was not needed. F5 keeps +0.323 ns on the worst enable.
+     - ``make path-classes`` on F5; sign-off ``slack`` (X5, S8)
    * - H6
      - The upsizing at 7.69 ns has no area budget, and the band leaves about 0.12 points above release 1.2.
      - serious
      - Run F1 routed at 57.4%, over the band, since the tree builder spent 1,078 buffers on skew for timing.
        The tree is now balanced (849 buffers in F2), and the repairs give back area that their paths do not
-       need. F4 routes at 56.8%.
-     - floorplan check ``utilization`` on F1, F2 and F4
+       need. F4 routes at 56.8% and F5 at 56.9%.
+     - floorplan check ``utilization`` on F1, F2, F4 and F5
    * - H7
      - The bound of 12 core cycles from a ring write to the staging copy has a part in ``ring_clk`` cycles,
        which covers more core edges at 7.69 ns, so the bound could become 13.
@@ -451,18 +451,19 @@ requirements, the specification and those notes. The test column names the testb
      - moderate
      - The check judges the distance only once a cell drives the clock, and before the tree only that each
        spare flop is on the core clock. After the tree, a spare flop that the tree clustered far away moves to
-       a free leaf of the clock within reach, then to one behind a clock gate, and a cluster with neither gets
-       a leaf buffer of its own on the branch of the nearest leaf (four in F4). Only leaves that drive flip-flops
-       alone are taken, since in F3 three spare flops took leaves of clock gates and came 0.4 to 0.6 ns early. The placement's repairs have no path
+       a free leaf of the clock within reach, and a cluster with none gets a leaf buffer of its own on the
+       branch of the nearest leaf (six in F5). Only leaves that drive flip-flops alone and are not behind a clock
+       gate are taken: in F3 three spare flops took leaves of clock gates and came 0.4 to 0.6 ns early, and in F4
+       three sat behind clock gates. The placement's repairs have no path
        through the flops, and the floorplan check holds their masters and places.
      - floorplan check ``spares/clock``, ``spares/mix`` and ``spares/fixed`` on the placed and routed layout;
        ``make check-bad-input`` (far and unclocked spare flops)
    * - H9
      - The budget at 7.69 ns was taken from release 1.2's layout, which has no invalid-sample flag.
      - minor
-     - The flag's paths were timed in the new layout. Their worst is the scan enable of ``frame_invalid`` at
-       +0.846 ns, and the data paths keep several nanoseconds.
-     - ``make path-classes`` on F4
+     - The flag's paths were timed in the new layout. Their worst is a scan enable, of ``bank_invalid`` at
+       +1.052 ns in F5, and the data paths keep several nanoseconds.
+     - ``make path-classes`` on F5
    * - H10
      - The figures that depend on the core period (the phase-increment step, the longest window, the ADC and
        host-link rates) are not given for the 130 MHz grade.

@@ -4,14 +4,16 @@ Integration notes
 The readout block is one hardened macro for the chip team to place. It takes the ADC samples on its west
 edge, gives results to the feedback controller and frames to the host link on its east edge, and is
 configured over the register ring on its north edge. Its supply pins are on TopMetal1, and TopMetal2 is
-left to the chip. The notes describe release 1.3, which is built at the head. Its figures come from run X5, the
-layout built at the head and signed off at both speed grades, and from the views built from it. Figures marked
+left to the chip. The notes describe release 1.3, which is built at the head. Its figures come from run S8, the
+fresh-clone build and sign-off of release 1.3 at both speed grades, and from the views built there. Figures
+marked F5 come from the same layout built on the work build. Figures marked
 S6 are release 1.2's, from its sign-off run (runs/release-1.2.rst).
 
 Releases
 --------
 
-Four releases of the block exist, and release 1.3 is built at the head but not yet cut. They have the same
+Five releases of the block exist. Release 1.3 is signed off at 115 MHz, and its 130 MHz grade is not signed
+off (the README, Status). They have the same
 outline, pins, abstract, register map, latency and result bus timing. Release 1.0 sets the state bit on
 ``integral >= threshold`` and 1.1 on ``integral > threshold``. Release 1.2 has the function of 1.1 in a new
 layout built from the RTL, with spare cells for later metal-only changes and designed reset trees. Release 1.2.1
@@ -44,7 +46,7 @@ grades of ``clk``: 115 MHz (8.70 ns) as before, and 130 MHz (7.69 ns).
      - ``views/readout_1.2.1_*.lib`` at commit 81432f5
    * - 1.3
      - ``integral > threshold``, signed; drain header bit 16 as in 1.2.1
-     - this head, not yet signed off as a release, ``make views``
+     - ee0dbfd, ``make views``
      - ``views/readout_1.3_slow.lib``, ``views/readout_1.3_fast.lib``
 
 Releases 1.0 and 1.1 differ only when an integral equals its threshold, where 1.0 gives 1 and 1.1 gives 0. A
@@ -53,7 +55,7 @@ controller that set a threshold of -2,147,483,648 to force the bit to 1 no longe
 every release except, in 1.0, for an integral of 2,147,483,647. Release 1.2 computes exactly what 1.1 does.
 
 Every release shares the abstract ``views/readout.lef``. The sign-off of each release holds the abstract built
-from its layout equal to it byte for byte, pins, antenna figures and obstructions included, and in X5 the
+from its layout equal to it byte for byte, pins, antenna figures and obstructions included, and in S8 the
 abstract built from release 1.3's layout equals it too. The GDS, netlist, parasitics and constraints of each
 release come from its own build. Every timing model carries the library name ``readout_slow`` or
 ``readout_fast``, so a chip reads only one release's models. Only the models of release 1.3 stand at the head of
@@ -91,7 +93,7 @@ Release 1.2.1 kept release 1.2's base layers, but 1.3 is a new layout, built fro
 mask is new. Its ``clk`` tree is built balanced, without skewing registers for the data paths, and every spare
 flip-flop's clock pin is on ``clk``. Every arc at the pins moved with the new layout. The table compares release
 1.2.1's timing models (``views/readout_1.2.1_*.lib`` at commit 81432f5) with those of 1.3
-(``views/readout_1.3_*.lib``, X5), as ``make check-views`` reads them at a clock transition of 50 ps, a data
+(``views/readout_1.3_*.lib``, S8), as ``make check-views`` reads them at a clock transition of 50 ps, a data
 transition of 100 ps and the loads of Port timing. A setup or hold time is the worst bit of the group, and a
 clock-to-output figure the range over the group, in ns from the clock edge at the pin.
 
@@ -109,156 +111,156 @@ clock-to-output figure the range over the group, in ns from the clock edge at th
      - ``clk``
      - setup / hold
      - 0.47 / 0.92
-     - 0.97 / 0.48
+     - 0.99 / 0.50
      - 0.10 / 0.37
-     - 0.27 / 0.24
+     - 0.27 / 0.25
    * - ``adc_q``
      - ``clk``
      - setup / hold
      - 0.37 / 0.84
-     - 1.15 / 0.56
+     - 1.03 / 0.55
      - 0.07 / 0.35
-     - 0.33 / 0.26
+     - 0.28 / 0.26
    * - ``adc_valid``
      - ``clk``
      - setup / hold
      - 0.97 / 0.71
-     - 1.50 / 0.40
+     - 1.33 / 0.42
      - 0.30 / 0.30
-     - 0.48 / 0.19
+     - 0.43 / 0.21
    * - ``adc_window``
      - ``clk``
      - setup / hold
      - 0.85 / 0.59
-     - 1.32 / 0.44
+     - 1.27 / 0.46
      - 0.26 / 0.27
-     - 0.42 / 0.21
+     - 0.40 / 0.22
    * - ``drain_ready``
      - ``clk``
      - setup / hold
      - 1.58 / 0.53
-     - 1.33 / 0.24
+     - 1.15 / 0.30
      - 0.51 / 0.23
-     - 0.43 / 0.14
+     - 0.39 / 0.16
    * - ``rst_n``
      - ``clk``
      - setup
      - 3.44
-     - 2.42
+     - 2.47
      - 1.30
-     - 0.90
+     - 0.91
    * - ``scan_in[6:0]``
      - ``clk``
      - setup / hold
      - 0.27 / 1.02
-     - 0.37 / 0.80
+     - 0.47 / 0.81
      - 0.02 / 0.42
-     - 0.04 / 0.35
+     - 0.08 / 0.35
    * - ``scan_en``
      - ``clk``
      - setup
      - 1.08
-     - 0.98
+     - 0.96
      - 0.44
-     - 0.39
+     - 0.40
    * - ``scan_mode``
      - ``clk``
      - setup / hold
      - 5.71 / -3.04
-     - 3.23 / -0.91
+     - 3.24 / -0.88
      - 2.22 / -1.23
-     - 1.19 / -0.33
+     - 1.19 / -0.32
    * - ``ring_in_data``
      - ``ring_clk``
      - setup / hold
      - -0.42 / 0.72
-     - -0.24 / 0.49
+     - -0.23 / 0.49
      - -0.20 / 0.31
-     - -0.13 / 0.22
+     - -0.12 / 0.22
    * - ``ring_in_valid``
      - ``ring_clk``
      - setup / hold
      - -0.50 / 0.72
      - -0.27 / 0.47
      - -0.23 / 0.31
-     - -0.13 / 0.21
+     - -0.14 / 0.22
    * - ``ring_rst_n``
      - ``ring_clk``
      - setup
      - 1.33
-     - 1.30
+     - 1.26
      - 0.50
-     - 0.41
+     - 0.40
    * - ``scan_in[7]``
      - ``ring_clk``
      - setup / hold
      - -0.06 / 0.37
-     - 0.05 / 0.22
+     - 0.17 / 0.13
      - -0.08 / 0.20
-     - -0.04 / 0.14
+     - -0.00 / 0.12
    * - ``scan_en``
      - ``ring_clk``
      - setup
      - 0.89
-     - 0.79
+     - 0.87
      - 0.38
-     - 0.31
+     - 0.35
    * - ``scan_mode``
      - ``ring_clk``
      - setup / hold
      - 3.07 / -2.28
-     - 2.25 / -0.99
+     - 2.20 / -0.95
      - 1.20 / -0.83
-     - 0.77 / -0.36
+     - 0.75 / -0.35
    * - ``res_valid``
      - ``clk``
      - clock-to-output
      - 2.02 to 2.06
-     - 1.85 to 1.90
+     - 1.86 to 1.91
      - 0.83 to 0.85
      - 0.79 to 0.81
    * - ``res_tone``
      - ``clk``
      - clock-to-output
      - 1.97 to 2.05
-     - 1.86 to 2.00
+     - 1.86 to 1.99
      - 0.83 to 0.86
-     - 0.79 to 0.84
+     - 0.79 to 0.83
    * - ``res_state``
      - ``clk``
      - clock-to-output
      - 2.15 to 2.22
-     - 2.34 to 2.46
+     - 2.34 to 2.47
      - 0.88 to 0.91
-     - 0.97 to 1.01
+     - 0.97 to 1.02
    * - ``res_integral``
      - ``clk``
      - clock-to-output
      - 1.98 to 2.11
-     - 1.81 to 2.01
+     - 1.81 to 1.99
      - 0.83 to 0.87
-     - 0.78 to 0.84
+     - 0.78 to 0.83
    * - ``drain_valid``
      - ``clk``
      - clock-to-output
      - 2.36 to 2.41
-     - 2.51 to 2.62
+     - 2.45 to 2.55
      - 0.95 to 0.97
-     - 0.99 to 1.03
+     - 0.97 to 1.01
    * - ``drain_data``
      - ``clk``
      - clock-to-output
      - 2.01 to 2.55
-     - 1.92 to 2.48
+     - 1.93 to 2.49
      - 0.84 to 1.01
-     - 0.82 to 0.99
+     - 0.82 to 1.00
    * - ``scan_out[6:0]``
      - ``clk``
      - clock-to-output
      - 2.23 to 3.05
-     - 2.06 to 2.78
+     - 2.04 to 2.69
      - 0.91 to 1.19
-     - 0.86 to 1.10
+     - 0.86 to 1.07
    * - ``ring_out_valid``
      - ``ring_clk``
      - clock-to-output
@@ -270,7 +272,7 @@ clock-to-output figure the range over the group, in ns from the clock edge at th
      - ``ring_clk``
      - clock-to-output
      - 1.65 to 2.19
-     - 1.41 to 1.56
+     - 1.42 to 1.57
      - 0.71 to 0.88
      - 0.61 to 0.66
    * - ``scan_out[7]``
@@ -281,11 +283,11 @@ clock-to-output figure the range over the group, in ns from the clock edge at th
      - 0.88 to 0.90
      - 0.79 to 0.82
 
-The largest change is in ``scan_mode``. At the slow corner its setup time on ``clk`` fell from 5.71 to 3.23 ns,
-and its hold time rose from -3.04 to -0.91 ns, which is still negative. Among the functional ports the ADC inputs
-moved most, with their setup times at the slow corner up by as much as 0.78 ns (``adc_q``) and the group's worst
-now 1.50 ns (``adc_valid``), and their hold times down by up to 0.44 ns. The latest functional output is
-``drain_valid`` at 2.62 ns, 0.21 ns later than in 1.2.1. The sign-off of each grade holds every port to its
+The largest change is in ``scan_mode``. At the slow corner its setup time on ``clk`` fell from 5.71 to 3.24 ns,
+and its hold time rose from -3.04 to -0.88 ns, which is still negative. Among the functional ports the ADC inputs
+moved most, with their setup times at the slow corner up by as much as 0.66 ns (``adc_q``) and the group's worst
+now 1.33 ns (``adc_valid``), and their hold times down by up to 0.42 ns. The latest functional output is
+``drain_valid`` at 2.55 ns, 0.14 ns later than in 1.2.1. The sign-off of each grade holds every port to its
 budget.
 
 For test, the three registers of the flag are now ordinary core registers in the scan chains, so the flag's
@@ -293,7 +295,7 @@ logic is scan-tested like the rest of the block and header bit 16 is no longer m
 chains are one flip-flop longer (Test, below). Patterns must be generated anew for 1.3 from its own netlist.
 
 Release 1.3 places 20 spare clusters of its own, all unused, and ``views/readout_spares.csv`` now lists them.
-Every spare flip-flop's clock pin is on ``clk``, driven by a cell of the tree at most 49.6 um away in X5 (the
+Every spare flip-flop's clock pin is on ``clk``, driven by a cell of the tree at most 49.6 um away in S8 (the
 limit is 50 um), so a change that uses one needs no clock wire. The spare flip-flops load their tied-low data on
 every edge and add 40 clock pins to the ``clk`` tree. They stay outside the scan chains and the fault list.
 
@@ -424,10 +426,10 @@ Each timing model is written in a session with only its own corner loaded, so th
 fast corner's delays. The models are written from the layout's constraints, those of the 130 MHz grade with
 ``scan_en`` and ``scan_mode`` free, so every port has an arc. They leave out path exceptions that name
 ``-through`` or ``-to`` points, which makes them tighter than the block's own timing. The slow model gives
-``clk`` a minimum period of 7.61 ns, which counts only the paths between registers, and the ports are held to
+``clk`` a minimum period of 7.62 ns, which counts only the paths between registers, and the ports are held to
 their budgets by each grade's sign-off.
 
-``make check-views`` reads the views back. On X5's views every signal pin was on its side and layer, the
+``make check-views`` reads the views back. On S8's views every signal pin was on its side and layer, the
 supply pins were on TopMetal1 alone, nothing was on TopMetal2, every port had an arc against its clock in both
 models, all 508 clock-to-output tables were faster in the fast model (at most 0.43 of the slow value), the
 netlist's ports equalled the abstract's pins, and a scan shift through all eight chains of the hand-off
@@ -460,8 +462,8 @@ free for the chip's routing. The chip may use a denser grid, or other offsets at
 
 The specification allows a 2% static drop per rail and shares it between the levels. The block takes 0.5%
 (6 mV) from the crossings to its cells, and the chip has 1.5% (18 mV) from its pads to the crossings,
-TopVia2 included. At the crossings above, the block drops 0.101% (1.21 mV at 34.57 mW) at 115 MHz and 0.113%
-(1.36 mV at 38.33 mW) at 130 MHz in X5, against 0.119% (1.42 mV at 34.67 mW) in release 1.2 (S6) and 0.102% in releases 1.0 and 1.1
+TopVia2 included. At the crossings above, the block drops 0.102% (1.22 mV at 34.59 mW) at 115 MHz and 0.114%
+(1.36 mV at 38.35 mW) at 130 MHz in S8, against 0.119% (1.42 mV at 34.67 mW) in release 1.2 (S6) and 0.102% in releases 1.0 and 1.1
 (S3, S5). With TopMetal2
 pairs every 302.4 um the block dropped 0.107% on S2's layout (run I2), against 0.087% at 151.2 um (run I1),
 so a grid at a quarter of the platform's density still leaves the block well inside its share.
@@ -549,7 +551,7 @@ period is taken entirely from the block's side.
 
 The budgets count from the mean clock arrival at the block's registers, which the Liberty models include. The
 table below gives the models' figures at a clock transition of 50 ps, a data transition of 100 ps and the
-loads above (``make check-views``, release 1.3, X5). Setup and hold are the worst of the group, against the clock
+loads above (``make check-views``, release 1.3, S8). Setup and hold are the worst of the group, against the clock
 edge at the pin.
 
 .. list-table:: Timing at the pins, from the views
@@ -559,31 +561,31 @@ edge at the pin.
      - Slow: setup / hold or clock-to-output (ns)
      - Fast: setup / hold or clock-to-output (ns)
    * - ``adc_i``, ``adc_q``, ``adc_valid``, ``adc_window``
-     - 1.50 / 0.56
-     - 0.48 / 0.26
+     - 1.33 / 0.55
+     - 0.43 / 0.26
    * - ``drain_ready``
-     - 1.33 / 0.24
-     - 0.43 / 0.14
+     - 1.15 / 0.30
+     - 0.39 / 0.16
    * - ``ring_in_*``
-     - -0.24 / 0.49
-     - -0.13 / 0.22
+     - -0.23 / 0.49
+     - -0.12 / 0.22
    * - ``scan_in`` (``clk`` chains)
-     - 0.37 / 0.80
-     - 0.04 / 0.35
+     - 0.47 / 0.81
+     - 0.08 / 0.35
    * - ``res_*``
-     - 1.81 to 2.46
-     - 0.78 to 1.01
+     - 1.81 to 2.47
+     - 0.78 to 1.02
    * - ``drain_valid``, ``drain_data``
-     - 1.92 to 2.62
-     - 0.82 to 1.03
+     - 1.93 to 2.55
+     - 0.82 to 1.01
    * - ``ring_out_*``
-     - 1.41 to 1.95
+     - 1.42 to 1.95
      - 0.61 to 0.78
    * - ``scan_out`` (``clk`` chains)
-     - 2.06 to 2.78
-     - 0.86 to 1.10
+     - 2.04 to 2.69
+     - 0.86 to 1.07
 
-``rst_n`` and ``ring_rst_n`` carry only a setup arc (2.42 ns and 1.30 ns at the slow corner),
+``rst_n`` and ``ring_rst_n`` carry only a setup arc (2.47 ns and 1.26 ns at the slow corner),
 since their release is synchronized inside the block. ``scan_en`` has a setup arc only, because the tester
 switches it with the clocks stopped.
 
@@ -592,7 +594,7 @@ Clocks and resets
 
 ``clk`` (115 MHz or 130 MHz, by grade) and ``ring_clk`` (50 MHz) are asynchronous to each other. Both trees are
 inside the block, with a mean insertion delay of 1.31 ns for ``clk`` and 0.90 ns for ``ring_clk`` at the slow
-corner, and 0.54 ns and 0.39 ns at the fast corner (X5, ``make clock-tree``). The chip's clock tree should balance to the block's
+corner, and 0.55 ns and 0.39 ns at the fast corner (F5, ``make clock-tree``). The chip's clock tree should balance to the block's
 pins using the Liberty models, which include that delay.
 
 ``rst_n`` and ``ring_rst_n`` may be asserted at any time, independently. Each is released inside the block

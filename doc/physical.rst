@@ -494,11 +494,11 @@ placement, the clock arrival and the sizing above are in. It then stays inside i
 keeps its cycle. In F0 only the drain's clock-gate enable fails, and its sibling ``g_buffer[1]``, on the same
 path up to the ``o21ai`` with strength-2 gates after it, already passes, so we expect no RTL change from it.
 
-The trials at 7.69 ns (runs F1 to F4) changed the plan in two places. A tree that spends skew on the data paths
+The trials at 7.69 ns (runs F1 to F5) changed the plan in two places. A tree that spends skew on the data paths
 took 1,078 buffers in place of 849 and routed at 57.4%, over the floorplan check's band, so the tree is built
 balanced, without looking at the data paths, and no clock is moved on purpose. The repairs after the tree then
 give back the area that their paths do not need (``repair_timing -recover_power``), which took the routed block
-to 56.8%. With the balanced tree the sum memories' reads are the closest class, at +0.083 ns in F4, and no RTL
+to 56.8% (56.9% in F5). With the balanced tree the sum memories' reads are the closest class, at +0.076 ns in F5, and no RTL
 change was needed.
 
 The spare flops get their clock from the tree from release 1.3 on. The spare step (``flow/spares.tcl``) joins
@@ -507,15 +507,17 @@ leaf near its cluster, and a later change that uses one needs no clock wire. Rel
 to 114 um of new clock wire to its three flag registers, because release 1.2's spare flops had no clock and most
 of its leaves were full. The target is that the cell driving each spare flop's clock stands within 50 um of it
 (``spare_clock_distance_max`` in ``flow/settings.tcl``), and the floorplan check holds the layout to it as
-``spares/clock``. The tree builder clusters some spare flops with far registers (up to 414 um away in
-F2), so the clock tree stage moves each such flop to the nearest leaf of the core clock within 50 um that has a
-load to spare, then to one behind a clock gate, and gives a cluster with neither a leaf buffer of its own on the
-branch that feeds the nearest leaf. Only leaves that drive flip-flops alone are taken: a leaf that drives clock gates comes
+``spares/clock``. The tree builder clusters some spare flops with far registers (up to 414 um away in F2), so the
+clock tree stage moves each such flop to the nearest leaf of the core clock within 50 um that has a load to
+spare, and gives a cluster with no such leaf a leaf buffer of its own on the branch that feeds the nearest leaf.
+Leaves behind clock gates are not taken, since a spare flop there would see no edge while its gate is closed (F4
+had three such flops). Only leaves that drive flip-flops alone are taken: a leaf that drives clock gates comes
 earlier by the gates' delay, and in F3 three spare flops that took such leaves came 0.4 to 0.6 ns before the
-registers. In F4 eleven flops moved, four clusters got their own leaf buffer, the largest distance is 49.6 um,
-and the spare flops' clocks arrive within the registers' range (1.239 to 1.376 ns at the slow corner). The flops' other inputs stay tied as before. They are left free of ``dont_touch`` until the
-tree is built, since the tree builder refuses such sinks, and the clock tree stage sets it then. Their clock
-pins are no longer reported as unclocked, so the placement stage checks every register for a clock.
+registers. In F5 eleven flops moved, six clusters got their own leaf buffer, the largest distance is 49.6 um, and
+the spare flops' clocks arrive within the registers' range (1.242 to 1.376 ns at the slow corner). The flops'
+other inputs stay tied as before. They are left free of ``dont_touch`` until the tree is built, since the tree
+builder refuses such sinks, and the clock tree stage sets it then. Their clock pins are no longer reported as
+unclocked, so the placement stage checks every register for a clock.
 
 The constraints follow the grade. ``constraints/readout130_func.sdc`` is the 115 MHz file with ``clk`` at
 7.69 ns, and every bound derived from the core period follows the grade's period: the ``set_max_delay`` of one

@@ -450,7 +450,7 @@ Release 1.3 adds the 130 MHz grade (Clocks and floorplan) on a new layout built 
 at both grades. Its RTL, model and testbench take the invalid-sample flag of release 1.2.1 (Trace drain), folded
 in from ECO 2's patch, so ``rtl/`` now has it. That is the change that ECO 2 specified, and no timing report
 called for it. The flag's three registers are now ordinary core registers in the scan chains. No other RTL change was made for the 130 MHz
-grade, since the layout met 7.69 ns without one (run F4, the physical design notes, 130 MHz grade). Any later
+grade, since the layout met 7.69 ns without one (run F5, the physical design notes, 130 MHz grade). Any later
 one needs a failing path in a placed or routed report at 7.69 ns, and must keep every port cycle-exact.
 
 At 7.69 ns one run of the testbench fails for a reason of its own. In ``+test=backpressure`` the ring host

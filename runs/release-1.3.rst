@@ -1,4 +1,4 @@
-Release 1.3: trials F0 to F4, runs X5, S8, S8R and S8F
+Release 1.3: trials F0 to F5, runs X5, S8, S8R and S8F
 ======================================================
 
 Release 1.3 is one new layout for two speed grades of ``clk``: 115 MHz (8.70 ns) and 130 MHz (7.69 ns). It is
@@ -37,7 +37,7 @@ passes.
 Trials
 ------
 
-Each trial ran the flow on the work build, under two minutes to GDS on 8 threads (runs.rst, F0 to F4, C1 to
+Each trial ran the flow on the work build, under two minutes to GDS on 8 threads (runs.rst, F0 to F5, C1 to
 C4). ``make path-classes`` gives the worst setup slack by class on an extracted layout.
 
 .. list-table::
@@ -68,8 +68,14 @@ C4). ``make path-classes`` gives the worst setup slack by class on an extracted 
        before the registers
      - only leaves that drive flip-flops alone are taken (F4)
    * - F4
-     - routed at 56.8%, spare flops within 49.6 um and inside the registers' arrivals, four leaf buffers added
-     - signed off as X5
+     - routed at 56.8%, spare flops within 49.6 um and inside the registers' arrivals, four leaf buffers added;
+       signed off as X5, which wrote the record rows; three spare flops sat on leaves behind clock gates, where
+       they would see no edge while the gate is closed
+     - leaves behind clock gates are not taken, and a cluster with no free leaf near gets its own (F5)
+   * - F5
+     - routed at 56.9%, spare flops within 49.6 um on the free-running clock, six leaf buffers added, sum
+       memories' reads +0.076 ns
+     - the release layout, which S8 rebuilt and signed off
 
 X5
 --
@@ -91,70 +97,103 @@ X5 ran both sign-offs with ``--record`` on F4's layout, side by side, and wrote 
    PASS utilization: 56.8% of 1044895 um2 left by the memories and halos (routed, 55.0% to 57.0%)
    PASS spares/clock: 0 of 40 spare flops off the core clock, 0 over 50.0 um from the cell that drives their clock, largest 49.6 um of 40 judged
 
+S8
+--
+
+S8 built the release commit from a fresh clone into an empty build folder in 41.5 minutes on 8 threads. Its
+layout equals F5's: the flow printed the same summaries, and the views read back the same. Lines from the
+log:
+
+.. code-block:: text
+
+   summary final: setup wns 0.076 tns 0.000, hold wns slow 0.157 fast 0.068, cell area 594356 um2, cells 33124
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS readout: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF OPEN readout130 (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, levels, faults
+   PASS utilization: 56.9% of 1044895 um2 left by the memories and halos (routed, 55.0% to 57.0%)
+   PASS spares/clock: 0 of 40 spare flops off the core clock, 0 over 50.0 um from the cell that drives their clock, largest 49.6 um of 40 judged
+   PASS spares/fixed: 320 spares against views/readout_spares.csv, 0 moved, 0 not fixed, 0 missing, 0 not listed
+   PASS scan-shift: 8 chains, 4976 scan flops, every pattern intact
+   PASS fanout: 324 registers within 24 loads, worst 24 at u_capture.lane_i[89]$_DFF_PP0_
+   PASS reset-trees: core 3 levels, fanout 8, typical transition 0.130 ns; ring 2 levels, fanout 7, typical transition 0.117 ns, no chains, with extracted parasitics
+   compare stage u_kernel.res_state$_DFF_PP0_/D: setup slow 0.686 hold slow 0.991, setup fast 4.889 hold fast 0.345 ns
+
+S8R and S8F
+-----------
+
+S8R and S8F ran the release bars of each grade on S8's build, each with its own output folder. At 115 MHz
+nothing was open. At 130 MHz the five items of ``tb/pending`` count as failures under the release bars, and
+nothing else failed:
+
+.. code-block:: text
+
+   SIGNOFF PASS readout: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF FAIL readout130 (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, levels, faults
+
 Before and after
 ----------------
 
-Release 1.2's figures are those of S6, as S7 rebuilt them from release 1.2.1's commit. Slack is the sign-off's,
-in ns, worst over each mode and corner.
+Release 1.2's figures are those of S6, as S7 rebuilt them from release 1.2.1's commit; release 1.3's are S8's.
+Slack is the sign-off's, in ns, worst over each mode and corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.2 (S6), 8.70 ns
-     - Release 1.3 (X5), 8.70 ns
-     - Release 1.3 (X5), 7.69 ns
+     - Release 1.3 (S8), 8.70 ns
+     - Release 1.3 (S8), 7.69 ns
    * - setup, functional, slow / typical / fast
      - +0.812 / +2.142 / +2.882
-     - +1.091 / +2.333 / +2.985
-     - +0.081 / +1.323 / +1.975
+     - +1.085 / +2.433 / +3.044
+     - +0.075 / +1.423 / +2.034
    * - hold, functional, slow / typical / fast
      - +0.129 / +0.102 / +0.078
-     - +0.141 / +0.103 / +0.075
-     - +0.141 / +0.103 / +0.075
+     - +0.152 / +0.099 / +0.072
+     - +0.152 / +0.099 / +0.072
    * - setup, shift, slow / typical / fast
      - +7.518 / +7.984 / +8.251
-     - +6.141 / +6.787 / +7.131
-     - +6.141 / +6.787 / +7.131
+     - +6.067 / +6.743 / +7.106
+     - +6.067 / +6.743 / +7.106
    * - hold, shift, slow / typical / fast
      - +0.129 / +0.102 / +0.078
-     - +0.141 / +0.103 / +0.075
-     - +0.141 / +0.103 / +0.075
+     - +0.152 / +0.099 / +0.072
+     - +0.152 / +0.099 / +0.072
    * - recovery, functional, slow / typical / fast
      - +6.488 / +7.218 / +7.617
-     - +6.421 / +7.124 / +7.531
-     - +5.411 / +6.114 / +6.521
+     - +6.441 / +7.147 / +7.550
+     - +5.431 / +6.137 / +6.540
    * - removal, functional, slow / typical / fast
      - +1.200 / +0.722 / +0.470
-     - +0.990 / +0.568 / +0.356
-     - +0.990 / +0.568 / +0.356
+     - +1.009 / +0.580 / +0.364
+     - +1.009 / +0.580 / +0.364
    * - sum memories' read registers, setup slow (``make path-classes``)
-     - +1.233 (F0 +0.223 at 7.69 ns)
-     - +1.093
-     - +0.083
+     - +1.233 (+0.223 at 7.69 ns, F0)
+     - +1.086 (F5)
+     - +0.076 (F5)
    * - ``clk`` registers' arrival at slow, spread (``make clock-tree``)
      - 1.342 to 1.529 ns, 0.187 ns
-     - 1.239 to 1.376 ns, 0.138 ns
+     - 1.242 to 1.376 ns, 0.134 ns (F5)
      - the same
    * - memories' clock pins at slow
      - 1.236 to 1.287 ns
-     - 1.248 to 1.281 ns
+     - 1.250 to 1.309 ns (F5)
      - the same
    * - power: total / clock network / registers / logic / memories (mW)
      - 34.67 / 5.45 / 15.68 / 10.00 / 3.54
-     - 34.57 / 5.33 / 15.93 / 9.77 / 3.54
-     - 38.33 / 5.98 / 17.79 / 10.85 / 3.72
+     - 34.59 / 5.34 / 15.94 / 9.77 / 3.54
+     - 38.35 / 5.99 / 17.80 / 10.85 / 3.72
    * - static drop, worst rail
      - 0.119% (1.42 mV)
-     - 0.101% (1.21 mV)
-     - 0.113% (1.36 mV)
+     - 0.102% (1.22 mV)
+     - 0.114% (1.36 mV)
    * - cell area, utilization, with / without spares
      - 593,541 um2, 56.8% / 56.3%
-     - 593,263 um2, 56.8% / 56.3%
+     - 594,356 um2, 56.9% / 56.4%
      - the same layout
    * - cells, with / without spares
      - 32,723 / 32,403
-     - 32,938 / 32,618
+     - 33,124 / 32,804
      - the same layout
    * - spare flop to the cell that drives its clock
      - no clock
@@ -168,51 +207,52 @@ in ns, worst over each mode and corner.
 The clock-network figure is the sign-off's clock power, the registers' its sequential power, the logic its
 combinational power and the memories its macro power. No clock was moved on purpose at the memories or their
 read registers: the memories' clock pins sit inside the registers' arrivals. The recovery and removal rows are
-the sign-off's worst over both reset trees, from the synchronizers' outputs.
+the sign-off's worst over both reset trees, from the synchronizers' outputs. The rows marked F5 come from the
+project's reports on the work build's identical layout.
 
 Worst paths at 7.69 ns
 ----------------------
 
 ``make path-classes`` on the extracted layouts, at the slow corner against the 130 MHz constraints. Before is
-release 1.2's layout (F0), after is F4's, which X5 signed off.
+release 1.2's layout (F0), after is F5's, the release layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
      - F0 (release 1.2)
-     - F4 (release 1.3)
+     - F5 (release 1.3)
    * - sum memories' read registers
      - +0.223
-     - +0.083
+     - +0.076
    * - weight memory's read registers
      - +0.490
-     - +0.298
+     - +0.290
    * - lane mixers
      - +0.177
-     - +0.340
+     - +0.355
    * - kernel products
      - +0.111
-     - +0.259
+     - +0.289
    * - kernel difference
      - +0.141
-     - +0.345
+     - +0.348
    * - compare stage
      - +0.544
-     - +0.694
+     - +0.686
    * - drain clock-gate enables
      - -0.204
-     - +0.172
+     - +0.323
    * - invalid-sample flag
      - not in the layout
-     - +0.846 (scan enable of ``frame_invalid``)
+     - +1.052 (scan enable of ``bank_invalid``)
    * - result and drain ports
      - +2.541, +1.748
-     - +2.131, +1.519
+     - +2.129, +1.594
 
 The ten worst paths in F0 were three drain clock-gate enables (-0.204 to +0.127), six kernel products and
-differences (+0.111 to +0.165) and one lane mixer (+0.177). In F4 all ten are sum memories' reads, from
-``u_sum_i0`` and ``u_sum_i1`` (+0.083 to +0.096): the balanced tree gives the read registers no later clock than
+differences (+0.111 to +0.165) and one lane mixer (+0.177). In F5 all ten are sum memories' reads
+(+0.076 to +0.095): the balanced tree gives the read registers no later clock than
 the memory, and the memory's 6.93 ns clock-to-output leaves little else.
 
 What failed or went unchecked

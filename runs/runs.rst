@@ -374,6 +374,45 @@ fill.
      - 0
      - 593,263
      - 32,938
+   * - X5: F4's layout, both grades' sign-off with --record
+     - 55ad4d4
+     - 115 MHz SIGNOFF PASS; 130 MHz SIGNOFF OPEN, open only on the testbench's backpressure run and the items
+       that need it
+     - sign-off +1.091 (115 MHz), +0.081 (130 MHz)
+     - sign-off +0.075
+     - 0
+     - 0 (sign-off DRC 0)
+     - 593,263
+     - 32,938
+   * - F5: F4 with no spare flop behind a clock gate
+     - ee0dbfd
+     - GDS and views; routed at 56.9%; spare flops' clocks within 49.6 um, 6 leaf buffers added
+     - +0.076
+     - +0.157 / +0.068
+     - 0
+     - 0
+     - 594,356
+     - 33,124
+   * - S8: ``make signoff`` from a fresh clone, release 1.3, both grades
+     - ee0dbfd
+     - GDS and views; 115 MHz SIGNOFF PASS, record 20 of 20; 130 MHz SIGNOFF OPEN on the testbench's miss; own
+       checks passed
+     - sign-off +1.085 (115 MHz), +0.075 (130 MHz)
+     - sign-off +0.072
+     - 0
+     - 0 (sign-off DRC 0)
+     - 594,356
+     - 33,124
+   * - S8R, S8F: ``signoff run --release`` on S8's build, 115 MHz and 130 MHz
+     - ee0dbfd
+     - release bars: 115 MHz SIGNOFF PASS, nothing open; 130 MHz SIGNOFF FAIL on the five open items of
+       ``tb/pending`` alone
+     - as S8
+     - as S8
+     - 0
+     - 0 (sign-off DRC 0)
+     - as S8
+     - as S8
 
 Records of the runs that decided something:
 
@@ -391,3 +430,5 @@ Records of the runs that decided something:
   trials to the fresh-clone ``make signoff`` and its ``--release`` run (L1 to L7, V1 to V3, X3, S6, S6R)
 - eco2.rst: ECO 2, the invalid-sample flag of release 1.2.1, from its trials to its sign-off and release (E1 to E4,
   X4, T2, S7, S7E, S7R)
+- release-1.3.rst: the layout for both speed grades, from its trials to the fresh-clone ``make signoff`` and the
+  ``--release`` runs of both grades (F0 to F5, C1 to C4, X5, S8, S8R, S8F)

@@ -14,7 +14,7 @@ Release 1.3 above, with its spare clusters in green and the reset trees' buffers
 
 ## Targets and results
 
-Five releases exist, and release 1.3 is being cut. Release 1.0 sets the state bit on `integral >= threshold`.
+Five releases exist. Release 1.0 sets the state bit on `integral >= threshold`.
 Release 1.1 sets it on `integral > threshold`, made as ECO 1 on release 1.0's routed database (doc/eco.rst).
 Release 1.2 has 1.1's function in the RTL and a new layout with spare cells and designed reset trees, and keeps
 the same abstract. Release 1.2.1 adds the bank's invalid-sample flag in bit 16 of the drain header, made as
@@ -28,9 +28,9 @@ commit named in the Release section (runs/release-1.3.rst).
 
 | Target | Required | Release 1.0 (S4) | Release 1.1 (S5) | Release 1.2 (S6) | Release 1.3 (S8) | Source |
 |---|---|---|---|---|---|---|
-| Core clock, 115 MHz grade, slow corner (1.08 V, 125 C) | 8.70 ns | setup slack +1.194 ns | +0.547 ns | +0.812 ns | +1.091 ns | slack |
-| Core clock, 130 MHz grade, slow corner | 7.69 ns | | | | +0.081 ns | slack, `readout130` |
-| Hold, slow and fast corners, both modes | met | +0.071 ns | +0.072 ns | +0.078 ns | +0.075 ns at 115 MHz, +0.075 ns at 130 MHz | slack |
+| Core clock, 115 MHz grade, slow corner (1.08 V, 125 C) | 8.70 ns | setup slack +1.194 ns | +0.547 ns | +0.812 ns | +1.085 ns | slack |
+| Core clock, 130 MHz grade, slow corner | 7.69 ns | | | | +0.075 ns | slack, `readout130` |
+| Hold, slow and fast corners, both modes | met | +0.071 ns | +0.072 ns | +0.078 ns | +0.072 ns at both grades | slack |
 | Uncertainty | 0.26 ns setup, 50 ps hold | applied | applied | applied | applied | sdc |
 | Port budgets | ADC 3.5, drain 4.35, result 3.9, ring 10 ns | met at the chip's route loads (17 to 178 fF) | met | met | met at both grades | sdc, slack |
 | Latency, last of six tones | at most 16 cycles, same every shot | 15 and 15 | 15 and 15 | 15 and 15 | 15 and 15 at both grades | bench, `test=workload` |
@@ -39,14 +39,14 @@ commit named in the Release section (runs/release-1.3.rst).
 | Testbench runs | every run passes | passed | passed | passed | 12 of 12 at 115 MHz; 11 of 12 at 130 MHz, `backpressure` fails for a reason of the testbench's own (Status) | bench |
 | Outline | frozen at RTL freeze, 1651.20 x 1103.76 um, 1.5:1 | 1,822,528.5 um2 (at most 1,822,600), 1.496:1 | the same, frozen | the same | the same | goals, `make check`, frozen |
 | Abstract | the same in every release | `views/readout.lef` | the same | built equal to it byte for byte | built equal to it byte for byte | `make views` |
-| Utilization of the area left by macros and halos | 56% | 56.1% | 56.1% | 56.8%, 56.3% without the spares | 56.8%, 56.3% without the spares | `make check` |
+| Utilization of the area left by macros and halos | 56% | 56.1% | 56.1% | 56.8%, 56.3% without the spares | 56.9%, 56.4% without the spares | `make check` |
 | Spare cells | about 0.5 points, every register within about 150 um | none | none | 20 clusters of 16 cells, 5,008 um2 (0.48 points); every register within 212 um, the likely ones within 177 um | the same clusters; every register within 220 um, the likely ones within 187 um | `make check` |
 | Spare flops' clock | a clock within 50 um | | | no clock (ECO 2 ran 79 to 114 um of clock wire) | on the core clock, driven from within 49.6 um | `make check` |
-| Reset trees | designed, at most 5 levels, no chain | 19 levels of repair buffers, 0.38 to 4.82 ns at the slow corner | the same | core 3 levels, 246 buffers, 0.71 to 0.90 ns; ring 2 levels | core 3 levels, 248 buffers, 0.71 to 0.97 ns; ring 2 levels | `make clock-tree` |
+| Reset trees | designed, at most 5 levels, no chain | 19 levels of repair buffers, 0.38 to 4.82 ns at the slow corner | the same | core 3 levels, 246 buffers, 0.71 to 0.90 ns; ring 2 levels | core 3 levels, 248 buffers, 0.71 to 0.96 ns; ring 2 levels | `make clock-tree` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 to the chip | signals on Metal2 to Metal5; grid of Metal1 rails, Metal5 straps over the five memories and TopMetal1 straps over the whole block; nothing on TopMetal2 | the same | the same | the same | routing, `make check`, `make check-views` |
-| Static IR drop | 2% per rail, shared with the chip | 0.102% (1.23 mV at 34.35 mW) at the chip's TopMetal2 crossings, against the block's share of 0.5% | 0.102% (1.23 mV at 34.43 mW) | 0.119% (1.42 mV at 34.67 mW) | 0.101% (1.21 mV at 34.57 mW) at 115 MHz, 0.113% (1.36 mV at 38.33 mW) at 130 MHz | ir, goals |
+| Static IR drop | 2% per rail, shared with the chip | 0.102% (1.23 mV at 34.35 mW) at the chip's TopMetal2 crossings, against the block's share of 0.5% | 0.102% (1.23 mV at 34.43 mW) | 0.119% (1.42 mV at 34.67 mW) | 0.102% (1.22 mV at 34.59 mW) at 115 MHz, 0.114% (1.36 mV at 38.35 mW) at 130 MHz | ir, goals |
 | Broadcast and strobe fanout after placement and routing | 24 loads | worst 20 | worst 20 | worst 21 | worst 24 | `make fanout` |
-| Cells as placed | about 32,000 | 32,437 | 32,465 | 32,723, 32,403 without the spares | 32,938, 32,618 without the spares | placement |
+| Cells as placed | about 32,000 | 32,437 | 32,465 | 32,723, 32,403 without the spares | 33,124, 32,804 without the spares | placement |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | drc, lvs, antenna |
 | Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% at 115 MHz; at 130 MHz not run (Status) | coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 at 115 MHz; at 130 MHz not run (Status) | mutants |
@@ -55,12 +55,13 @@ commit named in the Release section (runs/release-1.3.rst).
 
 ## Status
 
-Release 1.2.1 stays the current release until release 1.3 is cut; the Release section names both. The layout
-of release 1.3 was signed off at 115 MHz by X5, `signoff run signoff/readout.toml --record` on the work build,
-which ended in SIGNOFF PASS with every group passing, and at 130 MHz by X5's run of `signoff/readout130.toml`,
-which ended in SIGNOFF OPEN: every group passed but the four that hold the testbench's miss below.
+Release 1.3 is the current release, signed off at 115 MHz, and release 1.2.1 the one before it; the Release
+section names both. S8, `make signoff` from a fresh clone of release 1.3's commit, ended in SIGNOFF PASS at
+115 MHz with every group passing, the committed views and spare list equal to the rebuilt ones and every main
+figure within 2% of the record from X5, and the project's own checks passed on the same layout. S8R,
+`signoff run signoff/readout.toml --release` on S8's build, passed with nothing open.
 
-The 130 MHz grade is not signed off. The layout meets 7.69 ns (setup +0.081 ns, hold +0.075 ns, X5), but one
+The 130 MHz grade is not signed off. The layout meets 7.69 ns (setup +0.075 ns, hold +0.072 ns, S8), but one
 run of the testbench that signed off release 1.2.1, `+test=backpressure`, fails at 7.69 ns before the design is
 involved: its ring host queues a timed write of `shots` for a window that may have opened 14 cycles before, so
 the write can have only 2 cycles to spare, and its three ring words take 6.5 to 9.1 core cycles at that period
@@ -82,11 +83,17 @@ doc/design_review.rst.
 
 ## Release
 
-Release 1.3 is the layout at the head, one layout for both grades. Its release runs, `make signoff` from a
-fresh clone of the release commit into an empty build folder and `signoff run --release` of each grade on that
-build, are recorded in runs/release-1.3.rst, and the release commit is named here once they have run. Its
-timing models are `views/readout_1.3_*.lib`, with the spare list `views/readout_spares.csv` and the abstract
-`views/readout.lef` that every release shares.
+Release 1.3 is commit ee0dbfd, one layout for both grades. S8, `make signoff THREADS=8` from a fresh clone of
+that commit into an empty build folder, took 41.5 minutes: it built the layout once, signed it off at 115 MHz
+(SIGNOFF PASS) and at 130 MHz (SIGNOFF OPEN, open only on the testbench's miss in Status), and ran the project's
+own checks, which passed. S8R, `signoff run signoff/readout.toml --release` on S8's build, ended in SIGNOFF PASS
+with nothing open. S8F, `signoff run signoff/readout130.toml --release`, ended in SIGNOFF FAIL on the five open
+items of `tb/pending` and nothing else, so the 130 MHz grade is not signed off (runs/release-1.3.rst). Its
+figures: setup +1.085 ns at 8.70 ns and +0.075 ns at 7.69 ns, hold +0.072 ns, 4,976 registers in 33,124 cells,
+34.59 mW at 115 MHz and 38.35 mW at 130 MHz, 0.102% and 0.114% drop, DRC and LVS clean, and the abstract built
+equal to `views/readout.lef`. Its timing models are `views/readout_1.3_*.lib`, with the spare list
+`views/readout_spares.csv` and the abstract `views/readout.lef` that every release shares. Later commits add only
+the release record and its notes.
 
 Release 1.2.1 is commit 81432f5, ECO 2 on release 1.2's routed database, signed off by S7, S7E and S7R
 (runs/eco2.rst). Its figures: setup +0.810 ns and hold +0.078 ns, 4,976 registers in the same 32,723 cells, 0
@@ -104,7 +111,8 @@ release 1.2.1 off; `make views` and `make eco-views` write each release's views.
 signs off release 1.2 alone, at 30fc92a releases 1.0 and 1.1 (ECO 1 on 1.0's routed database), and at 0dd88ae
 release 1.0 alone. Each release's timing models are committed at its commit: `views/readout_1.2.1_*.lib` at
 81432f5, `views/readout_1.2_*.lib` at 0c60e88, `views/readout_1.0_*.lib` and `views/readout_1.1_*.lib` at
-30fc92a, and `views/readout_*.lib` at 0dd88ae.
+30fc92a, and `views/readout_*.lib` at 0dd88ae. S6 and S7 were such rebuilds of 0c60e88 and 81432f5; none of these
+commits changed since, and none was rebuilt for release 1.3.
 
 ## Building
 
