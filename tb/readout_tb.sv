@@ -6,7 +6,6 @@ module readout_tb;
   import readout_model_pkg::*;
 
   localparam real RING_PERIOD_NS = 20.0;
-  localparam real RING_PHASE_NS = 3.3;
   localparam longint INT_MIN = -64'sd2147483648;
   localparam longint INT_MAX = 64'sd2147483647;
 
@@ -63,6 +62,7 @@ module readout_tb;
 
   // run settings
   real         period_ns;
+  real         ring_phase_ns;
   string       test_name;
   int          seed;
   bit [63:0]   random_state;
@@ -103,6 +103,15 @@ module readout_tb;
   int          ready_percent;
   int          ready_run;
 
+  // timed ring writes, by the slot that they aim at
+  typedef enum int {TIMED_NONE, TIMED_SHOTS_BOUNDARY, TIMED_THRESHOLD_FLIP, TIMED_WINDOW_THRESHOLD,
+                    TIMED_WINDOW_INCREMENT, TIMED_LENGTH_BEFORE_BANK, TIMED_SHOTS_AT_BANK,
+                    TIMED_TONE_COUNT_BEFORE_BANK, TIMED_LENGTH_AT_BANK, TIMED_KINDS} timed_kind_t;
+  bit          timed_planned[TIMED_KINDS];
+  int          timed_landed[TIMED_KINDS];
+  int          timed_moved[TIMED_KINDS];
+  int          timed_withdrawn[TIMED_KINDS];
+
   // ring host
   typedef struct {
     bit [15:0] word;
@@ -110,6 +119,7 @@ module readout_tb;
     longint    earliest;
     longint    latest;
     bit        bank_setting;
+    timed_kind_t kind;
   } ring_item_t;
   ring_item_t  ring_queue[$];
   int          ring_gap_percent;
@@ -218,15 +228,23 @@ module readout_tb;
     previous_result_length = 0;
     core_resets = 0;
     frame_words_left = 0;
+    foreach (timed_planned[k]) begin
+      timed_planned[k] = 0;
+      timed_landed[k] = 0;
+      timed_moved[k] = 0;
+      timed_withdrawn[k] = 0;
+    end
     tones = 0;
     traffic = TRAFFIC_NONE;
     traffic_busy = 0;
     traffic_tones = 1;
     traffic_length_limit = 8;
     period_ns = 8.7;
+    ring_phase_ns = 3.3;
     seed = 1;
     test_name = "workload";
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
     random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'h2545F4914F6CDD1D);
@@ -238,7 +256,7 @@ module readout_tb;
         clk = ~clk;
       end
       begin
-        #(RING_PHASE_NS);
+        #(ring_phase_ns);
         forever begin
           ring_clk = 1;
           #(RING_PERIOD_NS / 2.0);
@@ -410,6 +428,8 @@ module readout_tb;
           send = 0;
         else if (predicted > item.latest)
           model.fail($sformatf("bench: a timed ring write missed cycles %0d to %0d", item.earliest, item.latest));
+        else
+          timed_landed[item.kind]++;
       end
       if (send) begin
         ring_in_valid = 1;
@@ -444,11 +464,12 @@ module readout_tb;
     bit bank_setting;
     bank_setting = !header[14] && header[13:10] == RING_NODE
                    && header[9:0] >= ADDR_WINDOW_LENGTH && header[9:0] <= ADDR_TONE_COUNT;
-    item = '{word: header, timed: 0, earliest: 0, latest: 0, bank_setting: 0};
+    item = '{word: header, timed: 0, earliest: 0, latest: 0, bank_setting: 0, kind: TIMED_NONE};
     ring_queue.push_back(item);
-    item = '{word: value[15:0], timed: 0, earliest: 0, latest: 0, bank_setting: 0};
+    item = '{word: value[15:0], timed: 0, earliest: 0, latest: 0, bank_setting: 0, kind: TIMED_NONE};
     ring_queue.push_back(item);
-    item = '{word: value[31:16], timed: timed, earliest: earliest, latest: latest, bank_setting: bank_setting};
+    item = '{word: value[31:16], timed: timed, earliest: earliest, latest: latest, bank_setting: bank_setting,
+             kind: TIMED_NONE};
     ring_queue.push_back(item);
   endtask
 
@@ -456,8 +477,42 @@ module readout_tb;
     ring_send(16'((RING_NODE << 10) | address), 32'(value), 0, 0, 0);
   endtask
 
-  task automatic ring_write_timed(int address, longint value, longint earliest, longint latest);
+  // Whether timed writes queued now, in this order, can each still reach its earliest cycle. Every ring
+  // negedge is taken a full ring period after the one before, the first a full period from now, and a
+  // timed word ahead waits for its own earliest cycle. A last word presented D ns from now is taken half
+  // a ring period later, after T = D + RING_PERIOD_NS / 2, so on core edge cycle + floor(T / period_ns) + 1
+  // at the latest, the 1 covering the part of a core period gone since the last edge. Random gaps in the
+  // host leave no bound, so a timed write then fails the run.
+  function automatic bit slots_reachable(longint earliest[$]);
+    realtime presented;
+    if (ring_gap_percent > 0) begin
+      model.fail("bench: a timed ring write was asked for while the ring host leaves random gaps");
+      $finish;
+    end
+    presented = $realtime + ring_hold * RING_PERIOD_NS;
+    foreach (ring_queue[n])
+      presented = word_presented(presented + RING_PERIOD_NS, ring_queue[n].timed, ring_queue[n].earliest);
+    foreach (earliest[n]) begin
+      presented += 3 * RING_PERIOD_NS;
+      if (cycle + longint'($floor((presented - $realtime + RING_PERIOD_NS / 2.0) / period_ns)) + 1 > earliest[n])
+        return 0;
+      presented = word_presented(presented, 1, earliest[n]);
+    end
+    return 1;
+  endfunction
+
+  // latest presentation of a word whose turn comes by the time given
+  function automatic realtime word_presented(realtime turn, bit timed, longint earliest);
+    realtime wait_end;
+    if (!timed)
+      return turn;
+    wait_end = core_edge_time + (earliest - cycle) * period_ns + RING_PERIOD_NS / 2.0;
+    return wait_end > turn ? wait_end : turn;
+  endfunction
+
+  task automatic ring_write_timed(timed_kind_t kind, int address, longint value, longint earliest, longint latest);
     ring_send(16'((RING_NODE << 10) | address), 32'(value), 1, earliest, latest);
+    ring_queue[$].kind = kind;
   endtask
 
   task automatic ring_read(int address, output longint value);
@@ -576,13 +631,25 @@ module readout_tb;
       end
       TRAFFIC_SHOTS: begin
         longint start;
+        int shots;
         while (!model.window_open && traffic == TRAFFIC_SHOTS)
           @(negedge clk);
         if (traffic == TRAFFIC_SHOTS && model.window_open && model.window.window_length == 2) begin
           start = model.window.first_cycle;
-          if (chance(50))
-            ring_write_timed(ADDR_SHOTS, random_range(1, 3), start + 16, start + 20);
-          else
+          if (chance(50)) begin
+            shots = random_range(1, 3);
+            while (traffic == TRAFFIC_SHOTS && !slots_reachable('{start + 16})) begin
+              timed_moved[TIMED_SHOTS_BOUNDARY]++;
+              while (traffic == TRAFFIC_SHOTS
+                     && !(model.window_open && model.window.first_cycle != start && model.window.window_length == 2))
+                @(negedge clk);
+              start = model.window.first_cycle;
+            end
+            if (traffic == TRAFFIC_SHOTS)
+              ring_write_timed(TIMED_SHOTS_BOUNDARY, ADDR_SHOTS, shots, start + 16, start + 20);
+            else
+              timed_withdrawn[TIMED_SHOTS_BOUNDARY]++;
+          end else
             ring_write(ADDR_THRESHOLD + random_range(0, tones - 1), random_threshold());
           while (ring_queue.size() > 0)
             @(negedge ring_clk);
@@ -629,6 +696,11 @@ module readout_tb;
 
   task automatic wait_window_open();
     while (!model.window_open)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_later_window(longint start);
+    while (!(model.window_open && model.window.first_cycle != start))
       @(negedge clk);
   endtask
 
@@ -699,11 +771,37 @@ module readout_tb;
     ring_read(ADDR_BLOCK_ID, value);
   endtask
 
+  function automatic string timed_kind_name(int kind);
+    case (kind)
+      TIMED_SHOTS_BOUNDARY: return "shots_boundary";
+      TIMED_THRESHOLD_FLIP: return "threshold_flip";
+      TIMED_WINDOW_THRESHOLD: return "window_threshold";
+      TIMED_WINDOW_INCREMENT: return "window_increment";
+      TIMED_LENGTH_BEFORE_BANK: return "length_before_bank";
+      TIMED_SHOTS_AT_BANK: return "shots_at_bank";
+      TIMED_TONE_COUNT_BEFORE_BANK: return "tone_count_before_bank";
+      TIMED_LENGTH_AT_BANK: return "length_at_bank";
+      default: return "none";
+    endcase
+  endfunction
+
+  // timed writes of the kinds that the test planned
+  function automatic void check_timed_writes();
+    foreach (timed_planned[k])
+      if (timed_planned[k]) begin
+        $display("timed %s: %0d landed, %0d moved, %0d withdrawn", timed_kind_name(k), timed_landed[k],
+                 timed_moved[k], timed_withdrawn[k]);
+        if (timed_landed[k] == 0)
+          model.fail($sformatf("bench: no timed %s write landed", timed_kind_name(k)));
+      end
+  endfunction
+
   task automatic finish_run();
     quiesce();
     check_counters();
     check_settings();
     ring_drain();
+    check_timed_writes();
     $display("run %s: %0d windows, %0d results, %0d frames, %0d banks dropped, %0d bank starts held back",
              test_name, model.windows_done, model.results_done, model.frames_done, model.dropped_banks, guard_delays);
     if (model.errors == 0)
@@ -838,7 +936,7 @@ module readout_tb;
 
     @(posedge ring_clk);
     foreach (stray[n])
-      ring_queue.push_back('{word: stray[n], timed: 0, earliest: 0, latest: 0, bank_setting: 0});
+      ring_queue.push_back('{word: stray[n], timed: 0, earliest: 0, latest: 0, bank_setting: 0, kind: TIMED_NONE});
     ring_write(ADDR_THRESHOLD + 0, 0);
     repeat (4) @(negedge ring_clk);
     #1;
@@ -953,6 +1051,7 @@ module readout_tb;
   task automatic test_boundary();
     int tone_count;
     bit flip;
+    timed_planned[TIMED_THRESHOLD_FLIP] = 1;
     tone_count = tones;
     configure(tone_count, 2, 1);
     write_increments();
@@ -967,7 +1066,16 @@ module readout_tb;
       longint start;
       wait_window_open();
       start = model.window.first_cycle;
-      ring_write_timed(ADDR_THRESHOLD + tone_count - 1, flip ? INT_MIN : INT_MAX, start + 16, start + 20);
+
+      // A flip that moves to the next window takes one more window from the run.
+      while (!slots_reachable('{start + 16})) begin
+        timed_moved[TIMED_THRESHOLD_FLIP]++;
+        windows_to_start++;
+        wait_later_window(start);
+        start = model.window.first_cycle;
+      end
+      ring_write_timed(TIMED_THRESHOLD_FLIP, ADDR_THRESHOLD + tone_count - 1, flip ? INT_MIN : INT_MAX, start + 16,
+                       start + 20);
       flip = !flip;
       if (n % 4 == 1)
         ring_write(ADDR_THRESHOLD + random_range(0, tone_count - 2), random_threshold());
@@ -1068,6 +1176,7 @@ module readout_tb;
 
   // Random drain_ready with every word checked, at tone_count = TONES with 2-point windows and bank swaps.
   task automatic test_backpressure();
+    timed_planned[TIMED_SHOTS_BOUNDARY] = 1;
     configure(tones, 2, 1);
     write_increments();
     write_thresholds();
@@ -1322,6 +1431,8 @@ module readout_tb;
   task automatic test_timing();
     int offsets[8] = '{-14, -12, -9, -5, -2, 0, 1, 4};
     bit flip;
+    for (int k = TIMED_WINDOW_THRESHOLD; k <= TIMED_LENGTH_AT_BANK; k++)
+      timed_planned[k] = 1;
     configure(tones, 8, 4);
     write_increments();
     for (int t = 0; t < tones; t++)
@@ -1337,8 +1448,14 @@ module readout_tb;
       longint start;
       wait_window_open();
       start = model.window.first_cycle + 2 * 64 + offsets[n];
-      ring_write_timed(ADDR_THRESHOLD + tones - 1, flip ? INT_MIN : INT_MAX, start, start + 2);
-      ring_write_timed(ADDR_PHASE_INC + 0, random32() & 'hFFFFFF, start + 64, start + 66);
+      while (!slots_reachable('{start, start + 64})) begin
+        timed_moved[TIMED_WINDOW_THRESHOLD]++;
+        timed_moved[TIMED_WINDOW_INCREMENT]++;
+        wait_later_window(model.window.first_cycle);
+        start = model.window.first_cycle + 2 * 64 + offsets[n];
+      end
+      ring_write_timed(TIMED_WINDOW_THRESHOLD, ADDR_THRESHOLD + tones - 1, flip ? INT_MIN : INT_MAX, start, start + 2);
+      ring_write_timed(TIMED_WINDOW_INCREMENT, ADDR_PHASE_INC + 0, random32() & 'hFFFFFF, start + 64, start + 66);
       flip = !flip;
       ring_drain();
       while (model.window_open)
@@ -1347,19 +1464,36 @@ module readout_tb;
 
     // bank settings just inside and just outside a bank start
     for (int n = 0; n < 4; n++) begin
+      timed_kind_t kind;
+      longint first;
       longint bank_start;
+      int offset;
       int length;
       int shots;
-      while (!(model.window_open && model.window.shot == 0))
-        @(negedge clk);
-      length = model.window.window_length;
-      shots = model.window.bank.shots;
-      bank_start = model.window.first_cycle + 8 * length * shots;
       case (n)
-        0: ring_write_timed(ADDR_WINDOW_LENGTH, 4, bank_start - 14, bank_start - 12);
-        1: ring_write_timed(ADDR_SHOTS, 2, bank_start, bank_start + 2);
-        2: ring_write_timed(ADDR_TONE_COUNT, tones - 1, bank_start - 14, bank_start - 12);
-        default: ring_write_timed(ADDR_WINDOW_LENGTH, 8, bank_start, bank_start + 2);
+        0: kind = TIMED_LENGTH_BEFORE_BANK;
+        1: kind = TIMED_SHOTS_AT_BANK;
+        2: kind = TIMED_TONE_COUNT_BEFORE_BANK;
+        default: kind = TIMED_LENGTH_AT_BANK;
+      endcase
+      offset = (n % 2 == 0) ? -14 : 0;
+      first = -1;
+      forever begin
+        while (!(model.window_open && model.window.shot == 0 && model.window.first_cycle != first))
+          @(negedge clk);
+        first = model.window.first_cycle;
+        length = model.window.window_length;
+        shots = model.window.bank.shots;
+        bank_start = first + 8 * length * shots;
+        if (slots_reachable('{bank_start + offset}))
+          break;
+        timed_moved[kind]++;
+      end
+      case (n)
+        0: ring_write_timed(kind, ADDR_WINDOW_LENGTH, 4, bank_start + offset, bank_start + offset + 2);
+        1: ring_write_timed(kind, ADDR_SHOTS, 2, bank_start + offset, bank_start + offset + 2);
+        2: ring_write_timed(kind, ADDR_TONE_COUNT, tones - 1, bank_start + offset, bank_start + offset + 2);
+        default: ring_write_timed(kind, ADDR_WINDOW_LENGTH, 8, bank_start + offset, bank_start + offset + 2);
       endcase
       while (cycle < bank_start + 2)
         @(negedge clk);

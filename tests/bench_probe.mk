@@ -1,0 +1,74 @@
+# Testbench runs outside CI: the ring host's timed writes across core periods, ring clock phases and seeds
+
+PDK_ROOT ?= /opt/pdk
+PROBE := build/bench-probe
+COUNTS_13 := build/bench-counts-1.3
+SEEDS := 1 2 3 4 5 6 7 8
+COMMA := ,
+BENCH_BUILD := MAKEFLAGS= timeout 600 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-DFUNCTIONAL --top-module readout_tb -j $(THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -o readout_tb
+
+.PHONY: bench-probe bench-seeds bench-counts-1.3
+
+# A run is its plusargs joined by commas, with +period_ns last as the sign-off command adds it.
+SIGNOFF_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+PROBE_RUNS := $(foreach test,backpressure random boundary timing,$(foreach period,8.70 7.69,$(foreach phase,0 5 10 15,$(foreach seed,$(SEEDS),\
+	+test=$(test),+seed=$(seed),+ring_phase_ns=$(phase),+period_ns=$(period)))))
+TESTS := workload random boundary resets backpressure weights table illegal timing ties invalid_flag
+SEED_RUNS := $(foreach period,8.70 7.69,$(addsuffix $(COMMA)+period_ns=$(period),$(SIGNOFF_RUNS)) \
+	$(foreach test,$(TESTS),$(foreach seed,$(SEEDS),+test=$(test),+seed=$(seed),+period_ns=$(period))))
+COUNT_RUNS := $(foreach test,backpressure boundary timing,$(foreach seed,$(SEEDS),+test=$(test),+seed=$(seed),+period_ns=8.70))
+MISS_RUNS := $(foreach seed,$(SEEDS),+test=backpressure,+seed=$(seed),+period_ns=7.69)
+
+# Runs of the simulator $(1) in parallel, one log each in $(2), then a table of verdicts and timed-write counts
+# (landed/moved/withdrawn). A run passes when its last line ahead of the simulator's report is BENCH PASS and no
+# line says BENCH FAIL. The logs of failed runs are listed in $(2)/failed.
+define bench_runs
+	rm -rf $(2) && mkdir -p $(2)
+	@echo "$(words $(3)) runs of $(1), logs in $(2)"
+	@printf '%s\n' $(3) | xargs -P $(THREADS) -I @ sh -c \
+		'timeout 120 $(1) $$(echo @ | tr , " ") > $(2)/$$(echo @ | tr -d +).log 2>&1 || true'
+	@printf '%-13s %-6s %-6s %-4s %-6s %s\n' test period phase seed result "timed writes (landed/moved/withdrawn)"; \
+	for run in $(3); do \
+		log=$(2)/$$(echo $$run | tr -d +).log; \
+		field() { echo $$run | tr , '\n' | sed -n "s/^+$$1=//p"; }; \
+		phase=$$(field ring_phase_ns); \
+		seed=$$(field seed); \
+		if awk '!/^- /{last=$$0} /BENCH FAIL/{bad=1} END{exit !(last=="BENCH PASS" && !bad)}' $$log; then result=PASS; \
+		else result=FAIL; echo $$log >> $(2)/failed; fi; \
+		printf '%-13s %-6s %-6s %-4s %-6s %s\n' $$(field test) $$(field period_ns) $${phase:-3.3} $${seed:-1} $$result \
+			"$$(sed -n 's/^timed \(.*\): \(.*\) landed, \(.*\) moved, \(.*\) withdrawn/\1 \2\/\3\/\4/p' $$log | paste -sd ' ')"; \
+	done
+	@echo "$$(cat $(2)/failed 2>/dev/null | wc -l) of $(words $(3)) runs failed"
+endef
+
+$(PROBE)/sim/readout_tb: $(RTL) tb/readout_model.sv tb/readout_tb.sv tb/readout_tb.f
+	rm -rf $(PROBE)/sim && mkdir -p $(PROBE)
+	PDK_ROOT=$(PDK_ROOT) $(BENCH_BUILD) -Mdir $(PROBE)/sim -f tb/readout_tb.f > $(PROBE)/build.log 2>&1 || \
+		{ tail $(PROBE)/build.log; exit 1; }
+
+bench-probe: $(PROBE)/sim/readout_tb
+	$(call bench_runs,$<,$(PROBE)/probe,$(PROBE_RUNS))
+	test ! -s $(PROBE)/probe/failed
+
+bench-seeds: $(PROBE)/sim/readout_tb
+	$(call bench_runs,$<,$(PROBE)/seeds,$(SEED_RUNS))
+	test ! -s $(PROBE)/seeds/failed
+
+# Release 1.3's testbench with the counting part of the later change alone. Its timed writes are counted on the
+# same RTL at 8.70 ns, and at 7.69 ns its backpressure run must still miss a timed write.
+$(COUNTS_13)/sim/readout_tb: tests/cases/readout_tb_1.3_counts.patch $(RTL) tb/readout_model.sv tb/readout_tb.f
+	rm -rf $(COUNTS_13)/sim && mkdir -p $(COUNTS_13)
+	git show ee0dbfd:tb/readout_tb.sv > $(COUNTS_13)/readout_tb.sv
+	patch -s $(COUNTS_13)/readout_tb.sv $<
+	sed 's|^tb/readout_tb.sv$$|$(COUNTS_13)/readout_tb.sv|' tb/readout_tb.f > $(COUNTS_13)/readout_tb.f
+	PDK_ROOT=$(PDK_ROOT) $(BENCH_BUILD) -Mdir $(COUNTS_13)/sim -f $(COUNTS_13)/readout_tb.f > $(COUNTS_13)/build.log 2>&1 || \
+		{ tail $(COUNTS_13)/build.log; exit 1; }
+
+bench-counts-1.3: $(COUNTS_13)/sim/readout_tb
+	$(call bench_runs,$<,$(COUNTS_13)/counts,$(COUNT_RUNS))
+	$(call bench_runs,$<,$(COUNTS_13)/miss,$(MISS_RUNS))
+	test ! -s $(COUNTS_13)/counts/failed
+	@missed=$$(grep -l "bench: a timed ring write missed cycles" $(COUNTS_13)/miss/*.log | wc -l); \
+	echo "$$missed of $(words $(MISS_RUNS)) backpressure runs at 7.69 ns miss a timed write"; \
+	test $$missed -gt 0
