@@ -10,7 +10,8 @@ separate review of release 1.2's plan for spare cells and reset trees (the physi
 the requirements, the specification and those sections, a sixth (G1 to G8) from a separate review of the
 plan of ECO 2 (doc/eco.rst), given only the requirements, the specification and that plan, and a seventh (H1 to
 H10) from a separate review of the 130 MHz grade's plan (the physical design notes), given only the
-requirements, the specification and those notes. The test column names the testbench run
+requirements, the specification and those notes. One more case (T1) is a fault of the testbench itself, found
+when its ``backpressure`` run failed at 7.69 ns in the sign-off of release 1.3. The test column names the testbench run
 (``+test=NAME``) or the layout run that covers the case.
 
 .. list-table::
@@ -442,9 +443,11 @@ requirements, the specification and those notes. The test column names the testb
        which covers more core edges at 7.69 ns, so the bound could become 13.
      - serious
      - The testbench's model holds the bound of 12 cycles in every run, and the testbench runs at the grade's
-       period in ``readout130``. Every run there that does not fail for the testbench's own reason (see the
-       specification's status) passes. A sweep of the ``ring_clk`` phase over one core period was not run.
-     - sign-off ``bench`` of ``readout130`` (``timing``, ``random``, ``weights`` and the rest)
+       period in ``readout130``. In release 1.3 every run there but ``backpressure``, which failed for the
+       testbench's own reason (T1), passed. From release 1.3.1 every run passes, and the phase probe starts
+       ``ring_clk`` 0, 5, 10 and 15 ns after ``clk`` at both periods.
+     - sign-off ``bench`` of ``readout130`` (``timing``, ``random``, ``weights`` and the rest), and
+       ``make bench-probe``
    * - H8
      - The spare flops' clock check cannot pass before the tree, where the port drives them, and the 50 um
        target has no mechanism behind it. The flops also lack ``dont_touch`` until the tree.
@@ -471,3 +474,17 @@ requirements, the specification and those notes. The test column names the testb
      - The integration notes give them for each grade, and tell the host to compute the phase increment from
        its grade's clock.
      - integration notes (Releases)
+   * - T1
+     - The testbench's ring host queued a timed write without checking that its slot could still be reached. In
+       ``backpressure`` it queued the ``shots`` write for cycles 16 to 20 of a 2-point window that had opened up
+       to 14 cycles before, so the slot could start 2 cycles ahead while the frame's three ring words take 6.5 to
+       9.1 core cycles at 7.69 ns (5.7 to 8.0 at 8.70 ns). The host then failed the run before the block was
+       involved, for 6 of seeds 1 to 8 at 7.69 ns, so the 130 MHz grade could not sign off.
+     - serious
+     - A timed write is queued only when the worst-case arrival of its last word, from the period, the ring
+       period, the words ahead and the worst ring-edge phase, is no later than the slot's first cycle. Otherwise
+       it moves to the same slot of the next window, shot or bank. Each run counts the timed writes of every
+       kind and fails when a planned kind never lands. The ring clock's phase is a plusarg
+       (specification, Verification).
+     - ``backpressure``, ``boundary`` and ``timing`` at both periods (``make bench-seeds``, seeds 1 to 8), the
+       phase probe (``make bench-probe``), and the sign-off runs of release 1.3.1 (runs/release-1.3.1.rst)

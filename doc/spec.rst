@@ -429,6 +429,40 @@ facing south to the kernel unit. The ADC pins and input registers are on the wes
 drain pins on the east edge, the ring pins in the north-west corner and the scan pins in the south-west
 corner. The derivation of the outline from the cell area is kept in the physical design notes.
 
+Verification
+------------
+
+The self-checking testbench (``tb/readout_tb.sv``) drives every port and compares every output, in every
+cycle, with the reference model (``tb/readout_model.sv``). The sign-off runs are listed in ``design.json`` and
+run at the grade's core period, 8.70 ns or 7.69 ns, with ``ring_clk`` at 20 ns starting 3.3 ns after ``clk``.
+The model checks the bound of Crossing to the core, at most 12 core cycles from the ``ring_clk`` edge that takes
+a write's last word to the staging copy, on every register write of every run.
+
+Some runs place a register write at chosen core cycles around a window or bank start, to test when a setting
+takes effect. These timed writes are the ``shots`` write at the boundary of back-to-back 2-point shots
+(``backpressure``), the threshold flip at every window boundary (``boundary``), and the per-window threshold,
+the per-window phase increment and four bank settings around a bank start (``timing``). The ring host holds a
+timed frame's last word until a ``ring_clk`` edge that falls within the write's slot of core cycles, and fails
+the run if that edge has already passed.
+
+A timed write is queued only while its slot can still be reached. With ``n`` words queued ahead of it, the
+frame's last word is taken at most ``T = (n + 3) * 20 ns + 10 ns`` from now, when the next ``ring_clk`` edge is
+a full period away. That is at most ``floor(T / period) + 1`` core cycles from now, which must not be later than
+the slot's first cycle. A timed word already in the queue counts from its own slot. At 7.69 ns and with an empty
+queue, ``T`` is 70 ns, so the slot must start at least 10 cycles ahead (9 at 8.70 ns). For example, the
+``shots`` write's slot starts 16 cycles after its window's first cycle, so the host must queue it no later than
+6 cycles after that first cycle at 7.69 ns. A slot that can no longer be reached moves to the same place in the next window, shot or bank,
+and ``boundary`` then runs one more window so that all 60 flips still land. Each run prints how many timed
+writes of each kind landed, moved, or were withdrawn because the traffic stopped, and fails if a kind that it
+plans never lands. The ring host's random gaps between words (``random``) leave no bound on the time, so the
+testbench fails a run that asks for a timed write while they are on.
+
+Two targets run the testbench outside CI, in the simulator that the sign-off command uses. ``make
+bench-seeds`` runs every test with seeds 1 to 8 at both periods, as well as the sign-off runs.
+``make bench-probe`` runs ``backpressure``, ``random``, ``boundary`` and ``timing`` with seeds 1 to 8 at both
+periods, with ``ring_clk`` starting 0, 5, 10 and 15 ns after ``clk`` (``+ring_phase_ns``). This tries the
+12-cycle bound and the timed slots across one ring period of phase.
+
 Status
 ------
 
@@ -453,14 +487,13 @@ called for it. The flag's three registers are now ordinary core registers in the
 grade, since the layout met 7.69 ns without one (run F5, the physical design notes, 130 MHz grade). Any later
 one needs a failing path in a placed or routed report at 7.69 ns, and must keep every port cycle-exact.
 
-At 7.69 ns one run of the testbench fails for a reason of its own. In ``+test=backpressure`` the ring host
-queues a timed write of ``shots`` for the window that it sees open, and that window may have opened up to 14
-cycles before, so the write's window of core cycles starts as few as 2 cycles ahead. The three ring words then
-take 50 to 70 ns, 6.5 to 9.1 core cycles at 7.69 ns, and the host reports the write as missed before the design
-sees it. Nothing in the host's timing depends on the design's outputs. The run fails in this way for six of
-eight seeds at 7.69 ns and for none at 8.70 ns. It stands as a listed miss of the 130 MHz grade, with the
-gate-level runs, coverage and mutants of that grade that depend on it, so the 130 MHz grade is not signed off.
-At 8.70 ns every run passes.
+In release 1.3 one run of the testbench failed at 7.69 ns for a reason of its own. In ``+test=backpressure``
+the ring host queued a timed write of ``shots`` for the window that it saw open, and that window could have
+opened up to 14 cycles before, so the write's slot started as few as 2 cycles ahead. The three ring words take
+50 to 70 ns, 6.5 to 9.1 core cycles at 7.69 ns, and the host reported the write as missed before the design saw
+it. The run failed in this way for six of eight seeds at 7.69 ns, so the 130 MHz grade of release 1.3 was not
+signed off. Release 1.3.1 corrects the ring host, which now queues a timed write only while its slot can be
+reached (Verification), and keeps release 1.3's RTL, constraints and layout.
 
 The RTL is frozen at commit 246bc49. From then on every RTL change needs a reason from a report, a review
 or a failing test, and line and branch coverage run in continuous integration. The outline derived from

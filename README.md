@@ -134,6 +134,13 @@ is no flat timing across a hierarchy to run. Single stages are `make synth`, `fl
 when the content of its inputs changes. `make path-classes` prints the worst setup slack by class at 7.69 ns
 (or against `SDC_CLASSES=constraints/readout_func.sdc`).
 
+Three targets run the testbench outside CI, in the simulator that the sign-off command uses (doc/spec.rst,
+Verification). `make bench-seeds` runs every test with seeds 1 to 8 at 8.70 and 7.69 ns, and the sign-off runs.
+`make bench-probe` runs `backpressure`, `random`, `boundary` and `timing` at both periods with `ring_clk` starting
+0, 5, 10 and 15 ns after `clk`. `make bench-counts-1.3` runs release 1.3's testbench with only the timed-write
+counts added (`tests/cases/readout_tb_1.3_counts.patch`), and passes only if its `backpressure` run still misses
+a timed write at 7.69 ns. Each prints a table of verdicts and timed-write counts.
+
 `make views` writes the hand-off views under `build/views/`: GDS, LEF abstract, final netlist, SPEF at the
 slow and fast corners, SDC for the functional mode of each grade (`readout_func.sdc` at 115 MHz,
 `readout130_func.sdc` at 130 MHz) and for scan shift, Liberty at the slow and fast corners for both grades, and
