@@ -16,7 +16,7 @@ include tools/tools.mk
 include checks.mk
 include tests/bench_probe.mk
 
-.PHONY: synth floorplan pdn place cts global-route route final gds views check-views check-views-bad-input clock-tree picture picture-spares feed-points pin-table port-frame spare-list compare-stage path-classes signoff signoff-early check check-bad-input equiv ci FORCE
+.PHONY: synth floorplan pdn place cts global-route route final gds views check-views check-views-bad-input clock-tree picture picture-spares feed-points pin-table port-frame spare-list compare-stage gds-compare gds-compare-bad-input path-classes signoff signoff-early check check-bad-input equiv ci FORCE
 
 synth: $(RESULTS)/synth/readout.v
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -197,6 +197,20 @@ compare-stage: $(RESULTS)/6_final.odb
 	LAYOUT_DB=$< SPEF_SLOW=$(RESULTS)/6_final_slow.spef SPEF_FAST=$(RESULTS)/6_final_fast.spef \
 		$(LAYOUT) scripts/compare_stage.tcl > $(RESULTS)/compare_stage.log 2>&1 || { tail $(RESULTS)/compare_stage.log; exit 1; }
 	grep "^compare stage" $(RESULTS)/compare_stage.log
+
+# The routed GDS against another build's, record by record, apart from the date stamps that each merge writes.
+# The bad input is a copy with one coordinate moved by one unit.
+GDS_REFERENCE ?=
+gds-compare: $(RESULTS)/6_final.gds
+	test -n "$(GDS_REFERENCE)"
+	$(PYTHON) scripts/gds_compare.py $(GDS_REFERENCE) $<
+
+gds-compare-bad-input: $(RESULTS)/6_final.gds
+	$(PYTHON) -c 'import sys; d = bytearray(open(sys.argv[1], "rb").read()); i = d.index(bytes([0, 12, 16, 3])) + 7; \
+		d[i] ^= 1; open(sys.argv[2], "wb").write(d)' $< $(RESULTS)/moved_point.gds
+	if $(PYTHON) scripts/gds_compare.py $< $(RESULTS)/moved_point.gds > $(RESULTS)/moved_point.log; then \
+		echo "the comparison passed a moved point"; exit 1; fi
+	grep "^other records that differ: 1$$" $(RESULTS)/moved_point.log
 
 # worst setup slack of the core clock's paths by class on the extracted layout, at 7.69 ns unless SDC names the
 # other grade's constraints; RESULTS may name an earlier release's build folder
