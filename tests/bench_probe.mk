@@ -8,7 +8,7 @@ COMMA := ,
 BENCH_BUILD := MAKEFLAGS= timeout 600 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-DFUNCTIONAL --top-module readout_tb -j $(THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -o readout_tb
 
-.PHONY: bench-probe bench-seeds bench-counts-1.3
+.PHONY: bench-probe bench-seeds bench-counts-1.3 bench-bad-input
 
 # A run is its plusargs joined by commas, with +period_ns last as the sign-off command adds it.
 SIGNOFF_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -72,3 +72,22 @@ bench-counts-1.3: $(COUNTS_13)/sim/readout_tb
 	@missed=$$(grep -l "bench: a timed ring write missed cycles" $(COUNTS_13)/miss/*.log | wc -l); \
 	echo "$$missed of $(words $(MISS_RUNS)) backpressure runs at 7.69 ns miss a timed write"; \
 	test $$missed -gt 0
+
+# The timed-write checks must fail on two broken copies of the testbench: one whose shots write never finds a
+# reachable slot, and one that asks for timed writes while the ring host leaves random gaps.
+BAD_BENCH := build/bench-bad-input
+
+bench-bad-input:
+	rm -rf $(BAD_BENCH) && mkdir -p $(BAD_BENCH)
+	for fault in timed_never_lands timed_with_gaps; do \
+		mkdir -p $(BAD_BENCH)/$$fault && cp tb/readout_tb.sv $(BAD_BENCH)/$$fault/readout_tb.sv && \
+		patch -s $(BAD_BENCH)/$$fault/readout_tb.sv tests/cases/$$fault.patch && \
+		sed 's|^tb/readout_tb.sv$$|$(BAD_BENCH)/'$$fault'/readout_tb.sv|' tb/readout_tb.f > $(BAD_BENCH)/$$fault/readout_tb.f && \
+		PDK_ROOT=$(PDK_ROOT) $(BENCH_BUILD) -Mdir $(BAD_BENCH)/$$fault/sim -f $(BAD_BENCH)/$$fault/readout_tb.f \
+			> $(BAD_BENCH)/$$fault/build.log 2>&1 || { tail $(BAD_BENCH)/$$fault/build.log; exit 1; }; \
+		timeout 120 $(BAD_BENCH)/$$fault/sim/readout_tb +test=backpressure +period_ns=8.70 > $(BAD_BENCH)/$$fault/run.log 2>&1; \
+		if grep -q "^BENCH PASS" $(BAD_BENCH)/$$fault/run.log; then echo "the testbench passed the fault $$fault"; exit 1; fi; \
+	done
+	grep "^timed shots_boundary: 0 landed" $(BAD_BENCH)/timed_never_lands/run.log
+	grep "bench: no timed shots_boundary write landed" $(BAD_BENCH)/timed_never_lands/run.log
+	grep "bench: a timed ring write was asked for while the ring host leaves random gaps" $(BAD_BENCH)/timed_with_gaps/run.log
