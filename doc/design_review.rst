@@ -10,7 +10,7 @@ separate review of release 1.2's plan for spare cells and reset trees (the physi
 the requirements, the specification and those sections, a sixth (G1 to G8) from a separate review of the
 plan of ECO 2 (doc/eco.rst), given only the requirements, the specification and that plan, and a seventh (H1 to
 H10) from a separate review of the 130 MHz grade's plan (the physical design notes), given only the
-requirements, the specification and those notes. One more case (T1) is a fault of the testbench itself, found
+requirements, the specification and those notes. One more case (J1) is a fault of the testbench itself, found
 when its ``backpressure`` run failed at 7.69 ns in the sign-off of release 1.3. The test column names the testbench run
 (``+test=NAME``) or the layout run that covers the case.
 
@@ -444,7 +444,7 @@ when its ``backpressure`` run failed at 7.69 ns in the sign-off of release 1.3. 
      - serious
      - The testbench's model holds the bound of 12 cycles in every run, and the testbench runs at the grade's
        period in ``readout130``. In release 1.3 every run there but ``backpressure``, which failed for the
-       testbench's own reason (T1), passed. From release 1.3.1 every run passes, and the phase probe starts
+       testbench's own reason (J1), passed. From release 1.3.1 every run passes, and the phase probe starts
        ``ring_clk`` 0, 5, 10 and 15 ns after ``clk`` at both periods.
      - sign-off ``bench`` of ``readout130`` (``timing``, ``random``, ``weights`` and the rest), and
        ``make bench-probe``
@@ -474,7 +474,7 @@ when its ``backpressure`` run failed at 7.69 ns in the sign-off of release 1.3. 
      - The integration notes give them for each grade, and tell the host to compute the phase increment from
        its grade's clock.
      - integration notes (Releases)
-   * - T1
+   * - J1
      - The testbench's ring host queued a timed write without checking that its slot could still be reached. In
        ``backpressure`` it queued the ``shots`` write for cycles 16 to 20 of a 2-point window that had opened up
        to 14 cycles before, so the slot could start 2 cycles ahead while the frame's three ring words take 6.5 to

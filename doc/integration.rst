@@ -4,22 +4,25 @@ Integration notes
 The readout block is one hardened macro for the chip team to place. It takes the ADC samples on its west
 edge, gives results to the feedback controller and frames to the host link on its east edge, and is
 configured over the register ring on its north edge. Its supply pins are on TopMetal1, and TopMetal2 is
-left to the chip. The notes describe release 1.3, which is built at the head. Its figures come from run S8, the
-fresh-clone build and sign-off of release 1.3 at both speed grades, and from the views built there. Figures
+left to the chip. The notes describe release 1.3.1, which is built at the head and has release 1.3's layout and
+views. Its figures come from run S8, the fresh-clone build and sign-off of release 1.3 at both speed grades, and
+from the views built there. Run S9, the same for release 1.3.1, built the same layout and views and gave the
+same figures (runs/release-1.3.1.rst). Figures
 marked F5 come from the same layout built on the work build. Figures marked
 S6 are release 1.2's, from its sign-off run (runs/release-1.2.rst).
 
 Releases
 --------
 
-Five releases of the block exist. Release 1.3 is signed off at 115 MHz, and its 130 MHz grade is not signed
-off (the README, Status). They have the same
+Six releases of the block exist. Release 1.3 is signed off at 115 MHz, and its 130 MHz grade is not signed
+off. Release 1.3.1 is release 1.3 with a corrected testbench, signed off at both grades. They have the same
 outline, pins, abstract, register map, latency and result bus timing. Release 1.0 sets the state bit on
 ``integral >= threshold`` and 1.1 on ``integral > threshold``. Release 1.2 has the function of 1.1 in a new
 layout built from the RTL, with spare cells for later metal-only changes and designed reset trees. Release 1.2.1
 is 1.2 with the bank's invalid-sample flag in bit 16 of the drain header, made from spare cells and metal alone.
 Release 1.3 has the function of 1.2.1, with the flag in the RTL, in a new layout built at 7.69 ns for two speed
-grades of ``clk``: 115 MHz (8.70 ns) as before, and 130 MHz (7.69 ns).
+grades of ``clk``: 115 MHz (8.70 ns) as before, and 130 MHz (7.69 ns). Release 1.3.1 has release 1.3's layout
+and views, and only its testbench differs.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +51,10 @@ grades of ``clk``: 115 MHz (8.70 ns) as before, and 130 MHz (7.69 ns).
      - ``integral > threshold``, signed; drain header bit 16 as in 1.2.1
      - ee0dbfd, ``make views``
      - ``views/readout_1.3_slow.lib``, ``views/readout_1.3_fast.lib``
+   * - 1.3.1
+     - as 1.3
+     - caf4e25, ``make views``, which builds release 1.3's layout and views
+     - release 1.3's, ``views/readout_1.3_slow.lib`` and ``views/readout_1.3_fast.lib``
 
 Releases 1.0 and 1.1 differ only when an integral equals its threshold, where 1.0 gives 1 and 1.1 gives 0. A
 controller that set a threshold of -2,147,483,648 to force the bit to 1 no longer gets 1 for an integral of
@@ -61,24 +68,36 @@ release come from its own build. Every timing model carries the library name ``r
 ``readout_fast``, so a chip reads only one release's models. Only the models of release 1.3 stand at the head of
 the repository, and those of the earlier releases are at their release commits.
 
-Both grades of release 1.3 use the same GDS, netlist, parasitics and timing models. The models serve both
-because their arcs do not depend on the period. Only the functional constraints differ by grade.
+Both grades of releases 1.3 and 1.3.1 use the same GDS, netlist, parasitics and timing models. The models serve
+both because their arcs do not depend on the period. Only the functional constraints differ by grade.
 
-.. list-table:: Constraints of release 1.3 by grade
+.. list-table:: Views of releases 1.3 and 1.3.1 by grade
    :header-rows: 1
 
    * - Grade
      - ``clk`` period
      - Functional mode
      - Shift mode (25 MHz)
+     - Timing models
    * - 115 MHz
      - 8.70 ns
      - ``readout_func.sdc``
      - ``readout_shift.sdc``
+     - ``readout_1.3_slow.lib``, ``readout_1.3_fast.lib``
    * - 130 MHz
      - 7.69 ns
      - ``readout130_func.sdc``
      - ``readout_shift.sdc``
+     - ``readout_1.3_slow.lib``, ``readout_1.3_fast.lib``
+
+What changes for the chip from 1.3 to 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing. Release 1.3.1 has release 1.3's RTL, constraints, layout and views, and S9 built them equal to S8's
+(the GDS apart from its date stamps). Only the testbench changed: its ring host now queues a timed register
+write only while the write's slot can be reached (the specification, Verification). With it, the 130 MHz grade
+is signed off on the same layout. A chip that integrated release 1.3 needs no new view for either grade.
+
 
 What changes for the chip from 1.2.1 to 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

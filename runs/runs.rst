@@ -413,6 +413,25 @@ fill.
      - 0 (sign-off DRC 0)
      - as S8
      - as S8
+   * - S9: ``make signoff`` from a fresh clone, release 1.3.1 (corrected testbench), both grades
+     - caf4e25
+     - GDS and views, equal to S8's apart from the GDS date stamps; 115 MHz and 130 MHz SIGNOFF PASS, record
+       20 of 20 each; own checks passed
+     - sign-off +1.085 (115 MHz), +0.075 (130 MHz)
+     - sign-off +0.072
+     - 0
+     - 0 (sign-off DRC 0)
+     - 594,356
+     - 33,124
+   * - S9R, S9F: ``signoff run --release`` on S9's build, 115 MHz and 130 MHz
+     - caf4e25
+     - release bars: SIGNOFF PASS at both grades, nothing open
+     - as S9
+     - as S9
+     - 0
+     - 0 (sign-off DRC 0)
+     - as S9
+     - as S9
 
 Records of the runs that decided something:
 
@@ -432,3 +451,6 @@ Records of the runs that decided something:
   X4, T2, S7, S7E, S7R)
 - release-1.3.rst: the layout for both speed grades, from its trials to the fresh-clone ``make signoff`` and the
   ``--release`` runs of both grades (F0 to F5, C1 to C4, X5, S8, S8R, S8F)
+- release-1.3.1.rst: the testbench's timed ring writes corrected, with the counts of timed writes, the ring
+  phase probe and seed runs on the RTL (``make bench-counts-1.3``, ``make bench-seeds``, ``make bench-probe``),
+  the fresh-clone ``make signoff`` and the ``--release`` runs of both grades (S9, S9R, S9F)

@@ -2,72 +2,74 @@
 
 The readout block is the multiplexed-readout demodulator and shot averager of a superconducting-qubit
 readout chip. It takes one complex 10-bit ADC sample per cycle at 115 MHz, or at 130 MHz in the faster grade of
-release 1.3, mixes it down for six tones, sums eight samples into a point, integrates each tone's points against
+release 1.3.1, mixes it down for six tones, sums eight samples into a point, integrates each tone's points against
 a weight kernel into a state bit for the feedback controller, and averages the points across shots in two SRAM
 banks that the host drains in turn. Settings and weights arrive over a 50 MHz register ring. It is one flat
 block on IHP SG13G2 with five SRAM macros, about 32,000 cells.
 
 <img src="runs/readout_1.3.png" width="560" alt="release 1.3 with its spare clusters and reset trees marked">
 
-Release 1.3 above, with its spare clusters in green and the reset trees' buffers in yellow
+Release 1.3, whose layout release 1.3.1 keeps, above, with its spare clusters in green and the reset trees' buffers in yellow
 (`make picture-spares`).
 
 ## Targets and results
 
-Five releases exist. Release 1.0 sets the state bit on `integral >= threshold`.
+Six releases exist. Release 1.0 sets the state bit on `integral >= threshold`.
 Release 1.1 sets it on `integral > threshold`, made as ECO 1 on release 1.0's routed database (doc/eco.rst).
 Release 1.2 has 1.1's function in the RTL and a new layout with spare cells and designed reset trees, and keeps
 the same abstract. Release 1.2.1 adds the bank's invalid-sample flag in bit 16 of the drain header, made as
 ECO 2 on release 1.2's routed database from its spare cells and metal alone (doc/eco.rst, ECO 2). Release 1.3
 has 1.2.1's function with the flag in the RTL, in a new layout built at 7.69 ns for two speed grades of `clk`,
-115 MHz and 130 MHz, with the same outline, pins and abstract (doc/physical.rst, 130 MHz grade).
+115 MHz and 130 MHz, with the same outline, pins and abstract (doc/physical.rst, 130 MHz grade), but its
+130 MHz grade was not signed off because of a fault in the testbench. Release 1.3.1 is release 1.3's layout and
+views with the testbench corrected, signed off at both grades (runs/release-1.3.1.rst).
 Figures of 1.0 come from run S4, `make signoff` from a fresh clone of commit 0dd88ae into an empty build folder
 (runs/release-1.0.rst), those of 1.1 from S5, the same on commit 30fc92a (runs/release-1.1.rst), those of
-1.2 from S6, the same on commit 0c60e88 (runs/release-1.2.rst), and those of 1.3 from S8, the same on the
-commit named in the Release section (runs/release-1.3.rst).
+1.2 from S6, the same on commit 0c60e88 (runs/release-1.2.rst), those of 1.3 from S8, the same on commit
+ee0dbfd (runs/release-1.3.rst), and those of 1.3.1 from S9, the same on the commit named in the Release section
+(runs/release-1.3.1.rst).
 
-| Target | Required | Release 1.0 (S4) | Release 1.1 (S5) | Release 1.2 (S6) | Release 1.3 (S8) | Source |
-|---|---|---|---|---|---|---|
-| Core clock, 115 MHz grade, slow corner (1.08 V, 125 C) | 8.70 ns | setup slack +1.194 ns | +0.547 ns | +0.812 ns | +1.085 ns | slack |
-| Core clock, 130 MHz grade, slow corner | 7.69 ns | | | | +0.075 ns | slack, `readout130` |
-| Hold, slow and fast corners, both modes | met | +0.071 ns | +0.072 ns | +0.078 ns | +0.072 ns at both grades | slack |
-| Uncertainty | 0.26 ns setup, 50 ps hold | applied | applied | applied | applied | sdc |
-| Port budgets | ADC 3.5, drain 4.35, result 3.9, ring 10 ns | met at the chip's route loads (17 to 178 fF) | met | met | met at both grades | sdc, slack |
-| Latency, last of six tones | at most 16 cycles, same every shot | 15 and 15 | 15 and 15 | 15 and 15 | 15 and 15 at both grades | bench, `test=workload` |
-| Back-to-back 2-point shots | one shot every 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles at both grades | bench |
-| Banks dropped with `drain_ready` high | 0 | 0 | 0 | 0 | 0 | bench |
-| Testbench runs | every run passes | passed | passed | passed | 12 of 12 at 115 MHz; 11 of 12 at 130 MHz, `backpressure` fails for a reason of the testbench's own (Status) | bench |
-| Outline | frozen at RTL freeze, 1651.20 x 1103.76 um, 1.5:1 | 1,822,528.5 um2 (at most 1,822,600), 1.496:1 | the same, frozen | the same | the same | goals, `make check`, frozen |
-| Abstract | the same in every release | `views/readout.lef` | the same | built equal to it byte for byte | built equal to it byte for byte | `make views` |
-| Utilization of the area left by macros and halos | 56% | 56.1% | 56.1% | 56.8%, 56.3% without the spares | 56.9%, 56.4% without the spares | `make check` |
-| Spare cells | about 0.5 points, every register within about 150 um | none | none | 20 clusters of 16 cells, 5,008 um2 (0.48 points); every register within 212 um, the likely ones within 177 um | the same clusters; every register within 220 um, the likely ones within 187 um | `make check` |
-| Spare flops' clock | a clock within 50 um | | | no clock (ECO 2 ran 79 to 114 um of clock wire) | on the core clock, driven from within 49.6 um | `make check` |
-| Reset trees | designed, at most 5 levels, no chain | 19 levels of repair buffers, 0.38 to 4.82 ns at the slow corner | the same | core 3 levels, 246 buffers, 0.71 to 0.90 ns; ring 2 levels | core 3 levels, 248 buffers, 0.71 to 0.96 ns; ring 2 levels | `make clock-tree` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 to the chip | signals on Metal2 to Metal5; grid of Metal1 rails, Metal5 straps over the five memories and TopMetal1 straps over the whole block; nothing on TopMetal2 | the same | the same | the same | routing, `make check`, `make check-views` |
-| Static IR drop | 2% per rail, shared with the chip | 0.102% (1.23 mV at 34.35 mW) at the chip's TopMetal2 crossings, against the block's share of 0.5% | 0.102% (1.23 mV at 34.43 mW) | 0.119% (1.42 mV at 34.67 mW) | 0.102% (1.22 mV at 34.59 mW) at 115 MHz, 0.114% (1.36 mV at 38.35 mW) at 130 MHz | ir, goals |
-| Broadcast and strobe fanout after placement and routing | 24 loads | worst 20 | worst 20 | worst 21 | worst 24 | `make fanout` |
-| Cells as placed | about 32,000 | 32,437 | 32,465 | 32,723, 32,403 without the spares | 33,124, 32,804 without the spares | placement |
-| DRC, LVS, antennas | clean | clean | clean | clean | clean | drc, lvs, antenna |
-| Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% at 115 MHz; at 130 MHz not run (Status) | coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 at 115 MHz; at 130 MHz not run (Status) | mutants |
-| ECO size (1.1) | at most twice the plan's estimate, no cell of 1.0 moved | | 216 cells added, 188 removed, 0 moved, 654 nets rerouted (goals 440, 376, 0, 1,314) | | | frozen, goals |
-| ECO size (1.2.1) | metal only, at most twice the plan's estimate | | | 1.2.1 (S7): 0 cells added, removed, resized or moved, 50 nets rerouted (goal 72), base layers unchanged | | frozen, goals |
+| Target | Required | Release 1.0 (S4) | Release 1.1 (S5) | Release 1.2 (S6) | Release 1.3 (S8) | Release 1.3.1 (S9) | Source |
+|---|---|---|---|---|---|---|---|
+| Core clock, 115 MHz grade, slow corner (1.08 V, 125 C) | 8.70 ns | setup slack +1.194 ns | +0.547 ns | +0.812 ns | +1.085 ns | +1.085 ns | slack |
+| Core clock, 130 MHz grade, slow corner | 7.69 ns | | | | +0.075 ns | +0.075 ns, signed off | slack, `readout130` |
+| Hold, slow and fast corners, both modes | met | +0.071 ns | +0.072 ns | +0.078 ns | +0.072 ns at both grades | +0.072 ns at both grades | slack |
+| Uncertainty | 0.26 ns setup, 50 ps hold | applied | applied | applied | applied | applied | sdc |
+| Port budgets | ADC 3.5, drain 4.35, result 3.9, ring 10 ns | met at the chip's route loads (17 to 178 fF) | met | met | met at both grades | met at both grades | sdc, slack |
+| Latency, last of six tones | at most 16 cycles, same every shot | 15 and 15 | 15 and 15 | 15 and 15 | 15 and 15 at both grades | 15 and 15 at both grades | bench, `test=workload` |
+| Back-to-back 2-point shots | one shot every 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles at both grades | 16 cycles at both grades | bench |
+| Banks dropped with `drain_ready` high | 0 | 0 | 0 | 0 | 0 | 0 | bench |
+| Testbench runs | every run passes | passed | passed | passed | 12 of 12 at 115 MHz; 11 of 12 at 130 MHz, `backpressure` fails for a reason of the testbench's own (Status) | 12 of 12 at both grades | bench |
+| Outline | frozen at RTL freeze, 1651.20 x 1103.76 um, 1.5:1 | 1,822,528.5 um2 (at most 1,822,600), 1.496:1 | the same, frozen | the same | the same | the same | goals, `make check`, frozen |
+| Abstract | the same in every release | `views/readout.lef` | the same | built equal to it byte for byte | built equal to it byte for byte | built equal to it byte for byte | `make views` |
+| Utilization of the area left by macros and halos | 56% | 56.1% | 56.1% | 56.8%, 56.3% without the spares | 56.9%, 56.4% without the spares | 56.9%, 56.4% without the spares (release 1.3's layout) | `make check` |
+| Spare cells | about 0.5 points, every register within about 150 um | none | none | 20 clusters of 16 cells, 5,008 um2 (0.48 points); every register within 212 um, the likely ones within 177 um | the same clusters; every register within 220 um, the likely ones within 187 um | the same clusters; every register within 220 um, the likely ones within 187 um | `make check` |
+| Spare flops' clock | a clock within 50 um | | | no clock (ECO 2 ran 79 to 114 um of clock wire) | on the core clock, driven from within 49.6 um | on the core clock, driven from within 49.6 um | `make check` |
+| Reset trees | designed, at most 5 levels, no chain | 19 levels of repair buffers, 0.38 to 4.82 ns at the slow corner | the same | core 3 levels, 246 buffers, 0.71 to 0.90 ns; ring 2 levels | core 3 levels, 248 buffers, 0.71 to 0.96 ns; ring 2 levels | core 3 levels, 248 buffers; ring 2 levels, as 1.3 | `make clock-tree` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 to the chip | signals on Metal2 to Metal5; grid of Metal1 rails, Metal5 straps over the five memories and TopMetal1 straps over the whole block; nothing on TopMetal2 | the same | the same | the same | the same | routing, `make check`, `make check-views` |
+| Static IR drop | 2% per rail, shared with the chip | 0.102% (1.23 mV at 34.35 mW) at the chip's TopMetal2 crossings, against the block's share of 0.5% | 0.102% (1.23 mV at 34.43 mW) | 0.119% (1.42 mV at 34.67 mW) | 0.102% (1.22 mV at 34.59 mW) at 115 MHz, 0.114% (1.36 mV at 38.35 mW) at 130 MHz | 0.102% (1.22 mV at 34.59 mW) at 115 MHz, 0.114% (1.36 mV at 38.35 mW) at 130 MHz | ir, goals |
+| Broadcast and strobe fanout after placement and routing | 24 loads | worst 20 | worst 20 | worst 21 | worst 24 | worst 24 | `make fanout` |
+| Cells as placed | about 32,000 | 32,437 | 32,465 | 32,723, 32,403 without the spares | 33,124, 32,804 without the spares | 33,124, 32,804 without the spares | placement |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | drc, lvs, antenna |
+| Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% at 115 MHz; at 130 MHz not run (Status) | 100% and 99.7% at both grades | coverage |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 at 115 MHz; at 130 MHz not run (Status) | 30 of 30, 20 of 20 at both grades | mutants |
+| ECO size (1.1) | at most twice the plan's estimate, no cell of 1.0 moved | | 216 cells added, 188 removed, 0 moved, 654 nets rerouted (goals 440, 376, 0, 1,314) | | | | frozen, goals |
+| ECO size (1.2.1) | metal only, at most twice the plan's estimate | | | 1.2.1 (S7): 0 cells added, removed, resized or moved, 50 nets rerouted (goal 72), base layers unchanged | | | frozen, goals |
 
 ## Status
 
-Release 1.3 is the current release, signed off at 115 MHz, and release 1.2.1 the one before it; the Release
-section names both. S8, `make signoff` from a fresh clone of release 1.3's commit, ended in SIGNOFF PASS at
-115 MHz with every group passing, the committed views and spare list equal to the rebuilt ones and every main
-figure within 2% of the record from X5, and the project's own checks passed on the same layout. S8R,
-`signoff run signoff/readout.toml --release` on S8's build, passed with nothing open.
+Release 1.3.1 is the current release, signed off at both grades, and release 1.3 the one before it; the Release
+section names both. S9, `make signoff` from a fresh clone of release 1.3.1's commit, ended in SIGNOFF PASS at
+115 MHz and at 130 MHz with every group passing, the committed views and spare list equal to the rebuilt ones and
+every main figure within 2% of the record, and the project's own checks passed on the same layout. S9R and S9F,
+`signoff run signoff/readout.toml --release` and `signoff run signoff/readout130.toml --release` on S9's build,
+passed with nothing open. `tb/pending` is empty.
 
-The 130 MHz grade is not signed off. The layout meets 7.69 ns (setup +0.075 ns, hold +0.072 ns, S8), but one
-run of the testbench that signed off release 1.2.1, `+test=backpressure`, fails at 7.69 ns before the design is
-involved: its ring host queues a timed write of `shots` for a window that may have opened 14 cycles before, so
-the write can have only 2 cycles to spare, and its three ring words take 6.5 to 9.1 core cycles at that period
-(runs/release-1.3.rst). The same run fails the gate-level simulations of that grade, and coverage and mutants,
-which need every run to pass, cannot run at 7.69 ns. These five items are listed in `tb/pending`. At 8.70 ns
-every run passes, and coverage and mutants run in full on the same RTL.
+Release 1.3's 130 MHz grade was not signed off, because the testbench's ring host queued a timed write of
+`shots` whose slot it could no longer reach at 7.69 ns, and its `backpressure` run failed before the design was
+involved (runs/release-1.3.rst). Release 1.3.1 corrects the ring host (doc/spec.rst, Verification) and keeps
+release 1.3's RTL, constraints, layout and views. S9 rebuilt the same netlist, parasitics, DEF and views as S8,
+and the same GDS apart from its date stamps (runs/release-1.3.1.rst).
 
 Open, and outside the sign-off: the spare clusters meet the budget of about 0.5 points but not the 150 um
 distance, which would take about 36 clusters and push the routed block out of the floorplan check's band
@@ -76,12 +78,23 @@ density rules, since the block carries no metal fill and leaves it to the chip; 
 comparison with the RTL rest on random cycles rather than proof; the corner parasitics are the kit's nominal
 extraction rules scaled by 1.12 and 0.88; the timing models leave out the `-through` and `-to` exceptions, so
 they are tighter than the block; the drop is static, with the chip's crossings as ideal sources; the bound of
-12 core cycles from a ring write to the staging copy is checked by every testbench run at both periods, but no
-sweep of the ring clock's phase was run. The known weaknesses of the testbench are listed at the end of
-runs/first-full-pass.rst, in runs/eco1.rst, runs/release-1.2.rst, runs/eco2.rst, runs/release-1.3.rst and in
-doc/design_review.rst.
+12 core cycles from a ring write to the staging copy is checked by every testbench run at both periods, and
+`make bench-probe` tries it at four phases of the ring clock across one ring period, on the RTL only. The known weaknesses of the testbench are listed at the end of
+runs/first-full-pass.rst, in runs/eco1.rst, runs/release-1.2.rst, runs/eco2.rst, runs/release-1.3.rst,
+runs/release-1.3.1.rst and in doc/design_review.rst.
 
 ## Release
+
+Release 1.3.1 is commit caf4e25, release 1.3's layout and views with the corrected testbench. S9, `make signoff
+THREADS=8` from a fresh clone of that commit into an empty build folder, took 41.8 minutes: it built the layout
+once, signed it off at 115 MHz and at 130 MHz (SIGNOFF PASS both) and ran the project's own checks, which passed.
+S9R and S9F, the `--release` runs of both grades on S9's build, ended in SIGNOFF PASS with nothing open
+(runs/release-1.3.1.rst). Its figures are release 1.3's: setup +1.085 ns at 8.70 ns and +0.075 ns at 7.69 ns,
+hold +0.072 ns, 34.59 mW at 115 MHz and 38.35 mW at 130 MHz, 0.102% and 0.114% drop, DRC and LVS clean, and the
+abstract built equal to `views/readout.lef`. Its timing models are release 1.3's, `views/readout_1.3_*.lib`, for
+both grades. Later commits add the GDS comparison (`make gds-compare`), the bad inputs of the timed-write checks
+(`make bench-bad-input`) and the release record, and none of them changes the testbench, RTL, constraints, flow
+or views.
 
 Release 1.3 is commit ee0dbfd, one layout for both grades. S8, `make signoff THREADS=8` from a fresh clone of
 that commit into an empty build folder, took 41.5 minutes: it built the layout once, signed it off at 115 MHz
@@ -92,8 +105,7 @@ items of `tb/pending` and nothing else, so the 130 MHz grade is not signed off (
 figures: setup +1.085 ns at 8.70 ns and +0.075 ns at 7.69 ns, hold +0.072 ns, 4,976 registers in 33,124 cells,
 34.59 mW at 115 MHz and 38.35 mW at 130 MHz, 0.102% and 0.114% drop, DRC and LVS clean, and the abstract built
 equal to `views/readout.lef`. Its timing models are `views/readout_1.3_*.lib`, with the spare list
-`views/readout_spares.csv` and the abstract `views/readout.lef` that every release shares. Later commits add only
-the release record and its notes.
+`views/readout_spares.csv` and the abstract `views/readout.lef` that every release shares.
 
 Release 1.2.1 is commit 81432f5, ECO 2 on release 1.2's routed database, signed off by S7, S7E and S7R
 (runs/eco2.rst). Its figures: setup +0.810 ns and hold +0.078 ns, 4,976 registers in the same 32,723 cells, 0
@@ -111,8 +123,9 @@ release 1.2.1 off; `make views` and `make eco-views` write each release's views.
 signs off release 1.2 alone, at 30fc92a releases 1.0 and 1.1 (ECO 1 on 1.0's routed database), and at 0dd88ae
 release 1.0 alone. Each release's timing models are committed at its commit: `views/readout_1.2.1_*.lib` at
 81432f5, `views/readout_1.2_*.lib` at 0c60e88, `views/readout_1.0_*.lib` and `views/readout_1.1_*.lib` at
-30fc92a, and `views/readout_*.lib` at 0dd88ae. S6 and S7 were such rebuilds of 0c60e88 and 81432f5; none of these
-commits changed since, and none was rebuilt for release 1.3.
+30fc92a, and `views/readout_*.lib` at 0dd88ae. S6 and S7 were such rebuilds of 0c60e88 and 81432f5, and S8 of ee0dbfd;
+none of these commits changed since, and none was rebuilt for release 1.3.1. At ee0dbfd, `make signoff` rebuilds
+release 1.3 and signs off its 115 MHz grade, with the 130 MHz grade open on its testbench's miss.
 
 ## Building
 
@@ -127,19 +140,21 @@ inputs, and the broadcast fanout check.
 project's own checks: floorplan, spare and scan targets, scan shift through every chain, outputs after reset in
 a four-state simulation, broadcast fanout, the clock trees' skew and insertion delay and the reset trees against
 their limits, the compare stage's slack, and the views read back. It passes only if all of them pass, with the
-130 MHz grade's open items taken as open, not failed. `design130.json` is `design.json` with `clk` at 7.69 ns
+items of `tb/pending` taken as open, not failed (the list is empty from release 1.3.1). `design130.json` is `design.json` with `clk` at 7.69 ns
 and the 130 MHz constraints, so that the testbench runs at that period. The block is one flat level, so there
 is no flat timing across a hierarchy to run. Single stages are `make synth`, `floorplan`, `pdn`, `place`, `cts`,
 `global-route`, `route`, `final` and `gds`. Each stage saves its database under `build/` and runs again only
 when the content of its inputs changes. `make path-classes` prints the worst setup slack by class at 7.69 ns
-(or against `SDC_CLASSES=constraints/readout_func.sdc`).
+(or against `SDC_CLASSES=constraints/readout_func.sdc`). `make gds-compare GDS_REFERENCE=...` compares the
+routed GDS with another build's, record by record apart from the date stamps.
 
 Three targets run the testbench outside CI, in the simulator that the sign-off command uses (doc/spec.rst,
 Verification). `make bench-seeds` runs every test with seeds 1 to 8 at 8.70 and 7.69 ns, and the sign-off runs.
 `make bench-probe` runs `backpressure`, `random`, `boundary` and `timing` at both periods with `ring_clk` starting
 0, 5, 10 and 15 ns after `clk`. `make bench-counts-1.3` runs release 1.3's testbench with only the timed-write
 counts added (`tests/cases/readout_tb_1.3_counts.patch`), and passes only if its `backpressure` run still misses
-a timed write at 7.69 ns. Each prints a table of verdicts and timed-write counts.
+a timed write at 7.69 ns. Each prints a table of verdicts and timed-write counts. `make bench-bad-input` shows
+the timed-write checks failing on two broken copies of the testbench.
 
 `make views` writes the hand-off views under `build/views/`: GDS, LEF abstract, final netlist, SPEF at the
 slow and fast corners, SDC for the functional mode of each grade (`readout_func.sdc` at 115 MHz,
@@ -150,7 +165,7 @@ committed under `views/`. `make spare-list` writes the committed spare list from
 `make pin-table` writes the pin list doc/pins.rst from the committed abstract, and `make feed-points` writes
 the sign-off's supply feed points, signoff/feed_points.toml, from the routed layout. `make picture-spares`
 draws the layout picture above. Each check has a `-bad-input` target that shows it failing on a broken copy
-(`check-bad-input`, `checks-bad-input`, `clock-tree-bad-input`, `check-views-bad-input`).
+(`check-bad-input`, `checks-bad-input`, `clock-tree-bad-input`, `check-views-bad-input`, `gds-compare-bad-input`).
 
 Tools needed: the `signoff` command, which is the project's sign-off; the synthesis, layout, simulation and
 equivalence tools named in tools/README.rst with their versions; OpenROAD, Verilator, KLayout and Magic;
@@ -168,7 +183,8 @@ Python 3 with NumPy; and the IHP SG13G2 kit and flow platform under `$PDK_ROOT` 
 | doc/design_review.rst | review findings, fixes and covering tests |
 | doc/eco.rst | ECO 1, the strict threshold compare of release 1.1 (its files are at commit 30fc92a), and ECO 2, the invalid-sample flag of release 1.2.1 (its files are at commit 81432f5): plans, methods and targets |
 | rtl/ | the RTL, one module per file |
-| tb/ | the reference model and the self-checking testbench, and the list of open sign-off items (`tb/pending`) |
+| tb/ | the reference model and the self-checking testbench, and the list of open sign-off items (`tb/pending`, empty) |
+| tests/ | the checks' bad inputs, and the testbench targets outside CI (`tests/bench_probe.mk`) |
 | constraints/ | constraints by mode and grade |
 | flow/ | layout stages, the spare step, the reset trees, the port frame and the views |
 | views/ | the committed LEF abstract, the Liberty views of release 1.3 and its spare list |
