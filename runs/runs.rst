@@ -454,3 +454,5 @@ Records of the runs that decided something:
 - release-1.3.1.rst: the testbench's timed ring writes corrected, with the counts of timed writes, the ring
   phase probe and seed runs on the RTL (``make bench-counts-1.3``, ``make bench-seeds``, ``make bench-probe``),
   the fresh-clone ``make signoff`` and the ``--release`` runs of both grades (S9, S9R, S9F)
+- power-1.3.1.rst: release 1.3.1's power by class, by instance and by register group on the workload, and the
+  cycles in which each candidate clock-gate enable is high (``make power-analysis``, W0)
