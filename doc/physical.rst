@@ -527,3 +527,129 @@ core period on the reset inputs and on both clock crossings is 7.69 ns there and
 layout flow reads the 130 MHz file through ``constraints/readout_layout.sdc``, so placement, the clock tree and
 the repairs all work at 7.69 ns, and sign-off reads each grade's own functional file with the shift file
 (``signoff/readout.toml`` at 115 MHz, ``signoff/readout130.toml`` at 130 MHz).
+
+Power
+-----
+
+Release 1.3.1 draws 38.35 mW at 130 MHz and 34.59 mW at 115 MHz on the workload. Release 1.4 must bring this
+to 34.5 and 31.1 mW, 10% less at each grade, with the function, the latency, the test modes, the outline and
+the abstract unchanged. The analysis (runs/power-1.3.1.rst, run W0) shows where the power goes at 130 MHz:
+registers 17.80 mW, clock network 5.99, logic 10.85 and memories 3.72. A register clocked every cycle draws about
+5.3 uW even when it never changes, and one behind a closed gate about 0.1 uW. Of the 4,976 registers, 2,793
+already sit behind 76 clock gates, so the rest of the clock is spent on 2,072 registers that take ``clk``
+directly and 111 on ``ring_clk``.
+
+Most of that clock goes to datapath registers whose values are needed in a fraction of the cycles. The tone
+lanes and the capture copies hold 780 and 240 of them. They are needed only while a window's samples pass
+(61% of the workload's cycles), but outside a window the phase keeps adding its increment and the capture
+copies take every valid ADC sample. These new samples then ripple through the 24 mixers and the sums, so the
+lanes' 8.2 mW of logic is busy in idle cycles too. The memory wrappers' address, write-data and read-data
+registers are needed in the 23% of cycles with a read or a write, the kernel's product, term, addend and
+integral registers in the 46% with a point (17% for the integral), and the averager's point stages in the 61%
+with a point in flight.
+
+The memories are already enabled only on the cycles that read or write them, and their Liberty views give the
+clock pin no power while the memory is disabled, so they offer nothing further. The clock tree's leaves are
+bounded by the kit's fanout limit of 8, so a tree with fewer buffers would need fewer sinks, which the gates
+below provide.
+
+Clock gates
+~~~~~~~~~~~
+
+Each gate is the ``clock_gate`` wrapper, with ``scan_en`` on its test enable as in every gate of the block,
+so that shift clocks every register. Every enable is made from a valid or strobe signal that the block already
+has, so no register is added and no register changes its data. A gated register keeps its value while its
+gate is closed, which is never seen at the ports, because every gate is open in every cycle in which its
+registers' value is used. The rule for each enable is stated in the specification (doc/spec.rst, Clock gating).
+
+.. list-table:: Clock gates of release 1.4, with the savings expected at 130 MHz
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+     - Open (W0)
+     - Expected saving (mW)
+   * - G1, each lane's datapath (6 gates)
+     - phase, sine, cosine, mixer products, sums (130 a lane)
+     - the lane's start, its window open, or its last mixer product, or the core reset
+     - 61.1%
+     - 2.3 from registers and clock, and part of G2's logic
+   * - G2, each lane's capture copies (6 gates)
+     - ``lane_i`` and ``lane_q`` of that lane (40 a lane)
+     - a window sample at the ports: a window starts or continues
+     - 61.0%
+     - 0.7 from registers and clock, and 1.0 to 3.0 from the lanes' logic with G1
+   * - G3, kernel products, terms and integral (3 gates)
+     - the four partial products (96), term and addend (72), integral (32)
+     - point valid, product valid, sum result
+     - 45.8%, 45.8%, 16.6%
+     - 0.9 from registers and clock, 0.3 from the term and accumulator adders
+   * - G4, memory wrappers (3 gates in each sum memory, 2 in the weight memory)
+     - read address, write address and data, read data; address and write data, read data
+     - the read and write requests, and the cycle in which read data leave the macro
+     - 22.9%, 22.9%, 50.3%
+     - 2.3 (read data 0.8)
+   * - G5, averager point stages (1 gate)
+     - ``stage_i``, ``stage_q``, ``stage_address`` (123)
+     - a point, or a point in either of the first two stages
+     - 61.0%
+     - 0.4
+
+The savings come from the analysis's figures. For registers and clock, a group saves the share of cycles its gate
+is closed times its register power and its share of the clock network. For G1 that is 39% of 4.1 mW of
+registers and 1.7 mW of clock. The logic saving of G1 and G2 is the least certain figure: the lanes' logic draws
+8.2 mW, and if the idle cycles drew as much as the busy ones, 39% of it would be 3.2 mW, but the mixers of a busy
+lane also see a changing sine, so we count 1.0 to 3.0 mW. The 30 new gates add about 0.1 mW. In all we expect 6 to
+9 mW at 130 MHz and 10% less at 115 MHz, against the 3.85 and 3.49 mW that the targets need.
+
+The gates are placed high in each group's tree. The tree builder puts a gate's registers in their own subtree
+below it, so a closed gate stops that subtree's buffers too: a lane datapath of 130 registers has 17 leaf
+buffers and their branch behind its gate.
+
+Operand isolation comes with the gates and needs no cells of its own. While no window is open the capture
+copies hold their last sample and the lanes' sine and cosine hold the values of table index 0, so the mixers'
+inputs do not change. The kernel's multipliers see a changing operand only when a weight is read, and their
+outputs stay in the product registers. Gates inserted in front of the multipliers would lengthen the lanes'
+mixer paths, which are near the critical path at 7.69 ns.
+
+The enables of G2 are made from the ADC ports, within the port budget of 3.5 ns, and reach six gates. The others
+come from registers of their own module or of the one next to it (the serializer's issue for the weight
+memory's read data, the averager's and the drain's second pipeline stage for the sum memories' read data). Each
+enable drives at most six gates, well inside the broadcast limit of 24. A clock gate takes the clock earlier
+than its registers' leaves, so its enable has less time than a register would. The tree builder and the repairs
+after it see these as ordinary setup checks of the gate.
+
+Risks
+~~~~~
+
+- Timing: no data path changes. Each new enable adds a setup check at its gate, with the whole cycle less the
+  gate's earlier clock. The gated subtrees add a cell to the insertion delay, which the balanced tree evens out.
+  The sum memories' write inputs had the block's worst hold in F0, and G4 puts them behind a gate, so hold there
+  is watched in every trial.
+- Latency and function: unchanged by construction, and shown by a co-simulation of release 1.3.1's RTL and the
+  new RTL that compares every output port in every cycle over every test (``make cosim``). The testbench of
+  release 1.3.1 runs unchanged on the RTL and on both netlists.
+- Scan: every register stays a scan flip-flop in its chain, and ``scan_en`` opens every gate in shift.
+- Fanout: the new enables drive at most six gates, and the gated clocks are clock nets built by the tree builder.
+- Abstract: no port, pin or layer changes, so the abstract is built equal to ``views/readout.lef``.
+- Spare flops: they need an ungated leaf within 50 um. With 1,350 more registers behind gates, fewer ungated
+  leaves remain near some clusters, and the clock tree stage gives such a cluster a leaf buffer of its own,
+  as it did for six clusters in F5.
+
+Power recovery after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If the gates fall short at either grade, a scripted stage after routing downsizes cells on paths with slack
+(``repair_timing -recover_power``) and routes the changed nets again, as the ECO stages do. It keeps a setup
+margin of 0.2 ns at the slow corner, to be read off the routed timing, and rechecks hold after it. We expect it
+to give 0.2 to 0.5 mW, mostly from the repair buffers and the logic on the slow corner's easy paths.
+
+Order of trials
+~~~~~~~~~~~~~~~
+
+The first trial (W1) builds the layout with all five gate groups and is judged at placement and global routing,
+with its power at both grades and its timing. If it reaches the targets with setup near the release's, it is
+routed and signed off. Otherwise the second (W2) adds the recovery stage after routing, and the third (W3)
+extends the gates to the smaller groups in the analysis's list (window control's strobe copies, the
+configuration copies on ``clk`` and the drain's read counters).

@@ -29,3 +29,8 @@ built = "build/views/readout_1.3_*.lib"
 [[rebuilt]]
 committed = "views/readout_spares.csv"
 built = "build/views/readout_spares.csv"
+
+# Release 1.4's power target at 130 MHz, 10% below release 1.3.1's 38.35 mW
+[[goal]]
+figure = "power_mw"
+max = 34.5
