@@ -15,6 +15,7 @@ VIEWS := build/views
 include tools/tools.mk
 include checks.mk
 include tests/bench_probe.mk
+include tests/cosim.mk
 include power.mk
 
 .PHONY: synth floorplan pdn place cts global-route route final gds views check-views check-views-bad-input clock-tree picture picture-spares feed-points pin-table port-frame spare-list compare-stage gds-compare gds-compare-bad-input path-classes signoff signoff-early check check-bad-input equiv ci FORCE

@@ -1,0 +1,76 @@
+# Co-simulation of the RTL against release 1.3.1's, port by port on every clock edge
+
+COSIM := build/cosim
+COSIM_RELEASE := caf4e25
+COSIM_RTL := $(shell sed -n 's|^\(rtl/[^ ]*\)\s*$$|\1|p' tb/readout_tb.f)
+COSIM_INPUTS := tb/readout_tb.f tb/readout_model.sv tb/readout_tb.sv scripts/cosim_sources.py
+
+.PHONY: cosim cosim-bad-input
+
+# Both copies of the RTL, renamed apart, under the wrapper that takes the name readout, built with the testbench.
+# $(1) holds the changed rtl/ and tb/readout_tb.f, $(2) is the build folder.
+define cosim_build
+	rm -rf $(2)/release $(2)/ref $(2)/new $(2)/sim && mkdir -p $(2)/release
+	git archive $(COSIM_RELEASE) rtl tb/readout_tb.f | tar -x -C $(2)/release
+	$(PYTHON) scripts/cosim_sources.py --reference $(2)/release --new $(1) --out $(2)
+	PDK_ROOT=$(PDK_ROOT) $(BENCH_BUILD) -Mdir $(2)/sim -f $(2)/cosim.f > $(2)/build.log 2>&1 || \
+		{ tail $(2)/build.log; exit 1; }
+endef
+
+# Runs of the simulator $(1) in parallel, one log each in $(2), then a table of both verdicts. A run passes when the
+# testbench prints BENCH PASS, the wrapper compared at least one edge with no difference, and the simulator
+# exits normally. Duplicate runs are dropped, and the logs of failed runs are listed in $(2)/failed.
+define cosim_runs
+	rm -rf $(2) && mkdir -p $(2)
+	@printf '%s\n' $(3) | awk '!seen[$$0]++' > $(2)/runs
+	@echo "$$(wc -l < $(2)/runs) runs of $(1), logs in $(2)"
+	@xargs -P $(THREADS) -I @ sh -c 'log=$(2)/$$(echo @ | tr -d +).log; \
+		timeout 120 $(1) $$(echo @ | tr , " ") > $$log 2>&1; echo "exit status $$?" >> $$log' < $(2)/runs
+	@printf '%-13s %-6s %-4s %-6s %-6s %-8s %s\n' test period seed bench cosim edges differences; \
+	while read run; do \
+		log=$(2)/$$(echo $$run | tr -d +).log; \
+		field() { echo $$run | tr , '\n' | sed -n "s/^+$$1=//p"; }; \
+		seed=$$(field seed); \
+		if grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then bench=PASS; else bench=FAIL; fi; \
+		summary=$$(sed -n 's/^COSIM compared \([0-9]*\) edges, \([0-9]*\) differences$$/\1 \2/p' $$log); \
+		set -- $$summary; \
+		edges=$${1:--}; \
+		differences=$${2:--}; \
+		if [ $$# -eq 2 ] && [ $$1 -gt 0 ] && [ $$2 -eq 0 ] && ! grep -q "^COSIM FAIL" $$log && \
+			grep -qx "exit status 0" $$log; then cosim=PASS; else cosim=FAIL; fi; \
+		[ $$bench$$cosim = PASSPASS ] || echo $$log >> $(2)/failed; \
+		printf '%-13s %-6s %-4s %-6s %-6s %-8s %s\n' $$(field test) $$(field period_ns) $${seed:-1} $$bench $$cosim \
+			$$edges $$differences; \
+	done < $(2)/runs
+	@echo "$$(cat $(2)/failed 2>/dev/null | wc -l) of $$(wc -l < $(2)/runs) runs failed"
+endef
+
+$(COSIM)/sim/readout_tb: $(COSIM_RTL) $(COSIM_INPUTS)
+	$(call cosim_build,.,$(COSIM))
+
+# every test with seeds 1 to 8 and the sign-off runs, at both periods
+cosim: $(COSIM)/sim/readout_tb
+	$(call cosim_runs,$<,$(COSIM)/runs,$(SEED_RUNS))
+	test -s $(COSIM)/runs/runs
+	test ! -e $(COSIM)/runs/failed
+
+# The check must fail on a copy of the RTL whose res_state is inverted for results with the low five bits of the
+# integral all ones. The patch is applied ignoring white space, so it survives a new alignment of the ports.
+COSIM_BAD := build/cosim-bad-input
+COSIM_BAD_RUNS := +test=workload,+period_ns=8.70 +test=random,+seed=3,+period_ns=7.69 \
+	+test=boundary,+seed=5,+period_ns=8.70
+
+$(COSIM_BAD)/sim/readout_tb: tests/cases/cosim_inverted_state.patch $(COSIM_RTL) $(COSIM_INPUTS)
+	rm -rf $(COSIM_BAD)/source && mkdir -p $(COSIM_BAD)/source/tb
+	cp -r rtl $(COSIM_BAD)/source/
+	cp tb/readout_tb.f $(COSIM_BAD)/source/tb/
+	patch -s -l -p1 -d $(COSIM_BAD)/source < $<
+	$(call cosim_build,$(COSIM_BAD)/source,$(COSIM_BAD))
+
+cosim-bad-input: $(COSIM_BAD)/sim/readout_tb
+	$(call cosim_runs,$<,$(COSIM_BAD)/runs,$(COSIM_BAD_RUNS))
+	@for log in $(COSIM_BAD)/runs/*.log; do \
+		grep -q "^COSIM compared [1-9][0-9]* edges, [1-9][0-9]* differences$$" $$log && grep -q "^COSIM FAIL$$" $$log && \
+			grep -q "^COSIM DIFF .* res_state: " $$log || { echo "the co-simulation passed the fault in $$log"; exit 1; }; \
+	done
+	@echo "the co-simulation reports the inverted res_state in every run"
