@@ -393,6 +393,61 @@ rises and at most 9 after ``rst_n`` rises.
 After a ring reset alone the read-back copies keep their values, so they still show the settings the
 core runs with, except for an entry lost in the flush.
 
+Clock gating
+------------
+
+Registers that hold a value between its uses take a gated clock. From release 1.4 this covers the datapath
+registers too, to save power, while the ports see exactly what release 1.3.1 shows in every cycle. Every gate is
+a ``clock_gate`` wrapper with ``scan_en`` on its test enable. A gate's enable must be high in every cycle at whose
+end one of its registers must load a value that is used later. While the gate is closed the registers keep
+their last value, which nothing reads.
+
+.. list-table:: Clock gates of the datapath, from release 1.4
+   :header-rows: 1
+
+   * - Registers
+     - Gate
+     - Enable, in the cycle before the load
+   * - a lane's phase, sine, cosine, mixer products and sums
+     - ``g_lane[t].u_lane.u_datapath_gate``
+     - the lane's start strobe, its window open, its last mixer product of the window, or the core reset
+   * - a lane's two copies of the sample (``u_capture.lane_i[t]``, ``lane_q[t]``)
+     - ``u_capture.g_lane[t].u_gate``
+     - a window sample at the ports: a window strobe that starts a window, or a window that continues
+   * - the kernel's partial products
+     - ``u_kernel.u_product_gate``
+     - ``pt_valid``
+   * - the kernel's term and addend
+     - ``u_kernel.u_term_gate``
+     - the point valid one stage on (``product_valid``)
+   * - the kernel's integral
+     - ``u_kernel.u_integral_gate``
+     - the window's last term in the accumulator stage (``sum_result``)
+   * - the averager's point stages (``stage_i``, ``stage_q``, ``stage_address``)
+     - ``u_averager.u_stage_gate``
+     - ``pt_valid`` or a valid point in the first or second stage
+   * - a sum memory's read address, and its write address and data
+     - ``u_sum_*.u_read_gate``, ``u_sum_*.u_write_gate``
+     - the read request (from the averager or the drain), the write request
+   * - a sum memory's read data register
+     - ``u_sum_*.u_capture_gate``
+     - the averager's or the drain's read two cycles before (a point or a drain slot in its second stage)
+   * - the weight memory's address and write data
+     - ``u_weights.u_request_gate``
+     - the memory request, read or write
+   * - the weight memory's read data register
+     - ``u_weights.u_capture_gate``
+     - the serializer issuing a point, which comes three cycles after the point's weight read
+
+The lane's table registers need one more load than the rest. Out of a window they must hold the values of
+table index 0, because the first sample of the next window is mixed with them. The last cycle of every window
+loads index 0, and the core reset term loads it before the first window. The phase is not restarted from its
+held value: on a window's second sample the increment stands in for it, as before.
+
+A memory's output changes only after a read, so a read data register that is clocked in the cycle after each
+read holds what the free-running register would. Its gate may be open in more cycles than that, and the sum
+memories share one enable for both banks.
+
 Test modes
 ----------
 

@@ -28,6 +28,7 @@ module averager
   output logic [1:0][8:0]  sum_wr_addr,
   output logic [1:0][31:0] sum_wr_i,
   output logic [1:0][31:0] sum_wr_q,
+  output logic             sum_read_due,
 
   output logic             bank_done,
   output logic             done_bank,
@@ -75,11 +76,24 @@ module averager
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The point stages shift only while a point is in them.
+  logic stage_clock;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (pt_valid | stage_valid[0] | stage_valid[1]),
+    .test_enable (scan_en),
+    .gclk        (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
     stage_address <= {stage_address[1:0], point_address};
     stage_i <= {stage_i[1:0], pt_i};
     stage_q <= {stage_q[1:0], pt_q};
   end
+
+  // A read issued with a point leaves the macro as the point reaches the second stage.
+  assign sum_read_due = stage_valid[1];
 
   // write request: read data plus the point, or the point alone in the first shot
   logic [31:0] point_i_extended;

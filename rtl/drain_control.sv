@@ -19,6 +19,7 @@ module drain_control (
   output logic             drain_busy,
   output logic             drain_rd_en,
   output logic [8:0]       drain_rd_addr,
+  output logic             drain_read_due,
   input  logic [1:0][31:0] sum_rd_i,
   input  logic [1:0][31:0] sum_rd_q,
 
@@ -140,6 +141,9 @@ module drain_control (
       slot_bank <= {slot_bank[1:0], frame_bank};
     end
   end
+
+  // A read leaves the macro as its slot reaches the second stage.
+  assign drain_read_due = slot_valid[1];
 
   // word entering the FIFO
   logic        push;

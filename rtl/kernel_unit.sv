@@ -92,7 +92,19 @@ module kernel_unit
   assign weight_i = wmem_rdata[15:0];
   assign weight_q = wmem_rdata[31:16];
 
-  always_ff @(posedge clk) begin
+  // Each stage of the term is clocked only with a point in it, so the multipliers and adders see no new operands between points.
+  logic product_clock;
+  logic term_clock;
+  logic integral_clock;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (pt_valid),
+    .test_enable (scan_en),
+    .gclk        (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     product_i_high <= point_i * $signed(weight_i[15:8]);
     product_i_low <= point_i * $signed({1'b0, weight_i[7:0]});
     product_q_high <= point_q * $signed(weight_q[15:8]);
@@ -179,7 +191,14 @@ module kernel_unit
 
   assign term_next = (33'(product_i_high) <<< 8) + 33'(product_i_low) - (33'(product_q_high) <<< 8) - 33'(product_q_low);
 
-  always_ff @(posedge clk) begin
+  clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gclk        (term_clock)
+  );
+
+  always_ff @(posedge term_clock) begin
     term <= term_next;
     addend <= product_first ? 39'sd16 : accumulator_product_tone;
   end
@@ -219,7 +238,14 @@ module kernel_unit
   assign saturate = rounded[33:31] != {3{rounded[31]}};
   assign integral_next = saturate ? {rounded[33], {31{!rounded[33]}}} : rounded[31:0];
 
-  always_ff @(posedge clk) begin
+  clock_gate u_integral_gate (
+    .clk         (clk),
+    .enable      (sum_result),
+    .test_enable (scan_en),
+    .gclk        (integral_clock)
+  );
+
+  always_ff @(posedge integral_clock) begin
     integral <= integral_next;
   end
 

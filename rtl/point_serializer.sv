@@ -12,6 +12,7 @@ module point_serializer
   input  logic [TONES-1:0][15:0] point_q,
   input  logic                   point_ready,
   input  point_tag_t             frame_tag,
+  output logic                   pt_issue,
   output logic                   pt_valid,
   output logic [15:0]            pt_i,
   output logic [15:0]            pt_q,
@@ -25,6 +26,7 @@ module point_serializer
 
   assign tone  = point_ready ? 3'd0 : pt_tag.tone + 3'd1;
   assign issue = point_ready | (pt_valid & ({1'b0, pt_tag.tone} + 4'd1 < frame_tag.tone_count));
+  assign pt_issue = issue;
 
   always_comb begin
     tag      = frame_tag;

@@ -43,6 +43,7 @@ module readout
   logic core_rst_n;
   logic ring_side_rst_n;
 
+  logic                   window_sample;
   logic [TONES-1:0][1:0][9:0] lane_i;
   logic [TONES-1:0][1:0][9:0] lane_q;
   logic [TONES-1:0]       lane_start;
@@ -63,6 +64,7 @@ module readout
   logic       invalid_sample;
   logic       last_bank_invalid;
 
+  logic        pt_issue;
   logic        pt_valid;
   logic [15:0] pt_i;
   logic [15:0] pt_q;
@@ -93,6 +95,9 @@ module readout
   logic [1:0][8:0]  sum_wr_addr;
   logic [1:0][31:0] sum_wr_i;
   logic [1:0][31:0] sum_wr_q;
+  logic             sum_read_due;
+  logic             drain_read_due;
+  logic             sum_rd_capture;
 
   logic        drain_busy;
   logic        drain_rd_en;
@@ -137,13 +142,15 @@ module readout
   sample_capture #(
     .TONES (TONES)
   ) u_capture (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .adc_i     (adc_i),
-    .adc_q     (adc_q),
-    .adc_valid (adc_valid),
-    .lane_i    (lane_i),
-    .lane_q    (lane_q)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .adc_i         (adc_i),
+    .adc_q         (adc_q),
+    .adc_valid     (adc_valid),
+    .window_sample (window_sample),
+    .lane_i        (lane_i),
+    .lane_q        (lane_q)
   );
 
   window_control #(
@@ -154,6 +161,7 @@ module readout
     .scan_en           (scan_en),
     .adc_valid         (adc_valid),
     .adc_window        (adc_window),
+    .window_sample     (window_sample),
     .window_length_cfg (window_length_cfg),
     .tone_count_cfg    (tone_count_cfg),
     .shots_cfg         (shots_cfg),
@@ -200,6 +208,7 @@ module readout
     .point_q     (point_q),
     .point_ready (point_ready),
     .frame_tag   (frame_tag),
+    .pt_issue    (pt_issue),
     .pt_valid    (pt_valid),
     .pt_i        (pt_i),
     .pt_q        (pt_q),
@@ -238,14 +247,17 @@ module readout
     .res_integral      (res_integral)
   );
 
+  // A point is issued in the cycle after its weight leaves the macro.
   sram_1p_512x32 u_weights (
-    .clk   (clk),
-    .rst_n (core_rst_n),
-    .en    (wmem_en),
-    .write (wmem_write),
-    .addr  (wmem_addr),
-    .wdata (wmem_wdata),
-    .rdata (wmem_rdata)
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .en         (wmem_en),
+    .write      (wmem_write),
+    .addr       (wmem_addr),
+    .wdata      (wmem_wdata),
+    .rdata      (wmem_rdata),
+    .rd_capture (pt_issue)
   );
 
   // averager, drain and sums
@@ -268,6 +280,7 @@ module readout
     .sum_wr_addr        (sum_wr_addr),
     .sum_wr_i           (sum_wr_i),
     .sum_wr_q           (sum_wr_q),
+    .sum_read_due       (sum_read_due),
     .bank_done          (bank_done),
     .done_bank          (done_bank),
     .done_sequence      (done_sequence),
@@ -291,6 +304,7 @@ module readout
     .drain_busy         (drain_busy),
     .drain_rd_en        (drain_rd_en),
     .drain_rd_addr      (drain_rd_addr),
+    .drain_read_due     (drain_read_due),
     .sum_rd_i           (sum_rd_i),
     .sum_rd_q           (sum_rd_q),
     .drain_ready        (drain_ready),
@@ -298,48 +312,59 @@ module readout
     .drain_data         (drain_data)
   );
 
+  // Both users read a sum memory two cycles ahead of their second stage, which takes the read data.
+  assign sum_rd_capture = sum_read_due | drain_read_due;
+
   sram_2p_512x32 u_sum_i0 (
-    .clk     (clk),
-    .rst_n   (core_rst_n),
-    .rd_en   (sum_rd_en[0]),
-    .rd_addr (sum_rd_addr[0]),
-    .rd_data (sum_rd_i[0]),
-    .wr_en   (sum_wr_en[0]),
-    .wr_addr (sum_wr_addr[0]),
-    .wr_data (sum_wr_i[0])
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .rd_en      (sum_rd_en[0]),
+    .rd_addr    (sum_rd_addr[0]),
+    .rd_data    (sum_rd_i[0]),
+    .wr_en      (sum_wr_en[0]),
+    .wr_addr    (sum_wr_addr[0]),
+    .wr_data    (sum_wr_i[0]),
+    .rd_capture (sum_rd_capture)
   );
 
   sram_2p_512x32 u_sum_q0 (
-    .clk     (clk),
-    .rst_n   (core_rst_n),
-    .rd_en   (sum_rd_en[0]),
-    .rd_addr (sum_rd_addr[0]),
-    .rd_data (sum_rd_q[0]),
-    .wr_en   (sum_wr_en[0]),
-    .wr_addr (sum_wr_addr[0]),
-    .wr_data (sum_wr_q[0])
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .rd_en      (sum_rd_en[0]),
+    .rd_addr    (sum_rd_addr[0]),
+    .rd_data    (sum_rd_q[0]),
+    .wr_en      (sum_wr_en[0]),
+    .wr_addr    (sum_wr_addr[0]),
+    .wr_data    (sum_wr_q[0]),
+    .rd_capture (sum_rd_capture)
   );
 
   sram_2p_512x32 u_sum_i1 (
-    .clk     (clk),
-    .rst_n   (core_rst_n),
-    .rd_en   (sum_rd_en[1]),
-    .rd_addr (sum_rd_addr[1]),
-    .rd_data (sum_rd_i[1]),
-    .wr_en   (sum_wr_en[1]),
-    .wr_addr (sum_wr_addr[1]),
-    .wr_data (sum_wr_i[1])
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .rd_en      (sum_rd_en[1]),
+    .rd_addr    (sum_rd_addr[1]),
+    .rd_data    (sum_rd_i[1]),
+    .wr_en      (sum_wr_en[1]),
+    .wr_addr    (sum_wr_addr[1]),
+    .wr_data    (sum_wr_i[1]),
+    .rd_capture (sum_rd_capture)
   );
 
   sram_2p_512x32 u_sum_q1 (
-    .clk     (clk),
-    .rst_n   (core_rst_n),
-    .rd_en   (sum_rd_en[1]),
-    .rd_addr (sum_rd_addr[1]),
-    .rd_data (sum_rd_q[1]),
-    .wr_en   (sum_wr_en[1]),
-    .wr_addr (sum_wr_addr[1]),
-    .wr_data (sum_wr_q[1])
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .rd_en      (sum_rd_en[1]),
+    .rd_addr    (sum_rd_addr[1]),
+    .rd_data    (sum_rd_q[1]),
+    .wr_en      (sum_wr_en[1]),
+    .wr_addr    (sum_wr_addr[1]),
+    .wr_data    (sum_wr_q[1]),
+    .rd_capture (sum_rd_capture)
   );
 
   // register ring and configuration

@@ -5,9 +5,11 @@ module sample_capture #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [9:0]            adc_i,
   input  logic [9:0]            adc_q,
   input  logic                  adc_valid,
+  input  logic                  window_sample,
   output logic [TONES-1:0][1:0][9:0] lane_i,
   output logic [TONES-1:0][1:0][9:0] lane_q
 );
@@ -22,13 +24,26 @@ module sample_capture #(
   // lane copies
   // Copy 0 feeds a lane's in-phase products and copy 1 its quadrature products. One copy per lane
   // drove 41 to 43 loads on the sign bits after placement, over the broadcast limit of 24.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_i <= '0;
-      lane_q <= '0;
-    end else begin
-      lane_i <= {(2 * TONES){valid_i}};
-      lane_q <= {(2 * TONES){valid_q}};
+  // The copies take only the samples of a window, so the mixers see no new operands between windows. Each
+  // lane's copies have their own gate, which sits beside them.
+  for (genvar t = 0; t < TONES; t++) begin : g_lane
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (window_sample),
+      .test_enable (scan_en),
+      .gclk        (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_i[t] <= '0;
+        lane_q[t] <= '0;
+      end else begin
+        lane_i[t] <= {2{valid_i}};
+        lane_q[t] <= {2{valid_q}};
+      end
     end
   end
 

@@ -3,11 +3,13 @@
 module sram_1p_512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        write,
   input  logic [8:0]  addr,
   input  logic [31:0] wdata,
-  output logic [31:0] rdata
+  output logic [31:0] rdata,
+  input  logic        rd_capture
 );
 
   logic        memory_enable;
@@ -30,8 +32,17 @@ module sram_1p_512x32 (
     end
   end
 
-  // address and data
-  always_ff @(posedge clk) begin
+  // address and data, clocked only with a request
+  logic request_clock;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (en),
+    .test_enable (scan_en),
+    .gclk        (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
     address <= addr;
     write_data <= wdata;
   end
@@ -57,7 +68,17 @@ module sram_1p_512x32 (
   );
 
   // The macro's clock-to-output takes most of a cycle at the slow corner, so its data is registered here before any logic.
-  always_ff @(posedge clk) begin
+  // The register is clocked only in the cycles that rd_capture marks, one cycle after the reads whose data are used.
+  logic capture_clock;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (rd_capture),
+    .test_enable (scan_en),
+    .gclk        (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
     rdata <= macro_data;
   end
 

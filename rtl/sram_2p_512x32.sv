@@ -3,12 +3,14 @@
 module sram_2p_512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        rd_en,
   input  logic [8:0]  rd_addr,
   output logic [31:0] rd_data,
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
-  input  logic [31:0] wr_data
+  input  logic [31:0] wr_data,
+  input  logic        rd_capture
 );
 
   logic        read_enable;
@@ -30,9 +32,29 @@ module sram_2p_512x32 (
     end
   end
 
-  // addresses and data
-  always_ff @(posedge clk) begin
+  // addresses and data, clocked only with a request
+  logic read_clock;
+  logic write_clock;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (rd_en),
+    .test_enable (scan_en),
+    .gclk        (read_clock)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wr_en),
+    .test_enable (scan_en),
+    .gclk        (write_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     read_address <= rd_addr;
+  end
+
+  always_ff @(posedge write_clock) begin
     write_address <= wr_addr;
     write_data <= wr_data;
   end
@@ -76,7 +98,18 @@ module sram_2p_512x32 (
   );
 
   // The macro's clock-to-output takes most of a cycle at the slow corner, so its data is registered here before any logic.
-  always_ff @(posedge clk) begin
+  // The macro's output changes only after a read, so the register is clocked only in the cycle after each read,
+  // which rd_capture marks.
+  logic capture_clock;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (rd_capture),
+    .test_enable (scan_en),
+    .gclk        (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
     rd_data <= macro_data;
   end
 

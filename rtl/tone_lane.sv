@@ -120,6 +120,8 @@ module tone_lane (
   logic [1:0] second;
   logic       open;
   logic       continuing;
+  logic [3:0] mix_first;
+  logic       mix_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,6 +135,21 @@ module tone_lane (
 
   assign continuing = open & ~window_last;
 
+  // datapath clock
+  // The table, mixer and sum registers are needed from a window's first sample to its last mixer product. Out
+  // of a window the table registers hold index 0, which the core reset loads before the first window.
+  logic datapath_enable;
+  logic datapath_clock;
+
+  assign datapath_enable = start | open | mix_last | ~rst_n;
+
+  clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (datapath_enable),
+    .test_enable (scan_en),
+    .gclk        (datapath_clock)
+  );
+
   // phase of the next sample
   // From the third sample on, the phase register holds the phase of the sample after the one being
   // mixed. On the second sample it is not loaded yet, and twice the increment stands in for it.
@@ -142,7 +159,7 @@ module tone_lane (
   assign phase_ahead[11:0]  = second[0] ? {increment[10:0], 1'b0} : phase[11:0];
   assign phase_ahead[23:12] = second[1] ? increment[22:11] : phase[23:12];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clock) begin
     phase <= phase_ahead + increment;
   end
 
@@ -176,7 +193,7 @@ module tone_lane (
   assign sine_next        = quadrant[1] ? -$signed({1'b0, sine_magnitude}) : $signed({1'b0, sine_magnitude});
   assign cosine_next      = (quadrant[1] ^ quadrant[0]) ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clock) begin
     sine   <= sine_next;
     cosine <= cosine_next;
   end
@@ -185,10 +202,8 @@ module tone_lane (
   // The sums fit in 20 bits, because the largest magnitude is 2 * 512 * 511 = 523,264.
   logic signed [19:0] mix_i;
   logic signed [19:0] mix_q;
-  logic [3:0]         mix_first;
-  logic               mix_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clock) begin
     mix_i <= $signed(sample_i[0]) * cosine + $signed(sample_q[0]) * sine;
     mix_q <= $signed(sample_q[1]) * cosine - $signed(sample_i[1]) * sine;
   end
@@ -219,7 +234,7 @@ module tone_lane (
   assign feedback_q[22:12] = mix_first[3] ? '0 : sum_q[22:12];
   assign feedback_q[11:0]  = mix_first[2] ? '0 : sum_q[11:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clock) begin
     sum_i <= feedback_i + 23'(mix_i);
     sum_q <= feedback_q + 23'(mix_q);
   end

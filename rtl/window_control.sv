@@ -17,6 +17,7 @@ module window_control
   input  logic [6:0]       window_length_cfg,
   input  logic [3:0]       tone_count_cfg,
   input  logic [15:0]      shots_cfg,
+  output logic             window_sample,
   output logic [TONES-1:0] lane_start,
   output logic [TONES-1:0] lane_window_last,
   output logic [TONES-1:0] lane_point_first,
@@ -58,6 +59,8 @@ module window_control
   assign point_begin = start | (continuing & (step == 3'd7));
   assign point_end   = continuing & (step == 3'd6);
   assign window_end  = point_end & (point == 6'(bank_length - 7'd1));
+
+  assign window_sample = start | continuing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
