@@ -11,7 +11,9 @@ the requirements, the specification and those sections, a sixth (G1 to G8) from 
 plan of ECO 2 (doc/eco.rst), given only the requirements, the specification and that plan, and a seventh (H1 to
 H10) from a separate review of the 130 MHz grade's plan (the physical design notes), given only the
 requirements, the specification and those notes. One more case (J1) is a fault of the testbench itself, found
-when its ``backpressure`` run failed at 7.69 ns in the sign-off of release 1.3. The test column names the testbench run
+when its ``backpressure`` run failed at 7.69 ns in the sign-off of release 1.3. An eighth set (K1 to K7) came from
+a separate review of release 1.4's power plan (the physical design notes, Power), given only the requirements and
+that plan. The test column names the testbench run
 (``+test=NAME``) or the layout run that covers the case.
 
 .. list-table::
@@ -488,3 +490,56 @@ when its ``backpressure`` run failed at 7.69 ns in the sign-off of release 1.3. 
        (specification, Verification).
      - ``backpressure``, ``boundary`` and ``timing`` at both periods (``make bench-seeds``, seeds 1 to 8), the
        phase probe (``make bench-probe``), and the sign-off runs of release 1.3.1 (runs/release-1.3.1.rst)
+   * - K1
+     - The plan does not state the lane's pipeline, and for pipelines that it allows the gates break the function:
+       with one capture stage and a phase restarted by the port strobe, the lane's gate is still closed when the
+       strobe is at the ports, so the table loads from the held phase; with a second capture stage behind the
+       port-time gate, the last sample of a window followed by a gap is replaced by the one before; with a free-running
+       phase, every window after a gap starts behind. The claim that the table holds index 0 out of a window is
+       false for some of these.
+     - serious
+     - The plan now states the pipeline stage by stage. The lane has one capture stage, loaded on the edge that
+       takes a window sample from the ports, which the port-time enable covers. The lane's start strobe is raised
+       on that same edge, and the first sample is mixed with the table values looked up a cycle earlier, at index
+       0, which every cycle without an open window and every window's last cycle look up, and which the core reset
+       term loads before the first window. The phase is not carried between windows (the increment stands in on
+       the second sample), so a held phase is never used.
+     - ``make cosim``: every output port of release 1.3.1's RTL and the new RTL compared at every edge over every
+       test, seeds 1 to 8, at both periods, which include idle gaps of many lengths, back-to-back windows and
+       resets in mid-run (``workload``, ``random``, ``boundary``, ``resets``)
+   * - K2
+     - Gating the window control's strobe copies with the strobe as enable holds each copy high after its strobe.
+     - serious, in the third trial as first worded
+     - The strobe copies stay ungated, and the third trial's list names only groups with enables from registers.
+     - the plan (Order of trials)
+   * - K3
+     - The memory wrappers' saving (2.3 mW) does not follow from the plan's figures: the read data gate is open in
+       about 50% of cycles, not 23%, and the read address share leaves out the drain's reads. A read address gate
+       built from the averager's share alone would return a stale word to the drain.
+     - minor
+     - The figures are 1.9 mW for the wrappers and 7.4 to 9.4 mW in all. The read address gate takes the
+       wrapper's own read request, which carries the drain's reads as well as the averager's.
+     - ``make cosim`` (``backpressure`` and ``workload`` drain one bank while the other fills); run W1's power
+   * - K4
+     - The savings are not 10% less at 115 MHz but 11.5% less, and the 115 MHz target is the harder one.
+     - minor
+     - The plan says so, and every trial's power is taken at both grades.
+     - the trials' power at both grades (runs/release-1.4.rst)
+   * - K5
+     - The count of newly gated registers (1,350) leaves out the wrappers' 401, so the spare flops' leaves are
+       understated: 328 registers stay on ``clk``.
+     - minor
+     - The plan gives 1,744. The spare leaves come from the placed trial and are in its power.
+     - floorplan check ``spares/clock`` and the trials' power
+   * - K6
+     - The fanout check looks at the enables' nets, while the enable logic adds loads to the lane's start strobe
+       copies, whose clones were chosen from placed timing.
+     - minor
+     - The broadcast and strobe fanout check is run on every placed and routed trial.
+     - ``make fanout`` on the placed and routed layout
+   * - K7
+     - The rule that a gate is open in every cycle in which its registers' value is used is wrong by a cycle: a
+       register must be clocked in the cycle at whose end it loads a value used later.
+     - minor
+     - The plan and the specification state the load rule.
+     - specification, Clock gating

@@ -559,8 +559,19 @@ Clock gates
 Each gate is the ``clock_gate`` wrapper, with ``scan_en`` on its test enable as in every gate of the block,
 so that shift clocks every register. Every enable is made from a valid or strobe signal that the block already
 has, so no register is added and no register changes its data. A gated register keeps its value while its
-gate is closed, which is never seen at the ports, because every gate is open in every cycle in which its
-registers' value is used. The rule for each enable is stated in the specification (doc/spec.rst, Clock gating).
+gate is closed, which is never seen at the ports, because every gate is open in every cycle at whose end one of
+its registers must load a value that is used later. The rule for each enable is stated in the specification
+(Clock gating).
+
+The lane's pipeline decides G1 and G2. The window control sees a window's first sample at the ports and, on the
+edge that takes it into the capture copies, raises the lane's start strobe. The sine and cosine for that sample
+were looked up a cycle earlier, at table index 0, which is the index of every cycle with no window open and of
+a window's last sample. The mixers multiply a sample by its sine and cosine in the cycle the capture copies
+present it, the sums add the products a cycle later, and a point's sum is rounded into the point registers
+behind their own gate. The phase is not carried from one window to the next: on a window's second sample the
+increment stands in for it. So G2 must be open when a window sample is at the ports, and G1 from the start
+strobe to the window's last mixer product, with one load of index 0 after reset. Any register left holding a
+value from an earlier window is one whose value the window does not use.
 
 .. list-table:: Clock gates of release 1.4, with the savings expected at 130 MHz
    :header-rows: 1
@@ -587,9 +598,10 @@ registers' value is used. The rule for each enable is stated in the specificatio
      - 0.9 from registers and clock, 0.3 from the term and accumulator adders
    * - G4, memory wrappers (3 gates in each sum memory, 2 in the weight memory)
      - read address, write address and data, read data; address and write data, read data
-     - the read and write requests, and the cycle in which read data leave the macro
-     - 22.9%, 22.9%, 50.3%
-     - 2.3 (read data 0.8)
+     - the read and write requests (the averager's and the drain's), and the cycle in which read data leave the
+       macro, shared by both banks
+     - 22.9% and more for the drain's reads, 22.9%, about 50%; 50.3%, 45.8%
+     - 1.9 (read data 0.6)
    * - G5, averager point stages (1 gate)
      - ``stage_i``, ``stage_q``, ``stage_address`` (123)
      - a point, or a point in either of the first two stages
@@ -600,8 +612,10 @@ The savings come from the analysis's figures. For registers and clock, a group s
 is closed times its register power and its share of the clock network. For G1 that is 39% of 4.1 mW of
 registers and 1.7 mW of clock. The logic saving of G1 and G2 is the least certain figure: the lanes' logic draws
 8.2 mW, and if the idle cycles drew as much as the busy ones, 39% of it would be 3.2 mW, but the mixers of a busy
-lane also see a changing sine, so we count 1.0 to 3.0 mW. The 30 new gates add about 0.1 mW. In all we expect 6 to
-9 mW at 130 MHz and 10% less at 115 MHz, against the 3.85 and 3.49 mW that the targets need.
+lane also see a changing sine, so we count 1.0 to 3.0 mW. The 30 new gates add about 0.1 mW. In all we expect 7.4
+to 9.4 mW at 130 MHz. Nearly all of it scales with the clock, so at 115 MHz it is 11.5% less, 6.5 to 8.3 mW. The
+115 MHz target is the harder one: it needs 3.49 mW there, or 3.94 mW in terms of the 130 MHz figures, against
+3.85 mW for the 130 MHz target.
 
 The gates are placed high in each group's tree. The tree builder puts a gate's registers in their own subtree
 below it, so a closed gate stops that subtree's buffers too: a lane datapath of 130 registers has 17 leaf
@@ -632,10 +646,13 @@ Risks
   release 1.3.1 runs unchanged on the RTL and on both netlists.
 - Scan: every register stays a scan flip-flop in its chain, and ``scan_en`` opens every gate in shift.
 - Fanout: the new enables drive at most six gates, and the gated clocks are clock nets built by the tree builder.
+  G1 adds one load, the enable's OR gate, to each lane's copy of the start strobe, whose clones were chosen from
+  placed timing, so ``make fanout`` recounts the strobe copies' loads after placement and routing.
 - Abstract: no port, pin or layer changes, so the abstract is built equal to ``views/readout.lef``.
-- Spare flops: they need an ungated leaf within 50 um. With 1,350 more registers behind gates, fewer ungated
-  leaves remain near some clusters, and the clock tree stage gives such a cluster a leaf buffer of its own,
-  as it did for six clusters in F5.
+- Spare flops: they need an ungated leaf within 50 um. With 1,744 more registers behind gates, 328 registers
+  stay on ``clk`` itself, about 41 leaves for the whole block, so most clusters will need a leaf buffer of their
+  own, which the clock tree stage gives them as it did for six clusters in F5. These leaves run every cycle and
+  are in each trial's power.
 
 Power recovery after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -651,5 +668,7 @@ Order of trials
 The first trial (W1) builds the layout with all five gate groups and is judged at placement and global routing,
 with its power at both grades and its timing. If it reaches the targets with setup near the release's, it is
 routed and signed off. Otherwise the second (W2) adds the recovery stage after routing, and the third (W3)
-extends the gates to the smaller groups in the analysis's list (window control's strobe copies, the
-configuration copies on ``clk`` and the drain's read counters).
+extends the gates to the smaller groups in the analysis's list (the configuration copies on ``clk`` and the
+drain's read counters, with enables from registers). The strobe copies of the window control stay ungated: a
+strobe copy must load its 0 in the cycle after the strobe, so its enable would be open whenever its value
+changes, and its clock latency was chosen with its clones.
