@@ -114,7 +114,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/gds.sum
 # with the slow one. The timing models serve both grades; each grade has its functional constraints.
 views: $(VIEWS)/readout.gds $(VIEWS)/readout.lef $(VIEWS)/readout.v $(VIEWS)/readout_slow.spef $(VIEWS)/readout_fast.spef \
 	$(VIEWS)/readout_func.sdc $(VIEWS)/readout130_func.sdc $(VIEWS)/readout_shift.sdc $(VIEWS)/readout_slow.lib \
-	$(VIEWS)/readout_fast.lib $(VIEWS)/readout_1.3_slow.lib $(VIEWS)/readout_1.3_fast.lib $(VIEWS)/readout_spares.csv
+	$(VIEWS)/readout_fast.lib $(VIEWS)/readout_1.4_slow.lib $(VIEWS)/readout_1.4_fast.lib $(VIEWS)/readout_spares.csv
 
 $(VIEWS)/readout_slow.lib $(VIEWS)/readout.lef &: $(VIEWS)/views.sum
 	VIEW_CORNER=slow $(LAYOUT) flow/views.tcl > $(VIEWS)/slow.log 2>&1 || { tail -20 $(VIEWS)/slow.log; exit 1; }
@@ -126,7 +126,7 @@ $(VIEWS)/%.sdc: $(VIEWS)/views.sum
 	VIEW_SDC=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
 # the timing models under the name of their release
-$(VIEWS)/readout_1.3_%.lib: $(VIEWS)/readout_%.lib
+$(VIEWS)/readout_1.4_%.lib: $(VIEWS)/readout_%.lib
 	cp $< $@
 
 $(VIEWS)/readout_spares.csv: $(RESULTS)/6_final.def scripts/spare_list.tcl

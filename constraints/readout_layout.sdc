@@ -12,3 +12,8 @@ set_input_delay {*}$core -max 4.35 [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 # The tester switches scan_en with the clocks stopped, so it has no hold relation to a clock.
 set_false_path -hold -from [get_ports scan_en]
+
+# drain_ready reaches the drain's clock gates, whose clock comes about 0.8 ns ahead of the registers'. The layout
+# times it 0.2 ns later than its budget, because in the first layout with the gates of release 1.4 these paths lost
+# 0.13 ns from the global routes to the extracted wires.
+set_input_delay {*}$core -max 4.55 [get_ports drain_ready]

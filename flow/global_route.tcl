@@ -15,11 +15,18 @@ dict for {layer adjustment} $routing_adjustment {
 global_route -verbose -congestion_report_file $results/5_1_congestion.rpt
 
 # repairs on the global routes, then the routes again
+# The tree builder moves each clock gate to its registers, often a few hundred microns from its enable logic.
+# The global routes read such long nets short, so the setup repair took out the buffers that the tree stage had
+# put on them, and drain_ready's paths into the drain's gates then missed by up to 0.13 ns after detailed
+# routing. Buffers stay, and every repair keeps a margin of 0.05 ns. The power recovery gives back the area
+# that the clock gates' subtrees took, so that the routed block stays in its band.
 estimate_parasitics -global_routing
 report_summary global_route
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_timing -recover_power 100 -skip_buffer_removal -setup_margin $route_setup_margin
+repair_timing -setup -skip_buffer_removal -setup_margin $route_setup_margin
 detailed_placement
 check_placement
 global_connect

@@ -92,6 +92,9 @@ set clock_max_skew 0.20
 # Hold is repaired to a margin of 0.1 ns. The memories' hold times are long at the slow corner, and estimated wires read them short.
 set hold_margin 0.10
 
+# Setup margin of the repairs on the global routes
+set route_setup_margin 0.05
+
 # Signals stay on Metal2 to Metal5. TopMetal1 carries only the grid, and TopMetal2 belongs to the chip.
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5

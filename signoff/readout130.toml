@@ -23,8 +23,8 @@ committed = "views/readout.lef"
 built = "build/views/readout.lef"
 
 [[rebuilt]]
-committed = "views/readout_1.3_*.lib"
-built = "build/views/readout_1.3_*.lib"
+committed = "views/readout_1.4_*.lib"
+built = "build/views/readout_1.4_*.lib"
 
 [[rebuilt]]
 committed = "views/readout_spares.csv"
