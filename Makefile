@@ -249,9 +249,9 @@ $(RESULTS)/readout.png: $(RESULTS)/6_final.def flow/picture.tcl
 		> $(RESULTS)/picture.log 2>&1 || { tail $(RESULTS)/picture.log; exit 1; }
 
 # the routed block with the spare clusters (first highlight colour) and the reset trees' buffers marked,
-# committed as runs/readout_1.3.png
+# committed as runs/readout_1.4.png
 picture-spares: $(RESULTS)/readout_spares.png
-	cp $< runs/readout_1.3.png
+	cp $< runs/readout_1.4.png
 
 $(RESULTS)/readout_spares.png: $(RESULTS)/6_final.def flow/picture_spares.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen timeout 300 openroad -gui -no_splash -no_init flow/picture_spares.tcl \

@@ -672,3 +672,50 @@ extends the gates to the smaller groups in the analysis's list (the configuratio
 drain's read counters, with enables from registers). The strobe copies of the window control stay ungated: a
 strobe copy must load its 0 in the cycle after the strobe, so its enable would be open whenever its value
 changes, and its clock latency was chosen with its clones.
+
+Trials and results
+~~~~~~~~~~~~~~~~~~
+
+The first trial (W1) took the block to 31.18 mW at 130 MHz with all five gate groups, well past the target, so
+the power recovery stage after routing and the smaller groups of the third trial were not needed. W1 missed
+timing by 0.129 ns and the routed block reached 57.1%, over the band, for two reasons of the layout, which the
+later trials (W2 to W11, runs/runs.rst) worked out:
+
+- The tree builder moves each clock gate to its registers. The drain's buffer gates moved about 220 um from
+  their enable logic, and the tree stage buffered that long net. The repairs on the global routes, which read
+  such nets short, then took the buffers out, and after detailed routing drain_ready's paths into those gates
+  missed by up to 0.13 ns. The repairs on the global routes now keep buffers (W8), and the layout times
+  drain_ready 0.2 ns later than its budget (W9).
+- The gated subtrees add about 65 clock buffers and the 30 gates about 1,000 um2, which took the routed block
+  over the band's 57.0%. The repairs on the global routes now end with a power recovery and a second setup
+  repair, both with a margin of 0.05 ns (W10, W11), which gives back 1,800 um2.
+
+The sum memories' read data gates cost the closest class some slack, since the read data registers now sit
+behind a gate while the macro's clock does not. W2, W4 and W7 left those gates out and were no better on that
+class, so they stay. The layout of release 1.4 is W11's settings, and it draws 30.78 mW at 130 MHz and 28.26 mW at
+115 MHz (runs/release-1.4.rst).
+
+.. list-table:: Expected and measured savings at 130 MHz (mW), W0 against release 1.4's build
+   :header-rows: 1
+
+   * - Lever
+     - Expected
+     - Measured
+   * - G1 and G2, lanes and capture copies
+     - 4.0 to 6.0
+     - 4.5 (lanes' registers 1.9, lanes' logic 2.0, capture copies 0.6), with their part of the tree
+   * - G3, kernel
+     - 1.2
+     - 0.6 from registers; the kernel's logic did not change
+   * - G4, memory wrappers
+     - 1.9
+     - 1.2 from registers, and 0.17 in the macros, whose address pins no longer toggle while disabled
+   * - G5, averager
+     - 0.4
+     - 0.2
+   * - clock tree buffers
+     - in the groups above
+     - 0.9
+   * - all
+     - 7.4 to 9.4
+     - 7.6

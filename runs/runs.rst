@@ -456,3 +456,92 @@ Records of the runs that decided something:
   the fresh-clone ``make signoff`` and the ``--release`` runs of both grades (S9, S9R, S9F)
 - power-1.3.1.rst: release 1.3.1's power by class, by instance and by register group on the workload, and the
   cycles in which each candidate clock-gate enable is high (``make power-analysis``, W0)
+
+Release 1.4 trials
+------------------
+
+Each trial of release 1.4 ran from the RTL with the clock gates (commit ce70ccc) through detailed routing and
+extraction, since a whole run takes two to three minutes, and was judged on the flow's final timing, the routed
+area against the floorplan check's band (55.0% to 57.0%) and the sign-off command's power check at each grade
+(``signoff run ... --only power`` on the trial's build). Setup and hold are the flow's figures on the extracted
+layout at 7.69 ns. Power is the total and then clock network / registers / logic / memories, in mW. Release
+1.3.1 (S9) drew 38.35 mW (5.99 / 17.80 / 10.85 / 3.72) at 130 MHz and 34.59 mW (5.34 / 15.94 / 9.77 / 3.54) at
+115 MHz. The overflow of the global routes and the detailed router's markers were 0 in every trial. A trial that
+leaves the clock tree stage with its leaf buffers forced to ``sg13g2_buf_4`` stopped in that stage, because the
+tree builder then put an inverter on the ring clock's port cell, which the port frame does not allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS (ns)
+     - Hold WNS slow / fast (ns)
+     - Area (um2) and utilization
+     - Power at 130 MHz (mW)
+     - Power at 115 MHz (mW)
+   * - W1: the clock gates, flow of release 1.3.1
+     - -0.129
+     - +0.225 / +0.090
+     - 596,798 (57.1%)
+     - 31.18: 5.51 / 13.39 / 8.73 / 3.55
+     - not run
+   * - W2: W1 without the sum memories' read-data gates
+     - -0.125
+     - +0.305 / +0.092
+     - 601,127 (57.5%)
+     - 31.49: 5.60 / 13.61 / 8.73 / 3.55
+     - 28.86: 5.06 / 12.42 / 7.99 / 3.39
+   * - W3: W1 with a setup margin of 0.15 ns after the tree and on the global routes
+     - +0.034
+     - +0.224 / +0.089
+     - 603,787 (57.8%)
+     - 31.18: 5.52 / 13.39 / 8.73 / 3.55
+     - 28.63: 5.01 / 12.23 / 8.00 / 3.39
+   * - W4: W2 with W3's margin
+     - -0.046
+     - +0.300 / +0.088
+     - 597,631 (57.2%)
+     - 31.52: 5.61 / 13.61 / 8.74 / 3.55
+     - 28.89: 5.07 / 12.41 / 8.01 / 3.39
+   * - W5: W1 with drain_ready timed 0.2 ns late in the layout
+     - -0.093
+     - +0.143 / +0.068
+     - 596,065 (57.04%, over)
+     - 30.82: 5.19 / 13.38 / 8.71 / 3.55
+     - 28.30: 4.71 / 12.22 / 7.98 / 3.39
+   * - W6: W5 with power recovery on the global routes
+     - -0.239
+     - +0.163 / +0.076
+     - 592,149 (56.7%)
+     - 30.80: 5.19 / 13.38 / 8.68 / 3.55
+     - 28.28: 4.71 / 12.22 / 7.96 / 3.39
+   * - W7: W2 with drain_ready timed 0.2 ns late
+     - -0.098
+     - +0.201 / +0.091
+     - 599,558 (57.4%)
+     - 31.48: 5.58 / 13.64 / 8.71 / 3.55
+     - 28.86: 5.05 / 12.44 / 7.98 / 3.39
+   * - W8: W1 with the buffers kept in the repairs on the global routes
+     - +0.039
+     - +0.225 / +0.090
+     - 597,974 (57.2%)
+     - 31.20: 5.51 / 13.39 / 8.74 / 3.55
+     - 28.64: 5.01 / 12.23 / 8.01 / 3.39
+   * - W9: W8 with drain_ready timed 0.2 ns late
+     - +0.064
+     - +0.176 / +0.085
+     - 597,025 (57.1%)
+     - 30.80: 5.18 / 13.38 / 8.70 / 3.55
+     - 28.28: 4.71 / 12.22 / 7.97 / 3.39
+   * - W10: W9 with power recovery and a second setup repair on the global routes, buffers kept
+     - +0.009
+     - +0.163 / +0.074
+     - 595,040 (56.9%)
+     - 30.79: 5.18 / 13.38 / 8.68 / 3.55
+     - 28.27: 4.71 / 12.22 / 7.95 / 3.39
+   * - W11: W10 with a setup margin of 0.05 ns in the repairs on the global routes
+     - +0.026
+     - +0.164 / +0.080
+     - 595,267 (56.97%)
+     - 30.78: 5.18 / 13.38 / 8.67 / 3.55
+     - 28.26: 4.71 / 12.22 / 7.94 / 3.39

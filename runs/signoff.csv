@@ -3,35 +3,35 @@ readout,bench_latency_max_cycles,15
 readout,bench_latency_min_cycles,15
 readout,bench_overrun_count,0
 readout,bench_shot_interval_cycles,16
-readout,cell_area_um2,593263
+readout,cell_area_um2,595267
 readout,core_area_um2,1.81005e+06
 readout,die_area_um2,1.82253e+06
-readout,excepted_endpoints,3248
+readout,excepted_endpoints,3260
 readout,exceptions,20
-readout,hold_slack_ns,0.074872
+readout,hold_slack_ns,0.07128
 readout,latency_spread_cycles,0
 readout,max_delays_ns,36.39
 readout,period_ns,8.7
-readout,power_mw,34.5744
-readout,setup_slack_ns,1.09092
-readout,synth_cells,27040
-readout,timed_endpoints,23533
-readout,wire_length_um,1.61944e+06
+readout,power_mw,28.2574
+readout,setup_slack_ns,1.06049
+readout,synth_cells,26990
+readout,timed_endpoints,23593
+readout,wire_length_um,1.62145e+06
 readout130,bench_latency_max_cycles,15
 readout130,bench_latency_min_cycles,15
 readout130,bench_overrun_count,0
 readout130,bench_shot_interval_cycles,16
-readout130,cell_area_um2,593263
+readout130,cell_area_um2,595267
 readout130,core_area_um2,1.81005e+06
 readout130,die_area_um2,1.82253e+06
-readout130,excepted_endpoints,3248
+readout130,excepted_endpoints,3260
 readout130,exceptions,20
-readout130,hold_slack_ns,0.074872
+readout130,hold_slack_ns,0.07128
 readout130,latency_spread_cycles,0
 readout130,max_delays_ns,27.69
 readout130,period_ns,7.69
-readout130,power_mw,38.3326
-readout130,setup_slack_ns,0.080916
-readout130,synth_cells,27040
-readout130,timed_endpoints,23533
-readout130,wire_length_um,1.61944e+06
+readout130,power_mw,30.7754
+readout130,setup_slack_ns,0.050491
+readout130,synth_cells,26990
+readout130,timed_endpoints,23593
+readout130,wire_length_um,1.62145e+06
