@@ -4,25 +4,26 @@ Integration notes
 The readout block is one hardened macro for the chip team to place. It takes the ADC samples on its west
 edge, gives results to the feedback controller and frames to the host link on its east edge, and is
 configured over the register ring on its north edge. Its supply pins are on TopMetal1, and TopMetal2 is
-left to the chip. The notes describe release 1.3.1, which is built at the head and has release 1.3's layout and
-views. Its figures come from run S8, the fresh-clone build and sign-off of release 1.3 at both speed grades, and
-from the views built there. Run S9, the same for release 1.3.1, built the same layout and views and gave the
-same figures (runs/release-1.3.1.rst). Figures
-marked F5 come from the same layout built on the work build. Figures marked
-S6 are release 1.2's, from its sign-off run (runs/release-1.2.rst).
+left to the chip. The notes describe release 1.4, which is built at the head. Its figures come from run S10, the
+fresh-clone build and sign-off of release 1.4 at both speed grades, and from the views built there
+(runs/release-1.4.rst). Figures marked S8 or F5 are release 1.3's, which release 1.3.1 keeps, from its sign-off
+run and its work build, and figures marked S6 are release 1.2's, from its sign-off run (runs/release-1.2.rst).
 
 Releases
 --------
 
-Six releases of the block exist. Release 1.3 is signed off at 115 MHz, and its 130 MHz grade is not signed
-off. Release 1.3.1 is release 1.3 with a corrected testbench, signed off at both grades. They have the same
-outline, pins, abstract, register map, latency and result bus timing. Release 1.0 sets the state bit on
+Seven releases of the block exist. Release 1.3 is signed off at 115 MHz, and its 130 MHz grade is not signed
+off. Release 1.3.1 is release 1.3 with a corrected testbench, signed off at both grades. Release 1.4 has the
+function of 1.3.1 and draws about a fifth less power, from clock gates added to its datapath, in a new layout
+signed off at both grades. They have the same outline, pins, abstract, register map, latency and result bus
+timing. Release 1.0 sets the state bit on
 ``integral >= threshold`` and 1.1 on ``integral > threshold``. Release 1.2 has the function of 1.1 in a new
 layout built from the RTL, with spare cells for later metal-only changes and designed reset trees. Release 1.2.1
 is 1.2 with the bank's invalid-sample flag in bit 16 of the drain header, made from spare cells and metal alone.
 Release 1.3 has the function of 1.2.1, with the flag in the RTL, in a new layout built at 7.69 ns for two speed
 grades of ``clk``: 115 MHz (8.70 ns) as before, and 130 MHz (7.69 ns). Release 1.3.1 has release 1.3's layout
-and views, and only its testbench differs.
+and views, and only its testbench differs. Release 1.4 shows at its ports exactly what 1.3.1 shows, in every
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +55,11 @@ and views, and only its testbench differs.
    * - 1.3.1
      - as 1.3
      - caf4e25, ``make views``, which builds release 1.3's layout and views
-     - release 1.3's, ``views/readout_1.3_slow.lib`` and ``views/readout_1.3_fast.lib``
+     - release 1.3's, ``views/readout_1.3_slow.lib`` and ``views/readout_1.3_fast.lib`` at commit caf4e25
+   * - 1.4
+     - as 1.3
+     - named in the README, ``make views``
+     - ``views/readout_1.4_slow.lib``, ``views/readout_1.4_fast.lib``
 
 Releases 1.0 and 1.1 differ only when an integral equals its threshold, where 1.0 gives 1 and 1.1 gives 0. A
 controller that set a threshold of -2,147,483,648 to force the bit to 1 no longer gets 1 for an integral of
@@ -65,13 +70,13 @@ Every release shares the abstract ``views/readout.lef``. The sign-off of each re
 from its layout equal to it byte for byte, pins, antenna figures and obstructions included, and in S8 the
 abstract built from release 1.3's layout equals it too. The GDS, netlist, parasitics and constraints of each
 release come from its own build. Every timing model carries the library name ``readout_slow`` or
-``readout_fast``, so a chip reads only one release's models. Only the models of release 1.3 stand at the head of
+``readout_fast``, so a chip reads only one release's models. Only the models of release 1.4 stand at the head of
 the repository, and those of the earlier releases are at their release commits.
 
-Both grades of releases 1.3 and 1.3.1 use the same GDS, netlist, parasitics and timing models. The models serve
-both because their arcs do not depend on the period. Only the functional constraints differ by grade.
+Both grades of a release use the same GDS, netlist, parasitics and timing models. The models serve both because
+their arcs do not depend on the period. Only the functional constraints differ by grade.
 
-.. list-table:: Views of releases 1.3 and 1.3.1 by grade
+.. list-table:: Views of release 1.4 by grade (releases 1.3 and 1.3.1 the same, with ``readout_1.3_*.lib``)
    :header-rows: 1
 
    * - Grade
@@ -83,12 +88,55 @@ both because their arcs do not depend on the period. Only the functional constra
      - 8.70 ns
      - ``readout_func.sdc``
      - ``readout_shift.sdc``
-     - ``readout_1.3_slow.lib``, ``readout_1.3_fast.lib``
+     - ``readout_1.4_slow.lib``, ``readout_1.4_fast.lib``
    * - 130 MHz
      - 7.69 ns
      - ``readout130_func.sdc``
      - ``readout_shift.sdc``
-     - ``readout_1.3_slow.lib``, ``readout_1.3_fast.lib``
+     - ``readout_1.4_slow.lib``, ``readout_1.4_fast.lib``
+
+What changes for the chip from 1.3.1 to 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports, their timing budgets, the latency and every cycle at the ports stay as in 1.3.1, and the abstract is
+built equal to ``views/readout.lef`` byte for byte, so the chip's floorplan, pins and routing need no change. The
+block draws less power on the workload, and the chip must take the new views:
+
+.. list-table:: Release 1.4 against 1.3.1, run S10 against S9
+   :header-rows: 1
+
+   * - Figure
+     - 1.3.1 at 115 MHz
+     - 1.4 at 115 MHz
+     - 1.3.1 at 130 MHz
+     - 1.4 at 130 MHz
+   * - power on the workload
+     - 34.59 mW
+     - 28.26 mW
+     - 38.35 mW
+     - 30.78 mW
+   * - static drop at the crossings
+     - 0.102% (1.22 mV)
+     - 0.078% (0.93 mV)
+     - 0.114% (1.36 mV)
+     - 0.086% (1.04 mV)
+   * - setup slack at the slow corner
+     - +1.085 ns
+     - +1.060 ns
+     - +0.075 ns
+     - +0.050 ns
+
+- Timing models: ``views/readout_1.4_slow.lib`` and ``views/readout_1.4_fast.lib`` replace release 1.3's, with
+  the same library names and arcs. Their delays follow the new layout.
+- GDS, netlist and parasitics come from the new layout. The netlist has 30 more clock gates
+  (``sg13g2_slgcp_1``) and the same 4,976 registers under the same names, every one in a scan chain as before.
+  The chains are stitched by location, so their order follows the new placement, and ``scan_en`` opens every
+  gate in shift.
+- The spare cells have the same count, mix and names, but stand in new places, so ``views/readout_spares.csv``
+  is new. A later metal-only change must be planned from it.
+- The power figures above are on the testbench's workload. The saving comes from cycles in which no window is
+  open and no point, read or write is under way: a workload with the windows closer together saves less, and the
+  block draws most with its windows back to back.
 
 What changes for the chip from 1.3 to 1.3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -481,9 +529,10 @@ free for the chip's routing. The chip may use a denser grid, or other offsets at
 
 The specification allows a 2% static drop per rail and shares it between the levels. The block takes 0.5%
 (6 mV) from the crossings to its cells, and the chip has 1.5% (18 mV) from its pads to the crossings,
-TopVia2 included. At the crossings above, the block drops 0.102% (1.22 mV at 34.59 mW) at 115 MHz and 0.114%
-(1.36 mV at 38.35 mW) at 130 MHz in S8, against 0.119% (1.42 mV at 34.67 mW) in release 1.2 (S6) and 0.102% in releases 1.0 and 1.1
-(S3, S5). With TopMetal2
+TopVia2 included. At the crossings above, release 1.4 drops 0.078% (0.93 mV at 28.26 mW) at 115 MHz and 0.086%
+(1.04 mV at 30.78 mW) at 130 MHz in S10. Release 1.3 dropped 0.102% (1.22 mV at 34.59 mW) at 115 MHz and 0.114%
+(1.36 mV at 38.35 mW) at 130 MHz in S8, against 0.119% (1.42 mV at 34.67 mW) in release 1.2 (S6) and 0.102% in
+releases 1.0 and 1.1 (S3, S5). With TopMetal2
 pairs every 302.4 um the block dropped 0.107% on S2's layout (run I2), against 0.087% at 151.2 um (run I1),
 so a grid at a quarter of the platform's density still leaves the block well inside its share.
 

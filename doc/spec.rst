@@ -558,6 +558,12 @@ it. The run failed in this way for six of eight seeds at 7.69 ns, so the 130 MHz
 signed off. Release 1.3.1 corrects the ring host, which now queues a timed write only while its slot can be
 reached (Verification), and keeps release 1.3's RTL, constraints and layout.
 
+Release 1.4 adds clock gates to the datapath registers that hold a value between its uses (Clock gating), to
+cut the power on the workload by 10% at each grade, from the analysis of release 1.3.1's power
+(runs/power-1.3.1.rst). No register, stage or port changes, and every port shows in every cycle what release
+1.3.1 shows (``make cosim``). The reason for each gate is that analysis, and the physical design notes (Power)
+give the plan and its review.
+
 The RTL is frozen at commit 246bc49. From then on every RTL change needs a reason from a report, a review
 or a failing test, and line and branch coverage run in continuous integration. The outline derived from
 the frozen cell area, 1651.20 x 1103.76 um (1,822,528.5 um2), is a fixed setting of the floorplan from then

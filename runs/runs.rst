@@ -432,6 +432,24 @@ fill.
      - 0 (sign-off DRC 0)
      - as S9
      - as S9
+   * - S10: ``make signoff`` from a fresh clone, release 1.4 (clock gates), both grades
+     - a85b50d
+     - GDS and views; 115 MHz and 130 MHz SIGNOFF PASS, record 20 of 20 each; own checks passed
+     - sign-off +1.060 (115 MHz), +0.050 (130 MHz)
+     - sign-off +0.071
+     - 0
+     - 0 (sign-off DRC 0)
+     - 595,267
+     - 33,065
+   * - S10R, S10F: ``signoff run --release`` on S10's build, 115 MHz and 130 MHz
+     - a85b50d
+     - release bars: SIGNOFF PASS at both grades, nothing open
+     - as S10
+     - as S10
+     - 0
+     - 0 (sign-off DRC 0)
+     - as S10
+     - as S10
 
 Records of the runs that decided something:
 
@@ -456,6 +474,9 @@ Records of the runs that decided something:
   the fresh-clone ``make signoff`` and the ``--release`` runs of both grades (S9, S9R, S9F)
 - power-1.3.1.rst: release 1.3.1's power by class, by instance and by register group on the workload, and the
   cycles in which each candidate clock-gate enable is high (``make power-analysis``, W0)
+- release-1.4.rst: the clock gates of release 1.4, from the plan and its review to the trials, the co-simulation
+  against release 1.3.1 (``make cosim``), the fresh-clone ``make signoff`` and the ``--release`` runs of both
+  grades (W1 to W11, S10, S10R, S10F)
 
 Release 1.4 trials
 ------------------
