@@ -10,9 +10,9 @@ SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # synthesis at the slow corner
-$(RESULTS)/synth/readout.v: $(RESULTS)/synth.sum
+$(RESULTS)/synth/$(LEVEL).v: $(RESULTS)/synth.sum
 	@mkdir -p $(RESULTS)/synth
-	THREADS=$(THREADS) TONES=$(TONES) RTL="$(RTL)" SDC=$(SDC) STAGES=$(RESULTS)/synth/stages NETLIST=$@ \
+	THREADS=$(THREADS) TONES=$(TONES) RTL="$(filter-out rtl/readout8.sv,$(RTL))" SDC=$(SDC) STAGES=$(RESULTS)/synth/stages NETLIST=$@ \
 		$(SYNTHESIS) tools/synth.tcl > $(RESULTS)/synth/synth.log 2>&1 || { tail -20 $(RESULTS)/synth/synth.log; exit 1; }
 	grep -h "FLOW-040\|^cells\|^area\|^worst\|^total" $(RESULTS)/synth/synth.log
 
@@ -25,11 +25,11 @@ comma := ,
 equiv: $(RESULTS)/3_place.odb
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(SYNTHESIS) ref --top readout -G TONES=$(TONES) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL)
+		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(filter-out rtl/readout8.sv,$(RTL))
 	RESULTS=$(RESULTS) NETLIST=$(EQUIV_DIR)/in/net.v $(LAYOUT) tools/functional_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
 	cp -r $(RESULTS)/synth/stages $(EQUIV_DIR)/in/stages
 	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
-		"verilog_design1_top: readout" "verilog_design2_top: readout" \
+		"verilog_design1_top: readout" "verilog_design2_top: $(LEVEL)" \
 		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
 		"mode: replace" "golden_x: free" "coarse_cells: true" "clock: [clk, ring_clk]" "control_rule: off" \
 		"constants: {scan_en: 0, scan_mode: 0}" "hints: ['in/stages']" "threads: $(THREADS)" "budget_wall_s: 900" \
