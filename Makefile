@@ -2,15 +2,33 @@
 
 PYTHON ?= python3
 THREADS ?= 8
+
+# Level: readout (six tone lanes, both speed grades) or readout8 (eight tone lanes, 115 MHz). The flow's scripts
+# read it from the environment.
+LEVEL ?= readout
+export LEVEL
+ifeq ($(LEVEL),readout8)
+TONES := 8
+RESULTS := build/readout8/flow
+VIEWS := build/readout8/views
+CHECKS := build/readout8/checks
+SDC := constraints/readout_func.sdc
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design8.json"))["files"]))')
+FRAME := flow/port_frame.tcl
+else ifeq ($(LEVEL),readout)
 TONES ?= 6
 RESULTS := build/flow
+VIEWS := build/views
+CHECKS := build/checks
 # The layout is built once, for the 130 MHz grade; the 115 MHz grade's constraints are read by sign-off and the views.
 SDC := constraints/readout130_func.sdc
-LAYOUT_SDC := constraints/readout_layout.sdc $(SDC)
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SETTINGS := flow/settings.tcl flow/timing.tcl
 FRAME := flow/port_frame.tcl flow/port_frame.txt views/readout.lef
-VIEWS := build/views
+else
+$(error no level $(LEVEL))
+endif
+LAYOUT_SDC := constraints/$(LEVEL)_layout.sdc $(SDC)
+SETTINGS := flow/settings.tcl flow/timing.tcl
 
 include tools/tools.mk
 include checks.mk
@@ -18,9 +36,9 @@ include tests/bench_probe.mk
 include tests/cosim.mk
 include power.mk
 
-.PHONY: synth floorplan pdn place cts global-route route final gds views check-views check-views-bad-input clock-tree picture picture-spares feed-points pin-table port-frame spare-list compare-stage gds-compare gds-compare-bad-input path-classes signoff signoff-early check check-bad-input equiv ci FORCE
+.PHONY: synth floorplan pdn place cts global-route route final gds views check-views check-views-bad-input clock-tree picture picture-spares feed-points pin-table port-frame spare-list compare-stage gds-compare gds-compare-bad-input path-classes signoff signoff-level signoff-early outline check check-bad-input equiv ci FORCE
 
-synth: $(RESULTS)/synth/readout.v
+synth: $(RESULTS)/synth/$(LEVEL).v
 floorplan: $(RESULTS)/1_floorplan.odb
 pdn: $(RESULTS)/2_pdn.odb
 place: $(RESULTS)/3_place.def
@@ -41,7 +59,7 @@ endef
 $(RESULTS)/synth.sum: $(RTL) tools/synth.tcl $(SDC) FORCE
 	$(call digest,TONES=$(TONES))
 
-$(RESULTS)/floorplan.sum: $(RESULTS)/synth/readout.v flow/floorplan.tcl flow/scan.tcl $(FRAME) $(SETTINGS) $(LAYOUT_SDC) FORCE
+$(RESULTS)/floorplan.sum: $(RESULTS)/synth/$(LEVEL).v flow/floorplan.tcl flow/scan.tcl $(FRAME) $(SETTINGS) $(LAYOUT_SDC) FORCE
 	$(call digest)
 
 $(RESULTS)/pdn.sum: $(RESULTS)/1_floorplan.odb flow/pdn.tcl $(SETTINGS) FORCE
@@ -108,37 +126,45 @@ KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 $(RESULTS)/6_final.gds: $(RESULTS)/gds.sum
 	$(PYTHON_EXE) flow/merge_gds.py --def $(RESULTS)/6_final.def --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
-		$(addprefix --lef ,$(KIT_LEF)) $(addprefix --gds ,$(KIT_GDS)) --top readout $@
+		$(addprefix --lef ,$(KIT_LEF)) $(addprefix --gds ,$(KIT_GDS)) --top $(LEVEL) $@
 
 # Hand-off views. Each Liberty view is written in a session of its own, with one corner loaded, and the abstract
-# with the slow one. The timing models serve both grades; each grade has its functional constraints.
-views: $(VIEWS)/readout.gds $(VIEWS)/readout.lef $(VIEWS)/readout.v $(VIEWS)/readout_slow.spef $(VIEWS)/readout_fast.spef \
-	$(VIEWS)/readout_func.sdc $(VIEWS)/readout130_func.sdc $(VIEWS)/readout_shift.sdc $(VIEWS)/readout_slow.lib \
-	$(VIEWS)/readout_fast.lib $(VIEWS)/readout_1.4_slow.lib $(VIEWS)/readout_1.4_fast.lib $(VIEWS)/readout_spares.csv
+# with the slow one. The timing models of readout serve both grades; each grade has its functional constraints.
+# Every view takes the level's name, so that both levels can stand in one library.
+ifeq ($(LEVEL),readout8)
+RELEASE := 1.5
+GRADE_SDC := readout8_func readout8_shift
+else
+RELEASE := 1.4
+GRADE_SDC := readout_func readout130_func readout_shift
+endif
+views: $(addprefix $(VIEWS)/$(LEVEL),.gds .lef .v _slow.spef _fast.spef _slow.lib _fast.lib _$(RELEASE)_slow.lib \
+	_$(RELEASE)_fast.lib _spares.csv) $(addprefix $(VIEWS)/,$(addsuffix .sdc,$(GRADE_SDC)))
 
-$(VIEWS)/readout_slow.lib $(VIEWS)/readout.lef &: $(VIEWS)/views.sum
+$(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL).lef &: $(VIEWS)/views.sum
 	VIEW_CORNER=slow $(LAYOUT) flow/views.tcl > $(VIEWS)/slow.log 2>&1 || { tail -20 $(VIEWS)/slow.log; exit 1; }
 
-$(VIEWS)/readout_fast.lib: $(VIEWS)/views.sum
+$(VIEWS)/$(LEVEL)_fast.lib: $(VIEWS)/views.sum
 	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl > $(VIEWS)/fast.log 2>&1 || { tail -20 $(VIEWS)/fast.log; exit 1; }
 
+# a view of readout8's constraints is written from readout's file of its name
 $(VIEWS)/%.sdc: $(VIEWS)/views.sum
-	VIEW_SDC=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+	VIEW_SDC=$(patsubst $(LEVEL)_%,readout_%,$*) $(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
 # the timing models under the name of their release
-$(VIEWS)/readout_1.4_%.lib: $(VIEWS)/readout_%.lib
+$(VIEWS)/$(LEVEL)_$(RELEASE)_%.lib: $(VIEWS)/$(LEVEL)_%.lib
 	cp $< $@
 
-$(VIEWS)/readout_spares.csv: $(RESULTS)/6_final.def scripts/spare_list.tcl
+$(VIEWS)/$(LEVEL)_spares.csv: $(RESULTS)/6_final.def scripts/spare_list.tcl
 	mkdir -p $(VIEWS) && $(MAKE) --no-print-directory spare-list SPARE_LIST=$@
 
-$(VIEWS)/readout.gds: $(RESULTS)/6_final.gds
+$(VIEWS)/$(LEVEL).gds: $(RESULTS)/6_final.gds
 	mkdir -p $(VIEWS) && cp $< $@
 
-$(VIEWS)/readout.v: $(RESULTS)/6_final.v
+$(VIEWS)/$(LEVEL).v: $(RESULTS)/6_final.v
 	mkdir -p $(VIEWS) && cp $< $@
 
-$(VIEWS)/readout_%.spef: $(RESULTS)/6_final_%.spef
+$(VIEWS)/$(LEVEL)_%.spef: $(RESULTS)/6_final_%.spef
 	mkdir -p $(VIEWS) && cp $< $@
 
 # The hand-off views read back: the abstract's size, pins, supplies and obstructions, both timing models' arcs and
@@ -147,15 +173,15 @@ check-views: views
 	VIEWS=$(VIEWS) openroad -exit -no_splash -no_init scripts/check_views.tcl > $(VIEWS)/check.log 2>&1 || \
 		{ grep "^FAIL\|rror" $(VIEWS)/check.log; exit 1; }
 	grep "^PASS\|^drain_valid" $(VIEWS)/check.log
-	$(MAKE) --no-print-directory scan-shift CHECK_DEF=$(RESULTS)/6_final.def SCAN_NETLIST=$(VIEWS)/readout.v SCAN_DIR=build/checks/scan_views
+	$(MAKE) --no-print-directory scan-shift CHECK_DEF=$(RESULTS)/6_final.def SCAN_NETLIST=$(VIEWS)/$(LEVEL).v SCAN_DIR=$(CHECKS)/scan_views
 
 # The check must fail on views whose fast model carries the slow delays and whose abstract has a TopMetal2 shape.
-BAD_VIEWS := build/checks/bad_views
+BAD_VIEWS := $(CHECKS)/bad_views
 check-views-bad-input: views
 	rm -rf $(BAD_VIEWS) && mkdir -p $(BAD_VIEWS)
-	cp $(VIEWS)/readout.v $(VIEWS)/readout_slow.lib $(BAD_VIEWS)/
-	cp $(VIEWS)/readout_slow.lib $(BAD_VIEWS)/readout_fast.lib
-	sed 's/^  OBS$$/  OBS\n    LAYER TopMetal2 ;\n     RECT  0 0 10 10 ;/' $(VIEWS)/readout.lef > $(BAD_VIEWS)/readout.lef
+	cp $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL)_slow.lib $(BAD_VIEWS)/
+	cp $(VIEWS)/$(LEVEL)_slow.lib $(BAD_VIEWS)/$(LEVEL)_fast.lib
+	sed 's/^  OBS$$/  OBS\n    LAYER TopMetal2 ;\n     RECT  0 0 10 10 ;/' $(VIEWS)/$(LEVEL).lef > $(BAD_VIEWS)/$(LEVEL).lef
 	if VIEWS=$(BAD_VIEWS) openroad -exit -no_splash -no_init scripts/check_views.tcl > $(BAD_VIEWS)/check.log 2>&1; then \
 		echo "FAIL check-views-bad-input: the check passed bad views"; exit 1; fi
 	grep "^FAIL liberty/fast-below-slow" $(BAD_VIEWS)/check.log
@@ -189,8 +215,9 @@ clock-tree-bad-input: $(RESULTS)/6_final.odb
 
 # Supply feed points for the sign-off's IR-drop check, where the chip's TopMetal2 straps cross the block's
 # TopMetal1 pins. The pins depend only on the frozen outline and the grid, so the file is committed.
+FEED_POINTS := $(if $(filter readout8,$(LEVEL)),signoff/readout8_feed_points.toml,signoff/feed_points.toml)
 feed-points: $(RESULTS)/6_final.def
-	LAYOUT_DEF=$< FEED_POINTS=signoff/feed_points.toml openroad -exit -no_splash -no_init scripts/feed_points.tcl \
+	LAYOUT_DEF=$< FEED_POINTS=$(FEED_POINTS) openroad -exit -no_splash -no_init scripts/feed_points.tcl \
 		> $(RESULTS)/feed_points.log 2>&1 || { tail $(RESULTS)/feed_points.log; exit 1; }
 	grep "^feed points" $(RESULTS)/feed_points.log
 
@@ -229,14 +256,15 @@ port-frame:
 		--source "release 1.0's routed layout (commit 0dd88ae, build/flow/6_final.def)"
 
 # pin list of the committed abstract, for the integration notes
-pin-table: views/readout.lef
-	LEF=$< PIN_TABLE=doc/pins.rst openroad -exit -no_splash -no_init scripts/pin_table.tcl > build/pin_table.log 2>&1 || \
+PIN_TABLE := $(if $(filter readout8,$(LEVEL)),doc/pins8.rst,doc/pins.rst)
+pin-table: views/$(LEVEL).lef
+	LEF=$< PIN_TABLE=$(PIN_TABLE) openroad -exit -no_splash -no_init scripts/pin_table.tcl > build/pin_table.log 2>&1 || \
 		{ tail build/pin_table.log; exit 1; }
 	grep "^pin table" build/pin_table.log
 
 # Every spare cell with its master and place, from the routed layout. The list is committed, and the floorplan
 # check holds the layout to it.
-SPARE_LIST ?= views/readout_spares.csv
+SPARE_LIST ?= views/$(LEVEL)_spares.csv
 spare-list: $(RESULTS)/6_final.def
 	LAYOUT_DEF=$< SPARE_LIST=$(SPARE_LIST) openroad -exit -no_splash -no_init scripts/spare_list.tcl \
 		> $(RESULTS)/spare_list.log 2>&1 || { tail $(RESULTS)/spare_list.log; exit 1; }
@@ -249,17 +277,24 @@ $(RESULTS)/readout.png: $(RESULTS)/6_final.def flow/picture.tcl
 		> $(RESULTS)/picture.log 2>&1 || { tail $(RESULTS)/picture.log; exit 1; }
 
 # the routed block with the spare clusters (first highlight colour) and the reset trees' buffers marked,
-# committed as runs/readout_1.4.png
+# committed as runs/readout_1.4.png and runs/readout8_1.5.png
 picture-spares: $(RESULTS)/readout_spares.png
-	cp $< runs/readout_1.4.png
+	cp $< runs/$(LEVEL)_$(RELEASE).png
 
 $(RESULTS)/readout_spares.png: $(RESULTS)/6_final.def flow/picture_spares.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen timeout 300 openroad -gui -no_splash -no_init flow/picture_spares.tcl \
 		> $(RESULTS)/picture_spares.log 2>&1 || { tail $(RESULTS)/picture_spares.log; exit 1; }
 
 # constraints and placement before routing, by the sign-off command
+EARLY_CONFIG := $(if $(filter readout8,$(LEVEL)),signoff/readout8.toml,signoff/readout130.toml)
 signoff-early: $(RESULTS)/3_place.def
-	signoff run signoff/readout130.toml --early $(RESULTS)/3_place.def
+	signoff run $(EARLY_CONFIG) --early $(RESULTS)/3_place.def
+
+# The outline that the rule of the physical design notes gives a level's scan netlist, printed beside the frozen
+# one. It is run once, when a level's outline is frozen.
+outline: $(RESULTS)/synth/$(LEVEL).v
+	DERIVE_OUTLINE=1 $(LAYOUT) flow/floorplan.tcl > $(RESULTS)/outline.log 2>&1 || { tail -20 $(RESULTS)/outline.log; exit 1; }
+	grep "^outline:" $(RESULTS)/outline.log
 
 # floorplan and scan targets of the placed design, or of the routed one with CHECK_DEF=$(RESULTS)/6_final.def
 CHECK_DEF ?= $(RESULTS)/3_place.def
@@ -299,30 +334,44 @@ check-bad-input: $(RESULTS)/3_place.def
 	grep "^FAIL spares/clock: 1 of .* spare flops off the core clock (spare_00_dff1)" $(RESULTS)/spare_fault_unclocked_check.log
 
 # Everything from a clean checkout to GDS and the views, then the sign-off command for each grade and the project's
-# own checks. A failure of one does not stop the others. The checks judge the layout that the sign-off command read,
-# even where a source changed during its run. Both grades read the one layout; the 130 MHz grade's run goes in the
-# background, and its output follows at the end. Both read the simulation models, which are written first.
-BUILT := $(addprefix -o ,$(RESULTS)/synth/readout.v $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb $(RESULTS)/6_final.def)
-signoff: $(RESULTS)/6_final.gds views $(CHECKS)/models/sg13g2_stdcell.v
+# own checks, at both levels. A failure of one does not stop the others. The checks judge the layout that the
+# sign-off command read, even where a source changed during its run. Both grades of readout read its one layout; the
+# 130 MHz grade's run and the whole of readout8 go in the background, and their output follows at the end. Each
+# level's sign-off reads the simulation models, which are written first.
+BUILT := $(addprefix -o ,$(RESULTS)/synth/$(LEVEL).v $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb $(RESULTS)/6_final.def)
+signoff:
 	status=0; \
-	signoff run signoff/readout130.toml > build/signoff_readout130.log 2>&1 & grade130=$$!; \
-	signoff run signoff/readout.toml || status=1; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=readout8 > build/signoff_level_readout8.log 2>&1 & level8=$$!; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=readout || status=1; \
+	wait $$level8 || status=1; \
+	cat build/signoff_level_readout8.log; \
+	exit $$status
+
+signoff-level: $(RESULTS)/6_final.gds views $(CHECKS)/models/sg13g2_stdcell.v
+	status=0; \
+	$(if $(filter readout,$(LEVEL)),signoff run signoff/readout130.toml > build/signoff_readout130.log 2>&1 & grade130=$$!;) \
+	signoff run signoff/$(LEVEL).toml || status=1; \
 	$(MAKE) $(BUILT) check CHECK_DEF=$(RESULTS)/6_final.def || status=1; \
 	$(MAKE) $(BUILT) checks CHECK_DEF=$(RESULTS)/6_final.def || status=1; \
 	$(MAKE) $(BUILT) clock-tree || status=1; \
 	$(MAKE) $(BUILT) compare-stage || status=1; \
 	$(MAKE) $(BUILT) check-views || status=1; \
-	wait $$grade130 || status=1; \
-	cat build/signoff_readout130.log; \
+	$(if $(filter readout,$(LEVEL)),wait $$grade130 || status=1; cat build/signoff_readout130.log;) \
 	exit $$status
 
-# what CI runs on every landing: the sources against both grades' limits, and the flow through placement at 7.69 ns
+# what CI runs on every landing: the sources against every level's limits, and each level's flow through
+# placement, readout's at 7.69 ns and readout8's at 8.70 ns
 ci:
 	signoff run signoff/readout130.toml --only lock,design,bench --out build/signoff-ci130
 	signoff run signoff/readout.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	signoff run signoff/readout8.toml --only lock,design,bench --out build/signoff-ci8
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) equiv
 	$(MAKE) check
 	$(MAKE) check-bad-input
 	$(MAKE) fanout CHECK_DEF=$(RESULTS)/3_place.def
+	$(MAKE) place LEVEL=readout8
+	$(MAKE) signoff-early LEVEL=readout8
+	$(MAKE) check LEVEL=readout8
+	$(MAKE) fanout LEVEL=readout8

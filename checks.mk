@@ -3,9 +3,8 @@
 # (CHECK_DEF=build/flow/6_final.def).
 
 THREADS ?= 8
-CHECK_DEF ?= build/flow/3_place.def
-CHECK_SYNTH ?= build/flow/synth/readout.v
-CHECKS := build/checks
+CHECK_DEF ?= $(RESULTS)/3_place.def
+CHECK_SYNTH ?= $(RESULTS)/synth/$(LEVEL).v
 CHECK_STAGE = $(basename $(notdir $(CHECK_DEF)))
 CHECK_LAYOUT := openroad -exit -no_splash -no_init
 
@@ -36,15 +35,15 @@ SCAN_DIR ?= $(CHECKS)/scan_$(CHECK_STAGE)
 
 scan-shift: $(CHECK_DEF) $(CHECKS)/models/sg13g2_stdcell.v
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
-	$(if $(SCAN_NETLIST),cp $(SCAN_NETLIST) $(SCAN_DIR)/readout.v,CHECK_DEF=$(CHECK_DEF) NETLIST=$(SCAN_DIR)/readout.v \
+	$(if $(SCAN_NETLIST),cp $(SCAN_NETLIST) $(SCAN_DIR)/$(LEVEL).v,CHECK_DEF=$(CHECK_DEF) NETLIST=$(SCAN_DIR)/$(LEVEL).v \
 		$(CHECK_LAYOUT) scripts/gate_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 || { tail $(SCAN_DIR)/netlist.log; exit 1; })
 	CHECK_DEF=$(CHECK_DEF) CHAINS=$(SCAN_DIR)/chains.args $(CHECK_LAYOUT) scripts/scan_chains.tcl \
 		> $(SCAN_DIR)/chains.log 2>&1 || { tail $(SCAN_DIR)/chains.log; exit 1; }
 	grep "^scan:" $(SCAN_DIR)/chains.log
 	MAKEFLAGS= timeout 300 verilator --binary --timing -j $(THREADS) --top-module scan_shift_tb -Mdir $(SCAN_DIR)/sim \
 		--output-split 4000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style \
-		-DFUNCTIONAL $(CELL_MODELS)/sg13g2_udp.v $(CHECKS)/models/sg13g2_stdcell.v $(SRAM_MODELS) \
-		$(SCAN_DIR)/readout.v scripts/scan_shift_tb.sv > $(SCAN_DIR)/build.log 2>&1 || { tail $(SCAN_DIR)/build.log; exit 1; }
+		-DFUNCTIONAL -DTOP=$(LEVEL) $(CELL_MODELS)/sg13g2_udp.v $(CHECKS)/models/sg13g2_stdcell.v $(SRAM_MODELS) \
+		$(SCAN_DIR)/$(LEVEL).v scripts/scan_shift_tb.sv > $(SCAN_DIR)/build.log 2>&1 || { tail $(SCAN_DIR)/build.log; exit 1; }
 	timeout 60 $(SCAN_DIR)/sim/Vscan_shift_tb $$(cat $(SCAN_DIR)/chains.args) > $(SCAN_DIR)/shift.log 2>&1 || \
 		{ grep "^chain\|^FAIL" $(SCAN_DIR)/shift.log; tail -3 $(SCAN_DIR)/shift.log; exit 1; }
 	grep "^chain [0-9]*:.*wrong$$" $(SCAN_DIR)/shift.log

@@ -719,3 +719,82 @@ class, so they stay. The layout of release 1.4 is W11's settings, and it draws 3
    * - all
      - 7.4 to 9.4
      - 7.6
+
+Eight-tone derivative
+---------------------
+
+``readout8`` is the same RTL with eight tone lanes (``TONES = 8``), for a feedline of eight resonators. It
+has the same ports, memories, clocks, modes and port budgets as ``readout`` and signs off at 115 MHz only. The
+wrapper ``rtl/readout8.sv`` sets the parameter for simulation and sign-off. Synthesis reads ``readout`` at
+``TONES = 8`` and names the netlist's module ``readout8``, so the registers keep the names that the layout
+scripts and the sign-off's crossing list find. The two lanes, their configuration registers and the wider
+tone selection of the serializer and kernel add 908 registers (5,884 scan flip-flops against 4,976).
+
+Outline
+~~~~~~~
+
+The outline follows the rule of the Outline section above, applied to ``readout8``'s own scan netlist:
+640,652 um2 of standard cells, grown by readout's 1.099 to 704,076 um2. The memories sit flush with the east,
+south and north edges as in ``readout``, so the keep-outs are the same 777,634 um2, and the rule gives
+1747.20 x 1168.02 um (2,040,765 um2), rounded up to whole rows and sites. ``make outline LEVEL=readout8`` prints
+this derivation beside the frozen setting. The outline was frozen before the first trial routed, and the
+sign-off configuration holds the die area to it as a goal. The routed cells of run A1 take 56.4% of the
+1,263,131 um2 left by the memories and halos.
+
+Memories, pins and the middle band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory plan is the same function of the outline as in ``readout``: both bank rows flush east on the
+south and north edges, and the weight memory flush east at mid-height. The bank rows take 1,391 um, so the
+west column grows from 260 um to 356 um, and the middle band from 624 um to 689 um high. The larger column
+holds the ADC input registers and the capture copies of eight lanes, which the window strobe and ADC samples
+reach from the west pins. The lanes spread east through the middle band to the serializer and the kernel
+unit, which sit south-west of the weight memory's pin edge. At eight active tones the kernel takes a point in
+every slot of every frame, and the weight memory is read in every cycle of back-to-back windows, so the kernel
+stays beside that memory's pins.
+
+``readout8`` has no port frame yet. Its pins are placed by side from the memory plan, by the rule that
+release 1.0 used for ``readout``: ``clk``, ``rst_n`` and ``adc_*`` west within 240 um around mid-height,
+``res_*`` east between bank 0 and the weight memory, ``drain_*`` east between the weight memory and bank 1,
+``ring_*`` north and ``scan_*`` south in the west column. The outputs' last stage is sized for the chip's
+loads (strength 4 on the result bus and 8 on the drain, ring and scan outputs) and held. The committed
+abstract ``views/readout8.lef`` is rebuilt equal by every sign-off, so a change of pins shows there. A frame
+for the next release of ``readout8`` would be taken from this release's routed layout.
+
+Grid, scan and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid is readout's, on the larger outline: Metal1 rails, TopMetal1 straps at 75.6 um and Metal5 straps over
+the memories. The feed points are the crossings with the chip's TopMetal2 pairs every 151.2 um, 345 points
+(``signoff/readout8_feed_points.toml``, ``make feed-points LEVEL=readout8``). The static drop share of 0.5% is
+the same.
+
+Scan has the same eight ports and chains: in run A1 seven chains of 719 or 720 flip-flops on ``clk`` and one of
+850 on ``ring_clk``, 5,884 scan flip-flops in all. Spares follow the same budget of about 0.5 points of
+utilization: 25 clusters (6,260 um2, 0.50 points of the 1,263,131 um2), with the same weights, cell mix,
+clocking and limits (225 um for every register, 190 um for the weighted ones, 50 um from the clock). In A1
+the largest distances are 211.6 um and 183.4 um.
+
+Clock gates and their enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``readout8`` has release 1.4's gates, with one datapath gate and one capture gate more for each added lane.
+As in ``readout``, the tree builder puts each gate at the root of its registers' subtree. The drain's five
+gates go near the drain's output registers, between the weight memory and the drain pins (x 1,305 to 1,431 um,
+y 722 to 737 um in A1), 211 to 346 um from their enable logic near the ``drain_ready`` pin. The global routes
+read those nets short, so the enables are timed before routing in two ways. The repairs on the global routes
+keep the tree stage's buffers and a setup margin of 0.05 ns, and the layout constraints
+(``constraints/readout8_layout.sdc``) time ``drain_ready`` 0.2 ns later than its budget. In A1 the worst drain
+gate enable has +0.908 ns at global routing and +0.562 ns extracted, both with the later ``drain_ready``: the
+routed wires cost 0.35 ns, against 0.13 ns in ``readout``, and 0.76 ns remain at the sign-off's budget. A
+gate enable is judged at global routing with at least 0.35 ns more slack than the extracted layout needs.
+
+What changes in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every script serves both levels. ``make LEVEL=readout8`` selects the level, whose build folders are
+``build/readout8/flow`` and ``build/readout8/views``, and ``flow/settings.tcl`` takes the outline, the frame,
+the layout constraints and the spare count from the level. The layout is built at 8.70 ns, the level's only
+grade. Views take the level's name (LEF macro, GDS top cell, Liberty cell and library, netlist module), so that
+both blocks can stand in one library. ``readout`` and ``readout130`` rebuild to the same netlists, layout,
+parasitics and views as release 1.4.

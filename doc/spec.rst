@@ -10,7 +10,9 @@ that the host drains in turn. A register ring on a slower, unrelated clock write
 configuration and the weights.
 
 The block is one flat level, top module ``readout``, on IHP SG13G2. The number of tone lanes is the
-parameter ``TONES`` (4 to 8). The register ``tone_count`` selects how many of them are in use.
+parameter ``TONES`` (4 to 8). The register ``tone_count`` selects how many of them are in use. ``readout``
+has six lanes. The derivative ``readout8`` (``rtl/readout8.sv``) is the same RTL with eight, with the same
+ports, register map, memories and clocks, for a feedline of eight resonators.
 
 Ports and registers are listed in the interface description (doc/interface.rst). This document
 fixes the function bit by bit, the timing at the ports, the behaviour at every reset and the
@@ -197,7 +199,7 @@ the edge that takes tone ``t``'s result at the ``res_`` ports:
 
 The latency of tone ``t`` is ``10 + t``, the same in every shot. The last of six active tones comes
 after 15 cycles, within the specification's limit of 16. With ``tone_count`` at 7 or 8 the last tone
-comes after 16 or 17 cycles.
+comes after 16 or 17 cycles, and 17 is the limit of ``readout8`` with eight active tones.
 
 Averager and banks
 ------------------
@@ -227,7 +229,7 @@ Trace drain
 The drain sends a handed-over bank to the host as one frame on ``drain_data`` with ``drain_valid`` and
 ``drain_ready``. A word moves on an edge where both are high. The frame is a header word followed by
 the used words of the bank in address order, tone by tone and point by point: ``tone_count *
-window_length`` words with the bank's own values. A 2-point bank at six tones is 13 words.
+window_length`` words with the bank's own values. A 2-point bank at six tones is 13 words, and at eight 17.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -287,7 +289,9 @@ Smallest shot count
 With ``drain_ready`` held high, a drain of ``T`` tones and ``W`` points is idle again ``T*W + 2`` cycles
 after the completion that started it, and the next bank completes ``8*W*S`` cycles later, ``S`` being
 the shots per bank. No bank is ever dropped when ``T*W + 2 <= 8*W*S``. One shot a bank is therefore
-enough for every window length at up to 7 active tones, and 8 active tones need 2.
+enough for every window length at up to 7 active tones, and 8 active tones need 2. So the smallest shot count
+that keeps every bank with ``drain_ready`` held high is 1 for ``readout`` and 2 for ``readout8`` with all its
+lanes in use.
 
 Register ring and configuration
 -------------------------------
@@ -563,6 +567,13 @@ cut the power on the workload by 10% at each grade, from the analysis of release
 (runs/power-1.3.1.rst). No register, stage or port changes, and every port shows in every cycle what release
 1.3.1 shows (``make cosim``). The reason for each gate is that analysis, and the physical design notes (Power)
 give the plan and its review.
+
+Release 1.5 adds ``readout8``, the eight-lane derivative, in an outline of its own (1747.20 x 1168.02 um,
+derived by the same rule, the physical design notes, Eight-tone derivative), and leaves ``readout`` and its
+two grades as release 1.4 built them. The RTL is unchanged apart from the wrapper that sets ``TONES``. At eight
+active tones the latency is 17 cycles, a bank needs 2 shots so that none is dropped with ``drain_ready`` high,
+and back-to-back windows leave no cycle for weight writes, so the weight queue's writes are dropped once it is
+full (Register ring and configuration).
 
 The RTL is frozen at commit 246bc49. From then on every RTL change needs a reason from a report, a review
 or a failing test, and line and branch coverage run in continuous integration. The outline derived from

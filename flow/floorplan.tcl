@@ -12,7 +12,7 @@ foreach macro $macros {
 }
 source flow/timing.tcl
 read_verilog $netlist
-link_design readout
+link_design $level
 read_constraints
 
 # The flops become scan flops first, so that the die is sized on the cells that are placed.
@@ -91,13 +91,33 @@ proc keepout_area {plan width height} {
     return $area
 }
 
-# The outline was frozen with the RTL. The utilization that it gives the netlist is reported, and the memories' plan must fit.
-set width $die_width
-set height $die_height
 set bank [[memory u_sum_i0*] getMaster]
 set weights [[memory u_weights*] getMaster]
 set least_width [expr {(2 * [$bank getWidth]) / $dbu + $macro_halo + 100.0}]
 set least_height [expr {(2 * [$bank getHeight] + [$weights getHeight] + $macro_halo * $dbu * 6) / $dbu}]
+
+# Outline of a new level (make outline): a 1.5:1 rectangle, long side east-west, whose area outside the keep-outs the
+# routed cells fill to the target. They are the scan netlist's cells grown by the tree, hold and repair buffers. The
+# keep-outs depend on the die through the halos clipped at its edges, so a few rounds settle it.
+if {[info exists ::env(DERIVE_OUTLINE)]} {
+    set free_area [expr {$cell_area * $cell_growth / $utilization}]
+    set keepout 0.0
+    for {set step 0} {$step < 10} {incr step} {
+        set height [expr {max(sqrt(($free_area + $keepout) / $aspect_ratio), $least_height, $least_width / $aspect_ratio)}]
+        set width [expr {$aspect_ratio * $height}]
+        set keepout [keepout_area [memory_plan $width $height] $width $height]
+    }
+    set height [expr {ceil($height / $row_height) * $row_height}]
+    set width [expr {ceil($width / $site_width) * $site_width}]
+    set keepout [keepout_area [memory_plan $width $height] $width $height]
+    puts [format "outline: %s, cells %.0f um2 grown by %.3f to %.0f um2, keep-outs %.0f um2, die %.2f x %.2f um (%.0f um2), frozen at %.2f x %.2f um" \
+        $level $cell_area $cell_growth [expr {$cell_area * $cell_growth}] $keepout $width $height [expr {$width * $height}] $die_width $die_height]
+    exit
+}
+
+# The outline was frozen with the RTL. The utilization that it gives the netlist is reported, and the memories' plan must fit.
+set width $die_width
+set height $die_height
 if {$width < $least_width || $height < $least_height} { error "floorplan: the memories do not fit in $width x $height um" }
 if {abs($width / $site_width - round($width / $site_width)) > 1e-6 || abs($height / $row_height - round($height / $row_height)) > 1e-6} {
     error "floorplan: $width x $height um is not whole sites and rows"
@@ -154,8 +174,12 @@ foreach layer $track_layers {
 }
 make_tracks TopMetal1
 
-# The pins are frozen: each takes its shape and place from the committed abstract, so that the chip can take
-# any release in place of another.
-place_frame_pins
+# The pins of a level with a frame are frozen: each takes its shape and place from the committed abstract, so that
+# the chip can take any release in place of another.
+if {$abstract ne ""} {
+    place_frame_pins
+} else {
+    place_side_pins
+}
 
 write_db $results/1_floorplan.odb

@@ -35,6 +35,28 @@ block_frame_wires
 
 global_placement -incremental -timing_driven -density $placement_density
 
+# Without a frame, the output ports' last stage is sized for the chip's loads. Timing-driven placement puts back the
+# sizes that it started from, so this comes after it. It may also have turned a port buffer into a pair of
+# inverters, so the last stage keeps its function. The repairs would size them down for the paths behind them, so
+# they are held.
+if {$port_frame_file eq ""} {
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "OUTPUT"} continue
+        set strength ""
+        foreach {pattern strength} $output_drive {
+            if {[string match $pattern [$port getName]]} break
+            set strength ""
+        }
+        set driver [[[$port getNet] getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        if {$strength eq "" || ![regexp {^(sg13g2_(buf|inv))_[0-9]+$} $master match function]} {
+            error "place: no driver size for [$port getName], driven by $master"
+        }
+        $driver swapMaster [[ord::get_db] findMaster ${function}_$strength]
+        $driver setDoNotTouch 1
+    }
+}
+
 # Spares go in once the registers have their places and the chains are stitched, so they stay out of the chains.
 insert_spares
 

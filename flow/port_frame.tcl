@@ -3,6 +3,7 @@
 proc read_port_frame {} {
     global port_frame_file
     set frame {}
+    if {$port_frame_file eq ""} { return $frame }
     set file [open $port_frame_file]
     foreach line [split [read $file] "\n"] {
         if {$line eq "" || [string index $line 0] eq "#"} continue
@@ -43,6 +44,40 @@ proc place_frame_pins {} {
     puts "port frame: $placed pins from $abstract"
 }
 
+# Pins by side, for a level without a frame. The ADC, clock and reset pins are west at mid-height, the results east
+# between bank 0 and the weights near the kernel, and the drain east between the weights and bank 1. The ring pins
+# are north-west beside bank 1 and the scan pins south-west beside bank 0.
+proc place_side_pins {} {
+    global macro_halo pin_layer_horizontal pin_layer_vertical
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set height [expr {[[$block getDieArea] dy] / double($dbu)}]
+    set weights_box [[memory u_weights*] getBBox]
+    set bank_box [[memory u_sum_i0*] getBBox]
+    set bank_west [expr {[$bank_box xMin] / double($dbu) - $macro_halo}]
+    set bank_top [expr {[$bank_box yMax] / double($dbu) + $macro_halo}]
+    set weights_bottom [expr {[$weights_box yMin] / double($dbu) - $macro_halo}]
+    set weights_top [expr {[$weights_box yMax] / double($dbu) + $macro_halo}]
+    set middle [expr {$height / 2}]
+    set_io_pin_constraint -pin_names [port_names clk rst_n adc_*] -region left:[expr {$middle - 120}]-[expr {$middle + 120}]
+    set_io_pin_constraint -pin_names [port_names res_*] -region right:$bank_top-$weights_bottom
+    set_io_pin_constraint -pin_names [port_names drain_*] -region right:$weights_top-[expr {$height - $bank_top}]
+    set_io_pin_constraint -pin_names [port_names ring_*] -region top:$macro_halo-[expr {$bank_west - $macro_halo}]
+    set_io_pin_constraint -pin_names [port_names scan_*] -region bottom:$macro_halo-[expr {$bank_west - $macro_halo}]
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+    puts "port frame: pins placed by side"
+}
+
+proc port_names {args} {
+    set names {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        foreach pattern $args {
+            if {[string match $pattern [$port getName]]} { lappend names [$port getName] }
+        }
+    }
+    return $names
+}
+
 proc frame_orientation {orientation} {
     return [dict get {N R0 S R180 FN MY FS MX E R270 W R90 FE MYR90 FW MXR90} $orientation]
 }
@@ -50,6 +85,8 @@ proc frame_orientation {orientation} {
 # The one cell on a port's net takes the frame's master and place, and both are held from then on. A buffer whose
 # frame cell is an inverter becomes an inverter pair.
 proc apply_port_frame {ports} {
+    global port_frame_file
+    if {$port_frame_file eq ""} return
     set db [ord::get_db]
     set block [ord::get_db_block]
     set applied 0

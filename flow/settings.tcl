@@ -1,10 +1,15 @@
 # Layout settings of the readout block, by stage
 
+# Level: readout, or readout8 with eight tone lanes. Both come from the same netlist rules and scripts, and differ
+# in the outline, the pins, the layout constraints and the spare count.
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "readout"}]
+if {$level ni {readout readout8}} { error "settings: no level $level" }
+
 # The standard cells come as the flow platform ships them, which are the views that sign-off reads. The memories come from the kit.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memory_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
-set constraints constraints/readout_layout.sdc
+set constraints constraints/${level}_layout.sdc
 
 # timing corners
 set corners {slow fast}
@@ -17,14 +22,14 @@ foreach macro $macros {
 }
 
 # results
-set results build/flow
-set netlist $results/synth/readout.v
+set results [dict get {readout build/flow readout8 build/readout8/flow} $level]
+set netlist $results/synth/$level.v
 
 # floorplan
-# The outline frozen with the RTL, 1651.20 x 1103.76 um. It was sized so that the routed cells take 56% of the area
-# left by the memories and halos, in a 1.5:1 rectangle.
-set die_width 1651.20
-set die_height 1103.76
+# The outlines frozen with each level's netlist, sized so that the routed cells take 56% of the area left by the
+# memories and halos, in a 1.5:1 rectangle: 1651.20 x 1103.76 um for readout, and for readout8 the outline that
+# make outline derived from its scan netlist.
+lassign [dict get {readout {1651.20 1103.76} readout8 {1747.20 1168.02}} $level] die_width die_height
 set utilization 0.56
 set aspect_ratio 1.5
 # Growth of the standard cell area from the scan netlist to the routed block, without fill: 529,021 to 581,307 um2 in
@@ -37,11 +42,13 @@ set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
-# Pins and port cells. The pins are those of the committed abstract, and every port's net keeps the cell and wires
-# that release 1.0 gave it, so that the abstract's antenna figures stay too. Clock ports get theirs after the tree.
-set abstract views/readout.lef
-set port_frame_file flow/port_frame.txt
+# Pins and port cells. The pins of readout are those of its committed abstract, and every port's net keeps the cell
+# and wires that release 1.0 gave it, so that the abstract's antenna figures stay too. Clock ports get theirs after
+# the tree. readout8 has no frame yet: its pins are placed by side, and its output buffers sized for the chip's loads.
+set abstract [dict get {readout views/readout.lef readout8 {}} $level]
+set port_frame_file [dict get {readout flow/port_frame.txt readout8 {}} $level]
 set frame_clock_ports {clk ring_clk}
+set output_drive {res_* 4 drain_* 8 ring_out_* 8 scan_out* 8}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
@@ -67,7 +74,7 @@ set placement_density 0.62
 
 # Spare clusters, whose count and weights the physical design notes derive. Registers that changes are most
 # likely to touch count their distance to a spare flop 1.2 times.
-set spare_clusters 20
+set spare_clusters [dict get {readout 20 readout8 25} $level]
 set spare_weight 1.2
 set spare_weighted {u_kernel.res_* u_drain.* u_window.* u_config.*}
 set spare_distance_max 225.0

@@ -478,7 +478,7 @@ verdict spares/clock [expr {[llength $targets] && ![llength $unclocked] && ![lle
         [examples $far_clocks] [expr {$judged ? [format "%.1f um of %d judged" [tcl::mathfunc::max {*}$clock_distances] $judged] : "none judged before the tree"}]]
 
 # Every spare is fixed where the committed list has it. A cell that the DEF gives as FIXED reads back as FIRM.
-set spare_list [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : "views/readout_spares.csv"}]
+set spare_list [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : "views/${level}_spares.csv"}]
 set listed {}
 if {[file exists $spare_list]} {
     set file [open $spare_list]

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 set views $::env(VIEWS)
 read_lef $platform/lef/sg13g2_tech.lef
-read_lef $views/readout.lef
+read_lef $views/$level.lef
 set failures 0
 
 proc verdict {name passed text} {
@@ -12,9 +12,9 @@ proc verdict {name passed text} {
     if {!$passed} { incr failures }
 }
 
-set master [[ord::get_db] findMaster readout]
+set master [[ord::get_db] findMaster $level]
 if {$master eq "NULL"} {
-    puts "FAIL views: $views/readout.lef has no macro readout"
+    puts "FAIL views: $views/$level.lef has no macro $level"
     exit 1
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -92,6 +92,7 @@ verdict lef/obstructions [expr {![llength $missing] && !$chip_layer}] \
 # Timing models, read line by line. Each timing group is keyed by its pin, related pin, type and its place among the
 # pin's groups, and each delay or constraint table is kept with its axes.
 proc read_model {path} {
+    global level
     set file [open $path]
     set lines [split [read $file] "\n"]
     close $file
@@ -106,7 +107,7 @@ proc read_model {path} {
             dict set templates $template {}
         } elseif {$template ne "" && [regexp {^\s*(variable_[12]|index_[12])\s*(?::\s*(\w+)|\("([^"]*)"\))} $line match key variable values]} {
             dict set templates $template $key [expr {$variable ne "" ? $variable : [split $values ,]}]
-        } elseif {[regexp {^\s*cell \("readout"\)} $line]} {
+        } elseif {[regexp "^\\s*cell \\(\"$level\"\\)" $line]} {
             set template ""
         } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line match pin]} {
             set group -1
@@ -167,7 +168,7 @@ proc lookup {table points} {
 
 set models [dict create]
 foreach corner {slow fast} {
-    dict set models $corner [read_model $views/readout_$corner.lib]
+    dict set models $corner [read_model $views/${level}_$corner.lib]
 }
 
 # Every signal port has an arc against its clock in both models: a period or pulse width on the clocks, a setup,
@@ -270,7 +271,7 @@ foreach corner {slow fast} {
 }
 
 # The netlist's ports equal the abstract's signal pins, names and directions.
-set file [open $views/readout.v]
+set file [open $views/$level.v]
 set text [read $file]
 close $file
 set ports {}

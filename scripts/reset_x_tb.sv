@@ -2,6 +2,11 @@
 
 `timescale 1ns / 1ps
 
+// the level under test, readout unless TOP names another
+`ifndef TOP
+`define TOP readout
+`endif
+
 module reset_x_tb;
 
   localparam real CORE_HALF_NS = 4.35;
@@ -24,7 +29,7 @@ module reset_x_tb;
   logic [7:0]  scan_out;
 
   // No traffic: the inputs are idle and known, so an unknown output comes from the block's own state.
-  readout dut (
+  `TOP dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .adc_i          (10'd0),

@@ -2,6 +2,11 @@
 
 `timescale 1ns / 1ps
 
+// the level under test, readout unless TOP names another
+`ifndef TOP
+`define TOP readout
+`endif
+
 module scan_shift_tb;
 
   // chains, and cycles shifted beyond the longest
@@ -22,7 +27,7 @@ module scan_shift_tb;
   logic [15:0] ring_out_data;
 
   // In shift mode the resets are bypassed and held released at the pins, and every clock gate is open.
-  readout dut (
+  `TOP dut (
     .clk            (clk),
     .rst_n          (1'b1),
     .adc_i          (10'd0),
