@@ -18,6 +18,7 @@ dict for {layer adjustment} $routing_adjustment {
 # A buffer at every port. Repairs keep them, also the scan ports' own, which otherwise go as buffers that do not pay.
 set_opt_config -keep_port_buffers 1
 buffer_ports -buffer_cell $port_buffer
+if {$port_frame_file eq ""} { hold_input_buffers scan_in* }
 
 # first placement, by which the scan chains are stitched
 global_placement -timing_driven -density $placement_density

@@ -78,6 +78,39 @@ proc port_names {args} {
     return $names
 }
 
+# Without a frame, each input port keeps its own buffer: the port's net is held, so that no repair takes the
+# buffer out or puts logic on the port. A port whose net reaches more than that buffer, as synthesis may leave it,
+# gets one of its own in front of its loads. The scan inputs get theirs from the stitcher, placed on each chain's
+# first flop, and stay free, so that the antenna repair can reach their long nets.
+proc hold_input_buffers {skipped} {
+    global frame_clock_ports port_buffer
+    set block [ord::get_db_block]
+    set held 0
+    set added 0
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "INPUT" || [$port getSigType] in {POWER GROUND} || [$port getName] in $frame_clock_ports} continue
+        if {[string match $skipped [$port getName]]} continue
+        set net [$port getNet]
+        if {$net eq "NULL"} { error "port frame: [$port getName] has no net" }
+        set loads [$net getITerms]
+        if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            set name [string map {[ _ ] _} [$port getName]]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "port_buffer_$name"]
+            set inner [odb::dbNet_create $block "port_net_$name"]
+            foreach load $loads {
+                $load disconnect
+                $load connect $inner
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $inner
+            incr added
+        }
+        $net setDoNotTouch 1
+        incr held
+    }
+    puts "port frame: $held input port buffers held, $added of them added"
+}
+
 proc frame_orientation {orientation} {
     return [dict get {N R0 S R180 FN MY FS MX E R270 W R90 FE MYR90 FW MXR90} $orientation]
 }
