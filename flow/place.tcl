@@ -19,6 +19,7 @@ dict for {layer adjustment} $routing_adjustment {
 set_opt_config -keep_port_buffers 1
 buffer_ports -buffer_cell $port_buffer
 if {$port_frame_file eq ""} { hold_input_buffers scan_in* }
+if {$placement_keep_logic} { set_opt_config -keep_logic 1 }
 
 # first placement, by which the scan chains are stitched
 global_placement -timing_driven -density $placement_density

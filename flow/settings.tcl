@@ -71,6 +71,10 @@ set scan_band_height 40.0
 
 # placement
 set placement_density 0.62
+# The placement of readout8 and its repairs keep the synthesized logic with its inverters. In run A2 the
+# timing-driven placement's repairs moved the inverter of a lane's strobe copy into its buffer tree, so that the
+# copy drove 25 loads, over the limit of 24.
+set placement_keep_logic [dict get {readout 0 readout8 1} $level]
 
 # Spare clusters, whose count and weights the physical design notes derive. Registers that changes are most
 # likely to touch count their distance to a spare flop 1.2 times.
