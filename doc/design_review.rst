@@ -13,7 +13,8 @@ H10) from a separate review of the 130 MHz grade's plan (the physical design not
 requirements, the specification and those notes. One more case (J1) is a fault of the testbench itself, found
 when its ``backpressure`` run failed at 7.69 ns in the sign-off of release 1.3. An eighth set (K1 to K7) came from
 a separate review of release 1.4's power plan (the physical design notes, Power), given only the requirements and
-that plan. The test column names the testbench run
+that plan, and a ninth (D1 to D5) from a separate review of the plan of the eight-lane derivative ``readout8``
+(the physical design notes, Eight-tone derivative), given only the requirements and the plan. The test column names the testbench run
 (``+test=NAME``) or the layout run that covers the case.
 
 .. list-table::
@@ -543,3 +544,52 @@ that plan. The test column names the testbench run
      - minor
      - The plan and the specification state the load rule.
      - specification, Clock gating
+   * - D1
+     - At its reset settings (``tone_count`` 8, ``shots`` 1) with ``drain_ready`` held high, ``readout8`` drops
+       every second bank: the drain is idle again ``8*W + 2`` cycles after a completion, and the next bank
+       completes ``8*W`` cycles after it (514 against 512 with 64-point windows, 18 against 16 with 2-point ones).
+       No drain can help, since ``8*W + 1`` words do not fit in ``8*W`` cycles at a word a cycle.
+     - serious
+     - No RTL change. The specification already gives the rule (Smallest shot count), and the reset settings are
+       not an operating point: the weight memory has no reset value, so no window gives a defined result until the
+       host has written the weights, and it writes ``shots`` in the same pass. The specification, the interface
+       description and the integration notes now state that ``readout8`` with eight active tones needs at least 2
+       shots a bank, and that 1 shot drops every second bank, counted in ``overruns``.
+     - ``workload`` at eight tones (2 shots a bank, no bank dropped); the model predicts every drop, so the
+       random runs at eight tones with 1 shot a bank check the drops and the sequence gaps
+   * - D2
+     - At eight active tones back-to-back windows leave no cycle for weight writes, so loading a kernel while
+       windows stream drops all but the 4 writes that the queue holds, and those land in the first idle cycles.
+       The plan does not say how ``readout8``'s kernels are loaded.
+     - minor
+     - The integration notes give the loading rule for eight active tones: load weights while no window runs, or
+       with gaps between windows, and read ``weights_dropped`` afterwards.
+     - ``weights`` at eight tones: writes during back-to-back windows, with every drop counted by the model
+   * - D3
+     - The drain's clock-gate enables were timed before routing with a margin (``drain_ready`` 0.2 ns late, and
+       0.05 ns in the repairs) smaller than the 0.35 ns that run A1's extracted wires took from those paths, so a
+       later trial whose enables ended at the repair margin would miss at sign-off.
+     - minor
+     - ``constraints/readout8_layout.sdc`` times ``drain_ready`` 0.4 ns late, and every trial of ``readout8`` is
+       judged on the drain gates' enables at global routing and after extraction.
+     - runs A2 to A4 (runs/runs.rst, Release 1.5 trials) and the sign-off's slack check
+   * - D4
+     - ``readout8`` has no power goal, and from the figures of release 1.4 its two added lanes would take it to
+       about 31.4 mW at 115 MHz, above readout's goal of 31.1 mW.
+     - minor
+     - The release sets no power goal for ``readout8``. Its power on the eight-tone workload is reported by class
+       from the sign-off, beside readout's.
+     - the sign-off's power check of ``readout8`` (runs/release-1.5.rst)
+   * - D5
+     - Figures of the plan that change at eight tones are not stated: the latency reaches its limit exactly
+       (10 + 7 = 17); the next window's first sum write comes 1 cycle after the bank decision (3 at six tones);
+       a threshold copy of the same parity reloads 1 to 2 edges after tone 7's compare with 2-point windows; the
+       last points stay in the kernel unit and averager for up to 16 cycles, not 14; the capture enable of the
+       clock gates reaches eight gates, not six; and the register slots 0x006, 0x007, 0x00E and 0x00F become
+       real registers, with ``block_id`` 0x5208.
+     - minor
+     - The specification and the plan state these figures for eight tones. Every one of them holds, and each is
+       exercised by a testbench run at eight tones.
+     - ``workload`` (latency 17, every shot), ``backpressure`` and ``boundary`` (back-to-back 2-point windows with
+       threshold changes at every boundary), ``ties``, ``table`` (every register slot and ``block_id``), at
+       ``readout8``

@@ -234,7 +234,8 @@ Values are 32 bits wide on the ring. Unused upper bits are ignored on a write an
      - 15:0
      - read, write
      - 1
-     - 0 is taken as 1. Takes effect at the next bank
+     - 0 is taken as 1. Takes effect at the next bank. With eight active tones (``readout8``) at least 2 keep
+       every bank with ``drain_ready`` high, and 1 drops every second bank
    * - 0x012
      - ``tone_count``
      - 3:0

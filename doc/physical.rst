@@ -779,6 +779,8 @@ Clock gates and their enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``readout8`` has release 1.4's gates, with one datapath gate and one capture gate more for each added lane.
+The capture enable, made from the ADC ports, then reaches eight gates, the kit's fanout limit, where the repairs
+buffer it as its slack needs.
 As in ``readout``, the tree builder puts each gate at the root of its registers' subtree. The drain's five
 gates go near the drain's output registers, between the weight memory and the drain pins (x 1,305 to 1,431 um,
 y 722 to 737 um in A1), 211 to 346 um from their enable logic near the ``drain_ready`` pin. The global routes

@@ -142,7 +142,7 @@ Every point carries a tag: tone, point index, first and last point of the window
 of the bank, window parity (which of two threshold copies applies), and the bank's ``tone_count`` and
 ``window_length``. Each unit switches to a new window's settings when that window's first point
 reaches it, never at the head of the pipeline, because the previous window's last points are still in
-the kernel unit and the averager for up to 14 cycles.
+the kernel unit and the averager for up to 14 cycles at six active tones and 16 at eight.
 
 Kernel unit
 -----------
