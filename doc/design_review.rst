@@ -555,8 +555,9 @@ that plan, and a ninth (D1 to D5) from a separate review of the plan of the eigh
        host has written the weights, and it writes ``shots`` in the same pass. The specification, the interface
        description and the integration notes now state that ``readout8`` with eight active tones needs at least 2
        shots a bank, and that 1 shot drops every second bank, counted in ``overruns``.
-     - ``workload`` at eight tones (2 shots a bank, no bank dropped); the model predicts every drop, so the
-       random runs at eight tones with 1 shot a bank check the drops and the sequence gaps
+     - ``workload`` at eight tones (2 shots a bank, no bank dropped, and the run fails on any overrun); ``illegal``
+       at eight tones keeps 1 shot a bank with 64-point windows, and each of its 9 dropped banks is predicted by
+       the model, sequence gap included
    * - D2
      - At eight active tones back-to-back windows leave no cycle for weight writes, so loading a kernel while
        windows stream drops all but the 4 writes that the queue holds, and those land in the first idle cycles.
@@ -564,7 +565,8 @@ that plan, and a ninth (D1 to D5) from a separate review of the plan of the eigh
      - minor
      - The integration notes give the loading rule for eight active tones: load weights while no window runs, or
        with gaps between windows, and read ``weights_dropped`` afterwards.
-     - ``weights`` at eight tones: writes during back-to-back windows, with every drop counted by the model
+     - ``weights`` at eight tones: 512 writes during back-to-back windows, of which exactly 508 must be dropped,
+       then a load at six active tones that must drop none
    * - D3
      - The drain's clock-gate enables were timed before routing with a margin (``drain_ready`` 0.2 ns late, and
        0.05 ns in the repairs) smaller than the 0.35 ns that run A1's extracted wires took from those paths, so a
@@ -590,6 +592,6 @@ that plan, and a ninth (D1 to D5) from a separate review of the plan of the eigh
      - minor
      - The specification and the plan state these figures for eight tones. Every one of them holds, and each is
        exercised by a testbench run at eight tones.
-     - ``workload`` (latency 17, every shot), ``backpressure`` and ``boundary`` (back-to-back 2-point windows with
-       threshold changes at every boundary), ``ties``, ``table`` (every register slot and ``block_id``), at
-       ``readout8``
+     - at ``readout8``: ``workload`` (latency exactly 17 in every shot), ``backpressure`` and ``boundary``
+       (back-to-back 2-point windows with threshold changes at every boundary), ``ties``, and the read-back of
+       all eight tone slots and ``block_id`` at the end of every run

@@ -34,7 +34,11 @@ module readout_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+`ifdef READOUT8
+  readout8 dut (
+`else
   readout dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .adc_i          (adc_i),
@@ -144,6 +148,10 @@ module readout_tb;
   longint      previous_result_cycle;
   int          previous_result_length;
 
+  // results on each lane, all of which a run must reach unless it leaves lanes idle
+  int          lane_results[8];
+  bit          every_lane;
+
   // drain headers as the host takes them, with the number of core resets before them
   typedef struct {
     int        reset_count;
@@ -228,6 +236,9 @@ module readout_tb;
     previous_result_length = 0;
     core_resets = 0;
     frame_words_left = 0;
+    foreach (lane_results[t])
+      lane_results[t] = 0;
+    every_lane = 1;
     foreach (timed_planned[k]) begin
       timed_planned[k] = 0;
       timed_landed[k] = 0;
@@ -293,6 +304,8 @@ module readout_tb;
       model.core_inputs(cycle, int'($signed(adc_i)), int'($signed(adc_q)), adc_valid, adc_window);
       if ((cycle & 255) == 0)
         model.housekeeping(cycle);
+      if (res_valid)
+        lane_results[res_tone]++;
       if (model.results_done != results_seen) begin
         results_seen = model.results_done;
         if (measure_interval && previous_result_length == 2 && model.last_result_window_length == 2
@@ -571,6 +584,13 @@ module readout_tb;
     ring_write(ADDR_SHOTS, shots);
   endtask
 
+  // With drain_ready high the drain is idle T*W + 2 cycles after a completion and the next bank completes
+  // 8*W*S cycles after it, so this is the fewest shots at which no bank is dropped: 1 up to seven active
+  // tones and 2 at eight.
+  function automatic int smallest_shots(int tone_count, int window_length);
+    return (tone_count * window_length + 2 + 8 * window_length - 1) / (8 * window_length);
+  endfunction
+
   // ---------------------------------------------------------------------------------------
   // background register traffic: one action, then a gap
 
@@ -586,8 +606,13 @@ module readout_tb;
       TRAFFIC_WORKLOAD: begin
         case (random_range(0, 9))
           0, 1, 2, 3, 4: begin
-            word = random_range(0, traffic_tones - 1) * 64 + random_range(0, 1);
-            ring_write(ADDR_WEIGHT + word, random_weight());
+            // Above six active tones back-to-back windows leave the weight queue too few free cycles, so the
+            // host writes thresholds instead and weights_dropped stays exact at 0.
+            if (traffic_tones <= 6) begin
+              word = random_range(0, traffic_tones - 1) * 64 + random_range(0, 1);
+              ring_write(ADDR_WEIGHT + word, random_weight());
+            end else
+              ring_write(ADDR_THRESHOLD + random_range(0, traffic_tones - 1), random_threshold());
           end
           5, 6, 7: ring_write(ADDR_THRESHOLD + random_range(0, traffic_tones - 1), random_threshold());
           default: ring_write(ADDR_PHASE_INC + random_range(0, traffic_tones - 1), random32() & 'hFFFFFF);
@@ -637,7 +662,7 @@ module readout_tb;
         if (traffic == TRAFFIC_SHOTS && model.window_open && model.window.window_length == 2) begin
           start = model.window.first_cycle;
           if (chance(50)) begin
-            shots = random_range(1, 3);
+            shots = random_range(1, 3) + smallest_shots(tones, 2) - 1;
             while (traffic == TRAFFIC_SHOTS && !slots_reachable('{start + 16})) begin
               timed_moved[TIMED_SHOTS_BOUNDARY]++;
               while (traffic == TRAFFIC_SHOTS
@@ -802,6 +827,10 @@ module readout_tb;
     check_settings();
     ring_drain();
     check_timed_writes();
+    if (every_lane)
+      for (int t = 0; t < tones; t++)
+        if (lane_results[t] == 0)
+          model.fail($sformatf("bench: tone %0d gave no result", t));
     $display("run %s: %0d windows, %0d results, %0d frames, %0d banks dropped, %0d bank starts held back",
              test_name, model.windows_done, model.results_done, model.frames_done, model.dropped_banks, guard_delays);
     if (model.errors == 0)
@@ -971,12 +1000,13 @@ module readout_tb;
     finish_run();
   endtask
 
-  // Six active tones, longer windows and then 2-point windows at one shot a bank, every bank drained.
+  // Every lane active, longer windows and then 2-point windows at the smallest shot count, every bank
+  // drained. The 64-point windows need no more shots than the 2-point ones at any tone count.
   task automatic test_workload();
     int tone_count;
     longint overruns;
-    tone_count = tones < 6 ? tones : 6;
-    configure(tone_count, 64, 1);
+    tone_count = tones;
+    configure(tone_count, 64, smallest_shots(tone_count, 2));
     write_increments();
     write_thresholds();
     load_weights(0);
@@ -1004,6 +1034,14 @@ module readout_tb;
     $display("FIGURE latency_min_cycles %0d", model.latency_min);
     $display("FIGURE shot_interval_cycles %0d", shot_interval_max);
     $display("FIGURE overrun_count %0d", overruns);
+    if (model.latency_max != RESULT_LATENCY + tones - 1 || model.latency_min != model.latency_max)
+      model.fail($sformatf("latency of the last tone is %0d to %0d cycles, expected %0d", model.latency_min,
+                           model.latency_max, RESULT_LATENCY + tones - 1));
+    if (shot_interval_max != 8 * 2)
+      model.fail($sformatf("2-point shots come every %0d cycles, expected 16", shot_interval_max));
+    if (overruns != 0)
+      model.fail($sformatf("%0d banks dropped with drain_ready high at %0d shots a bank", overruns,
+                           smallest_shots(tone_count, 2)));
   endtask
 
   // Random configuration, strobes, invalid samples, drain_ready and register traffic.
@@ -1043,6 +1081,16 @@ module readout_tb;
       adc_mode = ADC_OFF;
       ring_drain();
     end
+
+    // If no phase reached the last lane, windows go on at tone_count = TONES until the next bank takes it up.
+    if (lane_results[tones - 1] == 0) begin
+      ring_write(ADDR_TONE_COUNT, tones);
+      settle();
+      for (int n = 0; n < 8 && lane_results[tones - 1] == 0; n++) begin
+        run_windows(1);
+        repeat (RESULT_LATENCY + tones) @(negedge clk);
+      end
+    end
     ring_gap_percent = 0;
   endtask
 
@@ -1053,7 +1101,7 @@ module readout_tb;
     bit flip;
     timed_planned[TIMED_THRESHOLD_FLIP] = 1;
     tone_count = tones;
-    configure(tone_count, 2, 1);
+    configure(tone_count, 2, smallest_shots(tone_count, 2));
     write_increments();
     write_thresholds();
     load_weights(0);
@@ -1113,6 +1161,7 @@ module readout_tb;
     int tone_count;
     int word;
     tone_count = tones < 6 ? tones : 6;
+    every_lane = tone_count == tones;
     configure(tone_count, 4, 2);
     write_increments();
     for (int t = 1; t < tones; t++)
@@ -1177,7 +1226,7 @@ module readout_tb;
   // Random drain_ready with every word checked, at tone_count = TONES with 2-point windows and bank swaps.
   task automatic test_backpressure();
     timed_planned[TIMED_SHOTS_BOUNDARY] = 1;
-    configure(tones, 2, 1);
+    configure(tones, 2, smallest_shots(tones, 2));
     write_increments();
     write_thresholds();
     load_weights(0);
@@ -1213,22 +1262,28 @@ module readout_tb;
 
   // A full weight load during back-to-back windows, and register writes behind weight writes.
   task automatic test_weights();
-    configure(tones, 64, 1);
+    configure(tones, 64, smallest_shots(tones, 64));
     write_increments();
     write_thresholds();
     load_weights(0);
     settle();
 
-    // Above six tones the queue may drop weights, so the load repeats the values in place.
+    // Above six tones the queue may drop weights, so the load repeats the values in place. At eight the
+    // kernel reads on every cycle from the first frame on. The load starts after that frame, so the first
+    // four writes wait in the queue until the windows stop and every later one is dropped.
     windows_to_start = 1000000;
     adc_mode = ADC_BACK_TO_BACK;
     wait_window_open();
     if (tones <= 6)
       load_weights(1);
-    else
+    else begin
+      if (tones == 8)
+        while (cycle < model.window.first_cycle + 16)
+          @(negedge clk);
       for (int t = 0; t < tones; t++)
         for (int p = 63; p >= 0; p--)
           ring_write(ADDR_WEIGHT + t * 64 + p, weights[t * 64 + p]);
+    end
     ring_drain();
     repeat (2) begin
       while (!model.window_open)
@@ -1240,6 +1295,36 @@ module readout_tb;
     while (model.window_open)
       @(negedge clk);
     wait_drain_idle();
+    if (tones == 8)
+      check_counter(ADDR_WEIGHTS_DROPPED, tones * 64 - 4, "weights_dropped after a load at eight active tones");
+
+    // Above six lanes a second load runs at six active tones, where the queue must keep pace with the ring.
+    // Its writes start in the first window of a six-tone bank, since a shot left over from the last bank
+    // still reads on every cycle.
+    if (tones > 6) begin
+      longint dropped;
+      ring_read(ADDR_WEIGHTS_DROPPED, dropped);
+      ring_write(ADDR_TONE_COUNT, 6);
+      settle();
+      windows_to_start = 1000000;
+      adc_mode = ADC_BACK_TO_BACK;
+      while (!(model.window_open && model.window.tone_count == 6))
+        @(negedge clk);
+      load_weights(1);
+      ring_drain();
+      repeat (2) begin
+        while (!model.window_open)
+          @(negedge clk);
+        while (model.window_open)
+          @(negedge clk);
+      end
+      windows_to_start = 0;
+      while (model.window_open)
+        @(negedge clk);
+      wait_drain_idle();
+      check_counter(ADDR_WEIGHTS_DROPPED, dropped, "weights_dropped after a load at six active tones");
+      ring_write(ADDR_TONE_COUNT, tones);
+    end
 
     // weight writes, then a threshold and a tone count behind them
     ring_write(ADDR_WINDOW_LENGTH, 4);
@@ -1505,7 +1590,7 @@ module readout_tb;
 
     // increments and thresholds rewritten while 2-point windows run back to back
     ring_write(ADDR_WINDOW_LENGTH, 2);
-    ring_write(ADDR_SHOTS, 1);
+    ring_write(ADDR_SHOTS, smallest_shots(tones, 2));
     ring_write(ADDR_TONE_COUNT, tones);
     settle();
     traffic = TRAFFIC_INCREMENTS;
@@ -1605,6 +1690,7 @@ module readout_tb;
     int level;
     int parity;
     int earlier;
+    int shift;
     level = TIES_LEVELS[window];
     parity = window % 2;
     if (window >= TIES_MIXED_FIRST)
@@ -1614,7 +1700,11 @@ module readout_tb;
       for (int w = parity; w < window; w += 2)
         if (TIES_LEVELS[w] == LEVEL_SMALL)
           earlier++;
-      return (earlier + tone + 2 * parity) % 5;
+
+      // Tone 6 is shifted one kind further. By its number it would take the lowest threshold in window 8
+      // and the tie at the lower limit in window 9, the same threshold twice.
+      shift = tone == 6 ? 7 : tone;
+      return (earlier + shift + 2 * parity) % 5;
     end
     earlier = (window > 0 && TIES_LEVELS[window - 1] == level) ? 1 : 0;
     return (integral == INT_MAX ? KIND_UPPER_TIE : KIND_LOWER_TIE) + (earlier + tone) % 2;
@@ -1715,7 +1805,7 @@ module readout_tb;
     end
 
     // settings, weights and the first window's thresholds
-    configure(tones, TIES_POINTS, 1);
+    configure(tones, TIES_POINTS, smallest_shots(tones, TIES_POINTS));
     for (int t = 0; t < tones; t++) begin
       ring_write(ADDR_PHASE_INC + t, ties_increment(t, 0));
       ring_write(ADDR_THRESHOLD + t, thresholds[0][t]);
@@ -2061,12 +2151,14 @@ module readout_tb;
 
   task automatic test_invalid_flag();
     int tone_count;
+    int drop_shots;
     int sequence_number;
     longint completion;
 
     // Every case reports at the end, so the run goes on past the usual error limit.
     model.error_limit = 100;
-    tone_count = tones < 6 ? tones : 6;
+    tone_count = tones;
+    drop_shots = smallest_shots(tone_count, 8);
     flag_most_tones = tones < 7 ? tones : 7;
     flag_sequence = 0;
     headers_seen.delete();
@@ -2125,17 +2217,18 @@ module readout_tb;
     void'(script_bank(1, 2, flag_most_tones, -1, CASE_OUTSIDE, FATE_SENT));
     wait_script_done();
 
-    // dropped banks, each followed at once by the bank that refills it
-    configure(tone_count, 8, 1);
+    // Dropped banks, each followed at once by the bank that refills it. The refill must complete after the
+    // host has finished the frame that the drop held up, so the banks take the smallest shot count.
+    configure(tone_count, 8, drop_shots);
     settle();
-    void'(script_bank(1, 8, tone_count, 20, CASE_DROP_FLAGGED, FATE_SENT));
-    sequence_number = script_bank(1, 8, tone_count, -1, CASE_DROP_FLAGGED, FATE_DROPPED);
-    void'(script_bank(1, 8, tone_count, 1, CASE_DROP_FLAGGED, FATE_SENT));
+    void'(script_bank(drop_shots, 8, tone_count, 20, CASE_DROP_FLAGGED, FATE_SENT));
+    sequence_number = script_bank(drop_shots, 8, tone_count, -1, CASE_DROP_FLAGGED, FATE_DROPPED);
+    void'(script_bank(drop_shots, 8, tone_count, 1, CASE_DROP_FLAGGED, FATE_SENT));
     drop_bank(sequence_number, tone_count);
     wait_script_done();
-    void'(script_bank(1, 8, tone_count, -1, CASE_DROP_CLEAR, FATE_SENT));
-    sequence_number = script_bank(1, 8, tone_count, 63, CASE_DROP_CLEAR, FATE_DROPPED);
-    void'(script_bank(1, 8, tone_count, -1, CASE_DROP_CLEAR, FATE_SENT));
+    void'(script_bank(drop_shots, 8, tone_count, -1, CASE_DROP_CLEAR, FATE_SENT));
+    sequence_number = script_bank(drop_shots, 8, tone_count, 63, CASE_DROP_CLEAR, FATE_DROPPED);
+    void'(script_bank(drop_shots, 8, tone_count, -1, CASE_DROP_CLEAR, FATE_SENT));
     drop_bank(sequence_number, tone_count);
     wait_script_done();
 
