@@ -4,18 +4,20 @@ Integration notes
 The readout block is one hardened macro for the chip team to place. It takes the ADC samples on its west
 edge, gives results to the feedback controller and frames to the host link on its east edge, and is
 configured over the register ring on its north edge. Its supply pins are on TopMetal1, and TopMetal2 is
-left to the chip. The notes describe release 1.4, which is built at the head. Its figures come from run S10, the
+left to the chip. The notes describe release 1.4's ``readout``, which is built at the head, and release 1.5's
+eight-lane ``readout8`` (The eight-lane derivative readout8). The figures of ``readout`` come from run S10, the
 fresh-clone build and sign-off of release 1.4 at both speed grades, and from the views built there
-(runs/release-1.4.rst). Figures marked S8 or F5 are release 1.3's, which release 1.3.1 keeps, from its sign-off
+(runs/release-1.4.rst), which release 1.5 rebuilds unchanged. Figures marked S8 or F5 are release 1.3's, which release 1.3.1 keeps, from its sign-off
 run and its work build, and figures marked S6 are release 1.2's, from its sign-off run (runs/release-1.2.rst).
 
 Releases
 --------
 
-Seven releases of the block exist. Release 1.3 is signed off at 115 MHz, and its 130 MHz grade is not signed
+Eight releases of the block exist, and release 1.5 adds the second block ``readout8`` beside release 1.4's
+``readout``, which it leaves unchanged. Release 1.3 is signed off at 115 MHz, and its 130 MHz grade is not signed
 off. Release 1.3.1 is release 1.3 with a corrected testbench, signed off at both grades. Release 1.4 has the
 function of 1.3.1 and draws about a fifth less power, from clock gates added to its datapath, in a new layout
-signed off at both grades. They have the same outline, pins, abstract, register map, latency and result bus
+signed off at both grades. Releases 1.0 to 1.4 have the same outline, pins, abstract, register map, latency and result bus
 timing. Release 1.0 sets the state bit on
 ``integral >= threshold`` and 1.1 on ``integral > threshold``. Release 1.2 has the function of 1.1 in a new
 layout built from the RTL, with spare cells for later metal-only changes and designed reset trees. Release 1.2.1
@@ -58,8 +60,12 @@ cycle.
      - release 1.3's, ``views/readout_1.3_slow.lib`` and ``views/readout_1.3_fast.lib`` at commit caf4e25
    * - 1.4
      - as 1.3
-     - named in the README, ``make views``
+     - a85b50d, ``make views``
      - ``views/readout_1.4_slow.lib``, ``views/readout_1.4_fast.lib``
+   * - 1.5, ``readout8``
+     - as 1.3, with eight tone lanes
+     - named in the README, ``make views LEVEL=readout8``; ``make views`` builds release 1.4's ``readout``
+     - ``views/readout8_1.5_slow.lib``, ``views/readout8_1.5_fast.lib``
 
 Releases 1.0 and 1.1 differ only when an integral equals its threshold, where 1.0 gives 1 and 1.1 gives 0. A
 controller that set a threshold of -2,147,483,648 to force the bit to 1 no longer gets 1 for an integral of
@@ -94,6 +100,68 @@ their arcs do not depend on the period. Only the functional constraints differ b
      - ``readout130_func.sdc``
      - ``readout_shift.sdc``
      - ``readout_1.4_slow.lib``, ``readout_1.4_fast.lib``
+
+The eight-lane derivative readout8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds ``readout8``, a second block for a feedline of eight resonators. It is the same design with
+eight tone lanes in place of six, and it has the same ports, register map, memories, port budgets and 115 MHz
+clock as ``readout``. It is a macro of its own with its own outline, pins and views, all named ``readout8``
+(LEF macro, GDS top cell, Liberty cell and library, netlist module), so that both blocks can stand in one
+library. ``readout8`` has one speed grade, 115 MHz. Release 1.5 leaves ``readout`` and its two grades exactly
+as release 1.4 built them. Its figures below come from the layout of run A4, which the release's sign-off
+rebuilds (runs/release-1.5.rst).
+
+.. list-table:: readout8 against readout
+   :header-rows: 1
+
+   * - Item
+     - ``readout``
+     - ``readout8``
+   * - Outline (um)
+     - 1651.20 x 1103.76
+     - 1747.20 x 1168.02 (2,040,765 um2)
+   * - Tone lanes and ``block_id``
+     - 6, 0x5206
+     - 8, 0x5208
+   * - Latency of the last tone, all lanes in use
+     - 15 cycles
+     - 17 cycles
+   * - Fewest shots a bank with ``drain_ready`` high, all lanes in use
+     - 1
+     - 2
+   * - Weight writes during back-to-back windows, all lanes in use
+     - 2 free cycles in 8, never dropped
+     - none free, dropped once the queue of 4 is full
+   * - Power on the workload at 115 MHz, typical corner
+     - 28.26 mW at six tones (S10)
+     - 34.16 mW at eight tones
+   * - Views
+     - ``readout.lef``, ``readout_1.4_*.lib``, ``readout_func.sdc``, ``readout130_func.sdc``, ``readout_shift.sdc``
+     - ``readout8.lef``, ``readout8_1.5_*.lib``, ``readout8_func.sdc``, ``readout8_shift.sdc``
+
+``make views LEVEL=readout8`` writes its views under ``build/readout8/views/``: GDS, abstract, netlist, SPEF at
+both corners, timing models at both corners and the constraints of both modes. The abstract, timing models and
+spare list are committed under ``views/`` and rebuilt equal by every sign-off. The pins keep the sides and
+layers of ``readout`` (ADC, clock and reset west, results and drain east, ring north, scan south), at places
+of their own, which the pin list of ``readout8`` gives (doc/pins8.rst). Its pins are placed by rule from its
+memory plan, and a later release of ``readout8`` will keep them.
+
+The host must treat ``readout8`` with all eight tones in use a little differently:
+
+- ``shots`` must be at least 2, or every second bank is dropped with ``drain_ready`` held high, since a frame
+  of ``8 * window_length + 1`` words does not fit in one shot's ``8 * window_length`` cycles. The drop is
+  counted in ``overruns`` and seen as a gap in the sequence numbers.
+- Weights must be written while no window runs, or with gaps between windows, since back-to-back windows
+  leave no free cycle of the weight memory. ``weights_dropped`` counts the writes that were lost.
+
+With six tones or fewer in use, ``readout8`` behaves as ``readout`` at that tone count. With seven, one shot a
+bank is still enough, and weight writes during back-to-back windows are partly dropped.
+
+The supply pins are TopMetal1 straps at the same pitch, 23 of each net across the wider outline, and the same
+assumed chip grid of TopMetal2 pairs every 151.2 um gives 184 ``VDD`` and 161 ``VSS`` crossings
+(``signoff/readout8_feed_points.toml``). The port budgets, port loads, drivers, clocks, resets and scan ports are
+those of ``readout`` at 115 MHz.
 
 What changes for the chip from 1.3.1 to 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -477,6 +477,10 @@ Records of the runs that decided something:
 - release-1.4.rst: the clock gates of release 1.4, from the plan and its review to the trials, the co-simulation
   against release 1.3.1 (``make cosim``), the fresh-clone ``make signoff`` and the ``--release`` runs of both
   grades (W1 to W11, S10, S10R, S10F)
+- bench-1.5.rst: the testbench at eight tones, hunk by hunk, with its runs at both sizes (B8-1 and on)
+- release-1.5.rst: the eight-lane derivative ``readout8``, from its outline and plan to its trials, the
+  fresh-clone ``make signoff`` of all three levels and their ``--release`` runs (A1 to A4, S11, S11R, S11F,
+  S11E)
 
 Release 1.4 trials
 ------------------
@@ -566,3 +570,51 @@ tree builder then put an inverter on the ring clock's port cell, which the port 
      - 595,267 (56.97%)
      - 30.78: 5.18 / 13.38 / 8.67 / 3.55
      - 28.26: 4.71 / 12.22 / 7.94 / 3.39
+
+Release 1.5 trials
+------------------
+
+Each trial of ``readout8`` ran from its synthesized netlist (``TONES = 8``, 8.70 ns) through detailed routing and
+extraction, two to four minutes at 6 threads, and was judged on the flow's timing at global routing and after
+extraction (with ``drain_ready`` timed late, as the layout constraints say), the drain gates' enables, the
+routed area against the floorplan check's band (55.0% to 57.0% of 1,263,131 um2), the broadcast and strobe
+fanout and the spare distances. The overflow of the global routes was 0 in every trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS at global routing / extracted (ns)
+     - Hold WNS slow / fast (ns)
+     - Area (um2) and utilization
+     - Cells
+     - Result
+   * - A1: first layout, pins by side, ``drain_ready`` 0.2 ns late
+     - +0.626 / +0.562
+     - +0.205 / +0.094
+     - 712,845 (56.4%)
+     - 39,527
+     - sign-off's ``electrical`` failed: ``adc_valid`` met logic with no buffer. The drain gates' enables lost
+       0.35 ns from global routing to extraction (+0.908 to +0.562 ns).
+   * - A2: A1 with each input port's buffer held and ``drain_ready`` 0.4 ns late
+     - +0.509 / +0.317
+     - +0.250 / +0.078
+     - 707,498 (56.0%)
+     - 39,340
+     - a first attempt that also held the scan inputs' nets stopped in detailed routing on an antenna violation
+       (``scan_in[3]``), which the held net kept the repair from fixing. Then fanout 25 at
+       ``g_lane[6].u_lane.second[1]`` and the largest spare distance 228.2 um (weighted 191.2 um), both over
+       their limits.
+   * - A3: A2 with the logic kept in the repairs after placement
+     - +0.348 / +0.362
+     - +0.183 / +0.076
+     - 709,759 (56.2%)
+     - 39,392
+     - the same fanout of 25, already in the placement's own repairs, and the same spare distances
+   * - A4: A2 with the logic kept from the first global placement on
+     - +0.404 / +0.360
+     - +0.207 / +0.098
+     - 712,139 (56.4%)
+     - 39,698
+     - worst fanout 14, spares within 209.0 um (weighted 176.6 um), drain gate enables +0.646 / +0.513 ns. The
+       release's layout.

@@ -5,7 +5,10 @@ readout chip. It takes one complex 10-bit ADC sample per cycle at 115 MHz, or at
 mixes it down for six tones, sums eight samples into a point, integrates each tone's points against
 a weight kernel into a state bit for the feedback controller, and averages the points across shots in two SRAM
 banks that the host drains in turn. Settings and weights arrive over a 50 MHz register ring. It is one flat
-block on IHP SG13G2 with five SRAM macros, about 32,000 cells.
+block on IHP SG13G2 with five SRAM macros, about 32,000 cells. From release 1.5 it comes in two sizes: `readout`
+with six tone lanes, at both grades, and `readout8` with eight, at 115 MHz, for a feedline of eight resonators.
+`readout8` is the same RTL with the same ports, memories and port budgets in an outline of its own, about 40,000
+cells, with its own views (doc/integration.rst, The eight-lane derivative readout8).
 
 <img src="runs/readout_1.4.png" width="560" alt="release 1.4 with its spare clusters and reset trees marked">
 
@@ -24,41 +27,42 @@ has 1.2.1's function with the flag in the RTL, in a new layout built at 7.69 ns 
 views with the testbench corrected, signed off at both grades (runs/release-1.3.1.rst). Release 1.4 has 1.3.1's
 function, cycle for cycle at the ports, with clock gates on the datapath that cut the power on the workload by
 18% at 115 MHz and 20% at 130 MHz, in a new layout with the same outline, pins and abstract (doc/physical.rst,
-Power).
+Power). Release 1.5 adds `readout8`, the same RTL with eight tone lanes, in its own outline at 115 MHz, and
+leaves release 1.4's `readout` and its layout as they were (doc/physical.rst, Eight-tone derivative).
 Figures of 1.0 come from run S4, `make signoff` from a fresh clone of commit 0dd88ae into an empty build folder
 (runs/release-1.0.rst), those of 1.1 from S5, the same on commit 30fc92a (runs/release-1.1.rst), those of
 1.2 from S6, the same on commit 0c60e88 (runs/release-1.2.rst), those of 1.3 from S8, the same on commit
 ee0dbfd (runs/release-1.3.rst), those of 1.3.1 from S9, the same on commit caf4e25 (runs/release-1.3.1.rst),
 and those of 1.4 from S10, the same on the commit named in the Release section (runs/release-1.4.rst).
 
-| Target | Required | Release 1.0 (S4) | Release 1.1 (S5) | Release 1.2 (S6) | Release 1.3 (S8) | Release 1.3.1 (S9) | Release 1.4 (S10) | Source |
-|---|---|---|---|---|---|---| --- |---|
-| Core clock, 115 MHz grade, slow corner (1.08 V, 125 C) | 8.70 ns | setup slack +1.194 ns | +0.547 ns | +0.812 ns | +1.085 ns | +1.085 ns | +1.060 ns | slack |
-| Core clock, 130 MHz grade, slow corner | 7.69 ns | | | | +0.075 ns | +0.075 ns, signed off | +0.050 ns, signed off | slack, `readout130` |
-| Hold, slow and fast corners, both modes | met | +0.071 ns | +0.072 ns | +0.078 ns | +0.072 ns at both grades | +0.072 ns at both grades | +0.071 ns at both grades | slack |
-| Uncertainty | 0.26 ns setup, 50 ps hold | applied | applied | applied | applied | applied | applied | sdc |
-| Port budgets | ADC 3.5, drain 4.35, result 3.9, ring 10 ns | met at the chip's route loads (17 to 178 fF) | met | met | met at both grades | met at both grades | met at both grades | sdc, slack |
-| Latency, last of six tones | at most 16 cycles, same every shot | 15 and 15 | 15 and 15 | 15 and 15 | 15 and 15 at both grades | 15 and 15 at both grades | 15 and 15 at both grades | bench, `test=workload` |
-| Back-to-back 2-point shots | one shot every 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles at both grades | 16 cycles at both grades | 16 cycles at both grades | bench |
-| Banks dropped with `drain_ready` high | 0 | 0 | 0 | 0 | 0 | 0 | 0 | bench |
-| Testbench runs | every run passes | passed | passed | passed | 12 of 12 at 115 MHz; 11 of 12 at 130 MHz, `backpressure` fails for a reason of the testbench's own (Status) | 12 of 12 at both grades | 12 of 12 at both grades, and every port equal to 1.3.1's in every cycle over 196 runs (`make cosim`) | bench |
-| Outline | frozen at RTL freeze, 1651.20 x 1103.76 um, 1.5:1 | 1,822,528.5 um2 (at most 1,822,600), 1.496:1 | the same, frozen | the same | the same | the same | the same | goals, `make check`, frozen |
-| Abstract | the same in every release | `views/readout.lef` | the same | built equal to it byte for byte | built equal to it byte for byte | built equal to it byte for byte | built equal to it byte for byte | `make views` |
-| Utilization of the area left by macros and halos | 56% | 56.1% | 56.1% | 56.8%, 56.3% without the spares | 56.9%, 56.4% without the spares | 56.9%, 56.4% without the spares (release 1.3's layout) | 56.97%, 56.5% without the spares | `make check` |
-| Spare cells | about 0.5 points, every register within about 150 um | none | none | 20 clusters of 16 cells, 5,008 um2 (0.48 points); every register within 212 um, the likely ones within 177 um | the same clusters; every register within 220 um, the likely ones within 187 um | the same clusters; every register within 220 um, the likely ones within 187 um | the same count and mix in new places; every register within 208 um, the likely ones within 184 um | `make check` |
-| Spare flops' clock | a clock within 50 um | | | no clock (ECO 2 ran 79 to 114 um of clock wire) | on the core clock, driven from within 49.6 um | on the core clock, driven from within 49.6 um | on the core clock, driven from within 45.5 um | `make check` |
-| Reset trees | designed, at most 5 levels, no chain | 19 levels of repair buffers, 0.38 to 4.82 ns at the slow corner | the same | core 3 levels, 246 buffers, 0.71 to 0.90 ns; ring 2 levels | core 3 levels, 248 buffers, 0.71 to 0.96 ns; ring 2 levels | core 3 levels, 248 buffers; ring 2 levels, as 1.3 | core 3 levels; ring 2 levels | `make clock-tree` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 to the chip | signals on Metal2 to Metal5; grid of Metal1 rails, Metal5 straps over the five memories and TopMetal1 straps over the whole block; nothing on TopMetal2 | the same | the same | the same | the same | the same | routing, `make check`, `make check-views` |
-| Static IR drop | 2% per rail, shared with the chip | 0.102% (1.23 mV at 34.35 mW) at the chip's TopMetal2 crossings, against the block's share of 0.5% | 0.102% (1.23 mV at 34.43 mW) | 0.119% (1.42 mV at 34.67 mW) | 0.102% (1.22 mV at 34.59 mW) at 115 MHz, 0.114% (1.36 mV at 38.35 mW) at 130 MHz | 0.102% (1.22 mV at 34.59 mW) at 115 MHz, 0.114% (1.36 mV at 38.35 mW) at 130 MHz | 0.078% (0.93 mV at 28.26 mW) at 115 MHz, 0.086% (1.04 mV at 30.78 mW) at 130 MHz | ir, goals |
-| Power on the workload, 115 MHz | at most 31.1 mW from release 1.4, 10% below 1.3.1 | 34.35 mW | 34.43 mW | 34.67 mW | 34.59 mW | 34.59 mW | 28.26 mW | power, goals |
-| Power on the workload, 130 MHz | at most 34.5 mW from release 1.4 | | | | 38.35 mW | 38.35 mW | 30.78 mW | power, goals `readout130` |
-| Broadcast and strobe fanout after placement and routing | 24 loads | worst 20 | worst 20 | worst 21 | worst 24 | worst 24 | worst 20 | `make fanout` |
-| Cells as placed | about 32,000 | 32,437 | 32,465 | 32,723, 32,403 without the spares | 33,124, 32,804 without the spares | 33,124, 32,804 without the spares | 33,065, 32,745 without the spares | placement |
-| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean | drc, lvs, antenna |
-| Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% at 115 MHz; at 130 MHz not run (Status) | 100% and 99.7% at both grades | 100% and 99.7% at both grades | coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 at 115 MHz; at 130 MHz not run (Status) | 30 of 30, 20 of 20 at both grades | 30 of 30, 20 of 20 at both grades | mutants |
-| ECO size (1.1) | at most twice the plan's estimate, no cell of 1.0 moved | | 216 cells added, 188 removed, 0 moved, 654 nets rerouted (goals 440, 376, 0, 1,314) | | | |  | frozen, goals |
-| ECO size (1.2.1) | metal only, at most twice the plan's estimate | | | 1.2.1 (S7): 0 cells added, removed, resized or moved, 50 nets rerouted (goal 72), base layers unchanged | | |  | frozen, goals |
+| Target | Required | Release 1.0 (S4) | Release 1.1 (S5) | Release 1.2 (S6) | Release 1.3 (S8) | Release 1.3.1 (S9) | Release 1.4 (S10) |`readout8`, release 1.5 (A4S) | Source |
+|---|---|---|---|---|---|---| --- |--- |---|
+| Core clock, 115 MHz grade, slow corner (1.08 V, 125 C) | 8.70 ns | setup slack +1.194 ns | +0.547 ns | +0.812 ns | +1.085 ns | +1.085 ns | +1.060 ns | +0.479 ns (built at 8.70 ns) | slack |
+| Core clock, 130 MHz grade, slow corner | 7.69 ns | | | | +0.075 ns | +0.075 ns, signed off | +0.050 ns, signed off | not a grade of `readout8` | slack, `readout130` |
+| Hold, slow and fast corners, both modes | met | +0.071 ns | +0.072 ns | +0.078 ns | +0.072 ns at both grades | +0.072 ns at both grades | +0.071 ns at both grades | +0.096 ns | slack |
+| Uncertainty | 0.26 ns setup, 50 ps hold | applied | applied | applied | applied | applied | applied | applied | sdc |
+| Port budgets | ADC 3.5, drain 4.35, result 3.9, ring 10 ns | met at the chip's route loads (17 to 178 fF) | met | met | met at both grades | met at both grades | met at both grades | met at the same loads | sdc, slack |
+| Latency, last of six tones | at most 16 cycles, same every shot | 15 and 15 | 15 and 15 | 15 and 15 | 15 and 15 at both grades | 15 and 15 at both grades | 15 and 15 at both grades | at most 17 cycles at eight tones (the specification's 10 + t): 17 and 17 at eight tones | bench, `test=workload` |
+| Back-to-back 2-point shots | one shot every 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles at both grades | 16 cycles at both grades | 16 cycles at both grades | 16 cycles at eight tones | bench |
+| Banks dropped with `drain_ready` high | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 at 2 shots a bank, the fewest at eight tones | bench |
+| Testbench runs | every run passes | passed | passed | passed | 12 of 12 at 115 MHz; 11 of 12 at 130 MHz, `backpressure` fails for a reason of the testbench's own (Status) | 12 of 12 at both grades | 12 of 12 at both grades, and every port equal to 1.3.1's in every cycle over 196 runs (`make cosim`) | 12 of 12 | bench |
+| Outline | frozen at RTL freeze, 1651.20 x 1103.76 um, 1.5:1 | 1,822,528.5 um2 (at most 1,822,600), 1.496:1 | the same, frozen | the same | the same | the same | the same | frozen for `readout8` at 1747.20 x 1168.02 um by the same rule, 2,040,764.5 um2 (at most 2,040,800), 1.496:1 | goals, `make check`, frozen |
+| Abstract | the same in every release | `views/readout.lef` | the same | built equal to it byte for byte | built equal to it byte for byte | built equal to it byte for byte | built equal to it byte for byte | `views/readout8.lef`, built equal to it byte for byte | `make views` |
+| Utilization of the area left by macros and halos | 56% | 56.1% | 56.1% | 56.8%, 56.3% without the spares | 56.9%, 56.4% without the spares | 56.9%, 56.4% without the spares (release 1.3's layout) | 56.97%, 56.5% without the spares | 56.4%, 55.9% without the spares | `make check` |
+| Spare cells | about 0.5 points, every register within about 150 um | none | none | 20 clusters of 16 cells, 5,008 um2 (0.48 points); every register within 212 um, the likely ones within 177 um | the same clusters; every register within 220 um, the likely ones within 187 um | the same clusters; every register within 220 um, the likely ones within 187 um | the same count and mix in new places; every register within 208 um, the likely ones within 184 um | 25 clusters of 16 cells, 6,260 um2 (0.50 points); every register within 209 um, the likely ones within 177 um | `make check` |
+| Spare flops' clock | a clock within 50 um | | | no clock (ECO 2 ran 79 to 114 um of clock wire) | on the core clock, driven from within 49.6 um | on the core clock, driven from within 49.6 um | on the core clock, driven from within 45.5 um | on the core clock, driven from within 49.0 um | `make check` |
+| Reset trees | designed, at most 5 levels, no chain | 19 levels of repair buffers, 0.38 to 4.82 ns at the slow corner | the same | core 3 levels, 246 buffers, 0.71 to 0.90 ns; ring 2 levels | core 3 levels, 248 buffers, 0.71 to 0.96 ns; ring 2 levels | core 3 levels, 248 buffers; ring 2 levels, as 1.3 | core 3 levels; ring 2 levels | core 3 levels; ring 2 levels | `make clock-tree` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 to the chip | signals on Metal2 to Metal5; grid of Metal1 rails, Metal5 straps over the five memories and TopMetal1 straps over the whole block; nothing on TopMetal2 | the same | the same | the same | the same | the same | the same | routing, `make check`, `make check-views` |
+| Static IR drop | 2% per rail, shared with the chip | 0.102% (1.23 mV at 34.35 mW) at the chip's TopMetal2 crossings, against the block's share of 0.5% | 0.102% (1.23 mV at 34.43 mW) | 0.119% (1.42 mV at 34.67 mW) | 0.102% (1.22 mV at 34.59 mW) at 115 MHz, 0.114% (1.36 mV at 38.35 mW) at 130 MHz | 0.102% (1.22 mV at 34.59 mW) at 115 MHz, 0.114% (1.36 mV at 38.35 mW) at 130 MHz | 0.078% (0.93 mV at 28.26 mW) at 115 MHz, 0.086% (1.04 mV at 30.78 mW) at 130 MHz | 0.096% (1.15 mV at 34.16 mW) | ir, goals |
+| Power on the workload, 115 MHz | at most 31.1 mW from release 1.4, 10% below 1.3.1 | 34.35 mW | 34.43 mW | 34.67 mW | 34.59 mW | 34.59 mW | 28.26 mW | 34.16 mW at eight tones, no target | power, goals |
+| Power on the workload, 130 MHz | at most 34.5 mW from release 1.4 | | | | 38.35 mW | 38.35 mW | 30.78 mW | | power, goals `readout130` |
+| Broadcast and strobe fanout after placement and routing | 24 loads | worst 20 | worst 20 | worst 21 | worst 24 | worst 24 | worst 20 | worst 14 | `make fanout` |
+| Cells as placed | about 32,000 | 32,437 | 32,465 | 32,723, 32,403 without the spares | 33,124, 32,804 without the spares | 33,124, 32,804 without the spares | 33,065, 32,745 without the spares | about 40,000 at eight tones: 39,698, 39,298 without the spares | placement |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean | clean | drc, lvs, antenna |
+| Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% at 115 MHz; at 130 MHz not run (Status) | 100% and 99.7% at both grades | 100% and 99.7% at both grades | 100% and 99.7% | coverage |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 at 115 MHz; at 130 MHz not run (Status) | 30 of 30, 20 of 20 at both grades | 30 of 30, 20 of 20 at both grades | 29 of 30, 19 of 20 (two survivors that change no port, Status) | mutants |
+| ECO size (1.1) | at most twice the plan's estimate, no cell of 1.0 moved | | 216 cells added, 188 removed, 0 moved, 654 nets rerouted (goals 440, 376, 0, 1,314) | | | |  | | frozen, goals |
+| ECO size (1.2.1) | metal only, at most twice the plan's estimate | | | 1.2.1 (S7): 0 cells added, removed, resized or moved, 50 nets rerouted (goal 72), base layers unchanged | | |  | | frozen, goals |
 
 ## Status
 
@@ -150,18 +154,26 @@ release 1.3 and signs off its 115 MHz grade, with the 130 MHz grade open on its 
 ## Building
 
 The test command is `make ci`, which `.ci/run` calls: the sign-off command's lock, design and bench checks of
-both grades (`signoff/readout130.toml` and `signoff/readout.toml`), coverage and mutants at 115 MHz, the flow
-through placement at 7.69 ns, the sign-off command's early run of the 130 MHz grade on the placed DEF, the
-equivalence proof of the placed netlist against the RTL, the floorplan, scan and spare check with its bad
-inputs, and the broadcast fanout check.
+both grades of `readout` (`signoff/readout130.toml` and `signoff/readout.toml`) and of `readout8`
+(`signoff/readout8.toml`), coverage and mutants of `readout` at 115 MHz, the flow of `readout` through placement
+at 7.69 ns, the sign-off command's early run of the 130 MHz grade on the placed DEF, the equivalence proof of the
+placed netlist against the RTL, the floorplan, scan and spare check with its bad inputs, and the broadcast fanout
+check, and then `readout8`'s flow through placement at 8.70 ns with its early run, floorplan check and fanout
+check.
 
-`make signoff` rebuilds the block from an empty build folder to GDS and the hand-off views, runs
-`signoff run signoff/readout130.toml` in the background and `signoff run signoff/readout.toml`, and then the
+Every layout target takes `LEVEL=readout8` to build the eight-lane block under `build/readout8/` from the same
+scripts (`make place LEVEL=readout8`, `make views LEVEL=readout8`), and `make outline LEVEL=readout8` prints its
+outline's derivation from the scan netlist beside the frozen setting.
+
+`make signoff` rebuilds both blocks from an empty build folder to GDS and the hand-off views. For `readout` it
+runs `signoff run signoff/readout130.toml` in the background and `signoff run signoff/readout.toml`, for
+`readout8`, in the background beside them, `signoff run signoff/readout8.toml`, and for each block the
 project's own checks: floorplan, spare and scan targets, scan shift through every chain, outputs after reset in
 a four-state simulation, broadcast fanout, the clock trees' skew and insertion delay and the reset trees against
 their limits, the compare stage's slack, and the views read back. It passes only if all of them pass, with the
 items of `tb/pending` taken as open, not failed (the list is empty from release 1.3.1). `design130.json` is `design.json` with `clk` at 7.69 ns
-and the 130 MHz constraints, so that the testbench runs at that period. The block is one flat level, so there
+and the 130 MHz constraints, so that the testbench runs at that period, and `design8.json` is `design.json` with
+the wrapper `rtl/readout8.sv` as its top and the testbench's `READOUT8` define, which makes `readout8` its dut. The block is one flat level, so there
 is no flat timing across a hierarchy to run. Single stages are `make synth`, `floorplan`, `pdn`, `place`, `cts`,
 `global-route`, `route`, `final` and `gds`. Each stage saves its database under `build/` and runs again only
 when the content of its inputs changes. `make path-classes` prints the worst setup slack by class at 7.69 ns
@@ -204,7 +216,7 @@ Python 3 with NumPy; and the IHP SG13G2 kit and flow platform under `$PDK_ROOT` 
 | doc/interface.rst | ports, register map, and the outcome where requests meet |
 | doc/physical.rst | outline, memories, pins and the port frame, power grid and its drop, clock trees, scan, spare cells, reset trees, the 130 MHz grade, power |
 | doc/integration.rst | notes for the chip team: pins, views, power feed, port timing, clocks, frames, scan |
-| doc/pins.rst | every signal pin's position, generated from the abstract |
+| doc/pins.rst, doc/pins8.rst | every signal pin's position of `readout` and of `readout8`, generated from the abstracts |
 | doc/design_review.rst | review findings, fixes and covering tests |
 | doc/eco.rst | ECO 1, the strict threshold compare of release 1.1 (its files are at commit 30fc92a), and ECO 2, the invalid-sample flag of release 1.2.1 (its files are at commit 81432f5): plans, methods and targets |
 | rtl/ | the RTL, one module per file |
@@ -212,8 +224,8 @@ Python 3 with NumPy; and the IHP SG13G2 kit and flow platform under `$PDK_ROOT` 
 | tests/ | the checks' bad inputs, and the testbench targets outside CI (`tests/bench_probe.mk`, `tests/cosim.mk`) |
 | constraints/ | constraints by mode and grade |
 | flow/ | layout stages, the spare step, the reset trees, the port frame and the views |
-| views/ | the committed LEF abstract, the Liberty views of release 1.4 and its spare list |
+| views/ | the committed LEF abstracts, Liberty views and spare lists of `readout` (release 1.4) and `readout8` (release 1.5) |
 | scripts/, checks.mk, power.mk | the project's own checks and generators, and the power analysis |
-| signoff/ | the sign-off configurations of the two grades and their shared settings, the locked limits of each grade and the supply feed points |
+| signoff/ | the sign-off configurations of `readout`'s two grades and of `readout8`, their shared settings, the locked limits of each and the supply feed points of each block |
 | tools/ | tool-specific scripts and recipes |
 | runs/ | run table, run records, the recorded sign-off figures and the layout pictures |
