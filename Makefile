@@ -340,6 +340,7 @@ check-bad-input: $(RESULTS)/3_place.def
 # level's sign-off reads the simulation models, which are written first.
 BUILT := $(addprefix -o ,$(RESULTS)/synth/$(LEVEL).v $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb $(RESULTS)/6_final.def)
 signoff:
+	mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=readout8 > build/signoff_level_readout8.log 2>&1 & level8=$$!; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=readout || status=1; \

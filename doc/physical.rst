@@ -738,7 +738,7 @@ The outline follows the rule of the Outline section above, applied to ``readout8
 south and north edges as in ``readout``, so the keep-outs are the same 777,634 um2, and the rule gives
 1747.20 x 1168.02 um (2,040,765 um2), rounded up to whole rows and sites. ``make outline LEVEL=readout8`` prints
 this derivation beside the frozen setting. The outline was frozen before the first trial routed, and the
-sign-off configuration holds the die area to it as a goal. The routed cells of run A1 take 56.4% of the
+sign-off configuration holds the die area to it as a goal. The routed cells of run A4 take 56.4% of the
 1,263,131 um2 left by the memories and halos.
 
 Memories, pins and the middle band
@@ -769,11 +769,13 @@ the memories. The feed points are the crossings with the chip's TopMetal2 pairs 
 (``signoff/readout8_feed_points.toml``, ``make feed-points LEVEL=readout8``). The static drop share of 0.5% is
 the same.
 
-Scan has the same eight ports and chains: in run A1 seven chains of 719 or 720 flip-flops on ``clk`` and one of
+Scan has the same eight ports and chains: in run A4 seven chains of 717 to 721 flip-flops on ``clk`` and one of
 850 on ``ring_clk``, 5,884 scan flip-flops in all. Spares follow the same budget of about 0.5 points of
 utilization: 25 clusters (6,260 um2, 0.50 points of the 1,263,131 um2), with the same weights, cell mix,
-clocking and limits (225 um for every register, 190 um for the weighted ones, 50 um from the clock). In A1
-the largest distances are 211.6 um and 183.4 um.
+clocking and limits (225 um for every register, 190 um for the weighted ones, 50 um from the clock). In A4
+the largest distances are 209.0 um and 176.6 um. In A2 and A3 they were 228.2 um and 191.2 um, over the
+limits, on placements that the later setting of the logic (runs/release-1.5.rst) changed, and the count stayed
+at 25.
 
 Clock gates and their enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -782,14 +784,16 @@ Clock gates and their enables
 The capture enable, made from the ADC ports, then reaches eight gates, the kit's fanout limit, where the repairs
 buffer it as its slack needs.
 As in ``readout``, the tree builder puts each gate at the root of its registers' subtree. The drain's five
-gates go near the drain's output registers, between the weight memory and the drain pins (x 1,305 to 1,431 um,
-y 722 to 737 um in A1), 211 to 346 um from their enable logic near the ``drain_ready`` pin. The global routes
-read those nets short, so the enables are timed before routing in two ways. The repairs on the global routes
-keep the tree stage's buffers and a setup margin of 0.05 ns, and the layout constraints
-(``constraints/readout8_layout.sdc``) time ``drain_ready`` 0.2 ns later than its budget. In A1 the worst drain
-gate enable has +0.908 ns at global routing and +0.562 ns extracted, both with the later ``drain_ready``: the
-routed wires cost 0.35 ns, against 0.13 ns in ``readout``, and 0.76 ns remain at the sign-off's budget. A
-gate enable is judged at global routing with at least 0.35 ns more slack than the extracted layout needs.
+gates go near the drain's output registers, between the weight memory and the drain pins (x 1,412 to 1,464 um,
+y 726 to 741 um in run A4), 326 to 366 um from their enable logic near the ``drain_ready`` pin. The global
+routes read those nets short, so the enables are timed before routing in two ways. The repairs on the global
+routes keep the tree stage's buffers and a setup margin of 0.05 ns, and the layout constraints
+(``constraints/readout8_layout.sdc``) time ``drain_ready`` 0.4 ns later than its budget. The first trial (A1),
+with ``readout``'s 0.2 ns, showed why: its worst drain gate enable had +0.908 ns at global routing and +0.562 ns
+extracted, so the routed wires cost 0.35 ns, against 0.13 ns in ``readout``. In A4 the worst enable has +0.646 ns
+at global routing and +0.513 ns extracted, both with the later ``drain_ready``, so 0.91 ns remain at the
+sign-off's budget. A gate enable is judged at global routing, and must keep there at least the 0.4 ns that the
+constraints add.
 
 What changes in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -797,6 +801,10 @@ What changes in the flow
 Every script serves both levels. ``make LEVEL=readout8`` selects the level, whose build folders are
 ``build/readout8/flow`` and ``build/readout8/views``, and ``flow/settings.tcl`` takes the outline, the frame,
 the layout constraints and the spare count from the level. The layout is built at 8.70 ns, the level's only
-grade. Views take the level's name (LEF macro, GDS top cell, Liberty cell and library, netlist module), so that
+grade. Two settings serve ``readout8`` alone. Without a frame, each input port gets a buffer of its own where
+synthesis left the port driving logic, and the port's net is held (run A1 had ``adc_valid`` on three gates).
+The placement keeps the synthesized logic from its first global placement on, as ``readout``'s flow does from
+the clock tree on, because the timing-driven placement's repairs otherwise moved a strobe copy's inverter into
+its buffer tree, and the copy drove 25 loads (A2). Views take the level's name (LEF macro, GDS top cell, Liberty cell and library, netlist module), so that
 both blocks can stand in one library. ``readout`` and ``readout130`` rebuild to the same netlists, layout,
 parasitics and views as release 1.4.

@@ -1,5 +1,5 @@
-Release 1.5: the eight-lane derivative readout8, runs A1 to A4, A4S, S11, S11R, S11F and S11E
-===============================================================================================
+Release 1.5: the eight-lane derivative readout8, runs A1 to A4, A4S, A4D, S11, S11R, S11F and S11E
+====================================================================================================
 
 Release 1.5 adds ``readout8``, the block's RTL at ``TONES = 8`` for a feedline of eight resonators, with the same
 ports, memories, clocks, modes and port budgets, in an outline of its own and signed off at 115 MHz. Release 1.4's
@@ -107,8 +107,9 @@ late, 712,139 um2 (56.4%), and its drain gate enables at +0.646 and +0.513 ns.
 Sign-off
 --------
 
-A4S, the sign-off of A4 on the work build with ``--record`` (every group but DRC and LVS, whose own run on the
-same layout passed LVS), passed every group and wrote ``readout8``'s rows of ``runs/signoff.csv``:
+A4S, the sign-off of A4 on the work build with ``--record`` (every group but DRC and LVS), passed every group and
+wrote ``readout8``'s rows of ``runs/signoff.csv``. LVS passed in an earlier run on the same layout, and A4D, the
+DRC alone (``--only drc``), passed in 2,209 s with the kit's extra rules:
 
 .. code-block:: text
 

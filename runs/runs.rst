@@ -479,8 +479,8 @@ Records of the runs that decided something:
   grades (W1 to W11, S10, S10R, S10F)
 - bench-1.5.rst: the testbench at eight tones, hunk by hunk, with its runs at both sizes (B8-1 and on)
 - release-1.5.rst: the eight-lane derivative ``readout8``, from its outline and plan to its trials, the
-  fresh-clone ``make signoff`` of all three levels and their ``--release`` runs (A1 to A4, S11, S11R, S11F,
-  S11E)
+  fresh-clone ``make signoff`` of all three levels and their ``--release`` runs (A1 to A4, A4S, A4D, S11,
+  S11R, S11F, S11E)
 
 Release 1.4 trials
 ------------------
