@@ -109,8 +109,8 @@ eight tone lanes in place of six, and it has the same ports, register map, memor
 clock as ``readout``. It is a macro of its own with its own outline, pins and views, all named ``readout8``
 (LEF macro, GDS top cell, Liberty cell and library, netlist module), so that both blocks can stand in one
 library. ``readout8`` has one speed grade, 115 MHz. Release 1.5 leaves ``readout`` and its two grades exactly
-as release 1.4 built them. Its figures below come from the layout of run A4, which the release's sign-off
-rebuilds (runs/release-1.5.rst).
+as release 1.4 built them. Its figures below come from run S12, the fresh-clone build and sign-off of release
+1.5, whose layout of ``readout8`` equals that of trial A4 (runs/release-1.5.rst).
 
 .. list-table:: readout8 against readout
    :header-rows: 1

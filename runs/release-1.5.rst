@@ -1,14 +1,14 @@
-Release 1.5: the eight-lane derivative readout8, runs A1 to A4, A4S, A4D, S11, S11R, S11F and S11E
-====================================================================================================
+Release 1.5: the eight-lane derivative readout8, runs A1 to A4, A4S, A4D, S11, S12, S12R, S12F and S12E
+=========================================================================================================
 
 Release 1.5 adds ``readout8``, the block's RTL at ``TONES = 8`` for a feedline of eight resonators, with the same
 ports, memories, clocks, modes and port budgets, in an outline of its own and signed off at 115 MHz. Release 1.4's
 ``readout`` and its two grades stay as they were: they rebuild to the same netlists, layout, parasitics, views and
 spare list, and to the same GDS apart from its date stamps. The RTL is unchanged apart from the wrapper
 ``rtl/readout8.sv``, since the eight-tone runs found no fault in it. A4S is the sign-off of the release's layout on
-the work build. S11 is ``make signoff THREADS=8`` from a fresh clone of the release commit into an empty build
-folder, and S11R, S11F and S11E are ``signoff run signoff/readout.toml --release``, ``signoff/readout130.toml`` and
-``signoff/readout8.toml`` with ``--release`` on S11's build, each with its own output folder.
+the work build. S12 is ``make signoff THREADS=8`` from a fresh clone of the release commit into an empty build
+folder, and S12R, S12F and S12E are ``signoff run signoff/readout.toml --release``, ``signoff/readout130.toml`` and
+``signoff/readout8.toml`` with ``--release`` on S12's build, each with its own output folder.
 
 Outline
 -------
@@ -126,10 +126,71 @@ The project's own checks passed on A4's layout: floorplan, scan and spares, scan
 on the layout's and the hand-off netlist, outputs after reset in four states, fanout, the reset trees, the
 compare stage and the views read back, with the views check failing on its bad input as it must.
 
+S11, the first ``make signoff THREADS=8`` from a fresh clone (commit 7ace447), never built ``readout8``: the
+target started that level in the background with its log in ``build/``, which a fresh clone does not have yet.
+
+.. code-block:: text
+
+   /bin/sh: 2: cannot create build/signoff_level_readout8.log: Directory nonexistent
+
+It was stopped once that was seen, and ``make signoff`` now creates the folder first (commit 3aca45f, the release
+commit). S12, ``make signoff THREADS=8`` from a fresh clone of 3aca45f into an empty build folder, took 51.0
+minutes. It built both layouts, signed off all three levels and ran the project's own checks at both levels,
+which passed, and the make ended with exit status 0:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 569 s
+   PASS  drc          3 of 3 items passed, 2275 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS readout: 31 passed; not applicable: frozen, levels, faults
+
+   PASS  drc          3 of 3 items passed, 2276 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS readout130: 31 passed; not applicable: frozen, levels, faults
+
+   PASS  bench        16 of 16 items passed, 142 s
+   PASS  mutants      2 of 2 items passed, 902 s
+   PASS  drc          3 of 3 items passed, 2591 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS readout8: 31 passed; not applicable: frozen, levels, faults
+
+   PASS utilization: 56.4% of 1263131 um2 left by the memories and halos (routed, 55.0% to 57.0%)
+   PASS outline: die 1747.20 x 1168.02 um, frozen at 1747.20 x 1168.02 um
+   PASS spares/distance: largest 209.0 um (u_sum_i1.rd_data[12]$_DFF_P_, cluster 06) against 225.0 um, ...
+   PASS fanout: 430 registers within 24 loads, worst 14 at u_capture.lane_i[139]$_DFF_PP0_
+   PASS scan-shift: 8 chains, 5884 scan flops, every pattern intact
+
+S12R, S12F and S12E, the ``--release`` runs of the three levels on S12's build with their own output folders,
+ended in SIGNOFF PASS with nothing open:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1211 s
+   SIGNOFF PASS readout: 31 passed; not applicable: frozen, levels, faults
+   PASS  drc          3 of 3 items passed, 1213 s
+   SIGNOFF PASS readout130: 31 passed; not applicable: frozen, levels, faults
+   PASS  drc          3 of 3 items passed, 1293 s
+   SIGNOFF PASS readout8: 31 passed; not applicable: frozen, levels, faults
+
+The ``--release`` runs left out the kit's extra DRC rules, as they do for a block of over 10,000 cells, and S12's
+own runs of the three levels passed with them.
+
+Release 1.4 unchanged
+---------------------
+
+S12's ``readout`` build has the same SHA-256 as S10's (release 1.4) in its synthesized netlist, routed DEF, final
+netlist, both corner SPEFs, both timing models and their release copies, the abstract, the constraints of both
+grades and of scan shift, the hand-off netlist and SPEFs, and the spare list, 17 files in all, and ``make
+gds-compare`` finds its GDS equal to S10's apart from 384 date stamps. Its sign-off figures are S10's, and the
+record rows of both grades passed unchanged. S12's ``readout8`` build equals the work build of A4 in the same
+way (11 files by SHA-256, and the GDS apart from its date stamps).
+
 readout8 against readout
 ------------------------
 
-``readout`` is release 1.4 (S10) and ``readout8`` is A4. Power is on each block's own workload at 115 MHz: six
+``readout`` is release 1.4 (S10, which S12 rebuilt equal) and ``readout8`` is A4 (which S12 rebuilt equal). Power is on each block's own workload at 115 MHz: six
 tones at one shot a bank for ``readout``, eight tones at two shots a bank for ``readout8``. The clock figures are
 from ``make clock-tree`` on the extracted layouts at the slow corner.
 

@@ -450,6 +450,34 @@ fill.
      - 0 (sign-off DRC 0)
      - as S10
      - as S10
+   * - S11: ``make signoff`` from a fresh clone, release 1.5 candidate
+     - 7ace447
+     - stopped: ``readout8``'s level could not open its log in the missing build folder, and was never built
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - S12: ``make signoff`` from a fresh clone, release 1.5, all three levels
+     - 3aca45f
+     - GDS and views of both blocks; ``readout``, ``readout130`` and ``readout8`` SIGNOFF PASS, record 20 of 20
+       each; own checks passed at both levels
+     - sign-off +1.060 (``readout``, 115 MHz), +0.050 (130 MHz), +0.479 (``readout8``)
+     - sign-off +0.071, +0.096 (``readout8``)
+     - 0
+     - 0 (sign-off DRC 0)
+     - 595,267 and 712,139 (``readout8``)
+     - 33,065 and 39,698 (``readout8``)
+   * - S12R, S12F, S12E: ``signoff run --release`` on S12's build, the three levels
+     - 3aca45f
+     - release bars: SIGNOFF PASS at all three, nothing open
+     - as S12
+     - as S12
+     - 0
+     - 0 (sign-off DRC 0)
+     - as S12
+     - as S12
 
 Records of the runs that decided something:
 
@@ -480,7 +508,7 @@ Records of the runs that decided something:
 - bench-1.5.rst: the testbench at eight tones, hunk by hunk, with its runs at both sizes (B8-1 and on)
 - release-1.5.rst: the eight-lane derivative ``readout8``, from its outline and plan to its trials, the
   fresh-clone ``make signoff`` of all three levels and their ``--release`` runs (A1 to A4, A4S, A4D, S11,
-  S11R, S11F, S11E)
+  S12, S12R, S12F, S12E)
 
 Release 1.4 trials
 ------------------

@@ -33,9 +33,11 @@ Figures of 1.0 come from run S4, `make signoff` from a fresh clone of commit 0dd
 (runs/release-1.0.rst), those of 1.1 from S5, the same on commit 30fc92a (runs/release-1.1.rst), those of
 1.2 from S6, the same on commit 0c60e88 (runs/release-1.2.rst), those of 1.3 from S8, the same on commit
 ee0dbfd (runs/release-1.3.rst), those of 1.3.1 from S9, the same on commit caf4e25 (runs/release-1.3.1.rst),
-and those of 1.4 from S10, the same on the commit named in the Release section (runs/release-1.4.rst).
+those of 1.4 from S10, the same on commit a85b50d (runs/release-1.4.rst), and those of `readout8` in release 1.5
+from S12, the same on the commit named in the Release section, which rebuilt release 1.4's `readout` equal to S10
+(runs/release-1.5.rst).
 
-| Target | Required | Release 1.0 (S4) | Release 1.1 (S5) | Release 1.2 (S6) | Release 1.3 (S8) | Release 1.3.1 (S9) | Release 1.4 (S10) |`readout8`, release 1.5 (A4S) | Source |
+| Target | Required | Release 1.0 (S4) | Release 1.1 (S5) | Release 1.2 (S6) | Release 1.3 (S8) | Release 1.3.1 (S9) | Release 1.4 (S10) | `readout8`, release 1.5 (S12) | Source |
 |---|---|---|---|---|---|---| --- |--- |---|
 | Core clock, 115 MHz grade, slow corner (1.08 V, 125 C) | 8.70 ns | setup slack +1.194 ns | +0.547 ns | +0.812 ns | +1.085 ns | +1.085 ns | +1.060 ns | +0.479 ns (built at 8.70 ns) | slack |
 | Core clock, 130 MHz grade, slow corner | 7.69 ns | | | | +0.075 ns | +0.075 ns, signed off | +0.050 ns, signed off | not a grade of `readout8` | slack, `readout130` |
@@ -66,8 +68,23 @@ and those of 1.4 from S10, the same on the commit named in the Release section (
 
 ## Status
 
-Release 1.4 is the current release, signed off at both grades, and release 1.3.1 the one before it; the Release
-section names both. S10, `make signoff` from a fresh clone of release 1.4's commit, ended in SIGNOFF PASS at
+Release 1.5 is the current release: release 1.4's `readout` at both grades, unchanged, and the new `readout8`
+at 115 MHz. S12, `make signoff` from a fresh clone of release 1.5's commit, ended in SIGNOFF PASS at all three
+levels (`readout`, `readout130` and `readout8`) with every group passing, the committed views and spare lists
+equal to the rebuilt ones, every main figure within 2% of the record and the project's own checks passed at both
+blocks. S12R, S12F and S12E, the `--release` runs of the three levels on S12's build, passed with nothing open.
+S12's `readout` has the same netlists, DEF, SPEFs, views and spare list as S10's by SHA-256, and the same GDS
+apart from its date stamps. `readout8` meets its locked limits in the outline frozen for it, 1747.20 x
+1168.02 um, with the last of eight tones 17 cycles after the window's last sample in every shot.
+
+Open for `readout8`, and outside the sign-off: two mutants of its draw survive, so it catches 29 of 30 and 19 of
+20 against the 30 of 30 and 20 of 20 that `readout` keeps (the sign-off's bars are 26 and 14). Neither changed
+any port in 176 runs each, and no test was found that catches them (runs/release-1.5.rst). `readout8` has no
+port frame yet, so a later layout keeps its abstract only if it takes a frame from this one. 391 of the 20,510
+points of `readout8`'s comparison with the RTL rest on random cycles. Its power (34.16 mW on the eight-tone
+workload) has no target. The seed sweeps, the ring phase probe and the co-simulation run `readout` only.
+
+Release 1.4, the release before, is signed off at both grades, and the Release section names it. S10, `make signoff` from a fresh clone of release 1.4's commit, ended in SIGNOFF PASS at
 115 MHz and at 130 MHz with every group passing, the power goals met (28.26 mW against 31.1 mW, 30.78 mW against
 34.5 mW), the committed views and spare list equal to the rebuilt ones and every main figure within 2% of the
 record, and the project's own checks passed on the same layout. S10R and S10F, `signoff run
@@ -99,6 +116,16 @@ runs/first-full-pass.rst, in runs/eco1.rst, runs/release-1.2.rst, runs/eco2.rst,
 runs/release-1.3.1.rst, runs/release-1.4.rst and in doc/design_review.rst.
 
 ## Release
+
+Release 1.5 is commit 3aca45f: release 1.4's `readout` unchanged, and `readout8`, the same RTL at eight tone lanes
+in its own outline. S12, `make signoff THREADS=8` from a fresh clone of that commit into an empty build folder,
+took 51.0 minutes: it built both blocks, signed off `readout` at 115 MHz and 130 MHz and `readout8` at 115 MHz
+(SIGNOFF PASS all three) and ran the project's own checks at both blocks, which passed. S12R, S12F and S12E, the
+`--release` runs of the three levels on S12's build, ended in SIGNOFF PASS with nothing open
+(runs/release-1.5.rst). The figures of `readout8`: setup +0.479 ns and hold +0.096 ns at 8.70 ns, 34.16 mW on the
+eight-tone workload, 0.096% drop, 5,884 registers in 39,698 cells at 56.4%, latency 17 cycles, DRC and LVS
+clean, and the abstract built equal to `views/readout8.lef`. Its timing models are `views/readout8_1.5_*.lib`,
+and its spare list `views/readout8_spares.csv`. Those of `readout` are release 1.4's.
 
 Release 1.4 is commit a85b50d, the clock gates of release 1.4 in a new layout for both grades. S10, `make signoff
 THREADS=8` from a fresh clone of that commit into an empty build folder, took 41.6 minutes: it built the layout once,
