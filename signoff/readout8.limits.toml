@@ -91,3 +91,8 @@ max = 16
 [[goal]]
 figure = "bench_overrun_count"
 max = 0
+
+# outline set for the eight-tone level from its scan netlist: 1747.20 x 1168.02 um, where the standard cells take 56% of the area left by the memories and halos
+[[goal]]
+figure = "die_area_um2"
+max = 2040800

@@ -29,9 +29,3 @@ built = "build/readout8/views/readout8_1.5_*.lib"
 [[rebuilt]]
 committed = "views/readout8_spares.csv"
 built = "build/readout8/views/readout8_spares.csv"
-
-# The outline frozen with this level's netlist: 1747.20 x 1168.02 um, where the standard cells take 56% of the area
-# left by the memories and halos
-[[goal]]
-figure = "die_area_um2"
-max = 2040800
