@@ -255,6 +255,19 @@ port-frame:
 	$(PYTHON) scripts/port_frame.py $(FRAME_DEF) flow/port_frame.txt \
 		--source "release 1.0's routed layout (commit 0dd88ae, build/flow/6_final.def)"
 
+# Standard cells by unit and by class, of the synthesized netlist and the routed block, and the memories'
+# keep-outs by side; RESULTS may name an earlier build and HALOS its halos
+HALOS ?= --halo-pin $(shell sed -n 's/^set macro_halo //p' flow/settings.tcl) --halo-edge $(shell sed -n 's/^set macro_halo //p' flow/settings.tcl)
+AREA_LEF := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+.PHONY: area-breakdown
+area-breakdown:
+	@echo "synthesized netlist"
+	$(PYTHON) scripts/area_breakdown.py $(RESULTS)/synth/$(LEVEL).v $(AREA_LEF)
+	@echo "routed block"
+	$(PYTHON) scripts/area_breakdown.py $(RESULTS)/6_final.v $(AREA_LEF) --def $(RESULTS)/6_final.def $(HALOS)
+
 # pin list of the committed abstract, for the integration notes
 PIN_TABLE := $(if $(filter readout8,$(LEVEL)),doc/pins8.rst,doc/pins.rst)
 pin-table: views/$(LEVEL).lef

@@ -808,3 +808,267 @@ the clock tree on, because the timing-driven placement's repairs otherwise moved
 its buffer tree, and the copy drove 25 loads (A2). Views take the level's name (LEF macro, GDS top cell, Liberty cell and library, netlist module), so that
 both blocks can stand in one library. ``readout`` and ``readout130`` rebuild to the same netlists, layout,
 parasitics and views as release 1.4.
+
+Area recovery
+-------------
+
+The die is priced by its area on a multi-project run, and this block is the largest digital area on it.
+Release 1.6 recovers area with the function, the cycle timing at every port and every limit of release 1.5.
+Each level gets a smaller outline by the rule of the Outline section: the routed standard cells, without fill,
+take 56% of the area left by the memories and their halos, in a 1.5:1 rectangle with its long side east-west.
+The targets are 5% below the outlines of release 1.4 and 1.5, at most 1,731,400 um2 for ``readout`` (one layout
+for both grades) and 1,938,700 um2 for ``readout8``. Area is never won by removing function, by giving up a
+margin, a spare or a port cell, or by packing the cells above 56%.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+The figures below come from release 1.5's builds in run S12 (a fresh clone of that release), broken down by
+``scripts/area_breakdown.py`` (``make area-breakdown``, run Y0). Cells without a unit's name (synthesis's
+numbered cells, repair and hold buffers) count to the unit of the first named cell that they drive.
+
+.. list-table:: Die of release 1.5 (um2)
+   :header-rows: 1
+
+   * - Part
+     - ``readout``
+     - ``readout8``
+   * - die
+     - 1,822,528
+     - 2,040,765
+   * - memories
+     - 682,320
+     - 682,320
+   * - halos, 20 um on every side, as a union clipped to the die
+     - 95,314
+     - 95,314
+   * - left by the memories and halos
+     - 1,044,894
+     - 1,263,131
+   * - routed standard cells without fill
+     - 595,267 (57.0%)
+     - 712,139 (56.4%)
+
+The routed cells of ``readout`` grew by 12.0% over its scan netlist (531,510 um2), against the 9.9% of the first
+routed run that sized the outline, so release 1.5 sits at the top of the band. At exactly 56% its die would
+have been 1,840,600 um2, and the target is 5.9% below that.
+
+.. list-table:: Standard cells by class (um2), synthesized netlist and routed block
+   :header-rows: 1
+
+   * - Class
+     - ``readout`` synthesized
+     - ``readout`` routed
+     - ``readout8`` synthesized
+     - ``readout8`` routed
+   * - flip-flops (scan flip-flops once routed)
+     - 243,808
+     - 316,009
+     - 288,276
+     - 373,687
+   * - combinational logic
+     - 212,190
+     - 204,438
+     - 263,130
+     - 252,046
+   * - clock gates
+     - 3,270
+     - 3,270
+     - 3,825
+     - 3,825
+   * - repair buffers
+     -
+     - 24,456
+     -
+     - 29,473
+   * - clock tree
+     -
+     - 19,748
+     -
+     - 24,776
+   * - tie cells
+     - 15
+     - 8,245
+     - 15
+     - 8,252
+   * - hold buffers
+     -
+     - 7,938
+     -
+     - 7,430
+   * - spares
+     -
+     - 5,008
+     -
+     - 6,260
+   * - port cells
+     -
+     - 3,084
+     -
+     - 2,908
+   * - reset trees
+     -
+     - 3,072
+     -
+     - 3,484
+   * - all
+     - 459,283
+     - 595,267
+     - 555,245
+     - 712,139
+
+.. list-table:: Routed standard cells by unit (um2), with the unit's flip-flops
+   :header-rows: 1
+
+   * - Unit
+     - ``readout``
+     - of which flip-flops
+     - ``readout8``
+     - of which flip-flops
+   * - tone lanes
+     - 223,906
+     - 74,300
+     - 296,968
+     - 99,066
+   * - kernel
+     - 94,670
+     - 56,586
+     - 110,036
+     - 69,675
+   * - configuration
+     - 73,703
+     - 63,188
+     - 80,645
+     - 70,301
+   * - ring node
+     - 39,587
+     - 30,166
+     - 47,913
+     - 37,282
+   * - memory wrappers
+     - 36,950
+     - 26,165
+     - 36,883
+     - 26,173
+   * - drain
+     - 32,608
+     - 25,148
+     - 32,594
+     - 25,148
+   * - capture
+     - 16,379
+     - 15,241
+     - 21,595
+     - 20,321
+   * - averager
+     - 12,975
+     - 11,369
+     - 13,064
+     - 11,367
+   * - window
+     - 10,768
+     - 8,891
+     - 11,242
+     - 9,399
+   * - serializer
+     - 6,555
+     - 4,699
+     - 7,167
+     - 4,699
+   * - reset synchronizers and top level
+     - 8,008
+     - 256
+     - 8,354
+     - 256
+   * - block-wide (clock and reset trees, spares, port and tie cells)
+     - 39,157
+     -
+     - 45,679
+     -
+
+The memories' keep-outs are the same at both levels. Each 2-port bank has a 20 um strip on its pin edge
+(14,110 to 14,510 um2), 4,395 um2 on each side edge and nothing on the edges at the die's boundary; the two banks
+of a row share the 20 um channel between them. The weight memory has 8,733 um2 on its pin edge (south), as much
+on its north edge, and 3,827 um2 on its west edge. Of the 95,314 um2, 65,173 lie along pin edges and 30,140 along
+edges without pins.
+
+Levers
+~~~~~~
+
+Two facts bound the levers. The flip-flops are 53% of the routed cells, and every one is a scan flip-flop in a
+chain, which the kit offers with a reset only. And the kit's fanout limit of 8, which the sign-off holds on every
+net, clocks included, sets the leaves of the clock tree and most of the repair buffers.
+
+The levers below were weighed on ``readout`` at 7.69 ns, where the repairs work hardest, in trials Y1 to Y16
+(runs/runs.rst). Each was judged at global routing on the routed cells, the overflow and the timing. Trial to
+trial, the repairs move the routed cells by about 3,000 um2 either way, so a lever is taken only where its
+saving is larger than that or its cause is plain. The die figure counts each um2 of routed cells as
+1/0.56 um2 of die.
+
+.. list-table:: Levers, ``readout`` at 7.69 ns
+   :header-rows: 1
+   :widths: 22 16 30 32
+
+   * - Lever
+     - Saving (um2 of die)
+     - Risk
+     - Trials and outcome
+   * - Halos sized by edge: 4 um on the pin edge, 3 um elsewhere and between the two banks of a row, 12 um on
+       the weight memory's west edge
+     - 76,400 (keep-outs from 777,634 to 701,270)
+     - Routing at the pin edges and around the corners. Spares and pins move with the keep-outs.
+     - Y1 (10 and 5 um) routed clean. Y5 (5 and 2 um) and Y11, Y12 (6/4 and 4/3 um) overflowed by one or two
+       Metal2 or Metal4 tracks at a corner of the weight memory's west edge; Y13 and Y16, with 12 um there, had
+       no overflow. Taken.
+   * - Tie cells shared along the memories' pin edges, 8 pins to a cell, the kit's fanout limit
+     - 12,800 (1,134 tie cells become 146)
+     - None on timing. The tie nets run along the pin edge on Metal3.
+     - Y2: 7,178 um2 fewer tie cells. Taken.
+   * - Synthesis at its highest effort
+     - 10,000 to 17,000 (5,637 um2 fewer cells at synthesis, and fewer repair buffers)
+     - Longer synthesis (three minutes); the netlist is new, so equivalence is proven again.
+     - Y3: 9,642 um2 fewer routed cells than Y2, and setup 0.19 ns better at global routing. Taken.
+   * - Clock tree leaves at a slew of 0.12 ns
+     - 5,000
+     - Slower clock edges at the registers cost setup; 0.15 ns missed by 0.23 ns (Y14).
+     - Y15: tree 3,659 um2 smaller, routed cells 2,791 um2 fewer, setup +0.072 ns. Taken. Forcing the leaf
+       buffer (Y6, Y7) saved nothing net.
+   * - Registers that no port needs, in the kernel and the serializer
+     - 8,000 to 10,000
+     - Cycle timing at the ports; shown by co-simulation against release 1.5 at both sizes and by equivalence
+       where registers keep their names.
+     - See the RTL changes below. Taken.
+   * - Memory clocks taken up the tree, ahead of the registers
+     - 3,700 expected
+     - Hold at the registers that take the memories' read data, at the fast corner.
+     - Y8 (three buffers up) had 131 hold buffers fewer, 2,126 um2 fewer routed cells, but hold at the fast
+       corner fell from 0.087 to 0.033 ns after routing. On Y16's settings Y17 (three up) and Y18 (two up)
+       saved nothing. Not taken.
+   * - Area recovery in the repairs (slack spent for area, a lower price of period, power recovery at
+       placement)
+     - none
+     - Timing.
+     - Y4, Y9, Y10: the clock tree stage's repairs restore the area. Not taken.
+   * - Hold buffers at the memory inputs with a smaller margin
+     - 
+     - Gives up the 0.1 ns hold margin that the memories need.
+     - Not tried: a margin is not given up.
+   * - A three-multiplier form of the lane mixers
+     - about 1,500 a lane, before the pre-adders
+     - A pre-adder on the samples lands on the mixer path, the block's closest class at 7.69 ns, and mixes the
+       two sample copies that keep the ADC broadcast under 24 loads.
+     - Not tried.
+   * - Registers of tone slots that a size lacks
+     - none
+     -
+     - Every per-tone register array is sized by ``TONES``; there is no storage for absent slots.
+   * - Duplicated registers
+     - none
+     -
+     - The ADC and strobe clones hold the broadcast under 24 loads. The three threshold copies (staging,
+       read-back in the ring domain, and the kernel's two copies by window parity) each hold a value that can
+       differ from the others while a window's results are pending.
+
+The spares keep their budget of about 0.5 points (20 clusters at ``readout``, 25 at ``readout8``), the port cells,
+clock gates, reset trees and scan chains stay as they are, and the repairs keep their margins (0.1 ns hold,
+0.05 ns setup on the global routes).
