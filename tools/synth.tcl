@@ -32,7 +32,8 @@ read_rtl -top readout -parameter TONES=$::env(TONES) {*}$::env(RTL)
 link_design readout
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
-synthesize -stages $::env(STAGES)
+# The highest effort takes about three minutes and gave 1.2% fewer cells, and fewer repair buffers after layout.
+synthesize -stages $::env(STAGES) -effort max
 report_results
 report_cell_usage -flat
 write_netlist -flat $::env(NETLIST)
