@@ -14,7 +14,7 @@ VIEWS := build/readout8/views
 CHECKS := build/readout8/checks
 SDC := constraints/readout_func.sdc
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design8.json"))["files"]))')
-FRAME := flow/port_frame.tcl
+PORT_FRAME := flow/port_frame8.txt
 else ifeq ($(LEVEL),readout)
 TONES ?= 6
 RESULTS := build/flow
@@ -23,11 +23,12 @@ CHECKS := build/checks
 # The layout is built once, for the 130 MHz grade; the 115 MHz grade's constraints are read by sign-off and the views.
 SDC := constraints/readout130_func.sdc
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FRAME := flow/port_frame.tcl flow/port_frame.txt views/readout.lef
+PORT_FRAME := flow/port_frame.txt
 else
 $(error no level $(LEVEL))
 endif
 LAYOUT_SDC := constraints/$(LEVEL)_layout.sdc $(SDC)
+FRAME := flow/port_frame.tcl $(wildcard $(PORT_FRAME) views/$(LEVEL).lef)
 SETTINGS := flow/settings.tcl flow/timing.tcl
 
 include tools/tools.mk
@@ -248,16 +249,18 @@ path-classes: $(RESULTS)/6_final.odb
 		$(LAYOUT) scripts/path_classes.tcl > build/path_classes.log 2>&1 || { tail build/path_classes.log; exit 1; }
 	grep "^worst path\|^class" build/path_classes.log
 
-# The port frame, from the routed layout of release 1.0 (commit 0dd88ae), which every later base layout keeps:
-# make port-frame FRAME_DEF=path/to/release-1.0/build/flow/6_final.def
+# A level's port frame, from the routed layout that first placed its pins in the present outline, which every
+# later layout keeps: make port-frame LEVEL=... FRAME_DEF=path/to/6_final.def FRAME_SOURCE="release and commit"
 port-frame:
-	test -f "$(FRAME_DEF)" || { echo "port-frame: FRAME_DEF must name release 1.0's routed DEF"; exit 1; }
-	$(PYTHON) scripts/port_frame.py $(FRAME_DEF) flow/port_frame.txt \
-		--source "release 1.0's routed layout (commit 0dd88ae, build/flow/6_final.def)"
+	test -f "$(FRAME_DEF)" || { echo "port-frame: FRAME_DEF must name the routed DEF"; exit 1; }
+	test -n "$(FRAME_SOURCE)" || { echo "port-frame: FRAME_SOURCE must name the layout's release and commit"; exit 1; }
+	$(PYTHON) scripts/port_frame.py $(FRAME_DEF) $(PORT_FRAME) --source "$(FRAME_SOURCE)"
 
 # Standard cells by unit and by class, of the synthesized netlist and the routed block, and the memories'
 # keep-outs by side; RESULTS may name an earlier build and HALOS its halos
-HALOS ?= --halo-pin $(shell sed -n 's/^set macro_halo //p' flow/settings.tcl) --halo-edge $(shell sed -n 's/^set macro_halo //p' flow/settings.tcl)
+HALOS ?= --halo-pin $(shell sed -n 's/^set halo_pin_edge //p' flow/settings.tcl) \
+	--halo-edge $(shell sed -n 's/^set halo_edge //p' flow/settings.tcl) \
+	$(shell sed -n 's/^set halo_wide_edges {\(.*\)}/\1/p' flow/settings.tcl | xargs -n 3 printf -- '--halo-wide %s %s %s ')
 AREA_LEF := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
 	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef

@@ -12,8 +12,10 @@ set_routing_layers -signal $signal_layers
 
 # The kit's fanout limit of 8 binds the clock nets too, so a leaf cluster holds 8 sinks at most. The skew bound keeps the registers on port paths near the mean arrival that the port budgets count from.
 # At 7.69 ns a tree that spends skew on the data paths took 1,078 buffers in place of 849 and pushed the routed
-# block past its utilization band, so the tree is balanced without looking at the data paths.
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -no_timing
+# block past its utilization band, so the tree is balanced without looking at the data paths. The leaves aim at
+# a slew of 0.12 ns at the registers, which takes smaller leaf buffers than the libraries' 0.084 ns; at 0.15 ns
+# setup missed by 0.23 ns.
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_max_slew -no_timing
 apply_port_frame $frame_clock_ports
 
 # Each spare flop takes a clock leaf near its cluster, and then stays out of the repairs like the rest of it.

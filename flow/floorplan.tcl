@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/port_frame.tcl
 source flow/scan.tcl
+source flow/keepouts.tcl
 
 # design
 read_lef $platform/lef/sg13g2_tech.lef
@@ -42,9 +43,11 @@ proc memory {pattern} {
     return [lindex $found 0]
 }
 
-# Bank 0 sits on the south edge and bank 1 on the north edge, both flush east with their pins facing the middle band. The weights sit against the east edge at mid-height with their pins facing south to the kernel. Each entry is instance, orientation and lower-left corner in um.
+# Bank 0 sits on the south edge and bank 1 on the north edge, both flush east with their pins facing the middle
+# band, and the two memories of a row one edge halo apart. The weights sit against the east edge at mid-height with
+# their pins facing south to the kernel. Each entry is instance, orientation and lower-left corner in um.
 proc memory_plan {width height} {
-    global macro_halo row_height dbu
+    global halo_edge row_height dbu
     set bank [memory u_sum_i0*]
     set bank_width [expr {[[$bank getMaster] getWidth] / double($dbu)}]
     set bank_height [expr {[[$bank getMaster] getHeight] / double($dbu)}]
@@ -52,7 +55,7 @@ proc memory_plan {width height} {
     set weights_width [expr {[[$weights getMaster] getWidth] / double($dbu)}]
     set weights_height [expr {[[$weights getMaster] getHeight] / double($dbu)}]
     set east [expr {$width - $bank_width}]
-    set west [expr {$width - 2 * $bank_width - $macro_halo}]
+    set west [expr {$width - 2 * $bank_width - $halo_edge}]
     set north [expr {$height - $bank_height}]
     set middle [expr {round(($height - $weights_height) / 2 / $row_height) * $row_height}]
     return [list \
@@ -65,36 +68,18 @@ proc memory_plan {width height} {
 
 # Area of the memories with their halos, as a union clipped to the die.
 proc keepout_area {plan width height} {
-    global macro_halo dbu
     set boxes {}
     foreach entry $plan {
         lassign $entry inst orientation x y
-        set master [$inst getMaster]
-        lappend boxes [list [expr {max(0.0, $x - $macro_halo)}] [expr {max(0.0, $y - $macro_halo)}] \
-            [expr {min($width, $x + [$master getWidth] / double($dbu) + $macro_halo)}] \
-            [expr {min($height, $y + [$master getHeight] / double($dbu) + $macro_halo)}]]
+        lappend boxes [keepout_box $inst $orientation $x $y $width $height]
     }
-    set xs [lsort -real -unique [concat {*}[lmap box $boxes { list [lindex $box 0] [lindex $box 2] }]]]
-    set ys [lsort -real -unique [concat {*}[lmap box $boxes { list [lindex $box 1] [lindex $box 3] }]]]
-    set area 0.0
-    foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
-        foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
-            foreach box $boxes {
-                lassign $box left bottom right top
-                if {$x0 >= $left && $x1 <= $right && $y0 >= $bottom && $y1 <= $top} {
-                    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
-                    break
-                }
-            }
-        }
-    }
-    return $area
+    return [union_area $boxes]
 }
 
 set bank [[memory u_sum_i0*] getMaster]
 set weights [[memory u_weights*] getMaster]
-set least_width [expr {(2 * [$bank getWidth]) / $dbu + $macro_halo + 100.0}]
-set least_height [expr {(2 * [$bank getHeight] + [$weights getHeight] + $macro_halo * $dbu * 6) / $dbu}]
+set least_width [expr {(2 * [$bank getWidth]) / $dbu + 2 * $halo_edge + 100.0}]
+set least_height [expr {(2 * [$bank getHeight] + [$weights getHeight]) / $dbu + 4 * $halo_pin_edge + 2 * $halo_edge}]
 
 # Outline of a new level (make outline): a 1.5:1 rectangle, long side east-west, whose area outside the keep-outs the
 # routed cells fill to the target. They are the scan netlist's cells grown by the tree, hold and repair buffers. The
@@ -134,32 +119,29 @@ foreach entry [memory_plan $width $height] {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
-# Every memory lies inside the die, on the manufacturing grid, clear of the others' halos.
+# Every memory lies inside the die, on the manufacturing grid, clear of the others' keep-outs.
 set grid [[ord::get_db_tech] getManufacturingGrid]
-set placed {}
-foreach entry [memory_plan $width $height] {
-    set inst [lindex $entry 0]
+set placed [lmap entry [memory_plan $width $height] { lindex $entry 0 }]
+foreach inst $placed {
     set box [$inst getBBox]
-    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    foreach value $corners {
+    foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
         if {$value % $grid} { error "floorplan: [$inst getName] is off the manufacturing grid" }
     }
     if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > round($width * $dbu) || [$box yMax] > round($height * $dbu)} {
         error "floorplan: [$inst getName] lies outside the die"
     }
     foreach other $placed {
-        lassign $other name left bottom right top
-        set gap [expr {round($macro_halo * $dbu)}]
-        if {[$box xMin] < $right + $gap && [$box xMax] > $left - $gap && [$box yMin] < $top + $gap && [$box yMax] > $bottom - $gap} {
-            error "floorplan: [$inst getName] lies within the halo of $name"
+        if {$other eq $inst} continue
+        lassign [placed_keepout $other] left bottom right top
+        if {[$box xMin] < round($right * $dbu) && [$box xMax] > round($left * $dbu) && [$box yMin] < round($top * $dbu) && [$box yMax] > round($bottom * $dbu)} {
+            error "floorplan: [$inst getName] lies within the keep-out of [$other getName]"
         }
     }
-    lappend placed [list [$inst getName] {*}$corners]
     $inst setPlacementStatus FIRM
 }
 
 # rows clear of the memories and their halos
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+puts "floorplan: [cut_rows_at_keepouts [placed_keepouts]] rows cut at the keep-outs"
 
 # A row on the south or north edge would put half of its supply rail outside the die, where the rail's vias meet the wires of the scan and ring pins. Those rows are left out.
 set die [$block getDieArea]

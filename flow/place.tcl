@@ -21,6 +21,48 @@ buffer_ports -buffer_cell $port_buffer
 if {$port_frame_file eq ""} { hold_input_buffers scan_in* }
 if {$placement_keep_logic} { set_opt_config -keep_logic 1 }
 
+# The memories' tied pins share a tie cell in groups of neighbours along the pin edge, at most the kit's fanout
+# of 8 to a cell. Left to the repairs, each of the 1,134 pins got a tie cell of its own, so the groups are held.
+set block [ord::get_db_block]
+set tie_groups 0
+foreach memory [$block getInsts] {
+    if {![[$memory getMaster] isBlock]} continue
+    set tied {}
+    foreach iterm [$memory getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+        dict lappend tied [[$driver getInst] getMaster] [list [[$iterm getBBox] xMin] $iterm]
+    }
+    dict for {master pins} $tied {
+        set pins [lsort -integer -index 0 $pins]
+        for {set first 0} {$first < [llength $pins]} {incr first 8} {
+            set group [lrange $pins $first [expr {$first + 7}]]
+            set name tie_[string map {. _} [$memory getName]]_$tie_groups
+            set tie [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block ${name}_out]
+            [$tie findITerm [expr {[$master getName] eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]] connect $net
+            foreach pin $group {
+                [lindex $pin 1] disconnect
+                [lindex $pin 1] connect $net
+            }
+            $net setDoNotTouch 1
+            incr tie_groups
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {sg13g2_tielo sg13g2_tiehi}} continue
+    set net [[$inst findITerm [expr {$master eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
+puts "ties: $tie_groups tie cells for the memories' tied pins"
+
 # first placement, by which the scan chains are stitched
 global_placement -timing_driven -density $placement_density
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]

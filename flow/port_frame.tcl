@@ -1,4 +1,6 @@
-# Port frame: the abstract's pins, the cell on each port's net and that net's wires, as release 1.0 has them
+# Port frame: the abstract's pins, the cell on each port's net and that net's wires, as the frame's layout has them
+
+source flow/keepouts.tcl
 
 proc read_port_frame {} {
     global port_frame_file
@@ -48,22 +50,18 @@ proc place_frame_pins {} {
 # between bank 0 and the weights near the kernel, and the drain east between the weights and bank 1. The ring pins
 # are north-west beside bank 1 and the scan pins south-west beside bank 0.
 proc place_side_pins {} {
-    global macro_halo pin_layer_horizontal pin_layer_vertical
+    global pin_layer_horizontal pin_layer_vertical
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set height [expr {[[$block getDieArea] dy] / double($dbu)}]
-    set weights_box [[memory u_weights*] getBBox]
-    set bank_box [[memory u_sum_i0*] getBBox]
-    set bank_west [expr {[$bank_box xMin] / double($dbu) - $macro_halo}]
-    set bank_top [expr {[$bank_box yMax] / double($dbu) + $macro_halo}]
-    set weights_bottom [expr {[$weights_box yMin] / double($dbu) - $macro_halo}]
-    set weights_top [expr {[$weights_box yMax] / double($dbu) + $macro_halo}]
+    lassign [placed_keepout [memory u_sum_i0*]] bank_west bank_bottom bank_east bank_top
+    lassign [placed_keepout [memory u_weights*]] weights_west weights_bottom weights_east weights_top
     set middle [expr {$height / 2}]
     set_io_pin_constraint -pin_names [port_names clk rst_n adc_*] -region left:[expr {$middle - 120}]-[expr {$middle + 120}]
     set_io_pin_constraint -pin_names [port_names res_*] -region right:$bank_top-$weights_bottom
     set_io_pin_constraint -pin_names [port_names drain_*] -region right:$weights_top-[expr {$height - $bank_top}]
-    set_io_pin_constraint -pin_names [port_names ring_*] -region top:$macro_halo-[expr {$bank_west - $macro_halo}]
-    set_io_pin_constraint -pin_names [port_names scan_*] -region bottom:$macro_halo-[expr {$bank_west - $macro_halo}]
+    set_io_pin_constraint -pin_names [port_names ring_*] -region top:20-[expr {$bank_west - 20}]
+    set_io_pin_constraint -pin_names [port_names scan_*] -region bottom:20-[expr {$bank_west - 20}]
     place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
     puts "port frame: pins placed by side"
 }

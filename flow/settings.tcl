@@ -35,7 +35,16 @@ set aspect_ratio 1.5
 # Growth of the standard cell area from the scan netlist to the routed block, without fill: 529,021 to 581,307 um2 in
 # the first run to route. The placed design is checked against the target less this growth.
 set cell_growth 1.099
-set macro_halo 20.0
+
+# Halos of the memories. Their signal pins are Metal2 stubs on one long edge, and a row's height there (4 um)
+# keeps the cells off the pins and leaves Metal3 tracks for the escape and the tie wires that run along the edge.
+# The other edges carry no pins, and 3 um keeps the cells' rails and wells clear of the memory's edge shapes.
+# The two memories of a row stand one such halo apart. The weight memory's west edge takes 12 um: it is the way
+# between the kernel, south of that memory, and the drain, north of it, and with 3 or 4 um the global routes
+# overflowed at its corners.
+set halo_pin_edge 4.0
+set halo_edge 3.0
+set halo_wide_edges {u_weights* west 12.0}
 
 # tracks on the cells' grid, 0.48 um across and 0.42 um up, Metal1 to Metal5
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -99,6 +108,7 @@ set reset_trees {core u_core_reset {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8} ri
 # clock tree
 set clock_cluster_size 8
 set clock_max_skew 0.20
+set clock_max_slew 0.12
 
 # Hold is repaired to a margin of 0.1 ns. The memories' hold times are long at the slow corner, and estimated wires read them short.
 set hold_margin 0.10

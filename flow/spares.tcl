@@ -1,5 +1,7 @@
 # Spare-cell clusters, placed among the registers
 
+source flow/keepouts.tcl
+
 # cell kinds of one cluster, by name suffix
 set spare_cells {
     dff0 sg13g2_sdfrbpq_1
@@ -42,20 +44,17 @@ proc spare_weight {name} {
 
 # A point on a memory or its halo moves to the nearest place outside it, with room for what goes there.
 proc clear_of_memories {x y room} {
-    global macro_halo
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
-    set margin [expr {$macro_halo + $room}]
     for {set round 0} {$round < 10} {incr round} {
         set moved 0
-        foreach inst [$block getInsts] {
-            if {![[$inst getMaster] isBlock]} continue
-            set box [$inst getBBox]
-            set left [expr {[$box xMin] / double($dbu) - $margin}]
-            set right [expr {[$box xMax] / double($dbu) + $margin}]
-            set bottom [expr {[$box yMin] / double($dbu) - $margin}]
-            set top [expr {[$box yMax] / double($dbu) + $margin}]
+        foreach keepout [placed_keepouts] {
+            lassign $keepout left bottom right top
+            set left [expr {$left - $room}]
+            set right [expr {$right + $room}]
+            set bottom [expr {$bottom - $room}]
+            set top [expr {$top + $room}]
             if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
             set options {}
             if {$left > [$core xMin] / double($dbu) + 20.0} { lappend options [list [expr {$x - $left}] $left $y] }

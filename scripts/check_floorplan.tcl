@@ -1,6 +1,7 @@
 # Floorplan, scan and spare-cell targets of a placed or routed readout block, from its DEF and the layout settings
 
 source flow/settings.tcl
+source flow/keepouts.tcl
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros {
@@ -32,26 +33,7 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization is the cell area without fill over the die less the memories and their halos, with the halos as their union clipped to the die. The frozen outline was sized so that the routed block reaches the target. A routed block must lie within a point of it, and a placed one between the target less the expected growth through the tree and routing, less 0.5 points, and the target.
-set boxes {}
-foreach inst $memories {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {max(0.0, [microns [$box xMin]] - $macro_halo)}] [expr {max(0.0, [microns [$box yMin]] - $macro_halo)}] \
-        [expr {min($width, [microns [$box xMax]] + $macro_halo)}] [expr {min($height, [microns [$box yMax]] + $macro_halo)}]]
-}
-set xs [lsort -real -unique [concat {*}[lmap box $boxes { list [lindex $box 0] [lindex $box 2] }]]]
-set ys [lsort -real -unique [concat {*}[lmap box $boxes { list [lindex $box 1] [lindex $box 3] }]]]
-set keepout 0.0
-foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
-    foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
-        foreach box $boxes {
-            lassign $box left bottom right top
-            if {$x0 >= $left && $x1 <= $right && $y0 >= $bottom && $y1 <= $top} {
-                set keepout [expr {$keepout + ($x1 - $x0) * ($y1 - $y0)}]
-                break
-            }
-        }
-    }
-}
+set keepout [union_area [placed_keepouts]]
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -120,20 +102,29 @@ foreach inst $memories {
 }
 verdict memory/east [expr {$flush == 3}] "$flush memories flush with the east edge, wanted 3"
 
-# keep-outs, no cell within a halo and no memory on another
+# keep-outs, no cell within a memory's keep-out and no memory on another
 set intruders {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach memory $memories {
+foreach memory $memories {
+    set keepout [placed_keepout $memory]
+    set keep [$memory getBBox]
+    foreach inst [$block getInsts] {
         if {$memory eq $inst} continue
-        set halo [expr {[[$inst getMaster] isBlock] ? 0 : round($macro_halo * $dbu)}]
-        set keep [$memory getBBox]
-        if {[$box xMin] < [$keep xMax] + $halo && [$box xMax] > [$keep xMin] - $halo && [$box yMin] < [$keep yMax] + $halo && [$box yMax] > [$keep yMin] - $halo} {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            set left [$keep xMin]
+            set bottom [$keep yMin]
+            set right [$keep xMax]
+            set top [$keep yMax]
+        } else {
+            lassign [lmap value $keepout { expr {round($value * $dbu)} }] left bottom right top
+        }
+        if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
             lappend intruders [$inst getName]
         }
     }
 }
-verdict keepouts [expr {![llength $intruders]}] "[llength $intruders] cells within a memory or its ${macro_halo} um halo [lrange $intruders 0 4]"
+verdict keepouts [expr {![llength $intruders]}] \
+    "[llength $intruders] cells within a memory or its halo of $halo_pin_edge um at the pins and $halo_edge um elsewhere [lrange $intruders 0 4]"
 
 # pin sides
 set sides {
