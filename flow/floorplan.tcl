@@ -83,7 +83,10 @@ set least_height [expr {(2 * [$bank getHeight] + [$weights getHeight]) / $dbu + 
 
 # Outline of a new level (make outline): a 1.5:1 rectangle, long side east-west, whose area outside the keep-outs the
 # routed cells fill to the target. They are the scan netlist's cells grown by the tree, hold and repair buffers. The
-# keep-outs depend on the die through the halos clipped at its edges, so a few rounds settle it.
+# keep-outs depend on the die through the halos clipped at its edges, so a few rounds settle it. The die is whole
+# rows and sites: of the heights a row either side of the exact one, each gets the least whole-site width that
+# leaves the cells' area free, and the smaller die within 1% of 1.5:1 is taken. Rounding both sides up instead
+# can add a whole row to the rule's area.
 if {[info exists ::env(DERIVE_OUTLINE)]} {
     set free_area [expr {$cell_area * $cell_growth / $utilization}]
     set keepout 0.0
@@ -92,11 +95,25 @@ if {[info exists ::env(DERIVE_OUTLINE)]} {
         set width [expr {$aspect_ratio * $height}]
         set keepout [keepout_area [memory_plan $width $height] $width $height]
     }
-    set height [expr {ceil($height / $row_height) * $row_height}]
-    set width [expr {ceil($width / $site_width) * $site_width}]
+    set outline {}
+    foreach rows [list [expr {floor($height / $row_height)}] [expr {ceil($height / $row_height)}]] {
+        set rounded_height [expr {$rows * $row_height}]
+        set rounded_width $width
+        for {set step 0} {$step < 10} {incr step} {
+            set keepout [keepout_area [memory_plan $rounded_width $rounded_height] $rounded_width $rounded_height]
+            set rounded_width [expr {ceil(($free_area + $keepout) / $rounded_height / $site_width) * $site_width}]
+        }
+        if {abs($rounded_width / $rounded_height / $aspect_ratio - 1.0) > 0.01} continue
+        if {$rounded_height < $least_height || $rounded_width < $least_width} continue
+        if {![llength $outline] || $rounded_width * $rounded_height < [lindex $outline 0] * [lindex $outline 1]} {
+            set outline [list $rounded_width $rounded_height]
+        }
+    }
+    lassign $outline width height
     set keepout [keepout_area [memory_plan $width $height] $width $height]
-    puts [format "outline: %s, cells %.0f um2 grown by %.3f to %.0f um2, keep-outs %.0f um2, die %.2f x %.2f um (%.0f um2), frozen at %.2f x %.2f um" \
-        $level $cell_area $cell_growth [expr {$cell_area * $cell_growth}] $keepout $width $height [expr {$width * $height}] $die_width $die_height]
+    puts [format "outline: %s, cells %.0f um2 grown by %.3f to %.0f um2, keep-outs %.0f um2, die %.2f x %.2f um (%.0f um2, %.4f to 1, %.2f%% used), frozen at %.2f x %.2f um" \
+        $level $cell_area $cell_growth [expr {$cell_area * $cell_growth}] $keepout $width $height [expr {$width * $height}] \
+        [expr {$width / $height}] [expr {100.0 * $cell_area * $cell_growth / ($width * $height - $keepout)}] $die_width $die_height]
     exit
 }
 
