@@ -522,12 +522,13 @@ bench-seeds`` runs every test with seeds 1 to 8 at both periods, as well as the 
 periods, with ``ring_clk`` starting 0, 5, 10 and 15 ns after ``clk`` (``+ring_phase_ns``). This tries the
 12-cycle bound and the timed slots across one ring period of phase.
 
-A change of the RTL that must keep the function, such as a clock gate or operand isolation, is checked
-against release 1.3.1's RTL (commit caf4e25) by ``make cosim``. Both copies are compiled together with their
+A change of the RTL that must keep the function, such as a clock gate or a register taken out, is checked
+against release 1.5's RTL (commit 3aca45f) by ``make cosim``. Both copies are compiled together with their
 modules and package renamed apart, under a wrapper that takes the block's place in the testbench. The wrapper
 drives the ports from the changed RTL and compares every output port of the two on both edges of ``clk`` and
-``ring_clk``. It runs the same runs as ``make bench-seeds``, and a run passes when the testbench passes and the
-comparison found no difference over a nonzero number of edges. ``make cosim-bad-input`` must see the
+``ring_clk``. It runs the same runs as ``make bench-seeds`` at both levels, once with ``readout`` and once with
+``readout8`` as the block (the testbench's ``READOUT8`` define), and a run passes when the testbench passes and
+the comparison found no difference over a nonzero number of edges. ``make cosim-bad-input`` must see the
 comparison fail on a copy of the RTL with ``res_state`` inverted for a few results.
 
 Status

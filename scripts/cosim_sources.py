@@ -16,8 +16,8 @@ def fail(message):
     sys.exit(f"cosim: {message}")
 
 
-def rtl_files(root, file_list):
-    """The project's own RTL entries of a file list, in order, as paths under root."""
+def rtl_files(root, file_list, added):
+    """The project's own RTL entries of a file list, in order, then the added ones, as paths under root."""
     files = []
     for line in open(os.path.join(root, file_list)):
         entry = line.split("//")[0].strip()
@@ -25,6 +25,11 @@ def rtl_files(root, file_list):
             files.append(os.path.join(root, entry))
     if not files:
         fail(f"{os.path.join(root, file_list)} names no RTL file")
+    for entry in added:
+        path = os.path.join(root, entry)
+        if not os.path.isfile(path):
+            fail(f"no file {path}")
+        files.append(path)
     return files
 
 
@@ -265,11 +270,13 @@ def main():
     parser.add_argument("--new", required=True, help="folder with the changed rtl/ and file list")
     parser.add_argument("--file-list", default="tb/readout_tb.f")
     parser.add_argument("--top", default="readout")
+    parser.add_argument("--add-rtl", action="append", default=[],
+                        help="RTL file that the file list leaves out, such as a level's wrapper")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    reference_files = rtl_files(arguments.reference, arguments.file_list)
-    new_files = rtl_files(arguments.new, arguments.file_list)
+    reference_files = rtl_files(arguments.reference, arguments.file_list, arguments.add_rtl)
+    new_files = rtl_files(arguments.new, arguments.file_list, arguments.add_rtl)
 
     # ports must match before anything is compared
     _, reference_parameters, reference_ports = module_header(reference_files, arguments.top)

@@ -1,19 +1,25 @@
-# Co-simulation of the RTL against release 1.3.1's, port by port on every clock edge
+# Co-simulation of the RTL against release 1.5's, port by port on every clock edge, at both levels
 
 COSIM := build/cosim
-COSIM_RELEASE := caf4e25
-COSIM_RTL := $(shell sed -n 's|^\(rtl/[^ ]*\)\s*$$|\1|p' tb/readout_tb.f)
+COSIM_RELEASE := 3aca45f
+COSIM_RTL := $(shell sed -n 's|^\(rtl/[^ ]*\)\s*$$|\1|p' tb/readout_tb.f) rtl/readout8.sv
 COSIM_INPUTS := tb/readout_tb.f tb/readout_model.sv tb/readout_tb.sv scripts/cosim_sources.py
+
+# readout8 is the wrapper over readout at eight lanes, which the testbench takes as its dut under READOUT8
+COSIM_OPTIONS_readout :=
+COSIM_OPTIONS_readout8 := --top readout8 --add-rtl rtl/readout8.sv
+COSIM_DEFINES_readout :=
+COSIM_DEFINES_readout8 := -DREADOUT8
 
 .PHONY: cosim cosim-bad-input
 
-# Both copies of the RTL, renamed apart, under the wrapper that takes the name readout, built with the testbench.
-# $(1) holds the changed rtl/ and tb/readout_tb.f, $(2) is the build folder.
+# Both copies of the RTL, renamed apart, under the wrapper that takes the name of level $(3), built with the
+# testbench. $(1) holds the changed rtl/ and tb/readout_tb.f, $(2) is the build folder.
 define cosim_build
 	rm -rf $(2)/release $(2)/ref $(2)/new $(2)/sim && mkdir -p $(2)/release
 	git archive $(COSIM_RELEASE) rtl tb/readout_tb.f | tar -x -C $(2)/release
-	$(PYTHON) scripts/cosim_sources.py --reference $(2)/release --new $(1) --out $(2)
-	PDK_ROOT=$(PDK_ROOT) $(BENCH_BUILD) -Mdir $(2)/sim -f $(2)/cosim.f > $(2)/build.log 2>&1 || \
+	$(PYTHON) scripts/cosim_sources.py --reference $(2)/release --new $(1) --out $(2) $(COSIM_OPTIONS_$(3))
+	PDK_ROOT=$(PDK_ROOT) $(BENCH_BUILD) $(COSIM_DEFINES_$(3)) -Mdir $(2)/sim -f $(2)/cosim.f > $(2)/build.log 2>&1 || \
 		{ tail $(2)/build.log; exit 1; }
 endef
 
@@ -45,14 +51,17 @@ define cosim_runs
 	@echo "$$(cat $(2)/failed 2>/dev/null | wc -l) of $$(wc -l < $(2)/runs) runs failed"
 endef
 
-$(COSIM)/sim/readout_tb: $(COSIM_RTL) $(COSIM_INPUTS)
-	$(call cosim_build,.,$(COSIM))
+$(COSIM)/%/sim/readout_tb: $(COSIM_RTL) $(COSIM_INPUTS)
+	$(call cosim_build,.,$(COSIM)/$*,$*)
 
-# every test with seeds 1 to 8 and the sign-off runs, at both periods
-cosim: $(COSIM)/sim/readout_tb
-	$(call cosim_runs,$<,$(COSIM)/runs,$(SEED_RUNS))
-	test -s $(COSIM)/runs/runs
-	test ! -e $(COSIM)/runs/failed
+# every test with seeds 1 to 8 and the sign-off runs, at both periods, at six and at eight lanes
+cosim: $(COSIM)/readout/sim/readout_tb $(COSIM)/readout8/sim/readout_tb
+	$(call cosim_runs,$(COSIM)/readout/sim/readout_tb,$(COSIM)/readout/runs,$(SEED_RUNS))
+	$(call cosim_runs,$(COSIM)/readout8/sim/readout_tb,$(COSIM)/readout8/runs,$(SEED_RUNS))
+	test -s $(COSIM)/readout/runs/runs
+	test -s $(COSIM)/readout8/runs/runs
+	test ! -e $(COSIM)/readout/runs/failed
+	test ! -e $(COSIM)/readout8/runs/failed
 
 # The check must fail on a copy of the RTL whose res_state is inverted for results with the low five bits of the
 # integral all ones. The patch is applied ignoring white space, so it survives a new alignment of the ports.
@@ -65,7 +74,7 @@ $(COSIM_BAD)/sim/readout_tb: tests/cases/cosim_inverted_state.patch $(COSIM_RTL)
 	cp -r rtl $(COSIM_BAD)/source/
 	cp tb/readout_tb.f $(COSIM_BAD)/source/tb/
 	patch -s -l -p1 -d $(COSIM_BAD)/source < $<
-	$(call cosim_build,$(COSIM_BAD)/source,$(COSIM_BAD))
+	$(call cosim_build,$(COSIM_BAD)/source,$(COSIM_BAD),readout)
 
 cosim-bad-input: $(COSIM_BAD)/sim/readout_tb
 	$(call cosim_runs,$<,$(COSIM_BAD)/runs,$(COSIM_BAD_RUNS))

@@ -214,8 +214,8 @@ Verification). `make bench-seeds` runs every test with seeds 1 to 8 at 8.70 and 
 counts added (`tests/cases/readout_tb_1.3_counts.patch`), and passes only if its `backpressure` run still misses
 a timed write at 7.69 ns. Each prints a table of verdicts and timed-write counts. `make bench-bad-input` shows
 the timed-write checks failing on two broken copies of the testbench. `make cosim` compiles the RTL and release
-1.3.1's RTL (commit caf4e25) together, runs the same tests as `make bench-seeds` and compares every output port
-of the two at every clock edge, and `make cosim-bad-input` shows it failing on a copy with one output changed.
+1.5's RTL (commit 3aca45f) together, runs the same tests as `make bench-seeds` at both levels and compares every
+output port of the two at every clock edge, and `make cosim-bad-input` shows it failing on a copy with one output changed.
 `make power-analysis` prints the power by class and by top-level instance from the sign-off command's power
 reports, and each register group's clocked and changed edges on the workload (`POWER_BUILD=...` reads another
 build).
