@@ -421,7 +421,7 @@ their last value, which nothing reads.
    * - the kernel's partial products
      - ``u_kernel.u_product_gate``
      - ``pt_valid``
-   * - the kernel's term and addend
+   * - the kernel's term
      - ``u_kernel.u_term_gate``
      - the point valid one stage on (``product_valid``)
    * - the kernel's integral

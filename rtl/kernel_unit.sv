@@ -119,6 +119,7 @@ module kernel_unit
   logic       product_parity;
   logic       term_valid;
   logic [2:0] term_tone;
+  logic       term_first;
   logic       term_last;
   logic       term_parity;
   logic       sum_result;
@@ -137,6 +138,7 @@ module kernel_unit
       product_parity <= 1'b0;
       term_valid <= 1'b0;
       term_tone <= '0;
+      term_first <= 1'b0;
       term_last <= 1'b0;
       term_parity <= 1'b0;
       sum_result <= 1'b0;
@@ -153,6 +155,7 @@ module kernel_unit
       product_parity <= pt_tag.parity;
       term_valid <= product_valid;
       term_tone <= product_tone;
+      term_first <= product_first;
       term_last <= product_last;
       term_parity <= product_parity;
       sum_result <= term_valid & term_last;
@@ -166,15 +169,15 @@ module kernel_unit
 
   // accumulators, one per tone
   logic [TONES-1:0][38:0] accumulator;
-  logic signed [38:0]     accumulator_product_tone;
+  logic signed [38:0]     accumulator_term_tone;
   logic signed [38:0]     accumulator_sum_tone;
 
   always_comb begin
-    accumulator_product_tone = '0;
+    accumulator_term_tone = '0;
     accumulator_sum_tone = '0;
     for (int t = 0; t < TONES; t++) begin
-      if (product_tone == 3'(t)) begin
-        accumulator_product_tone = accumulator[t];
+      if (term_tone == 3'(t)) begin
+        accumulator_term_tone = accumulator[t];
       end
       if (sum_tone == 3'(t)) begin
         accumulator_sum_tone = accumulator[t];
@@ -183,7 +186,8 @@ module kernel_unit
   end
 
   // term PI*WI - PQ*WQ, and the accumulator it adds to
-  // A tone's accumulator is read two cycles before it is written back. Its previous write was a frame earlier, so the value read is current.
+  // A tone's accumulator is read in the cycle of its write. Points of one tone come a frame apart, so the
+  // previous write has landed.
   // The first point adds to 16, the rounding constant of the integral, so the integral needs no adder.
   logic signed [32:0] term_next;
   logic signed [32:0] term;
@@ -200,8 +204,9 @@ module kernel_unit
 
   always_ff @(posedge term_clock) begin
     term <= term_next;
-    addend <= product_first ? 39'sd16 : accumulator_product_tone;
   end
+
+  assign addend = term_first ? 39'sd16 : accumulator_term_tone;
 
   logic signed [38:0] accumulator_next;
 
