@@ -191,9 +191,9 @@ the edge that takes tone ``t``'s result at the ``res_`` ports:
    * - 8 + t
      - accumulate
    * - 9 + t
-     - round and saturate
+     - the accumulator holds the sum, and the tone and parity move one stage on
    * - 10 + t
-     - threshold compare, result register
+     - round and saturate from the accumulator, threshold compare, result register
    * - 11 + t
      - result taken at the ports
 
@@ -424,9 +424,6 @@ their last value, which nothing reads.
    * - the kernel's term
      - ``u_kernel.u_term_gate``
      - the point valid one stage on (``product_valid``)
-   * - the kernel's integral
-     - ``u_kernel.u_integral_gate``
-     - the window's last term in the accumulator stage (``sum_result``)
    * - the averager's point stages (``stage_i``, ``stage_q``, ``stage_address``)
      - ``u_averager.u_stage_gate``
      - ``pt_valid`` or a valid point in the first or second stage

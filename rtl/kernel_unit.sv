@@ -95,7 +95,6 @@ module kernel_unit
   // Each stage of the term is clocked only with a point in it, so the multipliers and adders see no new operands between points.
   logic product_clock;
   logic term_clock;
-  logic integral_clock;
 
   clock_gate u_product_gate (
     .clk         (clk),
@@ -170,17 +169,17 @@ module kernel_unit
   // accumulators, one per tone
   logic [TONES-1:0][38:0] accumulator;
   logic signed [38:0]     accumulator_term_tone;
-  logic signed [38:0]     accumulator_sum_tone;
+  logic signed [38:0]     accumulator_integral_tone;
 
   always_comb begin
     accumulator_term_tone = '0;
-    accumulator_sum_tone = '0;
+    accumulator_integral_tone = '0;
     for (int t = 0; t < TONES; t++) begin
       if (term_tone == 3'(t)) begin
         accumulator_term_tone = accumulator[t];
       end
-      if (sum_tone == 3'(t)) begin
-        accumulator_sum_tone = accumulator[t];
+      if (integral_tone == 3'(t)) begin
+        accumulator_integral_tone = accumulator[t];
       end
     end
   end
@@ -234,25 +233,15 @@ module kernel_unit
   end
 
   // integral, rounded and saturated to 32 bits
+  // It is taken from the accumulator in the cycle that loads the result, one stage after the window's last
+  // term has landed. The tone's next write comes a frame later, so the accumulator still holds the window's sum.
   logic signed [33:0] rounded;
   logic               saturate;
-  logic [31:0]        integral_next;
   logic [31:0]        integral;
 
-  assign rounded = 34'(accumulator_sum_tone >>> 5);
+  assign rounded = 34'(accumulator_integral_tone >>> 5);
   assign saturate = rounded[33:31] != {3{rounded[31]}};
-  assign integral_next = saturate ? {rounded[33], {31{!rounded[33]}}} : rounded[31:0];
-
-  clock_gate u_integral_gate (
-    .clk         (clk),
-    .enable      (sum_result),
-    .test_enable (scan_en),
-    .gclk        (integral_clock)
-  );
-
-  always_ff @(posedge integral_clock) begin
-    integral <= integral_next;
-  end
+  assign integral = saturate ? {rounded[33], {31{!rounded[33]}}} : rounded[31:0];
 
   // threshold copies, one per window parity
   logic [1:0][TONES-1:0][31:0] threshold_copy;
