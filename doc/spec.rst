@@ -139,8 +139,10 @@ to the kernel unit and to the averager in slot ``t``, for ``t`` below ``tone_cou
 fixed number of cycles.
 
 Every point carries a tag: tone, point index, first and last point of the window, first and last shot
-of the bank, window parity (which of two threshold copies applies), and the bank's ``tone_count`` and
-``window_length``. Each unit switches to a new window's settings when that window's first point
+of the bank, window parity (which of two threshold copies applies), and the bank's ``tone_count``. The
+averager takes the bank's ``window_length`` and ``shots`` for the drain's header from window control in the
+cycle that the bank's last point leaves the serializer, because at eight tones the next window's values
+replace them on the edge that issues the point. Each unit switches to a new window's settings when that window's first point
 reaches it, never at the head of the pipeline, because the previous window's last points are still in
 the kernel unit and the averager for up to 14 cycles at six active tones and 16 at eight.
 

@@ -15,6 +15,10 @@ module averager
   input  logic [15:0]      pt_i,
   input  logic [15:0]      pt_q,
   input  point_tag_t       pt_tag,
+  input  logic             bank_last_issue,
+  input  logic [15:0]      frame_shots,
+  input  logic [6:0]       frame_window_length,
+  input  logic [3:0]       frame_tone_count,
 
   input  logic             drain_busy,
   input  logic             drain_rd_en,
@@ -130,13 +134,15 @@ module averager
     end
   end
 
-  // bank record, taken in the slot of the bank's last point
+  // bank record, taken as the bank's last point is issued, a cycle ahead of its slot
+  // The drain reads the record at bank_done, four cycles after the slot, and the next bank's record comes 16 or
+  // more cycles later.
   logic        record_gated_clk;
   logic [15:0] record_count;
 
   clock_gate u_record_gate (
     .clk         (clk),
-    .enable      (bank_last),
+    .enable      (bank_last_issue),
     .test_enable (scan_en),
     .gclk        (record_gated_clk)
   );
@@ -149,9 +155,9 @@ module averager
       done_tone_count <= '0;
     end else begin
       record_count <= record_count + 16'd1;
-      done_shots <= pt_tag.shots;
-      done_window_length <= pt_tag.window_length;
-      done_tone_count <= pt_tag.tone_count;
+      done_shots <= frame_shots;
+      done_window_length <= frame_window_length;
+      done_tone_count <= frame_tone_count;
     end
   end
 

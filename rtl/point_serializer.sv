@@ -16,7 +16,8 @@ module point_serializer
   output logic                   pt_valid,
   output logic [15:0]            pt_i,
   output logic [15:0]            pt_q,
-  output point_tag_t             pt_tag
+  output point_tag_t             pt_tag,
+  output logic                   bank_last_issue
 );
 
   // next slot
@@ -32,6 +33,10 @@ module point_serializer
     tag      = frame_tag;
     tag.tone = tone;
   end
+
+  // The bank's last point leaves in this cycle. The averager takes the bank's record from the frame tag here,
+  // since at eight tones the next window's fields replace it on the same edge.
+  assign bank_last_issue = issue & tag.last_shot & tag.last_point & ({1'b0, tone} == tag.tone_count - 4'd1);
 
   // point of the slot's tone
   logic [15:0] slot_i;
@@ -66,16 +71,20 @@ module point_serializer
     end
   end
 
+  point_tag_t issued_tag;
+
   always_ff @(posedge output_clock or negedge rst_n) begin
     if (!rst_n) begin
-      pt_i   <= '0;
-      pt_q   <= '0;
-      pt_tag <= '0;
+      pt_i       <= '0;
+      pt_q       <= '0;
+      issued_tag <= '0;
     end else begin
-      pt_i   <= slot_i;
-      pt_q   <= slot_q;
-      pt_tag <= tag;
+      pt_i       <= slot_i;
+      pt_q       <= slot_q;
+      issued_tag <= tag;
     end
   end
+
+  assign pt_tag = issued_tag;
 
 endmodule

@@ -64,11 +64,15 @@ module readout
   logic       invalid_sample;
   logic       last_bank_invalid;
 
+  logic [6:0]  frame_window_length;
+  logic [15:0] frame_shots;
+
   logic        pt_issue;
   logic        pt_valid;
   logic [15:0] pt_i;
   logic [15:0] pt_q;
   point_tag_t  pt_tag;
+  logic        bank_last_issue;
 
   logic [TONES-1:0][23:0] phase_inc_cfg;
   logic [TONES-1:0][31:0] threshold_cfg;
@@ -156,29 +160,31 @@ module readout
   window_control #(
     .TONES (TONES)
   ) u_window (
-    .clk               (clk),
-    .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
-    .adc_valid         (adc_valid),
-    .adc_window        (adc_window),
-    .window_sample     (window_sample),
-    .window_length_cfg (window_length_cfg),
-    .tone_count_cfg    (tone_count_cfg),
-    .shots_cfg         (shots_cfg),
-    .lane_start        (lane_start),
-    .lane_window_last  (lane_window_last),
-    .lane_point_first  (lane_point_first),
-    .lane_point_last   (lane_point_last),
-    .window_start      (window_start),
-    .window_parity     (window_parity),
-    .weight_frame      (weight_frame),
-    .weight_point      (weight_point),
-    .weight_tone_count (weight_tone_count),
-    .point_ready       (point_ready),
-    .frame_tag         (frame_tag),
-    .ignored_strobe    (ignored_strobe),
-    .invalid_sample    (invalid_sample),
-    .last_bank_invalid (last_bank_invalid)
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .adc_valid           (adc_valid),
+    .adc_window          (adc_window),
+    .window_sample       (window_sample),
+    .window_length_cfg   (window_length_cfg),
+    .tone_count_cfg      (tone_count_cfg),
+    .shots_cfg           (shots_cfg),
+    .lane_start          (lane_start),
+    .lane_window_last    (lane_window_last),
+    .lane_point_first    (lane_point_first),
+    .lane_point_last     (lane_point_last),
+    .window_start        (window_start),
+    .window_parity       (window_parity),
+    .weight_frame        (weight_frame),
+    .weight_point        (weight_point),
+    .weight_tone_count   (weight_tone_count),
+    .point_ready         (point_ready),
+    .frame_tag           (frame_tag),
+    .frame_window_length (frame_window_length),
+    .frame_shots         (frame_shots),
+    .ignored_strobe      (ignored_strobe),
+    .invalid_sample      (invalid_sample),
+    .last_bank_invalid   (last_bank_invalid)
   );
 
   for (genvar t = 0; t < TONES; t++) begin : g_lane
@@ -201,18 +207,19 @@ module readout
   point_serializer #(
     .TONES (TONES)
   ) u_serializer (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .point_i     (point_i),
-    .point_q     (point_q),
-    .point_ready (point_ready),
-    .frame_tag   (frame_tag),
-    .pt_issue    (pt_issue),
-    .pt_valid    (pt_valid),
-    .pt_i        (pt_i),
-    .pt_q        (pt_q),
-    .pt_tag      (pt_tag)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .point_i         (point_i),
+    .point_q         (point_q),
+    .point_ready     (point_ready),
+    .frame_tag       (frame_tag),
+    .pt_issue        (pt_issue),
+    .pt_valid        (pt_valid),
+    .pt_i            (pt_i),
+    .pt_q            (pt_q),
+    .pt_tag          (pt_tag),
+    .bank_last_issue (bank_last_issue)
   );
 
   // kernel and weights
@@ -262,32 +269,36 @@ module readout
 
   // averager, drain and sums
   averager u_averager (
-    .clk                (clk),
-    .rst_n              (core_rst_n),
-    .scan_en            (scan_en),
-    .pt_valid           (pt_valid),
-    .pt_i               (pt_i),
-    .pt_q               (pt_q),
-    .pt_tag             (pt_tag),
-    .drain_busy         (drain_busy),
-    .drain_rd_en        (drain_rd_en),
-    .drain_rd_addr      (drain_rd_addr),
-    .sum_rd_en          (sum_rd_en),
-    .sum_rd_addr        (sum_rd_addr),
-    .sum_rd_i           (sum_rd_i),
-    .sum_rd_q           (sum_rd_q),
-    .sum_wr_en          (sum_wr_en),
-    .sum_wr_addr        (sum_wr_addr),
-    .sum_wr_i           (sum_wr_i),
-    .sum_wr_q           (sum_wr_q),
-    .sum_read_due       (sum_read_due),
-    .bank_done          (bank_done),
-    .done_bank          (done_bank),
-    .done_sequence      (done_sequence),
-    .done_shots         (done_shots),
-    .done_window_length (done_window_length),
-    .done_tone_count    (done_tone_count),
-    .overrun            (overrun)
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .pt_valid            (pt_valid),
+    .pt_i                (pt_i),
+    .pt_q                (pt_q),
+    .pt_tag              (pt_tag),
+    .bank_last_issue     (bank_last_issue),
+    .frame_shots         (frame_shots),
+    .frame_window_length (frame_window_length),
+    .frame_tone_count    (frame_tag.tone_count),
+    .drain_busy          (drain_busy),
+    .drain_rd_en         (drain_rd_en),
+    .drain_rd_addr       (drain_rd_addr),
+    .sum_rd_en           (sum_rd_en),
+    .sum_rd_addr         (sum_rd_addr),
+    .sum_rd_i            (sum_rd_i),
+    .sum_rd_q            (sum_rd_q),
+    .sum_wr_en           (sum_wr_en),
+    .sum_wr_addr         (sum_wr_addr),
+    .sum_wr_i            (sum_wr_i),
+    .sum_wr_q            (sum_wr_q),
+    .sum_read_due        (sum_read_due),
+    .bank_done           (bank_done),
+    .done_bank           (done_bank),
+    .done_sequence       (done_sequence),
+    .done_shots          (done_shots),
+    .done_window_length  (done_window_length),
+    .done_tone_count     (done_tone_count),
+    .overrun             (overrun)
   );
 
   drain_control u_drain (

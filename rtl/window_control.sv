@@ -29,6 +29,8 @@ module window_control
   output logic [3:0]       weight_tone_count,
   output logic             point_ready,
   output point_tag_t       frame_tag,
+  output logic [6:0]       frame_window_length,
+  output logic [15:0]      frame_shots,
   output logic             ignored_strobe,
   output logic             invalid_sample,
   output logic             last_bank_invalid
@@ -277,16 +279,17 @@ module window_control
   end
 
   assign frame_tag = '{
-    tone:          3'd0,
-    point:         tag_point,
-    first_point:   tag_first,
-    last_point:    tag_last,
-    first_shot:    tag_first_shot,
-    last_shot:     tag_last_shot,
-    parity:        tag_parity,
-    tone_count:    tag_tone_count,
-    window_length: tag_length,
-    shots:         tag_shots
+    tone:        3'd0,
+    point:       tag_point,
+    first_point: tag_first,
+    last_point:  tag_last,
+    first_shot:  tag_first_shot,
+    last_shot:   tag_last_shot,
+    parity:      tag_parity,
+    tone_count:  tag_tone_count
   };
+
+  assign frame_window_length = tag_length;
+  assign frame_shots = tag_shots;
 
 endmodule
