@@ -139,8 +139,10 @@ to the kernel unit and to the averager in slot ``t``, for ``t`` below ``tone_cou
 fixed number of cycles.
 
 Every point carries a tag: tone, point index, first and last point of the window, first and last shot
-of the bank, window parity (which of two threshold copies applies), and the bank's ``tone_count`` and
-``window_length``. Each unit switches to a new window's settings when that window's first point
+of the bank, window parity (which of two threshold copies applies), and the bank's ``tone_count``. The
+averager takes the bank's ``window_length`` and ``shots`` for the drain's header from window control in the
+cycle that the bank's last point leaves the serializer, because at eight tones the next window's values
+replace them on the edge that issues the point. Each unit switches to a new window's settings when that window's first point
 reaches it, never at the head of the pipeline, because the previous window's last points are still in
 the kernel unit and the averager for up to 14 cycles at six active tones and 16 at eight.
 
@@ -191,9 +193,9 @@ the edge that takes tone ``t``'s result at the ``res_`` ports:
    * - 8 + t
      - accumulate
    * - 9 + t
-     - round and saturate
+     - the accumulator holds the sum, and the tone and parity move one stage on
    * - 10 + t
-     - threshold compare, result register
+     - round and saturate from the accumulator, threshold compare, result register
    * - 11 + t
      - result taken at the ports
 
@@ -421,12 +423,9 @@ their last value, which nothing reads.
    * - the kernel's partial products
      - ``u_kernel.u_product_gate``
      - ``pt_valid``
-   * - the kernel's term and addend
+   * - the kernel's term
      - ``u_kernel.u_term_gate``
      - the point valid one stage on (``product_valid``)
-   * - the kernel's integral
-     - ``u_kernel.u_integral_gate``
-     - the window's last term in the accumulator stage (``sum_result``)
    * - the averager's point stages (``stage_i``, ``stage_q``, ``stage_address``)
      - ``u_averager.u_stage_gate``
      - ``pt_valid`` or a valid point in the first or second stage
@@ -522,12 +521,13 @@ bench-seeds`` runs every test with seeds 1 to 8 at both periods, as well as the 
 periods, with ``ring_clk`` starting 0, 5, 10 and 15 ns after ``clk`` (``+ring_phase_ns``). This tries the
 12-cycle bound and the timed slots across one ring period of phase.
 
-A change of the RTL that must keep the function, such as a clock gate or operand isolation, is checked
-against release 1.3.1's RTL (commit caf4e25) by ``make cosim``. Both copies are compiled together with their
+A change of the RTL that must keep the function, such as a clock gate or a register taken out, is checked
+against release 1.5's RTL (commit 3aca45f) by ``make cosim``. Both copies are compiled together with their
 modules and package renamed apart, under a wrapper that takes the block's place in the testbench. The wrapper
 drives the ports from the changed RTL and compares every output port of the two on both edges of ``clk`` and
-``ring_clk``. It runs the same runs as ``make bench-seeds``, and a run passes when the testbench passes and the
-comparison found no difference over a nonzero number of edges. ``make cosim-bad-input`` must see the
+``ring_clk``. It runs the same runs as ``make bench-seeds`` at both levels, once with ``readout`` and once with
+``readout8`` as the block (the testbench's ``READOUT8`` define), and a run passes when the testbench passes and
+the comparison found no difference over a nonzero number of edges. ``make cosim-bad-input`` must see the
 comparison fail on a copy of the RTL with ``res_state`` inverted for a few results.
 
 Status
