@@ -14,7 +14,9 @@ requirements, the specification and those notes. One more case (J1) is a fault o
 when its ``backpressure`` run failed at 7.69 ns in the sign-off of release 1.3. An eighth set (K1 to K7) came from
 a separate review of release 1.4's power plan (the physical design notes, Power), given only the requirements and
 that plan, and a ninth (D1 to D5) from a separate review of the plan of the eight-lane derivative ``readout8``
-(the physical design notes, Eight-tone derivative), given only the requirements and the plan. The test column names the testbench run
+(the physical design notes, Eight-tone derivative), given only the requirements and the plan. A tenth set (E15 to
+E22, numbered on from ECO 1's) came from a separate review of release 1.6's area plan (the physical design notes,
+Area recovery), given only the requirements and the plan. The test column names the testbench run
 (``+test=NAME``) or the layout run that covers the case.
 
 .. list-table::
@@ -595,3 +597,67 @@ that plan, and a ninth (D1 to D5) from a separate review of the plan of the eigh
      - at ``readout8``: ``workload`` (latency exactly 17 in every shot), ``backpressure`` and ``boundary``
        (back-to-back 2-point windows with threshold changes at every boundary), ``ties``, and the read-back of
        all eight tone slots and ``block_id`` at the end of every run
+   * - E15
+     - The plan's growth of 1.105 for ``readout`` is below the 1.1082 that its own calibration trial Y19 measured
+       (575,745 um2 at global routing from 519,537 um2). At 1.108 the rule, with both sides rounded up, gives
+       1610.88 x 1077.30 um (1,735,401 um2), 4,001 um2 over the target, and a 284-row die holds at most a growth
+       of 1.1074.
+     - serious
+     - The growth is measured on the routed calibration trial of the final netlist and settings (Y19, 575,751
+       um2 routed, 1.108). ``make outline`` takes the smallest die of whole rows and sites within 1% of 1.5:1
+       whose free area holds the grown cells at 56%: 1610.88 x 1073.52 um (1,729,312 um2), 2,088 um2 under the
+       target and at 55.99%.
+     - ``make outline``; the floorplan check's utilization on the routed block, and the sign-off's die-area goal
+   * - E16
+     - ``readout8``'s growth of 1.100 was not measured on any trial, and its outline of about 1704 x 1136 um is
+       not whole rows. At 1.100 the exact outline leaves 469 um2 of margin, and at ``readout``'s growth it is
+       over the target.
+     - serious
+     - A routed calibration trial of ``readout8`` (Y22) measured 1.095 (687,384 um2 from 627,548 um2), and
+       ``make outline`` gives 1701.12 x 1134.00 um (300 rows, 1,929,070 um2), 9,630 um2 under the target.
+     - ``make outline LEVEL=readout8``; the floorplan check and the sign-off's die-area goal of ``readout8``
+   * - E17
+     - With the point tag's window length and shot count gone, back-to-back runs with a bank swap and a window
+       length written between them could give bank A's record bank B's values, if the record loaded from the
+       window control's current settings after the next window had started.
+     - none
+     - No change: the record loads from the window control's frame tag on the edge that issues the bank's last
+       point, which is the edge on which the point tag took the same fields in release 1.5, so the values are
+       the same by construction. At eight tones the next window's fields replace the frame tag on that edge,
+       which is why the record cannot wait for the point's slot.
+     - ``make cosim`` against release 1.5 at both sizes, every test and seed (196 runs a level), with
+       ``boundary`` (window length 64, 2, 64 at bank starts, back-to-back 2-point windows) and ``backpressure``
+   * - E18
+     - With ``integral`` gone the result stage reads the accumulator a cycle later, and the plan does not bound
+       the next write to that accumulator at a window boundary with back-to-back short windows at eight tones.
+     - minor
+     - The plan and the specification state the bound: a tone's accumulator is next written by its next point,
+       one frame (six or eight cycles) after its last, and the result stage reads it one cycle after the term
+       stage's write.
+     - ``make cosim`` at both sizes; ``boundary`` runs back-to-back 2-point windows at eight tones
+   * - E19
+     - The register figures do not add up: 39 + 32 + 23 bits are 94, not 93, and 6,300 um2 of scan netlist is
+       about 12,400 um2 of die, not 8,000 to 10,000.
+     - minor
+     - The plan counts 94 bits out and one (``term_first``) in, 93 registers fewer, and about 12,500 um2 of die.
+     - synthesis register count (4,976 to 4,883 at ``readout``)
+   * - E20
+     - The halos taken (4, 3 and 12 um) were judged only at global routing, and no trial of ``readout8`` or of
+       DRC and antennas was run on them.
+     - minor
+     - Y19 and Y22 were routed to the end on the halos taken, at both sizes, with no router marker, wiring fault
+       or antenna violation, and both levels' sign-off runs DRC and the antenna check.
+     - Y19 and Y22 (runs/runs.rst), the sign-off of every level
+   * - E21
+     - The clock tree's slew of 0.12 ns was judged on setup and area only. Hold at the registers after the
+       memories and the power at both grades were not shown, and Y8 showed that hold there moves with the tree.
+     - minor
+     - The release records hold at the fast corner after routing and the workload power against 31.1 and
+       34.5 mW from the sign-off of every level.
+     - Y19 (hold +0.088 ns at the fast corner after routing), the sign-off's hold and power figures
+   * - E22
+     - The plan puts both outlines "within 0.2%" of their targets, which hides that ``readout8``'s margin was
+       a tenth of a row.
+     - minor
+     - The plan states each outline's margin in um2 and against a row of its die.
+     - the physical design notes, Outlines by the rule

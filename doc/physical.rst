@@ -1049,6 +1049,11 @@ saving is larger than that or its cause is plain. The die figure counts each um2
      - none
      - Timing.
      - Y4, Y9, Y10: the clock tree stage's repairs restore the area. Not taken.
+   * - A denser global placement (target density 0.70 and 0.78 against 0.62)
+     - up to 3,600
+     - Congestion.
+     - Y20 (0.70): 4,823 um2 more routed cells than Y19 at global routing. Y21 (0.78): 6% less wire and 2,032
+       um2 fewer, within the trials' spread, with one overflowed Metal2 track. Not taken.
    * - Hold buffers at the memory inputs with a smaller margin
      - 
      - Gives up the 0.1 ns hold margin that the memories need.
@@ -1072,3 +1077,66 @@ saving is larger than that or its cause is plain. The die figure counts each um2
 The spares keep their budget of about 0.5 points (20 clusters at ``readout``, 25 at ``readout8``), the port cells,
 clock gates, reset trees and scan chains stay as they are, and the repairs keep their margins (0.1 ns hold,
 0.05 ns setup on the global routes).
+
+Registers that no port needs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three registers of the kernel and the serializer hold values that another register holds in time, so the RTL
+drops them with the cycle timing at every port unchanged. The kernel reads a tone's accumulator in the term
+stage instead of copying it into ``addend`` (39 bits): points of one tone are at least a frame apart, so no
+write lands between the two reads. The window's first point then travels one stage further as ``term_first``
+(1 bit). The kernel rounds and saturates the integral from the accumulator in the result stage instead of
+holding it in ``integral`` (32 bits and its clock gate), since the tone's next write comes with its next
+point, a frame later. The averager takes a bank's window length and shot count from the window control's frame
+tag on the edge that issues the bank's last point, the edge on which the point tag took them before, so the
+serializer's point tag drops them (23 bits). That is 94 bits out and 1 in, 93 registers fewer, and 6,300 um2
+less scan netlist at ``readout`` (about 12,500 um2 of die by the rule). Every change is co-simulated against
+release 1.5's RTL at both sizes over every test and seed (``make cosim``).
+
+Outlines by the rule
+~~~~~~~~~~~~~~~~~~~~
+
+With these levers, the scan netlists hold 519,537 um2 of cells at ``readout`` and 627,548 um2 at ``readout8``.
+The growth from scan netlist to routed cells is measured for each level on a routed calibration trial of its
+final netlist and settings, in an outline near the final one: 1.108 at ``readout`` at 7.69 ns (Y19, 575,751
+um2 routed) and 1.095 at ``readout8`` (Y22, 687,384 um2). Release 1.5 grew by 12.0% and 11.2%; the tie cells,
+the smaller tree and the faster netlist account for the difference. The keep-outs are 701,270 um2 at both sizes.
+
+The die is whole rows (3.78 um) and sites (0.48 um). ``make outline`` tries the row count either side of the
+exact 1.5:1 height, gives each the least whole-site width whose free area holds the grown cells at 56%, and
+takes the smaller die within 1% of 1.5:1. Rounding both sides up, as the first outline did, adds a whole row
+at ``readout`` (1610.88 x 1077.30 um, 1,735,401 um2, over the target).
+
+.. list-table:: Outlines by the rule
+   :header-rows: 1
+
+   * - Level
+     - Routed cells expected
+     - Outline
+     - Die
+     - Target, and margin
+   * - ``readout``
+     - 575,647 um2
+     - 1610.88 x 1073.52 um (1.5006 to 1)
+     - 1,729,312 um2
+     - 1,731,400 um2, 2,088 um2 under
+   * - ``readout8``
+     - 687,354 um2
+     - 1701.12 x 1134.00 um (1.5001 to 1)
+     - 1,929,070 um2
+     - 1,938,700 um2, 9,630 um2 under
+
+The margins are less than a row of either die (6,089 and 6,430 um2), so the outlines are derived once, by
+``make outline`` from the final scan netlists, before any trial routes in them, and no trial moves them. Trial
+to trial the routed cells move by about 3,000 um2, 0.3 points of utilization, well inside the band of 55.0 to
+57.0%.
+
+Order of trials
+~~~~~~~~~~~~~~~
+
+The levers were judged one at a time at ``readout`` in the old outline (Y1 to Y10), then the halos in outlines
+derived by the rule (Y11 to Y16), the memory clocks on the settings of Y16 (Y17, Y18), the RTL changes on
+the same settings (Y19, routed to the end as the calibration of ``readout``), the placement density (Y20, Y21)
+and the calibration of ``readout8`` (Y22). Each size is then laid out once in its frozen outline with side pins. Its port frame
+and abstract are taken from that layout, and a second build with the frame must give the same abstract, pins
+and antenna figures, byte for byte, before the views are written and the levels are signed off.
