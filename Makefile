@@ -132,11 +132,10 @@ $(RESULTS)/6_final.gds: $(RESULTS)/gds.sum
 # Hand-off views. Each Liberty view is written in a session of its own, with one corner loaded, and the abstract
 # with the slow one. The timing models of readout serve both grades; each grade has its functional constraints.
 # Every view takes the level's name, so that both levels can stand in one library.
+RELEASE := 1.6
 ifeq ($(LEVEL),readout8)
-RELEASE := 1.5
 GRADE_SDC := readout8_func readout8_shift
 else
-RELEASE := 1.4
 GRADE_SDC := readout_func readout130_func readout_shift
 endif
 views: $(addprefix $(VIEWS)/$(LEVEL),.gds .lef .v _slow.spef _fast.spef _slow.lib _fast.lib _$(RELEASE)_slow.lib \

@@ -26,15 +26,16 @@ set results [dict get {readout build/flow readout8 build/readout8/flow} $level]
 set netlist $results/synth/$level.v
 
 # floorplan
-# The outlines frozen with each level's netlist, sized so that the routed cells take 56% of the area left by the
-# memories and halos, in a 1.5:1 rectangle: 1651.20 x 1103.76 um for readout, and for readout8 the outline that
-# make outline derived from its scan netlist.
-lassign [dict get {readout {1651.20 1103.76} readout8 {1747.20 1168.02}} $level] die_width die_height
+# The outlines frozen with each level's netlist of release 1.6, sized by make outline so that the routed cells take
+# 56% of the area left by the memories and halos, in a 1.5:1 rectangle of whole rows and sites.
+lassign [dict get {readout {1610.88 1073.52} readout8 {1700.64 1134.00}} $level] die_width die_height
 set utilization 0.56
 set aspect_ratio 1.5
-# Growth of the standard cell area from the scan netlist to the routed block, without fill: 529,021 to 581,307 um2 in
-# the first run to route. The placed design is checked against the target less this growth.
-set cell_growth 1.099
+# Growth of the standard cell area from the scan netlist to the routed block, without fill, in the routed
+# calibration trial of each level's final netlist and settings: 519,537 to 575,751 um2 for readout at 7.69 ns
+# (Y19) and 627,548 to 687,384 um2 for readout8 (Y22). The placed design is checked against the target less
+# this growth.
+set cell_growth [dict get {readout 1.108 readout8 1.095} $level]
 
 # Halos of the memories. Their signal pins are Metal2 stubs on one long edge, and a row's height there (4 um)
 # keeps the cells off the pins and leaves Metal3 tracks for the escape and the tie wires that run along the edge.
@@ -54,8 +55,8 @@ set track_pitch_y 0.42
 # Pins and port cells. The pins of readout are those of its committed abstract, and every port's net keeps the cell
 # and wires that release 1.0 gave it, so that the abstract's antenna figures stay too. Clock ports get theirs after
 # the tree. readout8 has no frame yet: its pins are placed by side, and its output buffers sized for the chip's loads.
-set abstract [dict get {readout views/readout.lef readout8 {}} $level]
-set port_frame_file [dict get {readout flow/port_frame.txt readout8 {}} $level]
+set abstract [dict get {readout {} readout8 {}} $level]
+set port_frame_file [dict get {readout {} readout8 {}} $level]
 set frame_clock_ports {clk ring_clk}
 set output_drive {res_* 4 drain_* 8 ring_out_* 8 scan_out* 8}
 set pin_layer_horizontal Metal3

@@ -23,8 +23,8 @@ committed = "views/readout.lef"
 built = "build/views/readout.lef"
 
 [[rebuilt]]
-committed = "views/readout_1.4_*.lib"
-built = "build/views/readout_1.4_*.lib"
+committed = "views/readout_1.6_*.lib"
+built = "build/views/readout_1.6_*.lib"
 
 [[rebuilt]]
 committed = "views/readout_spares.csv"
@@ -34,3 +34,9 @@ built = "build/views/readout_spares.csv"
 [[goal]]
 figure = "power_mw"
 max = 34.5
+
+# The outline frozen with release 1.6's netlist: 1610.88 x 1073.52 um, where the routed standard cells take 56% of the area left
+# by the memories and halos
+[[goal]]
+figure = "die_area_um2"
+max = 1729400
