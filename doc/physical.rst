@@ -1053,7 +1053,7 @@ saving is larger than that or its cause is plain. The die figure counts each um2
      - up to 3,600
      - Congestion.
      - Y20 (0.70): 4,823 um2 more routed cells than Y19 at global routing. Y21 (0.78): 6% less wire and 2,032
-       um2 fewer, within the trials' spread, with one overflowed Metal2 track. Not taken.
+       um2 fewer, within the trials' spread, with three tracks over at global routing. Not taken.
    * - Hold buffers at the memory inputs with a smaller margin
      - 
      - Gives up the 0.1 ns hold margin that the memories need.

@@ -646,3 +646,179 @@ fanout and the spare distances. The overflow of the global routes was 0 in every
      - 39,698
      - worst fanout 14, spares within 209.0 um (weighted 176.6 um), drain gate enables +0.646 / +0.513 ns. The
        release's layout.
+
+Release 1.6 trials
+------------------
+
+The trials of release 1.6 recover area (the physical design notes, Area recovery). Each ran the whole flow, from
+the synthesized netlist through detailed routing and extraction, in two to four minutes at 4 to 6 threads, on
+the working tree of the flow with the setting named changed. Y1 to Y21 are ``readout`` at 7.69 ns, Y22 is
+``readout8`` at 8.70 ns. Y1 to Y18 synthesize release 1.5's RTL, Y19 to Y22 release 1.6's. Each was judged at
+global routing on the routed cells, the overflow and setup, and then after extraction. Area is at the last
+stage, the standard cells without fill. No trial had a router marker, a wiring fault or an antenna violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outline (um) and keep-outs (um2)
+     - Setup WNS at global routing / extracted (ns)
+     - Hold WNS slow / fast (ns)
+     - Overflow
+     - Area (um2)
+     - Result
+   * - Y1: halos 10 um at the pins and 5 um elsewhere
+     - 1636.32 x 1092.42, 721,617
+     - +0.124 / -0.023
+     - +0.262 / +0.088
+     - 0
+     - 596,166
+     - the rule's outline for release 1.5's cells with halos by edge, 35,000 um2 smaller
+   * - Y2: Y1 with the memories' tie cells shared, 8 pins to a cell
+     - the same
+     - -0.003 / -0.044
+     - +0.172 / +0.084
+     - 0
+     - 593,109
+     - 1,134 tie cells to 146, 7,178 um2; the other classes moved by 4,100 um2 the other way
+   * - Y3: Y2 with synthesis at its highest effort
+     - the same
+     - +0.153 / +0.142
+     - +0.185 / +0.087
+     - 0
+     - 583,467
+     - 9,642 um2 fewer than Y2, and 0.19 ns more slack. Taken.
+   * - Y4: Y2 with the repairs spending slack for area
+     - the same
+     - +0.017 / +0.038
+     - +0.243 / +0.088
+     - 1
+     - 593,449
+     - no saving: the clock tree stage's repairs restore the area
+   * - Y5: Y2 with halos of 5 and 2 um
+     - 1627.20 x 1084.86, 701,142
+     - +0.036 / +0.037
+     - +0.217 / +0.083
+     - 1
+     - 590,322
+     - one Metal2 track over at the weight memory's north-west corner
+   * - Y6: Y3 with the clock tree's leaves of strength 4
+     - 1636.32 x 1092.42, 721,617
+     - +0.053 / +0.140
+     - +0.144 / +0.072
+     - 1
+     - 586,287
+     - more buffers elsewhere than the leaves saved
+   * - Y7: Y3 with leaves of strength 2
+     - the same
+     - +0.042 / +0.110
+     - +0.240 / +0.076
+     - 0
+     - 583,359
+     - tree 4,302 um2 smaller, hold and repair buffers 4,100 um2 larger
+   * - Y8: Y3 with the memories' clock pins three buffers up the tree
+     - the same
+     - +0.307 / +0.175
+     - +0.130 / +0.033
+     - 0
+     - 581,341
+     - 131 hold buffers fewer, hold at the fast corner down to 0.033 ns after routing
+   * - Y9: Y3 with a lower price of period in the repairs
+     - the same
+     - +0.141 / +0.135
+     - +0.235 / +0.058
+     - 2
+     - 585,598
+     - no saving
+   * - Y10: Y3 with a power recovery at placement
+     - the same
+     - +0.010 / +0.035
+     - +0.202 / +0.062
+     - 0
+     - 585,716
+     - 6,300 um2 less at placement, all of it back after the tree
+   * - Y11: Y3 with halos of 6 and 4 um, in the rule's outline
+     - 1620.48 x 1081.08, 707,356
+     - +0.015 / +0.038
+     - +0.228 / +0.094
+     - 1
+     - 585,086
+     - one Metal4 track over at the weight memory's south-west corner
+   * - Y12: Y3 with halos of 4 and 3 um
+     - 1616.64 x 1081.08, 699,485
+     - +0.115 / +0.069
+     - +0.232 / +0.090
+     - 3
+     - 586,516
+     - two Metal2 and one Metal4 track over at the same corner
+   * - Y13: Y11 with 12 um on the weight memory's west edge
+     - 1620.96 x 1081.08, 708,967
+     - +0.074 / +0.088
+     - +0.163 / +0.076
+     - 0
+     - 585,235
+     - no overflow
+   * - Y14: Y13 with the tree's leaves at a slew of 0.15 ns
+     - the same
+     - -0.226 / n.a.
+     - +0.143 / +0.096
+     - 0
+     - 588,297
+     - setup missed at global routing; stopped there
+   * - Y15: Y13 with the leaves at 0.12 ns
+     - the same
+     - +0.065 / +0.072
+     - +0.211 / +0.071
+     - 0
+     - 582,444
+     - tree 3,659 um2 smaller, 2,791 um2 fewer in all. Taken.
+   * - Y16: Y15 with halos of 4 and 3 um and 12 um on the weight memory's west edge
+     - 1617.60 x 1081.08, 701,270
+     - +0.095 / +0.099
+     - +0.200 / +0.078
+     - 0
+     - 580,775
+     - no overflow. The halos taken.
+   * - Y17: Y16 with the memories' clock pins three buffers up
+     - the same
+     - +0.157 / +0.125
+     - +0.227 / +0.076
+     - 0
+     - 580,434
+     - 341 um2 fewer. Not taken.
+   * - Y18: Y16 with the memories' clock pins two buffers up
+     - the same
+     - +0.205 / +0.195
+     - +0.233 / +0.098
+     - 0
+     - 583,083
+     - no saving. Not taken.
+   * - Y19: Y16 on release 1.6's RTL
+     - the same
+     - +0.126 / +0.216
+     - +0.216 / +0.088
+     - 0
+     - 575,751
+     - the calibration of ``readout``: growth 1.108 from 519,537 um2 of scan netlist
+   * - Y20: Y19 with a placement density of 0.70
+     - the same
+     - +0.065 / +0.079
+     - +0.143 / +0.084
+     - 1
+     - 580,568
+     - 4,817 um2 more. Not taken.
+   * - Y21: Y19 with a placement density of 0.78
+     - the same
+     - +0.110 / +0.128
+     - +0.188 / +0.080
+     - 3
+     - 573,719
+     - 6% less wire and 2,032 um2 fewer, within the spread of the trials, with three tracks over. Not taken.
+   * - Y22: ``readout8`` on Y19's settings
+     - 1708.32 x 1141.56, 701,270
+     - +0.532 / +0.240
+     - +0.124 / +0.033
+     - 0
+     - 687,384
+     - the calibration of ``readout8``: growth 1.095 from 627,548 um2 of scan netlist. Hold at the fast corner
+       0.033 ns, into a sum memory's write enable.
