@@ -18,6 +18,35 @@ set_routing_layers -signal $signal_layers
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_max_slew -no_timing
 apply_port_frame $frame_clock_ports
 
+# Without a frame, the tree's root buffer on each clock port goes beside its pin and is held there, as a frame
+# holds it. The tree builder puts it at the root of the tree, and the 930 um port net from clk's pin to the middle
+# of the die needed an antenna diode, which a frame cannot keep.
+if {$port_frame_file eq ""} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    foreach name $frame_clock_ports {
+        set net [[$block findBTerm $name] getNet]
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} { error "cts: the net of $name reaches [llength $loads] cells" }
+        set root [[lindex $loads 0] getInst]
+        set pin [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        set width [[$root getMaster] getWidth]
+        set height [[$root getMaster] getHeight]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - $height / 2, [$core yMin] + $height), [$core yMax] - 2 * $height)}]
+        $root setLocation $x $y
+        $root setPlacementStatus PLACED
+    }
+    detailed_placement
+    foreach name $frame_clock_ports {
+        set net [[$block findBTerm $name] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { [$iterm getInst] setDoNotTouch 1 }
+        }
+        $net setDoNotTouch 1
+    }
+}
+
 # Each spare flop takes a clock leaf near its cluster, and then stays out of the repairs like the rest of it.
 clock_spares_near
 
