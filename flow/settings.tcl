@@ -52,11 +52,12 @@ set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
-# Pins and port cells. The pins of readout are those of its committed abstract, and every port's net keeps the cell
-# and wires that release 1.0 gave it, so that the abstract's antenna figures stay too. Clock ports get theirs after
-# the tree. readout8 has no frame yet: its pins are placed by side, and its output buffers sized for the chip's loads.
-set abstract [dict get {readout {} readout8 {}} $level]
-set port_frame_file [dict get {readout {} readout8 {}} $level]
+# Pins and port cells. The pins of each level are those of its committed abstract, and every port's net keeps the
+# cell and wires that the level's first layout in its present outline gave it (release 1.6), so that the
+# abstract's antenna figures stay too. Clock ports get theirs after the tree. A level without a frame places its
+# pins by side and sizes its output buffers for the chip's loads.
+set abstract [dict get {readout views/readout.lef readout8 views/readout8.lef} $level]
+set port_frame_file [dict get {readout flow/port_frame.txt readout8 flow/port_frame8.txt} $level]
 set frame_clock_ports {clk ring_clk}
 set output_drive {res_* 4 drain_* 8 ring_out_* 8 scan_out* 8}
 set pin_layer_horizontal Metal3
@@ -87,8 +88,9 @@ set placement_density 0.62
 set placement_keep_logic [dict get {readout 0 readout8 1} $level]
 
 # Spare clusters, whose count and weights the physical design notes derive. Registers that changes are most
-# likely to touch count their distance to a spare flop 1.2 times.
-set spare_clusters [dict get {readout 20 readout8 25} $level]
+# likely to touch count their distance to a spare flop 1.2 times. In release 1.6's outline 20 clusters left a
+# register of readout 228 um from a spare flop after routing, so it takes 21.
+set spare_clusters [dict get {readout 21 readout8 25} $level]
 set spare_weight 1.2
 set spare_weighted {u_kernel.res_* u_drain.* u_window.* u_config.*}
 set spare_distance_max 225.0
@@ -114,8 +116,9 @@ set clock_max_slew 0.12
 # Hold is repaired to a margin of 0.1 ns. The memories' hold times are long at the slow corner, and estimated wires read them short.
 set hold_margin 0.10
 
-# Setup margin of the repairs on the global routes
-set route_setup_margin 0.05
+# Setup margin of the repairs on the global routes. readout's compare stage, built at 7.69 ns, lost 0.13 ns from
+# the global routes to the extracted wires in release 1.6's first layout with the frame, so its margin is 0.15 ns.
+set route_setup_margin [dict get {readout 0.15 readout8 0.05} $level]
 
 # Signals stay on Metal2 to Metal5. TopMetal1 carries only the grid, and TopMetal2 belongs to the chip.
 set signal_layers Metal2-Metal5
