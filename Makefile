@@ -292,7 +292,7 @@ $(RESULTS)/readout.png: $(RESULTS)/6_final.def flow/picture.tcl
 		> $(RESULTS)/picture.log 2>&1 || { tail $(RESULTS)/picture.log; exit 1; }
 
 # the routed block with the spare clusters (first highlight colour) and the reset trees' buffers marked,
-# committed as runs/readout_1.4.png and runs/readout8_1.5.png
+# committed as runs/readout_1.6.png and runs/readout8_1.6.png
 picture-spares: $(RESULTS)/readout_spares.png
 	cp $< runs/$(LEVEL)_$(RELEASE).png
 
@@ -376,18 +376,27 @@ signoff-level: $(RESULTS)/6_final.gds views $(CHECKS)/models/sg13g2_stdcell.v
 	exit $$status
 
 # what CI runs on every landing: the sources against every level's limits, and each level's flow through
-# placement, readout's at 7.69 ns and readout8's at 8.70 ns
+# placement, readout's at 7.69 ns and readout8's at 8.70 ns. The two flows run beside the sign-off's checks, since
+# each synthesis takes three to four minutes.
 ci:
-	signoff run signoff/readout130.toml --only lock,design,bench --out build/signoff-ci130
-	signoff run signoff/readout.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
-	signoff run signoff/readout8.toml --only lock,design,bench --out build/signoff-ci8
+	mkdir -p build
+	status=0; \
+	$(MAKE) --no-print-directory ci-level LEVEL=readout8 > build/ci_readout8.log 2>&1 & level8=$$!; \
+	$(MAKE) --no-print-directory ci-level LEVEL=readout > build/ci_readout.log 2>&1 & level6=$$!; \
+	signoff run signoff/readout130.toml --only lock,design,bench --out build/signoff-ci130 || status=1; \
+	signoff run signoff/readout.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci || status=1; \
+	signoff run signoff/readout8.toml --only lock,design,bench --out build/signoff-ci8 || status=1; \
+	wait $$level6 || status=1; \
+	cat build/ci_readout.log; \
+	wait $$level8 || status=1; \
+	cat build/ci_readout8.log; \
+	exit $$status
+
+.PHONY: ci-level
+ci-level:
 	$(MAKE) place
 	$(MAKE) signoff-early
-	$(MAKE) equiv
+	$(if $(filter readout,$(LEVEL)),$(MAKE) equiv)
 	$(MAKE) check
-	$(MAKE) check-bad-input
+	$(if $(filter readout,$(LEVEL)),$(MAKE) check-bad-input)
 	$(MAKE) fanout CHECK_DEF=$(RESULTS)/3_place.def
-	$(MAKE) place LEVEL=readout8
-	$(MAKE) signoff-early LEVEL=readout8
-	$(MAKE) check LEVEL=readout8
-	$(MAKE) fanout LEVEL=readout8
