@@ -4,11 +4,12 @@ Integration notes
 The readout block is one hardened macro for the chip team to place. It takes the ADC samples on its west
 edge, gives results to the feedback controller and frames to the host link on its east edge, and is
 configured over the register ring on its north edge. Its supply pins are on TopMetal1, and TopMetal2 is
-left to the chip. The notes describe release 1.4's ``readout``, which is built at the head, and release 1.5's
-eight-lane ``readout8`` (The eight-lane derivative readout8). The figures of ``readout`` come from run S10, the
-fresh-clone build and sign-off of release 1.4 at both speed grades, and from the views built there
-(runs/release-1.4.rst), which release 1.5 rebuilds unchanged. Figures marked S8 or F5 are release 1.3's, which release 1.3.1 keeps, from its sign-off
-run and its work build, and figures marked S6 are release 1.2's, from its sign-off run (runs/release-1.2.rst).
+left to the chip. The notes describe release 1.6, whose two blocks, ``readout`` at both speed grades and the
+eight-lane ``readout8`` (The eight-lane derivative readout8), have the function and port timing of release 1.5 in
+smaller outlines (What changes for the chip from 1.5 to 1.6). Figures of release 1.6 come from run S13, the
+fresh-clone build and sign-off of release 1.6, and from the views built there (runs/release-1.6.rst). Figures
+marked S10 are release 1.4's, which release 1.5 rebuilt unchanged, figures marked S8 or F5 are release 1.3's,
+and figures marked S6 are release 1.2's, from their sign-off runs.
 
 Releases
 --------
@@ -64,25 +65,30 @@ cycle.
      - ``views/readout_1.4_slow.lib``, ``views/readout_1.4_fast.lib``
    * - 1.5, ``readout8``
      - as 1.3, with eight tone lanes
-     - named in the README, ``make views LEVEL=readout8``; ``make views`` builds release 1.4's ``readout``
-     - ``views/readout8_1.5_slow.lib``, ``views/readout8_1.5_fast.lib``
+     - 3aca45f, ``make views LEVEL=readout8``; ``make views`` builds release 1.4's ``readout``
+     - ``views/readout8_1.5_slow.lib``, ``views/readout8_1.5_fast.lib`` at commit 3aca45f
+   * - 1.6, ``readout`` and ``readout8``
+     - as 1.3
+     - named in the README, ``make views`` and ``make views LEVEL=readout8``
+     - ``views/readout_1.6_*.lib``, ``views/readout8_1.6_*.lib``
 
 Releases 1.0 and 1.1 differ only when an integral equals its threshold, where 1.0 gives 1 and 1.1 gives 0. A
 controller that set a threshold of -2,147,483,648 to force the bit to 1 no longer gets 1 for an integral of
 -2,147,483,648, and no threshold forces it to 1 from release 1.1 on. A threshold of 2,147,483,647 gives 0 in
 every release except, in 1.0, for an integral of 2,147,483,647. Release 1.2 computes exactly what 1.1 does.
 
-Every release shares the abstract ``views/readout.lef``. The sign-off of each release holds the abstract built
-from its layout equal to it byte for byte, pins, antenna figures and obstructions included, and in S8 the
-abstract built from release 1.3's layout equals it too. The GDS, netlist, parasitics and constraints of each
-release come from its own build. Every timing model carries the library name ``readout_slow`` or
-``readout_fast``, so a chip reads only one release's models. Only the models of release 1.4 stand at the head of
-the repository, and those of the earlier releases are at their release commits.
+Releases 1.0 to 1.5 share the abstract of ``readout`` that release 1.0 built, and release 1.6 has a new outline
+and a new abstract for each block, which later releases keep. The sign-off of each release holds the abstract
+built from its layout equal to the committed one byte for byte, pins, antenna figures and obstructions
+included. The GDS, netlist, parasitics and constraints of each release come from its own build. Every timing
+model carries the library name ``readout_slow`` or ``readout_fast`` (``readout8_slow``, ``readout8_fast``), so a
+chip reads only one release's models. Only the models of release 1.6 stand at the head of the repository, and
+those of the earlier releases are at their release commits.
 
 Both grades of a release use the same GDS, netlist, parasitics and timing models. The models serve both because
 their arcs do not depend on the period. Only the functional constraints differ by grade.
 
-.. list-table:: Views of release 1.4 by grade (releases 1.3 and 1.3.1 the same, with ``readout_1.3_*.lib``)
+.. list-table:: Views of release 1.6's ``readout`` by grade
    :header-rows: 1
 
    * - Grade
@@ -94,12 +100,61 @@ their arcs do not depend on the period. Only the functional constraints differ b
      - 8.70 ns
      - ``readout_func.sdc``
      - ``readout_shift.sdc``
-     - ``readout_1.4_slow.lib``, ``readout_1.4_fast.lib``
+     - ``readout_1.6_slow.lib``, ``readout_1.6_fast.lib``
    * - 130 MHz
      - 7.69 ns
      - ``readout130_func.sdc``
      - ``readout_shift.sdc``
-     - ``readout_1.4_slow.lib``, ``readout_1.4_fast.lib``
+     - ``readout_1.6_slow.lib``, ``readout_1.6_fast.lib``
+
+What changes for the chip from 1.5 to 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 makes both blocks smaller. Every port takes and gives its data on the same cycles as in release 1.5,
+which a co-simulation of both RTLs compares on every edge of every testbench run at both sizes, and the port
+budgets, loads, drivers, clocks, resets, register map, latency and scan ports are those of release 1.5. What
+changes is the outline, and with it the pin positions, the supply straps and their feed points, and every view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``readout``, 1.5 (release 1.4's layout)
+     - ``readout``, 1.6
+     - ``readout8``, 1.5
+     - ``readout8``, 1.6
+   * - Outline (um)
+     - 1651.20 x 1103.76
+     - 1610.88 x 1073.52
+     - 1747.20 x 1168.02
+     - 1700.64 x 1134.00
+   * - Area (um2)
+     - 1,822,528.5
+     - 1,729,311.9 (5.1% less)
+     - 2,040,764.5
+     - 1,928,525.8 (5.5% less)
+   * - TopMetal1 supply straps, ``VDD`` and ``VSS``
+     - 22 and 22
+     - 21 and 22
+     - 23 and 23
+     - 22 and 23
+   * - Feed points at the assumed TopMetal2 grid, ``VDD`` and ``VSS``
+     - 176 and 154
+     - 147 and 154
+     - 184 and 161
+     - 176 and 161
+   * - Abstract and pin list
+     - ``views/readout.lef`` of release 1.0
+     - ``views/readout.lef``, doc/pins.rst
+     - ``views/readout8.lef`` of release 1.5
+     - ``views/readout8.lef``, doc/pins8.rst
+
+Each pin keeps its side and layer (ADC, clock and reset west, results and drain east, ring north, scan south),
+at a new place along its edge, so the chip's routes to the block move with it. Each block's pins and the cell and
+wires on each port's net now come from its release 1.6 layout (``flow/port_frame.txt`` and
+``flow/port_frame8.txt``), so a later release keeps the abstract byte for byte. The memories keep their
+places relative to the east, south and north edges. The keep-out that the chip leaves around the block is
+unchanged, since the die edge is the block edge.
 
 The eight-lane derivative readout8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -108,9 +163,8 @@ Release 1.5 adds ``readout8``, a second block for a feedline of eight resonators
 eight tone lanes in place of six, and it has the same ports, register map, memories, port budgets and 115 MHz
 clock as ``readout``. It is a macro of its own with its own outline, pins and views, all named ``readout8``
 (LEF macro, GDS top cell, Liberty cell and library, netlist module), so that both blocks can stand in one
-library. ``readout8`` has one speed grade, 115 MHz. Release 1.5 leaves ``readout`` and its two grades exactly
-as release 1.4 built them. Its figures below come from run S12, the fresh-clone build and sign-off of release
-1.5, whose layout of ``readout8`` equals that of trial A4 (runs/release-1.5.rst).
+library. ``readout8`` has one speed grade, 115 MHz. Its figures below come from run S13, the fresh-clone
+build and sign-off of release 1.6 (runs/release-1.6.rst).
 
 .. list-table:: readout8 against readout
    :header-rows: 1
@@ -119,8 +173,8 @@ as release 1.4 built them. Its figures below come from run S12, the fresh-clone 
      - ``readout``
      - ``readout8``
    * - Outline (um)
-     - 1651.20 x 1103.76
-     - 1747.20 x 1168.02 (2,040,765 um2)
+     - 1610.88 x 1073.52 (1,729,312 um2)
+     - 1700.64 x 1134.00 (1,928,526 um2)
    * - Tone lanes and ``block_id``
      - 6, 0x5206
      - 8, 0x5208
@@ -137,15 +191,15 @@ as release 1.4 built them. Its figures below come from run S12, the fresh-clone 
      - 28.26 mW at six tones (S10)
      - 34.16 mW at eight tones
    * - Views
-     - ``readout.lef``, ``readout_1.4_*.lib``, ``readout_func.sdc``, ``readout130_func.sdc``, ``readout_shift.sdc``
-     - ``readout8.lef``, ``readout8_1.5_*.lib``, ``readout8_func.sdc``, ``readout8_shift.sdc``
+     - ``readout.lef``, ``readout_1.6_*.lib``, ``readout_func.sdc``, ``readout130_func.sdc``, ``readout_shift.sdc``
+     - ``readout8.lef``, ``readout8_1.6_*.lib``, ``readout8_func.sdc``, ``readout8_shift.sdc``
 
 ``make views LEVEL=readout8`` writes its views under ``build/readout8/views/``: GDS, abstract, netlist, SPEF at
 both corners, timing models at both corners and the constraints of both modes. The abstract, timing models and
 spare list are committed under ``views/`` and rebuilt equal by every sign-off. The pins keep the sides and
 layers of ``readout`` (ADC, clock and reset west, results and drain east, ring north, scan south), at places
-of their own, which the pin list of ``readout8`` gives (doc/pins8.rst). Its pins are placed by rule from its
-memory plan, and a later release of ``readout8`` will keep them.
+of their own, which the pin list of ``readout8`` gives (doc/pins8.rst). They were placed by rule from its memory
+plan in release 1.6's first layout, and its port frame keeps them in every later layout.
 
 The host must treat ``readout8`` with all eight tones in use a little differently:
 
@@ -158,8 +212,8 @@ The host must treat ``readout8`` with all eight tones in use a little differentl
 With six tones or fewer in use, ``readout8`` behaves as ``readout`` at that tone count. With seven, one shot a
 bank is still enough, and weight writes during back-to-back windows are partly dropped.
 
-The supply pins are TopMetal1 straps at the same pitch, 23 of each net across the wider outline, and the same
-assumed chip grid of TopMetal2 pairs every 151.2 um gives 184 ``VDD`` and 161 ``VSS`` crossings
+The supply pins are TopMetal1 straps at the same pitch, 22 ``VDD`` and 23 ``VSS`` across the wider outline, and
+the same assumed chip grid of TopMetal2 pairs every 151.2 um gives 176 ``VDD`` and 161 ``VSS`` crossings
 (``signoff/readout8_feed_points.toml``). The port budgets, port loads, drivers, clocks, resets and scan ports are
 those of ``readout`` at 115 MHz.
 
@@ -475,7 +529,7 @@ their faults out of the fault list. A later release that uses some of them names
 Outline and pins
 ----------------
 
-The block is 1651.20 x 1103.76 um (1,822,528.5 um2) with its origin at the lower-left corner, as the
+The block is 1610.88 x 1073.52 um (1,729,311.9 um2) with its origin at the lower-left corner, as the
 abstract's ``SIZE`` and ``FOREIGN readout 0 0`` give it. The die edge is the block edge, so the chip's
 keep-out around the block is the chip's own choice. Signal pins are 0.20 um wide and 0.72 um deep, at the
 block edge.
@@ -487,34 +541,30 @@ block edge.
      - Side
      - Layer
      - Span along the edge (um)
-   * - ``clk``
-     - west
-     - Metal3
-     - y = 492.66
    * - ``adc_i``, ``adc_q``, ``adc_valid``
      - west
      - Metal3
-     - y = 573.30 to 602.70
-   * - ``adc_window``, ``rst_n``
+     - y = 529.62 to 551.46
+   * - ``adc_window``, ``clk``, ``rst_n``
      - west
      - Metal3
-     - y = 654.78 and 671.58
+     - y = 558.18, 577.50 and 656.46
    * - ``res_*``
      - east
      - Metal3
-     - y = 354.90 to 433.02
+     - y = 364.98 to 431.34
    * - ``drain_*``
      - east
      - Metal3
-     - y = 669.06 to 723.66
+     - y = 637.14 to 753.06
    * - ``ring_*``, with ``ring_clk`` and ``ring_rst_n``
      - north
      - Metal2
-     - x = 109.92 to 219.36
+     - x = 132.96 to 213.60
    * - ``scan_*``
      - south
      - Metal2
-     - x = 20.64 to 219.36
+     - x = 20.64 to 213.60
 
 The position of every pin is listed in the pin list (doc/pins.rst), which ``make pin-table`` generates from
 the committed abstract. The chip's ADC interface should sit west of the block, and the feedback controller
@@ -523,9 +573,9 @@ and the host link east of it, since the port loads below assume those routes.
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.3 under ``build/views/`` from the routed database. The
+``make views`` writes the hand-off views of release 1.6 under ``build/views/`` from the routed database. The
 abstract, the timing models and the spare list are also committed under ``views/``, and each release's sign-off
-holds them equal to every rebuild. The spare list is release 1.3's, with every spare unused. Earlier releases
+holds them equal to every rebuild. The spare list is release 1.6's, with every spare unused. Earlier releases
 write their views at their own commits (Releases, above).
 
 .. list-table::
@@ -551,7 +601,7 @@ write their views at their own commits (Releases, above).
      - ``readout_func.sdc`` (115 MHz), ``readout130_func.sdc`` (130 MHz), ``readout_shift.sdc`` (both grades)
      - the constraints of each mode and grade with the clock trees' arrivals resolved
    * - Liberty
-     - ``readout_slow.lib``, ``readout_fast.lib`` (committed as ``readout_1.3_*.lib``)
+     - ``readout_slow.lib``, ``readout_fast.lib`` (committed as ``readout_1.6_*.lib``)
      - timing models at 1.08 V, 125 C and at 1.32 V, -40 C, for both grades
    * - Spare list
      - ``readout_spares.csv`` (committed)
@@ -584,14 +634,15 @@ Power feed
 ~~~~~~~~~~
 
 The block's supplies are ``VDD`` and ``VSS`` at 1.2 V. Its supply pins are TopMetal1 straps, 2.2 um wide, that
-run the full height of the block: 22 ``VSS`` straps centred at x = 18.9 + 75.6 k and 22 ``VDD`` straps at
-x = 56.7 + 75.6 k (k = 0 to 21).
+run the full height of the block: 22 ``VSS`` straps centred at x = 18.9 + 75.6 k (k = 0 to 21) and 21 ``VDD``
+straps at x = 56.7 + 75.6 k (k = 0 to 20).
 
 The block's IR-drop figure assumes that the chip feeds it through TopMetal2 straps that run east-west across
 it, 4.0 um wide, a ``VDD`` and ``VSS`` pair every 151.2 um, with ``VDD`` straps centred at y = 37.8 + 151.2 k
 and ``VSS`` straps at y = 113.4 + 151.2 k from the block's south edge. Each crossing with a TopMetal1 strap of
 the same net needs TopVia2 cuts, two per crossing at 4.0 um (0.9 um cuts at 1.06 um spacing with 0.5 um
-enclosure). That gives 176 ``VDD`` and 154 ``VSS`` crossings. The pitch is twice the block's TopMetal1 pitch
+enclosure). That gives 147 ``VDD`` and 154 ``VSS`` crossings at release 1.6's outline (176 and 154 at the
+outline of releases 1.0 to 1.5). The pitch is twice the block's TopMetal1 pitch
 and twice that of the flow platform's own chip grid, so more of the TopMetal2 tracks over the block stay
 free for the chip's routing. The chip may use a denser grid, or other offsets at the same pitch.
 

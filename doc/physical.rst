@@ -8,8 +8,10 @@ memories and pins are placed from the netlist and the outline rather than from f
 Outline
 -------
 
-The outline is 1651.20 x 1103.76 um (1,822,528.5 um2), a 1.5:1 rectangle with its long side east-west. It was
-set at RTL freeze and is now a fixed setting of the floorplan (``die_width`` and ``die_height`` in
+From release 1.6 the outline is 1610.88 x 1073.52 um (1,729,311.9 um2), a 1.5:1 rectangle with its long side
+east-west, which the area recovery of that release derived (Area recovery, below). Releases 1.0 to 1.5 had
+1651.20 x 1103.76 um (1,822,528.5 um2), whose derivation this section keeps. The outline is set at RTL freeze and
+is then a fixed setting of the floorplan (``die_width`` and ``die_height`` in
 ``flow/settings.tcl``), so a later netlist cannot move it under the chip. The floorplan stage prints the
 utilization that the netlist gives in it, and the floorplan check holds the die to it. If a later netlist no
 longer reaches 56% in this outline, that is recorded as a finding, and the outline stays.
@@ -55,10 +57,11 @@ and the die came to 1651.20 x 1103.76 um, rounded up to whole rows and sites. In
      - R0 (pins face south)
      - east edge, at mid-height
 
-The two bank rows take 1,391 um of the width, leaving a column of about 260 um on the west side for the ADC
-input registers, the ring node and the scan pins. Between the rows the middle band is about 620 um high,
-and the weight memory takes 191 um of it at the east end, with the kernel unit south of its pin edge. The
-halos are 20 um.
+The two bank rows take 1,374 um of the width in release 1.6 (1,391 um before), leaving a column of about 237 um
+on the west side for the ADC input registers, the ring node and the scan pins. Between the rows the middle band
+is about 634 um high, and the weight memory takes 191 um of it at the east end, with the kernel unit south of its
+pin edge. The halos are 4 um on the pin edges, 3 um on the other edges and 12 um on the weight memory's west
+edge, where releases 1.0 to 1.5 had 20 um all round (Area recovery).
 
 Pins
 ----
@@ -92,13 +95,16 @@ stays under 0.2 ns at the slow corner. It is sized after timing-driven placement
 that it started from (and turned two scan outputs' buffers into pairs of inverters, so the stage keeps its
 function), and is held against the later repairs, which sized it down for the paths behind it.
 
-From release 1.2 the pins and everything on the ports' nets are frozen, so that a new layout keeps the
+From release 1.2 to 1.5 the pins and everything on the ports' nets were frozen, and from release 1.6 they are
+frozen again in the new outline, so that a new layout keeps the
 abstract byte for byte and the chip can take any release in place of another. The abstract's antenna
 figures come from each port's net, so the pins alone would not do: in the first release 1.2 trial the pins
 moved with the netlist, and the antenna figures of most pins changed with the routing. The floorplan
 therefore takes every signal pin's shape from ``views/readout.lef``, and the flow gives every port's net the
-cell and the wires that release 1.0 has on it, recorded in ``flow/port_frame.txt`` (``make port-frame`` writes
-it from release 1.0's routed DEF). The port cells take their master and place from the frame once they exist
+cell and the wires that the level's first layout in its outline has on it: release 1.0's until release 1.5,
+and release 1.6's first layout from then on, recorded in ``flow/port_frame.txt`` and, for ``readout8``,
+``flow/port_frame8.txt`` (``make port-frame`` writes them from that layout's routed DEF). That first layout
+places the pins by side, as ``readout8`` did in release 1.5, and its clock roots beside their pins. The port cells take their master and place from the frame once they exist
 (the data ports' after the scan chains are stitched, the two clock roots after the tree), and are held fixed
 and ``dont_touch`` with their nets. Two scan outputs that release 1.0 drives through an inverter pair get one
 here too. No cell may sit under the frame's Metal1 and Metal2 wires, which get placement blockages, and the
@@ -1074,7 +1080,10 @@ saving is larger than that or its cause is plain. The die figure counts each um2
        read-back in the ring domain, and the kernel's two copies by window parity) each hold a value that can
        differ from the others while a window's results are pending.
 
-The spares keep their budget of about 0.5 points (20 clusters at ``readout``, 25 at ``readout8``), the port cells,
+The spares keep their budget of about 0.5 points. In ``readout``'s new outline the first layout with 20 clusters
+left a ring register 228.0 um from a spare flop after routing, over the floorplan check's 225 um, so
+``readout`` takes 21 clusters (5,258 um2, 0.51 points of the 1,028,042 um2 left by the memories and halos), and
+``readout8`` keeps 25 (6,260 um2, 0.51 points). The port cells,
 clock gates, reset trees and scan chains stay as they are, and the repairs keep their margins (0.1 ns hold,
 0.05 ns setup on the global routes).
 
