@@ -182,15 +182,17 @@ release 1.3 and signs off its 115 MHz grade, with the 130 MHz grade open on its 
 
 The test command is `make ci`, which `.ci/run` calls: the sign-off command's lock, design and bench checks of
 both grades of `readout` (`signoff/readout130.toml` and `signoff/readout.toml`) and of `readout8`
-(`signoff/readout8.toml`), coverage and mutants of `readout` at 115 MHz, the flow of `readout` through placement
-at 7.69 ns, the sign-off command's early run of the 130 MHz grade on the placed DEF, the equivalence proof of the
-placed netlist against the RTL, the floorplan, scan and spare check with its bad inputs, and the broadcast fanout
-check, and then `readout8`'s flow through placement at 8.70 ns with its early run, floorplan check and fanout
-check.
+(`signoff/readout8.toml`), and coverage and mutants of `readout` at 115 MHz; beside them, the flow of `readout`
+through placement at 7.69 ns, the sign-off command's early run of the 130 MHz grade on the placed DEF, the
+equivalence proof of the placed netlist against the RTL, the floorplan, scan and spare check with its bad inputs,
+and the broadcast fanout check, and `readout8`'s flow through placement at 8.70 ns with its early run, floorplan
+check and fanout check.
 
 Every layout target takes `LEVEL=readout8` to build the eight-lane block under `build/readout8/` from the same
-scripts (`make place LEVEL=readout8`, `make views LEVEL=readout8`), and `make outline LEVEL=readout8` prints its
-outline's derivation from the scan netlist beside the frozen setting.
+scripts (`make place LEVEL=readout8`, `make views LEVEL=readout8`). `make outline` prints a level's outline as
+the rule derives it from its scan netlist, beside the frozen setting, and `make area-breakdown` prints the
+standard cells of the synthesized netlist and the routed block by unit and by class, and the memories' keep-outs
+by side.
 
 `make signoff` rebuilds both blocks from an empty build folder to GDS and the hand-off views. For `readout` it
 runs `signoff run signoff/readout130.toml` in the background and `signoff run signoff/readout.toml`, for
@@ -225,9 +227,10 @@ slow and fast corners, SDC for the functional mode of each grade (`readout_func.
 `readout130_func.sdc` at 130 MHz) and for scan shift, Liberty at the slow and fast corners for both grades, and
 the spare list. `make check-views` reads them back. The abstract, both Liberty views and the spare list are also
 committed under `views/`. `make spare-list` writes the committed spare list from the routed layout,
-`make port-frame FRAME_DEF=...` writes the port frame `flow/port_frame.txt` from release 1.0's routed DEF,
-`make pin-table` writes the pin list doc/pins.rst from the committed abstract, and `make feed-points` writes
-the sign-off's supply feed points, signoff/feed_points.toml, from the routed layout. `make picture-spares`
+`make port-frame FRAME_DEF=... FRAME_SOURCE=...` writes a level's port frame (`flow/port_frame.txt`,
+`flow/port_frame8.txt`) from the routed DEF of its first layout in its outline, `make pin-table` writes the pin
+lists doc/pins.rst and doc/pins8.rst from the committed abstracts, and `make feed-points` writes the sign-off's
+supply feed points (signoff/feed_points.toml, signoff/readout8_feed_points.toml) from the routed layout. `make picture-spares`
 draws the layout picture above. Each check has a `-bad-input` target that shows it failing on a broken copy
 (`check-bad-input`, `checks-bad-input`, `clock-tree-bad-input`, `check-views-bad-input`, `gds-compare-bad-input`).
 
@@ -251,8 +254,8 @@ Python 3 with NumPy; and the IHP SG13G2 kit and flow platform under `$PDK_ROOT` 
 | tests/ | the checks' bad inputs, and the testbench targets outside CI (`tests/bench_probe.mk`, `tests/cosim.mk`) |
 | constraints/ | constraints by mode and grade |
 | flow/ | layout stages, the spare step, the reset trees, the port frame and the views |
-| views/ | the committed LEF abstracts, Liberty views and spare lists of `readout` (release 1.4) and `readout8` (release 1.5) |
+| views/ | the committed LEF abstracts, Liberty views and spare lists of `readout` and `readout8` (release 1.6) |
 | scripts/, checks.mk, power.mk | the project's own checks and generators, and the power analysis |
 | signoff/ | the sign-off configurations of `readout`'s two grades and of `readout8`, their shared settings, the locked limits of each and the supply feed points of each block |
 | tools/ | tool-specific scripts and recipes |
-| runs/ | run table, run records, the recorded sign-off figures and the layout pictures |
+| runs/ | run table, run records, the release history of the targets table, the recorded sign-off figures and the layout pictures |
