@@ -18,6 +18,7 @@ $(RESULTS)/synth/$(LEVEL).v: $(RESULTS)/synth.sum
 
 # Equivalence of the placed netlist with the RTL, in functional mode. The checker refuses paths through the build
 # folder's link and inputs beside its job, so it runs in the real folder with its inputs one level down.
+EQUIV_BUDGET ?= 900
 EQUIV_DIR = $(shell readlink -f $(RESULTS))/equiv
 space := $(subst ,, )
 comma := ,
@@ -32,6 +33,6 @@ equiv: $(RESULTS)/3_place.odb
 		"verilog_design1_top: readout" "verilog_design2_top: $(LEVEL)" \
 		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
 		"mode: replace" "golden_x: free" "coarse_cells: true" "clock: [clk, ring_clk]" "control_rule: off" \
-		"constants: {scan_en: 0, scan_mode: 0}" "hints: ['in/stages']" "threads: $(THREADS)" "budget_wall_s: 900" \
+		"constants: {scan_en: 0, scan_mode: 0}" "hints: ['in/stages']" "threads: $(THREADS)" "budget_wall_s: $(EQUIV_BUDGET)" \
 		> $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml
