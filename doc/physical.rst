@@ -1149,3 +1149,13 @@ the same settings (Y19, routed to the end as the calibration of ``readout``), th
 and the calibration of ``readout8`` (Y22). Each size is then laid out once in its frozen outline with side pins. Its port frame
 and abstract are taken from that layout, and a second build with the frame must give the same abstract, pins
 and antenna figures, byte for byte, before the views are written and the levels are signed off.
+
+Results
+~~~~~~~
+
+Both levels were laid out once in their frozen outlines, with pins by side, and then again with the port frames
+taken from those layouts, which gave the same abstracts byte for byte (runs/release-1.6.rst, Z1 to Z4). Three
+settings came out of that work: without a frame the clock roots go beside their pins, ``readout`` takes 21 spare
+clusters, and ``readout``'s repairs on the global routes keep 0.15 ns of setup margin. The routed cells take 56.4%
+(``readout``, 579,628 um2) and 56.1% (``readout8``, 688,587 um2) of the area left by the memories and halos, in
+dies of 1,729,312 and 1,928,526 um2, 5.1% and 5.5% below release 1.5's.
