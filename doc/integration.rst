@@ -188,8 +188,8 @@ build and sign-off of release 1.6 (runs/release-1.6.rst).
      - 2 free cycles in 8, never dropped
      - none free, dropped once the queue of 4 is full
    * - Power on the workload at 115 MHz, typical corner
-     - 28.26 mW at six tones (S10)
-     - 34.16 mW at eight tones
+     - 27.31 mW at six tones
+     - 32.84 mW at eight tones
    * - Views
      - ``readout.lef``, ``readout_1.6_*.lib``, ``readout_func.sdc``, ``readout130_func.sdc``, ``readout_shift.sdc``
      - ``readout8.lef``, ``readout8_1.6_*.lib``, ``readout8_func.sdc``, ``readout8_shift.sdc``
@@ -648,7 +648,8 @@ free for the chip's routing. The chip may use a denser grid, or other offsets at
 
 The specification allows a 2% static drop per rail and shares it between the levels. The block takes 0.5%
 (6 mV) from the crossings to its cells, and the chip has 1.5% (18 mV) from its pads to the crossings,
-TopVia2 included. At the crossings above, release 1.4 drops 0.078% (0.93 mV at 28.26 mW) at 115 MHz and 0.086%
+TopVia2 included. At the crossings above, release 1.6 drops 0.101% (1.21 mV at 27.31 mW) at 115 MHz and 0.112%
+(1.35 mV at 29.72 mW) at 130 MHz, and ``readout8`` 0.105% (1.26 mV at 32.84 mW), in S13. Release 1.4 dropped 0.078% (0.93 mV at 28.26 mW) at 115 MHz and 0.086%
 (1.04 mV at 30.78 mW) at 130 MHz in S10. Release 1.3 dropped 0.102% (1.22 mV at 34.59 mW) at 115 MHz and 0.114%
 (1.36 mV at 38.35 mW) at 130 MHz in S8, against 0.119% (1.42 mV at 34.67 mW) in release 1.2 (S6) and 0.102% in
 releases 1.0 and 1.1 (S3, S5). With TopMetal2

@@ -822,3 +822,50 @@ stage, the standard cells without fill. No trial had a router marker, a wiring f
      - 687,384
      - the calibration of ``readout8``: growth 1.095 from 627,548 um2 of scan netlist. Hold at the fast corner
        0.033 ns, into a sum memory's write enable.
+
+Release 1.6 layouts and sign-off
+--------------------------------
+
+Z1 to Z4 are both levels in their frozen outlines, 1610.88 x 1073.52 um (``readout``, at 7.69 ns) and 1700.64 x
+1134.00 um (``readout8``), on release 1.6's RTL and settings. Area is the routed standard cells without fill,
+with the utilization of the area left by the memories and halos. Overflow and router markers were 0 in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``readout`` setup at global routing / extracted, hold fast (ns), area (um2)
+     - ``readout8`` the same
+     - Result
+   * - Z1: pins by side
+     - +0.043 / +0.115, +0.067, 581,963 (56.6%)
+     - +0.447 / +0.388, +0.082, 687,006 (56.0%)
+     - ``clk``'s port net of 930 um carried an antenna diode, which the frame cannot hold
+   * - Z1b: Z1 with the clock roots beside their pins
+     - +0.035 / +0.108, +0.065, 576,362 (56.1%)
+     - +0.490 / +0.328, +0.095, 687,407 (56.0%)
+     - port frames and abstracts taken from this layout
+   * - Z2: with the frames
+     - +0.161 / +0.098, +0.070, 578,572 (56.3%)
+     - +0.580 / +0.299, +0.077, 688,587 (56.1%)
+     - abstracts equal byte for byte; a register of ``readout`` 228.0 um from a spare flop
+   * - Z3: ``readout`` with 21 spare clusters
+     - +0.147 / +0.014, +0.077, 579,521 (56.4%)
+     -
+     - the compare stage at +0.014 ns after extraction
+   * - Z4: ``readout``'s repairs on the global routes with a 0.15 ns margin, both levels at 8 threads
+     - +0.146 / +0.158, +0.082, 579,628 (56.4%)
+     - as Z2
+     - the release layout
+   * - Z4S: sign-off of Z4 on the work build, with ``--record``
+     - SIGNOFF PASS at 8.70 ns (+1.158 ns) and 7.69 ns (+0.148 ns), hold +0.079 ns
+     - SIGNOFF PASS, +0.418 ns, hold +0.081 ns
+     - record renewed
+   * - S13: ``make signoff THREADS=8``, fresh clone of 5ac0e07
+     - SIGNOFF PASS at both grades, the same figures
+     - SIGNOFF PASS, the same figures
+     - 68 minutes; own checks passed; builds equal to Z4 by SHA-256
+   * - S13R, S13F, S13E: ``--release`` on S13's build
+     - SIGNOFF PASS at both grades, nothing open
+     - SIGNOFF PASS, nothing open
+     - the release bars

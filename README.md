@@ -10,112 +10,119 @@ with six tone lanes, at both grades, and `readout8` with eight, at 115 MHz, for 
 `readout8` is the same RTL with the same ports, memories and port budgets in an outline of its own, about 40,000
 cells, with its own views (doc/integration.rst, The eight-lane derivative readout8).
 
-<img src="runs/readout_1.4.png" width="560" alt="release 1.4 with its spare clusters and reset trees marked">
+<img src="runs/readout_1.6.png" width="560" alt="release 1.6's readout with its spare clusters and reset trees marked">
 
-Release 1.4, above, with its spare clusters in green and the reset trees' buffers in yellow (`make picture-spares`).
+Release 1.6's `readout`, above, with its spare clusters in green and the reset trees' buffers in yellow (`make
+picture-spares`; `readout8` in runs/readout8_1.6.png).
 
 ## Targets and results
 
-Seven releases exist. Release 1.0 sets the state bit on `integral >= threshold`.
-Release 1.1 sets it on `integral > threshold`, made as ECO 1 on release 1.0's routed database (doc/eco.rst).
-Release 1.2 has 1.1's function in the RTL and a new layout with spare cells and designed reset trees, and keeps
-the same abstract. Release 1.2.1 adds the bank's invalid-sample flag in bit 16 of the drain header, made as
-ECO 2 on release 1.2's routed database from its spare cells and metal alone (doc/eco.rst, ECO 2). Release 1.3
-has 1.2.1's function with the flag in the RTL, in a new layout built at 7.69 ns for two speed grades of `clk`,
-115 MHz and 130 MHz, with the same outline, pins and abstract (doc/physical.rst, 130 MHz grade), but its
-130 MHz grade was not signed off because of a fault in the testbench. Release 1.3.1 is release 1.3's layout and
-views with the testbench corrected, signed off at both grades (runs/release-1.3.1.rst). Release 1.4 has 1.3.1's
-function, cycle for cycle at the ports, with clock gates on the datapath that cut the power on the workload by
-18% at 115 MHz and 20% at 130 MHz, in a new layout with the same outline, pins and abstract (doc/physical.rst,
-Power). Release 1.5 adds `readout8`, the same RTL with eight tone lanes, in its own outline at 115 MHz, and
-leaves release 1.4's `readout` and its layout as they were (doc/physical.rst, Eight-tone derivative).
-Figures of 1.0 come from run S4, `make signoff` from a fresh clone of commit 0dd88ae into an empty build folder
-(runs/release-1.0.rst), those of 1.1 from S5, the same on commit 30fc92a (runs/release-1.1.rst), those of
-1.2 from S6, the same on commit 0c60e88 (runs/release-1.2.rst), those of 1.3 from S8, the same on commit
-ee0dbfd (runs/release-1.3.rst), those of 1.3.1 from S9, the same on commit caf4e25 (runs/release-1.3.1.rst),
-those of 1.4 from S10, the same on commit a85b50d (runs/release-1.4.rst), and those of `readout8` in release 1.5
-from S12, the same on the commit named in the Release section, which rebuilt release 1.4's `readout` equal to S10
-(runs/release-1.5.rst).
+Release 1.6 is the current release: both blocks with release 1.5's function, cycle for cycle at every port, in
+outlines 5.1% and 5.5% smaller, derived by the same rule (doc/physical.rst, Area recovery). Its figures come from
+run S13, `make signoff` from a fresh clone of the commit named in the Release section into an empty build folder
+(runs/release-1.6.rst). Those of release 1.5 come from S12, the same on commit 3aca45f, where `readout` is release
+1.4's layout. The columns of releases 1.0 to 1.5 stand in runs/release-history.rst.
 
-| Target | Required | Release 1.0 (S4) | Release 1.1 (S5) | Release 1.2 (S6) | Release 1.3 (S8) | Release 1.3.1 (S9) | Release 1.4 (S10) | `readout8`, release 1.5 (S12) | Source |
-|---|---|---|---|---|---|---| --- |--- |---|
-| Core clock, 115 MHz grade, slow corner (1.08 V, 125 C) | 8.70 ns | setup slack +1.194 ns | +0.547 ns | +0.812 ns | +1.085 ns | +1.085 ns | +1.060 ns | +0.479 ns (built at 8.70 ns) | slack |
-| Core clock, 130 MHz grade, slow corner | 7.69 ns | | | | +0.075 ns | +0.075 ns, signed off | +0.050 ns, signed off | not a grade of `readout8` | slack, `readout130` |
-| Hold, slow and fast corners, both modes | met | +0.071 ns | +0.072 ns | +0.078 ns | +0.072 ns at both grades | +0.072 ns at both grades | +0.071 ns at both grades | +0.096 ns | slack |
-| Uncertainty | 0.26 ns setup, 50 ps hold | applied | applied | applied | applied | applied | applied | applied | sdc |
-| Port budgets | ADC 3.5, drain 4.35, result 3.9, ring 10 ns | met at the chip's route loads (17 to 178 fF) | met | met | met at both grades | met at both grades | met at both grades | met at the same loads | sdc, slack |
-| Latency, last of six tones | at most 16 cycles, same every shot | 15 and 15 | 15 and 15 | 15 and 15 | 15 and 15 at both grades | 15 and 15 at both grades | 15 and 15 at both grades | at most 17 cycles at eight tones (the specification's 10 + t): 17 and 17 at eight tones | bench, `test=workload` |
-| Back-to-back 2-point shots | one shot every 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles at both grades | 16 cycles at both grades | 16 cycles at both grades | 16 cycles at eight tones | bench |
-| Banks dropped with `drain_ready` high | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 at 2 shots a bank, the fewest at eight tones | bench |
-| Testbench runs | every run passes | passed | passed | passed | 12 of 12 at 115 MHz; 11 of 12 at 130 MHz, `backpressure` fails for a reason of the testbench's own (Status) | 12 of 12 at both grades | 12 of 12 at both grades, and every port equal to 1.3.1's in every cycle over 196 runs (`make cosim`) | 12 of 12 | bench |
-| Outline | frozen at RTL freeze, 1651.20 x 1103.76 um, 1.5:1 | 1,822,528.5 um2 (at most 1,822,600), 1.496:1 | the same, frozen | the same | the same | the same | the same | frozen for `readout8` at 1747.20 x 1168.02 um by the same rule, 2,040,764.5 um2 (at most 2,040,800), 1.496:1 | goals, `make check`, frozen |
-| Abstract | the same in every release | `views/readout.lef` | the same | built equal to it byte for byte | built equal to it byte for byte | built equal to it byte for byte | built equal to it byte for byte | `views/readout8.lef`, built equal to it byte for byte | `make views` |
-| Utilization of the area left by macros and halos | 56% | 56.1% | 56.1% | 56.8%, 56.3% without the spares | 56.9%, 56.4% without the spares | 56.9%, 56.4% without the spares (release 1.3's layout) | 56.97%, 56.5% without the spares | 56.4%, 55.9% without the spares | `make check` |
-| Spare cells | about 0.5 points, every register within about 150 um | none | none | 20 clusters of 16 cells, 5,008 um2 (0.48 points); every register within 212 um, the likely ones within 177 um | the same clusters; every register within 220 um, the likely ones within 187 um | the same clusters; every register within 220 um, the likely ones within 187 um | the same count and mix in new places; every register within 208 um, the likely ones within 184 um | 25 clusters of 16 cells, 6,260 um2 (0.50 points); every register within 209 um, the likely ones within 177 um | `make check` |
-| Spare flops' clock | a clock within 50 um | | | no clock (ECO 2 ran 79 to 114 um of clock wire) | on the core clock, driven from within 49.6 um | on the core clock, driven from within 49.6 um | on the core clock, driven from within 45.5 um | on the core clock, driven from within 49.0 um | `make check` |
-| Reset trees | designed, at most 5 levels, no chain | 19 levels of repair buffers, 0.38 to 4.82 ns at the slow corner | the same | core 3 levels, 246 buffers, 0.71 to 0.90 ns; ring 2 levels | core 3 levels, 248 buffers, 0.71 to 0.96 ns; ring 2 levels | core 3 levels, 248 buffers; ring 2 levels, as 1.3 | core 3 levels; ring 2 levels | core 3 levels; ring 2 levels | `make clock-tree` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 to the chip | signals on Metal2 to Metal5; grid of Metal1 rails, Metal5 straps over the five memories and TopMetal1 straps over the whole block; nothing on TopMetal2 | the same | the same | the same | the same | the same | the same | routing, `make check`, `make check-views` |
-| Static IR drop | 2% per rail, shared with the chip | 0.102% (1.23 mV at 34.35 mW) at the chip's TopMetal2 crossings, against the block's share of 0.5% | 0.102% (1.23 mV at 34.43 mW) | 0.119% (1.42 mV at 34.67 mW) | 0.102% (1.22 mV at 34.59 mW) at 115 MHz, 0.114% (1.36 mV at 38.35 mW) at 130 MHz | 0.102% (1.22 mV at 34.59 mW) at 115 MHz, 0.114% (1.36 mV at 38.35 mW) at 130 MHz | 0.078% (0.93 mV at 28.26 mW) at 115 MHz, 0.086% (1.04 mV at 30.78 mW) at 130 MHz | 0.096% (1.15 mV at 34.16 mW) | ir, goals |
-| Power on the workload, 115 MHz | at most 31.1 mW from release 1.4, 10% below 1.3.1 | 34.35 mW | 34.43 mW | 34.67 mW | 34.59 mW | 34.59 mW | 28.26 mW | 34.16 mW at eight tones, no target | power, goals |
-| Power on the workload, 130 MHz | at most 34.5 mW from release 1.4 | | | | 38.35 mW | 38.35 mW | 30.78 mW | | power, goals `readout130` |
-| Broadcast and strobe fanout after placement and routing | 24 loads | worst 20 | worst 20 | worst 21 | worst 24 | worst 24 | worst 20 | worst 14 | `make fanout` |
-| Cells as placed | about 32,000 | 32,437 | 32,465 | 32,723, 32,403 without the spares | 33,124, 32,804 without the spares | 33,124, 32,804 without the spares | 33,065, 32,745 without the spares | about 40,000 at eight tones: 39,698, 39,298 without the spares | placement |
-| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean | clean | drc, lvs, antenna |
-| Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% at 115 MHz; at 130 MHz not run (Status) | 100% and 99.7% at both grades | 100% and 99.7% at both grades | 100% and 99.7% | coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 at 115 MHz; at 130 MHz not run (Status) | 30 of 30, 20 of 20 at both grades | 30 of 30, 20 of 20 at both grades | 29 of 30, 19 of 20 (two survivors that change no port, Status) | mutants |
-| ECO size (1.1) | at most twice the plan's estimate, no cell of 1.0 moved | | 216 cells added, 188 removed, 0 moved, 654 nets rerouted (goals 440, 376, 0, 1,314) | | | |  | | frozen, goals |
-| ECO size (1.2.1) | metal only, at most twice the plan's estimate | | | 1.2.1 (S7): 0 cells added, removed, resized or moved, 50 nets rerouted (goal 72), base layers unchanged | | |  | | frozen, goals |
+| Target | Required | `readout` 1.6 (S13) | `readout130` 1.6 (S13) | `readout8` 1.6 (S13) | `readout` 1.5 (S12) | `readout130` 1.5 (S12) | `readout8` 1.5 (S12) | Source |
+|---|---|---|---|---|---|---|---|---|
+| Die area, by the rule: routed cells at 56% of the area left by memories and halos, 1.5:1 | release 1.6: `readout` at most 1,731,400 um2, `readout8` at most 1,938,700 um2 (5% below 1.4 and 1.5) | 1,729,311.9 um2, 1610.88 x 1073.52 um, 1.501:1 | the same layout | 1,928,525.8 um2, 1700.64 x 1134.00 um, 1.500:1 | 1,822,528.5 um2, 1651.20 x 1103.76 um | the same layout | 2,040,764.5 um2, 1747.20 x 1168.02 um | goals, `make outline`, `make check` |
+| Memories' keep-outs | sized by what pins, grid and routing need | 701,270 um2 (halos 4 um at the pins, 3 um elsewhere, 12 um west of the weights) | the same | the same | 777,634 um2 (20 um) | the same | the same | `make area-breakdown` |
+| Utilization of the area left by memories and halos | 56%, within 55.0 to 57.0% | 56.4% | 56.4% | 56.1% | 57.0% | 57.0% | 56.4% | `make check` |
+| Core clock, slow corner (1.08 V, 125 C) | 8.70 ns at 115 MHz, 7.69 ns at 130 MHz | setup slack +1.158 ns (built at 7.69 ns) | +0.148 ns | +0.418 ns | +1.060 ns | +0.050 ns | +0.479 ns | slack |
+| Hold, slow and fast corners, both modes | met | +0.079 ns | +0.079 ns | +0.081 ns | +0.071 ns | +0.071 ns | +0.096 ns | slack |
+| Uncertainty | 0.26 ns setup, 50 ps hold | applied | applied | applied | applied | applied | applied | sdc |
+| Port budgets | ADC 3.5, drain 4.35, result 3.9, ring 10 ns | met at the chip's route loads (17 to 178 fF) | met | met | met | met | met | sdc, slack |
+| Latency, last tone | at most 16 cycles at six tones, 17 at eight, same every shot | 15 and 15 | 15 and 15 | 17 and 17 | 15 and 15 | 15 and 15 | 17 and 17 | bench, `test=workload` |
+| Back-to-back 2-point shots | one shot every 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | bench |
+| Banks dropped with `drain_ready` high | 0 | 0 | 0 | 0 at 2 shots a bank | 0 | 0 | 0 | bench |
+| Function against release 1.5 | cycle-exact at every port | 196 of 196 runs with every port equal at every edge, at both periods | (the same runs) | 196 of 196 |  |  |  | `make cosim` |
+| Testbench runs | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | bench |
+| Power on the workload | `readout` at most 31.1 mW at 115 MHz and 34.5 mW at 130 MHz; `readout8` reported against release 1.5 | 27.31 mW | 29.72 mW | 32.84 mW | 28.26 mW | 30.78 mW | 34.16 mW | power, goals |
+| Static IR drop | 2% per rail, the block's share 0.5% | 0.101% (1.21 mV) | 0.112% (1.35 mV) | 0.105% (1.26 mV) | 0.078% | 0.086% | 0.096% | ir |
+| Clock tree at the slow corner |  | skew 0.294 ns, insertion 1.569 ns, slew 77 ps | the same | skew 0.308 ns, insertion 1.472 ns | skew 0.213 ns, insertion 1.363 ns | the same | skew 0.280 ns, insertion 1.513 ns | clocks |
+| Spare cells | about 0.5 points, every register within about 150 um | 21 clusters of 16 cells, 5,258 um2 (0.51 points); every register within 208.3 um, the likely ones within 181.9 um | the same | 25 clusters, 6,260 um2 (0.51 points); within 212.2 um, 177.0 um | 20 clusters, 5,008 um2 (0.48 points); within 208 um, 184 um | the same | 25 clusters, 6,260 um2 (0.50 points); within 209 um, 177 um | `make check` |
+| Broadcast and strobe fanout after placement and routing | 24 loads | worst 24 | the same | worst 15 | worst 20 | the same | worst 14 | `make fanout` |
+| Cells as placed | about 32,000 (`readout`), about 40,000 (`readout8`) | 31,766, 31,430 without the spares | the same | 37,978, 37,578 without the spares | 33,065 | the same | 39,698 | placement |
+| Registers |  | 4,883 | the same | 5,791 | 4,976 | the same | 5,884 | synthesis |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 to the chip | signals on Metal2 to Metal5; Metal1 rails, Metal5 over the memories, TopMetal1 over the block; nothing on TopMetal2 | the same | the same | the same | the same | the same | routing, `make check` |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean | drc, lvs, antenna |
+| Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | coverage |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 27 of 30, 19 of 20 (Status) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 19 of 20 | mutants |
+| Abstract | kept byte for byte from the release that set the outline | `views/readout.lef`, new, built equal to it | the same | `views/readout8.lef`, new, built equal to it | release 1.0's | the same | release 1.5's | `make views`, rebuilt |
 
 ## Status
 
-Release 1.5 is the current release: release 1.4's `readout` at both grades, unchanged, and the new `readout8`
-at 115 MHz. S12, `make signoff` from a fresh clone of release 1.5's commit, ended in SIGNOFF PASS at all three
-levels (`readout`, `readout130` and `readout8`) with every group passing, the committed views and spare lists
-equal to the rebuilt ones, every main figure within 2% of the record and the project's own checks passed at both
-blocks. S12R, S12F and S12E, the `--release` runs of the three levels on S12's build, passed with nothing open.
-S12's `readout` has the same netlists, DEF, SPEFs, views and spare list as S10's by SHA-256, and the same GDS
-apart from its date stamps. `readout8` meets its locked limits in the outline frozen for it, 1747.20 x
-1168.02 um, with the last of eight tones 17 cycles after the window's last sample in every shot.
+Release 1.6 is the current release: `readout` at both grades and `readout8`, each in a new outline about 5%
+smaller, with release 1.5's function at every port. S13, `make signoff` from a fresh clone of release 1.6's
+commit, ended in SIGNOFF PASS at all three levels (`readout`, `readout130` and `readout8`) with every group
+passing, the committed views and spare lists equal to the rebuilt ones, every main figure within 2% of the
+record and the project's own checks passed at both blocks. S13R, S13F and S13E, the `--release` runs of the three levels on S13's build, each with its own output folder, ended in SIGNOFF PASS with nothing open. S13's netlists, DEF, SPEFs, views and
+spare lists equal those of Z4, the work build whose sign-off (Z4S) renewed the record, by SHA-256.
 
-Open for `readout8`, and outside the sign-off: two mutants of its draw survive, so it catches 29 of 30 and 19 of
-20 against the 30 of 30 and 20 of 20 that `readout` keeps (the sign-off's bars are 26 and 14). Neither changed
-any port in 176 runs each, and no test was found that catches them (runs/release-1.5.rst). `readout8` has no
-port frame yet, so a later layout keeps its abstract only if it takes a frame from this one. 391 of the 20,510
-points of `readout8`'s comparison with the RTL rest on random cycles. Its power (34.16 mW on the eight-tone
-workload) has no target. The seed sweeps, the ring phase probe and the co-simulation run `readout` only.
+Closed in release 1.6: both die areas are under their targets (1,729,311.9 against 1,731,400 um2, and
+1,928,525.8 against 1,938,700 um2), the outlines were derived once by the rule from the final scan netlists and no
+trial moved them, the routed cells sit at 56.4% and 56.1%, and every locked limit holds at all three levels.
+`readout` draws 27.31 mW at 115 MHz and 29.72 mW at 130 MHz against its goals of 31.1 and 34.5 mW, and
+`readout8` 32.84 mW against release 1.5's 34.16 mW. `readout8` now has a port frame, taken like `readout`'s from
+its first layout in the new outline, so a later release keeps both abstracts byte for byte; release 1.5's open
+item on it is closed. Every port of the new RTL equals release 1.5's at every edge of 196 runs at each size
+(`make cosim` against commit 3aca45f).
 
-Release 1.4, the release before, is signed off at both grades, and the Release section names it. S10, `make signoff` from a fresh clone of release 1.4's commit, ended in SIGNOFF PASS at
-115 MHz and at 130 MHz with every group passing, the power goals met (28.26 mW against 31.1 mW, 30.78 mW against
-34.5 mW), the committed views and spare list equal to the rebuilt ones and every main figure within 2% of the
-record, and the project's own checks passed on the same layout. S10R and S10F, `signoff run
-signoff/readout.toml --release` and `signoff run signoff/readout130.toml --release` on S10's build, passed with
-nothing open. `tb/pending` is empty. Release 1.4's RTL shows at every port what release 1.3.1's shows, in every
-cycle of 196 testbench runs (`make cosim`). No proof against release 1.3.1's RTL was run: the gated registers
-hold values in cycles where release 1.3.1's took new ones that nothing read, so a proof that pairs the registers
-would fail on them by design (runs/release-1.4.rst).
+Open in release 1.6, and outside the sign-off:
 
-Release 1.3's 130 MHz grade was not signed off, because the testbench's ring host queued a timed write of
-`shots` whose slot it could no longer reach at 7.69 ns, and its `backpressure` run failed before the design was
-involved (runs/release-1.3.rst). Release 1.3.1 corrects the ring host (doc/spec.rst, Verification) and keeps
-release 1.3's RTL, constraints, layout and views. S9 rebuilt the same netlist, parasitics, DEF and views as S8,
-and the same GDS apart from its date stamps (runs/release-1.3.1.rst).
+- `readout8` catches 27 of 30 mutants and 19 of 20 of control, against release 1.5's 29 of 30 and 19 of 20 and
+  the sign-off's bars of 26 and 14. Two survivors are new in this draw and are listed in `tb/pending`:
+  `u_drain.header_issue` held at 0 in `read_point`'s logic (7) and a stage of the FIFO's read-pointer
+  synchronizer without its reset (13). Release 1.5's two survivors, `u_serializer.pt_valid` without its reset
+  (31) and the inverted enable of `u_window.weight_tone_count` (100), survive too. The testbench is locked for
+  this release, so they get their tests after it. `readout` catches 30 of 30 and 20 of 20.
+- The kernel's two register changes and the averager's bank record rest on co-simulation. The equivalence
+  checker proved release 1.5's netlist against its RTL but left both kernel changes undecided, since they hold
+  only because points of one tone come at least a frame apart (runs/release-1.6.rst).
+- `readout`'s outline is 2,088 um2 under its target, less than one row of the die, so any growth of the cells
+  that a later release brings shows as utilization, not area.
+- The clock trees' skew grew with the smaller leaves (0.294 ns at `readout`, 0.308 ns at `readout8`), which no
+  limit bounds and the port budgets absorb.
+- The port frame can turn a port's buffer into an inverter pair but not the reverse, so a later netlist whose
+  port cell is an inverter where the frame has a buffer stops the placement.
+- 319 of the 16,172 points of `readout`'s comparison with the RTL, and 391 of 20,231 of `readout8`'s, rest on
+  random cycles rather than proof.
+
+Release 1.5, the release before, is signed off at all three levels, and the Release section names it: S12 ended
+in SIGNOFF PASS at `readout`, `readout130` and `readout8`, and its `--release` runs passed with nothing open
+(runs/release-1.5.rst). Releases 1.3 to 1.4 are recorded in runs/release-1.3.rst to runs/release-1.4.rst, and
+release 1.3's 130 MHz grade, never signed off because of a fault in the testbench, was signed off as release
+1.3.1.
 
 Open, and outside the sign-off: the spare clusters meet the budget of about 0.5 points but not the 150 um
 distance, which would take about 36 clusters and push the routed block out of the floorplan check's band
 (the physical design notes, Spare cells); the spare cells are outside the scan chains; DRC ran without the
-density rules, since the block carries no metal fill and leaves it to the chip; 319 of the 16,451 points of the
-comparison with the RTL rest on random cycles rather than proof; the corner parasitics are the kit's nominal
+density rules, since the block carries no metal fill and leaves it to the chip; the corner parasitics are the kit's nominal
 extraction rules scaled by 1.12 and 0.88; the timing models leave out the `-through` and `-to` exceptions, so
 they are tighter than the block; the drop is static, with the chip's crossings as ideal sources; the bound of
 12 core cycles from a ring write to the staging copy is checked by every testbench run at both periods, and
-`make bench-probe` tries it at four phases of the ring clock across one ring period, on the RTL only; the
-co-simulation against release 1.3.1 runs in a two-state simulator with the testbench's stimulus, so it leaves out
-scan mode and the probe's ring phases; the power figures hold for the workload, and windows back to back would
+`make bench-probe` tries it at four phases of the ring clock across one ring period, on `readout`'s RTL only,
+and was not run for release 1.6; the co-simulation against release 1.5 runs in a two-state simulator with the
+testbench's stimulus, so it leaves out scan mode and the probe's ring phases; the power figures hold for the workload, and windows back to back would
 save less. The known weaknesses of the testbench are listed at the end of
 runs/first-full-pass.rst, in runs/eco1.rst, runs/release-1.2.rst, runs/eco2.rst, runs/release-1.3.rst,
-runs/release-1.3.1.rst, runs/release-1.4.rst and in doc/design_review.rst.
+runs/release-1.3.1.rst, runs/release-1.4.rst, runs/release-1.5.rst, runs/release-1.6.rst and in
+doc/design_review.rst.
 
 ## Release
+
+Release 1.6 is commit 5ac0e07: both blocks in their new outlines, with release 1.5's function and port timing,
+new abstracts and pin lists, and their port frames. S13, `make signoff THREADS=8` from a fresh clone of that
+commit into an empty build folder, took 68 minutes: it built both blocks, signed off `readout` at 115 MHz and
+130 MHz and `readout8` at 115 MHz (SIGNOFF PASS all three) and ran the project's own checks at both blocks, which
+passed. S13R, S13F and S13E, the `--release` runs of the three levels on S13's build, ended in SIGNOFF PASS with nothing open (runs/release-1.6.rst). The figures of `readout`: 1,729,311.9 um2, setup +1.158 ns at 8.70 ns
+and +0.148 ns at 7.69 ns, hold +0.079 ns, 27.31 mW at 115 MHz and 29.72 mW at 130 MHz, 0.101% and 0.112% drop,
+4,883 registers in 31,766 cells at 56.4%; of `readout8`: 1,928,525.8 um2, setup +0.418 ns, hold +0.081 ns,
+32.84 mW, 0.105% drop, 5,791 registers in 37,978 cells at 56.1%. DRC and LVS are clean at both, and each abstract
+is built equal to its committed one. The timing models are `views/readout_1.6_*.lib` (both grades) and
+`views/readout8_1.6_*.lib`, with the spare lists `views/readout_spares.csv` and `views/readout8_spares.csv`.
+The commits after it add the release record and documents, and the equivalence run's time budget as a make
+variable with the same default; none changes the RTL, constraints, flow settings or views.
 
 Release 1.5 is commit 3aca45f: release 1.4's `readout` unchanged, and `readout8`, the same RTL at eight tone lanes
 in its own outline. S12, `make signoff THREADS=8` from a fresh clone of that commit into an empty build folder,
