@@ -311,7 +311,9 @@ What was not run, and what stays open
   this draw and stand in ``tb/pending``; release 1.5's survivors 31 and 100 survive as before. The testbench was
   locked for this release, so none has its test yet.
 - The first CI run of the release commit (C16a) stopped on the equivalence proof, undecided after its 900 s
-  budget under a load of about 40 on 15 cores; on the work build the same proof took 87 s.
+  budget under a load of about 40 on 15 cores, while S13 ran beside it; on the work build the same proof took
+  87 s. C16b, ``.ci/run`` on a clean clone of the record commit with an empty ``HOME`` on a quiet machine, passed
+  in 7.4 minutes, the proof in under a minute.
 - ``readout``'s outline is 2,088 um2 under its target, less than a row; the clock skew rose with the smaller
   leaves (0.294 and 0.308 ns); the port frame code turns a port buffer into an inverter pair but not the reverse.
 - The power figures are the sign-off's on the workload, without glitch power, and the drop is static with the

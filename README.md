@@ -207,7 +207,7 @@ runs `signoff run signoff/readout130.toml` in the background and `signoff run si
 project's own checks: floorplan, spare and scan targets, scan shift through every chain, outputs after reset in
 a four-state simulation, broadcast fanout, the clock trees' skew and insertion delay and the reset trees against
 their limits, the compare stage's slack, and the views read back. It passes only if all of them pass, with the
-items of `tb/pending` taken as open, not failed (the list is empty from release 1.3.1). `design130.json` is `design.json` with `clk` at 7.69 ns
+items of `tb/pending` taken as open, not failed (from release 1.6 the list holds only two rows of the project's own, `readout8`'s new mutant survivors, which no check opens). `design130.json` is `design.json` with `clk` at 7.69 ns
 and the 130 MHz constraints, so that the testbench runs at that period, and `design8.json` is `design.json` with
 the wrapper `rtl/readout8.sv` as its top and the testbench's `READOUT8` define, which makes `readout8` its dut. The block is one flat level, so there
 is no flat timing across a hierarchy to run. Single stages are `make synth`, `floorplan`, `pdn`, `place`, `cts`,
@@ -257,7 +257,7 @@ Python 3 with NumPy; and the IHP SG13G2 kit and flow platform under `$PDK_ROOT` 
 | doc/design_review.rst | review findings, fixes and covering tests |
 | doc/eco.rst | ECO 1, the strict threshold compare of release 1.1 (its files are at commit 30fc92a), and ECO 2, the invalid-sample flag of release 1.2.1 (its files are at commit 81432f5): plans, methods and targets |
 | rtl/ | the RTL, one module per file |
-| tb/ | the reference model and the self-checking testbench, and the list of open sign-off items (`tb/pending`, empty) |
+| tb/ | the reference model and the self-checking testbench, and the list of open items (`tb/pending`: `readout8`'s two new mutant survivors) |
 | tests/ | the checks' bad inputs, and the testbench targets outside CI (`tests/bench_probe.mk`, `tests/cosim.mk`) |
 | constraints/ | constraints by mode and grade |
 | flow/ | layout stages, the spare step, the reset trees, the port frame and the views |
