@@ -304,8 +304,9 @@ What was not run, and what stays open
 - The lever trials ran at ``readout`` only; ``readout8`` had its calibration trial (Y22) and its layouts in the
   frozen outline (Z1, Z2).
 - No unit of the RTL was proven equal to release 1.5's; the kernel and the averager's bank record rest on
-  co-simulation of 196 runs at each size, which leaves out scan mode and the ring phases of ``make bench-probe``,
-  and ``make bench-probe`` was not run for this release.
+  co-simulation of 196 runs at each size, which leaves out scan mode and the ring phases of ``make bench-probe``.
+  ``make bench-probe`` on release 1.6's RTL (run Q16, ``readout`` only, four ring phases at both periods) failed
+  none of its 256 runs.
 - ``readout8`` catches 27 of 30 and 19 of 20 mutants. Survivors 7 (``u_drain.header_issue`` held at 0 in
   ``read_point``'s logic) and 13 (a stage of the FIFO's read-pointer synchronizer without its reset) are new in
   this draw and stand in ``tb/pending``; release 1.5's survivors 31 and 100 survive as before. The testbench was

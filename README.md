@@ -101,8 +101,8 @@ density rules, since the block carries no metal fill and leaves it to the chip; 
 extraction rules scaled by 1.12 and 0.88; the timing models leave out the `-through` and `-to` exceptions, so
 they are tighter than the block; the drop is static, with the chip's crossings as ideal sources; the bound of
 12 core cycles from a ring write to the staging copy is checked by every testbench run at both periods, and
-`make bench-probe` tries it at four phases of the ring clock across one ring period, on `readout`'s RTL only,
-and was not run for release 1.6; the co-simulation against release 1.5 runs in a two-state simulator with the
+`make bench-probe` tries it at four phases of the ring clock across one ring period, on `readout`'s RTL only
+(run Q16 on release 1.6's RTL: 256 runs, none failed); the co-simulation against release 1.5 runs in a two-state simulator with the
 testbench's stimulus, so it leaves out scan mode and the probe's ring phases; the power figures hold for the workload, and windows back to back would
 save less. The known weaknesses of the testbench are listed at the end of
 runs/first-full-pass.rst, in runs/eco1.rst, runs/release-1.2.rst, runs/eco2.rst, runs/release-1.3.rst,
