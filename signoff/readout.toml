@@ -35,8 +35,3 @@ built = "build/views/readout_spares.csv"
 figure = "power_mw"
 max = 31.1
 
-# The outline frozen with release 1.6's netlist: 1610.88 x 1073.52 um, where the routed standard cells take 56% of the area left
-# by the memories and halos
-[[goal]]
-figure = "die_area_um2"
-max = 1729400

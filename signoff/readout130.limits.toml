@@ -92,7 +92,7 @@ max = 16
 figure = "bench_overrun_count"
 max = 0
 
-# outline set at RTL freeze: 1651.20 x 1103.76 um, where the standard cells take 56% of the area left by the memories and halos
+# outline frozen with release 1.6's netlist: 1610.88 x 1073.52 um, where the routed standard cells take 56% of the area left by the memories and halos
 [[goal]]
 figure = "die_area_um2"
-max = 1822600
+max = 1729400

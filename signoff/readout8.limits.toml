@@ -92,7 +92,7 @@ max = 16
 figure = "bench_overrun_count"
 max = 0
 
-# outline set for the eight-tone level from its scan netlist: 1747.20 x 1168.02 um, where the standard cells take 56% of the area left by the memories and halos
+# outline frozen with release 1.6's netlist: 1700.64 x 1134.00 um, where the routed standard cells take 56% of the area left by the memories and halos
 [[goal]]
 figure = "die_area_um2"
-max = 2040800
+max = 1928600

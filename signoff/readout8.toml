@@ -30,8 +30,3 @@ built = "build/readout8/views/readout8_1.6_*.lib"
 committed = "views/readout8_spares.csv"
 built = "build/readout8/views/readout8_spares.csv"
 
-# The outline frozen with release 1.6's netlist: 1700.64 x 1134.00 um, where the routed standard cells take 56% of the area left
-# by the memories and halos
-[[goal]]
-figure = "die_area_um2"
-max = 1928600
