@@ -311,4 +311,12 @@ module kernel_unit
   frame_reads_apart : assert property (@(posedge clk) disable iff (!rst_n) !(weight_frame && read_active));
   weight_ahead_of_point : assert property (@(posedge clk) disable iff (!rst_n) !pt_valid || ($past(weight_read, 3) && $past(weight_read_address, 3) == {pt_tag.tone, pt_tag.point}));
 
+  // Points of one tone reach the term stage a frame apart, in the same slot of every frame. The integral is
+  // taken from the accumulator a stage after the window's last write, so the tone's next write must land later.
+  for (genvar d = 1; d < 8; d++) begin : g_spacing
+    tone_points_frame_apart : assert property (@(posedge clk) disable iff (!rst_n) !(term_valid && $past(term_valid, d) && $past(term_tone, d) == term_tone));
+  end
+
+  integral_before_next_write : assert property (@(posedge clk) disable iff (!rst_n) !(integral_result && $past(term_valid) && $past(term_tone) == integral_tone));
+
 endmodule
