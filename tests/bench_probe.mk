@@ -8,7 +8,7 @@ COMMA := ,
 BENCH_BUILD := MAKEFLAGS= timeout 600 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-DFUNCTIONAL --top-module readout_tb -j $(THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -o readout_tb
 
-.PHONY: bench-probe bench-seeds bench-counts-1.3 bench-bad-input
+.PHONY: bench-probe bench-seeds bench-counts-1.3 bench-bad-input kernel-spacing-bad-input
 
 # A run is its plusargs joined by commas, with +period_ns last as the sign-off command adds it.
 SIGNOFF_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -91,3 +91,33 @@ bench-bad-input:
 	grep "^timed shots_boundary: 0 landed" $(BAD_BENCH)/timed_never_lands/run.log
 	grep "bench: no timed shots_boundary write landed" $(BAD_BENCH)/timed_never_lands/run.log
 	grep "bench: a timed ring write was asked for while the ring host leaves random gaps" $(BAD_BENCH)/timed_with_gaps/run.log
+
+# Each of the kernel's spacing checks must stop the testbench on a broken copy of the RTL: one whose points are
+# seven samples long, and one that takes the integral a frame late. The runs have back-to-back windows, since the
+# late integral meets the next window's first write only there.
+SPACING_BAD := build/kernel-spacing-bad-input
+SPACING_BAD_RUNS := +test=workload,+period_ns=8.70 +test=boundary,+seed=5,+period_ns=8.70 \
+	+test=backpressure,+period_ns=7.69
+
+# every run of $(1) ends on the failed assertion $(2) of the kernel
+define spacing_stops
+	@for log in $(SPACING_BAD)/$(1)/runs/*.log; do \
+		grep "Assertion failed in " $$log | grep -qF "u_kernel.$(2): " && ! grep -q "^BENCH PASS" $$log || \
+			{ echo "the kernel's check $(2) did not stop $$log"; exit 1; }; \
+	done
+	@echo "the kernel's check $(2) stops every run of $(1)"
+endef
+
+$(SPACING_BAD)/%/sim/readout_tb: tests/cases/%.patch $(RTL) tb/readout_model.sv tb/readout_tb.sv tb/readout_tb.f
+	rm -rf $(SPACING_BAD)/$* && mkdir -p $(SPACING_BAD)/$*/source/tb
+	cp -r rtl $(SPACING_BAD)/$*/source/
+	patch -s -l -p1 -d $(SPACING_BAD)/$*/source < $<
+	sed 's|^rtl/|$(SPACING_BAD)/$*/source/rtl/|' tb/readout_tb.f > $(SPACING_BAD)/$*/source/tb/readout_tb.f
+	PDK_ROOT=$(PDK_ROOT) $(BENCH_BUILD) -Mdir $(SPACING_BAD)/$*/sim -f $(SPACING_BAD)/$*/source/tb/readout_tb.f \
+		> $(SPACING_BAD)/$*/build.log 2>&1 || { tail $(SPACING_BAD)/$*/build.log; exit 1; }
+
+kernel-spacing-bad-input: $(SPACING_BAD)/seven_sample_points/sim/readout_tb $(SPACING_BAD)/integral_frame_late/sim/readout_tb
+	$(call bench_runs,$(word 1,$^),$(SPACING_BAD)/seven_sample_points/runs,$(SPACING_BAD_RUNS))
+	$(call bench_runs,$(word 2,$^),$(SPACING_BAD)/integral_frame_late/runs,$(SPACING_BAD_RUNS))
+	$(call spacing_stops,seven_sample_points,g_spacing[7].tone_points_frame_apart)
+	$(call spacing_stops,integral_frame_late,integral_before_next_write)
