@@ -203,6 +203,19 @@ The latency of tone ``t`` is ``10 + t``, the same in every shot. The last of six
 after 15 cycles, within the specification's limit of 16. With ``tone_count`` at 7 or 8 the last tone
 comes after 16 or 17 cycles, and 17 is the limit of ``readout8`` with eight active tones.
 
+The kernel keeps no copy of a tone's sum. A term is added to its tone's accumulator in the cycle that reads
+it, and the integral is rounded from the accumulator itself between edges ``9 + t`` and ``10 + t``, one edge
+after the window's last term landed at ``8 + t``. Both rely on the points of one tone reaching the term stage
+at least a frame (8 cycles) apart, so the tone's next term lands at edge ``16 + t`` at the earliest. The
+kernel itself needs only two cycles between them: one cycle apart, the next term would land at edge ``9 + t``,
+under the integral. Two assertions of the kernel unit check this in every simulation of the RTL.
+``tone_points_frame_apart`` fails when two points of one tone reach the term stage fewer than 8 cycles apart,
+and ``integral_before_next_write`` fails when a write to a tone's accumulator lands on the edge that opens the
+cycle in which its integral is taken. A write issued in that cycle itself lands on the edge that takes the
+result, too late to change it, and is allowed. ``make kernel-spacing-bad-input`` must see each of them stop
+the testbench on a broken copy of the RTL: one with points of seven samples, and one that takes the integral a
+frame late.
+
 Averager and banks
 ------------------
 
