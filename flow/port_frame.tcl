@@ -113,8 +113,9 @@ proc frame_orientation {orientation} {
     return [dict get {N R0 S R180 FN MY FS MX E R270 W R90 FE MYR90 FW MXR90} $orientation]
 }
 
-# The one cell on a port's net takes the frame's master and place, and both are held from then on. A buffer whose
-# frame cell is an inverter becomes an inverter pair.
+# The one cell on a port's net takes the frame's master and place, and both are held from then on. Where the frame
+# has an inverter and the netlist a buffer, or the other way round, an added inverter behind the port cell keeps the
+# function. An inverter pair on a net of its own, as the repairs may leave at a port, gives way to the frame's buffer.
 proc apply_port_frame {ports} {
     global port_frame_file
     if {$port_frame_file eq ""} return
@@ -130,25 +131,67 @@ proc apply_port_frame {ports} {
         if {[llength $loads] != 1} { error "port frame: net of $port_name has [llength $loads] cells" }
         set inst [[lindex $loads 0] getInst]
         set current [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_buf_} $current] && [regexp {^sg13g2_inv_} $master]} {
-            set name [$inst getName]
-            set input [[$inst findITerm A] getNet]
-            odb::dbInst_destroy $inst
-            set first [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] "${name}_first"]
-            set middle [odb::dbNet_create $block "${name}_first_out"]
-            [$first findITerm A] connect $input
-            [$first findITerm Y] connect $middle
-            $first setLocation [expr {round($x)}] [expr {round($y)}]
-            $first setPlacementStatus PLACED
-            set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-            [$inst findITerm A] connect $middle
-            [$inst findITerm Y] connect $net
-            set loads [list [$inst findITerm Y]]
-        } elseif {[regsub {_[0-9]+$} $current ""] ne [regsub {_[0-9]+$} $master ""]} {
+        set kind [regsub {_[0-9]+$} $current ""]
+        set frame_kind [regsub {_[0-9]+$} $master ""]
+        if {$kind ne $frame_kind && [lsort [list $kind $frame_kind]] ne {sg13g2_buf sg13g2_inv}} {
             error "port frame: $port_name has $current where the frame has $master"
+        }
+        set output [expr {[$port getIoType] eq "OUTPUT"}]
+        set output_pins {sg13g2_buf X sg13g2_inv Y}
+
+        if {$kind ne $frame_kind} {
+            set name [$inst getName]
+            set inner [[$inst findITerm [expr {$output ? "A" : [dict get $output_pins $kind]}]] getNet]
+
+            # inverter pair
+            set partner ""
+            if {$kind eq "sg13g2_inv"} {
+                set others [lmap iterm [$inner getITerms] {
+                    expr {[$iterm getInst] eq $inst || [[$iterm getMTerm] getSigType] in {POWER GROUND} ? [continue] : $iterm}
+                }]
+                if {[llength $others] == 1 && ![llength [$inner getBTerms]]
+                        && [regexp {^sg13g2_inv_} [[[[lindex $others 0] getInst] getMaster] getName]]
+                        && [[[lindex $others 0] getMTerm] getName] eq [expr {$output ? "Y" : "A"}]} {
+                    set partner [[lindex $others 0] getInst]
+                }
+            }
+
+            odb::dbInst_destroy $inst
+            if {$partner ne ""} {
+                set core [[$partner findITerm [expr {$output ? "A" : "Y"}]] getNet]
+                odb::dbInst_destroy $partner
+                odb::dbNet_destroy $inner
+            } elseif {$output} {
+                set added [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] "${name}_first"]
+                set core [odb::dbNet_create $block "${name}_first_out"]
+                [$added findITerm A] connect $inner
+                [$added findITerm Y] connect $core
+            } else {
+                set added [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] "${name}_second"]
+                set core [odb::dbNet_create $block "${name}_second_in"]
+                [$added findITerm A] connect $core
+                [$added findITerm Y] connect $inner
+            }
+            if {$partner eq ""} {
+                $added setLocation [expr {round($x)}] [expr {round($y)}]
+                $added setPlacementStatus PLACED
+            }
+
+            set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+            set frame_output [dict get $output_pins $frame_kind]
+            if {$output} {
+                [$inst findITerm A] connect $core
+                [$inst findITerm $frame_output] connect $net
+                set loads [list [$inst findITerm $frame_output]]
+            } else {
+                [$inst findITerm A] connect $net
+                [$inst findITerm $frame_output] connect $core
+                set loads [list [$inst findITerm A]]
+            }
         } elseif {$current ne $master} {
             $inst swapMaster [$db findMaster $master]
         }
+
         if {[[[lindex $loads 0] getMTerm] getName] ne $pin} { error "port frame: $port_name reaches [$inst getName] at another pin than $pin" }
         $inst setOrient [frame_orientation $orientation]
         $inst setLocation [expr {round($x)}] [expr {round($y)}]
