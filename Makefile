@@ -37,7 +37,7 @@ include tests/bench_probe.mk
 include tests/cosim.mk
 include power.mk
 
-.PHONY: synth floorplan pdn place cts global-route route final gds views check-views check-views-bad-input clock-tree picture picture-spares feed-points pin-table port-frame spare-list compare-stage gds-compare gds-compare-bad-input path-classes signoff signoff-level signoff-early outline check check-bad-input equiv ci FORCE
+.PHONY: synth floorplan pdn place cts global-route route final gds views check-views check-views-bad-input clock-tree picture picture-spares feed-points pin-table port-frame spare-list compare-stage gds-compare gds-compare-bad-input path-classes signoff signoff-level signoff-early outline check check-bad-input frame-swap frame-swap-bad-input equiv ci FORCE
 
 synth: $(RESULTS)/synth/$(LEVEL).v
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -348,6 +348,25 @@ check-bad-input: $(RESULTS)/3_place.def
 	grep "^FAIL spares/clock: 0 of .* 1 over 50.0 um from the cell that drives their clock (spare_00_dff0 " $(RESULTS)/spare_fault_far_clock_check.log
 	grep "^FAIL spares/clock: 1 of .* spare flops off the core clock (spare_00_dff1)" $(RESULTS)/spare_fault_unclocked_check.log
 
+# The port frame on the placed design, with six port cells turned to the other polarity: an output and an input
+# each where the frame has an inverter and the netlist a buffer, where the netlist has an inverter pair, and where
+# it has a lone inverter. Each must come back as the frame's cell at its place, with the same polarity to the same
+# net behind it. The bad inputs are a frame cell of another function, which must stop the frame, and an inverter
+# lost behind a port cell, which the case must see.
+SWAP_CASE = PLACED_DB=$(RESULTS)/3_place.odb $(LAYOUT) tests/cases/swapped_port_cells.tcl
+frame-swap: $(RESULTS)/3_place.odb
+	SWAPPED_FRAME=$(RESULTS)/frame_swap.txt $(SWAP_CASE) > $(RESULTS)/frame_swap.log 2>&1 || \
+		{ grep "^FAIL\|rror" $(RESULTS)/frame_swap.log; exit 1; }
+	grep "^PASS" $(RESULTS)/frame_swap.log
+
+frame-swap-bad-input: $(RESULTS)/3_place.odb
+	for fault in master polarity; do \
+		if FRAME_FAULT=$$fault SWAPPED_FRAME=$(RESULTS)/frame_swap_$$fault.txt $(SWAP_CASE) > $(RESULTS)/frame_swap_$$fault.log 2>&1; then \
+			echo "the case passed the fault $$fault"; exit 1; fi; \
+	done
+	grep "port frame: res_valid has sg13g2_buf_[0-9]* where the frame has sg13g2_nand2_2" $(RESULTS)/frame_swap_master.log
+	grep "^FAIL ring_out_valid: reaches .* not inverted, given .* inverted" $(RESULTS)/frame_swap_polarity.log
+
 # Everything from a clean checkout to GDS and the views, then the sign-off command for each grade and the project's
 # own checks, at both levels. A failure of one does not stop the others. The checks judge the layout that the
 # sign-off command read, even where a source changed during its run. Both grades of readout read its one layout; the
@@ -399,4 +418,5 @@ ci-level:
 	$(if $(filter readout,$(LEVEL)),$(MAKE) equiv)
 	$(MAKE) check
 	$(if $(filter readout,$(LEVEL)),$(MAKE) check-bad-input)
+	$(MAKE) frame-swap frame-swap-bad-input
 	$(MAKE) fanout CHECK_DEF=$(RESULTS)/3_place.def
