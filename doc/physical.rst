@@ -106,10 +106,13 @@ and release 1.6's first layout from then on, recorded in ``flow/port_frame.txt``
 ``flow/port_frame8.txt`` (``make port-frame`` writes them from that layout's routed DEF). That first layout
 places the pins by side, as ``readout8`` did in release 1.5, and its clock roots beside their pins. The port cells take their master and place from the frame once they exist
 (the data ports' after the scan chains are stitched, the two clock roots after the tree), and are held fixed
-and ``dont_touch`` with their nets. Two scan outputs that release 1.0 drives through an inverter pair get one
-here too. No cell may sit under the frame's Metal1 and Metal2 wires, which get placement blockages, and the
-router gets the frame's wires as special wiring that it neither routes nor moves. They become the nets' own
-wires again once it has finished.
+and ``dont_touch`` with their nets. Where the netlist's port cell and the frame's differ only in polarity, the
+netlist's function is kept behind the port cell. An inverter pair, which the repairs can leave on a port (two of
+release 1.0's scan outputs had one), gives way to the frame's buffer, and any other mix of buffer and inverter gets
+an inverter added behind the frame's cell, while a cell of another function stops the flow (``make frame-swap``
+shows each case on the placed design). No cell may sit under the frame's Metal1 and Metal2 wires, which get
+placement blockages, and the router gets the frame's wires as special wiring that it neither routes nor moves.
+They become the nets' own wires again once it has finished.
 
 Power grid
 ----------

@@ -27,6 +27,11 @@ bad inputs are kept as make targets, which pass only when the check fails on the
    * - frozen outline (part of the floorplan check)
      - the placed DEF on a die one row taller (``check-bad-input``, in CI)
      - ``FAIL outline: die 1651.20 x 1107.54 um, frozen at 1651.20 x 1103.76 um``
+   * - port frame in both polarities
+     - a frame cell of another function at ``res_valid``, and the inverter behind ``ring_out_valid``'s port cell
+       taken out after the frame (``frame-swap-bad-input``, in CI, run O7 in runs/port-frame-1.7.rst)
+     - ``port frame: res_valid has sg13g2_buf_4 where the frame has sg13g2_nand2_2`` and ``FAIL ring_out_valid:
+       reaches net163 not inverted, given net163 inverted``
    * - hand-off views
      - S3's views with the slow timing model as the fast one, and a TopMetal2 rectangle added to the
        abstract's obstructions (``check-views-bad-input``)

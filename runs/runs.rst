@@ -869,3 +869,29 @@ with the utilization of the area left by the memories and halos. Overflow and ro
      - SIGNOFF PASS at both grades, nothing open
      - SIGNOFF PASS, nothing open
      - the release bars
+
+Port frame in both polarities
+-----------------------------
+
+Runs O1 to O14 (runs/port-frame-1.7.rst) check that the frame takes a buffer and an inverter in either direction
+without moving the flow's results. All ran at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``readout``
+     - ``readout8``
+     - Result
+   * - O1, O2: ``make place`` before the change (c999fd1)
+     - setup +0.202 ns, hold -0.677 / -0.274 ns, 553,964 um2, 29,755 cells
+     - +0.983 ns, -0.669 / -0.271 ns, 663,896 um2, 36,289 cells
+     - reference placements
+   * - O5, O6: ``make place`` with the new frame procedure (09d0a6c)
+     - the same
+     - the same
+     - ``3_place.def`` equal byte for byte
+   * - O10, O11: ``make views`` (0307ccb)
+     - setup +0.158 ns, hold +0.147 / +0.082 ns, 0 DRC, 579,628 um2, 31,766 cells
+     - +0.299 ns, +0.212 / +0.077 ns, 0 DRC, 688,587 um2, 37,978 cells
+     - abstracts equal to the committed ones byte for byte
