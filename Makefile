@@ -132,7 +132,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/gds.sum
 # Hand-off views. Each Liberty view is written in a session of its own, with one corner loaded, and the abstract
 # with the slow one. The timing models of readout serve both grades; each grade has its functional constraints.
 # Every view takes the level's name, so that both levels can stand in one library.
-RELEASE := 1.6
+RELEASE := 1.7
 ifeq ($(LEVEL),readout8)
 GRADE_SDC := readout8_func readout8_shift
 else
@@ -292,7 +292,7 @@ $(RESULTS)/readout.png: $(RESULTS)/6_final.def flow/picture.tcl
 		> $(RESULTS)/picture.log 2>&1 || { tail $(RESULTS)/picture.log; exit 1; }
 
 # the routed block with the spare clusters (first highlight colour) and the reset trees' buffers marked,
-# committed as runs/readout_1.6.png and runs/readout8_1.6.png
+# committed as runs/readout_1.7.png and runs/readout8_1.7.png
 picture-spares: $(RESULTS)/readout_spares.png
 	cp $< runs/$(LEVEL)_$(RELEASE).png
 
@@ -334,8 +334,8 @@ check-bad-input: $(RESULTS)/3_place.def
 	grep "^FAIL outline" $(RESULTS)/grown_die_check.log
 	PLACED_DEF=$(RESULTS)/3_place.def SPARE_FAULTS=$(RESULTS)/spare_fault \
 		openroad -exit -no_splash -no_init tests/cases/spare_faults.tcl > $(RESULTS)/spare_faults.log 2>&1
-	grep "^moved:\|^untied:\|^far:\|^far clock:\|^unclocked:\|^removed:" $(RESULTS)/spare_faults.log
-	for fault in moved untied no_xor2 far far_clock unclocked; do \
+	grep "^moved:\|^untied:\|^far:\|^gated clock:\|^unclocked:\|^removed:" $(RESULTS)/spare_faults.log
+	for fault in moved untied no_xor2 far gated_clock unclocked; do \
 		if PLACED_DEF=$(RESULTS)/spare_fault_$$fault.def openroad -exit -no_splash -no_init -threads $(THREADS) \
 			scripts/check_floorplan.tcl > $(RESULTS)/spare_fault_$${fault}_check.log 2>&1; then \
 			echo "the check passed the spare fault $$fault"; exit 1; fi; \
@@ -345,7 +345,7 @@ check-bad-input: $(RESULTS)/3_place.def
 	grep "^FAIL spares/mix: .*(spare_00_xor2 missing).*(cluster 00 lacks an XOR2)" $(RESULTS)/spare_fault_no_xor2_check.log
 	grep "^FAIL spares/distance" $(RESULTS)/spare_fault_far_check.log | \
 		grep -F "($$(sed -n 's/^far: \(.*\) [0-9.]* um from .*/\1/p' $(RESULTS)/spare_faults.log), cluster"
-	grep "^FAIL spares/clock: 0 of .* 1 over 50.0 um from the cell that drives their clock (spare_00_dff0 " $(RESULTS)/spare_fault_far_clock_check.log
+	grep "^FAIL spares/clock: 0 of .* 1 behind a clock gate (spare_00_dff0)" $(RESULTS)/spare_fault_gated_clock_check.log
 	grep "^FAIL spares/clock: 1 of .* spare flops off the core clock (spare_00_dff1)" $(RESULTS)/spare_fault_unclocked_check.log
 
 # The port frame on the placed design, with six port cells turned to the other polarity: an output and an input

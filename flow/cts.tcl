@@ -10,6 +10,46 @@ read_constraints
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 
+# Each clock port gets its root buffer before the tree is built, where the frame has it or, without a frame, beside
+# its pin, so that the tree is balanced from there. Until release 1.6 the builder's own root was moved to the pin
+# afterwards, and in run CT3 the frame's buf_4 then drove 0.40 pF of trunk at a 0.62 ns slew, which spread the
+# first level's arrivals by 0.22 ns. Without a frame the builder's root had sat in the middle of the die, and the
+# 930 um port net from clk's pin needed an antenna diode, which a frame cannot keep.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set roots {}
+foreach entry [read_port_frame] {
+    lassign $entry port_name cell master x y orientation
+    if {$port_name in $frame_clock_ports} { dict set roots $port_name [list $cell $master $x $y [frame_orientation $orientation]] }
+}
+foreach port_name $frame_clock_ports {
+    if {![dict exists $roots $port_name]} {
+        set pin [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+        set master [[ord::get_db] findMaster $clock_root_cell]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2, [$core yMin] + [$master getHeight]), [$core yMax] - 2 * [$master getHeight])}]
+        dict set roots $port_name [list clkbuf_0_$port_name $clock_root_cell $x $y R0]
+    }
+    lassign [dict get $roots $port_name] cell master x y orientation
+    set net [[$block findBTerm $port_name] getNet]
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $master] $cell]
+    set trunk [odb::dbNet_create $block ${port_name}_trunk]
+    $trunk setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $trunk
+    }
+    [$root findITerm A] connect $net
+    [$root findITerm X] connect $trunk
+    $root setOrient $orientation
+    $root setLocation [expr {round($x)}] [expr {round($y)}]
+    $root setPlacementStatus [expr {$port_frame_file eq "" ? "PLACED" : "FIRM"}]
+    $root setDoNotTouch 1
+    $net setDoNotTouch 1
+}
+detailed_placement
+global_connect
+
 # The kit's fanout limit of 8 binds the clock nets too, so a leaf cluster holds 8 sinks at most. The skew bound keeps the registers on port paths near the mean arrival that the port budgets count from.
 # At 7.69 ns a tree that spends skew on the data paths took 1,078 buffers in place of 849 and pushed the routed
 # block past its utilization band, so the tree is balanced without looking at the data paths. The leaves aim at
@@ -18,37 +58,8 @@ set_routing_layers -signal $signal_layers
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_max_slew -no_timing
 apply_port_frame $frame_clock_ports
 
-# Without a frame, the tree's root buffer on each clock port goes beside its pin and is held there, as a frame
-# holds it. The tree builder puts it at the root of the tree, and the 930 um port net from clk's pin to the middle
-# of the die needed an antenna diode, which a frame cannot keep.
-if {$port_frame_file eq ""} {
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    foreach name $frame_clock_ports {
-        set net [[$block findBTerm $name] getNet]
-        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-        if {[llength $loads] != 1} { error "cts: the net of $name reaches [llength $loads] cells" }
-        set root [[lindex $loads 0] getInst]
-        set pin [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
-        set width [[$root getMaster] getWidth]
-        set height [[$root getMaster] getHeight]
-        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
-        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - $height / 2, [$core yMin] + $height), [$core yMax] - 2 * $height)}]
-        $root setLocation $x $y
-        $root setPlacementStatus PLACED
-    }
-    detailed_placement
-    foreach name $frame_clock_ports {
-        set net [[$block findBTerm $name] getNet]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} { [$iterm getInst] setDoNotTouch 1 }
-        }
-        $net setDoNotTouch 1
-    }
-}
-
-# Each spare flop takes a clock leaf near its cluster, and then stays out of the repairs like the rest of it.
-clock_spares_near
+# spare flops held from here on
+hold_spare_flops
 
 # Port budgets follow the tree, so the constraints are read again once it stands.
 set ::clock_tree_built 1

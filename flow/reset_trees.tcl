@@ -152,6 +152,39 @@ proc build_reset_tree {name synchronizer masters} {
         $inst setPlacementStatus PLACED
     }
 
+    # The last stage drives the bypass directly and its scan output through a buffer of its own beside it, and
+    # the net from the stage is held. Otherwise the buffers that placement put on that net chain it out to the
+    # stage's neighbour in its scan chain, with the bypass at the far end: in run CT8 the core release crossed
+    # readout8 and came back through 35 buffers, 4.6 ns of its recovery path.
+    foreach inst $moved {
+        if {[string match "$synchronizer.stage\\\[1\\\]*" [string map {\\ ""} [$inst getName]]]} { set last $inst }
+    }
+    set stage_net [[$last findITerm Q] getNet]
+    lassign [reset_sinks $stage_net] loads passed
+    foreach buffer $passed {
+        set net [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+    set scan_net ""
+    foreach iterm $loads {
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+        if {[[$iterm getMTerm] getName] ne "SCD"} {
+            $iterm connect $stage_net
+            continue
+        }
+        if {$scan_net eq ""} {
+            set buffer [odb::dbInst_create $block [$db findMaster $reset_leaf_buffer] scan_buffer_$name]
+            set scan_net [odb::dbNet_create $block scan_buffer_${name}_out]
+            [$buffer findITerm A] connect $stage_net
+            [$buffer findITerm X] connect $scan_net
+            $buffer setLocation {*}[$root getLocation]
+            $buffer setPlacementStatus PLACED
+        }
+        $iterm connect $scan_net
+    }
+    $stage_net setDoNotTouch 1
+
     puts "reset trees: $name, [llength $sinks] sinks, [llength $tree] buffers in $depth levels ([expr {$depth - 1}] below the root), [llength $removed] buffers of synthesis removed"
     return $tree
 }

@@ -87,16 +87,11 @@ set placement_density 0.62
 # copy drove 25 loads, over the limit of 24.
 set placement_keep_logic [dict get {readout 0 readout8 1} $level]
 
-# Spare clusters, whose count and weights the physical design notes derive. Registers that changes are most
-# likely to touch count their distance to a spare flop 1.2 times. In release 1.6's outline 20 clusters left a
-# register of readout 228 um from a spare flop after routing, so it takes 21.
+# Spare clusters, whose count and size the physical design notes derive. Each cluster is placed as two halves with
+# a flop each, so 21 clusters give readout 42 sites, which left every register within 135.7 um of a site when
+# placed on release 1.6's registers.
 set spare_clusters [dict get {readout 21 readout8 25} $level]
-set spare_weight 1.2
-set spare_weighted {u_kernel.res_* u_drain.* u_window.* u_config.*}
-set spare_distance_max 225.0
-set spare_distance_weighted_max 190.0
-# A spare flop's clock comes from a cell within this distance, so that a later change needs no long clock wire.
-set spare_clock_distance_max 50.0
+set spare_distance_max 150.0
 
 # Reset trees. A leaf keeps one of its 8 loads free for a spare flop, and spans at most 150 um. Buffers grow
 # from buf_2 until the transition at their loads is under 0.15 ns at the slow corner on estimated wires.
@@ -110,8 +105,13 @@ set reset_trees {core u_core_reset {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8} ri
 
 # clock tree
 set clock_cluster_size 8
-set clock_max_skew 0.20
+# Routing adds about 0.1 ns to the tree builder's own skew, mostly on the gated branches of the memories' capture
+# and write registers along the pin edges. Bound at 0.20 ns the builder left 0.135 ns and readout routed at
+# 0.225 ns (run CT5); bound at 0.10 ns it left 0.064 ns and routed at 0.171 ns (CT6).
+set clock_max_skew 0.10
 set clock_max_slew 0.12
+# root buffer of a clock port that has no frame
+set clock_root_cell sg13g2_buf_8
 
 # Hold is repaired to a margin of 0.1 ns. The memories' hold times are long at the slow corner, and estimated wires read them short.
 set hold_margin 0.10

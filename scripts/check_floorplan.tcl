@@ -371,39 +371,32 @@ set targets {}
 foreach inst $spares {
     if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} { lappend targets [$inst getName] {*}[centre $inst] }
 }
-set largest {all {0.0 none none} weighted {0.0 none none}}
+set farthest 0.0
+set register none
+set cluster none
 set registers 0
-set weighted 0
 foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_sdfrbpq?_[0-9]+$} [[$inst getMaster] getName]] || [regexp {^spare_[0-9]+_} [$inst getName]]} continue
     lassign [centre $inst] x y
     set nearest 1e9
-    set cluster none
+    set near none
     foreach {name spare_x spare_y} $targets {
         set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
         if {$distance < $nearest} {
             set nearest $distance
-            set cluster [lindex [split $name _] 1]
+            set near [lindex [split $name _] 1]
         }
     }
-    set groups all
     incr registers
-    if {[spare_weight [$inst getName]] > 1.0} {
-        lappend groups weighted
-        incr weighted
-    }
-    foreach group $groups {
-        if {$nearest > [lindex [dict get $largest $group] 0]} {
-            dict set largest $group [list $nearest [string map {\\ ""} [$inst getName]] $cluster]
-        }
+    if {$nearest > $farthest} {
+        set farthest $nearest
+        set register [string map {\\ ""} [$inst getName]]
+        set cluster $near
     }
 }
-lassign [dict get $largest all] farthest register cluster
-lassign [dict get $largest weighted] weighted_farthest weighted_register weighted_cluster
-verdict spares/distance [expr {[llength $targets] && $registers && $farthest <= $spare_distance_max && $weighted_farthest <= $spare_distance_weighted_max}] \
-    [format "largest %.1f um (%s, cluster %s) against %.1f um, for weighted registers %.1f um (%s, cluster %s) against %.1f um, %d registers, %d weighted, %d spare flops" \
-        $farthest $register $cluster $spare_distance_max $weighted_farthest $weighted_register $weighted_cluster $spare_distance_weighted_max \
-        $registers $weighted [expr {[llength $targets] / 3}]]
+verdict spares/distance [expr {[llength $targets] && $registers && $farthest <= $spare_distance_max}] \
+    [format "largest %.1f um (%s, cluster %s) against %.1f um, %d registers, %d spare flops" \
+        $farthest $register $cluster $spare_distance_max $registers [expr {[llength $targets] / 3}]]
 
 # Every input of a spare is on a tie of its own cluster, no tie drives more than 8 pins, and no output of a
 # spare other than a tie drives anything.
@@ -439,34 +432,31 @@ foreach inst $spares {
 verdict spares/tied [expr {[llength $spares] && ![llength $untied] && ![llength $overloaded] && ![llength $in_use]}] \
     "[llength $untied] inputs off their cluster's ties[examples $untied], [llength $overloaded] ties over 8 pins[examples $overloaded], [llength $in_use] outputs in use[examples $in_use]"
 
-# Every spare flop is clocked by the core clock, so that a later change needs no clock wire. Once the tree is built,
-# the cell that drives its clock pin stands within the bound of it, Manhattan between cell centres; before the
-# tree, the port drives it and no distance is judged.
+# Every spare flop is clocked by the core clock through buffers alone, so that a later change needs no clock wire
+# and its flop sees every edge. The tree builder takes the spare flops as sinks, so the distance to the cell that
+# drives a clock pin is reported, not bounded.
 set unclocked {}
-set far_clocks {}
+set gated {}
 set clock_distances {}
 foreach inst $spares {
     if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || [clock_port $inst] ne "clk"} {
-        lappend unclocked [$inst getName]
+    set source [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+    if {$source eq "" || ![string match *dbBTerm* $source] || [$source getName] ne "clk"} {
+        if {[clock_port $inst] eq "clk"} { lappend gated [$inst getName] } else { lappend unclocked [$inst getName] }
         continue
     }
     set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
     if {![llength $drivers]} continue
     lassign [centre $inst] x y
     lassign [centre [lindex $drivers 0]] driver_x driver_y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    lappend clock_distances $distance
-    if {$distance > $spare_clock_distance_max} {
-        lappend far_clocks [format "%s %.1f um from %s" [$inst getName] $distance [[lindex $drivers 0] getName]]
-    }
+    lappend clock_distances [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
 }
 set judged [llength $clock_distances]
-verdict spares/clock [expr {[llength $targets] && ![llength $unclocked] && ![llength $far_clocks]}] \
-    [format "%d of %d spare flops off the core clock%s, %d over %.1f um from the cell that drives their clock%s, largest %s" \
-        [llength $unclocked] [expr {[llength $targets] / 3}] [examples $unclocked] [llength $far_clocks] $spare_clock_distance_max \
-        [examples $far_clocks] [expr {$judged ? [format "%.1f um of %d judged" [tcl::mathfunc::max {*}$clock_distances] $judged] : "none judged before the tree"}]]
+verdict spares/clock [expr {[llength $targets] && ![llength $unclocked] && ![llength $gated]}] \
+    [format "%d of %d spare flops off the core clock%s, %d behind a clock gate%s, largest distance to the cell that drives a clock pin %s" \
+        [llength $unclocked] [expr {[llength $targets] / 3}] [examples $unclocked] [llength $gated] [examples $gated] \
+        [expr {$judged ? [format "%.1f um" [tcl::mathfunc::max {*}$clock_distances]] : "none, before the tree"}]]
 
 # Every spare is fixed where the committed list has it. A cell that the DEF gives as FIXED reads back as FIRM.
 set spare_list [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : "views/${level}_spares.csv"}]

@@ -23,8 +23,8 @@ committed = "views/readout8.lef"
 built = "build/readout8/views/readout8.lef"
 
 [[rebuilt]]
-committed = "views/readout8_1.6_*.lib"
-built = "build/readout8/views/readout8_1.6_*.lib"
+committed = "views/readout8_1.7_*.lib"
+built = "build/readout8/views/readout8_1.7_*.lib"
 
 [[rebuilt]]
 committed = "views/readout8_spares.csv"

@@ -71,7 +71,7 @@ write_def ${prefix}_far.def
 $register setLocation $x $y
 puts [format "far: %s %.1f um from the nearest spare flop" [string map {\\ ""} [$register getName]] [expr {$farthest / double($dbu)}]]
 
-# A spare flop's clock from the clock gate farthest from it, and another spare flop's clock pin on its cluster's tie
+# A spare flop's clock from the clock gate farthest from it, and another spare flop's clock pin on its half's tie
 set flop [$block findInst spare_00_dff0]
 lassign [centre $flop] x y
 set farthest 0
@@ -88,18 +88,18 @@ set pin [$flop findITerm CLK]
 set net [$pin getNet]
 $pin disconnect
 $pin connect [[$gate findITerm GCLK] getNet]
-write_def ${prefix}_far_clock.def
+write_def ${prefix}_gated_clock.def
 $pin disconnect
 $pin connect $net
-puts [format "far clock: spare_00_dff0 clocked by %s, %.1f um away" [$gate getName] [expr {$farthest / double($dbu)}]]
+puts [format "gated clock: spare_00_dff0 clocked by %s, %.1f um away" [$gate getName] [expr {$farthest / double($dbu)}]]
 set pin [[$block findInst spare_00_dff1] findITerm CLK]
 set net [$pin getNet]
 $pin disconnect
-$pin connect [[[$block findInst spare_00_tielo0] findITerm L_LO] getNet]
+$pin connect [[[$block findInst spare_00_tielo1] findITerm L_LO] getNet]
 write_def ${prefix}_unclocked.def
 $pin disconnect
 $pin connect $net
-puts "unclocked: spare_00_dff1/CLK on spare_00_tielo0"
+puts "unclocked: spare_00_dff1/CLK on spare_00_tielo1"
 
 # a cluster without its XOR2
 odb::dbInst_destroy [$block findInst spare_00_xor2]
