@@ -3,53 +3,53 @@ readout,bench_latency_max_cycles,15
 readout,bench_latency_min_cycles,15
 readout,bench_overrun_count,0
 readout,bench_shot_interval_cycles,16
-readout,cell_area_um2,579628
+readout,cell_area_um2,574488
 readout,core_area_um2,1.71713e+06
 readout,die_area_um2,1.72931e+06
 readout,excepted_endpoints,3216
 readout,exceptions,20
-readout,hold_slack_ns,0.078759
+readout,hold_slack_ns,0.071558
 readout,latency_spread_cycles,0
 readout,max_delays_ns,36.39
 readout,period_ns,8.7
-readout,power_mw,27.3071
-readout,setup_slack_ns,1.15815
+readout,power_mw,26.8617
+readout,setup_slack_ns,1.21246
 readout,synth_cells,26293
 readout,timed_endpoints,23175
-readout,wire_length_um,1.5687e+06
+readout,wire_length_um,1.56803e+06
 readout130,bench_latency_max_cycles,15
 readout130,bench_latency_min_cycles,15
 readout130,bench_overrun_count,0
 readout130,bench_shot_interval_cycles,16
-readout130,cell_area_um2,579628
+readout130,cell_area_um2,574488
 readout130,core_area_um2,1.71713e+06
 readout130,die_area_um2,1.72931e+06
 readout130,excepted_endpoints,3216
 readout130,exceptions,20
-readout130,hold_slack_ns,0.078759
+readout130,hold_slack_ns,0.071558
 readout130,latency_spread_cycles,0
 readout130,max_delays_ns,27.69
 readout130,period_ns,7.69
-readout130,power_mw,29.7228
-readout130,setup_slack_ns,0.148145
+readout130,power_mw,29.244
+readout130,setup_slack_ns,0.20246
 readout130,synth_cells,26293
 readout130,timed_endpoints,23175
-readout130,wire_length_um,1.5687e+06
+readout130,wire_length_um,1.56803e+06
 readout8,bench_latency_max_cycles,17
 readout8,bench_latency_min_cycles,17
 readout8,bench_overrun_count,0
 readout8,bench_shot_interval_cycles,16
-readout8,cell_area_um2,688587
+readout8,cell_area_um2,686549
 readout8,core_area_um2,1.91567e+06
 readout8,die_area_um2,1.92853e+06
 readout8,excepted_endpoints,3664
 readout8,exceptions,20
-readout8,hold_slack_ns,0.080913
+readout8,hold_slack_ns,0.079074
 readout8,latency_spread_cycles,0
 readout8,max_delays_ns,36.39
 readout8,period_ns,8.7
-readout8,power_mw,32.837
-readout8,setup_slack_ns,0.417795
+readout8,power_mw,32.9408
+readout8,setup_slack_ns,0.553718
 readout8,synth_cells,32291
 readout8,timed_endpoints,27279
-readout8,wire_length_um,1.88519e+06
+readout8,wire_length_um,1.88151e+06
