@@ -29,6 +29,9 @@ rebuilds release 1.0's database and views from them. The change lives in ``eco/`
 Which logic changes
 -------------------
 
+The kernel that ECO 1 describes is that of releases 1.1 to 1.5, whose ``u_kernel.integral`` and
+``u_kernel.addend`` registers release 1.6 removed (the physical design notes, Registers that no port needs).
+
 The change reaches one register, ``u_kernel.res_state``. Its D input is a 32-bit signed compare of the
 ``u_kernel.integral`` register with the threshold that ``integral_tone`` and ``integral_parity`` select
 from the twelve 32-bit threshold copies (two parities of six tones). Everything in that fan-in cone, from

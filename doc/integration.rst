@@ -4,10 +4,11 @@ Integration notes
 The readout block is one hardened macro for the chip team to place. It takes the ADC samples on its west
 edge, gives results to the feedback controller and frames to the host link on its east edge, and is
 configured over the register ring on its north edge. Its supply pins are on TopMetal1, and TopMetal2 is
-left to the chip. The notes describe release 1.6, whose two blocks, ``readout`` at both speed grades and the
-eight-lane ``readout8`` (The eight-lane derivative readout8), have the function and port timing of release 1.5 in
-smaller outlines (What changes for the chip from 1.5 to 1.6). Figures of release 1.6 come from run S13, the
-fresh-clone build and sign-off of release 1.6, and from the views built there (runs/release-1.6.rst). Figures
+left to the chip. The notes describe release 1.7, whose two blocks, ``readout`` at both speed grades and the
+eight-lane ``readout8`` (The eight-lane derivative readout8), have the function, port timing, outlines and
+abstracts of release 1.6 in a new layout with denser spare cells and a better balanced clock tree (What changes
+for the chip from 1.6 to 1.7). Figures of release 1.7 come from run S14, the fresh-clone build and sign-off of
+release 1.7, and from the views built there (runs/release-1.7.rst). Figures marked S13 are release 1.6's. Figures
 marked S10 are release 1.4's, which release 1.5 rebuilt unchanged, figures marked S8 or F5 are release 1.3's,
 and figures marked S6 are release 1.2's, from their sign-off runs.
 
@@ -69,8 +70,12 @@ cycle.
      - ``views/readout8_1.5_slow.lib``, ``views/readout8_1.5_fast.lib`` at commit 3aca45f
    * - 1.6, ``readout`` and ``readout8``
      - as 1.3
+     - 5ac0e07, ``make views`` and ``make views LEVEL=readout8``
+     - ``views/readout_1.6_*.lib``, ``views/readout8_1.6_*.lib`` at commit 5ac0e07
+   * - 1.7, ``readout`` and ``readout8``
+     - as 1.3
      - named in the README, ``make views`` and ``make views LEVEL=readout8``
-     - ``views/readout_1.6_*.lib``, ``views/readout8_1.6_*.lib``
+     - ``views/readout_1.7_*.lib``, ``views/readout8_1.7_*.lib``
 
 Releases 1.0 and 1.1 differ only when an integral equals its threshold, where 1.0 gives 1 and 1.1 gives 0. A
 controller that set a threshold of -2,147,483,648 to force the bit to 1 no longer gets 1 for an integral of
@@ -78,17 +83,17 @@ controller that set a threshold of -2,147,483,648 to force the bit to 1 no longe
 every release except, in 1.0, for an integral of 2,147,483,647. Release 1.2 computes exactly what 1.1 does.
 
 Releases 1.0 to 1.5 share the abstract of ``readout`` that release 1.0 built, and release 1.6 has a new outline
-and a new abstract for each block, which later releases keep. The sign-off of each release holds the abstract
+and a new abstract for each block, which release 1.7 keeps byte for byte. The sign-off of each release holds the abstract
 built from its layout equal to the committed one byte for byte, pins, antenna figures and obstructions
 included. The GDS, netlist, parasitics and constraints of each release come from its own build. Every timing
 model carries the library name ``readout_slow`` or ``readout_fast`` (``readout8_slow``, ``readout8_fast``), so a
-chip reads only one release's models. Only the models of release 1.6 stand at the head of the repository, and
+chip reads only one release's models. Only the models of release 1.7 stand at the head of the repository, and
 those of the earlier releases are at their release commits.
 
 Both grades of a release use the same GDS, netlist, parasitics and timing models. The models serve both because
 their arcs do not depend on the period. Only the functional constraints differ by grade.
 
-.. list-table:: Views of release 1.6's ``readout`` by grade
+.. list-table:: Views of release 1.7's ``readout`` by grade
    :header-rows: 1
 
    * - Grade
@@ -100,12 +105,69 @@ their arcs do not depend on the period. Only the functional constraints differ b
      - 8.70 ns
      - ``readout_func.sdc``
      - ``readout_shift.sdc``
-     - ``readout_1.6_slow.lib``, ``readout_1.6_fast.lib``
+     - ``readout_1.7_slow.lib``, ``readout_1.7_fast.lib``
    * - 130 MHz
      - 7.69 ns
      - ``readout130_func.sdc``
      - ``readout_shift.sdc``
-     - ``readout_1.6_slow.lib``, ``readout_1.6_fast.lib``
+     - ``readout_1.7_slow.lib``, ``readout_1.7_fast.lib``
+
+What changes for the chip from 1.6 to 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 is a new layout of release 1.6's design in the same outlines. The chip sees no change at the block's
+edge: the outlines, the pins and their order, the abstracts (``views/readout.lef`` and ``views/readout8.lef``,
+rebuilt byte for byte), the supply straps and feed points, the function, the port budgets, loads and drivers,
+the clocks and resets, the register map, the latency and the scan ports are those of release 1.6. The RTL
+differs only by the kernel's two new assertions, which synthesis leaves out, so the synthesized netlists equal
+release 1.6's by SHA-256.
+
+What changes is inside the block, and with it every view but the abstract:
+
+- The spare cells stand in new places and in halves, each cluster's 16 cells at two sites 132 to 258 um apart,
+  so that every register has a spare flip-flop within 136.4 um (``readout``) and 135.2 um (``readout8``).
+  ``views/readout_spares.csv`` and ``views/readout8_spares.csv`` list them, and the physical design notes (Spare
+  cells) say what a change can build from one half or from a cluster.
+- The ``clk`` tree is built from the port's root buffer at the pin, with a tighter skew bound. The timing models
+  (``views/readout_1.7_*.lib``, ``views/readout8_1.7_*.lib``) and the constraints with resolved arrivals carry
+  the new insertion delay, about 0.1 ns shorter on average (table below), so each port's arc moves by the change
+  of its register's clock arrival. Every port still meets its budget in the sign-off.
+- The GDS, netlist and parasitics are new. The netlist has one more buffer per reset synchronizer, on its scan
+  output, and the scan chains keep their lengths.
+
+.. list-table:: ``clk`` and power, sign-off of the work build (CT10S) against release 1.6 (S13)
+   :header-rows: 1
+
+   * - Figure
+     - ``readout`` 1.6
+     - ``readout`` 1.7
+     - ``readout8`` 1.6
+     - ``readout8`` 1.7
+   * - Clock skew at the registers, slow corner (ns)
+     - 0.294
+     - 0.151
+     - 0.308
+     - 0.150
+   * - Mean insertion delay, slow corner (ns)
+     - 1.569
+     - 1.456
+     - 1.472
+     - 1.388
+   * - Skew at the port registers, slow corner (ns)
+     - 0.209
+     - 0.065
+     - 0.132
+     - 0.080
+   * - Power on the workload (mW)
+     - 27.31 at 115 MHz, 29.72 at 130 MHz
+     - 26.86, 29.24
+     - 32.84
+     - 32.94
+   * - Static drop (% of 1.2 V)
+     - 0.101 at 115 MHz, 0.112 at 130 MHz
+     - 0.096, 0.105
+     - 0.105
+     - 0.090
 
 What changes for the chip from 1.5 to 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -191,8 +253,8 @@ build and sign-off of release 1.6 (runs/release-1.6.rst).
      - 27.31 mW at six tones
      - 32.84 mW at eight tones
    * - Views
-     - ``readout.lef``, ``readout_1.6_*.lib``, ``readout_func.sdc``, ``readout130_func.sdc``, ``readout_shift.sdc``
-     - ``readout8.lef``, ``readout8_1.6_*.lib``, ``readout8_func.sdc``, ``readout8_shift.sdc``
+     - ``readout.lef``, ``readout_1.7_*.lib``, ``readout_func.sdc``, ``readout130_func.sdc``, ``readout_shift.sdc``
+     - ``readout8.lef``, ``readout8_1.7_*.lib``, ``readout8_func.sdc``, ``readout8_shift.sdc``
 
 ``make views LEVEL=readout8`` writes its views under ``build/readout8/views/``: GDS, abstract, netlist, SPEF at
 both corners, timing models at both corners and the constraints of both modes. The abstract, timing models and
@@ -573,9 +635,9 @@ and the host link east of it, since the port loads below assume those routes.
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.6 under ``build/views/`` from the routed database. The
+``make views`` writes the hand-off views of release 1.7 under ``build/views/`` from the routed database. The
 abstract, the timing models and the spare list are also committed under ``views/``, and each release's sign-off
-holds them equal to every rebuild. The spare list is release 1.6's, with every spare unused. Earlier releases
+holds them equal to every rebuild. The spare list is release 1.7's, with every spare unused. Earlier releases
 write their views at their own commits (Releases, above).
 
 .. list-table::
@@ -601,11 +663,12 @@ write their views at their own commits (Releases, above).
      - ``readout_func.sdc`` (115 MHz), ``readout130_func.sdc`` (130 MHz), ``readout_shift.sdc`` (both grades)
      - the constraints of each mode and grade with the clock trees' arrivals resolved
    * - Liberty
-     - ``readout_slow.lib``, ``readout_fast.lib`` (committed as ``readout_1.6_*.lib``)
+     - ``readout_slow.lib``, ``readout_fast.lib`` (committed as ``readout_1.7_*.lib``)
      - timing models at 1.08 V, 125 C and at 1.32 V, -40 C, for both grades
    * - Spare list
      - ``readout_spares.csv`` (committed)
-     - every spare cell with its cluster, master, lower-left corner in um and orientation
+     - every spare cell with its cluster, master, lower-left corner in um and orientation, the two halves of a
+       cluster at two sites
 
 Each timing model is written in a session with only its own corner loaded, so the fast model carries the
 fast corner's delays. The models are written from the layout's constraints, those of the 130 MHz grade with
@@ -883,7 +946,8 @@ of the 40 ns cycle for the tester at each end. Chain ``i`` runs from ``scan_in[i
      - 738
 
 The spare flip-flops (``spare_*_dff*``) are in no chain. Their scan enable, scan input and data are tied low,
-and their clock pins are on ``clk``, where releases 1.2 and 1.2.1 tied them low. They and the other spare cells
+and their clock pins are on ``clk`` through buffers of the tree alone, where releases 1.2 and 1.2.1 tied them
+low. They and the other spare cells
 cannot be tested until a change uses them, and belong outside the fault list.
 
 ``scan_en`` selects shift and opens every clock gate. ``scan_mode`` bypasses the reset synchronizers, so the

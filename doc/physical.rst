@@ -176,6 +176,49 @@ arrival that the port budgets count from. The ``clk`` tree reaches the flip-flop
 five memories, and from release 1.3 the spare flip-flops too. ``make clock-tree`` prints the trees' insertion
 delay and skew at both corners.
 
+From release 1.7 each clock port's root buffer is placed before the tree is built, with the master and place
+that the port frame gives it (beside the pin when a level has no frame), and the tree is built from that
+buffer's output. Up to release 1.6 the tree builder chose its own root in the middle of the die and the frame
+moved it to the pin afterwards, so the tree was balanced from a root that no longer existed. In run CT3 the
+frame's ``buf_4`` at the west pin drove 0.40 pF of trunk at a 0.62 ns slew, the first level's buffers took
+0.41 to 0.64 ns each, depending on their distance from the pin, and the slow-corner skew at the registers was
+0.34 ns against the 0.11 ns that the builder had reported. Release 1.6's post-tree spare
+leaves (below) added the rest. A spare flop's leaf buffer was hung on the nearest feed net with a free load,
+which on ``readout`` was a ``buf_1`` that then drove three leaves at a 0.34 ns slew and made the drain's
+registers the latest in the block.
+
+The tree builder's own skew bound (``clock_max_skew``) counts a reserve for routing, but routing adds about
+0.1 ns to what the builder reports. The extra delay falls on the gated branches whose registers stand in a
+row along a memory's pin edge (the read-data capture and write registers of the memory wrappers), which are
+routed through the crowded channel at the pins. With the bound at 0.20 ns the builder left 0.135 ns and
+``readout`` routed at 0.225 ns (CT5), and at 0.10 ns it left 0.064 ns and routed at 0.171 ns (CT6). The tighter
+bound cost 4,400 um2 of cells after the tree stage and 2,000 um2 in the routed block. Sizing the
+leaf buffers on the global routes to even out their arrivals was tried as well (CT7). Each resized leaf
+changed its parent's load and so its neighbours' arrivals, and the spread grew from 0.10 to 0.14 ns in three
+rounds, so it was dropped.
+
+.. list-table:: ``clk`` at the slow corner, ``make clock-tree`` on the routed and extracted layout
+   :header-rows: 1
+
+   * - Layout
+     - ``readout`` skew, insertion from and to (ns)
+     - ``readout8`` skew, insertion from and to (ns)
+   * - release 1.6 (Z4, equal to S13)
+     - 0.281, 1.454 to 1.735
+     - 0.215, 1.297 to 1.512
+   * - spare flops as sinks of the tree, release 1.6's root (CT2)
+     - 0.182, 1.450 to 1.631
+     - 0.213, 1.304 to 1.517
+   * - roots placed before the tree, bound 0.20 ns (CT5)
+     - 0.225, 1.621 to 1.846
+     - 0.199, 1.466 to 1.664
+   * - release 1.7, bound 0.10 ns (CT10)
+     - 0.157, 1.355 to 1.512
+     - 0.146, 1.289 to 1.435
+
+The memories' clock pins are timed apart from the registers, since they are balanced against their own
+insertion delay. In CT10 they lie within 0.023 ns of each other at ``readout`` and 0.069 ns at ``readout8``.
+
 Every flip-flop is swapped for its scan twin before the grid is built, and the chains are stitched by
 location after the first global placement: seven chains of about 605 flip-flops on ``clk`` and one of 738
 on ``ring_clk``. The stitcher never ends a chain on a synchronizer's first stage. ``scan_en`` gets its own
@@ -192,160 +235,130 @@ Spare cells
 -----------
 
 From release 1.2 the block carries spare cells, so that a later change of function can be made in the metal
-layers alone. They stand in clusters, and each cluster can build a small change by itself:
+layers alone. They come in clusters of 16 cells, and from release 1.7 each cluster is placed as two halves of 8
+cells, each with one flip-flop, at sites of their own:
 
-.. list-table:: One cluster
+.. list-table:: One cluster, by half
    :header-rows: 1
 
-   * - Cells
-     - Count
+   * - Half
+     - Cells (name suffix)
      - Area (um2)
      - Use
-   * - ``sg13g2_sdfrbpq_1``
-     - 2
-     - 127.01
-     - a register of the kind the core uses, with asynchronous reset and a scan input
-   * - ``sg13g2_inv_1``
-     - 2
-     - 10.89
-     - inversions, and a pair makes a delay
-   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
-     - 1 each
-     - 14.52
-     - any two-input function, with the inverters
-   * - ``sg13g2_a21oi_1``
-     - 1
-     - 9.07
-     - an enable or a select folded into one gate
-   * - ``sg13g2_xor2_1``
-     - 1
-     - 14.52
-     - a compare bit or a parity
-   * - ``sg13g2_mux2_1``
-     - 1
-     - 18.14
-     - a hold or load register with a spare flop
-   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
-     - 1 each
-     - 21.77
-     - a light load nearby, and a long wire or a fanout of up to 8
-   * - ``sg13g2_antennanp``
-     - 1
-     - 5.44
-     - a diode for a long new wire, since a metal-only change cannot add one
-   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 2 each
-     - 29.04
-     - the cluster's own constants
-   * - total
-     - 16
-     - 250.40
-     -
+   * - first
+     - ``sg13g2_sdfrbpq_1`` (``dff0``), ``sg13g2_inv_1`` (``inv0``), ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+       ``sg13g2_a21oi_1`` (``aoi21``), ``sg13g2_mux2_1``, ``sg13g2_tielo`` (``tielo0``), ``sg13g2_tiehi``
+       (``tiehi0``)
+     - 125.19
+     - a register with a hold or load select, an enable folded into an AND-OR-invert, or any two-input
+       function from the NAND2 or NOR2 and the inverter
+   * - second
+     - ``sg13g2_sdfrbpq_1`` (``dff1``), ``sg13g2_inv_1`` (``inv1``), ``sg13g2_xor2_1``, ``sg13g2_buf_1``
+       (``buf1``), ``sg13g2_buf_4`` (``buf4``), ``sg13g2_antennanp`` (``diode``), ``sg13g2_tielo``
+       (``tielo1``), ``sg13g2_tiehi`` (``tiehi1``)
+     - 125.19
+     - a register with a compare, toggle or parity bit, a buffer for a light load or for a long wire or a
+       fanout of up to 8, and a diode for a long new wire, since a metal-only change cannot add one
+   * - cluster
+     - 16 cells
+     - 250.39
+     - both registers and every gate, as in releases 1.2 to 1.6
 
-The two flip-flops are the scan twin that every core register uses, so a spare flop has the same clock-to-output,
+The flip-flops are the scan twin that every core register uses, so a spare flop has the same clock-to-output,
 setup and reset arcs as the registers around it and can join a scan chain by metal. The gates are the smallest
-of their kind, since a spare that is too weak can be helped by the cluster's ``buf_4`` while a strong one costs
-area in every cluster.
+of their kind, since a spare that is too weak can be helped by a ``buf_4`` while a strong one costs area at
+every site.
 
-Where the clusters go
-~~~~~~~~~~~~~~~~~~~~~
+What a change can build
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The clusters are placed where changes are most likely to land and so that the whole core is covered. A
-register's distance is the Manhattan distance to the nearer spare flip-flop of its nearest cluster. The
-registers of the kernel unit's compare and result stage (``u_kernel.res_*``), the drain (``u_drain``), window
-control (``u_window``) and the configuration registers (``u_config``), 1,565 of the 4,973, count their distance
-1.2 times, and the cluster centres minimize the largest weighted distance (``flow/spare_sites.py``:
-farthest-point starts, then rounds in which each centre moves to the minimax point of its registers, eight
-fixed starts). On release 1.0's routed placement this gives:
+ECO 2 (release 1.2.1, doc/eco.rst) is the one change that has used spare cells: three registers with eight
+gates of next-state logic, taken from two clusters. Its window side took both flops, both inverters, the NAND2,
+the NOR2, the AND-OR-invert and the MUX2 of one cluster, and its drain side one flop, the MUX2, the
+AND-OR-invert and an inverter of another. ECO 1 (release 1.1) made its change in the base layers and used no
+spares. In the halves of release 1.7, the drain side fits in one first half, and the window side takes one
+cluster, that is a first half and the second half paired with it. A change of one register with a select and a
+gate or two fits in the first half nearest it. A compare or toggle bit fits in a second half, and two
+registers or more take a cluster or neighbouring halves of several clusters. The halves of a cluster are
+paired among neighbouring sites, 132 to 258 um apart in run CT10, so the wires of
+a change that spans both stay within a few hundred microns, which an 8.70 ns cycle absorbs.
 
-.. list-table:: Cluster count against distance and area, estimated on release 1.0's placement
-   :header-rows: 1
+Where the halves go
+~~~~~~~~~~~~~~~~~~~
 
-   * - Clusters
-     - Area (um2)
-     - Points of utilization
-     - Largest distance (um)
-     - Largest for the weighted registers (um)
-   * - 20 (unweighted)
-     - 5,008
-     - 0.48
-     - about 204
-     - about 204
-   * - 24
-     - 6,010
-     - 0.58
-     - 202
-     - 168
-   * - 26
-     - 6,510
-     - 0.62
-     - 191
-     - 159
-   * - 28
-     - 7,011
-     - 0.67
-     - 182
-     - 152
-   * - 36 (unweighted)
-     - 9,014
-     - 0.86
-     - about 150
-     - about 150
+The physical design notes ask for every register within about 150 um of a spare flip-flop, Manhattan between
+cell centres, at a budget of about 0.5 points of utilization. Releases 1.2 to 1.6 placed whole clusters, and
+36 of them would have taken 0.86 points and pushed the routed block out of the floorplan check's band, so the
+distance was left at about 210 um. Three answers were weighed for release 1.7:
 
-The budget of about 0.5 points buys 20 clusters, which leave registers about 200 um from a spare flop, while
-150 um for every register takes about 36 clusters. The routed block must also stay in the floorplan check's
-band, which ends at 57.0% of the 1,044,895 um2 left by the memories and halos, and the reset trees add area
-too (below). Release 1.0 routed at 56.06%. We take the largest count that leaves the routed block at least
-0.2 points inside the band. The placement and repairs moved the routed area by up to 0.4 points between
-trials: with 26 clusters one trial routed at 56.73% and another at 57.02%, outside the band. The count is
-therefore 20 (``spare_clusters`` in ``flow/settings.tcl``), 5,008 um2 or 0.48 points, the budget itself, and
-the distance that 150 um asks for is not reached. On the placement that the spare step reads, 20 clusters
-leave every register within about 215 um and the weighted registers within about 180 um. The floorplan
-check holds them to 225 um and 190 um, 5% above those figures, for legalization and the repairs after the
-spare step. The release record gives the figures of the routed layout.
+- More whole clusters. 36 to 40 are needed, at 0.86 to 0.96 points.
+- Smaller pieces at the same area. A half with one flop costs half a cluster, so the same 0.51 points give
+  twice the sites. A smaller piece still, a flop with two gates, would give about three times the sites but
+  leave a change of ECO 2's size spread over four or five sites.
+- The sites themselves. They are not taken from a grid. They minimize the largest distance from any
+  register to its nearest site (``flow/spare_sites.py``: farthest-point starts, then rounds in which each site
+  moves to the minimax point of the registers nearest to it, 128 fixed starts), so they follow the
+  standard-cell area that the memories leave, and a site that falls on a memory's keep-out moves to its edge
+  within each round, as the placement would move it.
+
+We take the halves, 21 clusters (42 sites) at ``readout`` and 25 (50 sites) at ``readout8``, the counts of
+release 1.6, so the area stays 5,258 um2 (0.51 points) and 6,260 um2 (0.51 points). On the placed registers
+of run CT10 the sites leave every register within 131.9 um at ``readout`` and 130.0 um at ``readout8``. The
+registers then move by up to about 15 um in the tree and repair stages, and the routed layout of CT10 has every
+register within 136.4 um and 135.2 um of a spare flop. The floorplan check holds the routed layout to 150 um.
+With 32 starts in place of 128 the sites had left 137.8 um and 130.8 um, and 144.9 um at ``readout8`` once
+routed (CT6). Release 1.6 counted the registers that changes are most likely to touch 1.2 times, which no
+longer serves once every register is held to the same distance, so the weighting is gone.
 
 How they are built and held
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The spare step runs in the placement stage (``flow/spares.tcl``), after the stitching of the scan chains, so
-that the spares are outside the chains. It runs after the incremental global placement, so the registers barely move afterwards. It reads the
-registers' places from the database, finds the centres, moves a centre that lies within 20 um of
-a memory's halo to the nearest point outside, and creates the cluster's cells there under the names
-``spare_NN_KIND`` (``spare_07_dff0``, ``spare_07_xor2``), each tie net as ``spare_NN_tieKIND_out``.
-A detailed placement legalizes them beside their centre, and from then on they are fixed (``FIRM``) and
-``dont_touch``, with their tie nets ``dont_touch`` too. The incremental global placement and every later
-legalization place the other cells round them, the repairs can neither resize, buffer nor remove them, and the
-fill goes round them. From release 1.3 the flip-flops are on the core clock and take ``dont_touch`` only once the
-clock tree is built (130 MHz grade, below).
+that the spares are outside the chains. It runs after the incremental global placement, so the registers barely
+move afterwards. It reads the registers' places and the memories' keep-outs from the database, finds the
+sites and creates each half's cells under the names ``spare_NN_KIND`` (``spare_07_dff0``, ``spare_07_xor2``),
+the two halves of cluster ``NN`` at two sites, and each tie net as ``spare_NN_tieKIND_out``. The flop is
+centred on its site and the gates stand in the row above it, since the first trial set all eight cells on the
+site and the legalizer spread them over rows, 16 um from it (CT3). A detailed placement legalizes them, and
+from then on they are fixed (``FIRM``) and ``dont_touch``, with their tie nets ``dont_touch`` too. The later
+legalizations place the other cells round them, the repairs can neither resize, buffer nor remove them, and
+the fill goes round them. The flip-flops take ``dont_touch`` only once the clock tree is built.
 
 ``make spare-list`` writes every spare cell with its master and place to ``views/readout_spares.csv``, which
 is committed as a hand-off view for the chip team's later changes and held by the sign-off's ``rebuilt``
 check. The floorplan check compares the layout with it as well, so a spare that moved or went missing fails.
 
-Every input but the flip-flops' clock is tied within its cluster and every output left open. The flip-flops'
-``D``, ``SCD`` and ``SCE`` go low and their ``RESET_B`` high, so they are not held in reset, and their ``CLK`` is
-on ``clk`` from release 1.3 (release 1.2 tied it low). The ties drive at most 8 pins each, the kit's fanout
-limit: one ``tielo`` takes the six flop pins, one ``tiehi`` the two resets and six gate inputs, one ``tielo``
-eight more gate inputs, and the last ``tiehi`` the two buffers and the diode. The tie nets stay within the
-cluster, a few tens of microns long, and the router's antenna check covers them. In a four-state simulation a spare flop loads its tied 0 on the first clock edge, and nothing
-reads it. The placement stage checks every register for a clock, the spare flops too. In release 1.2, whose
-spare flops had no clock, the timing tools reported their clock pins as unclocked, and that check left exactly
-those pins out.
+Every input but the flip-flops' clock is tied within its half and every output left open. The flip-flops'
+``D``, ``SCD`` and ``SCE`` go low and their ``RESET_B`` high, so they are not held in reset. The ties drive at
+most 8 pins each, the kit's fanout limit: in the first half one ``tielo`` takes the flop's three pins, the
+AND-OR-invert's and the MUX2's data inputs, and one ``tiehi`` the reset, the inverter, the NAND2, the NOR2
+and the MUX2's select. In the second half one ``tielo`` takes the flop's three pins and the XOR2, and one
+``tiehi`` the reset, the inverter, both buffers and the diode. The tie nets stay within the half, and the
+router's antenna check covers them. In a four-state simulation a spare flop loads its tied 0 on the first
+clock edge, and nothing reads it.
 
 Scan leaves the spare flops out. They are created after the chains are stitched, their ``SCE`` is tied low
 rather than joined to ``scan_en``, and the scan checks count them apart. They and the spare gates are
 therefore outside the stuck-at fault list until a change uses them.
 
-A spare flop taken into the function later
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The spare flops' clock
+~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.3 it already has its clock, from an ungated leaf of the ``clk`` tree near its cluster. In
-release 1.2 it had to take one from a leaf that drove fewer than 8 sinks. It gets its reset from the
-nearest leaf of the reset tree, each of which keeps one free load for it, and it joins the nearest chain of its
-own clock by metal: the chain is cut between two neighbouring flops, the spare's ``SCD`` takes the first one's
-output and the second one's ``SCD`` takes the spare's ``Q``. Its ``SCE`` needs a ``scan_en`` net with a free
-load. Where no reset leaf or ``scan_en`` net with a free load lies near enough, the change states the coverage
-or the skew that it gives up. The shift simulation counts chain lengths from the netlist, so it follows such a change.
+Every spare flop's ``CLK`` is on ``clk`` from placement on, and from release 1.7 the tree builder takes the
+spare flops as sinks like every other register, so their leaves are balanced with the rest of the tree and a
+change that uses one needs no clock wire. Releases 1.3 to 1.6 moved each spare flop after the tree to a leaf
+within 50 um, or hung a new leaf buffer for it on the nearest feed net. Those leaves were never balanced, and
+in release 1.6 they set the block's latest and earliest arrivals (Clock trees and scan). A spare flop may now
+sit up to about 260 um from the buffer that drives it, on a wire that the tree builder sized and the sign-off
+times like any other. The floorplan check holds every spare flop to ``clk`` through buffers alone, never
+behind a clock gate, where it would see no edge while the gate is closed, and reports the largest distance.
+
+A spare flop taken into the function later gets its reset from the nearest leaf of the reset tree, each of
+which keeps one free load for it, and it joins the nearest chain of its own clock by metal: the chain is cut
+between two neighbouring flops, the spare's ``SCD`` takes the first one's output and the second one's ``SCD``
+takes the spare's ``Q``. Its ``SCE`` needs a ``scan_en`` net with a free load. Where no reset leaf or
+``scan_en`` net with a free load lies near enough, the change states the coverage that it gives up. The shift
+simulation counts chain lengths from the netlist, so it follows such a change.
 
 Reset distribution
 ------------------
@@ -367,6 +380,14 @@ off any memory's halo. The same is done on those buffers' inputs, with groups of
 buffer, the root, remains. The root lies near the centroid of the sinks, and the synchronizer and its bypass
 are moved beside it, so that the long wire from the pin lies on the asynchronous path into the synchronizer
 and not between the bypass and the root.
+
+From release 1.7 the synchronizer's last stage drives the bypass directly, on a held net, and reaches its
+neighbour in the scan chain through a buffer of its own beside it. The placement's timing repairs had buffered
+that net as one chain out to the scan neighbour, wherever it stood, and the bypass hung on the chain's far end.
+In run CT8 the core release of ``readout8`` crossed the block and came back through 35 buffers, 4.6 ns of its
+recovery path, which left +0.020 ns of slack where release 1.6 had had +0.299 ns in the same flow. With the
+stage held, the core tree's worst recovery slack at the slow corner in CT10 is 4.7 ns at ``readout``, on the
+path from the ``rst_n`` pin through the bypass, and 6.4 ns at ``readout8``.
 
 .. list-table:: Reset trees, planned
    :header-rows: 1
@@ -411,6 +432,9 @@ The release record gives recovery and removal at every corner in both modes, fro
 
 130 MHz grade
 -------------
+
+This section records release 1.3's closure at 130 MHz. Its kernel is that of releases 1.0 to 1.5, with the
+``addend`` and ``integral`` registers that release 1.6 removed (Registers that no port needs).
 
 Release 1.3 adds a faster speed grade, with ``clk`` at 130 MHz (7.69 ns at the slow corner). Everything else
 stays as in release 1.2.1: the port budgets, the uncertainty, ``ring_clk``, the shift clock, the cycle timing at
@@ -539,6 +563,10 @@ the repairs all work at 7.69 ns, and sign-off reads each grade's own functional 
 
 Power
 -----
+
+This section and its clock gates describe releases 1.4 and 1.5. Release 1.6 removed the kernel's ``addend`` and
+``integral`` registers and the integral's clock gate (Registers that no port needs), so group G3 below now has
+two gates.
 
 Release 1.3.1 draws 38.35 mW at 130 MHz and 34.59 mW at 115 MHz on the workload. Release 1.4 must bring this
 to 34.5 and 31.1 mW, 10% less at each grade, with the function, the latency, the test modes, the outline and

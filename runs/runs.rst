@@ -870,6 +870,63 @@ with the utilization of the area left by the memories and halos. Overflow and ro
      - SIGNOFF PASS, nothing open
      - the release bars
 
+Release 1.7 layouts
+-------------------
+
+CT1 to CT10 are both levels in release 1.6's outlines on release 1.6's RTL (CT5 on, with the kernel's spacing
+assertions, which leave the netlists unchanged), run at 4 threads. The skew is ``make clock-tree``'s for ``clk``
+at the slow corner, first at the tree stage on estimated wires and then routed and extracted. The spare distance
+is the floorplan check's largest distance from a register to a spare flop in the routed layout. Overflow and
+router markers were 0 in every routed run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``readout`` setup at global routing / final, hold fast (ns), area (um2), skew tree / routed (ns), spare distance (um)
+     - ``readout8`` the same
+     - Result
+   * - CT1: release 1.6 with a sink cluster span of 50 um and no spare moves, tree stage only
+     - 32,554 cells, skew 0.299 at the tree
+     - stopped: the tree's root on ``ring_clk`` was an inverter where the frame has a buffer
+     - 965 more cells than release 1.6 at the tree stage, dropped
+   * - CT2: release 1.6 with the spare flops left where the tree builder put them
+     - +0.156 / +0.086, +0.064, 578,518, 0.166 / 0.182
+     - +0.561 / +0.377, +0.084, 688,572, 0.217 / 0.213
+     - the post-tree spare leaves were the worst of release 1.6's skew at ``readout``
+   * - CT3: spare halves at 42 and 50 sites, all cells of a half on its site
+     - +0.144 / +0.131, +0.051, 579,073, 0.341 / 0.269, 146.2
+     - +0.517 / +0.287, +0.069, 688,590, 0.134 / 0.223, 165.2
+     - ``readout8`` over 150 um; the frame's root drove the trunk at a 0.62 ns slew
+   * - CT4: CT3 with the clock roots placed at the frame before the tree
+     - +0.161 / +0.163, +0.036, 578,231, 0.117 / 0.166
+     - +0.488 / +0.320, +0.087, 689,728, 0.100 / 0.165
+     - the tree stage's skew now agrees with the builder's own figure
+   * - CT5: roots before the tree, a half's flop on its site, sites clear of the keep-outs, 32 starts
+     - +0.126 / +0.046, +0.086, 574,357, 0.135 / 0.225
+     - +0.359 / +0.337, +0.095, 687,342, 0.115 / 0.199
+     - routing adds about 0.1 ns, mostly on the memories' gated capture and write branches
+   * - CT6: CT5 with a skew bound of 0.10 ns
+     - +0.133 / +0.143, +0.093, 576,371 (56.1%), 0.064 / 0.171, 139.7
+     - +0.417 / +0.169, +0.088, 690,234 (56.2%), 0.084 / 0.165, 144.9
+     - both under 0.20 ns
+   * - CT7: CT6 with the leaf buffers resized on the global routes, three rounds
+     - leaves' spread 0.099 to 0.141 ns
+     - 0.138 to 0.178 ns
+     - stopped at global routing, dropped
+   * - CT8: the work build, CT6 with 128 starts
+     - +0.149 / +0.112, +0.081, 576,542, 0.075 / 0.165
+     - +0.310 / +0.020, +0.079, 686,609, 0.087 / 0.188
+     - ``readout8``'s core release crossed the block through 35 buffers
+   * - CT9: CT8 with the ring synchronizer's scan output behind a buffer and the core stage's net held
+     - +0.111 / +0.110, +0.102, 576,575, 0.070 / 0.136, 136.4
+     - +0.626 / +0.473, +0.087, 686,362, 0.109 / 0.144, 135.2
+     - the core stage still reached the bypass through a buffer that placement had put on it
+   * - CT10: both synchronizers' nets rebuilt, the bypass on the stage directly
+     - +0.161 / +0.153, +0.086, 574,488 (55.9%), 0.080 / 0.157, 136.4
+     - +0.634 / +0.452, +0.092, 686,549 (55.9%), 0.103 / 0.146, 135.2
+     - the release layout, abstracts equal byte for byte
+
 Port frame in both polarities
 -----------------------------
 
