@@ -1157,11 +1157,12 @@ module readout_tb;
   endtask
 
   // Core reset and ring reset alone, each in the middle of a write burst and of back-to-back windows.
+  localparam int RESET_VALUE_WINDOWS = 6;
+
   task automatic test_resets();
     int tone_count;
     int word;
     tone_count = tones < 6 ? tones : 6;
-    every_lane = tone_count == tones;
     configure(tone_count, 4, 2);
     write_increments();
     for (int t = 1; t < tones; t++)
@@ -1173,14 +1174,21 @@ module readout_tb;
     windows_to_start = 1000000;
     adc_mode = ADC_BACK_TO_BACK;
 
-    // The first core reset leaves no write whose loss is uncertain, so the count after it is exact.
+    // The first core reset leaves no write whose loss is uncertain, so the count after it is exact. The second
+    // round runs with every lane active, so that its resets also meet frames with no free slot.
     for (int round = 0; round < 2; round++) begin
       int lost;
+      int round_tones;
+      round_tones = round == 0 ? tone_count : tones;
+      if (round_tones != tone_count) begin
+        ring_write(ADDR_TONE_COUNT, round_tones);
+        settle();
+      end
       traffic = TRAFFIC_BURST;
       repeat (random_range(400, 900)) @(negedge clk);
       lost = model.writes_lost_in_flush;
       core_reset_pulse(random_range(6, 20), round == 0);
-      configure_after_core_reset(tone_count);
+      configure_after_core_reset(round_tones);
       if (round == 0 && model.discards_unsure != 0)
         model.fail("bench: a write met the flush start while the ring host held back");
       $display("core reset: %0d served writes lost in the flush, %0d more possibly",
@@ -1195,6 +1203,7 @@ module readout_tb;
       ring_write(ADDR_PHASE_INC + 1, random32() & 'hFFFFFF);
       repeat (800) @(negedge clk);
     end
+    ring_write(ADDR_TONE_COUNT, tone_count);
 
     // writes to lanes that are not built, met by a core reset
     if (tones < 8) begin
@@ -1213,11 +1222,19 @@ module readout_tb;
     repeat (600) @(negedge clk);
   endtask
 
-  // The first window length after the release may have been discarded, so it is written again.
+  // The first window length after the release may have been discarded, so it is written again. Increments and
+  // thresholds keep their reset values for a few windows first, so a write from before the reset that came back
+  // would show in the results.
   task automatic configure_after_core_reset(int tone_count);
     ring_write(ADDR_WINDOW_LENGTH, 4);
     ring_write(ADDR_SHOTS, 2);
     ring_write(ADDR_TONE_COUNT, tone_count);
+    settle();
+    repeat (RESET_VALUE_WINDOWS) begin
+      wait_window_open();
+      while (model.window_open)
+        @(negedge clk);
+    end
     write_increments();
     for (int t = 1; t < tones; t++)
       ring_write(ADDR_THRESHOLD + t, random_threshold());
@@ -1399,7 +1416,6 @@ module readout_tb;
   task automatic test_illegal();
     longint value;
     int lengths[6] = '{0, 1, 65, 127, 'h85, 3};
-    int counts[4];
 
     check_settings();
     for (int address = 'h013; address < 'h018; address++)
@@ -1436,10 +1452,10 @@ module readout_tb;
     run_windows(4);
     wait_drain_idle();
 
-    // tone count
-    counts = '{0, tones + 1, 15, 'h12};
-    foreach (counts[n]) begin
-      ring_write(ADDR_TONE_COUNT, counts[n]);
+    // Every tone count that four bits hold, since a clamp above TONES can fail for some values and not for
+    // others, then one with higher bits set.
+    for (int count = 0; count <= 16; count++) begin
+      ring_write(ADDR_TONE_COUNT, count < 16 ? count : 'h12);
       settle();
       ring_read(ADDR_TONE_COUNT, value);
       run_windows(2);
