@@ -34,6 +34,7 @@ SETTINGS := flow/settings.tcl flow/timing.tcl
 include tools/tools.mk
 include checks.mk
 include tests/bench_probe.mk
+include tests/mutants.mk
 include tests/cosim.mk
 include power.mk
 
