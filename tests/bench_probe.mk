@@ -1,7 +1,6 @@
 # Testbench runs outside CI: the ring host's timed writes across core periods, ring clock phases and seeds
 
 PDK_ROOT ?= /opt/pdk
-PROBE := build/bench-probe
 COUNTS_13 := build/bench-counts-1.3
 SEEDS := 1 2 3 4 5 6 7 8
 COMMA := ,
@@ -12,8 +11,14 @@ BENCH_BUILD := MAKEFLAGS= timeout 600 verilator --binary --timing --timescale 1n
 
 # A run is its plusargs joined by commas, with +period_ns last as the sign-off command adds it.
 SIGNOFF_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
-PROBE_RUNS := $(foreach test,backpressure random boundary timing,$(foreach period,8.70 7.69,$(foreach phase,0 5 10 15,$(foreach seed,$(SEEDS),\
-	+test=$(test),+seed=$(seed),+ring_phase_ns=$(phase),+period_ns=$(period)))))
+
+# The probe at either level: readout at both grades' periods, readout8 at its one grade, 8.70 ns.
+PROBE := $(if $(filter readout8,$(LEVEL)),build/readout8/bench-probe,build/bench-probe)
+PROBE_PERIODS := $(if $(filter readout8,$(LEVEL)),8.70,8.70 7.69)
+PROBE_DEFINES := $(if $(filter readout8,$(LEVEL)),-DREADOUT8)
+PROBE_TOP_RTL := $(filter rtl/readout8.sv,$(RTL))
+PROBE_RUNS := $(foreach test,backpressure random boundary timing,$(foreach period,$(PROBE_PERIODS),$(foreach phase,0 5 10 15,\
+	$(foreach seed,$(SEEDS),+test=$(test),+seed=$(seed),+ring_phase_ns=$(phase),+period_ns=$(period)))))
 TESTS := workload random boundary resets backpressure weights table illegal timing ties invalid_flag
 SEED_RUNS := $(foreach period,8.70 7.69,$(addsuffix $(COMMA)+period_ns=$(period),$(SIGNOFF_RUNS)) \
 	$(foreach test,$(TESTS),$(foreach seed,$(SEEDS),+test=$(test),+seed=$(seed),+period_ns=$(period))))
@@ -44,8 +49,8 @@ endef
 
 $(PROBE)/sim/readout_tb: $(RTL) tb/readout_model.sv tb/readout_tb.sv tb/readout_tb.f
 	rm -rf $(PROBE)/sim && mkdir -p $(PROBE)
-	PDK_ROOT=$(PDK_ROOT) $(BENCH_BUILD) -Mdir $(PROBE)/sim -f tb/readout_tb.f > $(PROBE)/build.log 2>&1 || \
-		{ tail $(PROBE)/build.log; exit 1; }
+	PDK_ROOT=$(PDK_ROOT) $(BENCH_BUILD) $(PROBE_DEFINES) -Mdir $(PROBE)/sim -f tb/readout_tb.f $(PROBE_TOP_RTL) \
+		> $(PROBE)/build.log 2>&1 || { tail $(PROBE)/build.log; exit 1; }
 
 bench-probe: $(PROBE)/sim/readout_tb
 	$(call bench_runs,$<,$(PROBE)/probe,$(PROBE_RUNS))
