@@ -519,7 +519,13 @@ Two targets run the testbench outside CI, in the simulator that the sign-off com
 bench-seeds`` runs every test with seeds 1 to 8 at both periods, as well as the sign-off runs.
 ``make bench-probe`` runs ``backpressure``, ``random``, ``boundary`` and ``timing`` with seeds 1 to 8 at both
 periods, with ``ring_clk`` starting 0, 5, 10 and 15 ns after ``clk`` (``+ring_phase_ns``). This tries the
-12-cycle bound and the timed slots across one ring period of phase.
+12-cycle bound and the timed slots across one ring period of phase. Both targets take ``LEVEL=readout8`` for the
+eight-lane block, which the probe runs at 8.70 ns alone, the period of its one grade.
+
+The sign-off's mutant check draws its mutants from the RTL's own text, so each level gets a draw of its own. A
+mutant that the testbench does not catch is kept as a patch under ``tests/cases``. ``make bench-mutants`` runs the
+sign-off runs on each patched copy, and ``make mutant-proofs`` proves that the survivors of ``readout8``'s draw
+that it covers change no output (the run record of testbench 1.7 lists them).
 
 A change of the RTL that must keep the function, such as a clock gate or a register taken out, is checked
 against release 1.5's RTL (commit 3aca45f) by ``make cosim``. Both copies are compiled together with their

@@ -45,7 +45,7 @@ bench-mutants:
 
 # Three of the survivors change no output: the weight reads' tone count, proved by the equivalence checker
 # (tools/mutants.mk), and the drain's header and the FIFO's flush, proved as properties of the design. The fourth,
-# the serializer's valid flag without reset, has no proof (runs/testbench-1.7.rst).
+# the serializer's valid flag without reset, has no proof (see the run record of testbench 1.7).
 mutant-proofs: mutant-invariants mutant-equiv
 
 # Properties of the design that make a mutant's change unreachable, proved in the open prover from a start of zeros
