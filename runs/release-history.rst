@@ -299,3 +299,163 @@ from S12, the same on commit 3aca45f, which rebuilt release 1.4's ``readout`` eq
      -  
      -  
      - frozen, goals
+
+Release 1.5 in the README
+-------------------------
+
+The README carried release 1.5's figures beside release 1.6's until release 1.7. They come from run S12, ``make
+signoff`` from a fresh clone of commit 3aca45f, where ``readout`` is release 1.4's layout (runs/release-1.5.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - ``readout`` 1.5 (S12)
+     - ``readout130`` 1.5 (S12)
+     - ``readout8`` 1.5 (S12)
+     - Source
+   * - Die area, by the rule: routed cells at 56% of the area left by memories and halos, 1.5:1
+     - release 1.6: ``readout`` at most 1,731,400 um2, ``readout8`` at most 1,938,700 um2 (5% below 1.4 and 1.5)
+     - 1,822,528.5 um2, 1651.20 x 1103.76 um
+     - the same layout
+     - 2,040,764.5 um2, 1747.20 x 1168.02 um
+     - goals, ``make outline``, ``make check``
+   * - Memories' keep-outs
+     - sized by what pins, grid and routing need
+     - 777,634 um2 (20 um)
+     - the same
+     - the same
+     - ``make area-breakdown``
+   * - Utilization of the area left by memories and halos
+     - 56%, within 55.0 to 57.0%
+     - 57.0%
+     - 57.0%
+     - 56.4%
+     - ``make check``
+   * - Core clock, slow corner (1.08 V, 125 C)
+     - 8.70 ns at 115 MHz, 7.69 ns at 130 MHz
+     - +1.060 ns
+     - +0.050 ns
+     - +0.479 ns
+     - slack
+   * - Hold, slow and fast corners, both modes
+     - met
+     - +0.071 ns
+     - +0.071 ns
+     - +0.096 ns
+     - slack
+   * - Uncertainty
+     - 0.26 ns setup, 50 ps hold
+     - applied
+     - applied
+     - applied
+     - sdc
+   * - Port budgets
+     - ADC 3.5, drain 4.35, result 3.9, ring 10 ns
+     - met
+     - met
+     - met
+     - sdc, slack
+   * - Latency, last tone
+     - at most 16 cycles at six tones, 17 at eight, same every shot
+     - 15 and 15
+     - 15 and 15
+     - 17 and 17
+     - bench, ``test=workload``
+   * - Back-to-back 2-point shots
+     - one shot every 16 cycles
+     - 16 cycles
+     - 16 cycles
+     - 16 cycles
+     - bench
+   * - Banks dropped with ``drain_ready`` high
+     - 0
+     - 0
+     - 0
+     - 0
+     - bench
+   * - Function against release 1.5
+     - cycle-exact at every port
+     -  
+     -  
+     -  
+     - ``make cosim``
+   * - Testbench runs
+     - every run passes
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+     - bench
+   * - Power on the workload
+     - ``readout`` at most 31.1 mW at 115 MHz and 34.5 mW at 130 MHz; ``readout8`` reported against release 1.5
+     - 28.26 mW
+     - 30.78 mW
+     - 34.16 mW
+     - power, goals
+   * - Static IR drop
+     - 2% per rail, the block's share 0.5%
+     - 0.078%
+     - 0.086%
+     - 0.096%
+     - ir
+   * - Clock tree at the slow corner
+     -  
+     - skew 0.213 ns, insertion 1.363 ns
+     - the same
+     - skew 0.280 ns, insertion 1.513 ns
+     - clocks
+   * - Spare cells
+     - about 0.5 points, every register within about 150 um
+     - 20 clusters, 5,008 um2 (0.48 points); within 208 um, 184 um
+     - the same
+     - 25 clusters, 6,260 um2 (0.50 points); within 209 um, 177 um
+     - ``make check``
+   * - Broadcast and strobe fanout after placement and routing
+     - 24 loads
+     - worst 20
+     - the same
+     - worst 14
+     - ``make fanout``
+   * - Cells as placed
+     - about 32,000 (``readout``), about 40,000 (``readout8``)
+     - 33,065
+     - the same
+     - 39,698
+     - placement
+   * - Registers
+     -  
+     - 4,976
+     - the same
+     - 5,884
+     - synthesis
+   * - Layers
+     - signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 to the chip
+     - the same
+     - the same
+     - the same
+     - routing, ``make check``
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - clean
+     - clean
+     - drc, lvs, antenna
+   * - Line and branch coverage
+     - 90%
+     - 100% and 99.7%
+     - 100% and 99.7%
+     - 100% and 99.7%
+     - coverage
+   * - Mutants caught
+     - 26 of 30, 14 of 20 control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 29 of 30, 19 of 20
+     - mutants
+   * - Abstract
+     - kept byte for byte from the release that set the outline
+     - release 1.0's
+     - the same
+     - release 1.5's
+     - ``make views``, rebuilt

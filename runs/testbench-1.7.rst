@@ -258,8 +258,6 @@ Open and not run
 
 - Mutant 31 stays in ``tb/pending``: no run can catch it and no proof closes it. A proof would have to follow the
   sums through the memories to the next first shot.
-- The README still says that ``tb/pending`` holds two rows (7 and 13); it now holds one (31). The README is left
-  for the integrator.
 - The gate-level runs of the sign-off (gatesim) were not run on the changed testbench, since they need the
   layout, and neither were ``make cosim`` and ``make bench-counts-1.3``.
 - The review draws are the sign-off's own with other seeds. Their survivors 31, 105 and 110 were not analysed,

@@ -10,119 +10,140 @@ with six tone lanes, at both grades, and `readout8` with eight, at 115 MHz, for 
 `readout8` is the same RTL with the same ports, memories and port budgets in an outline of its own, about 40,000
 cells, with its own views (doc/integration.rst, The eight-lane derivative readout8).
 
-<img src="runs/readout_1.6.png" width="560" alt="release 1.6's readout with its spare clusters and reset trees marked">
+<img src="runs/readout_1.7.png" width="560" alt="release 1.7's readout with its spare half-clusters and reset trees marked">
 
-Release 1.6's `readout`, above, with its spare clusters in green and the reset trees' buffers in yellow (`make
-picture-spares`; `readout8` in runs/readout8_1.6.png).
+Release 1.7's `readout`, above, with its 42 spare half-clusters in green and the reset trees' buffers in yellow
+(`make picture-spares`; `readout8` in runs/readout8_1.7.png).
 
 ## Targets and results
 
-Release 1.6 is the current release: both blocks with release 1.5's function, cycle for cycle at every port, in
-outlines 5.1% and 5.5% smaller, derived by the same rule (doc/physical.rst, Area recovery). Its figures come from
-run S13, `make signoff` from a fresh clone of the commit named in the Release section into an empty build folder
-(runs/release-1.6.rst). Those of release 1.5 come from S12, the same on commit 3aca45f, where `readout` is release
-1.4's layout. The columns of releases 1.0 to 1.5 stand in runs/release-history.rst.
+Release 1.7 is the current release: both blocks with release 1.6's function, port timing, outlines and abstracts,
+in a new layout with a spare flop within 150 um of every register and a balanced clock tree (doc/physical.rst,
+Clock trees and scan, Spare cells). Its figures come from run S14, `make signoff` from a fresh clone of the commit
+named in the Release section into an empty build folder (runs/release-1.7.rst). Those of release 1.6 come from
+S13, the same on commit 5ac0e07. The columns of releases 1.0 to 1.5 stand in runs/release-history.rst.
 
-| Target | Required | `readout` 1.6 (S13) | `readout130` 1.6 (S13) | `readout8` 1.6 (S13) | `readout` 1.5 (S12) | `readout130` 1.5 (S12) | `readout8` 1.5 (S12) | Source |
-|---|---|---|---|---|---|---|---|---|
-| Die area, by the rule: routed cells at 56% of the area left by memories and halos, 1.5:1 | release 1.6: `readout` at most 1,731,400 um2, `readout8` at most 1,938,700 um2 (5% below 1.4 and 1.5) | 1,729,311.9 um2, 1610.88 x 1073.52 um, 1.501:1 | the same layout | 1,928,525.8 um2, 1700.64 x 1134.00 um, 1.500:1 | 1,822,528.5 um2, 1651.20 x 1103.76 um | the same layout | 2,040,764.5 um2, 1747.20 x 1168.02 um | goals, `make outline`, `make check` |
-| Memories' keep-outs | sized by what pins, grid and routing need | 701,270 um2 (halos 4 um at the pins, 3 um elsewhere, 12 um west of the weights) | the same | the same | 777,634 um2 (20 um) | the same | the same | `make area-breakdown` |
-| Utilization of the area left by memories and halos | 56%, within 55.0 to 57.0% | 56.4% | 56.4% | 56.1% | 57.0% | 57.0% | 56.4% | `make check` |
-| Core clock, slow corner (1.08 V, 125 C) | 8.70 ns at 115 MHz, 7.69 ns at 130 MHz | setup slack +1.158 ns (built at 7.69 ns) | +0.148 ns | +0.418 ns | +1.060 ns | +0.050 ns | +0.479 ns | slack |
-| Hold, slow and fast corners, both modes | met | +0.079 ns | +0.079 ns | +0.081 ns | +0.071 ns | +0.071 ns | +0.096 ns | slack |
+| Target | Required | `readout` 1.7 (S14) | `readout130` 1.7 (S14) | `readout8` 1.7 (S14) | `readout` 1.6 (S13) | `readout130` 1.6 (S13) | `readout8` 1.6 (S13) | Source |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Die area, by the rule: routed cells at 56% of the area left by memories and halos, 1.5:1 | release 1.6's outlines: `readout` at most 1,729,400 um2, `readout8` at most 1,928,600 um2 | 1,729,311.9 um2, 1610.88 x 1073.52 um, 1.501:1, release 1.6's | the same layout | 1,928,525.8 um2, 1700.64 x 1134.00 um, 1.500:1, release 1.6's | 1,729,311.9 um2, 1610.88 x 1073.52 um, 1.501:1 | the same layout | 1,928,525.8 um2, 1700.64 x 1134.00 um, 1.500:1 | goals, `make outline`, `make check` |
+| Memories' keep-outs | sized by what pins, grid and routing need | 701,270 um2, as in 1.6 | the same | the same | 701,270 um2 (halos 4 um at the pins, 3 um elsewhere, 12 um west of the weights) | the same | the same | `make area-breakdown` |
+| Utilization of the area left by memories and halos | 56%, within 55.0 to 57.0% | 55.9% | 55.9% | 55.9% | 56.4% | 56.4% | 56.1% | `make check` |
+| Core clock, slow corner (1.08 V, 125 C) | 8.70 ns at 115 MHz, 7.69 ns at 130 MHz | setup slack +1.212 ns (built at 7.69 ns) | +0.202 ns | +0.554 ns | setup slack +1.158 ns (built at 7.69 ns) | +0.148 ns | +0.418 ns | slack |
+| Hold, slow and fast corners, both modes | met | +0.072 ns | +0.072 ns | +0.079 ns | +0.079 ns | +0.079 ns | +0.081 ns | slack |
 | Uncertainty | 0.26 ns setup, 50 ps hold | applied | applied | applied | applied | applied | applied | sdc |
-| Port budgets | ADC 3.5, drain 4.35, result 3.9, ring 10 ns | met at the chip's route loads (17 to 178 fF) | met | met | met | met | met | sdc, slack |
+| Port budgets | ADC 3.5, drain 4.35, result 3.9, ring 10 ns | met at the chip's route loads (17 to 178 fF) | met | met | met at the chip's route loads (17 to 178 fF) | met | met | sdc, slack |
 | Latency, last tone | at most 16 cycles at six tones, 17 at eight, same every shot | 15 and 15 | 15 and 15 | 17 and 17 | 15 and 15 | 15 and 15 | 17 and 17 | bench, `test=workload` |
 | Back-to-back 2-point shots | one shot every 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | bench |
-| Banks dropped with `drain_ready` high | 0 | 0 | 0 | 0 at 2 shots a bank | 0 | 0 | 0 | bench |
-| Function against release 1.5 | cycle-exact at every port | 196 of 196 runs with every port equal at every edge, at both periods | (the same runs) | 196 of 196 |  |  |  | `make cosim` |
+| Banks dropped with `drain_ready` high | 0 | 0 | 0 | 0 at 2 shots a bank | 0 | 0 | 0 at 2 shots a bank | bench |
+| Function against the release before | cycle-exact at every port | synthesized netlist equal to release 1.6's by SHA-256 (N2), so 1.6's function by construction | (the same netlist) | equal to release 1.6's (N3) | 196 of 196 runs with every port equal at every edge, at both periods | (the same runs) | 196 of 196 | `make synth`, `make cosim` |
 | Testbench runs | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | bench |
-| Power on the workload | `readout` at most 31.1 mW at 115 MHz and 34.5 mW at 130 MHz; `readout8` reported against release 1.5 | 27.31 mW | 29.72 mW | 32.84 mW | 28.26 mW | 30.78 mW | 34.16 mW | power, goals |
-| Static IR drop | 2% per rail, the block's share 0.5% | 0.101% (1.21 mV) | 0.112% (1.35 mV) | 0.105% (1.26 mV) | 0.078% | 0.086% | 0.096% | ir |
-| Clock tree at the slow corner |  | skew 0.294 ns, insertion 1.569 ns, slew 77 ps | the same | skew 0.308 ns, insertion 1.472 ns | skew 0.213 ns, insertion 1.363 ns | the same | skew 0.280 ns, insertion 1.513 ns | clocks |
-| Spare cells | about 0.5 points, every register within about 150 um | 21 clusters of 16 cells, 5,258 um2 (0.51 points); every register within 208.3 um, the likely ones within 181.9 um | the same | 25 clusters, 6,260 um2 (0.51 points); within 212.2 um, 177.0 um | 20 clusters, 5,008 um2 (0.48 points); within 208 um, 184 um | the same | 25 clusters, 6,260 um2 (0.50 points); within 209 um, 177 um | `make check` |
-| Broadcast and strobe fanout after placement and routing | 24 loads | worst 24 | the same | worst 15 | worst 20 | the same | worst 14 | `make fanout` |
-| Cells as placed | about 32,000 (`readout`), about 40,000 (`readout8`) | 31,766, 31,430 without the spares | the same | 37,978, 37,578 without the spares | 33,065 | the same | 39,698 | placement |
-| Registers |  | 4,883 | the same | 5,791 | 4,976 | the same | 5,884 | synthesis |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 to the chip | signals on Metal2 to Metal5; Metal1 rails, Metal5 over the memories, TopMetal1 over the block; nothing on TopMetal2 | the same | the same | the same | the same | the same | routing, `make check` |
+| Power on the workload | `readout` at most 31.1 mW at 115 MHz and 34.5 mW at 130 MHz; `readout8` reported against release 1.6, a rise over 2% explained | 26.86 mW | 29.24 mW | 32.94 mW (+0.3%) | 27.31 mW | 29.72 mW | 32.84 mW | power, goals |
+| Static IR drop | 2% per rail, the block's share 0.5% | 0.096% (1.15 mV) | 0.105% (1.27 mV) | 0.090% (1.08 mV) | 0.101% (1.21 mV) | 0.112% (1.35 mV) | 0.105% (1.26 mV) | ir |
+| Clock tree at the slow corner | `clk` skew at most 0.20 ns by `make clock-tree` | skew 0.157 ns by `make clock-tree`, 0.151 ns by the sign-off; insertion 1.456 ns, slew 79 ps | the same | skew 0.146 ns, 0.150 ns by the sign-off; insertion 1.388 ns | skew 0.294 ns, insertion 1.569 ns, slew 77 ps | the same | skew 0.308 ns, insertion 1.472 ns | `make clock-tree`, clocks |
+| Spare cells | about 0.5 points, every register within 150 um | 21 clusters in 42 halves of 8 cells, 5,258 um2 (0.51 points); every register within 136.4 um | the same | 25 clusters in 50 halves, 6,260 um2 (0.51 points); within 135.2 um | 21 clusters of 16 cells, 5,258 um2 (0.51 points); every register within 208.3 um, the likely ones within 181.9 um | the same | 25 clusters, 6,260 um2 (0.51 points); within 212.2 um, 177.0 um | `make check` |
+| Broadcast and strobe fanout after placement and routing | 24 loads | worst 24 | the same | worst 15 | worst 24 | the same | worst 15 | `make fanout` |
+| Cells as placed | about 32,000 (`readout`), about 40,000 (`readout8`) | 31,698, 31,362 without the spares | the same | 37,776, 37,376 without the spares | 31,766, 31,430 without the spares | the same | 37,978, 37,578 without the spares | placement |
+| Registers |  | 4,883 | the same | 5,791 | 4,883 | the same | 5,791 | synthesis |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 to the chip | signals on Metal2 to Metal5; Metal1 rails, Metal5 over the memories, TopMetal1 over the block; nothing on TopMetal2 | the same | the same | signals on Metal2 to Metal5; Metal1 rails, Metal5 over the memories, TopMetal1 over the block; nothing on TopMetal2 | the same | the same | routing, `make check` |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean | drc, lvs, antenna |
 | Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 27 of 30, 19 of 20 (Status) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 19 of 20 | mutants |
-| Abstract | kept byte for byte from the release that set the outline | `views/readout.lef`, new, built equal to it | the same | `views/readout8.lef`, new, built equal to it | release 1.0's | the same | release 1.5's | `make views`, rebuilt |
+| Mutants caught | 26 of 30, 14 of 20 control; release 1.7: every mutant of the draw | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 27 of 30, 19 of 20 (Status) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 27 of 30, 19 of 20 (Status) | mutants |
+| Abstract | kept byte for byte from the release that set the outline | `views/readout.lef`, release 1.6's, built equal to it | the same | `views/readout8.lef`, release 1.6's, built equal to it | `views/readout.lef`, new, built equal to it | the same | `views/readout8.lef`, new, built equal to it | `make views`, rebuilt |
 
 ## Status
 
-Release 1.6 is the current release: `readout` at both grades and `readout8`, each in a new outline about 5%
-smaller, with release 1.5's function at every port. S13, `make signoff` from a fresh clone of release 1.6's
-commit, ended in SIGNOFF PASS at all three levels (`readout`, `readout130` and `readout8`) with every group
-passing, the committed views and spare lists equal to the rebuilt ones, every main figure within 2% of the
-record and the project's own checks passed at both blocks. S13R, S13F and S13E, the `--release` runs of the three levels on S13's build, each with its own output folder, ended in SIGNOFF PASS with nothing open. S13's netlists, DEF, SPEFs, views and
-spare lists equal those of Z4, the work build whose sign-off (Z4S) renewed the record, by SHA-256.
+Release 1.7 is the current release: `readout` at both grades and `readout8`, with release 1.6's function, port
+timing, outlines and abstracts in a new layout. S14, `make signoff` from a fresh clone of release 1.7's commit,
+ended in SIGNOFF PASS at all three levels (`readout`, `readout130` and `readout8`) with every group passing, the
+committed views and spare lists equal to the rebuilt ones, every main figure within 2% of the record and the
+project's own checks passed at both blocks. S14R, S14F and S14E, the `--release` runs of the three levels on
+S14's build, each with its own output folder, ended in SIGNOFF PASS with nothing open. S14's netlists, DEF,
+SPEFs, views and spare lists equal those of CT10, the work build whose sign-off (CT10S) renewed the record, by
+SHA-256.
 
-Closed in release 1.6: both die areas are under their targets (1,729,311.9 against 1,731,400 um2, and
-1,928,525.8 against 1,938,700 um2), the outlines were derived once by the rule from the final scan netlists and no
-trial moved them, the routed cells sit at 56.4% and 56.1%, and every locked limit holds at all three levels.
-`readout` draws 27.31 mW at 115 MHz and 29.72 mW at 130 MHz against its goals of 31.1 and 34.5 mW, and
-`readout8` 32.84 mW against release 1.5's 34.16 mW. `readout8` now has a port frame, taken like `readout`'s from
-its first layout in the new outline, so a later release keeps both abstracts byte for byte; release 1.5's open
-item on it is closed. Every port of the new RTL equals release 1.5's at every edge of 196 runs at each size
-(`make cosim` against commit 3aca45f).
+Closed in release 1.7:
 
-Open in release 1.6, and outside the sign-off:
+- Every register is within 150 um of a spare flip-flop at both sizes (136.4 and 135.2 um after routing), at the
+  same 0.51 points of utilization, since each cluster is placed as two halves with a flop each. The physical
+  design notes (Spare cells) give the choice, its reasons and what a change can build from a half or a cluster.
+- The `clk` skew at the slow corner is 0.157 ns at `readout` and 0.146 ns at `readout8` by `make clock-tree`
+  (0.151 and 0.150 ns by the sign-off), against the bound of 0.20 ns and release 1.6's 0.294 and 0.308 ns. The
+  causes were the spare flops' leaves added after the tree, the root buffer moved to the pin after the tree, and
+  the delay that routing adds to the memories' gated branches (runs/release-1.7.rst).
+- The kernel's tone spacing is asserted: two points of one tone reach the term stage at least 8 cycles apart, and
+  no write to a tone's accumulator lands in the cycle that its integral is taken. Each assertion fails on its
+  bad input (`make kernel-spacing-bad-input`) and holds in every testbench run at both sizes, and the
+  synthesized netlists equal release 1.6's by SHA-256.
+- `readout8`'s survivors 7, 13 and 100 are shown to change no output, 100 by the equivalence checker and 7 and
+  13, which it left undecided, as properties proved in an open prover (`make mutant-proofs`, runs/testbench-1.7.rst).
+  Two escapes that review draws found, one at eight lanes only, are now caught.
+- The port frame takes a port cell that is a buffer in one netlist and an inverter or inverter pair in the other,
+  both ways (`make frame-swap`).
+- The reset synchronizers drive their bypass directly, so the core release no longer crosses the block through a
+  chain of buffers (35 of them and 4.6 ns in trial CT8).
+- The power goals hold: `readout` draws 26.86 mW at 115 MHz and 29.24 mW at 130 MHz against 31.1 and 34.5 mW, and
+  `readout8` 32.94 mW, 0.3% above release 1.6's 32.84 mW.
 
-- `readout8` catches 27 of 30 mutants and 19 of 20 of control, against release 1.5's 29 of 30 and 19 of 20 and
-  the sign-off's bars of 26 and 14. Two survivors are new in this draw and are listed in `tb/pending`:
-  `u_drain.header_issue` held at 0 in `read_point`'s logic (7) and a stage of the FIFO's read-pointer
-  synchronizer without its reset (13). Release 1.5's two survivors, `u_serializer.pt_valid` without its reset
-  (31) and the inverted enable of `u_window.weight_tone_count` (100), survive too. The testbench is locked for
-  this release, so they get their tests after it. `readout` catches 30 of 30 and 20 of 20.
-- The kernel's two register changes and the averager's bank record rest on co-simulation. The equivalence
-  checker proved release 1.5's netlist against its RTL but left both kernel changes undecided, since they hold
-  only because points of one tone come at least a frame apart (runs/release-1.6.rst).
-- `readout`'s outline is 2,088 um2 under its target, less than one row of the die, so any growth of the cells
-  that a later release brings shows as utilization, not area.
-- The clock trees' skew grew with the smaller leaves (0.294 ns at `readout`, 0.308 ns at `readout8`), which no
-  limit bounds and the port budgets absorb.
-- The port frame can turn a port's buffer into an inverter pair but not the reverse, so a later netlist whose
-  port cell is an inverter where the frame has a buffer stops the placement.
-- 319 of the 16,172 points of `readout`'s comparison with the RTL, and 391 of 20,231 of `readout8`'s, rest on
-  random cycles rather than proof.
+Open in release 1.7, and outside the sign-off:
 
-Release 1.5, the release before, is signed off at all three levels, and the Release section names it: S12 ended
+- `readout8` catches 27 of 30 and 19 of 20 in S14, the bars being 26 and 14; its survivors are 7, 13, 31 and 100. Survivors 7, 13 and 100 are shown to change no output and are listed with their proofs, and the sign-off's own proof closed 7 in CT10S but not in S14. Survivor 31 (`u_serializer.pt_valid` without its reset) has no
+  test and no proof and stays in `tb/pending`: the extra points it lets through after a reset reach only
+  accumulators and sum words that are written again before any port shows them, and the equivalence checker
+  compares the memories at their pins, where they differ. Every testbench run and a co-simulation against the
+  design (U3) show no port difference, and a proof would have to follow the sums through the memories to the next
+  first shot, so the target of every mutant caught is missed by this one. The sign-off's own proofs of equivalent
+  mutants are not repeatable from run to run, so the counts can move by one without a change to the testbench.
+- The proofs of survivors 7 and 13 rest on one step argued by hand: a mutant that differs only in states the
+  design never reaches behaves like the design.
+- The kernel and the averager's bank record still rest on co-simulation and, from this release, assertions; the
+  equivalence checker leaves the kernel's changes of release 1.6 undecided.
+- `readout`'s worst broadcast fanout is exactly at the limit of 24.
+- A spare flop can sit up to 360 um from the buffer that drives its clock, on a wire that the tree builder sized
+  and the sign-off times.
+- `readout`'s outline is 2,088 um2 under its target, less than one row of the die.
+
+Release 1.6, the release before, is signed off at all three levels (S13, runs/release-1.6.rst), and so is release
+1.5: S12 ended
 in SIGNOFF PASS at `readout`, `readout130` and `readout8`, and its `--release` runs passed with nothing open
 (runs/release-1.5.rst). Releases 1.3 to 1.4 are recorded in runs/release-1.3.rst to runs/release-1.4.rst, and
 release 1.3's 130 MHz grade, never signed off because of a fault in the testbench, was signed off as release
 1.3.1.
 
-Open, and outside the sign-off: the spare clusters meet the budget of about 0.5 points but not the 150 um
-distance, which would take about 36 clusters and push the routed block out of the floorplan check's band
-(the physical design notes, Spare cells); the spare cells are outside the scan chains; DRC ran without the
+Open, and outside the sign-off: the spare cells are outside the scan chains; DRC ran without the
 density rules, since the block carries no metal fill and leaves it to the chip; the corner parasitics are the kit's nominal
 extraction rules scaled by 1.12 and 0.88; the timing models leave out the `-through` and `-to` exceptions, so
 they are tighter than the block; the drop is static, with the chip's crossings as ideal sources; the bound of
 12 core cycles from a ring write to the staging copy is checked by every testbench run at both periods, and
-`make bench-probe` tries it at four phases of the ring clock across one ring period, on `readout`'s RTL only
-(run Q16 on release 1.6's RTL: 256 runs, none failed); the co-simulation against release 1.5 runs in a two-state simulator with the
+`make bench-probe` tries it at four phases of the ring clock across one ring period, at both levels
+(run U11 on release 1.7's RTL: 256 runs at `readout` and 128 at `readout8`, none failed); the co-simulation against release 1.5 runs in a two-state simulator with the
 testbench's stimulus, so it leaves out scan mode and the probe's ring phases; the power figures hold for the workload, and windows back to back would
 save less. The known weaknesses of the testbench are listed at the end of
 runs/first-full-pass.rst, in runs/eco1.rst, runs/release-1.2.rst, runs/eco2.rst, runs/release-1.3.rst,
-runs/release-1.3.1.rst, runs/release-1.4.rst, runs/release-1.5.rst, runs/release-1.6.rst and in
+runs/release-1.3.1.rst, runs/release-1.4.rst, runs/release-1.5.rst, runs/release-1.6.rst, runs/testbench-1.7.rst,
+runs/release-1.7.rst and in
 doc/design_review.rst.
 
 ## Release
 
+Release 1.7 is commit 1c11290: release 1.6's design in a new layout of both blocks, with the spare cells as
+halves at twice the sites, the clock roots placed before the tree, the reset synchronizers' held nets, and the
+testbench, assertions and proofs of this release. S14, `make signoff THREADS=8` from a fresh clone of that commit
+into an empty build folder, took 59 minutes: it built both blocks, signed off `readout` at 115 MHz and 130 MHz
+and `readout8` at 115 MHz (SIGNOFF PASS all three) and ran the project's own checks at both blocks, which passed.
+S14R, S14F and S14E, the `--release` runs of the three levels on S14's build, ended in SIGNOFF PASS with nothing
+open (runs/release-1.7.rst). The figures of `readout`: 1,729,311.9 um2, setup +1.212 ns at 8.70 ns and +0.202 ns
+at 7.69 ns, hold +0.072 ns, 26.86 mW at 115 MHz and 29.24 mW at 130 MHz, 0.096% and 0.105% drop, 4,883 registers
+in 31,698 cells at 55.9%; of `readout8`: 1,928,525.8 um2, setup +0.554 ns, hold +0.079 ns, 32.94 mW, 0.090% drop,
+5,791 registers in 37,776 cells at 55.9%. DRC and LVS are clean at both, and each abstract is built equal to its
+committed one. The timing models are `views/readout_1.7_*.lib` (both grades) and `views/readout8_1.7_*.lib`,
+with the spare lists `views/readout_spares.csv` and `views/readout8_spares.csv`. The commits after it add the
+release record and documents, and none changes the RTL, testbench, constraints, flow or views.
+
 Release 1.6 is commit 5ac0e07: both blocks in their new outlines, with release 1.5's function and port timing,
 new abstracts and pin lists, and their port frames. S13, `make signoff THREADS=8` from a fresh clone of that
-commit into an empty build folder, took 68 minutes: it built both blocks, signed off `readout` at 115 MHz and
-130 MHz and `readout8` at 115 MHz (SIGNOFF PASS all three) and ran the project's own checks at both blocks, which
-passed. S13R, S13F and S13E, the `--release` runs of the three levels on S13's build, ended in SIGNOFF PASS with nothing open (runs/release-1.6.rst). The figures of `readout`: 1,729,311.9 um2, setup +1.158 ns at 8.70 ns
-and +0.148 ns at 7.69 ns, hold +0.079 ns, 27.31 mW at 115 MHz and 29.72 mW at 130 MHz, 0.101% and 0.112% drop,
-4,883 registers in 31,766 cells at 56.4%; of `readout8`: 1,928,525.8 um2, setup +0.418 ns, hold +0.081 ns,
-32.84 mW, 0.105% drop, 5,791 registers in 37,978 cells at 56.1%. DRC and LVS are clean at both, and each abstract
-is built equal to its committed one. The timing models are `views/readout_1.6_*.lib` (both grades) and
-`views/readout8_1.6_*.lib`, with the spare lists `views/readout_spares.csv` and `views/readout8_spares.csv`.
-The commits after it add the release record and documents, and the equivalence run's time budget as a make
-variable with the same default; none changes the RTL, constraints, flow settings or views.
+commit into an empty build folder, took 68 minutes and ended in SIGNOFF PASS at all three levels, with the
+project's own checks passed and S13R, S13F and S13E passing with nothing open (runs/release-1.6.rst). Its timing
+models are `views/readout_1.6_*.lib` and `views/readout8_1.6_*.lib` at that commit.
 
 Release 1.5 is commit 3aca45f: release 1.4's `readout` unchanged, and `readout8`, the same RTL at eight tone lanes
 in its own outline. S12, `make signoff THREADS=8` from a fresh clone of that commit into an empty build folder,
@@ -207,7 +228,7 @@ runs `signoff run signoff/readout130.toml` in the background and `signoff run si
 project's own checks: floorplan, spare and scan targets, scan shift through every chain, outputs after reset in
 a four-state simulation, broadcast fanout, the clock trees' skew and insertion delay and the reset trees against
 their limits, the compare stage's slack, and the views read back. It passes only if all of them pass, with the
-items of `tb/pending` taken as open, not failed (from release 1.6 the list holds only two rows of the project's own, `readout8`'s new mutant survivors, which no check opens). `design130.json` is `design.json` with `clk` at 7.69 ns
+items of `tb/pending` taken as open, not failed (from release 1.7 the list holds one row of the project's own, `readout8`'s mutant survivor 31, which no check opens). `design130.json` is `design.json` with `clk` at 7.69 ns
 and the 130 MHz constraints, so that the testbench runs at that period, and `design8.json` is `design.json` with
 the wrapper `rtl/readout8.sv` as its top and the testbench's `READOUT8` define, which makes `readout8` its dut. The block is one flat level, so there
 is no flat timing across a hierarchy to run. Single stages are `make synth`, `floorplan`, `pdn`, `place`, `cts`,
@@ -219,12 +240,19 @@ routed GDS with another build's, record by record apart from the date stamps.
 Three targets run the testbench outside CI, in the simulator that the sign-off command uses (doc/spec.rst,
 Verification). `make bench-seeds` runs every test with seeds 1 to 8 at 8.70 and 7.69 ns, and the sign-off runs.
 `make bench-probe` runs `backpressure`, `random`, `boundary` and `timing` at both periods with `ring_clk` starting
-0, 5, 10 and 15 ns after `clk`. `make bench-counts-1.3` runs release 1.3's testbench with only the timed-write
+0, 5, 10 and 15 ns after `clk` (at `readout8`, `LEVEL=readout8`, at its one period). `make bench-counts-1.3` runs release 1.3's testbench with only the timed-write
 counts added (`tests/cases/readout_tb_1.3_counts.patch`), and passes only if its `backpressure` run still misses
 a timed write at 7.69 ns. Each prints a table of verdicts and timed-write counts. `make bench-bad-input` shows
 the timed-write checks failing on two broken copies of the testbench. `make cosim` compiles the RTL and release
 1.5's RTL (commit 3aca45f) together, runs the same tests as `make bench-seeds` at both levels and compares every
 output port of the two at every clock edge, and `make cosim-bad-input` shows it failing on a copy with one output changed.
+`make kernel-spacing-bad-input` shows each of the kernel's spacing assertions stopping the testbench on a
+broken copy of the RTL. `make bench-mutants` runs the testbench on each mutant kept as a patch under
+`tests/cases/` and fails unless the ones it must catch are caught, and `make mutant-proofs` proves that
+`readout8`'s survivors 7, 13 and 100 change no output (the equivalence checker for 100, and an open prover for
+the two properties behind 7 and 13, which it left undecided), each with a bad input that must fail. `make
+frame-swap` applies the port frame to a placed design whose port cells were swapped between buffers and
+inverters both ways, and is part of CI.
 `make power-analysis` prints the power by class and by top-level instance from the sign-off command's power
 reports, and each register group's clocked and changed edges on the workload (`POWER_BUILD=...` reads another
 build).
@@ -257,7 +285,7 @@ Python 3 with NumPy; and the IHP SG13G2 kit and flow platform under `$PDK_ROOT` 
 | doc/design_review.rst | review findings, fixes and covering tests |
 | doc/eco.rst | ECO 1, the strict threshold compare of release 1.1 (its files are at commit 30fc92a), and ECO 2, the invalid-sample flag of release 1.2.1 (its files are at commit 81432f5): plans, methods and targets |
 | rtl/ | the RTL, one module per file |
-| tb/ | the reference model and the self-checking testbench, and the list of open items (`tb/pending`: `readout8`'s two new mutant survivors) |
+| tb/ | the reference model and the self-checking testbench, and the list of open items (`tb/pending`: `readout8`'s mutant survivor 31) |
 | tests/ | the checks' bad inputs, and the testbench targets outside CI (`tests/bench_probe.mk`, `tests/cosim.mk`) |
 | constraints/ | constraints by mode and grade |
 | flow/ | layout stages, the spare step, the reset trees, the port frame and the views |
