@@ -227,8 +227,9 @@ Values are 32 bits wide on the ring. Unused upper bits are ignored on a write an
      - ``window_length``
      - 6:0, points
      - read, write
-     - 64
-     - 0 and 1 are taken as 2, 65 to 127 as 64. Takes effect at the next bank
+     - 64 (32 in ``readout_short``)
+     - 0 and 1 are taken as 2, 65 to 127 as 64 (33 to 127 as 32 in ``readout_short``). Takes effect at the next
+       bank
    * - 0x011
      - ``shots``
      - 15:0
@@ -246,7 +247,7 @@ Values are 32 bits wide on the ring. Unused upper bits are ignored on a write an
      - ``block_id``
      - 15:0
      - read
-     - 0x5200 + ``TONES``
+     - 0x5200 + ``TONES`` (``readout_short``: 0x5306)
      - 
    * - 0x019
      - ``ignored_strobes``
@@ -283,7 +284,8 @@ Values are 32 bits wide on the ring. Unused upper bits are ignored on a write an
      - ``{WQ, WI}``, 16 bits each, signed
      - write
      - none
-     - reads 0. Used from the next read of that word
+     - reads 0. Used from the next read of that word. In ``readout_short``, whose windows end at 32 points, a
+       write with ``p`` at 32 or more has no effect
 
 Any other address is served: a read returns 0 and a write has no effect. The status counters are
 cleared by the core reset (0x019 to 0x01C) and by the ring reset (0x01D). The read-back of 0x019 to

@@ -12,7 +12,9 @@ configuration and the weights.
 The block is one flat level, top module ``readout``, on IHP SG13G2. The number of tone lanes is the
 parameter ``TONES`` (4 to 8). The register ``tone_count`` selects how many of them are in use. ``readout``
 has six lanes. The derivative ``readout8`` (``rtl/readout8.sv``) is the same RTL with eight, with the same
-ports, register map, memories and clocks, for a feedline of eight resonators.
+ports, register map, memories and clocks, for a feedline of eight resonators. The derivative ``readout_short``
+(``rtl/readout_short.sv``) has six lanes and windows of at most 32 points on the kit's 256-word memories, for a
+feedline whose windows end within 2.2 us. What changes with the window depth is listed once, in Window depth.
 
 Ports and registers are listed in the interface description (doc/interface.rst). This document
 fixes the function bit by bit, the timing at the ports, the behaviour at every reset and the
@@ -472,6 +474,49 @@ within each clock domain: chains 0 to 6 hold ``clk`` registers and chain 7 holds
 No chain ends on the first stage of a synchronizer. ``scan_en`` selects shift and opens every clock gate, and ``scan_mode``
 bypasses the reset synchronizers, so that both resets come straight from their ports. Shift runs at 25 MHz on both clocks.
 
+Window depth
+------------
+
+The window depth is the parameter ``POINTS`` of ``readout``: 64 in ``readout`` and ``readout8``, and 32 in
+``readout_short``. Every word of the five memories holds one tone and point, at address ``t * POINTS + p``, so
+the tone takes the top three address bits and the point the rest. At 64 points the memories have 512 words and
+at 32 they have 256 (``RM_IHPSG13_1P_256x32_c2_bm_bist`` for the weights and ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+for the sums). The sections above give the addresses at 64 points. At 32 points the following differs, and
+nothing else does.
+
+.. list-table:: What changes at 32 points
+   :header-rows: 1
+
+   * - Item
+     - At 64 points
+     - At 32 points (``readout_short``)
+   * - ``window_length`` at reset
+     - 64
+     - 32
+   * - ``window_length`` written above the depth
+     - 65 to 127 are taken as 64
+     - 33 to 127 are taken as 32
+   * - weight and sum of tone ``t``, point ``p``
+     - word ``64t + p`` (9 address bits)
+     - word ``32t + p`` (8 address bits)
+   * - weight write to ``0x200 + 64t + p`` with ``p`` from 32 to 63
+     - written
+     - served on the ring with no effect: no weight changes and ``weights_dropped`` does not count it
+   * - ``block_id``
+     - ``0x5200 + TONES``
+     - ``0x5300 + TONES`` (0x5306)
+
+The register map keeps its addresses, so a host writes the same frames to every level. A write of 0 or 1 to
+``window_length`` is still taken as 2, and read-back returns the clamped value. The ring node clamps the value
+before it crosses to the core, so no window in the core is ever longer than ``POINTS``.
+
+The drain's frame, the bank timing, the latencies and the slots do not depend on the depth, only on the
+bank's ``window_length`` and ``tone_count``. The header's ``window_length`` field keeps its 7 bits, and a frame
+of ``readout_short`` is at most ``1 + 6 * 32 = 193`` words long. The smallest shot count is 1 at up to 7 active
+tones (Smallest shot count), so ``readout_short`` with its six lanes keeps every bank with ``drain_ready`` high
+at one shot a bank. Over 32 points the kernel sum stays below ``2**36``, so the integral (shift 5) never
+saturates.
+
 Clocks and floorplan
 --------------------
 
@@ -498,7 +543,8 @@ The sum memories sit on the north and south edges, flush with the east side, wit
 the middle band. The weight memory stands unrotated against the east edge at mid-height, its pins
 facing south to the kernel unit. The ADC pins and input registers are on the west edge, the result and
 drain pins on the east edge, the ring pins in the north-west corner and the scan pins in the south-west
-corner. The derivation of the outline from the cell area is kept in the physical design notes.
+corner. The derivation of the outline from the cell area is kept in the physical design notes. ``readout_short``
+keeps this plan in an outline of its own, which its section of the physical design notes derives.
 
 Verification
 ------------

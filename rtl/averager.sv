@@ -6,7 +6,9 @@
 
 module averager
   import readout_pkg::*;
-(
+#(
+  parameter int POINTS = 64
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -22,14 +24,14 @@ module averager
 
   input  logic             drain_busy,
   input  logic             drain_rd_en,
-  input  logic [8:0]       drain_rd_addr,
+  input  logic [$clog2(POINTS)+2:0] drain_rd_addr,
 
   output logic [1:0]       sum_rd_en,
-  output logic [1:0][8:0]  sum_rd_addr,
+  output logic [1:0][$clog2(POINTS)+2:0] sum_rd_addr,
   input  logic [1:0][31:0] sum_rd_i,
   input  logic [1:0][31:0] sum_rd_q,
   output logic [1:0]       sum_wr_en,
-  output logic [1:0][8:0]  sum_wr_addr,
+  output logic [1:0][$clog2(POINTS)+2:0] sum_wr_addr,
   output logic [1:0][31:0] sum_wr_i,
   output logic [1:0][31:0] sum_wr_q,
   output logic             sum_read_due,
@@ -43,14 +45,17 @@ module averager
   output logic             overrun
 );
 
+  localparam int POINT_BITS = $clog2(POINTS);
+  localparam int ADDRESS_BITS = POINT_BITS + 3;
+
   logic filling_bank;
 
   // slot: read request and the bank's last point
   logic       read_request;
-  logic [8:0] point_address;
+  logic [ADDRESS_BITS-1:0] point_address;
   logic       bank_last;
 
-  assign point_address = {pt_tag.tone, pt_tag.point};
+  assign point_address = {pt_tag.tone, pt_tag.point[POINT_BITS-1:0]};
   assign read_request = pt_valid & !pt_tag.first_shot;
   assign bank_last = pt_valid & pt_tag.last_shot & pt_tag.last_point & ({1'b0, pt_tag.tone} == pt_tag.tone_count - 4'd1);
 
@@ -64,7 +69,7 @@ module averager
   logic [2:0]       stage_valid;
   logic [2:0]       stage_first_shot;
   logic [2:0]       stage_bank_last;
-  logic [2:0][8:0]  stage_address;
+  logic [2:0][ADDRESS_BITS-1:0] stage_address;
   logic [2:0][15:0] stage_i;
   logic [2:0][15:0] stage_q;
 

@@ -6,7 +6,8 @@
 // counters are copied to the ring domain through a toggle handshake that repeats every few ring cycles.
 
 module config_registers #(
-  parameter int TONES = 6
+  parameter int TONES = 6,
+  parameter int POINTS = 64
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -34,7 +35,7 @@ module config_registers #(
 
   // weight queue
   output logic        wq_valid,
-  output logic [8:0]  wq_addr,
+  output logic [$clog2(POINTS)+2:0] wq_addr,
   output logic [31:0] wq_data,
   input  logic        wq_ready,
 
@@ -56,7 +57,7 @@ module config_registers #(
   logic                  weight_push;
   logic                  weight_pop;
   logic                  weight_drop;
-  logic [3:0][40:0]      weight_entry;
+  logic [3:0][$clog2(POINTS)+34:0] weight_entry;
   logic [3:0]            weight_entry_clk;
   logic [1:0]            weight_head;
   logic [1:0]            weight_tail;
@@ -154,7 +155,7 @@ module config_registers #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_length_cfg <= 7'd64;
+      window_length_cfg <= 7'(POINTS);
       tone_count_cfg <= 4'(TONES);
     end else if (rd_valid && rd_addr == 10'h010) begin
       window_length_cfg <= rd_data[6:0];
@@ -164,13 +165,14 @@ module config_registers #(
   end
 
   // weight queue
-  assign weight_write = rd_valid && rd_addr[9];
+  // A weight beyond the deepest window has no word in the memory, and its write is served without effect.
+  assign weight_write = rd_valid && rd_addr[9] && 7'(rd_addr[5:0]) < 7'(POINTS);
   assign weight_drop = weight_write && weight_count == 3'd4;
   assign weight_push = weight_write && weight_count != 3'd4;
   assign weight_pop = wq_valid && wq_ready;
 
   for (genvar i = 0; i < 4; i++) begin : g_weight
-    logic [40:0] stored;
+    logic [$clog2(POINTS)+34:0] stored;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -180,7 +182,7 @@ module config_registers #(
     );
 
     always_ff @(posedge weight_entry_clk[i]) begin
-      stored <= {rd_addr[8:0], rd_data};
+      stored <= {rd_addr[8:6], rd_addr[$clog2(POINTS)-1:0], rd_data};
     end
 
     assign weight_entry[i] = stored;
@@ -208,7 +210,7 @@ module config_registers #(
   end
 
   assign wq_valid = weight_count != 3'd0;
-  assign wq_addr = weight_entry[weight_head][40:32];
+  assign wq_addr = weight_entry[weight_head][$clog2(POINTS)+34:32];
   assign wq_data = weight_entry[weight_head][31:0];
 
   // status counters, saturating

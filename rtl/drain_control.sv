@@ -3,7 +3,9 @@
 // of the output FIFO and passes through the same three-cycle slot pipeline, so the header never
 // overtakes the previous frame's last words. A credit returns when its word leaves on drain_data.
 
-module drain_control (
+module drain_control #(
+  parameter int POINTS = 64
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -18,7 +20,7 @@ module drain_control (
 
   output logic             drain_busy,
   output logic             drain_rd_en,
-  output logic [8:0]       drain_rd_addr,
+  output logic [$clog2(POINTS)+2:0] drain_rd_addr,
   output logic             drain_read_due,
   input  logic [1:0][31:0] sum_rd_i,
   input  logic [1:0][31:0] sum_rd_q,
@@ -89,7 +91,7 @@ module drain_control (
   logic       header_waiting;
   logic       reading;
   logic [2:0] read_tone;
-  logic [5:0] read_point;
+  logic [$clog2(POINTS)-1:0] read_point;
   logic       header_issue;
   logic       read_issue;
   logic       tone_end;
@@ -98,7 +100,7 @@ module drain_control (
   assign header_issue = (bank_done | header_waiting) & credit;
   assign read_issue = reading & credit;
   assign issue = header_issue | read_issue;
-  assign tone_end = {1'b0, read_point} == frame_window_length - 7'd1;
+  assign tone_end = 7'(read_point) == frame_window_length - 7'd1;
   assign frame_end = tone_end && {1'b0, read_tone} == frame_tone_count - 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -117,7 +119,7 @@ module drain_control (
     end else if (read_issue) begin
       reading <= !frame_end;
       read_tone <= tone_end ? read_tone + 3'd1 : read_tone;
-      read_point <= tone_end ? 6'd0 : read_point + 6'd1;
+      read_point <= tone_end ? '0 : read_point + 1'b1;
     end
   end
 

@@ -7,7 +7,8 @@
 module kernel_unit
   import readout_pkg::*;
 #(
-  parameter int TONES = 6
+  parameter int TONES = 6,
+  parameter int POINTS = 64
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -19,20 +20,20 @@ module kernel_unit
   input  point_tag_t             pt_tag,
 
   input  logic                   weight_frame,
-  input  logic [5:0]             weight_point,
+  input  logic [$clog2(POINTS)-1:0] weight_point,
   input  logic [3:0]             weight_tone_count,
   input  logic                   window_start,
   input  logic                   window_parity,
   input  logic [TONES-1:0][31:0] threshold_cfg,
 
   input  logic                   wq_valid,
-  input  logic [8:0]             wq_addr,
+  input  logic [$clog2(POINTS)+2:0] wq_addr,
   input  logic [31:0]            wq_data,
   output logic                   wq_ready,
 
   output logic                   wmem_en,
   output logic                   wmem_write,
-  output logic [8:0]             wmem_addr,
+  output logic [$clog2(POINTS)+2:0] wmem_addr,
   output logic [31:0]            wmem_wdata,
   input  logic [31:0]            wmem_rdata,
 
@@ -42,13 +43,16 @@ module kernel_unit
   output logic [31:0]            res_integral
 );
 
+  localparam int POINT_BITS = $clog2(POINTS);
+  localparam int ADDRESS_BITS = POINT_BITS + 3;
+
   // weight reads, slot 0 straight from the frame pulse
   logic       read_active;
   logic [2:0] read_slot;
   logic [2:0] read_last_slot;
-  logic [5:0] read_point;
-  logic       weight_read;
-  logic [8:0] weight_read_address;
+  logic [POINT_BITS-1:0]   read_point;
+  logic                    weight_read;
+  logic [ADDRESS_BITS-1:0] weight_read_address;
 
   assign weight_read = weight_frame | read_active;
   assign weight_read_address = weight_frame ? {3'd0, weight_point} : {read_slot, read_point};
@@ -309,7 +313,7 @@ module kernel_unit
 
   // checks
   frame_reads_apart : assert property (@(posedge clk) disable iff (!rst_n) !(weight_frame && read_active));
-  weight_ahead_of_point : assert property (@(posedge clk) disable iff (!rst_n) !pt_valid || ($past(weight_read, 3) && $past(weight_read_address, 3) == {pt_tag.tone, pt_tag.point}));
+  weight_ahead_of_point : assert property (@(posedge clk) disable iff (!rst_n) !pt_valid || ($past(weight_read, 3) && $past(weight_read_address, 3) == {pt_tag.tone, pt_tag.point[POINT_BITS-1:0]}));
 
   // Points of one tone reach the term stage a frame apart, in the same slot of every frame. The integral is
   // taken from the accumulator a stage after the window's last write, so the tone's next write must land later.

@@ -4,6 +4,7 @@ module readout
   import readout_pkg::*;
 #(
   parameter int TONES = 6,
+  parameter int POINTS = 64,
   parameter logic [3:0] RING_NODE = 4'd1
 ) (
   // west: ADC and window strobe
@@ -40,6 +41,9 @@ module readout
   output logic [7:0]  scan_out
 );
 
+  localparam int POINT_BITS = $clog2(POINTS);
+  localparam int ADDRESS_BITS = POINT_BITS + 3;
+
   logic core_rst_n;
   logic ring_side_rst_n;
 
@@ -56,7 +60,7 @@ module readout
   logic       window_start;
   logic       window_parity;
   logic       weight_frame;
-  logic [5:0] weight_point;
+  logic [POINT_BITS-1:0] weight_point;
   logic [3:0] weight_tone_count;
   logic       point_ready;
   point_tag_t frame_tag;
@@ -81,22 +85,22 @@ module readout
   logic [3:0]             tone_count_cfg;
 
   logic        wq_valid;
-  logic [8:0]  wq_addr;
+  logic [ADDRESS_BITS-1:0] wq_addr;
   logic [31:0] wq_data;
   logic        wq_ready;
 
   logic        wmem_en;
   logic        wmem_write;
-  logic [8:0]  wmem_addr;
+  logic [ADDRESS_BITS-1:0] wmem_addr;
   logic [31:0] wmem_wdata;
   logic [31:0] wmem_rdata;
 
   logic [1:0]       sum_rd_en;
-  logic [1:0][8:0]  sum_rd_addr;
+  logic [1:0][ADDRESS_BITS-1:0] sum_rd_addr;
   logic [1:0][31:0] sum_rd_i;
   logic [1:0][31:0] sum_rd_q;
   logic [1:0]       sum_wr_en;
-  logic [1:0][8:0]  sum_wr_addr;
+  logic [1:0][ADDRESS_BITS-1:0] sum_wr_addr;
   logic [1:0][31:0] sum_wr_i;
   logic [1:0][31:0] sum_wr_q;
   logic             sum_read_due;
@@ -105,7 +109,7 @@ module readout
 
   logic        drain_busy;
   logic        drain_rd_en;
-  logic [8:0]  drain_rd_addr;
+  logic [ADDRESS_BITS-1:0] drain_rd_addr;
   logic        bank_done;
   logic        done_bank;
   logic [15:0] done_sequence;
@@ -158,7 +162,8 @@ module readout
   );
 
   window_control #(
-    .TONES (TONES)
+    .TONES  (TONES),
+    .POINTS (POINTS)
   ) u_window (
     .clk                 (clk),
     .rst_n               (core_rst_n),
@@ -224,7 +229,8 @@ module readout
 
   // kernel and weights
   kernel_unit #(
-    .TONES (TONES)
+    .TONES  (TONES),
+    .POINTS (POINTS)
   ) u_kernel (
     .clk               (clk),
     .rst_n             (core_rst_n),
@@ -255,7 +261,9 @@ module readout
   );
 
   // A point is issued in the cycle after its weight leaves the macro.
-  sram_1p_512x32 u_weights (
+  sram_1p #(
+    .ADDRESS_BITS (ADDRESS_BITS)
+  ) u_weights (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
@@ -268,7 +276,9 @@ module readout
   );
 
   // averager, drain and sums
-  averager u_averager (
+  averager #(
+    .POINTS (POINTS)
+  ) u_averager (
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
@@ -301,7 +311,9 @@ module readout
     .overrun             (overrun)
   );
 
-  drain_control u_drain (
+  drain_control #(
+    .POINTS (POINTS)
+  ) u_drain (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
@@ -326,7 +338,9 @@ module readout
   // Both users read a sum memory two cycles ahead of their second stage, which takes the read data.
   assign sum_rd_capture = sum_read_due | drain_read_due;
 
-  sram_2p_512x32 u_sum_i0 (
+  sram_2p #(
+    .ADDRESS_BITS (ADDRESS_BITS)
+  ) u_sum_i0 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
@@ -339,7 +353,9 @@ module readout
     .rd_capture (sum_rd_capture)
   );
 
-  sram_2p_512x32 u_sum_q0 (
+  sram_2p #(
+    .ADDRESS_BITS (ADDRESS_BITS)
+  ) u_sum_q0 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
@@ -352,7 +368,9 @@ module readout
     .rd_capture (sum_rd_capture)
   );
 
-  sram_2p_512x32 u_sum_i1 (
+  sram_2p #(
+    .ADDRESS_BITS (ADDRESS_BITS)
+  ) u_sum_i1 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
@@ -365,7 +383,9 @@ module readout
     .rd_capture (sum_rd_capture)
   );
 
-  sram_2p_512x32 u_sum_q1 (
+  sram_2p #(
+    .ADDRESS_BITS (ADDRESS_BITS)
+  ) u_sum_q1 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
@@ -380,8 +400,9 @@ module readout
 
   // register ring and configuration
   ring_node #(
-    .TONES (TONES),
-    .NODE  (RING_NODE)
+    .TONES  (TONES),
+    .POINTS (POINTS),
+    .NODE   (RING_NODE)
   ) u_ring (
     .ring_clk               (ring_clk),
     .rst_n                  (ring_side_rst_n),
@@ -402,7 +423,8 @@ module readout
   );
 
   config_registers #(
-    .TONES (TONES)
+    .TONES  (TONES),
+    .POINTS (POINTS)
   ) u_config (
     .clk                    (clk),
     .rst_n                  (core_rst_n),

@@ -9,6 +9,7 @@
 
 module ring_node #(
   parameter int TONES = 6,
+  parameter int POINTS = 64,
   parameter logic [3:0] NODE = 4'd1
 ) (
   input  logic        ring_clk,
@@ -35,7 +36,8 @@ module ring_node #(
   input  logic [15:0] status_weights_dropped
 );
 
-  localparam logic [15:0] BLOCK_ID = 16'h5200 + 16'(TONES);
+  // The high byte tells the window depth: 0x52 for 64 points, 0x53 for 32.
+  localparam logic [15:0] BLOCK_ID = (POINTS == 64 ? 16'h5200 : 16'h5300) + 16'(TONES);
 
   logic        in_valid;
   logic [15:0] in_data;
@@ -202,8 +204,8 @@ module ring_node #(
       if (value[6:0] < 7'd2) begin
         wr_data = 32'd2;
       end
-      if (value[6:0] > 7'd64) begin
-        wr_data = 32'd64;
+      if (value[6:0] > 7'(POINTS)) begin
+        wr_data = 32'(POINTS);
       end
     end
     if (frame_addr == 10'h011) begin

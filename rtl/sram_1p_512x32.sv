@@ -1,12 +1,14 @@
-// Single-port 512x32 SRAM with registered inputs and read data
+// Single-port memory on the 512x32.sv macro with registered inputs and read data. A level's file list takes this file or its 256-word twin.
 
-module sram_1p_512x32 (
+module sram_1p #(
+  parameter int ADDRESS_BITS = 9
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        en,
   input  logic        write,
-  input  logic [8:0]  addr,
+  input  logic [ADDRESS_BITS-1:0] addr,
   input  logic [31:0] wdata,
   output logic [31:0] rdata,
   input  logic        rd_capture
@@ -15,7 +17,7 @@ module sram_1p_512x32 (
   logic        memory_enable;
   logic        write_enable;
   logic        read_enable;
-  logic [8:0]  address;
+  logic [ADDRESS_BITS-1:0] address;
   logic [31:0] write_data;
   logic [31:0] macro_data;
 

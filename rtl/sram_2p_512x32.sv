@@ -1,22 +1,24 @@
-// Two-port 512x32 SRAM, port A reads and port B writes
+// Two-port memory on the 512x32.sv macro, port A reads and port B writes. A level's file list takes this file or its 256-word twin.
 
-module sram_2p_512x32 (
+module sram_2p #(
+  parameter int ADDRESS_BITS = 9
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        rd_en,
-  input  logic [8:0]  rd_addr,
+  input  logic [ADDRESS_BITS-1:0] rd_addr,
   output logic [31:0] rd_data,
   input  logic        wr_en,
-  input  logic [8:0]  wr_addr,
+  input  logic [ADDRESS_BITS-1:0] wr_addr,
   input  logic [31:0] wr_data,
   input  logic        rd_capture
 );
 
   logic        read_enable;
   logic        write_enable;
-  logic [8:0]  read_address;
-  logic [8:0]  write_address;
+  logic [ADDRESS_BITS-1:0] read_address;
+  logic [ADDRESS_BITS-1:0] write_address;
   logic [31:0] write_data;
   logic [31:0] macro_data;
   logic [31:0] port_b_data_unused;

@@ -7,7 +7,8 @@
 module window_control
   import readout_pkg::*;
 #(
-  parameter int TONES = 6
+  parameter int TONES = 6,
+  parameter int POINTS = 64
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -25,7 +26,7 @@ module window_control
   output logic             window_start,
   output logic             window_parity,
   output logic             weight_frame,
-  output logic [5:0]       weight_point,
+  output logic [$clog2(POINTS)-1:0] weight_point,
   output logic [3:0]       weight_tone_count,
   output logic             point_ready,
   output point_tag_t       frame_tag,
@@ -36,6 +37,8 @@ module window_control
   output logic             last_bank_invalid
 );
 
+  localparam int POINT_BITS = $clog2(POINTS);
+
   // bank settings, fixed by the bank's first window
   logic [6:0]  bank_length;
   logic [3:0]  bank_tone_count;
@@ -44,8 +47,8 @@ module window_control
   // position of the last sample taken
   logic       open;
   logic       last;
-  logic [5:0] point;
-  logic [2:0] step;
+  logic [POINT_BITS-1:0] point;
+  logic [2:0]            step;
 
   // decisions on the sample at the ports
   logic strobe;
@@ -60,7 +63,7 @@ module window_control
   assign start       = strobe & ~continuing;
   assign point_begin = start | (continuing & (step == 3'd7));
   assign point_end   = continuing & (step == 3'd6);
-  assign window_end  = point_end & (point == 6'(bank_length - 7'd1));
+  assign window_end  = point_end & (point == POINT_BITS'(bank_length - 7'd1));
 
   assign window_sample = start | continuing;
 
@@ -76,7 +79,7 @@ module window_control
       if (start) begin
         {point, step} <= '0;
       end else if (continuing) begin
-        {point, step} <= {point, step} + 9'd1;
+        {point, step} <= {point, step} + (POINT_BITS + 3)'(1);
       end
     end
   end
@@ -160,7 +163,7 @@ module window_control
 
   always_ff @(posedge bank_clock or negedge rst_n) begin
     if (!rst_n) begin
-      bank_length     <= 7'd64;
+      bank_length     <= 7'(POINTS);
       bank_tone_count <= 4'(TONES);
       bank_shots      <= 16'd1;
     end else begin
@@ -202,7 +205,7 @@ module window_control
   end
 
   // frame tag, point fields
-  logic [5:0] tag_point;
+  logic [POINT_BITS-1:0] tag_point;
   logic       tag_first;
   logic       tag_last;
 
@@ -242,7 +245,7 @@ module window_control
       tag_first_shot <= 1'b0;
       tag_last_shot  <= 1'b0;
       tag_tone_count <= 4'(TONES);
-      tag_length     <= 7'd64;
+      tag_length     <= 7'(POINTS);
       tag_shots      <= 16'd1;
     end else begin
       tag_parity     <= window_parity;
@@ -280,7 +283,7 @@ module window_control
 
   assign frame_tag = '{
     tone:        3'd0,
-    point:       tag_point,
+    point:       6'(tag_point),
     first_point: tag_first,
     last_point:  tag_last,
     first_shot:  tag_first_shot,
