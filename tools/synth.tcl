@@ -2,7 +2,7 @@
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memory_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set macros $::env(MACROS)
 set_thread_count $::env(THREADS)
 
 # libraries, cells first for the units and macros last
@@ -28,7 +28,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top readout -parameter TONES=$::env(TONES) {*}$::env(RTL)
+read_rtl -top readout -parameter TONES=$::env(TONES) -parameter POINTS=$::env(POINTS) {*}$::env(RTL)
 link_design readout
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
@@ -38,7 +38,7 @@ report_results
 report_cell_usage -flat
 write_netlist -flat $::env(NETLIST)
 
-# A derivative is the same RTL at its own lane count, and its netlist module takes the level's name. The wrapper
+# A derivative is the same RTL at its own lane count or window depth, and its netlist module takes the level's name. The wrapper
 # module of the RTL is not read, so the registers keep the names that the layout scripts and the sign-off find.
 if {$::env(LEVEL) ne "readout"} {
     set file [open $::env(NETLIST)]

@@ -6,13 +6,12 @@ LAYOUT := laypnr -exit -no_splash -threads $(THREADS)
 EQUIVALENCE := eqcheck
 
 SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+	$(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # synthesis at the slow corner
 $(RESULTS)/synth/$(LEVEL).v: $(RESULTS)/synth.sum
 	@mkdir -p $(RESULTS)/synth
-	THREADS=$(THREADS) TONES=$(TONES) RTL="$(filter-out rtl/readout8.sv,$(RTL))" SDC=$(SDC) STAGES=$(RESULTS)/synth/stages NETLIST=$@ \
+	THREADS=$(THREADS) TONES=$(TONES) POINTS=$(POINTS) MACROS="$(MACROS)" RTL="$(filter-out $(TOP_RTL),$(RTL))" SDC=$(SDC) STAGES=$(RESULTS)/synth/stages NETLIST=$@ \
 		$(SYNTHESIS) tools/synth.tcl > $(RESULTS)/synth/synth.log 2>&1 || { tail -20 $(RESULTS)/synth/synth.log; exit 1; }
 	grep -h "FLOW-040\|^cells\|^area\|^worst\|^total" $(RESULTS)/synth/synth.log
 
@@ -25,8 +24,8 @@ comma := ,
 
 equiv: $(RESULTS)/3_place.odb
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(SYNTHESIS) ref --top readout -G TONES=$(TONES) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(filter-out rtl/readout8.sv,$(RTL))
+	$(SYNTHESIS) ref --top readout -G TONES=$(TONES) -G POINTS=$(POINTS) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(filter-out $(TOP_RTL),$(RTL))
 	RESULTS=$(RESULTS) NETLIST=$(EQUIV_DIR)/in/net.v $(LAYOUT) tools/functional_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
 	cp -r $(RESULTS)/synth/stages $(EQUIV_DIR)/in/stages
 	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
