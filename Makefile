@@ -3,18 +3,31 @@
 PYTHON ?= python3
 THREADS ?= 8
 
-# Level: readout (six tone lanes, both speed grades) or readout8 (eight tone lanes, 115 MHz). The flow's scripts
-# read it from the environment.
+# Level: readout (six tone lanes, both speed grades), readout8 (eight tone lanes, 115 MHz) or readout_short (six
+# tone lanes with windows of up to 32 points on 256-word memories, 115 MHz). The flow's scripts read it from the
+# environment.
 LEVEL ?= readout
 export LEVEL
+POINTS := 64
+MEMORY_WORDS := 512
 ifeq ($(LEVEL),readout8)
 TONES := 8
 RESULTS := build/readout8/flow
 VIEWS := build/readout8/views
 CHECKS := build/readout8/checks
 SDC := constraints/readout_func.sdc
-RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design8.json"))["files"]))')
+DESIGN := design8.json
 PORT_FRAME := flow/port_frame8.txt
+else ifeq ($(LEVEL),readout_short)
+TONES := 6
+POINTS := 32
+MEMORY_WORDS := 256
+RESULTS := build/readout_short/flow
+VIEWS := build/readout_short/views
+CHECKS := build/readout_short/checks
+SDC := constraints/readout_func.sdc
+DESIGN := design_short.json
+PORT_FRAME :=
 else ifeq ($(LEVEL),readout)
 TONES ?= 6
 RESULTS := build/flow
@@ -22,13 +35,17 @@ VIEWS := build/views
 CHECKS := build/checks
 # The layout is built once, for the 130 MHz grade; the 115 MHz grade's constraints are read by sign-off and the views.
 SDC := constraints/readout130_func.sdc
-RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN := design.json
 PORT_FRAME := flow/port_frame.txt
 else
 $(error no level $(LEVEL))
 endif
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+# the level's wrapper module, which synthesis leaves out
+TOP_RTL := $(filter rtl/readout8.sv rtl/readout_short.sv,$(RTL))
+MACROS := RM_IHPSG13_1P_$(MEMORY_WORDS)x32_c2_bm_bist RM_IHPSG13_2P_$(MEMORY_WORDS)x32_c2_bm_bist
 LAYOUT_SDC := constraints/$(LEVEL)_layout.sdc $(SDC)
-FRAME := flow/port_frame.tcl $(wildcard $(PORT_FRAME) views/$(LEVEL).lef)
+FRAME := flow/port_frame.tcl $(if $(PORT_FRAME),$(wildcard $(PORT_FRAME) views/$(LEVEL).lef))
 SETTINGS := flow/settings.tcl flow/timing.tcl
 
 include tools/tools.mk
@@ -59,7 +76,7 @@ define digest
 endef
 
 $(RESULTS)/synth.sum: $(RTL) tools/synth.tcl $(SDC) FORCE
-	$(call digest,TONES=$(TONES))
+	$(call digest,TONES=$(TONES)$(if $(filter-out 64,$(POINTS)), POINTS=$(POINTS)))
 
 $(RESULTS)/floorplan.sum: $(RESULTS)/synth/$(LEVEL).v flow/floorplan.tcl flow/scan.tcl $(FRAME) $(SETTINGS) $(LAYOUT_SDC) FORCE
 	$(call digest)
@@ -120,11 +137,9 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_
 
 # The cells' and memories' layouts are read from the kit when the GDS is written.
 KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+	$(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+	$(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
 
 $(RESULTS)/6_final.gds: $(RESULTS)/gds.sum
 	$(PYTHON_EXE) flow/merge_gds.py --def $(RESULTS)/6_final.def --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
@@ -133,11 +148,11 @@ $(RESULTS)/6_final.gds: $(RESULTS)/gds.sum
 # Hand-off views. Each Liberty view is written in a session of its own, with one corner loaded, and the abstract
 # with the slow one. The timing models of readout serve both grades; each grade has its functional constraints.
 # Every view takes the level's name, so that both levels can stand in one library.
-RELEASE := 1.7
-ifeq ($(LEVEL),readout8)
-GRADE_SDC := readout8_func readout8_shift
-else
+RELEASE := 1.8
+ifeq ($(LEVEL),readout)
 GRADE_SDC := readout_func readout130_func readout_shift
+else
+GRADE_SDC := $(LEVEL)_func $(LEVEL)_shift
 endif
 views: $(addprefix $(VIEWS)/$(LEVEL),.gds .lef .v _slow.spef _fast.spef _slow.lib _fast.lib _$(RELEASE)_slow.lib \
 	_$(RELEASE)_fast.lib _spares.csv) $(addprefix $(VIEWS)/,$(addsuffix .sdc,$(GRADE_SDC)))
@@ -148,7 +163,7 @@ $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL).lef &: $(VIEWS)/views.sum
 $(VIEWS)/$(LEVEL)_fast.lib: $(VIEWS)/views.sum
 	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl > $(VIEWS)/fast.log 2>&1 || { tail -20 $(VIEWS)/fast.log; exit 1; }
 
-# a view of readout8's constraints is written from readout's file of its name
+# a derivative's view of its constraints is written from readout's file of its name
 $(VIEWS)/%.sdc: $(VIEWS)/views.sum
 	VIEW_SDC=$(patsubst $(LEVEL)_%,readout_%,$*) $(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
@@ -216,7 +231,7 @@ clock-tree-bad-input: $(RESULTS)/6_final.odb
 
 # Supply feed points for the sign-off's IR-drop check, where the chip's TopMetal2 straps cross the block's
 # TopMetal1 pins. The pins depend only on the frozen outline and the grid, so the file is committed.
-FEED_POINTS := $(if $(filter readout8,$(LEVEL)),signoff/readout8_feed_points.toml,signoff/feed_points.toml)
+FEED_POINTS := $(if $(filter readout,$(LEVEL)),signoff/feed_points.toml,signoff/$(LEVEL)_feed_points.toml)
 feed-points: $(RESULTS)/6_final.def
 	LAYOUT_DEF=$< FEED_POINTS=$(FEED_POINTS) openroad -exit -no_splash -no_init scripts/feed_points.tcl \
 		> $(RESULTS)/feed_points.log 2>&1 || { tail $(RESULTS)/feed_points.log; exit 1; }
@@ -262,8 +277,7 @@ HALOS ?= --halo-pin $(shell sed -n 's/^set halo_pin_edge //p' flow/settings.tcl)
 	--halo-edge $(shell sed -n 's/^set halo_edge //p' flow/settings.tcl) \
 	$(shell sed -n 's/^set halo_wide_edges {\(.*\)}/\1/p' flow/settings.tcl | xargs -n 3 printf -- '--halo-wide %s %s %s ')
 AREA_LEF := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
-	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+	$(foreach macro,$(MACROS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 .PHONY: area-breakdown
 area-breakdown:
 	@echo "synthesized netlist"
@@ -272,7 +286,7 @@ area-breakdown:
 	$(PYTHON) scripts/area_breakdown.py $(RESULTS)/6_final.v $(AREA_LEF) --def $(RESULTS)/6_final.def $(HALOS)
 
 # pin list of the committed abstract, for the integration notes
-PIN_TABLE := $(if $(filter readout8,$(LEVEL)),doc/pins8.rst,doc/pins.rst)
+PIN_TABLE := $(or $(if $(filter readout8,$(LEVEL)),doc/pins8.rst),$(if $(filter readout_short,$(LEVEL)),doc/pins_short.rst),doc/pins.rst)
 pin-table: views/$(LEVEL).lef
 	LEF=$< PIN_TABLE=$(PIN_TABLE) openroad -exit -no_splash -no_init scripts/pin_table.tcl > build/pin_table.log 2>&1 || \
 		{ tail build/pin_table.log; exit 1; }
@@ -302,7 +316,7 @@ $(RESULTS)/readout_spares.png: $(RESULTS)/6_final.def flow/picture_spares.tcl
 		> $(RESULTS)/picture_spares.log 2>&1 || { tail $(RESULTS)/picture_spares.log; exit 1; }
 
 # constraints and placement before routing, by the sign-off command
-EARLY_CONFIG := $(if $(filter readout8,$(LEVEL)),signoff/readout8.toml,signoff/readout130.toml)
+EARLY_CONFIG := $(if $(filter readout,$(LEVEL)),signoff/readout130.toml,signoff/$(LEVEL).toml)
 signoff-early: $(RESULTS)/3_place.def
 	signoff run $(EARLY_CONFIG) --early $(RESULTS)/3_place.def
 

@@ -78,7 +78,7 @@ proc keepout_area {plan width height} {
 
 set bank [[memory u_sum_i0*] getMaster]
 set weights [[memory u_weights*] getMaster]
-set least_width [expr {(2 * [$bank getWidth]) / $dbu + 2 * $halo_edge + 100.0}]
+set least_width [expr {(2 * [$bank getWidth]) / $dbu + 2 * $halo_edge + $west_strip_min}]
 set least_height [expr {(2 * [$bank getHeight] + [$weights getHeight]) / $dbu + 4 * $halo_pin_edge + 2 * $halo_edge}]
 
 # Outline of a new level (make outline): a 1.5:1 rectangle, long side east-west, whose area outside the keep-outs the

@@ -1,7 +1,7 @@
 # Hand-off views of the readout block, one corner or mode a session
 
 source flow/settings.tcl
-set views [dict get {readout build/views readout8 build/readout8/views} $level]
+set views [dict get {readout build/views readout8 build/readout8/views readout_short build/readout_short/views} $level]
 read_db $results/6_final.odb
 
 # The tool's own header line gives way to the project's, which names the generator.
@@ -41,7 +41,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 }
 
 # Constraints of each mode and grade (readout_func, readout130_func, readout_shift), with the clock tree's arrivals
-# resolved. Those of readout8 take its name (readout8_func, readout8_shift).
+# resolved. Those of a derivative take its name (readout8_func, readout8_shift).
 if {[info exists ::env(VIEW_SDC)]} {
     set name $::env(VIEW_SDC)
     set corners slow
