@@ -383,18 +383,21 @@ frame-swap-bad-input: $(RESULTS)/3_place.odb
 	grep "^FAIL ring_out_valid: reaches .* not inverted, given .* inverted" $(RESULTS)/frame_swap_polarity.log
 
 # Everything from a clean checkout to GDS and the views, then the sign-off command for each grade and the project's
-# own checks, at both levels. A failure of one does not stop the others. The checks judge the layout that the
+# own checks, at every level. A failure of one does not stop the others. The checks judge the layout that the
 # sign-off command read, even where a source changed during its run. Both grades of readout read its one layout; the
-# 130 MHz grade's run and the whole of readout8 go in the background, and their output follows at the end. Each
-# level's sign-off reads the simulation models, which are written first.
+# 130 MHz grade's run and the whole of readout8 and readout_short go in the background, and their output follows at
+# the end. Each level's sign-off reads the simulation models, which are written first.
 BUILT := $(addprefix -o ,$(RESULTS)/synth/$(LEVEL).v $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb $(RESULTS)/6_final.def)
 signoff:
 	mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=readout8 > build/signoff_level_readout8.log 2>&1 & level8=$$!; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=readout_short > build/signoff_level_readout_short.log 2>&1 & short=$$!; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=readout || status=1; \
 	wait $$level8 || status=1; \
 	cat build/signoff_level_readout8.log; \
+	wait $$short || status=1; \
+	cat build/signoff_level_readout_short.log; \
 	exit $$status
 
 signoff-level: $(RESULTS)/6_final.gds views $(CHECKS)/models/sg13g2_stdcell.v
@@ -410,28 +413,33 @@ signoff-level: $(RESULTS)/6_final.gds views $(CHECKS)/models/sg13g2_stdcell.v
 	exit $$status
 
 # what CI runs on every landing: the sources against every level's limits, and each level's flow through
-# placement, readout's at 7.69 ns and readout8's at 8.70 ns. The two flows run beside the sign-off's checks, since
+# placement, readout's at 7.69 ns and the derivatives' at 8.70 ns. The flows run beside the sign-off's checks, since
 # each synthesis takes three to four minutes.
 ci:
 	mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory ci-level LEVEL=readout8 > build/ci_readout8.log 2>&1 & level8=$$!; \
 	$(MAKE) --no-print-directory ci-level LEVEL=readout > build/ci_readout.log 2>&1 & level6=$$!; \
+	$(MAKE) --no-print-directory ci-level LEVEL=readout_short > build/ci_readout_short.log 2>&1 & short=$$!; \
 	signoff run signoff/readout130.toml --only lock,design,bench --out build/signoff-ci130 || status=1; \
 	signoff run signoff/readout.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci || status=1; \
 	signoff run signoff/readout8.toml --only lock,design,bench --out build/signoff-ci8 || status=1; \
+	signoff run signoff/readout_short.toml --only lock,design,bench --out build/signoff-ci-short || status=1; \
 	wait $$level6 || status=1; \
 	cat build/ci_readout.log; \
 	wait $$level8 || status=1; \
 	cat build/ci_readout8.log; \
+	wait $$short || status=1; \
+	cat build/ci_readout_short.log; \
 	exit $$status
 
 .PHONY: ci-level
+# readout_short has no port frame yet, so the frame's swap test runs at the other levels
 ci-level:
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(if $(filter readout,$(LEVEL)),$(MAKE) equiv)
 	$(MAKE) check
 	$(if $(filter readout,$(LEVEL)),$(MAKE) check-bad-input)
-	$(MAKE) frame-swap frame-swap-bad-input
+	$(if $(filter-out readout_short,$(LEVEL)),$(MAKE) frame-swap frame-swap-bad-input)
 	$(MAKE) fanout CHECK_DEF=$(RESULTS)/3_place.def

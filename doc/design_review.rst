@@ -16,7 +16,9 @@ a separate review of release 1.4's power plan (the physical design notes, Power)
 that plan, and a ninth (D1 to D5) from a separate review of the plan of the eight-lane derivative ``readout8``
 (the physical design notes, Eight-tone derivative), given only the requirements and the plan. A tenth set (E15 to
 E22, numbered on from ECO 1's) came from a separate review of release 1.6's area plan (the physical design notes,
-Area recovery), given only the requirements and the plan. The test column names the testbench run
+Area recovery), given only the requirements and the plan, and an eleventh (Q1 to Q9) from a separate review of the
+plan of the short-window derivative ``readout_short`` (the specification, Window depth, and the physical design
+notes, Short-window derivative), given only the requirements and the plan. The test column names the testbench run
 (``+test=NAME``) or the layout run that covers the case.
 
 .. list-table::
@@ -661,3 +663,70 @@ Area recovery), given only the requirements and the plan. The test column names 
      - minor
      - The plan states each outline's margin in um2 and against a row of its die.
      - the physical design notes, Outlines by the rule
+   * - Q1
+     - The plan says its outline follows the Outline section's rule, which rounds 1.5 times the height up to
+       whole sites and gives 1481.76 x 990.36 um (1.4962 to 1). The frozen 1477.44 um is nine sites narrower.
+     - minor
+     - The plan names the rule it used, that of Outlines by the rule (the least whole-site width that holds the
+       grown cells at 56%, within 1% of 1.5:1), and gives the older rule's result beside it.
+     - ``make outline LEVEL=readout_short``, the floorplan check's aspect item (1.492 to 1)
+   * - Q2
+     - The growth window that keeps the routed cells within 55.0 to 57.0% is 1.0755 to 1.1147, not 1.077 to
+       1.115: a growth of 1.115 gives 57.02%.
+     - minor
+     - The plan states 1.076 to 1.114.
+     - the floorplan check's utilization item after routing
+   * - Q3
+     - Over 32 points the kernel sum stays within 2**36 - 2**20, so the integral never saturates. The two
+       saturating branches and the accumulator's top bits can never be exercised, a mutant there survives, and a
+       threshold of -2,147,483,648 gives 1 for every integral, which the plan did not list.
+     - major
+     - The specification's table of what changes at 32 points lists it. The kernel keeps its width and
+       saturation, so that the other levels keep their netlists, and the testbench record judges coverage and
+       survivors at ``readout_short`` with the unreachable branches named.
+     - coverage and mutants of ``readout_short`` (the testbench record of release 1.8)
+   * - Q4
+     - The verification plan selects levels only through ``readout8`` and runs at 7.69 ns as well, so nothing
+       tests the new behaviour at 32 points. An RTL that forms the weight word from the low five point bits
+       alone would let a write to point 32 + k overwrite point k and pass every run that writes only below 32.
+     - major
+     - The testbench takes ``readout_short`` under its own define, at 8.70 ns only, and its boundary runs write
+       ``window_length`` at 0, 1, 2, 31, 32, 33, 64 and 127 and weights at points 0, 31, 32 and 63 of tones 0,
+       5 and 7, with distinct values, and check read-back, ``block_id`` and ``weights_dropped``.
+     - ``+test=boundary`` and ``+test=weights`` at ``readout_short``, and the broken copies that they must fail on
+   * - Q5
+     - The grid plan gives no Metal5 pitch over the new macros, whose ``VDDARRAY!`` starts 45.5 um (weights) and
+       53.4 um (sums) from the pin edge, and does not show that a TopMetal1 strap crosses the 66 um west strip.
+     - minor
+     - The plan states the second Metal5 pair at 87.6 um, which reaches ``VDDARRAY!`` on both macros, and the
+       first TopMetal1 pair at 18.9 and 56.7 um, inside the strip.
+     - the grid stage's supply check, the sign-off's grid and ir groups at ``readout_short``
+   * - Q6
+     - The plan calls the header's window length field 7 bits wide, while the header table gives bits 15:8.
+     - minor
+     - The plan refers to the field by its bits (15:8), unchanged.
+     - the drain's header checks of every run
+   * - Q7
+     - The plan does not say what a weight write beyond the depth does where ring requests meet: whether it is
+       served, takes a FIFO entry, or counts in ``writes_discarded`` during a reset or with the FIFO full.
+     - minor
+     - The specification states it: the write is served, takes a FIFO entry and crosses like any write, is
+       dropped in the core before the weight queue, and is discarded and counted like any write where the ring
+       node discards writes.
+     - ``+test=weights`` and ``+test=resets`` at ``readout_short``
+   * - Q8
+     - The wrapper's registers are ``u_readout.*`` while the netlist is ``readout`` renamed, without that level,
+       so a check that pairs registers by name finds none.
+     - minor
+     - The plan states the map, as for ``readout8``: synthesis reads ``readout`` at the level's parameters and
+       names the module, so the registers keep ``readout``'s names, which the sign-off's own checks pair.
+     - the sign-off's equiv and rtl groups at ``readout_short``
+   * - Q9
+     - The new parameter changes ``readout``'s RTL text after its freeze, so the sign-off's mutant draws of
+       ``readout`` and ``readout8``, and the survivor patches under ``tests/cases``, can move even with the
+       netlists unchanged.
+     - minor
+     - The netlists are shown equal to release 1.7's by SHA-256, ``make cosim`` compares against release 1.7
+       at both sizes, and the mutant checks of ``readout`` and ``readout8`` and ``make bench-mutants`` run on
+       the new text.
+     - synthesis checksums, ``make cosim``, the mutants groups of the sign-off at every level

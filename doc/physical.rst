@@ -1190,3 +1190,132 @@ settings came out of that work: without a frame the clock roots go beside their 
 clusters, and ``readout``'s repairs on the global routes keep 0.15 ns of setup margin. The routed cells take 56.4%
 (``readout``, 579,628 um2) and 56.1% (``readout8``, 688,587 um2) of the area left by the memories and halos, in
 dies of 1,729,312 and 1,928,526 um2, 5.1% and 5.5% below release 1.5's.
+
+Short-window derivative
+-----------------------
+
+``readout_short`` is ``readout`` with windows of at most 32 points (``POINTS = 32``) on the kit's 256-word
+memories, for feedlines whose windows end within 2.2 us. It has six lanes, the same ports, clocks, modes and port
+budgets as ``readout``, and signs off at 115 MHz only. The wrapper ``rtl/readout_short.sv`` sets the parameters
+for simulation and sign-off, synthesis reads ``readout`` at ``POINTS = 32`` and names the netlist's module
+``readout_short``, so the registers keep ``readout``'s names without the wrapper's ``u_readout`` level, as at
+``readout8``. The level's file list takes the 256-word memory wrappers. The memories with their halos
+take about 40% of ``readout``'s die, and the smaller ones give up about 248,000 um2 of macro area, so the
+derivative gets an outline of its own.
+
+.. list-table:: Memories of readout_short
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Pins
+   * - ``u_sum_i0``, ``u_sum_q0``, ``u_sum_i1``, ``u_sum_q1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - one long edge: data bits over the whole width, address and control of both ports at 316 to 387 um
+   * - ``u_weights``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - one long edge: data over the whole width, address and control at 192 to 224 um
+
+Note that the 2-port macro is wider than the 512-word one (685.49 um) and 62% of its height, so two of them
+side by side take 1,408.66 um with the halo between them.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of Outlines by the rule (Area recovery), applied to the derivative's own scan
+netlist: 517,140 um2
+of standard cells (26,160 cells synthesized, 4,861 flip-flops), grown by 1.095 to 566,269 um2. The growth is
+``readout8``'s (Y22), the level that is also built at 8.70 ns, since ``readout``'s 1.108 comes from the
+7.69 ns build and the derivative has no routed calibration of its own before its outline is frozen. With the
+memory plan below, the keep-outs are 451,918 um2. Of the two row counts beside the exact height, 262 rows
+(990.36 um) take the least whole-site width that holds the grown cells at 56%, 1477.44 um, which is within 1% of
+1.5:1 (1.4918 to 1), and the die is 1,463,197 um2, 15.4% below ``readout``'s 1,729,312 um2. Rounding the width up
+to 1.5 times the height instead, as the rule of releases 1.0 to 1.5 did, would give 1481.76 um and 55.8%. ``make outline LEVEL=readout_short`` prints this derivation
+beside the frozen setting. The outline was frozen before the first trial placed, and the sign-off
+configuration holds the die area to it as a goal (1,463,200 um2). If the routed growth lands anywhere from
+1.076 to 1.114, the routed cells take 55.0 to 57.0% of the free area.
+
+Memories against the data flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Samples enter on the west edge, the lanes and the serializer feed the kernel unit and the averager, the
+kernel's results and the drain's frames leave on the east edge, and the ring enters in the north-west corner.
+The averager writes the filling bank and the drain reads the other, both through the same read and write
+registers of the four sum memories, so all four pin edges should face one band of logic. Three plans were
+weighed:
+
+- Bank rows on the south and north edges, pins facing the middle band, as in ``readout``. Every pin edge faces
+  the averager and the drain, and the band between the rows is 708 um high. The rows take 1,408.66 um of the
+  1,477.44 um width and leave a west strip of about 66 um (``readout``: 237 um).
+- Each bank's pair stacked face to face across a channel of its own. The drain and the averager would then
+  split across two channels several hundred microns apart, each reached from one end of a 703 um run, and the
+  232 data pins of a pair would share a channel of 40 to 60 um.
+- A row split to open the north edge in its middle for the ring. That splits the averager's pin edge and
+  gains nothing that the west strip does not give.
+
+The first plan is taken. Its only cost is the narrow west strip, which holds no logic that the band cannot:
+the ring and scan pins sit in it, and the ADC registers sit at the band's west end. Keeping the strip west
+rather than east puts the ring node beside the lanes whose phase increments it writes, and leaves the east
+edge between the rows to the 103 result and drain pins.
+
+.. list-table:: Memory places of readout_short
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower-left corner (um)
+   * - ``u_sum_i0``, ``u_sum_q0``
+     - MX (pins face north)
+     - (68.78, 0) and (774.61, 0)
+   * - ``u_sum_i1``, ``u_sum_q1``
+     - R0 (pins face south)
+     - (68.78, 853.39) and (774.61, 853.39)
+   * - ``u_weights``
+     - R0 (pins face south, to the kernel)
+     - (1060.80, 434.70)
+
+The halos are ``readout``'s: 4 um on the pin edges, 3 um elsewhere and 12 um on the weight memory's west edge.
+The memory plan is the same function of the outline as in the other levels (``flow/floorplan.tcl``), and the
+least width it accepts keeps a west strip of 40 um or more at this level (``west_strip_min``).
+
+Pins
+~~~~
+
+``readout_short`` has no port frame yet, so its pins are placed by side from the memory plan, by the rule
+``readout8`` used in release 1.5: ``clk``, ``rst_n`` and ``adc_*`` on the west edge within 240 um around
+mid-height, ``res_*`` on the east edge between bank 0 and the weight memory, ``drain_*`` east between the weight
+memory and bank 1, ``ring_*`` on the north edge and ``scan_*`` on the south edge of the west strip. The strip
+is narrow, so these keep 8 um from the corner and the keep-outs (20 um at the other levels), which leaves 50 um
+for 36 ring pins and 18 scan pins. A frame for a later release would be taken from this release's routed
+layout.
+
+Grid, scan and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid is ``readout``'s on the smaller outline: Metal1 rails, TopMetal1 straps at 75.6 um, and a Metal5
+grid over each memory with its first pair 12 um from the pin edge and the next at 87.6 um, found from the macro's
+place. The 256-word macros bring ``VDDARRAY!`` up from 45.5 um (weights) and 53.4 um (sums) from the pin edge to
+their far edge, so the second pair reaches it on both, and the grid stage fails if any supply shape of a memory
+has no via to a strap. The first TopMetal1 pair (18.9 and 56.7 um) lies within the 66 um west strip, so the
+strip's rails are fed as elsewhere. The feed
+points are the crossings with the chip's TopMetal2 pairs every 151.2 um (``make feed-points
+LEVEL=readout_short``, ``signoff/readout_short_feed_points.toml``), and the block keeps the same static drop
+share of 0.5%.
+
+Scan has ``readout``'s eight ports, seven chains on ``clk`` and one on ``ring_clk``. With 4,861 flip-flops the
+core chains are about 590 long (``readout``: about 700). The spares keep the budget of about 0.5 points: 20
+clusters of 250.39 um2 are 5,008 um2, 0.50 points of the 1,011,279 um2 left by the memories and halos, placed
+as 40 halves by the same search, with every register within 150 um of a spare flop.
+
+What changes in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every script serves every level. ``make LEVEL=readout_short`` selects it, with build folders under
+``build/readout_short``, and ``flow/settings.tcl`` takes the memories, outline, spare count and west strip from
+the level. The memory names come from the level in synthesis, the GDS merge and the checks' models, so no script
+is copied. The layout constraints (``constraints/readout_short_layout.sdc``) are ``readout8``'s, with
+``drain_ready`` 0.4 ns later than its budget for the drain's gate enables. ``readout``, ``readout130`` and
+``readout8`` rebuild to the same netlists, layout, parasitics and views as release 1.7.

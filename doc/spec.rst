@@ -505,17 +505,29 @@ nothing else does.
    * - ``block_id``
      - ``0x5200 + TONES``
      - ``0x5300 + TONES`` (0x5306)
+   * - integral saturation
+     - reached from about 33 full-scale points on
+     - never reached, so a threshold of -2,147,483,648 gives 1 for every integral
 
 The register map keeps its addresses, so a host writes the same frames to every level. A write of 0 or 1 to
 ``window_length`` is still taken as 2, and read-back returns the clamped value. The ring node clamps the value
 before it crosses to the core, so no window in the core is ever longer than ``POINTS``.
 
+A weight write to a point at or beyond the depth is a ring write like any other. The ring node serves it and sets
+bit 15, it takes a FIFO entry and crosses to the core, and the core drops it before the weight queue, so it never
+counts in ``weights_dropped`` and never takes a queue entry. Where the ring node discards writes (during a reset
+of either side, or with the FIFO full) it is discarded and counted in ``writes_discarded`` as any write is. A write
+to point ``32 + k`` therefore never changes the weight of point ``k``.
+
 The drain's frame, the bank timing, the latencies and the slots do not depend on the depth, only on the
-bank's ``window_length`` and ``tone_count``. The header's ``window_length`` field keeps its 7 bits, and a frame
-of ``readout_short`` is at most ``1 + 6 * 32 = 193`` words long. The smallest shot count is 1 at up to 7 active
+bank's ``window_length`` and ``tone_count``. The header's window length field (bits 15:8) is unchanged, and a
+frame of ``readout_short`` is at most ``1 + 6 * 32 = 193`` words long. The smallest shot count is 1 at up to 7 active
 tones (Smallest shot count), so ``readout_short`` with its six lanes keeps every bank with ``drain_ready`` high
-at one shot a bank. Over 32 points the kernel sum stays below ``2**36``, so the integral (shift 5) never
-saturates.
+at one shot a bank. Over 32 points the kernel sum stays within ``2**36 - 2**20``, so the integral (shift 5)
+stays within 2,147,450,880 in magnitude and never saturates. The kernel keeps its 39-bit accumulator and its
+saturation at both depths, so that the other levels keep their netlists. At 32 points the two saturating branches
+and the top two accumulator bits can never be exercised, and the testbench's coverage and mutants at
+``readout_short`` are judged with that in mind (the testbench record of release 1.8).
 
 Clocks and floorplan
 --------------------

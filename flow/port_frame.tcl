@@ -60,8 +60,10 @@ proc place_side_pins {} {
     set_io_pin_constraint -pin_names [port_names clk rst_n adc_*] -region left:[expr {$middle - 120}]-[expr {$middle + 120}]
     set_io_pin_constraint -pin_names [port_names res_*] -region right:$bank_top-$weights_bottom
     set_io_pin_constraint -pin_names [port_names drain_*] -region right:$weights_top-[expr {$height - $bank_top}]
-    set_io_pin_constraint -pin_names [port_names ring_*] -region top:20-[expr {$bank_west - 20}]
-    set_io_pin_constraint -pin_names [port_names scan_*] -region bottom:20-[expr {$bank_west - 20}]
+    # The corner strips west of the memory rows are about 66 um wide in readout_short, so the ring and scan pins
+    # keep only 8 um from the corner and the keep-outs.
+    set_io_pin_constraint -pin_names [port_names ring_*] -region top:8-[expr {$bank_west - 8}]
+    set_io_pin_constraint -pin_names [port_names scan_*] -region bottom:8-[expr {$bank_west - 8}]
     place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
     puts "port frame: pins placed by side"
 }

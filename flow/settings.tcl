@@ -91,13 +91,14 @@ set scan_band_height 40.0
 set placement_density 0.62
 # The placement of readout8 and its repairs keep the synthesized logic with its inverters. In run A2 the
 # timing-driven placement's repairs moved the inverter of a lane's strobe copy into its buffer tree, so that the
-# copy drove 25 loads, over the limit of 24.
-set placement_keep_logic [dict get {readout 0 readout8 1 readout_short 0} $level]
+# copy drove 25 loads, over the limit of 24. readout_short met the same in run K2, where the second-sample flag of
+# lane 0 drove 25 loads.
+set placement_keep_logic [dict get {readout 0 readout8 1 readout_short 1} $level]
 
 # Spare clusters, whose count and size the physical design notes derive. Each cluster is placed as two halves with
 # a flop each, so 21 clusters give readout 42 sites, which left every register within 135.7 um of a site when
 # placed on release 1.6's registers.
-set spare_clusters [dict get {readout 21 readout8 25 readout_short 19} $level]
+set spare_clusters [dict get {readout 21 readout8 25 readout_short 20} $level]
 set spare_distance_max 150.0
 
 # Reset trees. A leaf keeps one of its 8 loads free for a spare flop, and spans at most 150 um. Buffers grow
