@@ -55,7 +55,8 @@ global_connect
 # block past its utilization band, so the tree is balanced without looking at the data paths. The leaves aim at
 # a slew of 0.12 ns at the registers, which takes smaller leaf buffers than the libraries' 0.084 ns; at 0.15 ns
 # setup missed by 0.23 ns.
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_max_slew -no_timing
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_max_slew -no_timing \
+    {*}[expr {$clock_tree_buffers_only ? "-no_inverters" : ""}]
 apply_port_frame $frame_clock_ports
 
 # spare flops held from here on

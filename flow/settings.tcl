@@ -117,6 +117,11 @@ set clock_cluster_size 8
 # and write registers along the pin edges. Bound at 0.20 ns the builder left 0.135 ns and readout routed at
 # 0.225 ns (run CT5); bound at 0.10 ns it left 0.064 ns and routed at 0.171 ns (CT6).
 set clock_max_skew 0.10
+# readout_short's tree is built from buffers alone. On the placement of run H3 the tree builder chose an inverter
+# tree of 996 cells in 11 levels, whose gated branches of the drain routed 0.14 ns late and the skew to 0.229 ns,
+# where H2's buffer tree of 799 cells in 7 levels routed at 0.156 ns. Building the tree with the logic free (H4)
+# changed nothing.
+set clock_tree_buffers_only [dict get {readout 0 readout8 0 readout_short 1} $level]
 set clock_max_slew 0.12
 # root buffer of a clock port that has no frame
 set clock_root_cell sg13g2_buf_8
