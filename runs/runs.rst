@@ -952,3 +952,67 @@ without moving the flow's results. All ran at 4 threads.
      - setup +0.158 ns, hold +0.147 / +0.082 ns, 0 DRC, 579,628 um2, 31,766 cells
      - +0.299 ns, +0.212 / +0.077 ns, 0 DRC, 688,587 um2, 37,978 cells
      - abstracts equal to the committed ones byte for byte
+
+Short-window derivative
+-----------------------
+
+Runs H1 to H6 lay out ``readout_short`` in its frozen outline of 1477.44 x 990.36 um, each from synthesis to the
+flow's final stage at 8 threads, on commits 448b402 to d0e0bc4. B1 rebuilt release 1.7 (commit 92ed867) on this
+machine with ``make signoff THREADS=8``: SIGNOFF PASS at all three levels, and its synthesized netlists are the
+reference that the new RTL's netlists of ``readout`` and ``readout8`` equal by SHA-256. Setup is at 8.70 ns under
+the layout constraints, whose ``drain_ready`` is 0.4 ns later than its budget. Skew is ``clk``'s at the slow
+corner on the extracted layout by ``make clock-tree``, and the spare distance the floorplan check's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup, global route / final (ns)
+     - Hold slow / fast (ns)
+     - Area (um2), utilization
+     - Skew (ns), spare distance (um)
+     - Result
+   * - H1: 19 spare clusters
+     - +0.569 / +0.090
+     - +0.176 / +0.069
+     - 569,974
+     - not measured, 135.5
+     - the drain gate enable's NOR3 drives a long wire, 0.48 ns lost after global routing; 0.49 ns left at the
+       sign-off's budget. 19 clusters are 0.47 points
+   * - H2: 20 clusters
+     - +0.490 / +0.210
+     - +0.279 / +0.069
+     - 570,738 (56.4%)
+     - 0.156, 133.6
+     - lane 0's second-sample flag drives 25 loads, over the limit of 24
+   * - H3: H2 with the synthesized logic kept through placement
+     - +0.655 / +0.602
+     - +0.234 / +0.081
+     - 567,791 (56.1%)
+     - 0.229, 142.5
+     - fanout 16; the tree builder chose an inverter tree (996 cells, 11 levels) and the drain's gated branches
+       routed 0.14 ns late
+   * - H4: H3 with the tree built with the logic free
+     - the same as H3
+     - the same
+     - the same
+     - 0.229
+     - no change, dropped
+   * - H5: H3 with a tree of buffers alone
+     - +0.343 / +0.286
+     - +0.232 / +0.103
+     - 568,747 (56.2%)
+     - 0.188, 142.5
+     - the layout taken: 859 tree cells in 8 levels, fanout 16
+   * - H6: H5 with a skew bound of 0.06 ns
+     - +0.432 / +0.223
+     - +0.284 / +0.081
+     - 569,257
+     - 0.189
+     - the builder gave the same tree (97 ps of its own), dropped
+
+In every run the global routes' overflow was 0 edges short of tracks (at most 7 tracks over the adjusted capacity,
+with free tracks), and the detailed router left 0 markers, 0 wiring faults and 0 antenna violations. The latest
+registers of H3 and H5 are the drain's output and buffer words behind its clock gates, 1.63 to 1.65 ns in H5
+against a mean of 1.53 ns; in H5 the drain's output gate stands at the tree's root, so its branch carries the
+block's width of wire behind the gate.
