@@ -124,7 +124,7 @@ package readout_model_pkg;
   endfunction
 
   // register fields as the block holds them
-  function automatic longint clamp_setting(int setting, longint value, int tones);
+  function automatic longint clamp_setting(int setting, longint value, int tones, int points);
     longint field;
     if (setting < 8)
       return value & 'hFFFFFF;
@@ -134,8 +134,8 @@ package readout_model_pkg;
       field = value & 'h7F;
       if (field < 2)
         return 2;
-      if (field > 64)
-        return 64;
+      if (field > points)
+        return points;
       return field;
     end
     if (setting == SETTING_SHOTS) begin
@@ -150,9 +150,9 @@ package readout_model_pkg;
     return field;
   endfunction
 
-  function automatic longint setting_reset_value(int setting, int tones);
+  function automatic longint setting_reset_value(int setting, int tones, int points);
     if (setting == SETTING_WINDOW_LENGTH)
-      return 64;
+      return points;
     if (setting == SETTING_SHOTS)
       return 1;
     if (setting == SETTING_TONE_COUNT)
@@ -255,6 +255,7 @@ package readout_model_pkg;
 
   class readout_model;
     int tones;
+    int points;
     int errors;
     int error_limit;
     real core_period_ns;
@@ -281,6 +282,7 @@ package readout_model_pkg;
     write_record weight_writes[512][$];
     longint weight_latest;
     int weight_write_count;
+    int weight_writes_past_depth;
     bit weights_may_drop;
 
     // read-back copies in the ring domain
@@ -355,11 +357,17 @@ package readout_model_pkg;
     int last_result_window_length;
     int windows_done;
     int results_done;
+    int deepest_result_points;
+    int deepest_frame_points;
     int frames_done;
     int dropped_banks;
 
-    function new(int tones_in, real core_period);
+    function new(int tones_in, real core_period, int points_in);
       tones = tones_in;
+      points = points_in;
+      weight_writes_past_depth = 0;
+      deepest_result_points = 0;
+      deepest_frame_points = 0;
       core_period_ns = core_period;
       errors = 0;
       error_limit = MAX_ERRORS;
@@ -375,8 +383,8 @@ package readout_model_pkg;
       ring_first_edge = 0;
       weight_latest = 0;
       for (int s = 0; s < SETTINGS; s++) begin
-        setting_base[s] = setting_reset_value(s, tones);
-        readback[s] = setting_reset_value(s, tones);
+        setting_base[s] = setting_reset_value(s, tones, points);
+        readback[s] = setting_reset_value(s, tones, points);
         readback_other_until[s] = -1;
       end
       for (int n = 0; n < 512; n++)
@@ -392,8 +400,8 @@ package readout_model_pkg;
     function void set_tones(int count);
       tones = count;
       for (int s = 0; s < SETTINGS; s++) begin
-        setting_base[s] = setting_reset_value(s, tones);
-        readback[s] = setting_reset_value(s, tones);
+        setting_base[s] = setting_reset_value(s, tones, points);
+        readback[s] = setting_reset_value(s, tones, points);
       end
     endfunction
 
@@ -433,7 +441,7 @@ package readout_model_pkg;
       weights_may_drop = 0;
       weight_write_count = 0;
       for (int s = 0; s < SETTINGS; s++) begin
-        setting_base[s] = setting_reset_value(s, tones);
+        setting_base[s] = setting_reset_value(s, tones, points);
         setting_writes[s].delete();
       end
     endfunction
@@ -528,6 +536,13 @@ package readout_model_pkg;
       write_record record;
       int setting;
       record = new();
+
+      // A weight beyond the window depth has no word in the memory. The write changes no weight and no count.
+      if (address >= ADDR_WEIGHT && (address & 63) >= points) begin
+        weight_writes_past_depth++;
+        return;
+      end
+
       if (address >= ADDR_WEIGHT) begin
         record.value = value & 'hFFFFFFFF;
         record.earliest = ring_cycle_core + 1;
@@ -547,7 +562,7 @@ package readout_model_pkg;
         return;
       if (setting < 16 && (setting & 7) >= tones)
         return;
-      record.value = clamp_setting(setting, value, tones);
+      record.value = clamp_setting(setting, value, tones, points);
       record.earliest = ring_cycle_core + 1;
       record.latest = ring_cycle_core + WRITE_LATENCY_MAX;
       record.maybe_lost = 0;
@@ -790,6 +805,8 @@ package readout_model_pkg;
           latency_max = latency;
         last_result_cycle = cycle;
         last_result_window_length = record.window_length;
+        if (record.window_length > deepest_result_points)
+          deepest_result_points = record.window_length;
         results_done++;
         void'(result_windows.pop_front());
         result_tone = 0;
@@ -853,6 +870,8 @@ package readout_model_pkg;
       if (frame_data.size() == frame_words) begin
         frame_bank.last_word_cycle = cycle;
         frame_bank.last_word_seen = 1;
+        if (frame_bank.window_length > deepest_frame_points)
+          deepest_frame_points = frame_bank.window_length;
         check_frame();
         frame_open = 0;
         frames_done++;
@@ -1026,7 +1045,7 @@ package readout_model_pkg;
             weight_writes[word][n].maybe_lost = 1;
       for (int s = 0; s < SETTINGS; s++) begin
         readback_other[s] = readback[s];
-        readback[s] = setting_reset_value(s, tones);
+        readback[s] = setting_reset_value(s, tones, points);
         readback_other_until[s] = ring_edge + 8;
       end
     endfunction
@@ -1060,7 +1079,7 @@ package readout_model_pkg;
         foreach (setting_writes[s][n])
           if (setting_writes[s][n].latest >= cycle)
             setting_writes[s][n].maybe_lost = 1;
-        readback_other[s] = setting_reset_value(s, tones);
+        readback_other[s] = setting_reset_value(s, tones, points);
         readback_other_until[s] = 64'h7FFFFFFFFFFFFFFF;
         if (readback_tick[s] + 2 > ring_edge) begin
           readback_kept[s] = readback_previous[s];
@@ -1157,7 +1176,7 @@ package readout_model_pkg;
       if (core_reset || frame.reset_during || (frame.header_edge < core_reset_ring_edge && tick >= core_reset_ring_edge)) begin
         if (setting >= 0) begin
           readback_other[setting] = readback[setting];
-          readback[setting] = clamp_setting(setting, value, tones);
+          readback[setting] = clamp_setting(setting, value, tones, points);
           readback_other_until[setting] = 64'h7FFFFFFFFFFFFFFF;
         end
         flushed_write(frame, tick);
@@ -1166,7 +1185,7 @@ package readout_model_pkg;
       if (setting >= 0 && !(setting < 16 && (setting & 7) >= tones)) begin
         readback_previous[setting] = readback[setting];
         readback_tick[setting] = tick;
-        readback[setting] = clamp_setting(setting, value, tones);
+        readback[setting] = clamp_setting(setting, value, tones, points);
         readback_other_until[setting] = -1;
         readback_kept_valid[setting] = 0;
       end
@@ -1215,9 +1234,9 @@ package readout_model_pkg;
       end else if (address == ADDR_BLOCK_ID) begin
         if (tones == 0)
           for (int count = 4; count <= 8; count++)
-            frame.read_values.push_back('h5200 + count);
+            frame.read_values.push_back(block_id_base() + count);
         else
-          frame.read_values.push_back('h5200 + tones);
+          frame.read_values.push_back(block_id_base() + tones);
       end
       else if (address >= ADDR_IGNORED_STROBES && address <= ADDR_WRITES_DISCARDED) begin
         frame.read_is_range = 1;
@@ -1225,6 +1244,11 @@ package readout_model_pkg;
         frame.range_low = counter_floor(frame.range_counter, frame.header_core_cycle, frame.header_edge);
       end else
         frame.read_values.push_back(0);
+    endfunction
+
+    // The high byte of block_id gives the window depth.
+    function int block_id_base();
+      return points == 64 ? 'h5200 : 'h5300;
     endfunction
 
     function longint lag_cycles();

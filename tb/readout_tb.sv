@@ -9,6 +9,13 @@ module readout_tb;
   localparam longint INT_MIN = -64'sd2147483648;
   localparam longint INT_MAX = 64'sd2147483647;
 
+  // window depth of the level
+`ifdef READOUT_SHORT
+  localparam int POINTS = 32;
+`else
+  localparam int POINTS = 64;
+`endif
+
   // ports
   logic        clk;
   logic        rst_n;
@@ -36,6 +43,8 @@ module readout_tb;
 
 `ifdef READOUT8
   readout8 dut (
+`elsif READOUT_SHORT
+  readout_short dut (
 `else
   readout dut (
 `endif
@@ -152,6 +161,9 @@ module readout_tb;
   int          lane_results[8];
   bit          every_lane;
 
+  // runs that must check a window at the depth, its results and its frame
+  bit          reach_depth;
+
   // drain headers as the host takes them, with the number of core resets before them
   typedef struct {
     int        reset_count;
@@ -239,6 +251,7 @@ module readout_tb;
     foreach (lane_results[t])
       lane_results[t] = 0;
     every_lane = 1;
+    reach_depth = 0;
     foreach (timed_planned[k]) begin
       timed_planned[k] = 0;
       timed_landed[k] = 0;
@@ -260,7 +273,7 @@ module readout_tb;
     void'($value$plusargs("test=%s", test_name));
     random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'h2545F4914F6CDD1D);
     void'(random32());
-    model = new(0, period_ns);
+    model = new(0, period_ns, POINTS);
     fork
       forever begin
         #(period_ns / 2.0);
@@ -831,6 +844,10 @@ module readout_tb;
       for (int t = 0; t < tones; t++)
         if (lane_results[t] == 0)
           model.fail($sformatf("bench: tone %0d gave no result", t));
+    $display("deepest window: %0d points with results, %0d points drained, %0d weight writes past the depth",
+             model.deepest_result_points, model.deepest_frame_points, model.weight_writes_past_depth);
+    if (reach_depth && (model.deepest_result_points != POINTS || model.deepest_frame_points != POINTS))
+      model.fail($sformatf("bench: the run checked no window of %0d points, its results and its frame", POINTS));
     $display("run %s: %0d windows, %0d results, %0d frames, %0d banks dropped, %0d bank starts held back",
              test_name, model.windows_done, model.results_done, model.frames_done, model.dropped_banks, guard_delays);
     if (model.errors == 0)
@@ -862,12 +879,12 @@ module readout_tb;
     longint value;
     ring_read(ADDR_BLOCK_ID, value);
     tones = int'(value & 'hFF);
-    if ((value >> 8) != 'h52 || tones < 4 || tones > 8) begin
+    if ((value >> 8) != (POINTS == 64 ? 'h52 : 'h53) || tones < 4 || tones > 8) begin
       model.fail($sformatf("block_id reads %04h", value));
       $finish;
     end
     model.set_tones(tones);
-    $display("block_id %04h: %0d tone lanes", value, tones);
+    $display("block_id %04h: %0d tone lanes, windows of up to %0d points", value, tones, POINTS);
   endtask
 
   // A core reset at a random point of a cycle. With hold_ring it comes in the first half of a ring
@@ -1000,13 +1017,13 @@ module readout_tb;
     finish_run();
   endtask
 
-  // Every lane active, longer windows and then 2-point windows at the smallest shot count, every bank
-  // drained. The 64-point windows need no more shots than the 2-point ones at any tone count.
+  // Every lane active, windows at the depth and then 2-point windows at the smallest shot count, every bank
+  // drained. The deep windows need no more shots than the 2-point ones at any tone count.
   task automatic test_workload();
     int tone_count;
     longint overruns;
     tone_count = tones;
-    configure(tone_count, 64, smallest_shots(tone_count, 2));
+    configure(tone_count, POINTS, smallest_shots(tone_count, 2));
     write_increments();
     write_thresholds();
     load_weights(0);
@@ -1046,6 +1063,7 @@ module readout_tb;
 
   // Random configuration, strobes, invalid samples, drain_ready and register traffic.
   task automatic test_random();
+    reach_depth = 1;
     configure(random_range(1, tones), random_range(2, 16), random_range(1, 3));
     write_increments();
     write_thresholds();
@@ -1091,14 +1109,27 @@ module readout_tb;
         repeat (RESULT_LATENCY + tones) @(negedge clk);
       end
     end
+
+    // Likewise one-shot banks at the depth, with drain_ready high, until one has been drained.
     ring_gap_percent = 0;
+    if (model.deepest_result_points < POINTS || model.deepest_frame_points < POINTS) begin
+      ready_mode = READY_HIGH;
+      ring_write(ADDR_WINDOW_LENGTH, POINTS);
+      ring_write(ADDR_SHOTS, 1);
+      settle();
+      for (int n = 0; n < 8 && (model.deepest_result_points < POINTS || model.deepest_frame_points < POINTS); n++) begin
+        run_windows(1);
+        wait_drain_idle();
+      end
+    end
   endtask
 
-  // Thresholds changed at every window boundary of back-to-back 2-point windows, and window
-  // length 64, 2, 64 at bank starts.
+  // Thresholds changed at every window boundary of back-to-back 2-point windows, window length at the depth,
+  // 2 and the depth again at bank starts, then window lengths and weights on both sides of 32 and 64 points.
   task automatic test_boundary();
     int tone_count;
     bit flip;
+    reach_depth = 1;
     timed_planned[TIMED_THRESHOLD_FLIP] = 1;
     tone_count = tones;
     configure(tone_count, 2, smallest_shots(tone_count, 2));
@@ -1134,26 +1165,81 @@ module readout_tb;
       @(negedge clk);
     wait_drain_idle();
 
-    // 64, then 2 with enough shots for the 64-point drain, then 64 again
-    ring_write(ADDR_WINDOW_LENGTH, 64);
+    // the depth, then 2 with enough shots for the deep drain, then the depth again
+    ring_write(ADDR_WINDOW_LENGTH, POINTS);
     settle();
     windows_to_start = 1000000;
     adc_mode = ADC_BACK_TO_BACK;
     for (int bank = 0; bank < 5; bank++) begin
       int length;
       wait_window_open();
-      length = (bank % 2 == 0) ? 2 : 64;
+      length = (bank % 2 == 0) ? 2 : POINTS;
       ring_write(ADDR_WINDOW_LENGTH, length);
-      ring_write(ADDR_SHOTS, length == 2 ? (tone_count * 64 + 2 + 15) / 16 : 1);
+      ring_write(ADDR_SHOTS, length == 2 ? (tone_count * POINTS + 2 + 15) / 16 : 1);
       while (model.bank_shot != 0 || model.window_open)
         @(negedge clk);
     end
     windows_to_start = 0;
     while (model.window_open)
       @(negedge clk);
+    wait_drain_idle();
+    boundary_depth(tone_count);
     ring_write(ADDR_WINDOW_LENGTH, 8);
     ring_write(ADDR_SHOTS, 2);
     settle();
+  endtask
+
+  // Window lengths around 32 and 64 points, each read back and seen in the frame's header, then weights on both
+  // sides of point 32 written in ascending order. At 32 points a write to point 32 or 63 that took effect would
+  // land on point 0 or 31 of the same tone after that point's own write, and change the integrals.
+  task automatic boundary_depth(int tone_count);
+    int lengths[8] = '{0, 1, 2, 31, 32, 33, 64, 127};
+    int weight_tones[3] = '{0, 5, 7};
+    int weight_points[4] = '{0, 31, 32, 63};
+    longint value;
+    int past_depth;
+
+    // a bank left under way by the runs before
+    while (model.bank_shot != 0)
+      run_windows(1);
+    wait_drain_idle();
+
+    ring_write(ADDR_SHOTS, smallest_shots(tone_count, 2));
+    foreach (lengths[n]) begin
+      int expected;
+      expected = lengths[n] < 2 ? 2 : (lengths[n] > POINTS ? POINTS : lengths[n]);
+      ring_write(ADDR_WINDOW_LENGTH, lengths[n]);
+      settle();
+      ring_read(ADDR_WINDOW_LENGTH, value);
+      if (value != expected)
+        model.fail($sformatf("window_length written as %0d reads %0d, expected %0d", lengths[n], value, expected));
+      headers_seen.delete();
+      run_windows(smallest_shots(tone_count, 2));
+      wait_drain_idle();
+      if (headers_seen.size() == 0)
+        model.fail($sformatf("bench: no frame after window_length %0d", lengths[n]));
+      else if (int'(headers_seen[$].header[15:8]) != expected)
+        model.fail($sformatf("window_length written as %0d gives frames of %0d points, expected %0d", lengths[n],
+                             headers_seen[$].header[15:8], expected));
+    end
+
+    ring_write(ADDR_WINDOW_LENGTH, POINTS);
+    past_depth = model.weight_writes_past_depth;
+    foreach (weight_tones[m])
+      foreach (weight_points[n]) begin
+        int word;
+        word = weight_tones[m] * 64 + weight_points[n];
+        weights[word] = random_weight();
+        ring_write(ADDR_WEIGHT + word, weights[word]);
+      end
+    settle();
+    run_windows(2 * smallest_shots(tone_count, POINTS));
+    wait_drain_idle();
+    check_counter(ADDR_WEIGHTS_DROPPED, 0, "weights_dropped after the weights around point 32");
+    past_depth = model.weight_writes_past_depth - past_depth;
+    $display("boundary: %0d of 12 weight writes past the depth of %0d points", past_depth, POINTS);
+    if (past_depth != (POINTS == 32 ? 6 : 0))
+      model.fail($sformatf("bench: %0d weight writes past the depth, planned %0d", past_depth, POINTS == 32 ? 6 : 0));
   endtask
 
   // Core reset and ring reset alone, each in the middle of a write burst and of back-to-back windows.
@@ -1243,6 +1329,7 @@ module readout_tb;
   // Random drain_ready with every word checked, at tone_count = TONES with 2-point windows and bank swaps.
   task automatic test_backpressure();
     timed_planned[TIMED_SHOTS_BOUNDARY] = 1;
+    reach_depth = 1;
     configure(tones, 2, smallest_shots(tones, 2));
     write_increments();
     write_thresholds();
@@ -1275,11 +1362,21 @@ module readout_tb;
     run_windows(150);
     stop_traffic();
     invalid_percent = 0;
+
+    // windows at the depth, every lane active
+    ring_write(ADDR_WINDOW_LENGTH, POINTS);
+    ring_write(ADDR_SHOTS, smallest_shots(tones, POINTS));
+    ring_write(ADDR_TONE_COUNT, tones);
+    settle();
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    run_windows(6 * smallest_shots(tones, POINTS));
   endtask
 
   // A full weight load during back-to-back windows, and register writes behind weight writes.
   task automatic test_weights();
-    configure(tones, 64, smallest_shots(tones, 64));
+    reach_depth = 1;
+    configure(tones, POINTS, smallest_shots(tones, POINTS));
     write_increments();
     write_thresholds();
     load_weights(0);
@@ -1367,7 +1464,7 @@ module readout_tb;
 
   // All 256 phase indices on every lane, and saturation of points and integrals.
   task automatic test_table();
-    configure(tones, 64, 1);
+    configure(tones, POINTS, 1);
     for (int t = 0; t < tones; t++) begin
       ring_write(ADDR_PHASE_INC + t, (2 * t + 1) << 16);
       ring_write(ADDR_THRESHOLD + t, 0);
@@ -1417,6 +1514,8 @@ module readout_tb;
     longint value;
     int lengths[6] = '{0, 1, 65, 127, 'h85, 3};
 
+    // window_length's reset value, before any write
+    check_counter(ADDR_WINDOW_LENGTH, POINTS, "window_length after the reset");
     check_settings();
     for (int address = 'h013; address < 'h018; address++)
       ring_read(address, value);
@@ -1492,9 +1591,9 @@ module readout_tb;
     run_windows(4);
     wait_drain_idle();
 
-    // ignored_strobes stops at 65,535: a strobe on every sample of back-to-back 64-point windows
+    // ignored_strobes stops at 65,535: a strobe on every sample of back-to-back windows at the depth
     ring_write(ADDR_TONE_COUNT, 1);
-    ring_write(ADDR_WINDOW_LENGTH, 64);
+    ring_write(ADDR_WINDOW_LENGTH, POINTS);
     settle();
     strobe_percent = 100;
     adc_mode = ADC_RANDOM;
@@ -1620,7 +1719,11 @@ module readout_tb;
   // at the negative level), and the small level keeps every integral clear of both limits. In the last
   // two windows every other tone turns by half a cycle per sample, so its points cancel to zero and
   // saturated and unsaturated ties alternate from tone to tone.
-  localparam int TIES_POINTS = 34;
+  //
+  // Over 32 points no integral reaches a limit, so at that depth the ties run on windows of 32 points, and full
+  // scale gives the largest integrals instead, each with a tie and a neighbour.
+  localparam bit TIES_AT_LIMITS = POINTS > 32;
+  localparam int TIES_POINTS = TIES_AT_LIMITS ? 34 : POINTS;
   localparam int TIES_WINDOWS = 20;
   localparam int TIES_MIXED_FIRST = 18;
   localparam int TIES_KINDS = 10;
@@ -1709,6 +1812,8 @@ module readout_tb;
     int shift;
     level = TIES_LEVELS[window];
     parity = window % 2;
+    if (window >= TIES_MIXED_FIRST && !TIES_AT_LIMITS)
+      return integral == 0 ? KIND_ZERO_TIE : KIND_TIE;
     if (window >= TIES_MIXED_FIRST)
       return integral == 0 ? KIND_ZERO_TIE : (integral == INT_MAX ? KIND_UPPER_TIE : KIND_LOWER_TIE);
     if (level == LEVEL_SMALL) begin
@@ -1723,6 +1828,8 @@ module readout_tb;
       return (earlier + shift + 2 * parity) % 5;
     end
     earlier = (window > 0 && TIES_LEVELS[window - 1] == level) ? 1 : 0;
+    if (!TIES_AT_LIMITS)
+      return (earlier + tone) % 2 == 0 ? KIND_TIE : (integral > 0 ? KIND_ABOVE : KIND_BELOW);
     return (integral == INT_MAX ? KIND_UPPER_TIE : KIND_LOWER_TIE) + (earlier + tone) % 2;
   endfunction
 
@@ -1780,6 +1887,7 @@ module readout_tb;
 
     // plan
     errors_before = model.errors;
+    reach_depth = 1;
     for (int t = 0; t < tones; t++) begin
       longint upper;
       longint lower;
@@ -1788,7 +1896,13 @@ module readout_tb;
                                                       TIES_POINTS);
       upper = t % 2 == 0 ? INT_MAX : INT_MIN;
       lower = t % 2 == 0 ? INT_MIN : INT_MAX;
-      if (level_integrals[t][LEVEL_POSITIVE] != upper || level_integrals[t][LEVEL_NEGATIVE] != lower)
+      if (!TIES_AT_LIMITS) begin
+        if (level_integrals[t][LEVEL_POSITIVE] * upper <= 0 || level_integrals[t][LEVEL_NEGATIVE] * lower <= 0
+            || level_integrals[t][LEVEL_POSITIVE] inside {INT_MIN, INT_MAX}
+            || level_integrals[t][LEVEL_NEGATIVE] inside {INT_MIN, INT_MAX})
+          model.fail($sformatf("bench: tone %0d gives %0d and %0d at full scale, not inside the limits with the signs of %0d and %0d",
+                               t, level_integrals[t][LEVEL_POSITIVE], level_integrals[t][LEVEL_NEGATIVE], upper, lower));
+      end else if (level_integrals[t][LEVEL_POSITIVE] != upper || level_integrals[t][LEVEL_NEGATIVE] != lower)
         model.fail($sformatf("bench: tone %0d gives %0d and %0d at full scale, not %0d and %0d", t,
                              level_integrals[t][LEVEL_POSITIVE], level_integrals[t][LEVEL_NEGATIVE], upper, lower));
       if (level_integrals[t][LEVEL_SMALL] <= INT_MIN + 1 || level_integrals[t][LEVEL_SMALL] >= INT_MAX - 1
@@ -1814,7 +1928,7 @@ module readout_tb;
     for (int t = 0; t < tones; t++) begin
       for (int p = 0; p < 2; p++)
         for (int k = 0; k < KIND_ZERO_TIE; k++)
-          if (planned[t][p][k] == 0)
+          if (planned[t][p][k] == 0 && (TIES_AT_LIMITS || k < KIND_UPPER_TIE))
             model.fail($sformatf("bench: the plan has no %s case for tone %0d at parity %0d", kind_names[k], t, p));
       if (planned[t][0][KIND_ZERO_TIE] + planned[t][1][KIND_ZERO_TIE] == 0)
         model.fail($sformatf("bench: the plan has no tie at zero for tone %0d", t));
@@ -1928,7 +2042,21 @@ module readout_tb;
                                  kind_names[k], planned[t][p][k]));
       end
     if (model.errors == errors_before)
-      $display("ties: %0d tone lanes, %0d windows, every planned case seen", tones, TIES_WINDOWS);
+      $display("ties: %0d tone lanes, %0d windows of %0d points, every planned case seen", tones, TIES_WINDOWS,
+               TIES_POINTS);
+
+    // one bank at the depth, past the plan, on random weights and samples
+    if (TIES_POINTS < POINTS) begin
+      for (int t = 0; t < tones; t++)
+        for (int p = TIES_POINTS; p < POINTS; p++) begin
+          weights[t * 64 + p] = random_weight();
+          ring_write(ADDR_WEIGHT + t * 64 + p, weights[t * 64 + p]);
+        end
+      ring_write(ADDR_WINDOW_LENGTH, POINTS);
+      settle();
+      data_mode = DATA_RANDOM;
+      run_windows(smallest_shots(tones, POINTS));
+    end
   endtask
 
   // Header bit 16 against a plan of banks, each with its invalid samples and its fate. A window's first
@@ -2056,7 +2184,7 @@ module readout_tb;
     #1;
     rst_n = 1;
     model.core_reset_release(cycle, ring_cycle);
-    void'(script_bank(1, 64, tones, -1, cases, FATE_SENT));
+    void'(script_bank(1, POINTS, tones, -1, cases, FATE_SENT));
     wait_script_done();
   endtask
 
@@ -2173,6 +2301,7 @@ module readout_tb;
 
     // Every case reports at the end, so the run goes on past the usual error limit.
     model.error_limit = 100;
+    reach_depth = 1;
     tone_count = tones;
     drop_shots = smallest_shots(tone_count, 8);
     flag_most_tones = tones < 7 ? tones : 7;
