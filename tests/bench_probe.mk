@@ -10,17 +10,26 @@ BENCH_BUILD := MAKEFLAGS= timeout 600 verilator --binary --timing --timescale 1n
 .PHONY: bench-probe bench-seeds bench-counts-1.3 bench-bad-input kernel-spacing-bad-input
 
 # A run is its plusargs joined by commas, with +period_ns last as the sign-off command adds it.
-SIGNOFF_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+SIGNOFF_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
 
-# The probe at either level: readout at both grades' periods, readout8 at its one grade, 8.70 ns.
-PROBE := $(if $(filter readout8,$(LEVEL)),build/readout8/bench-probe,build/bench-probe)
-PROBE_PERIODS := $(if $(filter readout8,$(LEVEL)),8.70,8.70 7.69)
-PROBE_DEFINES := $(if $(filter readout8,$(LEVEL)),-DREADOUT8)
-PROBE_TOP_RTL := $(filter rtl/readout8.sv,$(RTL))
+# The file list names the 512-word memory wrappers and kit models, and readout_short takes their 256-word twins.
+SHORT_FILE_LIST := build/readout_short/readout_tb.f
+BENCH_FILE_LIST := $(if $(filter readout_short,$(LEVEL)),$(SHORT_FILE_LIST),tb/readout_tb.f)
+
+$(SHORT_FILE_LIST): tb/readout_tb.f
+	mkdir -p $(dir $@)
+	sed 's/_512x32_/_256x32_/; s/_512x32\.sv$$/_256x32.sv/' $< > $@
+
+# The probe at every level: readout at both grades' periods, readout8 and readout_short at their one grade, 8.70 ns.
+PROBE := $(if $(filter readout,$(LEVEL)),build/bench-probe,build/$(LEVEL)/bench-probe)
+PROBE_PERIODS := $(if $(filter readout,$(LEVEL)),8.70 7.69,8.70)
+PROBE_DEFINES := $(if $(filter readout8,$(LEVEL)),-DREADOUT8)$(if $(filter readout_short,$(LEVEL)),-DREADOUT_SHORT)
+PROBE_TOP_RTL := $(filter rtl/readout8.sv rtl/readout_short.sv,$(RTL))
 PROBE_RUNS := $(foreach test,backpressure random boundary timing,$(foreach period,$(PROBE_PERIODS),$(foreach phase,0 5 10 15,\
 	$(foreach seed,$(SEEDS),+test=$(test),+seed=$(seed),+ring_phase_ns=$(phase),+period_ns=$(period)))))
 TESTS := workload random boundary resets backpressure weights table illegal timing ties invalid_flag
-SEED_RUNS := $(foreach period,8.70 7.69,$(addsuffix $(COMMA)+period_ns=$(period),$(SIGNOFF_RUNS)) \
+SEED_PERIODS := $(if $(filter readout_short,$(LEVEL)),8.70,8.70 7.69)
+SEED_RUNS := $(foreach period,$(SEED_PERIODS),$(addsuffix $(COMMA)+period_ns=$(period),$(SIGNOFF_RUNS)) \
 	$(foreach test,$(TESTS),$(foreach seed,$(SEEDS),+test=$(test),+seed=$(seed),+period_ns=$(period))))
 COUNT_RUNS := $(foreach test,backpressure boundary timing,$(foreach seed,$(SEEDS),+test=$(test),+seed=$(seed),+period_ns=8.70))
 MISS_RUNS := $(foreach seed,$(SEEDS),+test=backpressure,+seed=$(seed),+period_ns=7.69)
@@ -47,9 +56,9 @@ define bench_runs
 	@echo "$$(cat $(2)/failed 2>/dev/null | wc -l) of $(words $(3)) runs failed"
 endef
 
-$(PROBE)/sim/readout_tb: $(RTL) tb/readout_model.sv tb/readout_tb.sv tb/readout_tb.f
+$(PROBE)/sim/readout_tb: $(RTL) tb/readout_model.sv tb/readout_tb.sv $(BENCH_FILE_LIST)
 	rm -rf $(PROBE)/sim && mkdir -p $(PROBE)
-	PDK_ROOT=$(PDK_ROOT) $(BENCH_BUILD) $(PROBE_DEFINES) -Mdir $(PROBE)/sim -f tb/readout_tb.f $(PROBE_TOP_RTL) \
+	PDK_ROOT=$(PDK_ROOT) $(BENCH_BUILD) $(PROBE_DEFINES) -Mdir $(PROBE)/sim -f $(BENCH_FILE_LIST) $(PROBE_TOP_RTL) \
 		> $(PROBE)/build.log 2>&1 || { tail $(PROBE)/build.log; exit 1; }
 
 bench-probe: $(PROBE)/sim/readout_tb
@@ -126,3 +135,4 @@ kernel-spacing-bad-input: $(SPACING_BAD)/seven_sample_points/sim/readout_tb $(SP
 	$(call bench_runs,$(word 2,$^),$(SPACING_BAD)/integral_frame_late/runs,$(SPACING_BAD_RUNS))
 	$(call spacing_stops,seven_sample_points,g_spacing[7].tone_points_frame_apart)
 	$(call spacing_stops,integral_frame_late,integral_before_next_write)
+

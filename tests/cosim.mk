@@ -1,15 +1,23 @@
-# Co-simulation of the RTL against release 1.5's, port by port on every clock edge, at both levels
+# Co-simulation of the RTL against release 1.7's, port by port on every clock edge, at both of its levels, and of
+# readout_short against its first RTL
 
 COSIM := build/cosim
-COSIM_RELEASE := 3aca45f
-COSIM_RTL := $(shell sed -n 's|^\(rtl/[^ ]*\)\s*$$|\1|p' tb/readout_tb.f) rtl/readout8.sv
+COSIM_RELEASE := 1c11290
+COSIM_RTL := $(shell sed -n 's|^\(rtl/[^ ]*\)\s*$$|\1|p' tb/readout_tb.f) rtl/readout8.sv rtl/readout_short.sv \
+	rtl/sram_1p_256x32.sv rtl/sram_2p_256x32.sv
 COSIM_INPUTS := tb/readout_tb.f tb/readout_model.sv tb/readout_tb.sv scripts/cosim_sources.py
 
-# readout8 is the wrapper over readout at eight lanes, which the testbench takes as its dut under READOUT8
+# readout8 and readout_short are wrappers over readout, which the testbench takes as its dut under READOUT8 and
+# READOUT_SHORT. Release 1.7 has no 32-point level, so readout_short is held to the commit that brought it in.
+COSIM_REFERENCE_readout := $(COSIM_RELEASE)
+COSIM_REFERENCE_readout8 := $(COSIM_RELEASE)
+COSIM_REFERENCE_readout_short := 039fe49
 COSIM_OPTIONS_readout :=
 COSIM_OPTIONS_readout8 := --top readout8 --add-rtl rtl/readout8.sv
+COSIM_OPTIONS_readout_short := --top readout_short --add-rtl rtl/readout_short.sv --file-list $(abspath $(SHORT_FILE_LIST))
 COSIM_DEFINES_readout :=
 COSIM_DEFINES_readout8 := -DREADOUT8
+COSIM_DEFINES_readout_short := -DREADOUT_SHORT
 
 .PHONY: cosim cosim-bad-input
 
@@ -17,7 +25,7 @@ COSIM_DEFINES_readout8 := -DREADOUT8
 # testbench. $(1) holds the changed rtl/ and tb/readout_tb.f, $(2) is the build folder.
 define cosim_build
 	rm -rf $(2)/release $(2)/ref $(2)/new $(2)/sim && mkdir -p $(2)/release
-	git archive $(COSIM_RELEASE) rtl tb/readout_tb.f | tar -x -C $(2)/release
+	git archive $(COSIM_REFERENCE_$(3)) rtl tb/readout_tb.f | tar -x -C $(2)/release
 	$(PYTHON) scripts/cosim_sources.py --reference $(2)/release --new $(1) --out $(2) $(COSIM_OPTIONS_$(3))
 	PDK_ROOT=$(PDK_ROOT) $(BENCH_BUILD) $(COSIM_DEFINES_$(3)) -Mdir $(2)/sim -f $(2)/cosim.f > $(2)/build.log 2>&1 || \
 		{ tail $(2)/build.log; exit 1; }
@@ -51,10 +59,17 @@ define cosim_runs
 	@echo "$$(cat $(2)/failed 2>/dev/null | wc -l) of $$(wc -l < $(2)/runs) runs failed"
 endef
 
-$(COSIM)/%/sim/readout_tb: $(COSIM_RTL) $(COSIM_INPUTS)
+$(COSIM)/%/sim/readout_tb: $(COSIM_RTL) $(COSIM_INPUTS) $(SHORT_FILE_LIST)
 	$(call cosim_build,.,$(COSIM)/$*,$*)
 
-# every test with seeds 1 to 8 and the sign-off runs, at both periods, at six and at eight lanes
+# every test with seeds 1 to 8 and the sign-off runs, at both periods, at six and at eight lanes, or with
+# LEVEL=readout_short at its one period
+ifeq ($(LEVEL),readout_short)
+cosim: $(COSIM)/readout_short/sim/readout_tb
+	$(call cosim_runs,$<,$(COSIM)/readout_short/runs,$(SEED_RUNS))
+	test -s $(COSIM)/readout_short/runs/runs
+	test ! -e $(COSIM)/readout_short/runs/failed
+else
 cosim: $(COSIM)/readout/sim/readout_tb $(COSIM)/readout8/sim/readout_tb
 	$(call cosim_runs,$(COSIM)/readout/sim/readout_tb,$(COSIM)/readout/runs,$(SEED_RUNS))
 	$(call cosim_runs,$(COSIM)/readout8/sim/readout_tb,$(COSIM)/readout8/runs,$(SEED_RUNS))
@@ -62,6 +77,7 @@ cosim: $(COSIM)/readout/sim/readout_tb $(COSIM)/readout8/sim/readout_tb
 	test -s $(COSIM)/readout8/runs/runs
 	test ! -e $(COSIM)/readout/runs/failed
 	test ! -e $(COSIM)/readout8/runs/failed
+endif
 
 # The check must fail on a copy of the RTL whose res_state is inverted for results with the low five bits of the
 # integral all ones. The patch is applied ignoring white space, so it survives a new alignment of the ports.

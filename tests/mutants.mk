@@ -7,23 +7,22 @@ MUTANTS := build/$(LEVEL)/mutants
 # survivors of readout8's sign-off draw, and survivors of review draws that the testbench now catches
 MUTANT_PATCHES := drain_read_point_kept fifo_pointer_sync_no_reset serializer_valid_no_reset weight_tone_count_inverted
 MUTANTS_CAUGHT := fifo_read_count_restart tone_count_clamp_bit
-MUTANT_DESIGN := $(if $(filter readout8,$(LEVEL)),design8.json,design.json)
-MUTANT_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(MUTANT_DESIGN)"))["bench"]["plusargs"]))')
-MUTANT_DEFINES := $(if $(filter readout8,$(LEVEL)),-DREADOUT8)
-MUTANT_TOP_RTL := $(if $(filter readout8,$(LEVEL)),rtl/readout8.sv)
+MUTANT_RUNS := $(SIGNOFF_RUNS)
+MUTANT_DEFINES := $(PROBE_DEFINES)
+MUTANT_TOP_RTL := $(PROBE_TOP_RTL)
 
 .PHONY: bench-mutants mutant-proofs mutant-invariants mutant-invariants-bad-input
 
 # Each patch on a copy of the RTL without its assertions, as the sign-off runs its mutants, then the sign-off's runs
 # from a power-up of all ones. A mutant is caught when a run ends without BENCH PASS. The mutants of MUTANTS_CAUGHT
 # must be caught, and the table shows the rest.
-bench-mutants:
+bench-mutants: $(BENCH_FILE_LIST)
 	rm -rf $(MUTANTS)/bench && mkdir -p $(MUTANTS)/bench
 	@for mutant in $(MUTANT_PATCHES) $(MUTANTS_CAUGHT); do \
 		dir=$(MUTANTS)/bench/$$mutant; \
 		mkdir -p $$dir && cp --parents $(RTL) $$dir/ && patch -s -p1 -d $$dir < tests/cases/$$mutant.patch && \
 		sed -i '/assert property/d' $$dir/rtl/*.sv && \
-		sed -e "s|^rtl/|$$dir/rtl/|" tb/readout_tb.f > $$dir/readout_tb.f && \
+		sed -e "s|^rtl/|$$dir/rtl/|" $(BENCH_FILE_LIST) > $$dir/readout_tb.f && \
 		PDK_ROOT=$(PDK_ROOT) $(BENCH_BUILD) $(MUTANT_DEFINES) -Mdir $$dir/sim -f $$dir/readout_tb.f $(addprefix $$dir/,$(MUTANT_TOP_RTL)) \
 			> $$dir/build.log 2>&1 || { tail $$dir/build.log; exit 1; }; \
 	done
