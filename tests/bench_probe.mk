@@ -7,7 +7,7 @@ COMMA := ,
 BENCH_BUILD := MAKEFLAGS= timeout 600 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-DFUNCTIONAL --top-module readout_tb -j $(THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -o readout_tb
 
-.PHONY: bench-probe bench-seeds bench-counts-1.3 bench-bad-input kernel-spacing-bad-input
+.PHONY: bench-probe bench-seeds bench-counts-1.3 bench-bad-input kernel-spacing-bad-input bench-short-bad-input
 
 # A run is its plusargs joined by commas, with +period_ns last as the sign-off command adds it.
 SIGNOFF_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
@@ -136,3 +136,33 @@ kernel-spacing-bad-input: $(SPACING_BAD)/seven_sample_points/sim/readout_tb $(SP
 	$(call spacing_stops,seven_sample_points,g_spacing[7].tone_points_frame_apart)
 	$(call spacing_stops,integral_frame_late,integral_before_next_write)
 
+# Each check of the window depth must fail on a broken copy of readout_short: the ring node's clamp at 64 points,
+# block_id without the depth, a weight write past the depth taken, the core's window_length reset to 64, and the
+# testbench's own demand for a window at the depth on a weights run one point short of it. A case passes when its
+# run ends without BENCH PASS and prints the failure given.
+SHORT_BAD := build/readout_short/bench-bad-input
+SHORT_BAD_CASES := window_length_clamp_64 block_id_depth_lost weight_past_depth_taken window_length_reset_64 \
+	weights_short_of_depth
+
+$(SHORT_BAD)/%/sim/readout_tb: tests/cases/%.patch $(wildcard rtl/*.sv) tb/readout_model.sv tb/readout_tb.sv $(SHORT_FILE_LIST)
+	rm -rf $(SHORT_BAD)/$* && mkdir -p $(SHORT_BAD)/$*/source
+	cp -r rtl tb $(SHORT_BAD)/$*/source/
+	patch -s -p1 -d $(SHORT_BAD)/$*/source < $<
+	sed 's#^\(rtl\|tb\)/#$(SHORT_BAD)/$*/source/\1/#' $(SHORT_FILE_LIST) > $(SHORT_BAD)/$*/readout_tb.f
+	PDK_ROOT=$(PDK_ROOT) $(BENCH_BUILD) -DREADOUT_SHORT -Mdir $(SHORT_BAD)/$*/sim -f $(SHORT_BAD)/$*/readout_tb.f \
+		$(SHORT_BAD)/$*/source/rtl/readout_short.sv > $(SHORT_BAD)/$*/build.log 2>&1 || { tail $(SHORT_BAD)/$*/build.log; exit 1; }
+
+# $(1) is the case, $(2) its run and $(3) the failure that the run must print
+define short_bad_run
+	@timeout 120 $(SHORT_BAD)/$(1)/sim/readout_tb $(2) +period_ns=8.70 > $(SHORT_BAD)/$(1)/run.log 2>&1; \
+	if grep -q "^BENCH PASS" $(SHORT_BAD)/$(1)/run.log || ! grep -qF "$(3)" $(SHORT_BAD)/$(1)/run.log; then \
+		echo "$(1): $(2) did not fail with \"$(3)\""; exit 1; fi; \
+	echo "$(1): $$(grep -F -m1 "$(3)" $(SHORT_BAD)/$(1)/run.log)"
+endef
+
+bench-short-bad-input: $(foreach case,$(SHORT_BAD_CASES),$(SHORT_BAD)/$(case)/sim/readout_tb)
+	$(call short_bad_run,window_length_clamp_64,+test=boundary,window_length written as 33 reads 33$(COMMA) expected 32)
+	$(call short_bad_run,block_id_depth_lost,+test=workload,block_id reads 5206)
+	$(call short_bad_run,weight_past_depth_taken,+test=boundary,tone 0 integral is)
+	$(call short_bad_run,window_length_reset_64,+test=invalid_flag,drain header of bank 0 is 0000_0001_0000_4060)
+	$(call short_bad_run,weights_short_of_depth,+test=weights,bench: the run checked no window of 32 points)
