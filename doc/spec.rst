@@ -579,7 +579,20 @@ bench-seeds`` runs every test with seeds 1 to 8 at both periods, as well as the 
 ``make bench-probe`` runs ``backpressure``, ``random``, ``boundary`` and ``timing`` with seeds 1 to 8 at both
 periods, with ``ring_clk`` starting 0, 5, 10 and 15 ns after ``clk`` (``+ring_phase_ns``). This tries the
 12-cycle bound and the timed slots across one ring period of phase. Both targets take ``LEVEL=readout8`` for the
-eight-lane block, which the probe runs at 8.70 ns alone, the period of its one grade.
+eight-lane block and ``LEVEL=readout_short`` for the 32-point block. The probe runs both at 8.70 ns alone, the
+period of their one grade, and ``make bench-seeds`` runs ``readout_short`` there alone too.
+
+Under the define ``READOUT_SHORT`` the testbench takes ``readout_short`` as the block, with the 256-word memory
+wrappers and kit models, and the model works at 32 points (Window depth). Every run that loads weights also writes
+points 32 to 63, which must change nothing there. ``boundary`` writes ``window_length`` at 0, 1, 2, 31, 32, 33, 64
+and 127, reads each back and checks the window length in the frame's header, then writes the weights of points
+0, 31, 32 and 63 of tones 0, 5 and 7 in that order, so that a write past the depth that took effect would change
+points 0 and 31. ``random``, ``boundary``, ``backpressure``, ``weights``, ``ties`` and ``invalid_flag`` fail unless
+they check the results and the frame of a window at the depth, at every level. Over 32 points no integral saturates,
+so at that depth ``ties`` runs on 32-point windows without its cases at the limits. ``make bench-short-bad-input``
+must see these checks fail on broken copies of ``readout_short``: the clamp at 64, ``block_id`` 0x5206, a weight
+write past the depth taken, the core's ``window_length`` reset at 64, and a ``weights`` run one point short of the
+depth.
 
 The sign-off's mutant check draws its mutants from the RTL's own text, so each level gets a draw of its own. A
 mutant that the testbench does not catch is kept as a patch under ``tests/cases``. ``make bench-mutants`` runs the
@@ -587,12 +600,14 @@ sign-off runs on each patched copy, and ``make mutant-proofs`` proves that the s
 that it covers change no output (the run record of testbench 1.7 lists them).
 
 A change of the RTL that must keep the function, such as a clock gate or a register taken out, is checked
-against release 1.5's RTL (commit 3aca45f) by ``make cosim``. Both copies are compiled together with their
+against release 1.7's RTL (commit 1c11290) by ``make cosim``. Both copies are compiled together with their
 modules and package renamed apart, under a wrapper that takes the block's place in the testbench. The wrapper
 drives the ports from the changed RTL and compares every output port of the two on both edges of ``clk`` and
 ``ring_clk``. It runs the same runs as ``make bench-seeds`` at both levels, once with ``readout`` and once with
 ``readout8`` as the block (the testbench's ``READOUT8`` define), and a run passes when the testbench passes and
-the comparison found no difference over a nonzero number of edges. ``make cosim-bad-input`` must see the
+the comparison found no difference over a nonzero number of edges. Release 1.7 has no 32-point level, so ``make
+cosim LEVEL=readout_short`` compares ``readout_short`` with the RTL that brought it in (commit 039fe49), under the
+``READOUT_SHORT`` define and at 8.70 ns alone. ``make cosim-bad-input`` must see the
 comparison fail on a copy of the RTL with ``res_state`` inverted for a few results.
 
 Status
