@@ -6,7 +6,8 @@
 module weight_reads_unit
   import readout_pkg::*;
 #(
-  parameter int TONES = 8
+  parameter int TONES = 8,
+  parameter int POINTS = 64
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -22,7 +23,7 @@ module weight_reads_unit
   input  logic [15:0]            pt_q,
   input  point_tag_t             pt_tag,
   input  logic                   wq_valid,
-  input  logic [8:0]             wq_addr,
+  input  logic [$clog2(POINTS)+2:0] wq_addr,
   input  logic [31:0]            wq_data,
   input  logic [31:0]            wmem_rdata,
   output logic                   window_sample,
@@ -33,7 +34,7 @@ module weight_reads_unit
   output logic                   window_start,
   output logic                   window_parity,
   output logic                   weight_frame,
-  output logic [5:0]             weight_point,
+  output logic [$clog2(POINTS)-1:0] weight_point,
   output logic                   point_ready,
   output point_tag_t             frame_tag,
   output logic [6:0]             frame_window_length,
@@ -44,7 +45,7 @@ module weight_reads_unit
   output logic                   wq_ready,
   output logic                   wmem_en,
   output logic                   wmem_write,
-  output logic [8:0]             wmem_addr,
+  output logic [$clog2(POINTS)+2:0] wmem_addr,
   output logic [31:0]            wmem_wdata
 );
 
@@ -55,11 +56,13 @@ module weight_reads_unit
   logic [31:0] res_integral;
 
   window_control #(
-    .TONES (TONES)
+    .TONES  (TONES),
+    .POINTS (POINTS)
   ) u_window (.*);
 
   kernel_unit #(
-    .TONES (TONES)
+    .TONES  (TONES),
+    .POINTS (POINTS)
   ) u_kernel (.*);
 
 endmodule
