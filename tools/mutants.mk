@@ -13,9 +13,9 @@ define unit_equivalence
 	rm -rf $(MUTANT_EQUIV)/$(1) && mkdir -p $(MUTANT_EQUIV)/$(1)/in $(MUTANT_EQUIV)/$(1)/mutant
 	cp --parents $(WEIGHT_UNIT_RTL) $(MUTANT_EQUIV)/$(1)/mutant/
 	patch -s -p1 -d $(MUTANT_EQUIV)/$(1)/mutant < tests/cases/$(2).patch
-	$(SYNTHESIS) ref --top weight_reads_unit -G TONES=$(TONES) --lib $(CELL_LIB) -o $(MUTANT_EQUIV)/$(1)/in/ref.v \
+	$(SYNTHESIS) ref --top weight_reads_unit -G TONES=$(TONES) -G POINTS=$(POINTS) --lib $(CELL_LIB) -o $(MUTANT_EQUIV)/$(1)/in/ref.v \
 		$(WEIGHT_UNIT_RTL) > $(MUTANT_EQUIV)/$(1)/ref.log 2>&1 || { tail $(MUTANT_EQUIV)/$(1)/ref.log; exit 1; }
-	cd $(MUTANT_EQUIV)/$(1)/mutant && THREADS=$(THREADS) TONES=$(TONES) TOP=weight_reads_unit RTL="$(WEIGHT_UNIT_RTL)" \
+	cd $(MUTANT_EQUIV)/$(1)/mutant && THREADS=$(THREADS) TONES=$(TONES) POINTS=$(POINTS) TOP=weight_reads_unit RTL="$(WEIGHT_UNIT_RTL)" \
 		STAGES=../in/stages NETLIST=../in/net.v $(SYNTHESIS) $(CURDIR)/tools/unit_synth.tcl > ../synth.log 2>&1 || \
 		{ tail ../synth.log; exit 1; }
 	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
@@ -27,7 +27,8 @@ define unit_equivalence
 	grep "Verdict" $(MUTANT_EQUIV)/$(1)/equiv.log | sed 's/.*\] //'
 endef
 
-# Mutant 100 of readout8's draw loads the weight reads' tone count on every cycle but the point strobe's.
+# Mutant 100 of readout8's draw, and 101 of readout_short's, loads the weight reads' tone count on every cycle but the
+# point strobe's.
 mutant-equiv:
 	$(call unit_equivalence,weight_tone_count,weight_tone_count_inverted)
 	tail -1 $(MUTANT_EQUIV)/weight_tone_count/equiv.log | grep -qx "exit 0"

@@ -14,7 +14,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $::env(TOP) -parameter TONES=$::env(TONES) {*}$::env(RTL)
+read_rtl -top $::env(TOP) -parameter TONES=$::env(TONES) -parameter POINTS=$::env(POINTS) {*}$::env(RTL)
 link_design $::env(TOP)
 synthesize -stages $::env(STAGES) -effort low
 write_netlist -flat $::env(NETLIST)
