@@ -115,12 +115,12 @@ extraction rules scaled by 1.12 and 0.88; the timing models leave out the `-thro
 they are tighter than the block; the drop is static, with the chip's crossings as ideal sources; the bound of
 12 core cycles from a ring write to the staging copy is checked by every testbench run at both periods, and
 `make bench-probe` tries it at four phases of the ring clock across one ring period, at both levels
-(run U11 on release 1.7's RTL: 256 runs at `readout` and 128 at `readout8`, none failed); the co-simulation against release 1.5 runs in a two-state simulator with the
+(run U11 on release 1.7's RTL: 256 runs at `readout` and 128 at `readout8`, none failed); the co-simulation against release 1.7 runs in a two-state simulator with the
 testbench's stimulus, so it leaves out scan mode and the probe's ring phases; the power figures hold for the workload, and windows back to back would
 save less. The known weaknesses of the testbench are listed at the end of
 runs/first-full-pass.rst, in runs/eco1.rst, runs/release-1.2.rst, runs/eco2.rst, runs/release-1.3.rst,
 runs/release-1.3.1.rst, runs/release-1.4.rst, runs/release-1.5.rst, runs/release-1.6.rst, runs/testbench-1.7.rst,
-runs/release-1.7.rst and in
+runs/release-1.7.rst, runs/testbench-1.8.rst and in
 doc/design_review.rst.
 
 ## Release
