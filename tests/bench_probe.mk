@@ -7,20 +7,29 @@ COMMA := ,
 BENCH_BUILD := MAKEFLAGS= timeout 600 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-DFUNCTIONAL --top-module readout_tb -j $(THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -o readout_tb
 
-.PHONY: bench-probe bench-seeds bench-counts-1.3 bench-bad-input kernel-spacing-bad-input
+.PHONY: bench-probe bench-seeds bench-counts-1.3 bench-bad-input kernel-spacing-bad-input bench-short-bad-input
 
 # A run is its plusargs joined by commas, with +period_ns last as the sign-off command adds it.
-SIGNOFF_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+SIGNOFF_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
 
-# The probe at either level: readout at both grades' periods, readout8 at its one grade, 8.70 ns.
-PROBE := $(if $(filter readout8,$(LEVEL)),build/readout8/bench-probe,build/bench-probe)
-PROBE_PERIODS := $(if $(filter readout8,$(LEVEL)),8.70,8.70 7.69)
-PROBE_DEFINES := $(if $(filter readout8,$(LEVEL)),-DREADOUT8)
-PROBE_TOP_RTL := $(filter rtl/readout8.sv,$(RTL))
+# The file list names the 512-word memory wrappers and kit models, and readout_short takes their 256-word twins.
+SHORT_FILE_LIST := build/readout_short/readout_tb.f
+BENCH_FILE_LIST := $(if $(filter readout_short,$(LEVEL)),$(SHORT_FILE_LIST),tb/readout_tb.f)
+
+$(SHORT_FILE_LIST): tb/readout_tb.f
+	mkdir -p $(dir $@)
+	sed 's/_512x32_/_256x32_/; s/_512x32\.sv$$/_256x32.sv/' $< > $@
+
+# The probe at every level: readout at both grades' periods, readout8 and readout_short at their one grade, 8.70 ns.
+PROBE := $(if $(filter readout,$(LEVEL)),build/bench-probe,build/$(LEVEL)/bench-probe)
+PROBE_PERIODS := $(if $(filter readout,$(LEVEL)),8.70 7.69,8.70)
+PROBE_DEFINES := $(if $(filter readout8,$(LEVEL)),-DREADOUT8)$(if $(filter readout_short,$(LEVEL)),-DREADOUT_SHORT)
+PROBE_TOP_RTL := $(filter rtl/readout8.sv rtl/readout_short.sv,$(RTL))
 PROBE_RUNS := $(foreach test,backpressure random boundary timing,$(foreach period,$(PROBE_PERIODS),$(foreach phase,0 5 10 15,\
 	$(foreach seed,$(SEEDS),+test=$(test),+seed=$(seed),+ring_phase_ns=$(phase),+period_ns=$(period)))))
 TESTS := workload random boundary resets backpressure weights table illegal timing ties invalid_flag
-SEED_RUNS := $(foreach period,8.70 7.69,$(addsuffix $(COMMA)+period_ns=$(period),$(SIGNOFF_RUNS)) \
+SEED_PERIODS := $(if $(filter readout_short,$(LEVEL)),8.70,8.70 7.69)
+SEED_RUNS := $(foreach period,$(SEED_PERIODS),$(addsuffix $(COMMA)+period_ns=$(period),$(SIGNOFF_RUNS)) \
 	$(foreach test,$(TESTS),$(foreach seed,$(SEEDS),+test=$(test),+seed=$(seed),+period_ns=$(period))))
 COUNT_RUNS := $(foreach test,backpressure boundary timing,$(foreach seed,$(SEEDS),+test=$(test),+seed=$(seed),+period_ns=8.70))
 MISS_RUNS := $(foreach seed,$(SEEDS),+test=backpressure,+seed=$(seed),+period_ns=7.69)
@@ -47,9 +56,9 @@ define bench_runs
 	@echo "$$(cat $(2)/failed 2>/dev/null | wc -l) of $(words $(3)) runs failed"
 endef
 
-$(PROBE)/sim/readout_tb: $(RTL) tb/readout_model.sv tb/readout_tb.sv tb/readout_tb.f
+$(PROBE)/sim/readout_tb: $(RTL) tb/readout_model.sv tb/readout_tb.sv $(BENCH_FILE_LIST)
 	rm -rf $(PROBE)/sim && mkdir -p $(PROBE)
-	PDK_ROOT=$(PDK_ROOT) $(BENCH_BUILD) $(PROBE_DEFINES) -Mdir $(PROBE)/sim -f tb/readout_tb.f $(PROBE_TOP_RTL) \
+	PDK_ROOT=$(PDK_ROOT) $(BENCH_BUILD) $(PROBE_DEFINES) -Mdir $(PROBE)/sim -f $(BENCH_FILE_LIST) $(PROBE_TOP_RTL) \
 		> $(PROBE)/build.log 2>&1 || { tail $(PROBE)/build.log; exit 1; }
 
 bench-probe: $(PROBE)/sim/readout_tb
@@ -126,3 +135,34 @@ kernel-spacing-bad-input: $(SPACING_BAD)/seven_sample_points/sim/readout_tb $(SP
 	$(call bench_runs,$(word 2,$^),$(SPACING_BAD)/integral_frame_late/runs,$(SPACING_BAD_RUNS))
 	$(call spacing_stops,seven_sample_points,g_spacing[7].tone_points_frame_apart)
 	$(call spacing_stops,integral_frame_late,integral_before_next_write)
+
+# Each check of the window depth must fail on a broken copy of readout_short: the ring node's clamp at 64 points,
+# block_id without the depth, a weight write past the depth taken, the core's window_length reset to 64, and the
+# testbench's own demand for a window at the depth on a weights run one point short of it. A case passes when its
+# run ends without BENCH PASS and prints the failure given.
+SHORT_BAD := build/readout_short/bench-bad-input
+SHORT_BAD_CASES := window_length_clamp_64 block_id_depth_lost weight_past_depth_taken window_length_reset_64 \
+	weights_short_of_depth
+
+$(SHORT_BAD)/%/sim/readout_tb: tests/cases/%.patch $(wildcard rtl/*.sv) tb/readout_model.sv tb/readout_tb.sv $(SHORT_FILE_LIST)
+	rm -rf $(SHORT_BAD)/$* && mkdir -p $(SHORT_BAD)/$*/source
+	cp -r rtl tb $(SHORT_BAD)/$*/source/
+	patch -s -p1 -d $(SHORT_BAD)/$*/source < $<
+	sed 's#^\(rtl\|tb\)/#$(SHORT_BAD)/$*/source/\1/#' $(SHORT_FILE_LIST) > $(SHORT_BAD)/$*/readout_tb.f
+	PDK_ROOT=$(PDK_ROOT) $(BENCH_BUILD) -DREADOUT_SHORT -Mdir $(SHORT_BAD)/$*/sim -f $(SHORT_BAD)/$*/readout_tb.f \
+		$(SHORT_BAD)/$*/source/rtl/readout_short.sv > $(SHORT_BAD)/$*/build.log 2>&1 || { tail $(SHORT_BAD)/$*/build.log; exit 1; }
+
+# $(1) is the case, $(2) its run and $(3) the failure that the run must print
+define short_bad_run
+	@timeout 120 $(SHORT_BAD)/$(1)/sim/readout_tb $(2) +period_ns=8.70 > $(SHORT_BAD)/$(1)/run.log 2>&1; \
+	if grep -q "^BENCH PASS" $(SHORT_BAD)/$(1)/run.log || ! grep -qF "$(3)" $(SHORT_BAD)/$(1)/run.log; then \
+		echo "$(1): $(2) did not fail with \"$(3)\""; exit 1; fi; \
+	echo "$(1): $$(grep -F -m1 "$(3)" $(SHORT_BAD)/$(1)/run.log)"
+endef
+
+bench-short-bad-input: $(foreach case,$(SHORT_BAD_CASES),$(SHORT_BAD)/$(case)/sim/readout_tb)
+	$(call short_bad_run,window_length_clamp_64,+test=boundary,window_length written as 33 reads 33$(COMMA) expected 32)
+	$(call short_bad_run,block_id_depth_lost,+test=workload,block_id reads 5206)
+	$(call short_bad_run,weight_past_depth_taken,+test=boundary,tone 0 integral is)
+	$(call short_bad_run,window_length_reset_64,+test=invalid_flag,drain header of bank 0 is 0000_0001_0000_4060)
+	$(call short_bad_run,weights_short_of_depth,+test=weights,bench: the run checked no window of 32 points)
