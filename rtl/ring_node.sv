@@ -293,7 +293,7 @@ module ring_node #(
 
   always_ff @(posedge ring_clk) begin
     if (settings_clear) begin
-      window_length_copy <= 7'd64;
+      window_length_copy <= 7'(POINTS);
       tone_count_copy <= 4'(TONES);
     end else if (store && frame_addr == 10'h010) begin
       window_length_copy <= wr_data[6:0];
