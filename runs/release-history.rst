@@ -1,7 +1,7 @@
 Release history
 ===============
 
-The targets of the readout block and the figures of every release before release 1.6, as the README carried them
+The targets of the readout block and the figures of every release before release 1.8, as the README carried them
 until that release. Each column names the fresh-clone sign-off run that gave it, and each release's record
 (``release-*.rst`` in this folder) tells its runs. The current release's figures stand in the README.
 
@@ -459,3 +459,327 @@ signoff`` from a fresh clone of commit 3aca45f, where ``readout`` is release 1.4
      - the same
      - release 1.5's
      - ``make views``, rebuilt
+
+Releases 1.6 and 1.7 in the README
+-----------------------------------
+
+The README carried release 1.7's figures beside release 1.6's until release 1.8. Those of release 1.7 come from
+run S14, ``make signoff`` from a fresh clone of commit 1c11290 (runs/release-1.7.rst), and those of release 1.6
+from S13, the same on commit 5ac0e07 (runs/release-1.6.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - ``readout`` 1.7 (S14)
+     - ``readout130`` 1.7 (S14)
+     - ``readout8`` 1.7 (S14)
+     - ``readout`` 1.6 (S13)
+     - ``readout130`` 1.6 (S13)
+     - ``readout8`` 1.6 (S13)
+     - Source
+   * - Die area, by the rule: routed cells at 56% of the area left by memories and halos, 1.5:1
+     - release 1.6's outlines: ``readout`` at most 1,729,400 um2, ``readout8`` at most 1,928,600 um2
+     - 1,729,311.9 um2, 1610.88 x 1073.52 um, 1.501:1, release 1.6's
+     - the same layout
+     - 1,928,525.8 um2, 1700.64 x 1134.00 um, 1.500:1, release 1.6's
+     - 1,729,311.9 um2, 1610.88 x 1073.52 um, 1.501:1
+     - the same layout
+     - 1,928,525.8 um2, 1700.64 x 1134.00 um, 1.500:1
+     - goals, ``make outline``, ``make check``
+   * - Memories' keep-outs
+     - sized by what pins, grid and routing need
+     - 701,270 um2, as in 1.6
+     - the same
+     - the same
+     - 701,270 um2 (halos 4 um at the pins, 3 um elsewhere, 12 um west of the weights)
+     - the same
+     - the same
+     - ``make area-breakdown``
+   * - Utilization of the area left by memories and halos
+     - 56%, within 55.0 to 57.0%
+     - 55.9%
+     - 55.9%
+     - 55.9%
+     - 56.4%
+     - 56.4%
+     - 56.1%
+     - ``make check``
+   * - Core clock, slow corner (1.08 V, 125 C)
+     - 8.70 ns at 115 MHz, 7.69 ns at 130 MHz
+     - setup slack +1.212 ns (built at 7.69 ns)
+     - +0.202 ns
+     - +0.554 ns
+     - setup slack +1.158 ns (built at 7.69 ns)
+     - +0.148 ns
+     - +0.418 ns
+     - slack
+   * - Hold, slow and fast corners, both modes
+     - met
+     - +0.072 ns
+     - +0.072 ns
+     - +0.079 ns
+     - +0.079 ns
+     - +0.079 ns
+     - +0.081 ns
+     - slack
+   * - Uncertainty
+     - 0.26 ns setup, 50 ps hold
+     - applied
+     - applied
+     - applied
+     - applied
+     - applied
+     - applied
+     - sdc
+   * - Port budgets
+     - ADC 3.5, drain 4.35, result 3.9, ring 10 ns
+     - met at the chip's route loads (17 to 178 fF)
+     - met
+     - met
+     - met at the chip's route loads (17 to 178 fF)
+     - met
+     - met
+     - sdc, slack
+   * - Latency, last tone
+     - at most 16 cycles at six tones, 17 at eight, same every shot
+     - 15 and 15
+     - 15 and 15
+     - 17 and 17
+     - 15 and 15
+     - 15 and 15
+     - 17 and 17
+     - bench, ``test=workload``
+   * - Back-to-back 2-point shots
+     - one shot every 16 cycles
+     - 16 cycles
+     - 16 cycles
+     - 16 cycles
+     - 16 cycles
+     - 16 cycles
+     - 16 cycles
+     - bench
+   * - Banks dropped with ``drain_ready`` high
+     - 0
+     - 0
+     - 0
+     - 0 at 2 shots a bank
+     - 0
+     - 0
+     - 0 at 2 shots a bank
+     - bench
+   * - Function against the release before
+     - cycle-exact at every port
+     - synthesized netlist equal to release 1.6's by SHA-256 (N2), so 1.6's function by construction
+     - (the same netlist)
+     - equal to release 1.6's (N3)
+     - 196 of 196 runs with every port equal at every edge, at both periods
+     - (the same runs)
+     - 196 of 196
+     - ``make synth``, ``make cosim``
+   * - Testbench runs
+     - every run passes
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+     - bench
+   * - Power on the workload
+     - ``readout`` at most 31.1 mW at 115 MHz and 34.5 mW at 130 MHz; ``readout8`` reported against release 1.6, a rise over 2% explained
+     - 26.86 mW
+     - 29.24 mW
+     - 32.94 mW (+0.3%)
+     - 27.31 mW
+     - 29.72 mW
+     - 32.84 mW
+     - power, goals
+   * - Static IR drop
+     - 2% per rail, the block's share 0.5%
+     - 0.096% (1.15 mV)
+     - 0.105% (1.27 mV)
+     - 0.090% (1.08 mV)
+     - 0.101% (1.21 mV)
+     - 0.112% (1.35 mV)
+     - 0.105% (1.26 mV)
+     - ir
+   * - Clock tree at the slow corner
+     - ``clk`` skew at most 0.20 ns by ``make clock-tree``
+     - skew 0.157 ns by ``make clock-tree``, 0.151 ns by the sign-off; insertion 1.456 ns, slew 79 ps
+     - the same
+     - skew 0.146 ns, 0.150 ns by the sign-off; insertion 1.388 ns
+     - skew 0.294 ns, insertion 1.569 ns, slew 77 ps
+     - the same
+     - skew 0.308 ns, insertion 1.472 ns
+     - ``make clock-tree``, clocks
+   * - Spare cells
+     - about 0.5 points, every register within 150 um
+     - 21 clusters in 42 halves of 8 cells, 5,258 um2 (0.51 points); every register within 136.4 um
+     - the same
+     - 25 clusters in 50 halves, 6,260 um2 (0.51 points); within 135.2 um
+     - 21 clusters of 16 cells, 5,258 um2 (0.51 points); every register within 208.3 um, the likely ones within 181.9 um
+     - the same
+     - 25 clusters, 6,260 um2 (0.51 points); within 212.2 um, 177.0 um
+     - ``make check``
+   * - Broadcast and strobe fanout after placement and routing
+     - 24 loads
+     - worst 24
+     - the same
+     - worst 15
+     - worst 24
+     - the same
+     - worst 15
+     - ``make fanout``
+   * - Cells as placed
+     - about 32,000 (``readout``), about 40,000 (``readout8``)
+     - 31,698, 31,362 without the spares
+     - the same
+     - 37,776, 37,376 without the spares
+     - 31,766, 31,430 without the spares
+     - the same
+     - 37,978, 37,578 without the spares
+     - placement
+   * - Registers
+     -  
+     - 4,883
+     - the same
+     - 5,791
+     - 4,883
+     - the same
+     - 5,791
+     - synthesis
+   * - Layers
+     - signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 to the chip
+     - signals on Metal2 to Metal5; Metal1 rails, Metal5 over the memories, TopMetal1 over the block; nothing on TopMetal2
+     - the same
+     - the same
+     - signals on Metal2 to Metal5; Metal1 rails, Metal5 over the memories, TopMetal1 over the block; nothing on TopMetal2
+     - the same
+     - the same
+     - routing, ``make check``
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+     - drc, lvs, antenna
+   * - Line and branch coverage
+     - 90%
+     - 100% and 99.7%
+     - 100% and 99.7%
+     - 100% and 99.7%
+     - 100% and 99.7%
+     - 100% and 99.7%
+     - 100% and 99.7%
+     - coverage
+   * - Mutants caught
+     - 26 of 30, 14 of 20 control; release 1.7: every mutant of the draw
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 27 of 30, 19 of 20 (Status)
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 27 of 30, 19 of 20 (Status)
+     - mutants
+   * - Abstract
+     - kept byte for byte from the release that set the outline
+     - ``views/readout.lef``, release 1.6's, built equal to it
+     - the same
+     - ``views/readout8.lef``, release 1.6's, built equal to it
+     - ``views/readout.lef``, new, built equal to it
+     - the same
+     - ``views/readout8.lef``, new, built equal to it
+     - ``make views``, rebuilt
+
+Release notes of 1.0 to 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README's release paragraphs as they stood at release 1.7.
+
+Release 1.7 is commit 1c11290: release 1.6's design in a new layout of both blocks, with the spare cells as
+halves at twice the sites, the clock roots placed before the tree, the reset synchronizers' held nets, and the
+testbench, assertions and proofs of this release. S14, ``make signoff THREADS=8`` from a fresh clone of that commit
+into an empty build folder, took 59 minutes: it built both blocks, signed off ``readout`` at 115 MHz and 130 MHz
+and ``readout8`` at 115 MHz (SIGNOFF PASS all three) and ran the project's own checks at both blocks, which passed.
+S14R, S14F and S14E, the ``--release`` runs of the three levels on S14's build, ended in SIGNOFF PASS with nothing
+open (runs/release-1.7.rst). The figures of ``readout``: 1,729,311.9 um2, setup +1.212 ns at 8.70 ns and +0.202 ns
+at 7.69 ns, hold +0.072 ns, 26.86 mW at 115 MHz and 29.24 mW at 130 MHz, 0.096% and 0.105% drop, 4,883 registers
+in 31,698 cells at 55.9%; of ``readout8``: 1,928,525.8 um2, setup +0.554 ns, hold +0.079 ns, 32.94 mW, 0.090% drop,
+5,791 registers in 37,776 cells at 55.9%. DRC and LVS are clean at both, and each abstract is built equal to its
+committed one. The timing models are ``views/readout_1.7_*.lib`` (both grades) and ``views/readout8_1.7_*.lib``,
+with the spare lists ``views/readout_spares.csv`` and ``views/readout8_spares.csv``. The commits after it add the
+release record and documents, and none changes the RTL, testbench, constraints, flow or views.
+
+Release 1.6 is commit 5ac0e07: both blocks in their new outlines, with release 1.5's function and port timing,
+new abstracts and pin lists, and their port frames. S13, ``make signoff THREADS=8`` from a fresh clone of that
+commit into an empty build folder, took 68 minutes and ended in SIGNOFF PASS at all three levels, with the
+project's own checks passed and S13R, S13F and S13E passing with nothing open (runs/release-1.6.rst). Its timing
+models are ``views/readout_1.6_*.lib`` and ``views/readout8_1.6_*.lib`` at that commit.
+
+Release 1.5 is commit 3aca45f: release 1.4's ``readout`` unchanged, and ``readout8``, the same RTL at eight tone lanes
+in its own outline. S12, ``make signoff THREADS=8`` from a fresh clone of that commit into an empty build folder,
+took 51.0 minutes: it built both blocks, signed off ``readout`` at 115 MHz and 130 MHz and ``readout8`` at 115 MHz
+(SIGNOFF PASS all three) and ran the project's own checks at both blocks, which passed. S12R, S12F and S12E, the
+``--release`` runs of the three levels on S12's build, ended in SIGNOFF PASS with nothing open
+(runs/release-1.5.rst). The figures of ``readout8``: setup +0.479 ns and hold +0.096 ns at 8.70 ns, 34.16 mW on the
+eight-tone workload, 0.096% drop, 5,884 registers in 39,698 cells at 56.4%, latency 17 cycles, DRC and LVS
+clean, and the abstract built equal to ``views/readout8.lef``. Its timing models are ``views/readout8_1.5_*.lib``,
+and its spare list ``views/readout8_spares.csv``. Those of ``readout`` are release 1.4's.
+
+Release 1.4 is commit a85b50d, the clock gates of release 1.4 in a new layout for both grades. S10, ``make signoff
+THREADS=8`` from a fresh clone of that commit into an empty build folder, took 41.6 minutes: it built the layout once,
+signed it off at 115 MHz and at 130 MHz (SIGNOFF PASS both) and ran the project's own checks, which passed. S10R
+and S10F, the ``--release`` runs of both grades on S10's build, ended in SIGNOFF PASS with nothing open
+(runs/release-1.4.rst). Its figures: 28.26 mW at 115 MHz and 30.78 mW at 130 MHz, setup +1.060 ns at 8.70 ns and
++0.050 ns at 7.69 ns, hold +0.071 ns, 4,976 registers in 33,065 cells, 0.078% and 0.086% drop, DRC and LVS clean,
+and the abstract built equal to ``views/readout.lef``. Its timing models are ``views/readout_1.4_*.lib`` for both
+grades, and its spare list ``views/readout_spares.csv`` is new, with the spares in new places.
+
+Release 1.3.1 is commit caf4e25, release 1.3's layout and views with the corrected testbench. S9, ``make signoff
+THREADS=8`` from a fresh clone of that commit into an empty build folder, took 41.8 minutes: it built the layout
+once, signed it off at 115 MHz and at 130 MHz (SIGNOFF PASS both) and ran the project's own checks, which passed.
+S9R and S9F, the ``--release`` runs of both grades on S9's build, ended in SIGNOFF PASS with nothing open
+(runs/release-1.3.1.rst). Its figures are release 1.3's: setup +1.085 ns at 8.70 ns and +0.075 ns at 7.69 ns,
+hold +0.072 ns, 34.59 mW at 115 MHz and 38.35 mW at 130 MHz, 0.102% and 0.114% drop, DRC and LVS clean, and the
+abstract built equal to ``views/readout.lef``. Its timing models are release 1.3's, ``views/readout_1.3_*.lib``, for
+both grades. The commits after it up to ae834a5 add the GDS comparison (``make gds-compare``), the bad inputs of
+the timed-write checks (``make bench-bad-input``) and the release record, and none of them changes the testbench,
+RTL, constraints, flow or views.
+
+Release 1.3 is commit ee0dbfd, one layout for both grades. S8, ``make signoff THREADS=8`` from a fresh clone of
+that commit into an empty build folder, took 41.5 minutes: it built the layout once, signed it off at 115 MHz
+(SIGNOFF PASS) and at 130 MHz (SIGNOFF OPEN, open only on the testbench's miss in Status), and ran the project's
+own checks, which passed. S8R, ``signoff run signoff/readout.toml --release`` on S8's build, ended in SIGNOFF PASS
+with nothing open. S8F, ``signoff run signoff/readout130.toml --release``, ended in SIGNOFF FAIL on the five open
+items of ``tb/pending`` and nothing else, so the 130 MHz grade is not signed off (runs/release-1.3.rst). Its
+figures: setup +1.085 ns at 8.70 ns and +0.075 ns at 7.69 ns, hold +0.072 ns, 4,976 registers in 33,124 cells,
+34.59 mW at 115 MHz and 38.35 mW at 130 MHz, 0.102% and 0.114% drop, DRC and LVS clean, and the abstract built
+equal to ``views/readout.lef``. Its timing models are ``views/readout_1.3_*.lib``, with the spare list
+``views/readout_spares.csv`` and the abstract ``views/readout.lef`` that every release shares.
+
+Release 1.2.1 is commit 81432f5, ECO 2 on release 1.2's routed database, signed off by S7, S7E and S7R
+(runs/eco2.rst). Its figures: setup +0.810 ns and hold +0.078 ns, 4,976 registers in the same 32,723 cells, 0
+cells added, removed, resized or moved and 50 nets rerouted, 34.70 mW and 0.119% drop, DRC and LVS clean, and
+the abstract built equal to ``views/readout.lef``. Release 1.2 is commit 0c60e88, signed off by S6 and S6R
+(runs/release-1.2.rst). Release 1.1 is commit 30fc92a, ECO 1 on release 1.0's routed database, signed off by
+S5, S5E and S5R. Release 1.0 is commit 0dd88ae, signed off by S4 and S4R. Each is rebuilt from a clone of its
+own commit into an empty build folder:
+
+::
+
+    git clone REPOSITORY readout-1.2.1 && cd readout-1.2.1 && git checkout 81432f5
+    make signoff THREADS=8
+
+At 81432f5, ``make signoff`` rebuilds release 1.2, signs it off, runs ECO 2 on its routed database and signs
+release 1.2.1 off; ``make views`` and ``make eco-views`` write each release's views. At 0c60e88 it rebuilds and
+signs off release 1.2 alone, at 30fc92a releases 1.0 and 1.1 (ECO 1 on 1.0's routed database), and at 0dd88ae
+release 1.0 alone. Each release's timing models are committed at its commit: ``views/readout_1.2.1_*.lib`` at
+81432f5, ``views/readout_1.2_*.lib`` at 0c60e88, ``views/readout_1.0_*.lib`` and ``views/readout_1.1_*.lib`` at
+30fc92a, and ``views/readout_*.lib`` at 0dd88ae. S6 and S7 were such rebuilds of 0c60e88 and 81432f5, and S8 of ee0dbfd;
+none of these commits changed since, and none was rebuilt for release 1.3.1 or 1.4. At ee0dbfd, ``make signoff`` rebuilds
+release 1.3 and signs off its 115 MHz grade, with the 130 MHz grade open on its testbench's miss.
