@@ -4,11 +4,14 @@ Integration notes
 The readout block is one hardened macro for the chip team to place. It takes the ADC samples on its west
 edge, gives results to the feedback controller and frames to the host link on its east edge, and is
 configured over the register ring on its north edge. Its supply pins are on TopMetal1, and TopMetal2 is
-left to the chip. The notes describe release 1.7, whose two blocks, ``readout`` at both speed grades and the
-eight-lane ``readout8`` (The eight-lane derivative readout8), have the function, port timing, outlines and
-abstracts of release 1.6 in a new layout with denser spare cells and a better balanced clock tree (What changes
-for the chip from 1.6 to 1.7). Figures of release 1.7 come from run S14, the fresh-clone build and sign-off of
-release 1.7, and from the views built there (runs/release-1.7.rst). Figures marked S13 are release 1.6's. Figures
+left to the chip. The notes describe release 1.8. It keeps release 1.7's two blocks, ``readout`` at both speed
+grades and the eight-lane ``readout8`` (The eight-lane derivative readout8), byte for byte, and adds
+``readout_short``, a smaller block for windows of at most 32 points (The short-window derivative readout_short).
+Release 1.7 gave ``readout`` and ``readout8`` the function, port timing, outlines and abstracts of release 1.6 in a
+new layout with denser spare cells and a better balanced clock tree (What changes for the chip from 1.6 to 1.7).
+Figures of release 1.7 come from run S14, the fresh-clone build and sign-off of release 1.7, and from the views
+built there (runs/release-1.7.rst), and those of ``readout_short`` from run S15, the same for release 1.8
+(runs/release-1.8.rst). Figures marked S13 are release 1.6's. Figures
 marked S10 are release 1.4's, which release 1.5 rebuilt unchanged, figures marked S8 or F5 are release 1.3's,
 and figures marked S6 are release 1.2's, from their sign-off runs.
 
@@ -74,8 +77,13 @@ cycle.
      - ``views/readout_1.6_*.lib``, ``views/readout8_1.6_*.lib`` at commit 5ac0e07
    * - 1.7, ``readout`` and ``readout8``
      - as 1.3
-     - named in the README, ``make views`` and ``make views LEVEL=readout8``
-     - ``views/readout_1.7_*.lib``, ``views/readout8_1.7_*.lib``
+     - 1c11290, ``make views`` and ``make views LEVEL=readout8``
+     - ``views/readout_1.7_*.lib``, ``views/readout8_1.7_*.lib`` at commit 1c11290
+   * - 1.8, ``readout``, ``readout8`` and ``readout_short``
+     - as 1.3
+     - named in the README, ``make views`` with ``LEVEL=readout8`` and ``LEVEL=readout_short``
+     - ``views/readout_1.8_*.lib``, ``views/readout8_1.8_*.lib`` (release 1.7's models under the new name),
+       ``views/readout_short_1.8_*.lib``
 
 Releases 1.0 and 1.1 differ only when an integral equals its threshold, where 1.0 gives 1 and 1.1 gives 0. A
 controller that set a threshold of -2,147,483,648 to force the bit to 1 no longer gets 1 for an integral of
@@ -111,6 +119,59 @@ their arcs do not depend on the period. Only the functional constraints differ b
      - ``readout130_func.sdc``
      - ``readout_shift.sdc``
      - ``readout_1.7_slow.lib``, ``readout_1.7_fast.lib``
+
+The short-window derivative readout_short
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.8 adds ``readout_short`` for feedlines whose windows end within 32 points (2.2 us at 115 MHz). It is the
+same design with six tone lanes and 256-word memories, so its die is 15% smaller than ``readout``'s. It has the same
+ports, register map, port budgets, port loads, drivers, clocks, resets and scan ports as ``readout`` at 115 MHz,
+its one speed grade. Its views are all named ``readout_short`` (LEF macro, GDS top cell, Liberty cell and library,
+netlist module), so it can stand in one library with the other two. ``readout`` and ``readout8`` are unchanged: the
+release rebuilds them to release 1.7's netlists, layouts, parasitics, views and spare lists, and only the timing
+models' file names carry 1.8.
+
+.. list-table:: readout_short against readout (S15; readout's figures are release 1.7's, S14)
+   :header-rows: 1
+
+   * - Item
+     - ``readout``
+     - ``readout_short``
+   * - Outline (um)
+     - 1610.88 x 1073.52 (1,729,312 um2)
+     - 1477.44 x 990.36 (1,463,197 um2)
+   * - Longest window, ``window_length`` at reset
+     - 64 points (4.45 us), 64
+     - 32 points (2.2 us), 32
+   * - ``block_id``
+     - 0x5206
+     - 0x5306
+   * - Latency of the last tone at six tones, shots a bank
+     - 15 cycles, 1 or more
+     - 15 cycles, 1 or more
+   * - Power on its workload at 115 MHz, typical corner
+     - 26.86 mW
+     - @POWER@
+   * - Supply pins and feed points
+     - 21 ``VDD`` and 22 ``VSS`` straps, 301 crossings
+     - 19 ``VDD`` and 20 ``VSS`` straps, 253 crossings (``signoff/readout_short_feed_points.toml``)
+   * - Views
+     - ``readout.lef``, ``readout_1.8_*.lib``, ``readout_func.sdc``, ``readout130_func.sdc``, ``readout_shift.sdc``
+     - ``readout_short.lef``, ``readout_short_1.8_*.lib``, ``readout_short_func.sdc``, ``readout_short_shift.sdc``
+
+The host writes the same frames to ``readout_short`` as to ``readout``, with three differences. ``window_length``
+resets to 32, and 33 to 127 are taken as 32. A weight write to a point from 32 to 63 (``0x200 + 64t + p``) is served
+and changes nothing. ``block_id`` reads 0x5306, which tells the host which block it is talking to. Over 32 points
+the integral never saturates, so a threshold of -2,147,483,648 gives 1 for every integral.
+
+``make views LEVEL=readout_short`` writes its views under ``build/readout_short/views/``: GDS, abstract, netlist,
+SPEF at both corners, timing models at both corners and the constraints of both modes. The abstract, timing models
+and spare list are committed under ``views/`` and rebuilt equal by every sign-off. The pins keep the sides and
+layers of ``readout``: ADC, clock and reset within 240 um of mid-height on the west edge, results between the south
+memories and the weight memory and the drain between the weight memory and the north memories on the east edge,
+and the ring and scan pins in the 66 um strip west of the memory rows, on the north and south edges. They were
+placed by rule from the memory plan, and the pin list gives each one (doc/pins_short.rst). The block has no port
+frame yet, so a later layout of ``readout_short`` may move its pins, which the committed abstract would show.
 
 What changes for the chip from 1.6 to 1.7
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -131,7 +131,8 @@ The specification allows a static drop of 2% per rail and shares it between the 
 add. The block takes 0.5% (6 mV at 1.2 V), from the chip's feed points to its cells, and leaves 1.5% (18 mV)
 to the chip. A sign-off goal holds the block to its share. The feed points are the crossings of the block's
 TopMetal1 straps with the TopMetal2 straps that the integration notes ask of the chip, east-west pairs every
-151.2 um, 330 points in all (``signoff/feed_points.toml``, written by ``make feed-points``).
+151.2 um, 301 points in the outline of release 1.6 (``signoff/feed_points.toml``, written by ``make
+feed-points``).
 
 .. list-table:: Static drop, worst rail
    :header-rows: 1

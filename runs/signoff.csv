@@ -53,3 +53,21 @@ readout8,setup_slack_ns,0.553718
 readout8,synth_cells,32291
 readout8,timed_endpoints,27279
 readout8,wire_length_um,1.88151e+06
+readout_short,bench_latency_max_cycles,15
+readout_short,bench_latency_min_cycles,15
+readout_short,bench_overrun_count,0
+readout_short,bench_shot_interval_cycles,16
+readout_short,cell_area_um2,569150
+readout_short,core_area_um2,1.45203e+06
+readout_short,die_area_um2,1.4632e+06
+readout_short,excepted_endpoints,3202
+readout_short,exceptions,20
+readout_short,hold_slack_ns,0.062032
+readout_short,latency_spread_cycles,0
+readout_short,max_delays_ns,36.39
+readout_short,period_ns,8.7
+readout_short,power_mw,25.9415
+readout_short,setup_slack_ns,0.717426
+readout_short,synth_cells,26218
+readout_short,timed_endpoints,23056
+readout_short,wire_length_um,1.60863e+06

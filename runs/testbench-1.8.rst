@@ -323,13 +323,34 @@ Changes
      - ``POINTS``
      - the unit's synthesis and reference take the depth (T12)
 
+After the fix
+-------------
+
+The ring node's copy now resets to ``7'(POINTS)`` (commit 3eeac5f), and the synthesized netlists of ``readout`` and
+``readout8`` stay equal to release 1.7's by SHA-256. The feed points of ``readout_short`` were written from its routed
+layout, so its committed configuration is read. The sign-off of the work build H7 (run H7S, every check) then gave
+at ``readout_short``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - H7S
+   * - bench
+     - 12 of 12 runs pass; latency 15 cycles in every shot, one 2-point shot every 16 cycles, 0 banks dropped
+   * - coverage
+     - lines 100%, branches 99.4%
+   * - mutants
+     - 29 of 30 and 19 of 20 caught, survivors 31 and 101; 101 is proved to change no output (T12)
+   * - gatesim
+     - 24 of 24 on the synthesized netlist
+
+The rows of the fault in ``tb/pending`` are gone, and ``readout_short``'s survivor 31 stays there beside
+``readout8``'s.
+
 Open and not run
 ----------------
 
-- The read-back fault at ``readout_short`` is open in the RTL, with its two runs in ``tb/pending``, and so are the
-  sign-off's coverage and mutant checks there, which cannot run until it is mended.
-- ``signoff/readout_short_feed_points.toml`` is missing, so the committed configuration of ``readout_short`` cannot
-  be read. It needs the routed layout.
 - Survivor 31 stays open at every level.
 - The co-simulation of ``readout_short`` compares it with the RTL that brought it in, which is today's RTL, so it
   shows no difference by construction until the RTL changes. Release 1.7 has no 32-point level to compare with.
