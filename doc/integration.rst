@@ -151,7 +151,7 @@ models' file names carry 1.8.
      - 15 cycles, 1 or more
    * - Power on its workload at 115 MHz, typical corner
      - 26.86 mW
-     - @POWER@
+     - 25.94 mW at six tones
    * - Supply pins and feed points
      - 21 ``VDD`` and 22 ``VSS`` straps, 301 crossings
      - 19 ``VDD`` and 20 ``VSS`` straps, 253 crossings (``signoff/readout_short_feed_points.toml``)
