@@ -956,8 +956,8 @@ without moving the flow's results. All ran at 4 threads.
 Short-window derivative
 -----------------------
 
-Runs H1 to H6 lay out ``readout_short`` in its frozen outline of 1477.44 x 990.36 um, each from synthesis to the
-flow's final stage at 8 threads, on commits 448b402 to d0e0bc4. B1 rebuilt release 1.7 (commit 92ed867) on this
+Runs H1 to H7 lay out ``readout_short`` in its frozen outline of 1477.44 x 990.36 um, each from synthesis to the
+flow's final stage at 8 threads, on commits 448b402 to d0e0bc4 (H7 on the RTL of 3eeac5f). B1 rebuilt release 1.7 (commit 92ed867) on this
 machine with ``make signoff THREADS=8``: SIGNOFF PASS at all three levels, and its synthesized netlists are the
 reference that the new RTL's netlists of ``readout`` and ``readout8`` equal by SHA-256. Setup is at 8.70 ns under
 the layout constraints, whose ``drain_ready`` is 0.4 ns later than its budget. Skew is ``clk``'s at the slow
@@ -1010,6 +1010,12 @@ corner on the extracted layout by ``make clock-tree``, and the spare distance th
      - 569,257
      - 0.189
      - the builder gave the same tree (97 ps of its own), dropped
+   * - H7: H5's settings on the RTL with the read-back copy of ``window_length`` mended
+     - +0.663 / +0.450
+     - +0.207 / +0.071
+     - 569,150 (56.3%)
+     - 0.160, 133.0
+     - the release layout; its sign-off H7S passed every check but the record, which H7R wrote (SIGNOFF PASS)
 
 In every run the global routes' overflow was 0 edges short of tracks (at most 7 tracks over the adjusted capacity,
 with free tracks), and the detailed router left 0 markers, 0 wiring faults and 0 antenna violations. The latest
