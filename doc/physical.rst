@@ -1318,5 +1318,9 @@ Every script serves every level. ``make LEVEL=readout_short`` selects it, with b
 ``build/readout_short``, and ``flow/settings.tcl`` takes the memories, outline, spare count and west strip from
 the level. The memory names come from the level in synthesis, the GDS merge and the checks' models, so no script
 is copied. The layout constraints (``constraints/readout_short_layout.sdc``) are ``readout8``'s, with
-``drain_ready`` 0.4 ns later than its budget for the drain's gate enables. ``readout``, ``readout130`` and
+``drain_ready`` 0.4 ns later than its budget for the drain's gate enables. Two settings came from the trials
+(runs/release-1.8.rst). The placement keeps the synthesized logic, as at ``readout8``, since in H2 the repairs left
+lane 0's second-sample flag driving 25 loads. The clock tree is built from buffers alone, since on that placement
+the tree builder chose an inverter tree whose drain branches routed 0.14 ns late (0.229 ns of skew in H3, 0.160 ns
+with buffers in H7). ``readout``, ``readout130`` and
 ``readout8`` rebuild to the same netlists, layout, parasitics and views as release 1.7.
