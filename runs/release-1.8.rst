@@ -105,7 +105,10 @@ nothing open:
    SIGNOFF PASS readout_short: 30 passed; not applicable: lock, frozen, levels, faults
 
  The record of ``readout_short`` was written by H7R on the work build H7, which S15 rebuilt equal by
-SHA-256 (DEF and timing models), and the records of the other levels are release 1.7's.
+SHA-256 (DEF and timing models), and the records of the other levels are release 1.7's. R18a to R18d then renewed
+the record of all four levels with ``--record`` on S15's build, each in a copy of the release commit with its own
+output folder. Each ended in SIGNOFF PASS, and the figures they wrote equal the committed ``runs/signoff.csv`` row
+for row, so the file did not change.
 
 readout_short against readout
 -----------------------------
