@@ -3,9 +3,9 @@
 PYTHON ?= python3
 THREADS ?= 8
 
-# Level: readout (six tone lanes, both speed grades), readout8 (eight tone lanes, 115 MHz) or readout_short (six
-# tone lanes with windows of up to 32 points on 256-word memories, 115 MHz). The flow's scripts read it from the
-# environment.
+# Level: readout (six tone lanes, both speed grades), readout8 (eight tone lanes, 115 MHz), readout8_130 (eight tone
+# lanes, 130 MHz, in readout8's outline and pins) or readout_short (six tone lanes with windows of up to 32 points on
+# 256-word memories, 115 MHz). The flow's scripts read it from the environment.
 LEVEL ?= readout
 export LEVEL
 POINTS := 64
@@ -18,6 +18,15 @@ CHECKS := build/readout8/checks
 SDC := constraints/readout_func.sdc
 DESIGN := design8.json
 PORT_FRAME := flow/port_frame8.txt
+else ifeq ($(LEVEL),readout8_130)
+TONES := 8
+RESULTS := build/readout8_130/flow
+VIEWS := build/readout8_130/views
+CHECKS := build/readout8_130/checks
+SDC := constraints/readout130_func.sdc
+DESIGN := design8_130.json
+PORT_FRAME := flow/port_frame8.txt
+ABSTRACT := views/readout8.lef
 else ifeq ($(LEVEL),readout_short)
 TONES := 6
 POINTS := 32
@@ -41,11 +50,14 @@ else
 $(error no level $(LEVEL))
 endif
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
-# the level's wrapper module, which synthesis leaves out
+# the level's wrapper module, which synthesis leaves out, and the design's top, whose name the netlist and layout take
 TOP_RTL := $(filter rtl/readout8.sv rtl/readout_short.sv,$(RTL))
+MODULE := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
+# the committed abstract whose pins a level with a frame keeps
+ABSTRACT ?= views/$(LEVEL).lef
 MACROS := RM_IHPSG13_1P_$(MEMORY_WORDS)x32_c2_bm_bist RM_IHPSG13_2P_$(MEMORY_WORDS)x32_c2_bm_bist
 LAYOUT_SDC := constraints/$(LEVEL)_layout.sdc $(SDC)
-FRAME := flow/port_frame.tcl $(if $(PORT_FRAME),$(wildcard $(PORT_FRAME) views/$(LEVEL).lef))
+FRAME := flow/port_frame.tcl $(if $(PORT_FRAME),$(wildcard $(PORT_FRAME) $(ABSTRACT)))
 SETTINGS := flow/settings.tcl flow/timing.tcl
 
 include tools/tools.mk
@@ -143,17 +155,19 @@ KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 $(RESULTS)/6_final.gds: $(RESULTS)/gds.sum
 	$(PYTHON_EXE) flow/merge_gds.py --def $(RESULTS)/6_final.def --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
-		$(addprefix --lef ,$(KIT_LEF)) $(addprefix --gds ,$(KIT_GDS)) --top $(LEVEL) $@
+		$(addprefix --lef ,$(KIT_LEF)) $(addprefix --gds ,$(KIT_GDS)) --top $(MODULE) $@
 
 # Hand-off views. Each Liberty view is written in a session of its own, with one corner loaded, and the abstract
 # with the slow one. The timing models of readout serve both grades; each grade has its functional constraints.
 # Every view takes the level's name, so that both levels can stand in one library.
-RELEASE := 1.8
+RELEASE := 1.9
 ifeq ($(LEVEL),readout)
 GRADE_SDC := readout_func readout130_func readout_shift
 else
 GRADE_SDC := $(LEVEL)_func $(LEVEL)_shift
 endif
+# readout8_130's functional view comes from the 130 MHz file
+VIEW_SDC_readout8_130_func := readout130_func
 views: $(addprefix $(VIEWS)/$(LEVEL),.gds .lef .v _slow.spef _fast.spef _slow.lib _fast.lib _$(RELEASE)_slow.lib \
 	_$(RELEASE)_fast.lib _spares.csv) $(addprefix $(VIEWS)/,$(addsuffix .sdc,$(GRADE_SDC)))
 
@@ -163,9 +177,9 @@ $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL).lef &: $(VIEWS)/views.sum
 $(VIEWS)/$(LEVEL)_fast.lib: $(VIEWS)/views.sum
 	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl > $(VIEWS)/fast.log 2>&1 || { tail -20 $(VIEWS)/fast.log; exit 1; }
 
-# a derivative's view of its constraints is written from readout's file of its name
+# a derivative's view of its constraints is written from readout's file of its name, unless named above
 $(VIEWS)/%.sdc: $(VIEWS)/views.sum
-	VIEW_SDC=$(patsubst $(LEVEL)_%,readout_%,$*) $(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+	VIEW_SDC=$(or $(VIEW_SDC_$*),$(patsubst $(LEVEL)_%,readout_%,$*)) VIEW_NAME=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
 # the timing models under the name of their release
 $(VIEWS)/$(LEVEL)_$(RELEASE)_%.lib: $(VIEWS)/$(LEVEL)_%.lib
@@ -174,6 +188,9 @@ $(VIEWS)/$(LEVEL)_$(RELEASE)_%.lib: $(VIEWS)/$(LEVEL)_%.lib
 $(VIEWS)/$(LEVEL)_spares.csv: $(RESULTS)/6_final.def scripts/spare_list.tcl
 	mkdir -p $(VIEWS) && $(MAKE) --no-print-directory spare-list SPARE_LIST=$@
 
+# The views of a level whose design is another module's (readout8_130 holds readout8) take the level's name: the
+# GDS's top cell, the netlist's module and the parasitics' design.
+ifeq ($(MODULE),$(LEVEL))
 $(VIEWS)/$(LEVEL).gds: $(RESULTS)/6_final.gds
 	mkdir -p $(VIEWS) && cp $< $@
 
@@ -182,6 +199,16 @@ $(VIEWS)/$(LEVEL).v: $(RESULTS)/6_final.v
 
 $(VIEWS)/$(LEVEL)_%.spef: $(RESULTS)/6_final_%.spef
 	mkdir -p $(VIEWS) && cp $< $@
+else
+$(VIEWS)/$(LEVEL).gds: $(RESULTS)/6_final.gds flow/rename_gds.py
+	mkdir -p $(VIEWS) && $(PYTHON_EXE) flow/rename_gds.py --top $(MODULE) --name $(LEVEL) $< $@
+
+$(VIEWS)/$(LEVEL).v: $(RESULTS)/6_final.v
+	mkdir -p $(VIEWS) && grep -q '^module $(MODULE) ' $< && sed 's/^module $(MODULE) /module $(LEVEL) /' $< > $@
+
+$(VIEWS)/$(LEVEL)_%.spef: $(RESULTS)/6_final_%.spef
+	mkdir -p $(VIEWS) && grep -q '^\*DESIGN "$(MODULE)"$$' $< && sed 's/^\*DESIGN "$(MODULE)"$$/*DESIGN "$(LEVEL)"/' $< > $@
+endif
 
 # The hand-off views read back: the abstract's size, pins, supplies and obstructions, both timing models' arcs and
 # corners, and the netlist's ports. The scan shift then runs on the hand-off netlist itself.
@@ -228,6 +255,43 @@ clock-tree-bad-input: $(RESULTS)/6_final.odb
 		> $(RESULTS)/chained_reset_leaf_report.log 2>&1; then \
 		echo "the report passed a chained reset tree"; exit 1; fi
 	grep "^FAIL reset-trees: core has 1 chain" $(RESULTS)/chained_reset_leaf_report.log
+
+# readout8_130's abstract against readout8's, line by line: equal apart from the macro's name, so that either part
+# takes the same place and pins on the chip. It compares the committed abstract unless LEF_COMPARE names another
+# (signoff-level names the built one). The bad input moves one pin by one database unit.
+LEF_REFERENCE_readout8_130 := readout8
+LEF_REFERENCE := $(LEF_REFERENCE_$(LEVEL))
+LEF_COMPARE ?= views/$(LEVEL).lef
+.PHONY: lef-compare lef-compare-bad-input
+lef-compare:
+	test -n "$(LEF_REFERENCE)" || { echo "lef-compare: $(LEVEL) has no reference abstract"; exit 1; }
+	$(PYTHON) scripts/lef_compare.py views/$(LEF_REFERENCE).lef $(LEF_REFERENCE) $(LEF_COMPARE) $(LEVEL)
+
+lef-compare-bad-input:
+	test -n "$(LEF_REFERENCE)" || { echo "lef-compare: $(LEVEL) has no reference abstract"; exit 1; }
+	@mkdir -p $(CHECKS)
+	if $(PYTHON) scripts/lef_compare.py views/$(LEF_REFERENCE).lef $(LEF_REFERENCE) $(LEF_COMPARE) $(LEVEL) \
+		--move-pin adc_valid > $(CHECKS)/lef_compare_moved_pin.log 2>&1; then \
+		echo "FAIL lef-compare-bad-input: the compare passed a moved pin"; exit 1; fi
+	grep -A2 "^FAIL lef compare: .* differs .* in 2 lines" $(CHECKS)/lef_compare_moved_pin.log
+
+# The hand-off views of the levels on 512-word memories read as one library, as the chip reads them: each level's
+# name stands alone in its GDS, abstract, timing models and netlist, and every other cell that two GDS files share by
+# name has the same shapes. readout_short is left out, because the kit's 256-word memories share 42 inner cell names
+# with the 512-word ones and differ in their shapes (integration notes). The bad input moves one shape of a via
+# cell in readout8's GDS.
+LIBRARY_VIEWS := readout build/views readout8 build/readout8/views readout8_130 build/readout8_130/views
+LIBRARY_LEVELS = $(foreach index,$(shell seq 1 2 $(words $(LIBRARY_VIEWS))),--level $(wordlist $(index),$(shell expr $(index) + 1),$(LIBRARY_VIEWS)))
+.PHONY: views-library views-library-bad-input
+views-library:
+	$(PYTHON_EXE) scripts/views_library.py $(LIBRARY_LEVELS)
+
+views-library-bad-input:
+	mkdir -p build
+	if $(PYTHON_EXE) scripts/views_library.py $(LIBRARY_LEVELS) \
+		--bad-input > build/views_library_bad_input.log 2>&1; then \
+		echo "FAIL views-library-bad-input: the check passed a changed via cell"; exit 1; fi
+	grep "^FAIL views library: readout and readout8: cell VIA.* differs" build/views_library_bad_input.log
 
 # Supply feed points for the sign-off's IR-drop check, where the chip's TopMetal2 straps cross the block's
 # TopMetal1 pins. The pins depend only on the frozen outline and the grid, so the file is committed.
@@ -385,19 +449,23 @@ frame-swap-bad-input: $(RESULTS)/3_place.odb
 # Everything from a clean checkout to GDS and the views, then the sign-off command for each grade and the project's
 # own checks, at every level. A failure of one does not stop the others. The checks judge the layout that the
 # sign-off command read, even where a source changed during its run. Both grades of readout read its one layout; the
-# 130 MHz grade's run and the whole of readout8 and readout_short go in the background, and their output follows at
-# the end. Each level's sign-off reads the simulation models, which are written first.
+# 130 MHz grade's run and the whole of readout8, readout8_130 and readout_short go in the background, and their
+# output follows at the end. Each level's sign-off reads the simulation models, which are written first.
 BUILT := $(addprefix -o ,$(RESULTS)/synth/$(LEVEL).v $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb $(RESULTS)/6_final.def)
 signoff:
 	mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=readout8 > build/signoff_level_readout8.log 2>&1 & level8=$$!; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=readout8_130 > build/signoff_level_readout8_130.log 2>&1 & level8_130=$$!; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=readout_short > build/signoff_level_readout_short.log 2>&1 & short=$$!; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=readout || status=1; \
 	wait $$level8 || status=1; \
 	cat build/signoff_level_readout8.log; \
+	wait $$level8_130 || status=1; \
+	cat build/signoff_level_readout8_130.log; \
 	wait $$short || status=1; \
 	cat build/signoff_level_readout_short.log; \
+	$(MAKE) --no-print-directory views-library views-library-bad-input || status=1; \
 	exit $$status
 
 signoff-level: $(RESULTS)/6_final.gds views $(CHECKS)/models/sg13g2_stdcell.v
@@ -409,28 +477,33 @@ signoff-level: $(RESULTS)/6_final.gds views $(CHECKS)/models/sg13g2_stdcell.v
 	$(MAKE) $(BUILT) clock-tree || status=1; \
 	$(MAKE) $(BUILT) compare-stage || status=1; \
 	$(MAKE) $(BUILT) check-views || status=1; \
+	$(if $(LEF_REFERENCE),$(MAKE) lef-compare LEF_COMPARE=$(VIEWS)/$(LEVEL).lef || status=1;) \
 	$(if $(filter readout,$(LEVEL)),wait $$grade130 || status=1; cat build/signoff_readout130.log;) \
 	exit $$status
 
 # what CI runs on every landing: the sources against every level's limits, and each level's flow through
-# placement, readout's at 7.69 ns and the derivatives' at 8.70 ns. The flows run beside the sign-off's checks, since
-# each synthesis takes three to four minutes.
+# placement, readout's and readout8_130's at 7.69 ns and the other derivatives' at 8.70 ns. The flows run beside the
+# sign-off's checks, since each synthesis takes three to four minutes.
 ci:
 	mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory ci-level LEVEL=readout8 > build/ci_readout8.log 2>&1 & level8=$$!; \
 	$(MAKE) --no-print-directory ci-level LEVEL=readout > build/ci_readout.log 2>&1 & level6=$$!; \
 	$(MAKE) --no-print-directory ci-level LEVEL=readout_short > build/ci_readout_short.log 2>&1 & short=$$!; \
+	$(MAKE) --no-print-directory ci-level LEVEL=readout8_130 > build/ci_readout8_130.log 2>&1 & level8_130=$$!; \
 	signoff run signoff/readout130.toml --only lock,design,bench --out build/signoff-ci130 || status=1; \
 	signoff run signoff/readout.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci || status=1; \
 	signoff run signoff/readout8.toml --only lock,design,bench --out build/signoff-ci8 || status=1; \
 	signoff run signoff/readout_short.toml --only lock,design,bench --out build/signoff-ci-short || status=1; \
+	signoff run signoff/readout8_130.toml --only lock,design,bench --out build/signoff-ci8_130 || status=1; \
 	wait $$level6 || status=1; \
 	cat build/ci_readout.log; \
 	wait $$level8 || status=1; \
 	cat build/ci_readout8.log; \
 	wait $$short || status=1; \
 	cat build/ci_readout_short.log; \
+	wait $$level8_130 || status=1; \
+	cat build/ci_readout8_130.log; \
 	exit $$status
 
 .PHONY: ci-level
@@ -443,3 +516,4 @@ ci-level:
 	$(if $(filter readout,$(LEVEL)),$(MAKE) check-bad-input)
 	$(if $(filter-out readout_short,$(LEVEL)),$(MAKE) frame-swap frame-swap-bad-input)
 	$(MAKE) fanout CHECK_DEF=$(RESULTS)/3_place.def
+	$(if $(LEF_REFERENCE),$(MAKE) lef-compare lef-compare-bad-input)

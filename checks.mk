@@ -29,8 +29,9 @@ $(CHECKS)/models/sg13g2_stdcell.v: $(CELL_MODELS)/sg13g2_stdcell.v
 
 # Scan shift on the layout's netlist, in Verilator: 40 ns clocks, scan_mode and scan_en high, a known pattern
 # through all eight chains, each as long as the netlist's count of its flops. SCAN_NETLIST names a netlist to run in
-# place of the one written from the layout.
+# place of the one written from the layout: a hand-off netlist, whose module takes the level's name.
 SCAN_DIR ?= $(CHECKS)/scan_$(CHECK_STAGE)
+SCAN_TOP = $(if $(SCAN_NETLIST),$(LEVEL),$(MODULE))
 
 scan-shift: $(CHECK_DEF) $(CHECKS)/models/sg13g2_stdcell.v
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
@@ -41,7 +42,7 @@ scan-shift: $(CHECK_DEF) $(CHECKS)/models/sg13g2_stdcell.v
 	grep "^scan:" $(SCAN_DIR)/chains.log
 	MAKEFLAGS= timeout 300 verilator --binary --timing -j $(THREADS) --top-module scan_shift_tb -Mdir $(SCAN_DIR)/sim \
 		--output-split 4000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style \
-		-DFUNCTIONAL -DTOP=$(LEVEL) $(CELL_MODELS)/sg13g2_udp.v $(CHECKS)/models/sg13g2_stdcell.v $(SRAM_MODELS) \
+		-DFUNCTIONAL -DTOP=$(SCAN_TOP) $(CELL_MODELS)/sg13g2_udp.v $(CHECKS)/models/sg13g2_stdcell.v $(SRAM_MODELS) \
 		$(SCAN_DIR)/$(LEVEL).v scripts/scan_shift_tb.sv > $(SCAN_DIR)/build.log 2>&1 || { tail $(SCAN_DIR)/build.log; exit 1; }
 	timeout 60 $(SCAN_DIR)/sim/Vscan_shift_tb $$(cat $(SCAN_DIR)/chains.args) > $(SCAN_DIR)/shift.log 2>&1 || \
 		{ grep "^chain\|^FAIL" $(SCAN_DIR)/shift.log; tail -3 $(SCAN_DIR)/shift.log; exit 1; }

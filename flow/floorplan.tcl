@@ -13,7 +13,7 @@ foreach macro $macros {
 }
 source flow/timing.tcl
 read_verilog $netlist
-link_design $level
+link_design $design
 read_constraints
 
 # The flops become scan flops first, so that the die is sized on the cells that are placed.

@@ -91,3 +91,8 @@ max = 16
 [[goal]]
 figure = "bench_overrun_count"
 max = 0
+
+# outline frozen with release 1.8's netlist: 1477.44 x 990.36 um, where the routed standard cells take 56% of the area left by the memories and halos
+[[goal]]
+figure = "die_area_um2"
+max = 1463200

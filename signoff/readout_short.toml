@@ -23,19 +23,12 @@ committed = "views/readout_short.lef"
 built = "build/readout_short/views/readout_short.lef"
 
 [[rebuilt]]
-committed = "views/readout_short_1.8_*.lib"
-built = "build/readout_short/views/readout_short_1.8_*.lib"
+committed = "views/readout_short_1.9_*.lib"
+built = "build/readout_short/views/readout_short_1.9_*.lib"
 
 [[rebuilt]]
 committed = "views/readout_short_spares.csv"
 built = "build/readout_short/views/readout_short_spares.csv"
-
-
-# outline frozen with release 1.8's netlist: 1477.44 x 990.36 um, where the routed standard cells take 56% of the
-# area left by the memories and halos
-[[goal]]
-figure = "die_area_um2"
-max = 1463200
 
 # readout's power at release 1.7 on its workload (26.86 mW) plus 2%
 [[goal]]

@@ -20,15 +20,16 @@ $(SHORT_FILE_LIST): tb/readout_tb.f
 	mkdir -p $(dir $@)
 	sed 's/_512x32_/_256x32_/; s/_512x32\.sv$$/_256x32.sv/' $< > $@
 
-# The probe at every level: readout at both grades' periods, readout8 and readout_short at their one grade, 8.70 ns.
+# The probe at every level: readout at both grades' periods, readout8 and readout_short at their one grade, 8.70 ns,
+# and readout8_130, whose design is readout8, at 7.69 ns.
 PROBE := $(if $(filter readout,$(LEVEL)),build/bench-probe,build/$(LEVEL)/bench-probe)
-PROBE_PERIODS := $(if $(filter readout,$(LEVEL)),8.70 7.69,8.70)
-PROBE_DEFINES := $(if $(filter readout8,$(LEVEL)),-DREADOUT8)$(if $(filter readout_short,$(LEVEL)),-DREADOUT_SHORT)
+PROBE_PERIODS := $(if $(filter readout,$(LEVEL)),8.70 7.69,$(if $(filter readout8_130,$(LEVEL)),7.69,8.70))
+PROBE_DEFINES := $(if $(filter readout8 readout8_130,$(LEVEL)),-DREADOUT8)$(if $(filter readout_short,$(LEVEL)),-DREADOUT_SHORT)
 PROBE_TOP_RTL := $(filter rtl/readout8.sv rtl/readout_short.sv,$(RTL))
 PROBE_RUNS := $(foreach test,backpressure random boundary timing,$(foreach period,$(PROBE_PERIODS),$(foreach phase,0 5 10 15,\
 	$(foreach seed,$(SEEDS),+test=$(test),+seed=$(seed),+ring_phase_ns=$(phase),+period_ns=$(period)))))
 TESTS := workload random boundary resets backpressure weights table illegal timing ties invalid_flag
-SEED_PERIODS := $(if $(filter readout_short,$(LEVEL)),8.70,8.70 7.69)
+SEED_PERIODS := $(if $(filter readout_short,$(LEVEL)),8.70,$(if $(filter readout8_130,$(LEVEL)),7.69,8.70 7.69))
 SEED_RUNS := $(foreach period,$(SEED_PERIODS),$(addsuffix $(COMMA)+period_ns=$(period),$(SIGNOFF_RUNS)) \
 	$(foreach test,$(TESTS),$(foreach seed,$(SEEDS),+test=$(test),+seed=$(seed),+period_ns=$(period))))
 COUNT_RUNS := $(foreach test,backpressure boundary timing,$(foreach seed,$(SEEDS),+test=$(test),+seed=$(seed),+period_ns=8.70))

@@ -63,12 +63,17 @@ $(COSIM)/%/sim/readout_tb: $(COSIM_RTL) $(COSIM_INPUTS) $(SHORT_FILE_LIST)
 	$(call cosim_build,.,$(COSIM)/$*,$*)
 
 # every test with seeds 1 to 8 and the sign-off runs, at both periods, at six and at eight lanes, or with
-# LEVEL=readout_short at its one period
+# LEVEL=readout_short or LEVEL=readout8_130 at the level's one period. readout8_130's design is readout8.
 ifeq ($(LEVEL),readout_short)
 cosim: $(COSIM)/readout_short/sim/readout_tb
 	$(call cosim_runs,$<,$(COSIM)/readout_short/runs,$(SEED_RUNS))
 	test -s $(COSIM)/readout_short/runs/runs
 	test ! -e $(COSIM)/readout_short/runs/failed
+else ifeq ($(LEVEL),readout8_130)
+cosim: $(COSIM)/readout8/sim/readout_tb
+	$(call cosim_runs,$<,$(COSIM)/readout8_130/runs,$(SEED_RUNS))
+	test -s $(COSIM)/readout8_130/runs/runs
+	test ! -e $(COSIM)/readout8_130/runs/failed
 else
 cosim: $(COSIM)/readout/sim/readout_tb $(COSIM)/readout8/sim/readout_tb
 	$(call cosim_runs,$(COSIM)/readout/sim/readout_tb,$(COSIM)/readout/runs,$(SEED_RUNS))
