@@ -11,7 +11,7 @@ reset-x: reset-x-rtl reset-x-netlist
 
 reset-x-rtl:
 	@mkdir -p $(RESET_X_DIR)
-	printf '%s\n' +define+FUNCTIONAL +define+TOP=$(LEVEL) $(SRAM_MODELS) $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+	printf '%s\n' +define+FUNCTIONAL +define+TOP=$(MODULE) $(SRAM_MODELS) $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
 		$(RESET_X_RTL) scripts/reset_x_tb.sv > $(RESET_X_DIR)/rtl.f
 	timeout 120 $(FOUR_STATE) -f $(RESET_X_DIR)/rtl.f --top reset_x_tb --seed 1 > $(RESET_X_DIR)/rtl.log 2>&1 || \
 		{ grep -v warning $(RESET_X_DIR)/rtl.log | tail; exit 1; }
@@ -21,7 +21,7 @@ reset-x-netlist: $(CHECK_DEF)
 	@mkdir -p $(RESET_X_DIR)
 	CHECK_DEF=$(CHECK_DEF) NETLIST=$(RESET_X_DIR)/$(LEVEL).v $(CHECK_LAYOUT) scripts/gate_netlist.tcl \
 		> $(RESET_X_DIR)/netlist.log 2>&1 || { tail $(RESET_X_DIR)/netlist.log; exit 1; }
-	printf '%s\n' +define+FUNCTIONAL +define+TOP=$(LEVEL) $(SRAM_MODELS) $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+	printf '%s\n' +define+FUNCTIONAL +define+TOP=$(MODULE) $(SRAM_MODELS) $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
 		$(RESET_X_DIR)/$(LEVEL).v scripts/reset_x_tb.sv > $(RESET_X_DIR)/netlist.f
 	timeout 120 $(FOUR_STATE) -f $(RESET_X_DIR)/netlist.f --top reset_x_tb --seed 1 -nospecify > $(RESET_X_DIR)/$(CHECK_STAGE).log 2>&1 || \
 		{ grep -v warning $(RESET_X_DIR)/$(CHECK_STAGE).log | tail; exit 1; }

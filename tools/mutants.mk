@@ -27,7 +27,7 @@ define unit_equivalence
 	grep "Verdict" $(MUTANT_EQUIV)/$(1)/equiv.log | sed 's/.*\] //'
 endef
 
-# Mutant 100 of readout8's draw, and 101 of readout_short's, loads the weight reads' tone count on every cycle but the
+# Mutant 101 of the draws of readout8, readout8_130 and readout_short loads the weight reads' tone count on every cycle but the
 # point strobe's.
 mutant-equiv:
 	$(call unit_equivalence,weight_tone_count,weight_tone_count_inverted)

@@ -38,13 +38,14 @@ report_results
 report_cell_usage -flat
 write_netlist -flat $::env(NETLIST)
 
-# A derivative is the same RTL at its own lane count or window depth, and its netlist module takes the level's name. The wrapper
-# module of the RTL is not read, so the registers keep the names that the layout scripts and the sign-off find.
-if {$::env(LEVEL) ne "readout"} {
+# A derivative is the same RTL at its own lane count or window depth, and its netlist module takes the name of its
+# wrapper, the design's top (MODULE). The wrapper module of the RTL is not read, so the registers keep the names that
+# the layout scripts and the sign-off find.
+if {$::env(MODULE) ne "readout"} {
     set file [open $::env(NETLIST)]
     set text [read $file]
     close $file
-    if {![regsub -line {^module readout\(} $text "module $::env(LEVEL)(" text]} { error "synthesis: no module readout in $::env(NETLIST)" }
+    if {![regsub -line {^module readout\(} $text "module $::env(MODULE)(" text]} { error "synthesis: no module readout in $::env(NETLIST)" }
     set file [open $::env(NETLIST) w]
     puts -nonewline $file $text
     close $file

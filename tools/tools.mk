@@ -11,7 +11,7 @@ SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
 # synthesis at the slow corner
 $(RESULTS)/synth/$(LEVEL).v: $(RESULTS)/synth.sum
 	@mkdir -p $(RESULTS)/synth
-	THREADS=$(THREADS) TONES=$(TONES) POINTS=$(POINTS) MACROS="$(MACROS)" RTL="$(filter-out $(TOP_RTL),$(RTL))" SDC=$(SDC) STAGES=$(RESULTS)/synth/stages NETLIST=$@ \
+	THREADS=$(THREADS) TONES=$(TONES) POINTS=$(POINTS) MACROS="$(MACROS)" MODULE=$(MODULE) RTL="$(filter-out $(TOP_RTL),$(RTL))" SDC=$(SDC) STAGES=$(RESULTS)/synth/stages NETLIST=$@ \
 		$(SYNTHESIS) tools/synth.tcl > $(RESULTS)/synth/synth.log 2>&1 || { tail -20 $(RESULTS)/synth/synth.log; exit 1; }
 	grep -h "FLOW-040\|^cells\|^area\|^worst\|^total" $(RESULTS)/synth/synth.log
 
@@ -29,7 +29,7 @@ equiv: $(RESULTS)/3_place.odb
 	RESULTS=$(RESULTS) NETLIST=$(EQUIV_DIR)/in/net.v $(LAYOUT) tools/functional_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
 	cp -r $(RESULTS)/synth/stages $(EQUIV_DIR)/in/stages
 	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
-		"verilog_design1_top: readout" "verilog_design2_top: $(LEVEL)" \
+		"verilog_design1_top: readout" "verilog_design2_top: $(MODULE)" \
 		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
 		"mode: replace" "golden_x: free" "coarse_cells: true" "clock: [clk, ring_clk]" "control_rule: off" \
 		"constants: {scan_en: 0, scan_mode: 0}" "hints: ['in/stages']" "threads: $(THREADS)" "budget_wall_s: $(EQUIV_BUDGET)" \
