@@ -18,8 +18,10 @@ that plan, and a ninth (D1 to D5) from a separate review of the plan of the eigh
 E22, numbered on from ECO 1's) came from a separate review of release 1.6's area plan (the physical design notes,
 Area recovery), given only the requirements and the plan, and an eleventh (Q1 to Q9) from a separate review of the
 plan of the short-window derivative ``readout_short`` (the specification, Window depth, and the physical design
-notes, Short-window derivative), given only the requirements and the plan. The test column names the testbench run
-(``+test=NAME``) or the layout run that covers the case.
+notes, Short-window derivative), given only the requirements and the plan. A twelfth set (Q10 to Q19) came from a
+separate review of the plan of ``readout8_130``, the eight-lane block at 130 MHz (the physical design notes,
+Eight-tone derivative at 130 MHz), given only the requirements, the specification and the plan. The test column
+names the testbench run (``+test=NAME``) or the layout run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -730,3 +732,85 @@ notes, Short-window derivative), given only the requirements and the plan. The t
        at both sizes, and the mutant checks of ``readout`` and ``readout8`` and ``make bench-mutants`` run on
        the new text.
      - synthesis checksums, ``make cosim``, the mutants groups of the sign-off at every level
+   * - Q10
+     - The plan takes an outline of 1700.64 x 1134.00 um, while the specification gives ``readout8`` as 1747.20 x
+       1168.02 um (release 1.5) and the block's frozen outline as 1651.20 x 1103.76 um (release 1.2). If the part
+       that the chip holds a place for had another outline, the new part would not fit it, and the free area and
+       utilization would be wrong.
+     - major
+     - The specification states the frozen outline of every level, and the plan names its source, the settings of
+       ``readout8`` and its committed abstract (``SIZE 1700.64 BY 1134``), which the new part must equal.
+     - ``make lef-compare LEVEL=readout8_130`` (every line of the abstract, its size included), the sign-off's
+       die area goal of 1,928,600 um2, the floorplan check's outline item (AT1)
+   * - Q11
+     - The utilization budget gives no base for the growth of 1.108 and about 0.2 points of room below 57.0%. A
+       growth of 1.112 fills it, and the area that synthesis at 7.69 ns adds is not counted.
+     - major
+     - The plan takes the base from the 7.69 ns scan netlist (628,933 um2 in AT1's floorplan) and the free area
+       of 1,227,256 um2, gives the window of growth that keeps 55.0 to 57.0% (1.073 to 1.112), and counts spares,
+       tree and hold buffers inside the routed figure.
+     - AT1: 695,786 um2 routed, 56.7% (growth 1.106), the floorplan check's utilization item after routing
+   * - Q12
+     - The stage budget leaves out the 5% late derate and the clock pessimism removal, so its figures do not add
+       up (the mixer path reads -0.43 ns from the table against -0.332 ns reported), and the memory read's
+       margin is smaller than stated.
+     - major
+     - The plan states that every figure carries the constraints' 5% derate and the pessimism removal (0.02 to
+       0.07 ns), and gives the memory's clock-to-output with the derate (6.959 ns, 6.63 ns in its library) and
+       the read's margin of 0.18 ns from it.
+     - AT0 and AT1 by ``make path-classes``, which reads the sign-off's functional constraints, and the
+       sign-off's slack group
+   * - Q13
+     - Power and static IR drop at 130 MHz are not budgeted. The clock alone raises the dynamic power by 13%, so
+       37.2 mW is missed if the cells grow at all beyond ``readout8``'s, and the frozen grid cannot be
+       strengthened.
+     - major
+     - The plan estimates both from ``readout8`` 1.7 (32.94 mW scaled to 37.2 mW, and 0.08% of drop), with the
+       power recovery of the repairs kept on, and judges every trial's routed power and drop.
+     - AT1S: 35.31 mW and 0.088% of IR drop (sign-off power and ir groups)
+   * - Q14
+     - An RTL change for this part changes the shared RTL of every level, whose netlists then no longer match
+       their released layouts.
+     - minor
+     - The plan states that such a change must leave the other configurations' netlists equal by SHA-256 and pass
+       ``make cosim`` against release 1.7 at both periods. None was needed.
+     - AR1 (the other three levels rebuilt equal to S15), AC1 (``make cosim LEVEL=readout8_130``)
+   * - Q15
+     - A later clock on the memory read registers takes time from the averager's write data, which fails in AT0,
+       uses up the skew bound and works against the balanced tree.
+     - minor
+     - The plan allows that lever only within the skew bound, after the write data class is closed, and only
+       where a routed report shows the read failing. AT1 did not need it.
+     - AT1: sum memory read +0.206 ns, write data (other) +0.486 ns, skew 0.194 ns by ``make clock-tree``
+   * - Q16
+     - The trials are judged on setup alone, so a trial could pass with hold, fanout, skew, spares or
+       utilization broken, and an offset on ``drain_ready`` could shift hold repair.
+     - minor
+     - Each trial's row gives setup, hold at both corners, area and utilization, skew and spare distance, and the
+       release layout runs the floorplan, fanout and clock tree checks. The ``drain_ready`` offset is a maximum
+       input delay alone.
+     - the AT rows of runs/runs.rst, ``make check``, ``make fanout``, ``make clock-tree``
+   * - Q17
+     - The point registers feed the kernel and the averager, so placing them with the kernel could lengthen the
+       averager's write data paths.
+     - minor
+     - The routed report decides. In AT1 the kernel's products close at +0.078 ns (from the weight reads) and
+       the write data at +0.486 ns, so the points are not split.
+     - AT1 by ``make path-classes``
+   * - Q18
+     - The eight-lane block has not been run at 7.69 ns across ring phases, where release 1.3 once found a
+       testbench fault that could not be fixed here with the testbench locked.
+     - minor
+     - The probe and the seed runs take ``readout8_130`` at 7.69 ns.
+     - AP1 (``make bench-probe bench-seeds LEVEL=readout8_130``: 128 and 100 runs, 0 failed), AC1
+   * - Q19
+     - The netlist module is ``readout8`` and the views are named ``readout8_130``. A chip library with both parts
+       could hold two definitions of one name, in the netlists or among the GDS's inner cells.
+     - major
+     - Every hand-off view takes the level's name (GDS top cell, abstract macro, timing model cell, netlist
+       module, SPEF design), in ``flow/views.tcl`` and the views rules. ``make views-library`` reads the views
+       of ``readout``, ``readout8`` and ``readout8_130`` as one library and requires each name alone and every
+       shared inner cell to have the same shapes. It found that the kit's 256-word memories share 42 inner cell
+       names with the 512-word ones, with other shapes, so ``readout_short`` cannot share a library with the other
+       parts without renaming, which the integration notes state.
+     - ``make views-library`` and its bad input (AL1), the scan shift on the hand-off netlist

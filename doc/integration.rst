@@ -120,6 +120,64 @@ their arcs do not depend on the period. Only the functional constraints differ b
      - ``readout_shift.sdc``
      - ``readout_1.7_slow.lib``, ``readout_1.7_fast.lib``
 
+The eight-lane part at 130 MHz readout8_130
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.9 adds ``readout8_130``, the eight-lane block for a feedline of eight resonators on the 130 MHz ADC. It
+is ``readout8``'s design, built and signed off at 7.69 ns in ``readout8``'s outline with every pin where
+``readout8`` has it, so a chip can hold one place for the eight-lane block and take either part. ``readout8``
+serves 115 MHz parts, as release 1.7 built it, and ``readout8_130`` serves 130 MHz parts. It is signed off at
+130 MHz only, so a chip at 115 MHz takes ``readout8``. ``readout`` serves six-lane feedlines at both grades.
+
+The chip sees the same block in both parts, apart from timing and power:
+
+- the outline (1700.64 x 1134.00 um), the pins, their layers, sizes and antenna figures, and the obstructions.
+  ``make lef-compare LEVEL=readout8_130`` shows ``views/readout8_130.lef`` equal to ``views/readout8.lef`` in all
+  2,620 lines apart from the macro's name, so the pin list of ``readout8`` (doc/pins8.rst) holds for both.
+- the supply straps and the feed points (``signoff/readout8_feed_points.toml``), and the memory places.
+- the port budgets, port loads, drivers, resets and scan ports, which are ``readout``'s at 130 MHz
+  (``readout8_130_func.sdc`` is written from the same file as ``readout130_func.sdc``).
+- the cycle timing at every port, the register map and ``block_id`` (0x5208). The host cannot tell the parts
+  apart over the ring, and treats both as ``readout8`` above: 17 cycles of latency, at least 2 shots a bank and
+  weight writes outside back-to-back windows when all eight tones are in use. ``make cosim LEVEL=readout8_130``
+  compares it with release 1.7's ``readout8`` at 7.69 ns: 98 runs, no difference (run AC1).
+
+What differs is the timing model and the power. Each part has its own models (``readout8_130_1.9_slow.lib`` and
+``readout8_130_1.9_fast.lib``), written from its own layout, so every arc's value is the part's own. The clock's
+insertion at the slow corner is 1.537 ns against ``readout8``'s 1.388 ns, and the top's tree must allow for it.
+
+.. list-table:: readout8_130 against readout8 (AT1S; readout8's figures are release 1.7's, S15)
+   :header-rows: 1
+
+   * - Item
+     - ``readout8``
+     - ``readout8_130``
+   * - ``clk``
+     - 8.70 ns (115 MHz)
+     - 7.69 ns (130 MHz)
+   * - Setup, hold at the fast corner
+     - +0.554 ns, +0.079 ns
+     - +0.126 ns, +0.080 ns
+   * - Power on the workload, typical corner
+     - 32.94 mW
+     - 35.31 mW
+   * - ``clk`` insertion and skew at the slow corner (sign-off)
+     - 1.388 ns, 0.150 ns
+     - 1.537 ns, 0.188 ns
+   * - Views
+     - ``readout8.lef``, ``readout8_1.9_*.lib``, ``readout8_func.sdc``, ``readout8_shift.sdc``
+     - ``readout8_130.lef``, ``readout8_130_1.9_*.lib``, ``readout8_130_func.sdc``, ``readout8_130_shift.sdc``
+
+Every view of ``readout8_130`` carries its name: the LEF macro, the GDS top cell, the Liberty cell and library,
+the netlist module and the SPEF design. Inside, the layout and netlist are those of the design ``readout8``,
+which the testbench takes as its dut, and the views are renamed when they are written. ``make views-library``
+reads the views of ``readout``, ``readout8`` and ``readout8_130`` as one library: each part's name stands alone,
+and the 1,144 inner cells that two of their GDS files share by name (kit cells, memories and vias) have the same
+shapes, so a chip can stream all three in (run AL1). ``readout_short`` cannot join them as it is. The kit's
+256-word memories share 42 inner cell names with the 512-word ones (``RM_IHPSG13_1P_CTRL`` and others) and differ
+in their shapes, so a chip that takes ``readout_short`` beside another part must rename one set of memory cells
+when it reads the GDS.
+
 The short-window derivative readout_short
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

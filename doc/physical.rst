@@ -1324,3 +1324,188 @@ lane 0's second-sample flag driving 25 loads. The clock tree is built from buffe
 the tree builder chose an inverter tree whose drain branches routed 0.14 ns late (0.229 ns of skew in H3, 0.160 ns
 with buffers in H7). ``readout``, ``readout130`` and
 ``readout8`` rebuild to the same netlists, layout, parasitics and views as release 1.7.
+
+Eight-tone derivative at 130 MHz
+--------------------------------
+
+``readout8_130`` is ``readout8`` at 130 MHz: the same RTL with eight lanes (``TONES = 8``), the same module
+``readout8``, which the testbench takes as its dut, and the same cycle behaviour at every port. It is built and
+signed off at 7.69 ns at the slow corner, with the 130 MHz constraints of ``readout`` (port budgets, uncertainty,
+``ring_clk`` and the shift clock as the specification gives them), in ``readout8``'s outline of 1700.64 x
+1134.00 um with ``readout8``'s port frame, grid, feed points and memory places. The chip can then take either part
+in the same place. Its hand-off views carry the name ``readout8_130``, so that both parts can stand in one
+library, and ``readout8`` stays as release 1.7 built it for 115 MHz parts.
+
+Where readout8 stands at 7.69 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run AT0 times ``readout8``'s routed and extracted layout of release 1.7 (the build of S15, equal to B1 by SHA-256)
+at 7.69 ns with ``constraints/readout130_func.sdc``, at the slow corner, by ``make path-classes``. That layout
+was synthesized and repaired for 8.70 ns, where it signs off with +0.554 ns. At 7.69 ns its worst path misses
+by 0.551 ns, and eight of the classes fail. The same run on ``readout``'s layout of S15, which is built at
+7.69 ns, gives the comparison.
+
+.. list-table:: Worst setup slack by class at 7.69 ns, slow corner (AT0 and S15)
+   :header-rows: 1
+
+   * - Class
+     - ``readout8`` 1.7
+     - ``readout`` 1.8
+   * - kernel's partial products (``u_kernel.product_*``)
+     - -0.551 ns, ``u_serializer.pt_q[14]`` to ``product_q_low[23]``
+     - +0.153 ns
+   * - compare stage (``u_kernel.res_state``)
+     - -0.457 ns
+     - +0.200 ns
+   * - averager's write data (``u_sum_*.write_data``)
+     - -0.364 ns
+     - above +0.24 ns
+   * - lane mixers (``mix_i``, ``mix_q``)
+     - -0.332 ns
+     - +0.369 ns
+   * - kernel's difference stage (``u_kernel.term``)
+     - -0.304 ns
+     - +0.439 ns
+   * - sum memories' read (``u_sum_*.rd_data``)
+     - -0.165 ns
+     - +0.219 ns
+   * - drain's clock-gate enables
+     - -0.158 ns
+     - +0.408 ns
+   * - weight memory's read (``u_weights.rdata``)
+     - -0.057 ns
+     - +0.373 ns
+   * - result and drain ports
+     - +2.571 and +1.557 ns
+     - +2.598 and +1.630 ns
+
+The ten worst paths of AT0 are five into the kernel's products, the compare stage, one write-data bit of
+``u_sum_i0``, two mixer outputs and one difference term. Set side by side with ``readout``'s worst path to
+the same endpoint, they show where the 0.6 ns goes.
+
+.. list-table:: The same endpoints in AT0 and S15 at 7.69 ns (launch clock, clock-to-output, logic and wire, capture clock)
+   :header-rows: 1
+
+   * - Endpoint
+     - ``readout8`` 1.7
+     - ``readout`` 1.8
+   * - ``u_kernel.product_q_low[23]``
+     - 1.423, 0.711, 6.824 ns in 38 cells, 1.290
+     - 1.517, 0.359, 6.401 ns in 34 cells, 1.351
+   * - ``u_kernel.res_state``
+     - 1.370, 0.532, 7.008 ns, 1.290
+     - 1.494, 0.465, 6.332 ns, 1.373
+   * - ``u_sum_i0.write_data[31]``
+     - 1.417, 0.372, 6.990 ns, 1.311
+     - 1.485, 0.376, 5.908 ns, 1.351
+   * - ``g_lane[4].u_lane.mix_q[19]``
+     - 1.422, 0.531, 6.857 ns, 1.281
+     - 1.480, 0.414, 5.951 ns, 1.315
+   * - ``u_kernel.term[32]``
+     - 1.419, 0.443, 6.853 ns, 1.269
+     - 1.492, 0.499, 6.134 ns, 1.391
+
+The clocks differ little. The launch comes 0.08 to 0.15 ns after the capture in both layouts. The logic and
+wires of each stage take 0.42 to 1.08 ns more in ``readout8``, because synthesis mapped it against 8.70 ns and
+the repairs stopped once 8.70 ns was met. Its paths are built of strength-1 gates, and the point register
+``u_serializer.pt_q[14]`` drives 92 fF at a 0.48 ns transition, which costs 0.35 ns of clock-to-output alone. The
+die span does not show: the outline is 5.6% longer on each side than ``readout``'s, but no broadcast or strobe
+path (ADC capture, lane flags, window strobes) is among the ten worst, and the memory places keep the kernel and
+the averager beside their memories as at ``readout``. The eight tones add two lanes and two kernel tones, while
+the widths of every stage stay. The sum memories' read has the memory's clock-to-output of 6.925 ns, so its
+capture clock decides it: it comes 0.18 ns earlier in AT0 (1.256 ns) than in S15 (1.437 ns).
+
+Budget at 7.69 ns
+~~~~~~~~~~~~~~~~~
+
+Every figure here carries the functional constraints' 5% late derate on cells and wires, and the clock
+pessimism removal that the common part of the launch and capture clocks gives back (0.02 to 0.07 ns on these
+paths). A register-to-register stage has the period less 0.26 ns of uncertainty, a scan flop's setup of 0.33 to
+0.35 ns and its clock-to-output of 0.36 to 0.50 ns. With equal launch and capture clocks that leaves about 6.6 ns
+for logic and wire, and about 6.45 ns with the launch 0.15 ns after the capture, where ``readout`` spends at most
+6.40 ns in S15. The sum memories' read has the memory's clock-to-output of 6.959 ns with the derate (6.63 ns in its
+library), a setup of 0.36 ns and the uncertainty, which leave 0.18 ns for the wire and any buffer, plus whatever
+the read register's clock comes after the memory's. In AT0 a repair buffer takes 0.223 ns there, and the register's
+clock comes 0.121 ns before the memory's. The drain's gate enables have about 2.4 ns from ``drain_ready`` (4.35 ns
+after the mean register clock) through the input buffer and five gates to the gate's setup, since the gates' clock
+comes about 0.7 ns before the registers'. The ports keep more than 1.4 ns. The latency in cycles is fixed by the
+testbench, so no stage is added, and logic may move only within its own stage. Such a change is made at its cause
+only if a routed report still fails after the levers below, and it must leave the other configurations' netlists
+equal by SHA-256 and pass ``make cosim`` against release 1.7 at both periods.
+
+.. list-table:: Levers by class
+   :header-rows: 1
+
+   * - Class
+     - Lever
+   * - every register-to-register class
+     - synthesis against 7.69 ns, and placement, clock tree and repairs against 7.69 ns, with the repairs' setup
+       margin at global route of 0.15 ns that ``readout`` uses for the wires' loss to extraction
+   * - kernel products and compare stage
+     - the kernel, the point registers and the weight read registers placed together south of the weight
+       memory's pin edge, as the memory plan puts them, and the repairs' sizing of the point registers' loads
+   * - memory reads
+     - read registers along the pin edges with at most one buffer. Their clock may come later than the memory's
+       only within the skew bound, after the averager's write data class is closed, and only if a routed report
+       shows the read failing.
+   * - drain's gate enables
+     - the enable logic beside the drain pins, sizing, and ``drain_ready`` timed 0.4 ns later than its budget in
+       the layout (``constraints/readout8_130_layout.sdc``), as at ``readout8``
+   * - broadcast and strobes
+     - the RTL's register clones, the placement kept on the synthesized logic so that no copy drives more than 24
+       loads (as at ``readout8``), and clones chosen from placed timing by the fanout check
+   * - any class still failing on the routed layout
+     - logic moved within its stage, at its cause, if the routed report calls for it, and otherwise a scripted ECO
+       on the routed database
+
+The fixed outline, pin frame, grid and memory places leave free the synthesized netlist, the placement of every
+standard cell, the clock tree, the repairs and the spare places, which the placement finds for the new registers.
+The clock tree is built balanced, as for ``readout`` at 7.69 ns, since the trials of 130 MHz grade (F1 to F5)
+showed that a tree which spends skew on the data paths costs about 230 buffers and 0.6 points of utilization.
+
+The growth from the scan netlist to the routed cells is taken as ``readout``'s at 7.69 ns (1.108), since
+synthesis and repairs against the faster clock add more than at 8.70 ns. The scan netlist of the synthesis at
+7.69 ns has 628,933 um2 of cells (AT1's floorplan), and the frozen outline leaves 1,227,256 um2 outside the
+memories and halos. With that growth the routed cells take 56.8%, and any growth from 1.073 to 1.112 keeps them
+within 55.0 to 57.0%. Spares, the tree and the hold buffers are inside the routed figure. The band is close at the
+top, so the repairs' power recovery stays on, which gives back the area that the paths do not need.
+
+Power on the workload should rise with the clock. ``readout8`` 1.7 draws 32.94 mW at 115 MHz (S15), which
+scales to 37.2 mW at 130 MHz, the goal, before any growth of the cells, so the goal leaves no room for a larger
+netlist at the same activity. The static drop of 0.09% in S15 scales with the current to about 0.10%, far below the
+share of 0.5%, so the frozen grid needs no change.
+
+Order of trials
+~~~~~~~~~~~~~~~
+
+Trial AT1 takes the first lever for every class together: synthesis, placement, tree and repairs at 7.69 ns with
+``readout``'s repair margin, on ``readout8``'s floorplan, frame and settings. It is judged at global route
+against 7.69 ns and on the congestion map and the picture, and every trial's row also gives hold at both corners,
+area and utilization, skew and spare distance. If a class still misses there, the next trial takes that class's
+own lever from the table, and only a class still failing on the routed layout after that goes to the RTL or an
+ECO.
+
+Results
+~~~~~~~
+
+AT1 met 7.69 ns at its first global route, with +0.128 ns against the layout's constraints and no edge short of
+tracks, so it was routed. Its sign-off (AT1S) gives +0.126 ns of setup and +0.080 ns of hold at the fast corner,
+and the routed cells take 56.7% of the free area (695,786 um2, a growth of 1.106 from the scan netlist). The
+closest classes at 7.69 ns are now the compare stage (+0.037 ns in ``make path-classes``), the kernel's products
+(+0.078 ns, from the weight read registers) and the sum memories' read (+0.206 ns). On the endpoints of AT0's
+table the logic now takes 5.91 ns into ``product_q_low[23]`` (6.82 ns in AT0), 6.41 ns into ``res_state`` (7.01 ns),
+5.63 ns into ``u_sum_i0.write_data[31]`` (6.99 ns) and 6.06 ns into ``mix_q[19]`` (6.86 ns), so synthesis and
+repairs at the grade's period gave back what AT0 lost, and no other lever of the table was needed. No RTL changed,
+and no ECO was run.
+
+The clock skew after routing is 0.194 ns by ``make clock-tree`` (0.188 ns in the sign-off), against 0.146 ns for
+``readout8`` 1.7. The tree builder left 0.083 ns, and the latest registers are the read registers of ``u_sum_q1``
+behind their capture gate, whose inverter branch routed about 0.05 ns after the rest. AT2 built the tree from
+buffers alone, which had cured the same kind of late branch at ``readout_short``, but here it routed at 0.224 ns,
+over the bound, so AT1's tree stays. The margin of 6 ps to the bound is the thinnest of the release's figures.
+
+Power on the workload is 35.31 mW, 7.2% above ``readout8``'s 32.94 mW and under the goal of 37.2 mW. The
+workload runs 7.2% shorter at 7.69 ns (100.3 us against 108.0 us), not 11.6%, because its ring traffic is paced
+by ``ring_clk``, so the power rises by that much while the energy of each class stays within 5% of
+``readout8``'s: clock 499 against 489 nJ, logic 1,022 against 1,034 nJ, registers 1,521 against 1,510 nJ and
+memories 500 against 524 nJ. The static drop is 0.088%.

@@ -15,6 +15,9 @@ has six lanes. The derivative ``readout8`` (``rtl/readout8.sv``) is the same RTL
 ports, register map, memories and clocks, for a feedline of eight resonators. The derivative ``readout_short``
 (``rtl/readout_short.sv``) has six lanes and windows of at most 32 points on the kit's 256-word memories, for a
 feedline whose windows end within 2.2 us. What changes with the window depth is listed once, in Window depth.
+``readout8_130`` is the eight-lane block at 130 MHz. It is ``readout8``'s RTL and module, with ``readout8``'s
+cycle behaviour at every port, built at 7.69 ns in ``readout8``'s outline and with every pin where ``readout8`` has
+it, so that the chip can take either part in the same place.
 
 Ports and registers are listed in the interface description (doc/interface.rst). This document
 fixes the function bit by bit, the timing at the ports, the behaviour at every reset and the
@@ -548,7 +551,9 @@ Clocks and floorplan
 The block comes in two speed grades from one layout: ``clk`` at 115 MHz and, from release 1.3, at 130 MHz, both
 at the slow corner (1.08 V, 125 C). The grades differ only in the core period. Their function, their latencies and
 rates in cycles and their port budgets in nanoseconds are the same, so every cycle count in this document holds in
-both. The physical design notes give the budget of the 130 MHz grade.
+both. The physical design notes give the budget of the 130 MHz grade. ``readout8`` and ``readout_short`` have the
+115 MHz grade alone. The eight-lane block's 130 MHz grade is ``readout8_130``, a layout of its own at 7.69 ns in
+``readout8``'s outline and pins, with the same functional and shift constraints as ``readout`` at 130 MHz.
 
 The die is a 1.5:1 rectangle, long side east-west. Data flows west to east through the middle band.
 The sum memories sit on the north and south edges, flush with the east side, with their pins facing

@@ -1022,3 +1022,55 @@ with free tracks), and the detailed router left 0 markers, 0 wiring faults and 0
 registers of H3 and H5 are the drain's output and buffer words behind its clock gates, 1.63 to 1.65 ns in H5
 against a mean of 1.53 ns; in H5 the drain's output gate stands at the tree's root, so its branch carries the
 block's width of wire behind the gate.
+
+Eight-tone derivative at 130 MHz
+--------------------------------
+
+Run AT0 times ``readout8``'s routed layout of release 1.7 (S15's build) at 7.69 ns by ``make path-classes
+LEVEL=readout8 SDC_CLASSES=constraints/readout130_func.sdc``: -0.551 ns into the kernel's products, eight classes
+failing (the physical design notes, Eight-tone derivative at 130 MHz). Runs AT1 and AT2 lay out ``readout8_130``
+in ``readout8``'s outline and frame, each from synthesis to the flow's final stage at 8 threads, AT1 on commit
+67740b7's sources and AT2 in a copy with one setting changed. Setup is against the layout's constraints, in which
+``drain_ready`` comes 0.4 ns after its budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup, global route / final (ns)
+     - Hold slow / fast (ns)
+     - Area (um2), utilization
+     - Skew (ns), spare distance (um)
+     - Result
+   * - AT1: synthesis and layout at 7.69 ns, ``readout``'s repair margin of 0.15 ns, ``readout8``'s settings
+     - +0.128 / +0.036
+     - +0.259 / +0.093
+     - 695,786 (56.7%)
+     - 0.194, 137.1
+     - the release layout; at 7.69 ns by the sign-off's constraints the compare stage is closest (+0.037 ns),
+       the sign-off AT1S gives +0.126 ns, 35.31 mW, 0.088% of drop, fanout 15
+   * - AT2: AT1 with a tree of buffers alone
+     - +0.148 / +0.053
+     - +0.258 / +0.104
+     - 696,546 (56.8%)
+     - 0.224, not measured
+     - skew over the bound of 0.20 ns, dropped
+
+In both runs the global routes had 0 edges short of tracks (5 tracks over the adjusted capacity on 4 edges in AT1),
+and AT1's router left 0 markers, 0 wiring faults and 0 antenna violations. AT1's latest registers are
+``u_sum_q1``'s read registers behind their capture gate, at 1.633 ns against a mean of 1.507 ns.
+
+The runs around AT1 on the work build:
+
+- AT1S: ``make signoff-level LEVEL=readout8_130``. Every check of the sign-off passed but ``rebuilt`` and
+  ``record``, whose files did not yet exist. The scan shift on the layout's netlist first stopped on the module's
+  name (the design is ``readout8``), was mended in checks.mk, and passed on its own run, with reset-x and fanout.
+- AR1: ``make views gds`` at ``readout``, ``readout8`` and ``readout_short`` after the level's changes. Their
+  synthesized netlists, placed and routed DEF, netlists, parasitics and views equal S15's by SHA-256.
+- AC1: ``make cosim LEVEL=readout8_130``, 98 runs at 7.69 ns against release 1.7's ``readout8``, no difference.
+- AP1: ``make bench-probe bench-seeds LEVEL=readout8_130``, 128 and 100 runs at 7.69 ns, none failed.
+- AE1: ``make equiv LEVEL=readout8_130``, the placed netlist equivalent to the RTL (exit 0).
+- AM1: ``make mutant-equiv mutant-equiv-bad-input LEVEL=readout8_130``, mutant 101 equivalent and the stuck tone
+  count told apart.
+- AL1: ``make views-library`` on AT1's views with ``readout`` and ``readout8``: 1,144 shared inner cells with equal
+  shapes, and its bad input failing. With ``readout_short``'s views added it fails on 42 of the kit's memory cells.
