@@ -53,6 +53,24 @@ readout8,setup_slack_ns,0.553718
 readout8,synth_cells,32291
 readout8,timed_endpoints,27279
 readout8,wire_length_um,1.88151e+06
+readout8_130,bench_latency_max_cycles,17
+readout8_130,bench_latency_min_cycles,17
+readout8_130,bench_overrun_count,0
+readout8_130,bench_shot_interval_cycles,16
+readout8_130,cell_area_um2,695786
+readout8_130,core_area_um2,1.91567e+06
+readout8_130,die_area_um2,1.92853e+06
+readout8_130,excepted_endpoints,3664
+readout8_130,exceptions,20
+readout8_130,hold_slack_ns,0.080218
+readout8_130,latency_spread_cycles,0
+readout8_130,max_delays_ns,27.69
+readout8_130,period_ns,7.69
+readout8_130,power_mw,35.3129
+readout8_130,setup_slack_ns,0.125714
+readout8_130,synth_cells,32504
+readout8_130,timed_endpoints,27279
+readout8_130,wire_length_um,1.93476e+06
 readout_short,bench_latency_max_cycles,15
 readout_short,bench_latency_min_cycles,15
 readout_short,bench_overrun_count,0
