@@ -4,21 +4,24 @@ Integration notes
 The readout block is one hardened macro for the chip team to place. It takes the ADC samples on its west
 edge, gives results to the feedback controller and frames to the host link on its east edge, and is
 configured over the register ring on its north edge. Its supply pins are on TopMetal1, and TopMetal2 is
-left to the chip. The notes describe release 1.8. It keeps release 1.7's two blocks, ``readout`` at both speed
-grades and the eight-lane ``readout8`` (The eight-lane derivative readout8), byte for byte, and adds
-``readout_short``, a smaller block for windows of at most 32 points (The short-window derivative readout_short).
+left to the chip. The notes describe release 1.9. It keeps release 1.8's three blocks, ``readout`` at both speed
+grades, the eight-lane ``readout8`` at 115 MHz (The eight-lane derivative readout8) and ``readout_short`` for
+windows of at most 32 points (The short-window derivative readout_short), byte for byte, and adds
+``readout8_130``, the eight-lane block at 130 MHz in ``readout8``'s outline and pins (The eight-lane part at
+130 MHz readout8_130).
 Release 1.7 gave ``readout`` and ``readout8`` the function, port timing, outlines and abstracts of release 1.6 in a
 new layout with denser spare cells and a better balanced clock tree (What changes for the chip from 1.6 to 1.7).
 Figures of release 1.7 come from run S14, the fresh-clone build and sign-off of release 1.7, and from the views
-built there (runs/release-1.7.rst), and those of ``readout_short`` from run S15, the same for release 1.8
-(runs/release-1.8.rst). Figures marked S13 are release 1.6's. Figures
+built there (runs/release-1.7.rst), those of ``readout_short`` from run S15, the same for release 1.8
+(runs/release-1.8.rst), and those of ``readout8_130`` from AT1S, the sign-off of its release layout, which S16,
+the fresh-clone build of release 1.9, rebuilt equal (runs/release-1.9.rst). Figures marked S13 are release 1.6's. Figures
 marked S10 are release 1.4's, which release 1.5 rebuilt unchanged, figures marked S8 or F5 are release 1.3's,
 and figures marked S6 are release 1.2's, from their sign-off runs.
 
 Releases
 --------
 
-Eight releases of the block exist, and release 1.5 adds the second block ``readout8`` beside release 1.4's
+Twelve releases of the block exist. Release 1.5 adds the second block ``readout8`` beside release 1.4's
 ``readout``, which it leaves unchanged. Release 1.3 is signed off at 115 MHz, and its 130 MHz grade is not signed
 off. Release 1.3.1 is release 1.3 with a corrected testbench, signed off at both grades. Release 1.4 has the
 function of 1.3.1 and draws about a fifth less power, from clock gates added to its datapath, in a new layout
@@ -81,9 +84,14 @@ cycle.
      - ``views/readout_1.7_*.lib``, ``views/readout8_1.7_*.lib`` at commit 1c11290
    * - 1.8, ``readout``, ``readout8`` and ``readout_short``
      - as 1.3
-     - named in the README, ``make views`` with ``LEVEL=readout8`` and ``LEVEL=readout_short``
+     - c16bbb6, ``make views`` with ``LEVEL=readout8`` and ``LEVEL=readout_short``
      - ``views/readout_1.8_*.lib``, ``views/readout8_1.8_*.lib`` (release 1.7's models under the new name),
-       ``views/readout_short_1.8_*.lib``
+       ``views/readout_short_1.8_*.lib`` at commit c16bbb6
+   * - 1.9, the same and ``readout8_130``
+     - as 1.3
+     - named in the README, ``make views`` with ``LEVEL=readout8``, ``LEVEL=readout8_130`` and ``LEVEL=readout_short``
+     - ``views/readout_1.9_*.lib``, ``views/readout8_1.9_*.lib``, ``views/readout_short_1.9_*.lib`` (release 1.8's
+       models under the new name), ``views/readout8_130_1.9_*.lib``
 
 Releases 1.0 and 1.1 differ only when an integral equals its threshold, where 1.0 gives 1 and 1.1 gives 0. A
 controller that set a threshold of -2,147,483,648 to force the bit to 1 no longer gets 1 for an integral of
@@ -91,17 +99,17 @@ controller that set a threshold of -2,147,483,648 to force the bit to 1 no longe
 every release except, in 1.0, for an integral of 2,147,483,647. Release 1.2 computes exactly what 1.1 does.
 
 Releases 1.0 to 1.5 share the abstract of ``readout`` that release 1.0 built, and release 1.6 has a new outline
-and a new abstract for each block, which release 1.7 keeps byte for byte. The sign-off of each release holds the abstract
+and a new abstract for each block, which releases 1.7 to 1.9 keep byte for byte. The sign-off of each release holds the abstract
 built from its layout equal to the committed one byte for byte, pins, antenna figures and obstructions
 included. The GDS, netlist, parasitics and constraints of each release come from its own build. Every timing
-model carries the library name ``readout_slow`` or ``readout_fast`` (``readout8_slow``, ``readout8_fast``), so a
-chip reads only one release's models. Only the models of release 1.7 stand at the head of the repository, and
+model carries the library name ``readout_slow`` or ``readout_fast`` (``readout8_slow``, ``readout8_130_fast`` and
+so on), so a chip reads only one release's models. Only the models of release 1.9 stand at the head of the repository, and
 those of the earlier releases are at their release commits.
 
 Both grades of a release use the same GDS, netlist, parasitics and timing models. The models serve both because
 their arcs do not depend on the period. Only the functional constraints differ by grade.
 
-.. list-table:: Views of release 1.7's ``readout`` by grade
+.. list-table:: Views of release 1.9's ``readout`` by grade
    :header-rows: 1
 
    * - Grade
@@ -113,12 +121,12 @@ their arcs do not depend on the period. Only the functional constraints differ b
      - 8.70 ns
      - ``readout_func.sdc``
      - ``readout_shift.sdc``
-     - ``readout_1.7_slow.lib``, ``readout_1.7_fast.lib``
+     - ``readout_1.9_slow.lib``, ``readout_1.9_fast.lib``
    * - 130 MHz
      - 7.69 ns
      - ``readout130_func.sdc``
      - ``readout_shift.sdc``
-     - ``readout_1.7_slow.lib``, ``readout_1.7_fast.lib``
+     - ``readout_1.9_slow.lib``, ``readout_1.9_fast.lib``
 
 The eight-lane part at 130 MHz readout8_130
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

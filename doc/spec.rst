@@ -561,7 +561,10 @@ the middle band. The weight memory stands unrotated against the east edge at mid
 facing south to the kernel unit. The ADC pins and input registers are on the west edge, the result and
 drain pins on the east edge, the ring pins in the north-west corner and the scan pins in the south-west
 corner. The derivation of the outline from the cell area is kept in the physical design notes. ``readout_short``
-keeps this plan in an outline of its own, which its section of the physical design notes derives.
+keeps this plan in an outline of its own, which its section of the physical design notes derives. The outlines in
+force are frozen with each level's netlist: 1610.88 x 1073.52 um for ``readout`` and 1700.64 x 1134.00 um for
+``readout8`` (release 1.6), the latter taken by ``readout8_130`` as well, and 1477.44 x 990.36 um for
+``readout_short`` (release 1.8). The outlines named in the release paragraphs below are those of their releases.
 
 Verification
 ------------

@@ -696,10 +696,20 @@ from S13, the same on commit 5ac0e07 (runs/release-1.6.rst).
      - ``views/readout8.lef``, new, built equal to it
      - ``make views``, rebuilt
 
-Release notes of 1.0 to 1.7
+Release notes of 1.0 to 1.8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The README's release paragraphs as they stood at release 1.7.
+The README's release paragraphs as they stood at release 1.7, and that of release 1.8 as it stood at release 1.8.
+
+Release 1.8 is commit c16bbb6: release 1.7's ``readout`` and ``readout8`` unchanged, and ``readout_short``. S15,
+``make signoff THREADS=8`` from a fresh clone of that commit into an empty build folder, took 34 minutes and ended
+in SIGNOFF PASS at ``readout``, ``readout130``, ``readout8`` and ``readout_short``, with the project's own checks
+passed at every block. S15R, S15F, S15E and S15S, ``signoff run signoff/NAME.toml --release`` for the four
+configurations on S15's build, ended in SIGNOFF PASS with nothing open (runs/release-1.8.rst). The builds of
+``readout`` and ``readout8`` equal release 1.7's by SHA-256, apart from the GDS files' date stamps. The figures of
+``readout_short``: 1,463,197 um2, setup +0.717 ns, hold +0.062 ns, 25.94 mW, 0.116% drop, 4,861 registers in
+31,013 cells at 56.3%. Its timing models were ``views/readout_1.8_*.lib``, ``views/readout8_1.8_*.lib`` and
+``views/readout_short_1.8_*.lib``, with the spare lists ``views/*_spares.csv`` and the abstracts ``views/*.lef``.
 
 Release 1.7 is commit 1c11290: release 1.6's design in a new layout of both blocks, with the spare cells as
 halves at twice the sites, the clock roots placed before the tree, the reset synchronizers' held nets, and the
