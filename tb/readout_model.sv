@@ -1174,7 +1174,7 @@ package readout_model_pkg;
         return;
       setting = setting_of_address(frame.address);
       if (core_reset || frame.reset_during || (frame.header_edge < core_reset_ring_edge && tick >= core_reset_ring_edge)) begin
-        if (setting >= 0) begin
+        if (setting >= 0 && tick < core_reset_ring_edge + CORE_RESET_SEEN_RING_CYCLES) begin
           readback_other[setting] = readback[setting];
           readback[setting] = clamp_setting(setting, value, tones, points);
           readback_other_until[setting] = 64'h7FFFFFFFFFFFFFFF;
@@ -1195,13 +1195,14 @@ package readout_model_pkg;
     // A write served at its header and met by the flush of a core reset before its last word is
     // lost, and counts if its register is writable. The node sees the flush from edge
     // core_reset_ring_edge to CORE_RESET_SEEN_RING_CYCLES later, so a last word in between may or
-    // may not meet it.
+    // may not meet it. A last word after that is lost even when the reset and the flush are over by
+    // then, and its read-back copy keeps the reset value.
     function void flushed_write(ring_frame frame, longint tick);
       longint flush_seen;
       flush_seen = core_reset_ring_edge + CORE_RESET_SEEN_RING_CYCLES;
       if (!writable_address(frame.address, tones) || frame.header_edge >= flush_seen || tick < core_reset_ring_edge)
         return;
-      if (tick >= flush_seen && (core_reset || tick <= core_release_ring_edge)) begin
+      if (tick >= flush_seen) begin
         writes_lost_in_flush++;
         count_discard(tick + 2);
       end else

@@ -133,6 +133,7 @@ module readout_tb;
     longint    latest;
     bit        bank_setting;
     timed_kind_t kind;
+    int        idle_before;
   } ring_item_t;
   ring_item_t  ring_queue[$];
   int          ring_gap_percent;
@@ -433,7 +434,8 @@ module readout_tb;
   end
 
   // ---------------------------------------------------------------------------------------
-  // ring host: one word a ring cycle, a timed last word waits for its core cycle
+  // ring host: one word a ring cycle, a word with idle cycles before it waits them out, a timed last word
+  // waits for its core cycle
 
   always @(negedge ring_clk) begin
     ring_in_valid = 0;
@@ -445,7 +447,10 @@ module readout_tb;
       bit send;
       item = ring_queue[0];
       send = 1;
-      if (!item.timed && chance(ring_gap_percent))
+      if (item.idle_before > 0) begin
+        ring_queue[0].idle_before--;
+        send = 0;
+      end else if (!item.timed && chance(ring_gap_percent))
         send = 0;
       else if (item.timed) begin
         longint predicted;
@@ -490,17 +495,24 @@ module readout_tb;
     bit bank_setting;
     bank_setting = !header[14] && header[13:10] == RING_NODE
                    && header[9:0] >= ADDR_WINDOW_LENGTH && header[9:0] <= ADDR_TONE_COUNT;
-    item = '{word: header, timed: 0, earliest: 0, latest: 0, bank_setting: 0, kind: TIMED_NONE};
+    item = '{word: header, timed: 0, earliest: 0, latest: 0, bank_setting: 0, kind: TIMED_NONE, idle_before: 0};
     ring_queue.push_back(item);
-    item = '{word: value[15:0], timed: 0, earliest: 0, latest: 0, bank_setting: 0, kind: TIMED_NONE};
+    item = '{word: value[15:0], timed: 0, earliest: 0, latest: 0, bank_setting: 0, kind: TIMED_NONE, idle_before: 0};
     ring_queue.push_back(item);
     item = '{word: value[31:16], timed: timed, earliest: earliest, latest: latest, bank_setting: bank_setting,
-             kind: TIMED_NONE};
+             kind: TIMED_NONE, idle_before: 0};
     ring_queue.push_back(item);
   endtask
 
   task automatic ring_write(int address, longint value);
     ring_send(16'((RING_NODE << 10) | address), 32'(value), 0, 0, 0);
+  endtask
+
+  // a write with idle ring cycles before its low and its high word
+  task automatic ring_write_spread(int address, longint value, int idle_low, int idle_high);
+    ring_write(address, value);
+    ring_queue[$ - 1].idle_before = idle_low;
+    ring_queue[$].idle_before = idle_high;
   endtask
 
   // Whether timed writes queued now, in this order, can each still reach its earliest cycle. Every ring
@@ -982,7 +994,8 @@ module readout_tb;
 
     @(posedge ring_clk);
     foreach (stray[n])
-      ring_queue.push_back('{word: stray[n], timed: 0, earliest: 0, latest: 0, bank_setting: 0, kind: TIMED_NONE});
+      ring_queue.push_back('{word: stray[n], timed: 0, earliest: 0, latest: 0, bank_setting: 0, kind: TIMED_NONE,
+                             idle_before: 0});
     ring_write(ADDR_THRESHOLD + 0, 0);
     repeat (4) @(negedge ring_clk);
     #1;
@@ -1012,6 +1025,7 @@ module readout_tb;
       "timing": test_timing();
       "ties": test_ties();
       "invalid_flag": test_invalid_flag();
+      "reset_straddle": test_reset_straddle();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1306,6 +1320,121 @@ module readout_tb;
     core_reset_in_write(ADDR_WEIGHT + word, random_weight(), 1, 1);
     configure_after_core_reset(tone_count);
     repeat (600) @(negedge clk);
+
+    // The sign-off takes twelve runs at most, so the write across a whole core reset ends this one.
+    quiesce();
+    test_reset_straddle();
+  endtask
+
+  // A threshold[0] write whose header is served before a whole core reset and whose last word comes
+  // after writes pass again. The write is lost and counted, so threshold[0] reads its reset value and
+  // tone 0 compares with it, on integrals below zero and above.
+  localparam int STRADDLE_IDLE = 30;
+  localparam int STRADDLE_RESET_EDGE = 10;
+  localparam int STRADDLE_LEVEL = 100;
+  localparam bit [31:0] STRADDLE_WEIGHT = {16'sd0, -16'sd1000};
+
+  task automatic test_reset_straddle();
+    int shots;
+    longint discarded;
+    int model_discarded;
+    int lost;
+    longint header_edge;
+    longint last_edge;
+    int below;
+    int above;
+
+    // threshold[0] at the top of its range, landed
+    shots = smallest_shots(tones, 2);
+    configure(tones, 2, shots);
+    ring_write(ADDR_THRESHOLD + 0, INT_MAX);
+    for (int t = 0; t < tones; t++)
+      for (int p = 0; p < 2; p++) begin
+        weights[t * 64 + p] = t == 0 ? STRADDLE_WEIGHT : random_weight();
+        ring_write(ADDR_WEIGHT + t * 64 + p, weights[t * 64 + p]);
+      end
+    settle();
+    check_counter(ADDR_THRESHOLD + 0, INT_MAX, "threshold[0] before the core reset");
+
+    // The count read here is exact even where earlier resets left the model a range.
+    ring_read(ADDR_WRITES_DISCARDED, discarded);
+    model_discarded = model.writes_discarded;
+    lost = model.writes_lost_in_flush;
+
+    // header served, then the reset inside the idle cycles before the low word
+    ring_write_spread(ADDR_THRESHOLD + 0, INT_MIN, STRADDLE_IDLE, STRADDLE_IDLE);
+    do begin
+      @(posedge ring_clk);
+      #1;
+    end while (ring_queue.size() > 2);
+    header_edge = ring_cycle;
+    repeat (STRADDLE_RESET_EDGE - 1) @(posedge ring_clk);
+    #(RING_PERIOD_NS / 4.0);
+    core_reset_assert();
+    repeat (2) @(posedge ring_clk);
+    @(posedge clk);
+    #1;
+    rst_n = 1;
+    model.core_reset_release(cycle, ring_cycle);
+    do begin
+      @(posedge ring_clk);
+      #1;
+    end while (ring_queue.size() > 0);
+    last_edge = ring_cycle;
+    ring_drain();
+    $display("reset_straddle: header on ring edge %0d, rst_n low from edge %0d to %0d, last word on edge %0d",
+             header_edge, model.core_reset_ring_edge, model.core_release_ring_edge, last_edge);
+    if (header_edge >= model.core_reset_ring_edge
+        || last_edge <= model.core_release_ring_edge + FLUSH_RING_CYCLES)
+      model.fail("bench: the write does not straddle the core reset and its flush");
+    if (model.writes_lost_in_flush - lost != 1 || model.writes_discarded - model_discarded != 1)
+      model.fail("bench: the write across the core reset is not lost and counted for certain");
+
+    check_counter(ADDR_WRITES_DISCARDED, discarded + 1, "writes_discarded after a write across a core reset");
+    check_counter(ADDR_THRESHOLD + 0, 0, "threshold[0] after a write across a core reset");
+
+    // back-to-back 2-point windows, tone 0 below zero and then above
+    ring_write(ADDR_WINDOW_LENGTH, 2);
+    ring_write(ADDR_SHOTS, shots);
+    settle();
+    data_mode = DATA_CONSTANT;
+    constant_q = 0;
+    model.keep_results = 1;
+    model.kept_results.delete();
+    constant_i = STRADDLE_LEVEL;
+    windows_to_start = 12;
+    adc_mode = ADC_BACK_TO_BACK;
+    while (windows_to_start > 6)
+      @(negedge clk);
+
+    // The level changes after the edge that takes the sixth window's last sample, before the next strobe.
+    wait_window_open();
+    do begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end while (model.window_open);
+    constant_i = -STRADDLE_LEVEL;
+    while (windows_to_start > 0 || model.window_open)
+      @(negedge clk);
+    while (model.result_windows.size() > 0)
+      @(negedge clk);
+    model.keep_results = 0;
+    data_mode = DATA_RANDOM;
+
+    below = 0;
+    above = 0;
+    foreach (model.kept_results[n])
+      if (model.kept_results[n].tone == 0) begin
+        if (model.kept_results[n].threshold != 0 || model.kept_results[n].threshold_count != 1)
+          model.fail("bench: tone 0 is not compared with threshold[0] at its reset value alone");
+        if (model.kept_results[n].integral < 0)
+          below++;
+        if (model.kept_results[n].integral > 0)
+          above++;
+      end
+    $display("reset_straddle: tone 0 compared with threshold 0 on %0d integrals below zero and %0d above", below, above);
+    if (below == 0 || above == 0)
+      model.fail("bench: tone 0 gave no integral on one side of zero");
   endtask
 
   // The first window length after the release may have been discarded, so it is written again. Increments and

@@ -28,7 +28,7 @@ PROBE_DEFINES := $(if $(filter readout8 readout8_130,$(LEVEL)),-DREADOUT8)$(if $
 PROBE_TOP_RTL := $(filter rtl/readout8.sv rtl/readout_short.sv,$(RTL))
 PROBE_RUNS := $(foreach test,backpressure random boundary timing,$(foreach period,$(PROBE_PERIODS),$(foreach phase,0 5 10 15,\
 	$(foreach seed,$(SEEDS),+test=$(test),+seed=$(seed),+ring_phase_ns=$(phase),+period_ns=$(period)))))
-TESTS := workload random boundary resets backpressure weights table illegal timing ties invalid_flag
+TESTS := workload random boundary resets backpressure weights table illegal timing ties invalid_flag reset_straddle
 SEED_PERIODS := $(if $(filter readout_short,$(LEVEL)),8.70,$(if $(filter readout8_130,$(LEVEL)),7.69,8.70 7.69))
 SEED_RUNS := $(foreach period,$(SEED_PERIODS),$(addsuffix $(COMMA)+period_ns=$(period),$(SIGNOFF_RUNS)) \
 	$(foreach test,$(TESTS),$(foreach seed,$(SEEDS),+test=$(test),+seed=$(seed),+period_ns=$(period))))
