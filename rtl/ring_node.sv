@@ -4,8 +4,8 @@
 // arrives, and the node counts valid words modulo 3 to find each frame's header. A frame for this node
 // that no other node has served is served here: a read has its two value words replaced by the register's
 // value at the header, and a write is taken if the ring-to-core FIFO can accept it at the header. A
-// taken write is clamped and pushed into the FIFO on its last word, and the node keeps its own copies of
-// the settings for read-back.
+// taken write is clamped and pushed into the FIFO on its last word, unless a flush closed the FIFO in
+// between, and the node keeps its own copies of the settings for read-back.
 
 module ring_node #(
   parameter int TONES = 6,
@@ -51,6 +51,7 @@ module ring_node #(
   logic       header_writable;
   logic       frame_read;
   logic       frame_push;
+  logic       frame_lost;
   logic [9:0] frame_addr;
 
   logic [31:0] read_value;
@@ -111,16 +112,23 @@ module ring_node #(
     end
   end
 
-  // frame state, decided at the header
+  // Frame state, decided at the header. Only a flush can take wr_ready away from a taken write, since
+  // nothing else fills the FIFO, and a flush that opens and closes again before the last word must still
+  // cost the write, so the write is dropped and marked to be counted at its last word.
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_read <= 1'b0;
       frame_push <= 1'b0;
+      frame_lost <= 1'b0;
       frame_addr <= '0;
     end else if (header) begin
       frame_read <= header_read;
       frame_push <= header_write && header_writable && wr_ready;
+      frame_lost <= 1'b0;
       frame_addr <= header_addr;
+    end else if (frame_push && !wr_ready) begin
+      frame_push <= 1'b0;
+      frame_lost <= 1'b1;
     end
   end
 
@@ -230,7 +238,8 @@ module ring_node #(
   assign store = wr_valid && wr_ready;
 
   // discarded writes, gate open during the reset as for every gated register with a reset
-  assign discard = (header_write && !wr_ready) || (wr_valid && !wr_ready);
+  assign discard = (header_write && !wr_ready) || (wr_valid && !wr_ready)
+                   || (in_valid && position == 2'd2 && frame_lost);
 
   clock_gate u_discarded_gate (
     .clk         (ring_clk),
