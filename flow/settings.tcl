@@ -108,7 +108,7 @@ set spare_clusters [dict get {readout 21 readout8 25 readout8_130 25 readout_sho
 set spare_distance_max 150.0
 
 # Reset trees. A leaf keeps one of its 8 loads free for a spare flop, and spans at most 150 um. Buffers grow
-# from buf_2 until the transition at their loads is under 0.15 ns at the slow corner on estimated wires.
+# from buf_2 until the transition at their loads is under 0.22 ns at the slow corner on estimated wires.
 set reset_leaf_size 7
 set reset_branch_size 8
 set reset_leaf_span 150.0
