@@ -370,7 +370,7 @@ build and sign-off of release 1.6 (runs/release-1.6.rst).
    * - Latency of the last tone, all lanes in use
      - 15 cycles
      - 17 cycles
-   * - Fewest shots a bank with ``drain_ready`` high, all lanes in use
+   * - Fewest shots a bank with ``drain_ready`` high and unchanged settings, all lanes in use
      - 1
      - 2
    * - Weight writes during back-to-back windows, all lanes in use
@@ -976,7 +976,8 @@ corner, and 0.55 ns and 0.39 ns at the fast corner (F5, ``make clock-tree``). Th
 pins using the Liberty models, which include that delay.
 
 ``rst_n`` and ``ring_rst_n`` may be asserted at any time, independently. Each is released inside the block
-through a two-stage synchronizer and reaches its registers through a buffer tree of its own. The specification
+through a two-stage synchronizer and reaches its registers through a buffer tree of its own. Every node of one
+ring takes the same ``ring_rst_n``, and the host starts frames again only after its release. The specification
 (Resets) gives what each reset alone does to traffic, and the edge from which each port takes transfers
 again. In functional mode the constraints bound each reset's assertion by one core period from the pin and
 time its release from the synchronizer. In scan mode the bypass hands the pins straight to the registers: the
@@ -1031,7 +1032,7 @@ and point by point. A data word is the Q sum in bits 63:32 and the I sum in bits
    * - Bits
      - Field
    * - 63:48
-     - bank sequence number, counting dropped banks, from 0 after a core reset
+     - bank sequence number modulo 65,536, counting dropped banks, from 0 after a core reset
    * - 47:32
      - shots of the bank
    * - 16
@@ -1045,10 +1046,11 @@ and point by point. A data word is the Q sum in bits 63:32 and the I sum in bits
    * - 31:17, 3:1
      - zero
 
-With ``drain_ready`` held high the drain moves one word a cycle, and no bank is dropped while
-``tone_count * window_length + 2`` is at most ``8 * window_length * shots``. With 2-point windows at six tones
-and one shot a bank, a frame of 13 words leaves every 16 cycles. A gap in the sequence numbers marks a dropped
-bank.
+With ``drain_ready`` held high the drain moves one word a cycle, and with unchanged settings no bank is dropped
+while ``tone_count * window_length + 2`` is at most ``8 * window_length * shots``. A change of ``window_length``
+or ``tone_count`` can drop banks all the same (the specification, Smallest shot count). With 2-point windows at
+six tones and one shot a bank, a frame of 13 words leaves every 16 cycles. A gap in the sequence numbers marks a
+dropped bank.
 
 Test
 ----

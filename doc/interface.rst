@@ -190,7 +190,8 @@ Register ring
 
 A frame is three valid words: header, value bits 15:0, value bits 31:16. Header bit 15 is "served",
 bit 14 "read", bits 13:10 the node (this block answers to node 1), bits 9:0 the register address.
-Every word leaves two ``ring_clk`` cycles after it arrives, so a frame keeps its length and spacing.
+A word taken from ``ring_in_*`` at a ``ring_clk`` edge is on ``ring_out_*`` for the next node to take at the
+second edge after it, so a frame keeps its length and spacing.
 
 Example: a write of 0x0012_3456 to address 0x000 (phase increment of tone 0) is the words 0x0400,
 0x3456, 0x0012. It leaves as 0x8400, 0x3456, 0x0012 once taken. A read of address 0x019 sent as 0x4419,
@@ -235,8 +236,8 @@ Values are 32 bits wide on the ring. Unused upper bits are ignored on a write an
      - 15:0
      - read, write
      - 1
-     - 0 is taken as 1. Takes effect at the next bank. With eight active tones (``readout8``) at least 2 keep
-       every bank with ``drain_ready`` high, and 1 drops every second bank
+     - 0 is taken as 1. Takes effect at the next bank. With unchanged settings and eight active tones
+       (``readout8``), at least 2 keep every bank with ``drain_ready`` high, and 1 drops every second bank
    * - 0x012
      - ``tone_count``
      - 3:0
@@ -288,8 +289,11 @@ Values are 32 bits wide on the ring. Unused upper bits are ignored on a write an
        write with ``p`` at 32 or more has no effect
 
 Any other address is served: a read returns 0 and a write has no effect. The status counters are
-cleared by the core reset (0x019 to 0x01C) and by the ring reset (0x01D). The read-back of 0x019 to
-0x01C lags the core by at most 16 ``ring_clk`` cycles.
+cleared by the core reset (0x019 to 0x01C) and by the ring reset (0x01D). Each of 0x019 to 0x01B counts at
+most 4 core cycles after the edge that takes its strobe or sample at the ports, or after its bank's completion,
+and ``weights_dropped`` counts on the edge on which a register write in its place would land. The read-back of
+0x019 to 0x01C lags the core by at most 16 ``ring_clk`` cycles, counted from the end of a ring reset, so a read
+in the first 16 cycles after a ring reset can show a count from before it.
 
 Where requests meet
 -------------------
@@ -312,7 +316,9 @@ Where requests meet
    * - weight write with the weight queue full
      - dropped and counted in ``weights_dropped``. Later register writes still apply
    * - ring write during either reset, or with the FIFO full
-     - discarded, served bit clear, counted in ``writes_discarded``
+     - discarded, served bit clear, counted in ``writes_discarded``, whatever its address. At a core reset this
+       holds from the cycle in which the ring node sees the reset (the specification, Resets). A frame inside a
+       ring reset is lost
    * - core reset during traffic
      - see the specification, Resets
    * - ring reset during traffic

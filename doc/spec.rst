@@ -257,7 +257,8 @@ window_length`` words with the bank's own values. A 2-point bank at six tones is
    * - Bits
      - Field
    * - 63:48
-     - bank sequence number: completed banks since the core reset, counting dropped ones, the first being 0
+     - bank sequence number: completed banks since the core reset modulo 65,536, counting dropped ones, the first
+       being 0
    * - 47:32
      - shots of the bank
    * - 31:17
@@ -296,7 +297,9 @@ Nothing else changes with the flag: ports, register map, latency, result bus, dr
 A data word is ``{Q sum, I sum}``. On the cycle after the decision the drain issues the header as a slot
 of its own, then one read per cycle, each against a credit of its output FIFO. The header travels
 through the same three stages as a read, so it never overtakes the last words of the previous frame,
-and it reaches ``drain_data`` four cycles after it is issued. A word issued in cycle ``x`` is popped at
+and it reaches ``drain_data`` four cycles after it is issued. With the drain idle and ``drain_ready`` held high,
+the header is taken at the ports ``T + 12`` edges after the edge that takes the last sample of a bank of ``T``
+tones (18 at six tones), and the data words on the edges that follow. A word issued in cycle ``x`` is popped at
 the earliest on edge ``x + 5``, and ``drain_ready`` returns its credit through one register, so the FIFO
 holds 5 words (the output register and 4 entries behind it). That sustains one word per cycle with
 ``drain_ready`` high, and the credits bound everything in flight, so no word is lost when ``drain_ready``
@@ -306,12 +309,20 @@ falls. Draining ends when the last read is issued. ``drain_data`` holds its last
 Smallest shot count
 ~~~~~~~~~~~~~~~~~~~
 
-With ``drain_ready`` held high, a drain of ``T`` tones and ``W`` points is idle again ``T*W + 2`` cycles
-after the completion that started it, and the next bank completes ``8*W*S`` cycles later, ``S`` being
-the shots per bank. No bank is ever dropped when ``T*W + 2 <= 8*W*S``. One shot a bank is therefore
-enough for every window length at up to 7 active tones, and 8 active tones need 2. So the smallest shot count
-that keeps every bank with ``drain_ready`` held high is 1 for ``readout`` and 2 for ``readout8`` with all its
-lanes in use.
+A bank that completes before the drain is idle again is dropped. With ``drain_ready`` held high, the drain of
+a bank of ``T`` tones and ``W`` points is idle again ``T*W + 2`` cycles after that bank's completion. With
+windows back to back, the next bank, of ``T'`` tones, ``W'`` points and ``S'`` shots, completes
+``8*W'*S' + T' - T`` cycles after it, so with unchanged settings no bank is dropped when ``T*W + 2 <= 8*W*S``.
+One shot a bank is therefore enough for every window length at up to 7 active tones, and 8 active tones need 2.
+So with unchanged settings the smallest shot count that keeps every bank with ``drain_ready`` held high is 1 for
+``readout`` and 2 for ``readout8`` with all its lanes in use.
+
+A change of ``window_length`` or ``tone_count`` at a bank start can drop banks although both settings keep the
+rule. For example, ``readout`` at six tones and one shot a bank, with a 64-point bank followed by 2-point banks,
+drops the 24 short banks that complete while the long bank's 385-word frame is drained (``overruns`` counts 24
+and the sequence numbers skip 24), and ``readout_short`` drops 12 after a 32-point bank. A 2-point bank at one
+tone that follows 2-point banks at six tones completes 11 cycles after the last of them, while the 13-word
+drain of that last six-tone bank needs 14, so the one-tone bank is dropped.
 
 Register ring and configuration
 -------------------------------
@@ -337,12 +348,12 @@ modulo 3 from its reset.
    * - 9:0
      - register address
 
-Every word leaves on ``ring_out_*`` exactly two ``ring_clk`` cycles after it arrives. A frame for
-another node, or one already served, passes unchanged. A frame for this block that is not served
-yet is served: a read has its two data words replaced by the register's value as it was when the
-header arrived, and a write is taken. In both cases bit 15 is set. A write that the node must
-discard (see Resets) passes with bit 15 clear and counts in ``writes_discarded``. A write to an
-address with no writable register is served and has no effect.
+A word taken from ``ring_in_*`` at a ``ring_clk`` edge is on ``ring_out_*`` for the next node to take at the
+second edge after it. A frame for another node, or one already served, passes unchanged. A frame for this
+block that is not served yet is served: a read has its two data words replaced by the register's value as it
+was when the header arrived, and a write is taken. In both cases bit 15 is set. A write that the node must
+discard (see Resets) passes with bit 15 clear and counts in ``writes_discarded``. A write to an address with no
+writable register is served and has no effect.
 
 Registers
 ~~~~~~~~~
@@ -399,20 +410,29 @@ again. The memories keep their contents, which the first shot overwrites. The ri
 frames, and its read-back copies of the settings return to their reset values.
 
 A ring reset alone clears the ring node: frames inside it are lost and ``ring_out_valid`` stays low
-until the reset ends. The core, its configuration and its data path run on.
+until the reset ends. The core, its configuration and its data path run on. Every node of one ring takes the
+same ``ring_rst_n``, and the host starts frames again only after its release. A node in reset cuts the frames
+that pass through it, so the nodes after it would count later words out of step.
 
 Either reset empties both sides of the ring-to-core FIFO. The flush is requested in the reset's own
 domain, synchronized into the other domain and held until that domain acknowledges it, and the
 crossing pointers pass through two more synchronizer stages than the flush request, so the surviving
-side never compares a cleared pointer with an old one. Until both sides are out of reset and the
-flush is acknowledged, the ring node passes frames on but discards and counts writes addressed to the
-block, so no write is queued during a reset and applied later. An entry accepted before the reset
-began and not yet taken by the core is lost, and so is a write that was served at its header when the
-flush began before its last word. Such a write to a writable register also counts in
-``writes_discarded``, so the host can see it, while a write to an address with no writable register has
-no effect and is not counted. Entries that the core takes in the 2 or 3 core cycles before it sees
-a ring reset are applied. Writes are discarded for at most 13 ``ring_clk`` cycles after ``ring_rst_n``
-rises and at most 9 after ``rst_n`` rises.
+side never compares a cleared pointer with an old one. A core reset reaches the ring node within 3
+``ring_clk`` cycles after ``rst_n`` falls. From then, or from the end of a ring reset, until both sides are out
+of reset and the flush is acknowledged, the node passes frames on but discards every write addressed to the
+block, whatever its address, and counts it in ``writes_discarded``. No write is therefore queued during a
+reset and applied later. Writes are discarded for at most 13 ``ring_clk`` cycles after ``ring_rst_n`` rises
+and at most 9 after ``rst_n`` rises.
+
+Every write that the node serves before it sees a core reset and that the core has not applied when ``rst_n``
+falls is lost: an entry of the FIFO, a weight in the weight queue, or a write whose last word comes later.
+Only the last kind counts in ``writes_discarded``, and only for a writable register: ``phase_inc`` and
+``threshold`` of a tone below ``TONES``, ``window_length``, ``shots``, ``tone_count`` and every weight address.
+For example, ``readout8`` with eight active tones and windows back to back has no free cycle for weight
+writes, so four served weights can wait in the queue, and a core reset loses all four with no count. After a
+core reset the host must write again every weight that may have been in flight. At a ring reset, an entry that
+the core has not taken is lost, except that entries the core takes in the 2 or 3 core cycles before it sees
+the reset are applied.
 
 After a ring reset alone the read-back copies keep their values, so they still show the settings the
 core runs with, except for an entry lost in the flush.
@@ -524,9 +544,9 @@ to point ``32 + k`` therefore never changes the weight of point ``k``.
 
 The drain's frame, the bank timing, the latencies and the slots do not depend on the depth, only on the
 bank's ``window_length`` and ``tone_count``. The header's window length field (bits 15:8) is unchanged, and a
-frame of ``readout_short`` is at most ``1 + 6 * 32 = 193`` words long. The smallest shot count is 1 at up to 7 active
-tones (Smallest shot count), so ``readout_short`` with its six lanes keeps every bank with ``drain_ready`` high
-at one shot a bank. Over 32 points the kernel sum stays within ``2**36 - 2**20``, so the integral (shift 5)
+frame of ``readout_short`` is at most ``1 + 6 * 32 = 193`` words long. With unchanged settings the smallest shot
+count is 1 at up to 7 active tones (Smallest shot count), so ``readout_short`` with its six lanes keeps every
+bank with ``drain_ready`` high at one shot a bank. Over 32 points the kernel sum stays within ``2**36 - 2**20``, so the integral (shift 5)
 stays within 2,147,450,880 in magnitude and never saturates. The kernel keeps its 39-bit accumulator and its
 saturation at both depths, so that the other levels keep their netlists. At 32 points the two saturating branches
 and the top two accumulator bits can never be exercised, and the testbench's coverage and mutants at
