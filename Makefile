@@ -231,12 +231,18 @@ check-views-bad-input: views
 	grep "^FAIL lef/obstructions" $(BAD_VIEWS)/check.log
 
 # Skew and insertion delay of the clock trees, and the reset trees against their limits, after the tree and on the
-# extracted layout. Both reset tree runs are shown before a failure of either stops the target.
+# extracted layout. The core clock's skew at the slow corner is held to its bound on the extracted layout. Every
+# report is shown before a failure of any stops the target.
 EXTRACTED := SPEF_SLOW=$(RESULTS)/6_final_slow.spef SPEF_TYPICAL=$(RESULTS)/6_final.spef SPEF_FAST=$(RESULTS)/6_final_fast.spef
+CLOCK_SKEW_MAX := 0.20
 clock-tree: $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb
-	LAYOUT_DB=$(RESULTS)/4_cts.odb $(LAYOUT) scripts/clock_tree_report.tcl | grep "^clock tree"
-	LAYOUT_DB=$(RESULTS)/6_final.odb $(EXTRACTED) $(LAYOUT) scripts/clock_tree_report.tcl | grep "^clock tree"
 	status=0; \
+	LAYOUT_DB=$(RESULTS)/4_cts.odb $(LAYOUT) scripts/clock_tree_report.tcl \
+		> $(RESULTS)/4_cts_clock_trees.log 2>&1 || status=1; \
+	grep "^clock tree\|clock-tree" $(RESULTS)/4_cts_clock_trees.log; \
+	LAYOUT_DB=$(RESULTS)/6_final.odb $(EXTRACTED) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) $(LAYOUT) scripts/clock_tree_report.tcl \
+		> $(RESULTS)/6_final_clock_trees.log 2>&1 || status=1; \
+	grep "^clock tree\|clock-tree" $(RESULTS)/6_final_clock_trees.log; \
 	LAYOUT_DB=$(RESULTS)/4_cts.odb $(LAYOUT) scripts/reset_tree_report.tcl \
 		> $(RESULTS)/4_cts_reset_trees.log 2>&1 || status=1; \
 	grep "^reset tree\|reset-trees" $(RESULTS)/4_cts_reset_trees.log; \
@@ -245,8 +251,9 @@ clock-tree: $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb
 	grep "^reset tree\|reset-trees" $(RESULTS)/6_final_reset_trees.log; \
 	exit $$status
 
-# The reset tree report must fail on the routed tree with one leaf buffer split into two buffers in series. The
-# extracted parasitics of the edited net are stale, which only warns.
+# The reset tree report must fail on the routed tree with one leaf buffer split into two buffers in series, and the
+# skew bound on the routed tree with two delay cells in series at one drain register's clock pin. The extracted
+# parasitics of the edited nets are stale, which only warns.
 .PHONY: clock-tree-bad-input
 clock-tree-bad-input: $(RESULTS)/6_final.odb
 	LAYOUT_DB=$< CHAINED_DB=$(RESULTS)/chained_reset_leaf.odb $(LAYOUT) tests/cases/chained_reset_leaf.tcl \
@@ -255,6 +262,12 @@ clock-tree-bad-input: $(RESULTS)/6_final.odb
 		> $(RESULTS)/chained_reset_leaf_report.log 2>&1; then \
 		echo "the report passed a chained reset tree"; exit 1; fi
 	grep "^FAIL reset-trees: core has 1 chain" $(RESULTS)/chained_reset_leaf_report.log
+	LAYOUT_DB=$< DELAYED_DB=$(RESULTS)/delayed_clock_pin.odb $(LAYOUT) tests/cases/delayed_clock_pin.tcl \
+		> $(RESULTS)/delayed_clock_pin.log 2>&1
+	if LAYOUT_DB=$(RESULTS)/delayed_clock_pin.odb $(EXTRACTED) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) $(LAYOUT) \
+		scripts/clock_tree_report.tcl > $(RESULTS)/delayed_clock_pin_report.log 2>&1; then \
+		echo "the report passed a skew above the bound"; exit 1; fi
+	grep "^FAIL clock-tree: clk skew" $(RESULTS)/delayed_clock_pin_report.log
 
 # readout8_130's abstract against readout8's, line by line: equal apart from the macro's name, so that either part
 # takes the same place and pins on the chip. It compares the committed abstract unless LEF_COMPARE names another

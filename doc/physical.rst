@@ -175,7 +175,8 @@ Both clock trees are built after placement with leaf clusters of at most 8 sinks
 every net to a fanout of 8, and with a skew bound that keeps the registers on port paths near the mean
 arrival that the port budgets count from. The ``clk`` tree reaches the flip-flops, the clock gates and the
 five memories, and from release 1.3 the spare flip-flops too. ``make clock-tree`` prints the trees' insertion
-delay and skew at both corners.
+delay and skew at both corners, and fails when the routed ``clk`` tree's skew at the slow corner is above
+0.20 ns.
 
 From release 1.7 each clock port's root buffer is placed before the tree is built, with the master and place
 that the port frame gives it (beside the pin when a level has no frame), and the tree is built from that

@@ -50,10 +50,22 @@ foreach clock {clk ring_clk} {
     foreach corner {slow fast} {
         set times [lmap pin $registers { arrival $pin $corner $clock }]
         set line "clock tree $clock at $corner: [spread registers $times]"
+        if {$clock eq "clk" && $corner eq "slow"} {
+            set clk_skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+        }
         if {[llength $memories]} {
             set times [lmap pin $memories { arrival $pin $corner $clock }]
             append line "; [spread {memory clock pins} $times]"
         }
         puts $line
     }
+}
+
+# bound on the core clock's skew at the slow corner
+if {[info exists ::env(CLOCK_SKEW_MAX)]} {
+    if {$clk_skew > $::env(CLOCK_SKEW_MAX)} {
+        puts [format "FAIL clock-tree: clk skew %.3f ns at the slow corner, above %.2f ns" $clk_skew $::env(CLOCK_SKEW_MAX)]
+        exit 1
+    }
+    puts [format "clock-tree: clk skew %.3f ns at the slow corner, within %.2f ns" $clk_skew $::env(CLOCK_SKEW_MAX)]
 }
