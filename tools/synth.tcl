@@ -32,6 +32,11 @@ read_rtl -top readout -parameter TONES=$::env(TONES) -parameter POINTS=$::env(PO
 link_design readout
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
+# The layout flow builds the reset trees from the synchronizers' outputs, so synthesis takes those nets as ideal.
+# Timed with their fanout, the core reset came late, and synthesis added a copy of its bypass that read the raw
+# rst_n beside the synchronizer, which put the pin on clock gate enables.
+set_ideal_network [get_nets {core_rst_n ring_side_rst_n}]
+
 # The highest effort takes about three minutes and gave 1.2% fewer cells, and fewer repair buffers after layout.
 synthesize -stages $::env(STAGES) -effort max
 report_results

@@ -15,6 +15,11 @@ $(RESULTS)/synth/$(LEVEL).v: $(RESULTS)/synth.sum
 		$(SYNTHESIS) tools/synth.tcl > $(RESULTS)/synth/synth.log 2>&1 || { tail -20 $(RESULTS)/synth/synth.log; exit 1; }
 	grep -h "FLOW-040\|^cells\|^area\|^worst\|^total" $(RESULTS)/synth/synth.log
 
+# Routed clock trees evened out by the layout tool's own repair, with its rounds shown
+$(RESULTS)/5_3_clock_repair.odb: $(RESULTS)/clock_repair.sum
+	$(LAYOUT) tools/clock_repair.tcl > $(RESULTS)/5_3_clock_repair.log 2>&1 || { tail -20 $(RESULTS)/5_3_clock_repair.log; exit 1; }
+	grep "^clock repair:\|CTS-090[345]\|CTS-0929" $(RESULTS)/5_3_clock_repair.log
+
 # Equivalence of the placed netlist with the RTL, in functional mode. The checker refuses paths through the build
 # folder's link and inputs beside its job, so it runs in the real folder with its inputs one level down.
 EQUIV_BUDGET ?= 900
