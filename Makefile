@@ -67,7 +67,7 @@ include tests/mutants.mk
 include tests/cosim.mk
 include power.mk
 
-.PHONY: synth floorplan pdn place cts global-route route final gds views check-views check-views-bad-input clock-tree picture picture-spares feed-points pin-table port-frame spare-list compare-stage gds-compare gds-compare-bad-input path-classes signoff signoff-level signoff-early outline check check-bad-input frame-swap frame-swap-bad-input equiv ci FORCE
+.PHONY: synth floorplan pdn place cts global-route route clock-repair final gds views check-views check-views-bad-input clock-tree picture picture-spares feed-points pin-table port-frame spare-list compare-stage gds-compare gds-compare-bad-input path-classes signoff signoff-level signoff-early outline check check-bad-input frame-swap frame-swap-bad-input equiv ci FORCE
 
 synth: $(RESULTS)/synth/$(LEVEL).v
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -76,6 +76,7 @@ place: $(RESULTS)/3_place.def
 cts: $(RESULTS)/4_cts.odb
 global-route: $(RESULTS)/5_1_global_route.odb
 route: $(RESULTS)/5_2_route.odb
+clock-repair: $(RESULTS)/5_3_clock_repair.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
@@ -109,7 +110,10 @@ $(RESULTS)/global_route.sum: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/che
 $(RESULTS)/route.sum: $(RESULTS)/5_1_global_route.odb flow/route.tcl flow/checks.tcl $(FRAME) $(SETTINGS) $(LAYOUT_SDC) FORCE
 	$(call digest)
 
-$(RESULTS)/final.sum: $(RESULTS)/5_2_route.odb flow/final.tcl flow/checks.tcl $(SETTINGS) $(LAYOUT_SDC) FORCE
+$(RESULTS)/clock_repair.sum: $(RESULTS)/5_2_route.odb tools/clock_repair.tcl flow/checks.tcl $(SETTINGS) $(LAYOUT_SDC) FORCE
+	$(call digest)
+
+$(RESULTS)/final.sum: $(RESULTS)/5_3_clock_repair.odb flow/final.tcl flow/checks.tcl $(SETTINGS) $(LAYOUT_SDC) FORCE
 	$(call digest)
 
 $(RESULTS)/gds.sum: $(RESULTS)/6_final.def flow/merge_gds.py FORCE

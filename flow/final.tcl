@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/timing.tcl
 source flow/checks.tcl
-read_db $results/5_2_route.odb
+read_db $results/5_3_clock_repair.odb
 set ::clock_tree_built 1
 read_constraints
 
