@@ -9,21 +9,22 @@ threshold of 2,147,483,647 gives 0 for every integral, and a threshold of -2,147
 integral except -2,147,483,648 (saturated or reached exactly), so no threshold forces the bit to 1 any more.
 
 The RTL is frozen, so the new rule is made as an ECO on release 1.0's final routed database, and nothing
-outside the compare moves. The RTL, model and testbench of release 1.0 stay in the tree unchanged, and ``make`` still
-rebuilds release 1.0's database and views from them. The change lives in ``eco/``:
+outside the compare moves. The RTL, model and testbench of release 1.0 stay unchanged, and ``make`` rebuilds
+release 1.0's database and views from them. The change is kept in ``eco/eco1/``, outside the build and CI. It
+runs at release 1.1's commit (30fc92a), where these files stand in ``eco/``:
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``eco/strict_compare.patch``
+   * - ``eco/eco1/strict_compare.patch``
      - the RTL, model and testbench change, applied by make to a copy of the sources in ``build/eco1/src``
-   * - ``eco/find_patch.py``
+   * - ``eco/eco1/find_patch.py``
      - the netlist patch, from the patched copy's synthesis and the routed layout
-   * - ``eco/strict_compare.tcl``
+   * - ``eco/eco1/strict_compare.tcl``
      - the ECO stage on the routed database
-   * - ``eco/eco.mk``
+   * - ``eco/eco1/eco.mk``
      - the make targets, from the patched copy to the views of release 1.1
 
 Which logic changes
@@ -44,7 +45,7 @@ How the patch is found
 
 No tool derives a gate-level patch from an RTL change, so we let synthesis make the new logic and take
 from it only what differs. The patched copy of the sources is synthesized with the same script and
-settings as release 1.0. ``eco/find_patch.py`` then walks back from ``res_state``'s D pin in the patched
+settings as release 1.0. ``eco/eco1/find_patch.py`` then walks back from ``res_state``'s D pin in the patched
 netlist and in the routed layout, up to registers, memories and ports, and gives every net of both cones a
 structural key. A register's output is keyed by its instance name, which synthesis keeps, and its pin,
 so ``Q`` and ``Q_N`` never pair. Buffers and inverter pairs are
@@ -177,8 +178,9 @@ chains, outputs after reset in four states, broadcast fanout, clock trees and th
 ECO 2: invalid-sample flag in the drain header
 ==============================================
 
-ECO 2's patch, stage and configuration are at release 1.2.1's commit (81432f5). From release 1.3 the flag is
-in the RTL, model and testbench as the patch made them, and the files below are no longer at the head.
+ECO 2's patch and stage are kept in ``eco/eco2/``, outside the build and CI. They run at release 1.2.1's commit
+(81432f5), where they stand in ``eco/`` beside the ECO's sign-off configuration. From release 1.3 the flag is in
+the RTL, model and testbench as the patch made them.
 
 Release 1.2.1 sets bit 16 of the drain header word to the bank's invalid-sample flag, which is 1 when at
 least one sample of the bank's windows was taken as zero because ``adc_valid`` was low (the specification,
@@ -190,7 +192,7 @@ rebuilds release 1.2.
 The RTL change
 --------------
 
-The change is one patch, ``eco/invalid_flag.patch``, of the RTL, the model, the testbench and
+The change is one patch, ``eco/eco2/invalid_flag.patch``, of the RTL, the model, the testbench and
 ``design.json``, which ``make`` applies to a copy in the build folder. It adds three registers on ``clk``
 with the core reset, all resetting to 0, and keeps every existing register:
 
