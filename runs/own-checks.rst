@@ -32,6 +32,11 @@ bad inputs are kept as make targets, which pass only when the check fails on the
        taken out after the frame (``frame-swap-bad-input``, in CI, run O7 in runs/port-frame-1.7.rst)
      - ``port frame: res_valid has sg13g2_buf_4 where the frame has sg13g2_nand2_2`` and ``FAIL ring_out_valid:
        reaches net163 not inverted, given net163 inverted``
+   * - clock skew bound (part of ``make clock-tree``)
+     - the routed ``readout_short`` of run N1 with two delay cells in series at the clock pin of
+       ``u_drain.buffer_count[0]`` (``clock-tree-bad-input``, run N1c)
+     - ``FAIL clock-tree: clk skew 1.216 ns at the slow corner, above 0.20 ns``; the same layout without the
+       cells gave ``clock-tree: clk skew 0.192 ns at the slow corner, within 0.20 ns``
    * - hand-off views
      - S3's views with the slow timing model as the fast one, and a TopMetal2 rectangle added to the
        abstract's obstructions (``check-views-bad-input``)
