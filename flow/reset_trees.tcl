@@ -1,21 +1,45 @@
 # Buffer trees of the two resets, from each synchronizer's scan bypass to its registers
 
-# The input pins that a net reaches through buffers, and the buffers passed.
+# The input pins that a net reaches through buffers and pairs of inverters, and the cells passed. With its net
+# ideal, synthesis may drive a reset through two inverters in place of buffers.
 proc reset_sinks {net} {
     set sinks {}
     set buffers {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_buf_[0-9]+$} $master]} {
             lassign [reset_sinks [[$inst findITerm X] getNet]] more passed
             lappend sinks {*}$more
             lappend buffers $inst {*}$passed
+            continue
+        }
+        set second ""
+        if {[regexp {^sg13g2_inv_[0-9]+$} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            set loads [lmap pin [[[$inst findITerm Y] getNet] getITerms] {
+                if {![$pin isInputSignal]} continue
+                set pin
+            }]
+            if {[llength $loads] == 1 && [regexp {^sg13g2_inv_[0-9]+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                set second [[lindex $loads 0] getInst]
+            }
+        }
+        if {$second ne "" && [[$second findITerm Y] getNet] ne "NULL"} {
+            lassign [reset_sinks [[$second findITerm Y] getNet]] more passed
+            lappend sinks {*}$more
+            lappend buffers $inst $second {*}$passed
         } else {
             lappend sinks $iterm
         }
     }
     return [list $sinks $buffers]
+}
+
+proc reset_output {inst} {
+    set pin [$inst findITerm X]
+    if {$pin eq "NULL"} { set pin [$inst findITerm Y] }
+    return [$pin getNet]
 }
 
 # The output net of the synchronizer's bypass: of the cells that its last stage drives, through buffers too, the
@@ -85,7 +109,7 @@ proc build_reset_tree {name synchronizer masters} {
     # sinks, with any buffers of synthesis taken out
     lassign [reset_sinks $root_net] sinks removed
     foreach buffer $removed {
-        set net [[$buffer findITerm X] getNet]
+        set net [reset_output $buffer]
         odb::dbInst_destroy $buffer
         if {$net ne "NULL" && $net ne $root_net} { odb::dbNet_destroy $net }
     }
@@ -162,7 +186,7 @@ proc build_reset_tree {name synchronizer masters} {
     set stage_net [[$last findITerm Q] getNet]
     lassign [reset_sinks $stage_net] loads passed
     foreach buffer $passed {
-        set net [[$buffer findITerm X] getNet]
+        set net [reset_output $buffer]
         odb::dbInst_destroy $buffer
         if {$net ne "NULL"} { odb::dbNet_destroy $net }
     }
