@@ -199,6 +199,13 @@ leaf buffers on the global routes to even out their arrivals was tried as well (
 changed its parent's load and so its neighbours' arrivals, and the spread grew from 0.10 to 0.14 ns in three
 rounds, so it was dropped.
 
+Routing still adds up to 0.16 ns on those branches, where the builder gives each capture register a pair of
+inverters of its own, so a stage after detailed routing (``5_3_clock_repair``) evens out both trees against the
+extracted wires. It resizes and moves tree cells, routes the changed nets again and places the fill anew, keeps a
+round only where no met timing check fails, and spends no skew on the data paths. On the first layouts of release
+1.10 (run N1) it took the routed skew of ``readout`` from 0.247 to 0.169 ns and of ``readout8_130`` from 0.203 to
+0.144 ns.
+
 .. list-table:: ``clk`` at the slow corner, ``make clock-tree`` on the routed and extracted layout
    :header-rows: 1
 
@@ -372,7 +379,9 @@ stage after the incremental global placement and before the repairs. Up to relea
 these nets as a side effect: in release 1.0 the core reset ran through 243 buffers in up to 19 levels, 203 of
 them ``buf_1``, with 0.3 ns transitions and 5.2 ns of insertion at the slow corner.
 
-The tree's sinks are found by query: every input pin that the bypass's output reaches through buffers. The
+The tree's sinks are found by query: every input pin that the bypass's output reaches through buffers or
+through a pair of inverters. Synthesis takes the reset nets as ideal, so it builds no logic to outrun their
+fanout, and at the eight-lane levels it drives the core reset through two inverters. The
 core reset (``rst_n``) reaches about 1,255 flip-flop resets and 15 to 25 gate inputs, since most datapath
 registers have no reset, and the ring reset (``ring_rst_n``) 90 flip-flop resets. The step takes out the
 buffers that synthesis put on the net (about 230 on both), then clusters the sinks by recursive bisection,

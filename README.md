@@ -33,10 +33,10 @@ builds, equal by SHA-256. Earlier releases' figures are in runs/release-history.
 | Port budgets at the chip's route loads | ADC 3.5, drain 4.35, result 3.9, ring 10 ns | met | met | met | met | met | sdc, slack |
 | Latency of the last tone | at most 16 cycles at six tones, 17 at eight, the same every shot | 15 | 15 | 17 | 17 | 15 | bench |
 | Back-to-back 2-point shots | one every 16 cycles | 16 | 16 | 16 | 16 | 16 | bench |
-| Banks dropped, `drain_ready` high | 0 at the fewest shots allowed | 0 | 0 | 0 at 2 shots | 0 at 2 shots | 0 | bench |
+| Banks dropped, `drain_ready` high | 0 at the fewest shots allowed, with unchanged settings | 0 | 0 | 0 at 2 shots | 0 at 2 shots | 0 | bench |
 | Power on the workload | 31.1, 34.5, 37.2 and 27.4 mW | 26.86 mW | 29.24 mW | 32.94 mW | 35.31 mW | 25.94 mW | power, goals |
 | Static drop | the block's share, 0.5% | 0.096% | 0.105% | 0.090% | 0.088% | 0.116% | ir |
-| `clk` skew, slow corner | at most 0.20 ns by `make clock-tree` | 0.157 ns | the same | 0.146 ns | 0.194 ns | 0.160 ns | `make clock-tree` |
+| `clk` skew, slow corner | at most 0.20 ns, held by `make clock-tree` | 0.157 ns | the same | 0.146 ns | 0.194 ns | 0.160 ns | `make clock-tree` |
 | Spare cells | about 0.5 points, every register within 150 um | 42 halves, 136.4 um | the same | 50 halves, 135.2 um | 50 halves, 137.1 um | 40 halves, 133.0 um | `make check` |
 | Broadcast and strobe fanout | at most 24 loads after routing | 24 | the same | 15 | 15 | 15 | `make fanout` |
 | Cells placed, registers | about 32,000 (eight lanes 40,000, `readout_short` 31,500) | 31,698, 4,883 | the same | 37,776, 5,791 | 38,841, 5,791 | 31,013, 4,861 | placement |
@@ -46,6 +46,21 @@ builds, equal by SHA-256. Earlier releases' figures are in runs/release-history.
 | Mutants caught | 26 of 30 and 14 of 20; every mutant caught or shown to change no output | 30/30, 20/20 | 30/30, 20/20 | 29/30, 19/20 | 29/30, 19/20 | 29/30, 19/20 | mutants, Status |
 
 ## Status
+
+The head is not signed off, and release 1.9 below is the block to use. The head mends the ring node: a write
+whose header was served before a whole core reset and whose last word comes after writes pass again is now
+discarded and counted in `writes_discarded`, as the specification (Resets) requires, where release 1.9 applies it.
+The testbench's resets run checks that case (with `+test=reset_straddle` alone), and fails on release 1.9's RTL
+(run N0). The mend needs a new layout at every configuration, and the head's flow adds three changes for it: the
+reset nets are ideal in synthesis, the reset trees pass through pairs of inverters, and a clock repair stage runs
+on the routed layout. `make clock-tree` now fails above 0.20 ns of `clk` skew.
+
+Run N3, `make signoff THREADS=8` from a fresh clone of c308fff, had rebuilt `readout` and `readout_short`
+when this was written: every sign-off check passed but `rebuilt` (the committed views are release 1.9's) and, at
+`readout_short`, `record`. `clk` skew is 0.166 and 0.126 ns, setup at 130 MHz +0.103 ns (`readout130`), power 27.11 and 29.52 mW at
+`readout`'s grades and 25.88 mW at `readout_short`. `readout8` and `readout8_130` were still in their sign-off. Open until the head is released: the
+views, spare lists, pin list of `readout_short` (its pins move, having no port frame), sign-off records, figures
+below and the fresh-clone release run. The tables below are release 1.9's.
 
 Release 1.9 is signed off at all five configurations. S16, `make signoff` from a fresh clone of the release
 commit, ended in SIGNOFF PASS at `readout`, `readout130`, `readout8`, `readout8_130` and `readout_short`, with the
@@ -130,6 +145,7 @@ with NumPy; and the IHP SG13G2 kit and flow platform under `$PDK_ROOT` and `$FLO
 | Path | Contents |
 | --- | --- |
 | doc/ | specification, interface, physical design, integration notes, pin lists, design review, ECOs |
+| eco/ | the scripts and patches of ECO 1 and ECO 2, outside the build and CI; they run at commits 30fc92a and 81432f5, where they stand in eco/ |
 | rtl/, tb/ | the RTL, one module per file; the reference model, testbench and open items (`tb/pending`) |
 | constraints/, flow/ | constraints by mode, grade and level; layout stages and their settings |
 | views/ | committed abstracts, timing models and spare lists of the four blocks |
