@@ -1074,3 +1074,31 @@ The runs around AT1 on the work build:
   count told apart.
 - AL1: ``make views-library`` on AT1's views with ``readout`` and ``readout8``: 1,144 shared inner cells with equal
   shapes, and its bad input failing. With ``readout_short``'s views added it fails on 42 of the kit's memory cells.
+
+Ring node mend
+--------------
+
+The mend of the ring node (a served write whose FIFO is flushed before its last word is dropped and counted)
+changes the RTL of every configuration, so each level is laid out again.
+
+- N0: the sign-off's design and bench groups at commit ca276f0, the new testbench on release 1.9's RTL. The
+  resets run fails at ``readout``: ``writes_discarded after a write across a core reset reads 13, expected 14``,
+  with ``threshold[0]`` at 0x80000000 and tone 0's state 1 for an integral of -399,250 against a threshold of 0.
+  N0m: the same groups with the mended RTL pass at ``readout``, ``readout8`` and ``readout_short`` (16 of 16).
+- N1: ``make signoff THREADS=8`` on the mended RTL with release 1.9's flow. Every level closed timing, but the
+  routed ``clk`` skew was 0.247 ns at ``readout`` and 0.203 ns at ``readout8_130`` (0.173 and 0.192 ns at
+  ``readout8`` and ``readout_short``), and ``readout8`` failed the reset crossing check: synthesis had built a
+  copy of the core reset's bypass that read the raw ``rst_n`` into 14 clock gate enables. The routing check of
+  ``readout8_130`` was killed for memory with four sign-off runs side by side.
+- N1c: ``make clock-tree-bad-input LEVEL=readout_short`` on N1's layout after the clock repair stage: the
+  skew bound fails at 1.216 ns with two delay cells at one drain register's clock pin, and passes the layout
+  itself at 0.192 ns.
+- N2: ``make signoff THREADS=8`` from a fresh clone of 8aa441b (ideal reset nets in synthesis, clock repair
+  stage). ``readout`` and ``readout_short`` passed every sign-off check but ``rebuilt`` and ``record``; skew
+  0.166 and 0.126 ns. ``readout8`` and ``readout8_130`` stopped in placement, since their core reset now ran
+  through two inverters, which the reset tree step did not pass.
+- N3: ``make signoff THREADS=8`` from a fresh clone of c308fff (reset trees through inverter pairs). At the
+  time of writing ``readout``, ``readout130`` and ``readout_short`` had passed every sign-off check but
+  ``rebuilt`` (and ``record`` at ``readout_short``): setup +1.113, +0.103 and +0.265 ns, hold +0.076, +0.076 and
+  +0.069 ns, 27.11, 29.52 and 25.88 mW, skew 0.166, 0.166 and 0.126 ns. ``readout8`` and ``readout8_130`` were
+  in their sign-off.
