@@ -164,7 +164,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/gds.sum
 # Hand-off views. Each Liberty view is written in a session of its own, with one corner loaded, and the abstract
 # with the slow one. The timing models of readout serve both grades; each grade has its functional constraints.
 # Every view takes the level's name, so that both levels can stand in one library.
-RELEASE := 1.9
+RELEASE := 1.10
 ifeq ($(LEVEL),readout)
 GRADE_SDC := readout_func readout130_func readout_shift
 else

@@ -23,8 +23,8 @@ committed = "views/readout.lef"
 built = "build/views/readout.lef"
 
 [[rebuilt]]
-committed = "views/readout_1.9_*.lib"
-built = "build/views/readout_1.9_*.lib"
+committed = "views/readout_1.10_*.lib"
+built = "build/views/readout_1.10_*.lib"
 
 [[rebuilt]]
 committed = "views/readout_spares.csv"

@@ -23,8 +23,8 @@ committed = "views/readout8.lef"
 built = "build/readout8/views/readout8.lef"
 
 [[rebuilt]]
-committed = "views/readout8_1.9_*.lib"
-built = "build/readout8/views/readout8_1.9_*.lib"
+committed = "views/readout8_1.10_*.lib"
+built = "build/readout8/views/readout8_1.10_*.lib"
 
 [[rebuilt]]
 committed = "views/readout8_spares.csv"

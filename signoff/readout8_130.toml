@@ -25,8 +25,8 @@ committed = "views/readout8_130.lef"
 built = "build/readout8_130/views/readout8_130.lef"
 
 [[rebuilt]]
-committed = "views/readout8_130_1.9_*.lib"
-built = "build/readout8_130/views/readout8_130_1.9_*.lib"
+committed = "views/readout8_130_1.10_*.lib"
+built = "build/readout8_130/views/readout8_130_1.10_*.lib"
 
 [[rebuilt]]
 committed = "views/readout8_130_spares.csv"

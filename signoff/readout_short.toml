@@ -23,8 +23,8 @@ committed = "views/readout_short.lef"
 built = "build/readout_short/views/readout_short.lef"
 
 [[rebuilt]]
-committed = "views/readout_short_1.9_*.lib"
-built = "build/readout_short/views/readout_short_1.9_*.lib"
+committed = "views/readout_short_1.10_*.lib"
+built = "build/readout_short/views/readout_short_1.10_*.lib"
 
 [[rebuilt]]
 committed = "views/readout_short_spares.csv"

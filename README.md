@@ -55,12 +55,16 @@ The testbench's resets run checks that case (with `+test=reset_straddle` alone),
 reset nets are ideal in synthesis, the reset trees pass through pairs of inverters, and a clock repair stage runs
 on the routed layout. `make clock-tree` now fails above 0.20 ns of `clk` skew.
 
-Run N3, `make signoff THREADS=8` from a fresh clone of c308fff, had rebuilt `readout` and `readout_short`
-when this was written: every sign-off check passed but `rebuilt` (the committed views are release 1.9's) and, at
-`readout_short`, `record`. `clk` skew is 0.166 and 0.126 ns, setup at 130 MHz +0.103 ns (`readout130`), power 27.11 and 29.52 mW at
-`readout`'s grades and 25.88 mW at `readout_short`. `readout8` and `readout8_130` were still in their sign-off. Open until the head is released: the
-views, spare lists, pin list of `readout_short` (its pins move, having no port frame), sign-off records, figures
-below and the fresh-clone release run. The tables below are release 1.9's.
+Run N3, `make signoff THREADS=8` from a fresh clone of c308fff, rebuilt every level. At all five configurations
+every sign-off check passed but `rebuilt`, since the committed views were release 1.9's, and `record` at
+`readout8` and `readout_short`, whose figures moved more than 2% from the recorded ones. The project's own checks
+passed but the spare lists' compare, for the same reason. N3's views, spare lists and timing models
+(`views/NAME_1.10_*.lib`) are now committed, and `readout_short`'s pin list (`doc/pins_short.rst`) is regenerated
+from its new abstract: its pins move, having no port frame. `clk` skew is 0.166 and 0.126 ns, setup at 130 MHz +0.103 ns (`readout130`), power 27.11 and 29.52 mW at
+`readout`'s grades and 25.88 mW at `readout_short`. `clk` skew is 0.165 ns at `readout8` and 0.161 ns at
+`readout8_130`. Open until the head is released: the sign-off records, the figures below, the integration notes'
+figures and the fresh-clone release run with its `--release` runs. The tables below are release 1.9's, whose
+timing models are at its commit.
 
 Release 1.9 is signed off at all five configurations. S16, `make signoff` from a fresh clone of the release
 commit, ended in SIGNOFF PASS at `readout`, `readout130`, `readout8`, `readout8_130` and `readout_short`, with the
@@ -105,7 +109,7 @@ SIGNOFF PASS at all five configurations, with the project's own checks passed at
 `signoff run signoff/NAME.toml --release` for each configuration on S16's build, ended in SIGNOFF PASS with nothing
 open (runs/release-1.9.rst). The builds of the other four configurations equal S15's by SHA-256, apart from the
 GDS files' date stamps. The commits after it add the release record and documents, and none changes the RTL,
-testbench, constraints, flow or views. Its timing models are `views/NAME_1.9_*.lib` for `readout` (both grades),
+testbench, constraints, flow or views. Its timing models were `views/NAME_1.9_*.lib` for `readout` (both grades),
 `readout8`, `readout8_130` and `readout_short`, with the spare lists `views/*_spares.csv` and the abstracts
 `views/*.lef`; those of the four earlier configurations are release 1.8's under the new name.
 
