@@ -4,7 +4,8 @@ Integration notes
 The readout block is one hardened macro for the chip team to place. It takes the ADC samples on its west
 edge, gives results to the feedback controller and frames to the host link on its east edge, and is
 configured over the register ring on its north edge. Its supply pins are on TopMetal1, and TopMetal2 is
-left to the chip. The notes describe release 1.9. It keeps release 1.8's three blocks, ``readout`` at both speed
+left to the chip. The notes describe release 1.9, whose views are at its commit b346b86. The head's views, named
+for release 1.10, come from a new layout of every level with a mended ring node and are not yet signed off. Release 1.9 keeps release 1.8's three blocks, ``readout`` at both speed
 grades, the eight-lane ``readout8`` at 115 MHz (The eight-lane derivative readout8) and ``readout_short`` for
 windows of at most 32 points (The short-window derivative readout_short), byte for byte, and adds
 ``readout8_130``, the eight-lane block at 130 MHz in ``readout8``'s outline and pins (The eight-lane part at
