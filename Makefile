@@ -500,27 +500,36 @@ signoff-level: $(RESULTS)/6_final.gds views $(CHECKS)/models/sg13g2_stdcell.v
 
 # what CI runs on every landing: the sources against every level's limits, and each level's flow through
 # placement, readout's and readout8_130's at 7.69 ns and the other derivatives' at 8.70 ns. The flows run beside the
-# sign-off's checks, since each synthesis takes three to four minutes.
+# sign-off's checks, since each synthesis takes three to four minutes. The last lines name the parts that failed and
+# each failed flow's last make errors, since the levels' logs are long.
 ci:
 	mkdir -p build
-	status=0; \
+	status=0; failed=""; \
 	$(MAKE) --no-print-directory ci-level LEVEL=readout8 > build/ci_readout8.log 2>&1 & level8=$$!; \
 	$(MAKE) --no-print-directory ci-level LEVEL=readout > build/ci_readout.log 2>&1 & level6=$$!; \
 	$(MAKE) --no-print-directory ci-level LEVEL=readout_short > build/ci_readout_short.log 2>&1 & short=$$!; \
 	$(MAKE) --no-print-directory ci-level LEVEL=readout8_130 > build/ci_readout8_130.log 2>&1 & level8_130=$$!; \
-	signoff run signoff/readout130.toml --only lock,design,bench --out build/signoff-ci130 || status=1; \
-	signoff run signoff/readout.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci || status=1; \
-	signoff run signoff/readout8.toml --only lock,design,bench --out build/signoff-ci8 || status=1; \
-	signoff run signoff/readout_short.toml --only lock,design,bench --out build/signoff-ci-short || status=1; \
-	signoff run signoff/readout8_130.toml --only lock,design,bench --out build/signoff-ci8_130 || status=1; \
-	wait $$level6 || status=1; \
+	signoff run signoff/readout130.toml --only lock,design,bench --out build/signoff-ci130 || \
+		{ status=1; failed="$$failed signoff:readout130"; }; \
+	signoff run signoff/readout.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci || \
+		{ status=1; failed="$$failed signoff:readout"; }; \
+	signoff run signoff/readout8.toml --only lock,design,bench --out build/signoff-ci8 || \
+		{ status=1; failed="$$failed signoff:readout8"; }; \
+	signoff run signoff/readout_short.toml --only lock,design,bench --out build/signoff-ci-short || \
+		{ status=1; failed="$$failed signoff:readout_short"; }; \
+	signoff run signoff/readout8_130.toml --only lock,design,bench --out build/signoff-ci8_130 || \
+		{ status=1; failed="$$failed signoff:readout8_130"; }; \
+	wait $$level6 || { status=1; failed="$$failed flow:readout"; }; \
 	cat build/ci_readout.log; \
-	wait $$level8 || status=1; \
+	wait $$level8 || { status=1; failed="$$failed flow:readout8"; }; \
 	cat build/ci_readout8.log; \
-	wait $$short || status=1; \
+	wait $$short || { status=1; failed="$$failed flow:readout_short"; }; \
 	cat build/ci_readout_short.log; \
-	wait $$level8_130 || status=1; \
+	wait $$level8_130 || { status=1; failed="$$failed flow:readout8_130"; }; \
 	cat build/ci_readout8_130.log; \
+	for log in build/ci_readout.log build/ci_readout8.log build/ci_readout_short.log build/ci_readout8_130.log; do \
+		grep -H "\*\*\*\|^Killed\|rror 1" $$log | grep -v "^[^:]*:Error: swapped_port_cells.tcl" | tail -3; done; \
+	if [ $$status = 0 ]; then echo "ci: every part passed"; else echo "ci: failed:$$failed"; fi; \
 	exit $$status
 
 .PHONY: ci-level
