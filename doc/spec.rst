@@ -639,6 +639,15 @@ mutant that the testbench does not catch is kept as a patch under ``tests/cases`
 sign-off runs on each patched copy, and ``make mutant-proofs`` proves that the survivors of ``readout8``'s draw
 that it covers change no output (the run record of testbench 1.7 lists them).
 
+Survivor 110 of ``readout_short``'s draw stops counting the weight writes that find the weight queue full, and
+the testbench cannot catch it at six lanes, because no write can find the queue full there (Crossing to the
+core). Back-to-back windows leave the queue 2 free cycles in every 8, and the ring hands the core one write per
+60 ns at most. A pointer step of the FIFO can be seen one edge late, so the core takes writes at least 5 edges
+apart at 8.70 ns and 6 at 7.69 ns. ``make mutant-invariants`` proves on the window control, the kernel's weight
+reads and the core's registers that no weight write finds the queue full, with at most ``TONES`` (6) active
+tones and writes at least 5 edges apart, and ``make mutant-invariants-bad-input`` sees the proof fail on a kernel
+that reads a seventh weight slot. At eight tones the ``weights`` run fills the queue and checks the count.
+
 A change of the RTL that must keep the function, such as a clock gate or a register taken out, is checked
 against release 1.7's RTL (commit 1c11290) by ``make cosim``. Both copies are compiled together with their
 modules and package renamed apart, under a wrapper that takes the block's place in the testbench. The wrapper

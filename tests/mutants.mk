@@ -4,8 +4,10 @@
 include tools/mutants.mk
 
 MUTANTS := build/$(LEVEL)/mutants
-# survivors of readout8's sign-off draw, and survivors of review draws that the testbench now catches
-MUTANT_PATCHES := drain_read_point_kept fifo_pointer_sync_no_reset serializer_valid_no_reset weight_tone_count_inverted
+# survivors of the sign-off draws of readout8 and readout_short, and survivors of review draws that the testbench now
+# catches
+MUTANT_PATCHES := drain_read_point_kept fifo_pointer_sync_no_reset serializer_valid_no_reset weight_tone_count_inverted \
+	weight_drop_uncounted
 MUTANTS_CAUGHT := fifo_read_count_restart tone_count_clamp_bit
 MUTANT_RUNS := $(SIGNOFF_RUNS)
 MUTANT_DEFINES := $(PROBE_DEFINES)
@@ -42,16 +44,19 @@ bench-mutants: $(BENCH_FILE_LIST)
 	done; \
 	exit $$status
 
-# Three of the survivors change no output: the weight reads' tone count, proved by the equivalence checker
-# (tools/mutants.mk), and the drain's header and the FIFO's flush, proved as properties of the design. The fourth,
-# the serializer's valid flag without reset, has no proof (see the run record of testbench 1.7).
+# Four of the survivors change no output: the weight reads' tone count, proved by the equivalence checker
+# (tools/mutants.mk), and the drain's header, the FIFO's flush and the uncounted weight drop, proved as properties of
+# the design. The fifth, the serializer's valid flag without reset, has no proof (see the run record of testbench 1.7).
 mutant-proofs: mutant-invariants mutant-equiv
 
 # Properties of the design that make a mutant's change unreachable, proved in the open prover from a start of zeros
 # with every input free, both clocks included, and the scan enable low. Mutant 7 changes the drain's read point only
 # when a header is issued while the point is not zero or a read is under way, and mutant 13 only feeds the full flag
-# from its old pointer while the ring side is busy. $(1) is the proof's name, $(2) its unit, $(3) the RTL, $(4) the
-# unit's and check's files, $(5) a patch for a bad input or nothing.
+# from its old pointer while the ring side is busy. Mutant 110 of readout_short's draw stops counting the weight
+# writes that find the weight queue full, and at six tones none can. Its unit runs on clk alone and takes the ring's
+# writes at least 5 core edges apart, the closest that the FIFO hands over at 8.70 ns from a ring write every 60 ns
+# with a pointer step seen one edge late. $(1) is the proof's name, $(2) its unit, $(3) the RTL, $(4) the unit's and
+# check's files, $(5) a patch for a bad input or nothing.
 define property_proof
 	rm -rf $(MUTANTS)/$(1) && mkdir -p $(MUTANTS)/$(1)
 	cp --parents $(3) $(MUTANTS)/$(1)/
@@ -68,17 +73,25 @@ DRAIN_PROOF_RTL := rtl/readout_pkg.sv rtl/clock_gate.sv rtl/averager.sv rtl/drai
 DRAIN_PROOF_FILES := tests/cases/drain_handover_unit.sv tests/cases/drain_header_check.sv
 FIFO_PROOF_RTL := rtl/sync_cell.sv rtl/clock_gate.sv rtl/config_fifo.sv
 FIFO_PROOF_FILES := tests/cases/fifo_unit.sv tests/cases/fifo_flush_check.sv
+WEIGHT_QUEUE_PROOF_RTL := rtl/readout_pkg.sv rtl/sync_cell.sv rtl/clock_gate.sv rtl/config_registers.sv \
+	rtl/window_control.sv rtl/kernel_unit.sv
+WEIGHT_QUEUE_PROOF_FILES := tests/cases/weight_queue_unit.sv tests/cases/weight_queue_check.sv
 
 mutant-invariants:
 	$(call property_proof,drain_header,drain_handover_unit,$(DRAIN_PROOF_RTL),$(DRAIN_PROOF_FILES))
 	$(call property_proof,fifo_flush,fifo_unit,$(FIFO_PROOF_RTL),$(FIFO_PROOF_FILES))
+	$(call property_proof,weight_queue,weight_queue_unit,$(WEIGHT_QUEUE_PROOF_RTL),$(WEIGHT_QUEUE_PROOF_FILES))
 	grep -q "DONE (PASS" $(MUTANTS)/drain_header/proof.log
 	grep -q "DONE (PASS" $(MUTANTS)/fifo_flush/proof.log
+	grep -q "DONE (PASS" $(MUTANTS)/weight_queue/proof.log
 
-# Both proofs must fail on a design that breaks the property: an averager that hands a bank over while the drain is
-# busy, and a FIFO whose ring side does not wait for the pointer synchronizers.
+# Every proof must fail on a design that breaks its property: an averager that hands a bank over while the drain is
+# busy, a FIFO whose ring side does not wait for the pointer synchronizers, and a kernel that reads a seventh weight
+# slot at six tones.
 mutant-invariants-bad-input:
 	$(call property_proof,drain_header_bad,drain_handover_unit,$(DRAIN_PROOF_RTL),$(DRAIN_PROOF_FILES),handover_while_busy)
 	$(call property_proof,fifo_flush_bad,fifo_unit,$(FIFO_PROOF_RTL),$(FIFO_PROOF_FILES),fifo_no_settle)
+	$(call property_proof,weight_queue_bad,weight_queue_unit,$(WEIGHT_QUEUE_PROOF_RTL),$(WEIGHT_QUEUE_PROOF_FILES),weight_reads_extra_slot)
 	grep "failed assertion" $(MUTANTS)/drain_header_bad/proof.log
 	grep "failed assertion" $(MUTANTS)/fifo_flush_bad/proof.log
+	grep "failed assertion" $(MUTANTS)/weight_queue_bad/proof.log
