@@ -4,16 +4,19 @@ Integration notes
 The readout block is one hardened macro for the chip team to place. It takes the ADC samples on its west
 edge, gives results to the feedback controller and frames to the host link on its east edge, and is
 configured over the register ring on its north edge. Its supply pins are on TopMetal1, and TopMetal2 is
-left to the chip. The notes describe release 1.9, whose views are at its commit b346b86. The head's views, named
-for release 1.10, come from a new layout of every level with a mended ring node and are not yet signed off. Release 1.9 keeps release 1.8's three blocks, ``readout`` at both speed
-grades, the eight-lane ``readout8`` at 115 MHz (The eight-lane derivative readout8) and ``readout_short`` for
-windows of at most 32 points (The short-window derivative readout_short), byte for byte, and adds
+left to the chip. The notes describe release 1.10. It mends the ring node's handling of a write that straddles a
+core reset and lays every block out again, with the outlines, pins and abstracts of release 1.9 apart from
+``readout_short``'s pins (What changes for the chip from 1.9 to 1.10). Release 1.10 has four blocks: ``readout``
+at both speed grades, the eight-lane ``readout8`` at 115 MHz (The eight-lane derivative readout8),
 ``readout8_130``, the eight-lane block at 130 MHz in ``readout8``'s outline and pins (The eight-lane part at
-130 MHz readout8_130).
-Release 1.7 gave ``readout`` and ``readout8`` the function, port timing, outlines and abstracts of release 1.6 in a
+130 MHz readout8_130), and ``readout_short`` for windows of at most 32 points (The short-window derivative
+readout_short). Figures of release 1.10 come from run S17, the fresh-clone build and sign-off of its layout
+commit, and from the views built there (runs/release-1.10.rst).
+
+Earlier releases are kept in the sections below. Release 1.7 gave ``readout`` and ``readout8`` the function, port timing, outlines and abstracts of release 1.6 in a
 new layout with denser spare cells and a better balanced clock tree (What changes for the chip from 1.6 to 1.7).
-Figures of release 1.7 come from run S14, the fresh-clone build and sign-off of release 1.7, and from the views
-built there (runs/release-1.7.rst), those of ``readout_short`` from run S15, the same for release 1.8
+Figures of release 1.7 in those sections come from run S14, the fresh-clone build and sign-off of release 1.7, and
+from the views built there (runs/release-1.7.rst), those of ``readout_short`` from run S15, the same for release 1.8
 (runs/release-1.8.rst), and those of ``readout8_130`` from AT1S, the sign-off of its release layout, which S16,
 the fresh-clone build of release 1.9, rebuilt equal (runs/release-1.9.rst). Figures marked S13 are release 1.6's. Figures
 marked S10 are release 1.4's, which release 1.5 rebuilt unchanged, figures marked S8 or F5 are release 1.3's,
@@ -22,7 +25,7 @@ and figures marked S6 are release 1.2's, from their sign-off runs.
 Releases
 --------
 
-Twelve releases of the block exist. Release 1.5 adds the second block ``readout8`` beside release 1.4's
+Thirteen releases of the block exist. Release 1.5 adds the second block ``readout8`` beside release 1.4's
 ``readout``, which it leaves unchanged. Release 1.3 is signed off at 115 MHz, and its 130 MHz grade is not signed
 off. Release 1.3.1 is release 1.3 with a corrected testbench, signed off at both grades. Release 1.4 has the
 function of 1.3.1 and draws about a fifth less power, from clock gates added to its datapath, in a new layout
@@ -92,7 +95,12 @@ cycle.
      - as 1.3
      - named in the README, ``make views`` with ``LEVEL=readout8``, ``LEVEL=readout8_130`` and ``LEVEL=readout_short``
      - ``views/readout_1.9_*.lib``, ``views/readout8_1.9_*.lib``, ``views/readout_short_1.9_*.lib`` (release 1.8's
-       models under the new name), ``views/readout8_130_1.9_*.lib``
+       models under the new name), ``views/readout8_130_1.9_*.lib`` at commit b346b86
+   * - 1.10, the same four blocks
+     - as 1.3; a write straddling a whole core reset is discarded and counted
+     - named in the README, ``make views`` with ``LEVEL=readout8``, ``LEVEL=readout8_130`` and ``LEVEL=readout_short``
+     - ``views/readout_1.10_*.lib``, ``views/readout8_1.10_*.lib``, ``views/readout8_130_1.10_*.lib``,
+       ``views/readout_short_1.10_*.lib``
 
 Releases 1.0 and 1.1 differ only when an integral equals its threshold, where 1.0 gives 1 and 1.1 gives 0. A
 controller that set a threshold of -2,147,483,648 to force the bit to 1 no longer gets 1 for an integral of
@@ -100,17 +108,18 @@ controller that set a threshold of -2,147,483,648 to force the bit to 1 no longe
 every release except, in 1.0, for an integral of 2,147,483,647. Release 1.2 computes exactly what 1.1 does.
 
 Releases 1.0 to 1.5 share the abstract of ``readout`` that release 1.0 built, and release 1.6 has a new outline
-and a new abstract for each block, which releases 1.7 to 1.9 keep byte for byte. The sign-off of each release holds the abstract
+and a new abstract for each block, which releases 1.7 to 1.10 keep byte for byte, apart from ``readout_short``'s,
+which release 1.10 renews. The sign-off of each release holds the abstract
 built from its layout equal to the committed one byte for byte, pins, antenna figures and obstructions
 included. The GDS, netlist, parasitics and constraints of each release come from its own build. Every timing
 model carries the library name ``readout_slow`` or ``readout_fast`` (``readout8_slow``, ``readout8_130_fast`` and
-so on), so a chip reads only one release's models. Only the models of release 1.9 stand at the head of the repository, and
+so on), so a chip reads only one release's models. Only the models of release 1.10 stand at the head of the repository, and
 those of the earlier releases are at their release commits.
 
 Both grades of a release use the same GDS, netlist, parasitics and timing models. The models serve both because
 their arcs do not depend on the period. Only the functional constraints differ by grade.
 
-.. list-table:: Views of release 1.9's ``readout`` by grade
+.. list-table:: Views of release 1.10's ``readout`` by grade
    :header-rows: 1
 
    * - Grade
@@ -122,12 +131,115 @@ their arcs do not depend on the period. Only the functional constraints differ b
      - 8.70 ns
      - ``readout_func.sdc``
      - ``readout_shift.sdc``
-     - ``readout_1.9_slow.lib``, ``readout_1.9_fast.lib``
+     - ``readout_1.10_slow.lib``, ``readout_1.10_fast.lib``
    * - 130 MHz
      - 7.69 ns
      - ``readout130_func.sdc``
      - ``readout_shift.sdc``
-     - ``readout_1.9_slow.lib``, ``readout_1.9_fast.lib``
+     - ``readout_1.10_slow.lib``, ``readout_1.10_fast.lib``
+
+What changes for the chip from 1.9 to 1.10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node discards a weight or setting write whose header it served before a whole core reset and whose last
+word comes after writes pass again, and counts it in ``writes_discarded``. Release 1.9 applied such a write. The
+host sees the difference only when ``rst_n`` is pulsed inside one write frame. A core reset returns the settings
+to their reset values and loses the weights in flight, so the host writes them again after it in any case (the
+specification, Resets). Every other port behaves as in
+release 1.9, cycle for cycle, and the register map and ``block_id`` are unchanged.
+
+The mend adds one register, so every block has a new layout in its old outline. The abstracts of ``readout``,
+``readout8`` and ``readout8_130`` are release 1.9's byte for byte, held by each block's port frame, so nothing in
+the chip's floorplan moves. ``readout_short`` has no port frame, and its pins move along its edges
+(doc/pins_short.rst lists them), so a chip that placed release 1.9's ``readout_short`` must route to the new pins.
+
+The timing models are new, and so are the spare lists (``views/*_spares.csv``), which an ECO of the chip must
+take from this release. The clock trees are rebalanced after routing, which lengthened ``readout``'s ``clk``
+insertion by about 0.38 ns. Each model carries its block's insertion, so a chip that balances its tree to the
+block's pins with the models needs no other change. The largest changes of a port's arc at the slow corner:
+
+.. list-table:: Port arcs of release 1.9 and 1.10, slow model, largest value of each table (ns)
+   :header-rows: 1
+
+   * - Block
+     - Arc
+     - 1.9
+     - 1.10
+   * - ``readout``
+     - ``adc_i`` setup, hold to ``clk``
+     - 1.232, 1.340
+     - 0.192, 1.955
+   * - ``readout``
+     - ``drain_data`` and ``res_integral`` from ``clk``
+     - 4.026, 3.904
+     - 4.714, 4.368
+   * - ``readout``
+     - ``ring_out_data`` from ``ring_clk``
+     - 3.305
+     - 4.343
+   * - ``readout8``
+     - ``adc_i`` setup to ``clk``, ``drain_data`` from ``clk``
+     - 0.870, 3.752
+     - 1.769, 4.547
+   * - ``readout8_130``
+     - ``ring_out_data`` from ``ring_clk``, ``drain_data`` from ``clk``
+     - 3.340, 3.858
+     - 4.267, 4.469
+   * - ``readout_short``
+     - ``adc_i`` hold to ``clk``, minimum ``clk`` period
+     - 0.841, 8.100
+     - 1.672, 8.507
+
+Every port still meets its budget at the chip's route loads in each grade's sign-off (sdc and slack, S17).
+
+.. list-table:: Release 1.10 by block (S17)
+   :header-rows: 1
+
+   * - Item
+     - ``readout``
+     - ``readout8``
+     - ``readout8_130``
+     - ``readout_short``
+   * - Setup at the grade's period
+     - +1.113 ns at 8.70 ns, +0.103 ns at 7.69 ns
+     - +0.209 ns
+     - +0.102 ns
+     - +0.265 ns
+   * - Hold, worst corner
+     - +0.076 ns
+     - +0.077 ns
+     - +0.076 ns
+     - +0.069 ns
+   * - Power on the workload, typical corner
+     - 27.11 mW, 29.52 mW at 130 MHz
+     - 32.68 mW
+     - 35.04 mW
+     - 25.88 mW
+   * - ``clk`` insertion at the slow corner, sign-off
+     - 1.826 ns
+     - 1.547 ns
+     - 1.590 ns
+     - 1.671 ns
+   * - ``clk`` mean insertion at the registers, slow and fast corner (``make clock-tree``)
+     - 1.796 ns, 0.704 ns
+     - 1.513 ns, 0.601 ns
+     - 1.562 ns, 0.621 ns
+     - 1.641 ns, 0.658 ns
+   * - ``ring_clk`` mean insertion, slow and fast corner
+     - 1.235 ns, 0.503 ns
+     - 0.923 ns, 0.406 ns
+     - 1.270 ns, 0.530 ns
+     - 1.064 ns, 0.439 ns
+   * - ``clk`` skew at the slow corner (``make clock-tree``)
+     - 0.166 ns
+     - 0.165 ns
+     - 0.161 ns
+     - 0.126 ns
+   * - Static drop, worst rail
+     - 0.098%, 0.109% at 130 MHz
+     - 0.137%
+     - 0.092%
+     - 0.072%
 
 The eight-lane part at 130 MHz readout8_130
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -151,9 +263,10 @@ The chip sees the same block in both parts, apart from timing and power:
   weight writes outside back-to-back windows when all eight tones are in use. ``make cosim LEVEL=readout8_130``
   compares it with release 1.7's ``readout8`` at 7.69 ns: 98 runs, no difference (run AC1).
 
-What differs is the timing model and the power. Each part has its own models (``readout8_130_1.9_slow.lib`` and
-``readout8_130_1.9_fast.lib``), written from its own layout, so every arc's value is the part's own. The clock's
-insertion at the slow corner is 1.537 ns against ``readout8``'s 1.388 ns, and the top's tree must allow for it.
+What differs is the timing model and the power. Each part has its own models (``readout8_130_1.10_slow.lib`` and
+``readout8_130_1.10_fast.lib``), written from its own layout, so every arc's value is the part's own. The clock's
+insertion at the slow corner is 1.590 ns against ``readout8``'s 1.547 ns in release 1.10, and the top's tree must
+allow for it. The table gives the figures of release 1.9, where the part was added.
 
 .. list-table:: readout8_130 against readout8 (AT1S; readout8's figures are release 1.7's, S15)
    :header-rows: 1
@@ -174,8 +287,8 @@ insertion at the slow corner is 1.537 ns against ``readout8``'s 1.388 ns, and th
      - 1.388 ns, 0.150 ns
      - 1.537 ns, 0.188 ns
    * - Views
-     - ``readout8.lef``, ``readout8_1.9_*.lib``, ``readout8_func.sdc``, ``readout8_shift.sdc``
-     - ``readout8_130.lef``, ``readout8_130_1.9_*.lib``, ``readout8_130_func.sdc``, ``readout8_130_shift.sdc``
+     - ``readout8.lef``, ``readout8_1.10_*.lib``, ``readout8_func.sdc``, ``readout8_shift.sdc``
+     - ``readout8_130.lef``, ``readout8_130_1.10_*.lib``, ``readout8_130_func.sdc``, ``readout8_130_shift.sdc``
 
 Every view of ``readout8_130`` carries its name: the LEF macro, the GDS top cell, the Liberty cell and library,
 the netlist module and the SPEF design. Inside, the layout and netlist are those of the design ``readout8``,
@@ -763,9 +876,9 @@ and the host link east of it, since the port loads below assume those routes.
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.7 under ``build/views/`` from the routed database. The
+``make views`` writes the hand-off views of release 1.10 under ``build/views/`` from the routed database. The
 abstract, the timing models and the spare list are also committed under ``views/``, and each release's sign-off
-holds them equal to every rebuild. The spare list is release 1.7's, with every spare unused. Earlier releases
+holds them equal to every rebuild. The spare list is release 1.10's, with every spare unused. Earlier releases
 write their views at their own commits (Releases, above).
 
 .. list-table::
@@ -791,7 +904,7 @@ write their views at their own commits (Releases, above).
      - ``readout_func.sdc`` (115 MHz), ``readout130_func.sdc`` (130 MHz), ``readout_shift.sdc`` (both grades)
      - the constraints of each mode and grade with the clock trees' arrivals resolved
    * - Liberty
-     - ``readout_slow.lib``, ``readout_fast.lib`` (committed as ``readout_1.7_*.lib``)
+     - ``readout_slow.lib``, ``readout_fast.lib`` (committed as ``readout_1.10_*.lib``)
      - timing models at 1.08 V, 125 C and at 1.32 V, -40 C, for both grades
    * - Spare list
      - ``readout_spares.csv`` (committed)
@@ -972,8 +1085,9 @@ Clocks and resets
 -----------------
 
 ``clk`` (115 MHz or 130 MHz, by grade) and ``ring_clk`` (50 MHz) are asynchronous to each other. Both trees are
-inside the block, with a mean insertion delay of 1.31 ns for ``clk`` and 0.90 ns for ``ring_clk`` at the slow
-corner, and 0.55 ns and 0.39 ns at the fast corner (F5, ``make clock-tree``). The chip's clock tree should balance to the block's
+inside the block. In release 1.10 ``readout``'s mean insertion delay is 1.796 ns for ``clk`` and 1.235 ns for
+``ring_clk`` at the slow corner, and 0.704 ns and 0.503 ns at the fast corner (S17, ``make clock-tree``), and
+the other blocks' are in What changes for the chip from 1.9 to 1.10. The chip's clock tree should balance to the block's
 pins using the Liberty models, which include that delay.
 
 ``rst_n`` and ``ring_rst_n`` may be asserted at any time, independently. Each is released inside the block

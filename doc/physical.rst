@@ -224,9 +224,14 @@ round only where no met timing check fails, and spends no skew on the data paths
    * - release 1.7, bound 0.10 ns (CT10)
      - 0.157, 1.355 to 1.512
      - 0.146, 1.289 to 1.435
+   * - release 1.10, clock repair after routing (N3, equal to S17)
+     - 0.166, 1.731 to 1.897
+     - 0.165, 1.421 to 1.587
 
 The memories' clock pins are timed apart from the registers, since they are balanced against their own
-insertion delay. In CT10 they lie within 0.023 ns of each other at ``readout`` and 0.069 ns at ``readout8``.
+insertion delay. In CT10 they lie within 0.023 ns of each other at ``readout`` and 0.069 ns at ``readout8``, and in
+N3 within 0.039 ns and 0.080 ns. The repair stage holds the skew but not the insertion delay, which rose by about
+0.38 ns at ``readout`` in release 1.10. We did not trace which branch sets it.
 
 Every flip-flop is swapped for its scan twin before the grid is built, and the chains are stitched by
 location after the first global placement: seven chains of about 605 flip-flops on ``clk`` and one of 738

@@ -1,8 +1,8 @@
 Release history
 ===============
 
-The targets of the readout block and the figures of every release before release 1.8, as the README carried them
-until that release. Each column names the fresh-clone sign-off run that gave it, and each release's record
+The targets of the readout block and the figures of every release before release 1.10, as the README carried
+them until the release after. Each column names the fresh-clone sign-off run that gave it, and each release's record
 (``release-*.rst`` in this folder) tells its runs. The current release's figures stand in the README.
 
 Release 1.0 sets the state bit on ``integral >= threshold``.
@@ -696,10 +696,184 @@ from S13, the same on commit 5ac0e07 (runs/release-1.6.rst).
      - ``views/readout8.lef``, new, built equal to it
      - ``make views``, rebuilt
 
-Release notes of 1.0 to 1.8
+Releases 1.8 and 1.9 in the README
+----------------------------------
+
+The README carried these figures at release 1.9. Those of release 1.9 come from run S16, ``make signoff`` from a
+fresh clone of commit b346b86 (runs/release-1.9.rst), and ``readout``, ``readout130``, ``readout8`` and
+``readout_short`` are release 1.8's builds, equal by SHA-256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - ``readout``
+     - ``readout130``
+     - ``readout8``
+     - ``readout8_130``
+     - ``readout_short``
+     - Source
+   * - Die, frozen outline
+     - routed cells at 56% of the area left by memories and halos, 1.5:1
+     - 1610.88 x 1073.52 um
+     - the same layout
+     - 1700.64 x 1134.00 um
+     - ``readout8``'s
+     - 1477.44 x 990.36 um
+     - goals, ``make outline``
+   * - Utilization of that area
+     - 55.0 to 57.0%
+     - 55.9%
+     - 55.9%
+     - 55.9%
+     - 56.7%
+     - 56.3%
+     - ``make check``
+   * - Setup, slow corner
+     - 8.70 ns, or 7.69 ns at 130 MHz
+     - +1.212 ns (built at 7.69 ns)
+     - +0.202 ns
+     - +0.554 ns
+     - +0.126 ns
+     - +0.717 ns
+     - slack
+   * - Hold, both corners and modes
+     - met
+     - +0.072 ns
+     - +0.072 ns
+     - +0.079 ns
+     - +0.080 ns
+     - +0.062 ns
+     - slack
+   * - Port budgets at the chip's route loads
+     - ADC 3.5, drain 4.35, result 3.9, ring 10 ns
+     - met
+     - met
+     - met
+     - met
+     - met
+     - sdc, slack
+   * - Latency of the last tone
+     - at most 16 cycles at six tones, 17 at eight, the same every shot
+     - 15
+     - 15
+     - 17
+     - 17
+     - 15
+     - bench
+   * - Back-to-back 2-point shots
+     - one every 16 cycles
+     - 16
+     - 16
+     - 16
+     - 16
+     - 16
+     - bench
+   * - Banks dropped, ``drain_ready`` high
+     - 0 at the fewest shots allowed, with unchanged settings
+     - 0
+     - 0
+     - 0 at 2 shots
+     - 0 at 2 shots
+     - 0
+     - bench
+   * - Power on the workload
+     - 31.1, 34.5, 37.2 and 27.4 mW
+     - 26.86 mW
+     - 29.24 mW
+     - 32.94 mW
+     - 35.31 mW
+     - 25.94 mW
+     - power, goals
+   * - Static drop
+     - the block's share, 0.5%
+     - 0.096%
+     - 0.105%
+     - 0.090%
+     - 0.088%
+     - 0.116%
+     - ir
+   * - ``clk`` skew, slow corner
+     - at most 0.20 ns, held by ``make clock-tree``
+     - 0.157 ns
+     - the same
+     - 0.146 ns
+     - 0.194 ns
+     - 0.160 ns
+     - ``make clock-tree``
+   * - Spare cells
+     - about 0.5 points, every register within 150 um
+     - 42 halves, 136.4 um
+     - the same
+     - 50 halves, 135.2 um
+     - 50 halves, 137.1 um
+     - 40 halves, 133.0 um
+     - ``make check``
+   * - Broadcast and strobe fanout
+     - at most 24 loads after routing
+     - 24
+     - the same
+     - 15
+     - 15
+     - 15
+     - ``make fanout``
+   * - Cells placed, registers
+     - about 32,000 (eight lanes 40,000, ``readout_short`` 31,500)
+     - 31,698, 4,883
+     - the same
+     - 37,776, 5,791
+     - 38,841, 5,791
+     - 31,013, 4,861
+     - placement
+   * - Layers
+     - signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2
+     - met
+     - met
+     - met
+     - met
+     - met
+     - routing, ``make check``
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+     - drc, lvs, antenna
+   * - Line and branch coverage
+     - 90%
+     - 100%, 99.7%
+     - 100%, 99.7%
+     - 100%, 99.7%
+     - 100%, 99.7%
+     - 100%, 99.4%
+     - coverage
+   * - Mutants caught
+     - 26 of 30 and 14 of 20; every mutant caught or shown to change no output
+     - 30/30, 20/20
+     - 30/30, 20/20
+     - 29/30, 19/20
+     - 29/30, 19/20
+     - 29/30, 19/20
+     - mutants, Status
+
+Release notes of 1.0 to 1.9
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The README's release paragraphs as they stood at release 1.7, and that of release 1.8 as it stood at release 1.8.
+The README's release paragraphs as they stood at release 1.7, and those of releases 1.8 and 1.9 as they stood at
+their own releases.
+
+Release 1.9 is commit b346b86: release 1.8's four configurations unchanged, and ``readout8_130``. S16,
+``make signoff THREADS=8`` from a fresh clone of that commit into an empty build folder, took 63 minutes and ended in
+SIGNOFF PASS at all five configurations, with the project's own checks passed at every block. S16a to S16e,
+``signoff run signoff/NAME.toml --release`` for each configuration on S16's build, ended in SIGNOFF PASS with nothing
+open (runs/release-1.9.rst). The builds of the other four configurations equal S15's by SHA-256, apart from the
+GDS files' date stamps. The commits after it add the release record and documents, and none changes the RTL,
+testbench, constraints, flow or views. Its timing models were ``views/NAME_1.9_*.lib`` for ``readout`` (both grades),
+``readout8``, ``readout8_130`` and ``readout_short``, with the spare lists ``views/*_spares.csv`` and the abstracts
+``views/*.lef``; those of the four earlier configurations are release 1.8's under the new name.
 
 Release 1.8 is commit c16bbb6: release 1.7's ``readout`` and ``readout8`` unchanged, and ``readout_short``. S15,
 ``make signoff THREADS=8`` from a fresh clone of that commit into an empty build folder, took 34 minutes and ended

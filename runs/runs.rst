@@ -1097,8 +1097,30 @@ changes the RTL of every configuration, so each level is laid out again.
   stage). ``readout`` and ``readout_short`` passed every sign-off check but ``rebuilt`` and ``record``; skew
   0.166 and 0.126 ns. ``readout8`` and ``readout8_130`` stopped in placement, since their core reset now ran
   through two inverters, which the reset tree step did not pass.
-- N3: ``make signoff THREADS=8`` from a fresh clone of c308fff (reset trees through inverter pairs). At the
-  time of writing ``readout``, ``readout130`` and ``readout_short`` had passed every sign-off check but
-  ``rebuilt`` (and ``record`` at ``readout_short``): setup +1.113, +0.103 and +0.265 ns, hold +0.076, +0.076 and
-  +0.069 ns, 27.11, 29.52 and 25.88 mW, skew 0.166, 0.166 and 0.126 ns. ``readout8`` and ``readout8_130`` were
-  in their sign-off.
+- N3: ``make signoff THREADS=8`` from a fresh clone of c308fff (reset trees through inverter pairs). At all
+  five configurations every sign-off check passed but ``rebuilt``, since release 1.9's views were committed, and
+  ``record`` at ``readout8`` and ``readout_short``, whose setup slack moved more than the record's 2% of the
+  period. Setup +1.113, +0.103, +0.209, +0.102 and +0.265 ns (``readout``, ``readout130``, ``readout8``,
+  ``readout8_130``, ``readout_short``), hold +0.076, +0.076, +0.077, +0.076 and +0.069 ns, 27.11, 29.52, 32.68,
+  35.04 and 25.88 mW, ``clk`` skew by ``make clock-tree`` 0.166, 0.166, 0.165, 0.161 and 0.126 ns. Its views,
+  spare lists and timing models are committed at 83b6762.
+- R20a to R20e: ``signoff run signoff/NAME.toml --record`` with the checks that give the recorded figures
+  (bench, size, placement, routing, power, slack, constrained, exceptions, goals; ir too at ``readout``,
+  ``readout130`` and ``readout8_130``) on N3's build, each in a clone of 329d369 with its own output folder. The
+  rows written for each configuration make up ``runs/signoff.csv`` at 8ec4c8e. The runs of ``readout8`` and
+  ``readout_short`` left out ir, so their goals check stopped on the missing drop figure, which does not enter
+  the record.
+- C21 to C24: ``.ci/run`` from clean clones of 329d369 with an empty HOME: in a folder without a specification
+  lock (C21), beside one (C22), with a bare environment (C23, which stopped in synthesis for want of the flow's
+  home folder, so it tested nothing) and with the system's own Python first on the path (C24). C21, C22 and C24
+  passed. A CI run of the same commit elsewhere had failed after 450 s, and its output did not show the part,
+  so ``make ci`` now ends with a line that names each failed part.
+- MP1: ``make mutant-proofs mutant-invariants-bad-input mutant-equiv-bad-input LEVEL=readout8`` at 8ec4c8e. The
+  drain header and FIFO flush properties and survivor 101's equivalence were proved, and the three bad inputs
+  failed.
+- MP2: ``make mutant-invariants mutant-invariants-bad-input LEVEL=readout_short`` at 88f67c5, with the weight
+  queue's proof for survivor 110. All three properties were proved, and all three bad inputs failed.
+- S17: ``make signoff THREADS=8`` from a fresh clone of 8ec4c8e, 89 minutes. SIGNOFF PASS at ``readout``,
+  ``readout130``, ``readout8_130`` and ``readout_short``; at ``readout8`` the routing check's rule pass was killed
+  for memory (exit -9) and every other check passed. The project's own checks passed at every level. Its builds
+  equal N3's by SHA-256. S17a to S17e: the ``--release`` runs on its build at 88f67c5 (runs/release-1.10.rst).
